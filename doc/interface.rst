@@ -1,0 +1,191 @@
+Bleak-RMT interface
+===================
+
+This is what the tracker shows at its ports and registers. The algorithms and the schedule behind it are in
+the Bleak-RMT specification.
+
+Ports
+-----
+
+=================== ===== ====== ========== =====================================================
+port                dir   width  edge       meaning
+=================== ===== ====== ========== =====================================================
+``clk``             in    1      west       core clock, 118.8 MHz (``core_clk``)
+``rst_n``           in    1      west       core reset, active low, asserted asynchronously
+``pix_tdata``       in    8      west       luma
+``pix_tvalid``      in    1      west       AXI4-Stream valid
+``pix_tuser``       in    1      west       start of frame, with pixel 0 of row 0
+``pix_tlast``       in    1      west       end of row, with its last pixel
+``pix_tready``      out   1      west       high whenever the core domain is out of reset
+``rec_tdata``       out   64     east       record beat
+``rec_tvalid``      out   1      east       AXI4-Stream valid
+``rec_tlast``       out   1      east       with beat 7
+``rec_tready``      in    1      east       AXI4-Stream ready
+``pclk``            in    1      north      APB clock, 50 MHz (``apb_clk``), asynchronous to ``clk``
+``presetn``         in    1      north      APB reset, active low, asserted asynchronously
+``apb_psel``        in    1      north      APB4
+``apb_penable``     in    1      north      APB4
+``apb_pwrite``      in    1      north      APB4
+``apb_paddr``       in    16     north      byte address; bits 1:0 are ignored
+``apb_pwdata``      in    32     north      APB4
+``apb_pstrb``       in    4      north      byte strobes
+``apb_prdata``      out   32     north      APB4, registered
+``apb_pready``      out   1      north      APB4
+``apb_pslverr``     out   1      north      APB4
+``scan_en``         in    1      south      scan shift enable; test enable of every clock gate
+``test_mode``       in    1      south      bypasses the reset synchronizers and disables the SRAMs
+``scan_in``         in    8      south      chain inputs (unused in the RTL)
+``scan_out``        out   8      south      chain outputs (low in the RTL)
+=================== ===== ====== ========== =====================================================
+
+Pixel stream
+------------
+
+Every beat is accepted while the core domain is out of reset, so the stream is never stalled. The frame layout
+and the fault rules are in the specification, section Ingest.
+
+Record stream
+-------------
+
+Each tracked frame sends one record of eight beats, ``rec_tlast`` on beat 7. The first beat is valid exactly
+640 core cycles after the bottom band's last pixel is accepted. Signed fields are two's complement and 24-bit
+state values are sign-extended to 32 bits.
+
+===== ========= =============================================================================
+beat  bits      field
+===== ========= =============================================================================
+0     63:48     ``16'h524D``
+0     47:32     frame number (start-of-frame count since core reset, wrapping)
+0     31:21     zero
+0     20:16     accepted markings in the frame (0 to 24)
+0     15:8      records dropped since the last record sent (saturates at 255)
+0     7:0       flags, below
+1     63:32     ``y0``
+1     31:0      ``psi``
+2     63:32     ``c0``
+2     31:0      ``c1``
+3     63:32     covariance ``P00``
+3     31:0      covariance ``P11``
+4     63:32     covariance ``P22``
+4     31:0      covariance ``P33``
+5     63:48     zero
+5     47:24     marking had a valid position, bit ``4b + k``
+5     23:0      marking accepted, bit ``4b + k``
+6     16k+15:16k band 5, marking ``k``: measured column ``z`` (signed), zero without a valid position
+7     16k+15:16k band 5, marking ``k``: best score ``S(p*)`` (signed), ``16'h8000`` without a valid position
+===== ========= =============================================================================
+
+Flags:
+
+==== ================= =================================================================
+bit  name              set when
+==== ================= =================================================================
+0    ``short_frame``   the frame ended before band 5 completed
+1    ``overrun``       the work had not finished when the record was captured at the timer's end
+2    ``no_update``     the configuration transfer at this frame's start carried no update
+3    ``sof_in_line``   a start of frame arrived inside a row since the last record's capture
+4    ``line_length``   a row had the wrong length since the last record's capture
+5    ``read_collision`` a correlator read met a capture write since the last record's capture
+6    ``restart``       tracking (re)started at this frame: state and covariance were initialised
+7    zero
+==== ================= =================================================================
+
+If ``rec_tready`` holds a record back until the next record is due, the new record is dropped and counted.
+In a core reset ``rec_tvalid`` is low and the record in flight is lost.
+
+Registers
+---------
+
+All registers are 32 bits wide, at byte addresses; an access to any other address completes with
+``apb_pslverr`` high, reads return zero and writes change nothing. Register accesses take one wait state,
+so ``apb_pready`` rises in the second cycle of the access phase. Byte strobes apply to writes. Numeric fields
+are in the formats of the specification, section Filter arithmetic.
+
+======= ============== ===== ==============================================================
+address name           type  fields
+======= ============== ===== ==============================================================
+0x000   ``ID``         RO    ``32'h524D_5401``
+0x004   ``CTRL``       RW    0: ``enable``; 1: ``update`` (write 1 to request, reads 1 while pending)
+0x008   ``STATUS``     W1C   sticky: 0 overrun, 1 short frame, 2 sof in line, 3 line length,
+                             4 record dropped, 5 read collision
+0x00C   ``LAST``       RO    15:0 last record's frame number, 23:16 records dropped, 28:24 accepted
+0x010   ``IMG_SIZE``   RW    11:0 active width W, 27:16 active height H
+0x014   ``BAND_ROW0``  RW    11:0 ``R_0``; ``BAND_ROW1`` to ``BAND_ROW5`` at 0x018 to 0x028
+0x030   ``CAM_FOCAL``  RW    23:0
+0x034   ``CAM_U0``     RW    23:0
+0x038   ``CAM_V0``     RW    23:0
+0x03C   ``CAM_HEIGHT`` RW    23:0
+0x040   ``LANE_WIDTH`` RW    23:0
+0x044   ``FRAME_DT``   RW    23:0
+0x048   ``SPEED``      RW    23:0
+0x04C   ``YAW_RATE``   RW    23:0
+0x050   ``Q_Y0``       RW    23:0; ``Q_PSI``, ``Q_C0``, ``Q_C1`` at 0x054 to 0x05C
+0x060   ``MEAS_R``     RW    23:0
+0x064   ``P0_Y0``      RW    23:0; ``P0_PSI``, ``P0_C0``, ``P0_C1`` at 0x068 to 0x070
+0x074   ``SCORE_MIN``  RW    12:0, signed
+0x078   ``MARGIN_MIN`` RW    12:0
+0x080   ``DBG_ADDR``   RW    8:0 word, 19:16 macro (0 to 11)
+0x084   ``DBG_DATA``   RO    the addressed SRAM word; the read waits for the core
+======= ============== ===== ==============================================================
+
+The configuration registers are ``CTRL`` (bit 0), ``IMG_SIZE``, ``BAND_ROW0`` to ``MARGIN_MIN``. Every one resets to zero.
+
+Configuration update
+--------------------
+
+Software writes the configuration registers and then writes ``CTRL`` with ``update`` set. At each start of
+frame the core requests a transfer, and every request is answered with the update bit as sampled once on
+its arrival. With the bit set, the APB side holds its configuration registers, the core loads all its shadows
+from them, and the bit clears. A write to a configuration register that meets a transfer waits
+(``apb_pready`` low) until the transfer ends. Any write to a configuration register other than a ``CTRL``
+write with ``update`` set clears a pending update, so only a complete set that was followed by an update
+request is ever transferred.
+
+Without the update bit the core keeps its shadows, speed and yaw rate included, and the record flags
+``no_update``. Tracking starts, with the state at zero and the covariance at ``P0``, in the first frame that
+loads ``enable`` set after it was clear, or after a core reset. With ``enable`` clear, lines are still
+captured (so the debug window works), and nothing is correlated, filtered or sent.
+
+Debug window
+------------
+
+A read of ``DBG_DATA`` fetches the word addressed by ``DBG_ADDR`` from its SRAM. ``apb_pready`` stays low
+until the core has read the word, at most 16 ``pclk`` cycles while the core clock runs. The read waits for a
+cycle in which the macro is not written and its channel is not read by the correlator.
+
+Resets
+------
+
+============================ =================================================================
+event                        result
+============================ =================================================================
+``rst_n`` alone              pipeline, filter, queue and record cleared; ``pix_tready`` and
+                             ``rec_tvalid`` low; shadows return to reset values (``enable`` clear);
+                             ``DBG_DATA`` reads and reads of ``STATUS`` and ``LAST`` end with
+                             ``apb_pslverr``. The APB side sets ``update`` again unless software has
+                             written a configuration register since its last update request, so the
+                             first start of frame after release reloads the last configuration and
+                             tracking restarts there.
+``presetn`` alone            registers return to zero, ``enable`` included; the core keeps the
+                             configuration it last loaded until a transfer completes. The configuration
+                             registers are cleared only after the core has been told to take no load, so
+                             a transfer in flight never loads a mixture. ``apb_pready`` is low meanwhile.
+============================ =================================================================
+
+Where requests meet
+-------------------
+
+================================================ ===============================================
+case                                             outcome
+================================================ ===============================================
+capture write and correlator read on one macro   the write wins; the read returns zero and flags
+                                                 ``read_collision``
+capture write or correlator read and debug read  the debug read waits for a free cycle
+configuration write during a transfer            the write waits until the transfer ends
+configuration write with ``update`` pending      the pending update is cleared
+``update`` set while no transfer is due          it waits for the next start of frame
+record due while the last is still held back     the new record is dropped and counted
+APB access while the core is in reset            registers answer; ``DBG_DATA``, ``STATUS`` and
+                                                 ``LAST`` reads end with ``apb_pslverr``
+transfer request while the APB side is in reset  answered as no update once the reset ends
+================================================ ===============================================
