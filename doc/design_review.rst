@@ -1,0 +1,56 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the statement of work and the plan. Each
+finding below came with a failing case worked through the plan. A second reading of the plan and requirements
+added the cases S1 to S6. The table keeps the case, its severity, the fix that the specification now carries
+and the test or run that covers it.
+
+============ ========= ================================================= ============================================ ==============================================
+finding      severity  failing case                                      fix                                          covered by
+============ ========= ================================================= ============================================ ==============================================
+R1           serious   a window fill on every marking made a band cost   the next marking's window is fetched in the  bench ``workload``, ``FIGURE band_cycles``
+                       280 cycles at P = 8 against 256                   free read slots; one fill a band
+R2           serious   odd P gave every lane four-way template and       P is 6, 8, 10 or 12, checked at elaboration  elaboration check in ``rmt_top``; first
+                       offset selects                                                                                 synthesis at the chosen P
+R3           serious   zeros beyond column 1,279 beside asphalt scored   a pair touching a pixel outside the active   bench ``edges``
+                       as an edge and won the peak                       width is invalid; no valid pair, rejected
+R4           serious   at P = 12 two measurements waited while an        four-entry measurement queue tagged with     bench ``queue``
+                       update ran, and one was lost                      band and marking; the correlator waits
+                                                                         when it is full
+R5           serious   a bottom band that never completes gave no        the timer also starts at the frame's end,    bench ``short``
+                       record                                            flagged as a short frame
+R6           serious   the ECO offset moved the capture but not band     band completion and the timer start come     ECO bench runs with both offset signs
+                       completion or the timer start                     from the band's own last write enable        (ECO revision)
+R7           serious   the ECO's new flops had no clock leaf with room   APB configuration registers gated; the two   clock-tree target report (first full pass)
+                                                                         leaves keep six free sinks
+R8           serious   half a configuration across a start of frame      update bit; the transfer takes registers     bench ``config``
+                       loaded a torn set                                 only when it is set
+R9           serious   ``set_max_delay -datapath_only`` stops OpenSTA    ``-ignore_clock_latency`` with               ``signoff run --early`` in CI
+                                                                         ``set_false_path -hold``
+R10          serious   52% over core less macros hid a 66% east          utilization over core less macros and halos  floorplan target check in CI; placement
+                       region                                                                                         density map
+R11          minor     a debug read met correlator data in a channel     the debug read waits for a cycle with no     bench ``debug``
+                       register                                          correlator read on its channel
+R12          minor     a debug read cannot finish in one wait state      PREADY low until the acknowledge, bound of   bench ``debug`` measures the longest wait
+                                                                         16 pclk cycles
+R13          minor     chains of 500 and 770 flops were called equal     the specification states the real lengths    scan chain report of the placed design
+R14          minor     a missing ``pix_tlast`` shifted the lower bands   every stream fault of the frame is flagged   bench ``faults``
+                       with only a sticky bit to show it                 in its record
+S1           serious   with the update bit clear the request stayed      every request is answered with the bit as    bench ``config``
+                       pending, and a later update loaded mid-frame      sampled on arrival
+S2           serious   ``R_5 + 1 = H - 1``: the row count reached H      the frame-end event passes the write-enable  bench ``limits``
+                       before band 5's last write, a good frame was      pipeline; band completion wins a tie
+                       called short
+S3           serious   speed B was loaded with yaw rate A because the    any configuration write clears a pending     bench ``config``
+                       old update bit was still set                      update
+S4           serious   after a truncated frame, its record reported the  a start of frame discards correlation and    bench ``short``
+                       next frame's prediction and leftover              the queue, lets a running update finish and
+                       measurements reached the new state                captures the record before the time update
+S5           serious   a core reset alone left the shadows at their      the APB side sets the update bit again on    bench ``core_reset``
+                       reset values, so tracking never restarted         a core reset unless registers were written
+                                                                         since the last update request
+S6           serious   an APB reset changed the registers while the      the core's load is blocked through the       bench ``apb_reset``; unit bench of the
+                       core was loading them                             synchronized reset first; the registers      crossing
+                                                                         clear only after the longest load delay
+============ ========= ================================================= ============================================ ==============================================
