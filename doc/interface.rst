@@ -51,44 +51,44 @@ Each tracked frame sends one record of eight beats, ``rec_tlast`` on beat 7. The
 640 core cycles after the bottom band's last pixel is accepted. Signed fields are two's complement and 24-bit
 state values are sign-extended to 32 bits.
 
-===== ========= =============================================================================
-beat  bits      field
-===== ========= =============================================================================
-0     63:48     ``16'h524D``
-0     47:32     frame number (start-of-frame count since core reset, wrapping)
-0     31:21     zero
-0     20:16     accepted markings in the frame (0 to 24)
-0     15:8      records dropped since the last record sent (saturates at 255)
-0     7:0       flags, below
-1     63:32     ``y0``
-1     31:0      ``psi``
-2     63:32     ``c0``
-2     31:0      ``c1``
-3     63:32     covariance ``P00``
-3     31:0      covariance ``P11``
-4     63:32     covariance ``P22``
-4     31:0      covariance ``P33``
-5     63:48     zero
-5     47:24     marking had a valid position, bit ``4b + k``
-5     23:0      marking accepted, bit ``4b + k``
+===== ========== =============================================================================
+beat  bits       field
+===== ========== =============================================================================
+0     63:48      ``16'h524D``
+0     47:32      frame number (start-of-frame count since core reset, wrapping)
+0     31:21      zero
+0     20:16      accepted markings in the frame (0 to 24)
+0     15:8       records dropped since the last record sent (saturates at 255)
+0     7:0        flags, below
+1     63:32      ``y0``
+1     31:0       ``psi``
+2     63:32      ``c0``
+2     31:0       ``c1``
+3     63:32      covariance ``P00``
+3     31:0       covariance ``P11``
+4     63:32      covariance ``P22``
+4     31:0       covariance ``P33``
+5     63:48      zero
+5     47:24      marking had a valid position, bit ``4b + k``
+5     23:0       marking accepted, bit ``4b + k``
 6     16k+15:16k band 5, marking ``k``: measured column ``z`` (signed), zero without a valid position
 7     16k+15:16k band 5, marking ``k``: best score ``S(p*)`` (signed), ``16'h8000`` without a valid position
-===== ========= =============================================================================
+===== ========== =============================================================================
 
 Flags:
 
-==== ================= =================================================================
-bit  name              set when
-==== ================= =================================================================
-0    ``short_frame``   the frame ended before band 5 completed
-1    ``overrun``       the work had not finished when the record was captured at the timer's end
-2    ``no_update``     the configuration transfer at this frame's start carried no update
-3    ``sof_in_line``   a start of frame arrived inside a row since the last record's capture
-4    ``line_length``   a row had the wrong length since the last record's capture
+==== ================== =================================================================
+bit  name               set when
+==== ================== =================================================================
+0    ``short_frame``    the frame ended before band 5 completed
+1    ``overrun``        the work had not finished when the record was captured at the timer's end
+2    ``no_update``      the configuration transfer at this frame's start carried no update
+3    ``sof_in_line``    a start of frame arrived inside a row since the last record's capture
+4    ``line_length``    a row had the wrong length since the last record's capture
 5    ``read_collision`` a correlator read met a capture write since the last record's capture
-6    ``restart``       tracking (re)started at this frame: state and covariance were initialised
+6    ``restart``        tracking (re)started at this frame: state and covariance were initialised
 7    zero
-==== ================= =================================================================
+==== ================== =================================================================
 
 If ``rec_tready`` holds a record back until the next record is due, the new record is dropped and counted.
 In a core reset ``rec_tvalid`` is low and the record in flight is lost.

@@ -1,0 +1,134 @@
+// Pixel stream slave that packs four pixels to a line-buffer word.
+module pix_ingest (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  pix_tdata,
+  input  logic        pix_tvalid,
+  input  logic        pix_tuser,
+  input  logic        pix_tlast,
+  output logic        pix_tready,
+  input  logic [11:0] cfg_width,
+  input  logic [11:0] cfg_height,
+  output logic        wr_valid,
+  output logic [11:0] wr_row,
+  output logic [8:0]  wr_addr,
+  output logic [31:0] wr_data,
+  output logic        wr_last,
+  output logic        wr_fend,
+  output logic        sof_evt,
+  output logic        flt_sof_in_line,
+  output logic        flt_line_len
+);
+
+  // Row value before the first start of frame; such rows are never written.
+  localparam logic [11:0] NO_ROW = 12'hFFF;
+
+  // INPUT STAGE
+  logic       beat;
+  logic       in_valid;
+  logic       in_user;
+  logic       in_last;
+  logic [7:0] in_data;
+
+  assign beat = pix_tvalid & pix_tready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pix_tready <= 1'b0;
+      in_valid   <= 1'b0;
+      in_user    <= 1'b0;
+      in_last    <= 1'b0;
+    end else begin
+      pix_tready <= 1'b1;
+      in_valid   <= beat;
+      in_user    <= beat & pix_tuser;
+      in_last    <= beat & pix_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= pix_tdata;
+  end
+
+  assign sof_evt = in_user;
+
+  // POSITION OF THE BEAT
+  logic [11:0] column;
+  logic [11:0] row;
+  logic [11:0] col_cur;
+  logic [11:0] row_cur;
+  logic [11:0] col_next;
+  logic [11:0] row_next;
+  logic [11:0] last_col;
+  logic        in_frame;
+  logic        at_last_col;
+
+  assign col_cur     = in_user ? 12'd0 : column;
+  assign row_cur     = in_user ? 12'd0 : row;
+  assign col_next    = (col_cur == 12'hFFF) ? col_cur : col_cur + 12'd1;
+  assign row_next    = (row_cur == NO_ROW) ? row_cur : row_cur + 12'd1;
+  assign last_col    = cfg_width - 12'd1;
+  assign in_frame    = (row_cur != NO_ROW);
+  assign at_last_col = (col_cur == last_col);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column <= 12'd0;
+      row    <= NO_ROW;
+    end else if (in_valid) begin
+      column <= in_last ? 12'd0 : col_next;
+      row    <= in_last ? row_next : row_cur;
+    end
+  end
+
+  // PACKING
+  logic [23:0] pack;
+  logic        word_done;
+  logic        word_write;
+
+  always_ff @(posedge clk) begin
+    if (in_valid && col_cur[1:0] == 2'd0) begin
+      pack[7:0] <= in_data;
+    end
+    if (in_valid && col_cur[1:0] == 2'd1) begin
+      pack[15:8] <= in_data;
+    end
+    if (in_valid && col_cur[1:0] == 2'd2) begin
+      pack[23:16] <= in_data;
+    end
+  end
+
+  assign word_done  = in_valid & (col_cur[1:0] == 2'd3);
+  assign word_write = word_done & (col_cur[11:2] < cfg_width[11:2]) & (row_cur < cfg_height);
+
+  // WRITE BUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+      wr_last  <= 1'b0;
+      wr_fend  <= 1'b0;
+    end else begin
+      wr_valid <= word_write;
+      wr_last  <= word_write & (col_cur[11:2] == last_col[11:2]);
+      wr_fend  <= in_valid & in_last & ({1'b0, row_cur} + 13'd1 == {1'b0, cfg_height});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_row  <= row_cur;
+    wr_addr <= col_cur[10:2];
+    wr_data <= {in_data, pack};
+  end
+
+  // STREAM FAULTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flt_sof_in_line <= 1'b0;
+      flt_line_len    <= 1'b0;
+    end else begin
+      flt_sof_in_line <= in_user & (column != 12'd0) & (row != NO_ROW);
+      flt_line_len    <= in_valid & in_frame & (in_last ^ at_last_col);
+    end
+  end
+
+endmodule
