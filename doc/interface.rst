@@ -130,6 +130,11 @@ address name           type  fields
 
 The configuration registers are ``CTRL`` (bit 0), ``IMG_SIZE``, ``BAND_ROW0`` to ``MARGIN_MIN``. Every one resets to zero.
 
+* Writes to ``ID``, ``LAST`` and ``DBG_DATA`` complete without error and change nothing.
+* A ``DBG_DATA`` read with a macro number of 12 to 15 ends with ``apb_pslverr`` and reaches no SRAM.
+* ``STATUS`` and ``LAST`` clear on a core reset. An event that arrives in the cycle of a ``STATUS`` clear is kept.
+* A ``CTRL`` write with ``apb_pstrb[0]`` low changes nothing in ``CTRL`` but still cancels a pending update.
+
 Configuration update
 --------------------
 
@@ -165,7 +170,8 @@ event                        result
                              ``apb_pslverr``. The APB side sets ``update`` again unless software has
                              written a configuration register since its last update request, so the
                              first start of frame after release reloads the last configuration and
-                             tracking restarts there.
+                             tracking restarts there. The APB side treats the core as in reset until
+                             about 10 core cycles and 3 ``pclk`` cycles after ``rst_n`` rises.
 ``presetn`` alone            registers return to zero, ``enable`` included; the core keeps the
                              configuration it last loaded until a transfer completes. The configuration
                              registers are cleared only after the core has been told to take no load, so
