@@ -1,0 +1,209 @@
+Bleak-RMT verification
+======================
+
+The top-level testbench ``rmt_tb`` (``tb/rmt_tb.sv``) drives ``rmt_top`` at its ports alone and compares every
+record with the reference model, bit for bit. It was written from the interface and the specification, without
+the RTL. Each run plays one case file from ``tests/cases/``, which the model writes. The bench holds no
+knowledge of the road, the filter or the correlator, so a change of the model or of a case needs no change of
+the bench.
+
+Testbench
+---------
+
+The bench instantiates ``rmt_top`` as ``dut`` with its default parameters. ``clk`` runs at the period given by
+``+period_ns`` (8.417 ns when absent) and ``pclk`` at 20 ns, with a phase offset so that the two never share
+an edge. Inputs are driven just after clock edges and outputs are sampled on them.
+
+=================== ================================================================================
+part                what it does
+=================== ================================================================================
+command sequencer   reads the case file and runs its commands in order: APB accesses, frames, waits
+                    on a pixel count or a number of cycles, resets, sink settings, a poll
+pixel source        AXI4-Stream master; streams queued frames back to back, row by row, with the
+                    blanking that the case gives after each row; ``pix_tuser`` and ``pix_tlast`` come
+                    from the case, so stream faults are ordinary rows
+APB master          APB4 with byte strobes; checks ``apb_pslverr``, the read data under a mask, and
+                    one wait state for register accesses; measures the wait of debug window reads
+record sink         AXI4-Stream slave; always ready, randomly ready, or held for a set number of
+                    cycles; checks ``rec_tlast`` and that a held beat does not change
+record check        compares each record with the expected one under its mask, and times the first
+                    ``rec_tvalid`` against the accepting edge of the beat that started the timer
+reset drivers       assert ``rst_n`` or ``presetn`` in the middle of a clock cycle and release them on
+                    an edge, together with the first access of the waiting master
+watchdog            ends the run with ``BENCH FAIL`` after the time that the case allows
+=================== ================================================================================
+
+A reset of the core domain ends the frame in flight at the pixel source, and the next queued frame waits
+with its first beat valid, so it is accepted in the first cycle in which ``pix_tready`` is high again. An APB
+access that a reset cuts short is counted and not judged, and is allowed only where the case says so.
+
+A case may give more than one expected outcome where the specification allows two, for example an APB reset
+that meets a configuration transfer. A record then passes if it matches any outcome that every earlier
+record matched.
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints its figures:
+
+===================== ===========================================================================
+figure                meaning
+===================== ===========================================================================
+``record_latency``    cycles from the edge that accepts the timer's pixel to the first edge with
+                      ``rec_tvalid`` high; every record must give 640
+``pixel_stalls``      cycles with ``pix_tvalid`` high and ``pix_tready`` low while the core domain is
+                      out of reset; must be 0. The first 8 cycles after ``rst_n`` rises are not
+                      counted, because ``pix_tready`` follows the reset synchronizer
+``band_cycles``       cycles from the last pixel of band 5 to the first ``LAST`` read that shows the
+                      frame's record, in a frame that accepts no marking (workload only)
+``debug_wait_max``    longest debug window read, in ``pclk`` wait states; must be 16 or fewer
+``cycles``            core cycles from reset release to the end of the run
+===================== ===========================================================================
+
+Band cycles cannot be seen at the ports directly. The record itself always leaves at 640, so the bench
+measures when the record was captured instead. In the last workload frame ``SCORE_MIN`` rejects every
+marking, so the capture follows the correlation of band 5 with no update after it. ``LAST`` changes at the
+capture, and the bench reads it back to back. The figure is therefore an upper bound on the band's cost: it
+includes the band completion pipeline, the read latency, peak select, the status crossing (two to three
+``pclk`` cycles) and the poll interval (three ``pclk`` cycles). The bench requires it to lie between
+``4 ceil(512/P)`` and 80 cycles more, with ``P`` at its default of 8.
+
+Model
+-----
+
+``model/rmt/top.py`` is the model of the block at its ports. It takes APB writes and reads, resets and the
+accepted pixel beats, and produces the records. It keeps the APB registers with the update bit rules, the
+core's shadows, the frame number, the row and column counters with their fault rules, and the contents of the
+twelve line buffers. Each band is correlated with ``model/rmt/corr.py`` as soon as it completes, and each
+accepted marking is passed to ``model/rmt/filter.py`` at once, in band and marking order. The model has no
+notion of cycles, so a case must leave the block time to finish each band's work before the next start of
+frame, as the legal configuration does.
+
+The model marks as open what the specification leaves open, and the bench ignores those bits:
+
+* the ``overrun`` flag in every record;
+* the state and covariance (beats 1 to 4) of a frame outside the legal configuration, and every result
+  (beats 5 to 7 and the accepted count) of later frames until tracking restarts, because their projection
+  depends on that state;
+* results that depend on line buffer words never written since power-up.
+
+A frame number is the count of starts of frame since the core reset, so the first frame is number 1.
+
+Cases
+-----
+
+``model/gen_cases.py`` writes every case file. A road is a true clothoid state that moves with the speed and
+yaw rate from frame to frame (``model/rmt/road.py``). Each frame is drawn by a flat-road pinhole camera over
+textured asphalt with noise, and the markings are drawn 2 to 3.6 pixels wide, which the edge templates see.
+The usual raster is 256 by 64 pixels with 64 cycles of horizontal blanking (320 cycles a line), the horizon
+at row 14 and the bands on rows 40 to 56. A row that no band captures is replaced by one filler row in the
+file, because its pixels never reach a result.
+
+A case file is a list of 32-bit words for ``$readmemh``: a header, the commands, a table of pixel rows and the
+expected records with their masks, the index of the beat that starts each record's timer, and one list of
+records for each allowed outcome. The first line of every file names its generator. To regenerate all cases:
+
+::
+
+    python3 model/gen_cases.py
+
+Runs
+----
+
+============== ================================================================================ ======
+run            what it covers                                                                   review
+============== ================================================================================ ======
+workload       eight frames back to back, per-frame speed and yaw rate, random record back-     R1
+               pressure, debug reads of both channels under load, ``LAST`` and ``STATUS``,
+               band cycles in the last frame
+core_reset     core reset in mid-frame during APB traffic; ``STATUS``, ``LAST`` and
+               ``DBG_DATA`` end with an error meanwhile and read zero after it; the next
+               start of frame is taken in the first cycle after; the configuration reloads
+               and tracking restarts
+apb_reset      APB reset in mid-frame with an access cut short, an access in the first cycle
+               after it, the pending update lost; two more APB resets 4 and 5 ``pclk``
+               cycles after a start of frame, as the transfer is answered, where both
+               outcomes are allowed
+limits         ``R_0 = 2`` at the horizon minimum, bands two rows apart, band 5 on the last
+               active rows with 700 cycles to the next frame (an ordinary frame at 640),
+               320-cycle lines without blanking, widths 16 and 2,048
+outside        ``R_0 = 1``, bands one row apart, 316-cycle lines: records are sent at 640 with
+               the state open; a frame with tracking off; a clean restart
+short          a start of frame before band 4 completes; band 5 on the last row and the row     R5
+               after it; short frame flag and ``STATUS`` clear
+markings       four accepted markings in band 5 on a 320-pixel raster; outer markings           R3, R4
+               predicted across both image edges with a score bar that a false edge passes
+config         half the band rows written across a start of frame: the old set stays, checked   R8
+               in the line buffers through the debug window
+debug          debug reads of the channel that the correlator is reading, after every band;     R11,
+               the longest wait                                                                 R12
+faults         an extra and a missing ``pix_tlast`` (rows counted one off), a start of frame    R14
+               inside a row; flags, ``STATUS`` and its clear
+backpressure   a record held until the next is due: dropped, counted in the next record and in
+               ``LAST`` and ``STATUS``
+update         register map, strobes and errors; writes to read-only registers; a debug read
+               of macro 15; new values without the update bit; an update request withdrawn
+               by a later write and by a ``CTRL`` write without byte 0; tracking off still
+               captures; restart
+============== ================================================================================ ======
+
+Results
+-------
+
+All twelve runs pass on the RTL as it stands, in Verilator 5.046 (``--binary --timing``, the kit's SRAM model
+with ``FUNCTIONAL``) and in the project's simulator. Times are the wall time of each run after one build.
+
+============== ======== ========= ========= ======= ============================================
+run            result   Verilator simulator records figures
+============== ======== ========= ========= ======= ============================================
+workload       pass     2.4 s     1.1 s     8       ``record_latency`` 640, ``pixel_stalls`` 0,
+                                                    ``band_cycles`` 294, ``debug_wait_max`` 12,
+                                                    ``cycles`` 167,223
+core_reset     pass     1.3 s     0.7 s     4       ``record_latency`` 640
+apb_reset      pass     1.8 s     0.8 s     6       fourth frame refused, fifth taken; one
+                                                    access cut by a reset
+limits         pass     1.8 s     0.6 s     6       ``record_latency`` 640
+outside        pass     1.3 s     0.7 s     5       ``record_latency`` 640
+short          pass     1.5 s     0.7 s     5       ``record_latency`` 640
+markings       pass     1.6 s     0.7 s     5       ``record_latency`` 640
+config         pass     1.2 s     0.6 s     4       24 debug reads, ``debug_wait_max`` 7
+debug          pass     1.0 s     0.6 s     3       108 debug reads, ``debug_wait_max`` 11
+faults         pass     1.8 s     0.5 s     6       ``record_latency`` 640
+backpressure   pass     1.7 s     0.8 s     5       one record dropped and counted
+update         pass     1.3 s     0.6 s     6       ``record_latency`` 640
+============== ======== ========= ========= ======= ============================================
+
+The twelve runs take about 19 s of simulation together, against the 40 s allowed. With all twelve listed,
+the coverage check of sign-off gives 98.2% of the RTL's lines and 96.9% of its branches.
+
+Every check of the bench was seen to fail once. A wrapper around ``rmt_top``, used only for this and not kept,
+broke one behaviour at the ports at a time, and one case file was given a wrong expected bit:
+
+======================================= ============================================== ==========
+change                                  message                                        run
+======================================= ============================================== ==========
+one expected record bit flipped         record 0 differs from the model                debug
+one record bit flipped at the port      record 0 differs from the model                debug
+record delayed by a cycle               first rec_tvalid 641 cycles after ...          debug
+``rec_tlast`` on beat 3                 rec_tlast 1 on beat 3                          debug
+held record beat changed                record beat changed while held back            backpressure
+``pix_tready`` low for one cycle        pix_tready low for 1 cycles of valid pixels    debug
+``pix_tready`` low for good             watchdog expired                               debug
+``pix_tready`` high in a core reset     pix_tready or rec_tvalid high during a core    core_reset
+                                        reset
+``apb_pready`` high in an APB reset     apb_pready high during an APB reset            apb_reset
+debug reads held 18 more cycles         a debug read waited 31 pclk cycles             debug
+two more wait states                    took 3 wait states, expected 1                 update
+error response dropped                  pslverr 0, expected 1                          update,
+                                                                                       core_reset
+read data bit flipped                   read of 0x030 gave ...                         update
+``LAST`` shown 60 reads late            band work took 580 cycles, outside 256 to 336  workload
+======================================= ============================================== ==========
+
+The record count and an access cut by a reset that the case did not allow for were seen to fail while the
+cases were being written.
+
+Open items
+----------
+
+* The run list in ``design.json`` holds the workload alone. The twelve runs above belong there.
+* Gate-level runs have not been made.
+* Collisions between correlator reads and capture writes are not modelled, because they happen only outside
+  the legal configuration. No case produces one.

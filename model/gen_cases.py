@@ -1,0 +1,731 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files in tests/cases/ from synthetic roads and the model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from rmt import top  # noqa: E402
+from rmt.road import Camera, Road, render  # noqa: E402
+
+# COMMAND CODES (tb/rmt_tb.sv)
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_FRAME = 0x03
+OP_WAIT_IDLE = 0x04
+OP_WAIT_BEAT = 0x05
+OP_WAIT_CLK = 0x06
+OP_WAIT_PCLK = 0x07
+OP_CORE_RESET = 0x08
+OP_APB_RESET = 0x09
+OP_SINK_HOLD = 0x0A
+OP_SINK_RAND = 0x0B
+OP_POLL = 0x0C
+OP_WAIT_RESET = 0x0D
+
+F_SLVERR = 1 << 0
+F_SLVERR_ANY = 1 << 1
+F_ONE_WAIT = 1 << 2
+F_DEBUG = 1 << 3
+F_ABORT_OK = 1 << 4
+
+MAGIC = 0x524D4342
+HEADER_WORDS = 16
+RECORD_WORDS = 34
+CLOCK_NS = 8.417
+
+# binary points of the numeric registers (specification, Filter arithmetic)
+FRACTION = {
+    'focal': 8, 'u0': 8, 'v0': 8, 'cam_height': 20, 'lane_width': 16, 'frame_dt': 23,
+    'speed': 16, 'yaw_rate': 20, 'q_y0': 24, 'q_psi': 30, 'q_c0': 42, 'q_c1': 56, 'meas_r': 6,
+    'p0_y0': 24, 'p0_psi': 30, 'p0_c0': 42, 'p0_c1': 56,
+}
+
+
+def fixed(name, value):
+    raw = int(round(value * (1 << FRACTION[name])))
+    assert -(1 << 23) <= raw < (1 << 23), (name, value)
+    return raw & 0xFFFFFF
+
+
+class Case:
+    def __init__(self, name, seed, camera=None, road=None):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.seed = seed
+        self.commands = []
+        self.models = [top.Tracker()]
+        self.store = []
+        self.store_index = {}
+        self.frames = 0
+        self.cycles = 0
+        self.apb_ns = 0
+        self.camera = camera or Camera(width=256, height=64, focal=200.0, u0=128.0, v0=14.0)
+        self.road = road or Road(y0=0.25, psi=0.01, c0=2e-4, c1=0.0)
+        self.speed = 20.0
+        self.yaw_rate = 0.02
+        self.dt = 1.0 / 60
+        self.rows = [40, 43, 46, 49, 52, 55]
+        self.notes = []
+
+    # APB
+    def write(self, address, data, strb=0xF, flags=0):
+        for model in self.models:
+            slverr = model.apb_write(address, data, strb)
+        if slverr:
+            flags |= F_SLVERR
+        self.commands += [OP_WRITE << 24 | flags << 16 | strb << 12 | address, data & 0xFFFFFFFF]
+        self.apb_ns += 80
+
+    def read(self, address, flags=0, mask=0xFFFFFFFF, expect=None, one_wait=True):
+        values = [model.apb_read(address) for model in self.models]
+        data, slverr, known = values[0]
+        for other, other_err, other_known in values[1:]:
+            mask &= ~(other ^ data)
+            known = known and other_known
+            if other_err != slverr:
+                flags |= F_SLVERR_ANY
+        if expect is not None:
+            data = expect
+        elif not known:
+            mask = 0
+        if slverr:
+            flags |= F_SLVERR
+        if address != top.DBG_DATA and not flags & F_SLVERR_ANY and one_wait:
+            flags |= F_ONE_WAIT
+        if address == top.DBG_DATA:
+            flags |= F_DEBUG
+        self.commands += [OP_READ << 24 | flags << 16 | address, data & 0xFFFFFFFF, mask & 0xFFFFFFFF]
+        self.apb_ns += 80 if address != top.DBG_DATA else 400
+
+    def configure(self, enable=1, update=True, **values):
+        width = values.get('width', self.camera.width)
+        height = values.get('height', self.camera.height)
+        rows = values.get('rows', self.rows)
+        self.write(top.IMG_SIZE, height << 16 | width)
+        for band in range(6):
+            self.write(0x014 + 4 * band, rows[band])
+        numbers = {
+            'focal': self.camera.focal, 'u0': self.camera.u0, 'v0': self.camera.v0,
+            'cam_height': self.camera.cam_height, 'lane_width': self.road.lane_width,
+            'frame_dt': self.dt, 'speed': self.speed, 'yaw_rate': self.yaw_rate,
+            'q_y0': 1e-3, 'q_psi': 1e-5, 'q_c0': 1e-9, 'q_c1': 1e-13, 'meas_r': 2.25,
+            'p0_y0': 0.09, 'p0_psi': 4e-4, 'p0_c0': 2.5e-7, 'p0_c1': 2.5e-11,
+        }
+        for address, name in top.NUMERIC:
+            self.write(address, fixed(name, values.get(name, numbers[name])))
+        self.write(0x074, values.get('score_min', 150) & 0x1FFF)
+        self.write(0x078, values.get('margin_min', 60))
+        self.write(top.CTRL, enable | (2 if update else 0))
+
+    def motion(self, speed=None, yaw_rate=None, update=True):
+        """Per-frame speed and yaw rate, then the update request."""
+        if speed is not None:
+            self.speed = speed
+        if yaw_rate is not None:
+            self.yaw_rate = yaw_rate
+        self.write(0x048, fixed('speed', self.speed))
+        self.write(0x04C, fixed('yaw_rate', self.yaw_rate))
+        if update:
+            self.write(top.CTRL, 0x3)
+
+    # PIXEL STREAM
+    def image(self):
+        rows = render(self.camera, self.road, self.rng.randrange(1 << 30))
+        self.road.advance(self.speed, self.yaw_rate, self.dt)
+        return rows
+
+    def stream(self, image, hblank=64, vblank=200, width=None):
+        """Plain raster: one stream row per image row."""
+        width = width or self.camera.width
+        plan = []
+        for v, line in enumerate(image):
+            plan.append([line, 0, width, v == 0, True, hblank])
+        plan[-1][5] = vblank
+        return plan
+
+    def frame(self, plan, transfer=None, legal=True, model_rows=None, settle=True):
+        """Queues a frame; returns the global index of its first beat.
+
+        model_rows cuts the frame short for the model where a core reset ends it in the bench.
+        """
+        first = self.models[0].beat
+        self.frames += 1
+        tags = []
+        for index, (line, offset, beats, user, last, blank) in enumerate(plan):
+            tag = (self.frames, index)
+            tags.append(tag)
+            if model_rows is not None and index >= model_rows:
+                continue
+            rows = [(line[offset:offset + beats], user, last, tag)]
+            for number, model in enumerate(self.models):
+                force = transfer[number] if isinstance(transfer, (list, tuple)) else transfer
+                if user and not model.pending_sof:
+                    model.pending_sof = {'transfer': force, 'legal': legal}
+                model.run_frame_rows(rows)
+            self.cycles += beats + blank
+        self.commands.append(('frame', plan, tags))
+
+        # later writes must not meet this frame's configuration transfer
+        if settle:
+            self.wait_beat(first + min(300, sum(row[2] for row in plan)))
+        return first
+
+    def beat(self):
+        return self.models[0].beat
+
+    def wait_beat(self, index):
+        self.commands += [OP_WAIT_BEAT << 24, index]
+
+    def wait_clk(self, cycles):
+        self.commands.append(OP_WAIT_CLK << 24 | cycles)
+
+    def wait_pclk(self, cycles):
+        self.commands.append(OP_WAIT_PCLK << 24 | cycles)
+        self.apb_ns += 20 * cycles
+
+    def core_reset(self, delay, length):
+        self.commands += [OP_CORE_RESET << 24 | length, delay]
+
+    def apb_reset(self, delay, length):
+        self.commands += [OP_APB_RESET << 24 | length, delay]
+
+    def wait_reset(self):
+        self.commands.append(OP_WAIT_RESET << 24)
+
+    def sink_hold(self, cycles):
+        self.commands.append(OP_SINK_HOLD << 24 | cycles)
+
+    def sink_random(self, percent):
+        self.commands.append(OP_SINK_RAND << 24 | percent)
+
+    def poll(self, address, value, mask, start_beat):
+        self.commands += [OP_POLL << 24 | address, value, mask, start_beat]
+
+    def fork(self):
+        self.models += [model.fork() for model in self.models]
+
+    # OUTPUT
+    def emit(self, directory):
+        used = set()
+        for model in self.models:
+            used |= model.used
+        filler = render(Camera(width=self.camera.width, height=1, v0=-1000.0), Road(), 7)[0]
+        words = []
+        for item in self.commands:
+            if isinstance(item, tuple):
+                _, plan, tags = item
+                words.append(OP_FRAME << 24 | len(plan))
+                for (line, offset, beats, user, last, blank), tag in zip(plan, tags):
+                    store = self.row_index(line if tag in used else filler)
+                    words.append(store << 16 | beats << 4 | (2 if last else 0) | (1 if user else 0))
+                    words.append(offset << 16 | blank)
+            else:
+                words.append(item)
+        words.append(OP_WAIT_IDLE << 24)
+        words.append(OP_END << 24)
+
+        # row table first, then each row's words
+        rows = []
+        table = []
+        for line in self.store:
+            table.append(len(rows))
+            padded = bytes(line) + bytes(-len(line) % 4)
+            rows += [int.from_bytes(padded[4 * i:4 * i + 4], 'little') for i in range(len(padded) // 4)]
+
+        chains = [model.records for model in self.models]
+        count = len(chains[0])
+        assert all(len(chain) == count for chain in chains), [len(c) for c in chains]
+        records = []
+        for chain in chains:
+            for record in chain:
+                for beat in record.beats + record.masks:
+                    records += [beat >> 32 & 0xFFFFFFFF, beat & 0xFFFFFFFF]
+                records += [record.start_beat, 1 if record.check_latency else 0]
+
+        cmd_base = HEADER_WORDS
+        row_base = cmd_base + len(words)
+        rows = [row_base + len(table) + offset for offset in table] + rows
+        rec_base = row_base + len(rows)
+        total_ns = (self.cycles + 4000) * CLOCK_NS + self.apb_ns
+        header = [MAGIC, cmd_base, row_base, rec_base, len(chains), count, 0,
+                  int(total_ns * 3 / 1000) + 200, 6000] + [0] * (HEADER_WORDS - 9)
+        body = header + words + rows + records
+        assert len(body) < (1 << 19)
+        path = os.path.join(directory, self.name + '.hex')
+        with open(path, 'w') as out:
+            out.write('// Generated by model/gen_cases.py (case %s, seed %d); do not edit.\n'
+                      % (self.name, self.seed))
+            for note in self.notes:
+                out.write('// %s\n' % note)
+            sections = {cmd_base: 'commands', row_base: 'pixel rows', rec_base: 'expected records'}
+            for index, word in enumerate(body):
+                if index in sections:
+                    out.write('// %s\n' % sections[index])
+                out.write('%08x\n' % (word & 0xFFFFFFFF))
+        return count, len(body)
+
+    def row_index(self, line):
+        key = bytes(line)
+        if key not in self.store_index:
+            self.store_index[key] = len(self.store)
+            self.store.append(key)
+        return self.store_index[key]
+
+
+# HELPERS
+
+def band_end(first, case, band, rows=None):
+    """Global index of the last pixel of band b in a plain raster starting at first."""
+    rows = rows or case.rows
+    return first + (rows[band] + 2) * case.camera.width - 1
+
+
+def row_start(first, case, row):
+    return first + row * case.camera.width
+
+
+def describe(case):
+    out = []
+    for number, model in enumerate(case.models):
+        for record in model.records:
+            flags = record.beats[0] & 0xFF
+            accepted = record.beats[0] >> 16 & 0x1F
+            valid = record.beats[5] >> 24 & 0xFFFFFF
+            out.append('outcome %d: %s, flags %02x, valid %06x, accepted %d' % (number, record.note, flags, valid,
+                                                                              accepted))
+    return out
+
+
+# CASES
+
+def start(case, **values):
+    case.write(0x000, 0, flags=0)
+    case.read(0x000)
+    case.configure(**values)
+
+
+def case_workload():
+    case = Case('workload', 1)
+    start(case)
+    case.sink_random(25)
+    for index in range(7):
+        first = case.frame(case.stream(case.image()))
+
+        # debug window under load, both channels while their bands are correlated
+        if index in (2, 4):
+            for band in (0, 5):
+                case.wait_beat(band_end(first, case, band) + 1)
+                for word in (3, 40):
+                    for macro in (2 * band, 2 * band + 1):
+                        case.write(top.DBG_ADDR, macro << 16 | word)
+                        case.read(top.DBG_DATA)
+        if index == 3:
+            case.wait_beat(band_end(first, case, 5) + 1)
+            case.wait_clk(760)
+            case.read(top.LAST)
+            case.read(top.STATUS)
+        case.motion(speed=20.0 + index, yaw_rate=0.02 - 0.005 * index)
+
+    # last frame rejects every marking, so its capture follows band 5 alone
+    case.write(0x074, 0x0FFF)
+    case.write(top.CTRL, 0x3)
+    first = case.frame(case.stream(case.image()))
+    case.poll(top.LAST, case.models[0].frame_number, 0xFFFF, band_end(first, case, 5))
+    case.notes.append('band work is timed by polling LAST in the last frame, which accepts nothing')
+    return case
+
+
+def case_core_reset():
+    case = Case('core_reset', 2)
+    start(case)
+    case.frame(case.stream(case.image()))
+    case.motion()
+    image = case.image()
+    plan = case.stream(image)
+    plan[0:1] = [[image[0], 0, 100, True, True, 220], [image[0], 100, 156, False, True, 164]]
+    case.frame(plan)
+    case.motion()
+
+    # reset during row 20's blanking, so the beats before it are exactly known
+    plan = case.stream(case.image())
+    cut = row_start(case.beat(), case, 20)
+    case.frame(plan, model_rows=20)
+    before = case.models[0].apb_read(top.STATUS)[0]
+    for model in case.models:
+        model.core_reset()
+    during = {address: case.models[0].apb_read(address)[0]
+              for address in (0x030, 0x000, top.CTRL, top.STATUS, top.LAST)}
+    after = case.frame(case.stream(case.image()), settle=False)
+    case.wait_beat(cut)
+    case.read(top.STATUS, expect=before)
+    case.core_reset(4, 400)
+    case.write(top.DBG_ADDR, 0x00001)
+    case.read(0x000, flags=F_SLVERR_ANY)
+    case.wait_pclk(40)
+    for address in (top.STATUS, 0x030, top.LAST, 0x000, top.DBG_DATA, top.CTRL, top.STATUS):
+        if address in (top.STATUS, top.LAST, top.DBG_DATA):
+            case.read(address, flags=F_SLVERR, mask=0, expect=0)
+        else:
+            case.read(address, expect=during[address])
+    case.write(top.DBG_ADDR, 0x40002)
+
+    # STATUS and LAST were cleared by the reset
+    case.wait_reset()
+    case.wait_clk(20)
+    case.wait_pclk(5)
+    case.read(top.STATUS, expect=during[top.STATUS])
+    case.read(top.LAST, expect=during[top.LAST])
+    case.wait_beat(band_end(after, case, 5) + 1)
+    case.wait_clk(800)
+    case.read(top.LAST)
+    case.motion()
+    case.frame(case.stream(case.image()))
+    case.notes.append('core reset in row 20 of the third frame; the next start of frame waits on pix_tready')
+    return case
+
+
+def case_apb_reset():
+    case = Case('apb_reset', 3)
+    start(case)
+    first = case.frame(case.stream(case.image()))
+    case.motion(speed=25.0)
+
+    # APB reset in mid-frame with an access in flight; the pending update is lost
+    case.wait_beat(row_start(first, case, 30))
+    case.apb_reset(2, 12)
+    case.write(top.DBG_ADDR, 0x00005, flags=F_ABORT_OK)
+    for model in case.models:
+        model.apb_reset()
+    case.wait_pclk(3)
+    case.read(0x000, one_wait=False)
+    case.read(top.CTRL)
+    case.read(0x030)
+    second = case.frame(case.stream(case.image()))
+    case.wait_beat(row_start(second, case, 10))
+    start(case)
+    third = case.frame(case.stream(case.image()))
+    case.motion(speed=30.0, yaw_rate=-0.01)
+
+    # APB resets as the transfers of the fourth and fifth frames are answered
+    for delay in (4, 5):
+        case.fork()
+        half = len(case.models) // 2
+        first = case.frame(case.stream(case.image()), transfer=['load'] * half + ['none'] * half,
+                           settle=False)
+        case.wait_beat(first + 1)
+        case.apb_reset(delay, 6)
+        case.wait_pclk(delay + 2)
+        case.read(0x000, one_wait=False)
+        for model in case.models:
+            model.apb_reset()
+        case.read(top.CTRL)
+        case.wait_beat(row_start(first, case, 10))
+        start(case, speed=30.0, yaw_rate=-0.01 * delay)
+    case.frame(case.stream(case.image()))
+    case.notes.append('the fourth and fifth frames each have two outcomes: the transfer is taken or refused')
+    return case
+
+
+def case_limits():
+    case = Case('limits', 4)
+
+    # R_0 = 2 and every band two rows apart, two rows at the minimum below the horizon
+    case.camera.v0 = -6.0
+    rows = [2, 4, 6, 8, 10, 12]
+    start(case, rows=rows)
+    case.frame(case.stream(case.image()))
+
+    # bottom band on the last active rows with the shortest blanking before the next frame
+    case.camera.v0 = 18.0
+    rows = [44, 47, 50, 53, 58, 62]
+    case.configure(rows=rows)
+    case.frame(case.stream(case.image(), vblank=699))
+
+    # back-to-back lines at the shortest line time
+    case.camera = Camera(width=320, height=64, focal=200.0, u0=160.0, v0=14.0)
+    case.configure(rows=[40, 43, 46, 49, 52, 55], width=320)
+    case.frame(case.stream(case.image(), hblank=0, vblank=700))
+
+    # the narrowest and the widest raster
+    case.camera = Camera(width=16, height=16, focal=64.0, u0=8.0, v0=-8.0)
+    case.configure(rows=[2, 4, 6, 8, 10, 12], width=16, height=16)
+    case.frame(case.stream(case.image(), hblank=304, vblank=1000))
+    case.camera = Camera(width=2048, height=16, focal=1000.0, u0=1024.0, v0=-8.0)
+    case.configure(rows=[2, 4, 6, 8, 10, 12], width=2048, height=16)
+    case.frame(case.stream(case.image(), hblank=8, vblank=700))
+    case.camera = Camera(width=256, height=64, focal=200.0, u0=128.0, v0=14.0)
+    case.configure(width=256, height=64)
+    case.frame(case.stream(case.image()))
+    return case
+
+
+def case_outside():
+    case = Case('outside', 5)
+    start(case)
+    case.frame(case.stream(case.image()))
+
+    # one limit broken in each frame: R_0, band spacing, line time
+    case.configure(rows=[1, 43, 46, 49, 52, 55])
+    case.frame(case.stream(case.image()), legal=False)
+    case.configure(rows=[40, 43, 44, 49, 52, 55])
+    case.frame(case.stream(case.image()), legal=False)
+    case.configure()
+    case.frame(case.stream(case.image(), hblank=60), legal=False)
+
+    # a frame without tracking, then a clean restart
+    case.configure(enable=0)
+    case.frame(case.stream(case.image()))
+    case.configure()
+    case.frame(case.stream(case.image()))
+    return case
+
+
+def case_short():
+    case = Case('short', 6)
+    start(case)
+    case.frame(case.stream(case.image()))
+
+    # start of frame after 51 rows: bands 0 to 3 complete, band 4 never does
+    plan = case.stream(case.image())[:51]
+    plan[-1][5] = 1400
+    case.frame(plan, legal=False)
+    case.configure(enable=0)
+    case.frame(case.stream(case.image())[:2], legal=False)
+    case.configure()
+    case.frame(case.stream(case.image()))
+
+    # bottom band on the last row and the row after it
+    case.configure(rows=[40, 43, 46, 49, 52, 63])
+    first = case.frame(case.stream(case.image(), vblank=900), legal=False)
+    case.wait_beat(first + 64 * 256)
+    case.wait_clk(800)
+    case.read(top.STATUS)
+    case.write(top.STATUS, 0x2)
+    case.read(top.STATUS)
+    case.configure(enable=0)
+    case.frame(case.stream(case.image())[:2], legal=False)
+    case.configure()
+    case.frame(case.stream(case.image()))
+    return case
+
+
+def case_markings():
+    case = Case('markings', 7)
+
+    # four markings in the bottom band, all of them accepted
+    case.camera = Camera(width=320, height=64, focal=200.0, u0=160.0, v0=14.0)
+    case.road = Road(y0=0.1, psi=0.0, c0=1e-4)
+    rows = [37, 39, 41, 43, 45, 47]
+    start(case, rows=rows, width=320)
+    for _ in range(3):
+        case.frame(case.stream(case.image(), hblank=0, vblank=700))
+
+    # outer markings predicted across the image edges, with a score bar that a false edge would pass
+    case.camera = Camera(width=256, height=64, focal=200.0, u0=128.0, v0=14.0)
+    case.configure(width=256, score_min=-100 & 0x1FFF, margin_min=0)
+    for _ in range(2):
+        case.frame(case.stream(case.image()))
+    for model in case.models:
+        records = model.records
+        assert all(r.beats[5] >> (20 + k) & 1 for r in records[:3] for k in range(4)), 'R4 not reached'
+        edge = [r for r in records[3:] if r.beats[5] >> 47 & 1 and not r.beats[5] >> 23 & 1]
+        assert edge, 'R3 not reached'
+    case.notes.append('frames 1 to 3 accept four markings in band 5; frames 4 and 5 search across both edges')
+    return case
+
+
+def case_config():
+    case = Case('config', 8)
+    case.camera.v0 = 8.0
+    old = [16, 20, 24, 28, 32, 36]
+    new = [40, 43, 46, 49, 52, 55]
+    start(case, rows=old)
+    case.frame(case.stream(case.image()))
+
+    # half of the new rows written, no update: the old set stays
+    for band in range(3):
+        case.write(0x014 + 4 * band, new[band])
+    first = case.frame(case.stream(case.image()))
+    case.wait_beat(band_end(first, case, 5, old) + 1)
+    for macro in range(12):
+        case.write(top.DBG_ADDR, macro << 16 | 20)
+        case.read(top.DBG_DATA)
+    for band in range(3, 6):
+        case.write(0x014 + 4 * band, new[band])
+    case.write(top.CTRL, 0x3)
+    first = case.frame(case.stream(case.image()))
+    case.wait_beat(band_end(first, case, 5, new) + 1)
+    for macro in range(12):
+        case.write(top.DBG_ADDR, macro << 16 | 21)
+        case.read(top.DBG_DATA)
+    case.frame(case.stream(case.image()))
+    return case
+
+
+def case_debug():
+    case = Case('debug', 9)
+    start(case)
+    for index in range(3):
+        first = case.frame(case.stream(case.image()))
+        for band in range(6):
+            case.wait_beat(band_end(first, case, band) + 1)
+            channel = 0 if band < 3 else 6
+            for step in range(6):
+                macro = channel + (2 * band + step) % 6
+                if macro >= 2 * band + 2:
+                    macro = 2 * band + (step & 1)
+                case.write(top.DBG_ADDR, macro << 16 | (7 * step + 11 * band + index) % 64)
+                case.read(top.DBG_DATA)
+        case.motion()
+    return case
+
+
+def case_faults():
+    case = Case('faults', 10)
+    start(case)
+    case.frame(case.stream(case.image()))
+
+    # extra pix_tlast in row 0: every later row is counted one lower
+    image = case.image()
+    plan = case.stream(image)
+    plan[0:1] = [[image[0], 0, 100, True, True, 220], [image[0], 100, 156, False, True, 164]]
+    case.frame(plan)
+
+    # missing pix_tlast in row 0: rows 0 and 1 merge
+    image = case.image()
+    plan = case.stream(image)
+    plan[0][4] = False
+    case.frame(plan)
+
+    # start of frame inside row 60, after the record was captured
+    plan = case.stream(case.image())[:61]
+    plan[60] = [plan[60][0], 0, 100, False, False, 300]
+    first = case.frame(plan)
+    case.frame(case.stream(case.image()))
+    case.wait_beat(band_end(first + 60 * 256 + 100, case, 5) + 1)
+    case.wait_clk(800)
+    case.read(top.STATUS)
+    case.write(top.STATUS, 0x3F)
+    case.read(top.STATUS)
+    case.frame(case.stream(case.image()))
+    return case
+
+
+def case_backpressure():
+    case = Case('backpressure', 11)
+    start(case)
+    for _ in range(2):
+        case.frame(case.stream(case.image()))
+    frame_cycles = 64 * 320 - 64 + 200
+
+    # hold the third record past the fourth's due time: the fourth is dropped
+    held = case.frame(case.stream(case.image()))
+    for model in case.models:
+        model.held.add(model.sof_total)
+    case.wait_beat(row_start(held, case, 10))
+    due = frame_cycles + (56 - 10) * 320 + 256 + 640
+    case.sink_hold(due + 2000)
+    case.frame(case.stream(case.image()))
+    first = case.frame(case.stream(case.image()))
+    case.wait_beat(band_end(first, case, 5) + 1)
+    case.wait_clk(800)
+    case.read(top.STATUS)
+    case.read(top.LAST)
+    case.frame(case.stream(case.image()))
+    return case
+
+
+def case_update():
+    case = Case('update', 12)
+    case.read(0x000)
+    for address in (0x02C, 0x07C, 0x088, 0x100, 0xFFC):
+        case.read(address)
+        case.write(address, 0xFFFFFFFF)
+    case.write(0x030, 0xFFFFFFFF, strb=0x5)
+    case.read(0x030)
+    case.write(0x074, 0x12345678, strb=0x3)
+    case.read(0x074)
+    case.write(top.IMG_SIZE, 0xFFFFFFFF)
+    case.read(top.IMG_SIZE)
+    case.write(top.DBG_ADDR, 0xFFFFFFFF)
+    case.read(top.DBG_ADDR)
+    case.read(top.DBG_DATA)
+    for address in (0x000, top.LAST, top.DBG_DATA):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address if address != top.DBG_DATA else 0x000)
+    case.configure()
+    case.read(top.CTRL)
+    case.frame(case.stream(case.image()))
+
+    # new speed without the update bit: kept out, flagged no_update
+    case.motion(speed=35.0, update=False)
+    case.read(top.CTRL)
+    case.frame(case.stream(case.image()))
+
+    # update requested, then one more write: the request is withdrawn
+    case.write(top.CTRL, 0x3)
+    case.read(top.CTRL)
+    case.write(0x04C, fixed('yaw_rate', 0.05))
+    case.read(top.CTRL)
+    case.frame(case.stream(case.image()))
+
+    # a CTRL write without byte 0 keeps CTRL and withdraws the request too
+    case.write(top.CTRL, 0x3)
+    case.write(top.CTRL, 0x0, strb=0xE)
+    case.read(top.CTRL)
+    case.frame(case.stream(case.image()))
+    case.write(top.CTRL, 0x3)
+    case.frame(case.stream(case.image()))
+
+    # tracking off still captures lines; on again restarts
+    case.write(top.CTRL, 0x2)
+    first = case.frame(case.stream(case.image()))
+    case.wait_beat(band_end(first, case, 5) + 1)
+    for macro in (0, 5, 11):
+        case.write(top.DBG_ADDR, macro << 16 | 30)
+        case.read(top.DBG_DATA)
+    case.write(top.CTRL, 0x3)
+    case.frame(case.stream(case.image()))
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--out', default=os.path.join(os.path.dirname(__file__), '..', 'tests', 'cases'))
+    parser.add_argument('--only', nargs='*')
+    parser.add_argument('-v', '--verbose', action='store_true')
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name, build in sorted(CASES.items()):
+        if args.only and name not in args.only:
+            continue
+        case = build()
+        count, size = case.emit(args.out)
+        print('%-14s %2d records, %6d words' % (name, count, size))
+        if args.verbose:
+            for line in describe(case):
+                print('    ' + line)
+
+
+CASES = {
+    'workload': case_workload,
+    'core_reset': case_core_reset,
+    'apb_reset': case_apb_reset,
+    'limits': case_limits,
+    'outside': case_outside,
+    'short': case_short,
+    'markings': case_markings,
+    'config': case_config,
+    'debug': case_debug,
+    'faults': case_faults,
+    'backpressure': case_backpressure,
+    'update': case_update,
+}
+
+if __name__ == '__main__':
+    main()
