@@ -13,9 +13,9 @@ R1           serious   a window fill on every marking made a band cost   the nex
                        280 cycles at P = 8 against 256                   free read slots; one fill a band
 R2           serious   odd P gave every lane four-way template and       P is 6, 8, 10 or 12, checked at elaboration  elaboration check in ``rmt_top``; first
                        offset selects                                                                                 synthesis at the chosen P
-R3           serious   zeros beyond column 1,279 beside asphalt scored   a pair touching a pixel outside the active   bench ``edges``
+R3           serious   zeros beyond column 1,279 beside asphalt scored   a pair touching a pixel outside the active   bench ``markings``
                        as an edge and won the peak                       width is invalid; no valid pair, rejected
-R4           serious   at P = 12 two measurements waited while an        four-entry measurement queue tagged with     bench ``queue``
+R4           serious   at P = 12 two measurements waited while an        four-entry measurement queue tagged with     bench ``markings``
                        update ran, and one was lost                      band and marking; the correlator waits
                                                                          when it is full
 R5           serious   a bottom band that never completes gave no        the timer also starts at the frame's end,    bench ``short``
@@ -42,7 +42,7 @@ S1           serious   with the update bit clear the request stayed      every r
 S2           serious   ``R_5 + 1 = H - 1``: the row count reached H      the frame-end event passes the write-enable  bench ``limits``
                        before band 5's last write, a good frame was      pipeline; band completion wins a tie
                        called short
-S3           serious   speed B was loaded with yaw rate A because the    any configuration write clears a pending     bench ``config``
+S3           serious   speed B was loaded with yaw rate A because the    any configuration write clears a pending     bench ``update``
                        old update bit was still set                      update
 S4           serious   after a truncated frame, its record reported the  a start of frame discards correlation and    bench ``short``
                        next frame's prediction and leftover              the queue, lets a running update finish and

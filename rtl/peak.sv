@@ -422,9 +422,12 @@ module peak #(
       if (stage5_done) begin
         res_valid[result_index]  <= stage5_best[13];
         res_accept[result_index] <= accept;
-        if (stage5_band == 3'd5) begin
-          res_bottom_col[16*stage5_mark +: 16]   <= stage5_best[13] ? 16'(signed'(stage5_z)) : 16'd0;
-          res_bottom_score[16*stage5_mark +: 16] <= stage5_best[13] ? 16'(signed'(stage5_best[12:0])) : 16'h8000;
+        // one field a marking, selected by compare to keep every reader's index width the same
+        for (int k = 0; k < 4; k++) begin
+          if (stage5_band == 3'd5 && stage5_mark == 2'(k)) begin
+            res_bottom_col[16*k +: 16]   <= stage5_best[13] ? 16'(signed'(stage5_z)) : 16'd0;
+            res_bottom_score[16*k +: 16] <= stage5_best[13] ? 16'(signed'(stage5_best[12:0])) : 16'h8000;
+          end
         end
       end
       res_collide <= rd_collide || (res_collide && !res_clear);
