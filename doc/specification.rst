@@ -86,33 +86,88 @@ record is flagged and sent, nothing hangs, and the next frame starts clean. Its 
 Ingest
 ------
 
-A beat is accepted when ``pix_tvalid`` and ``pix_tready`` are high. ``pix_tready`` is high whenever the core
-domain is out of reset. A beat with ``pix_tuser`` starts a frame: it is pixel 0 of row 0. Every accepted beat
-advances the column; a beat with ``pix_tlast`` ends the row. Column ``c`` of a row is packed into word ``c >> 2``
-at byte ``c & 3`` (pixel ``4w`` in bits 7:0). A word is written when its fourth pixel arrives. Rows at or beyond
-the active height are not written.
+A beat is accepted at a rising edge of ``clk`` at which ``pix_tvalid`` and ``pix_tready`` are high. We call that
+edge the beat's acceptance edge ``A``. ``pix_tready`` is a register that rises one cycle after the core reset is
+released, so the stream is never stalled while the core runs. A beat with ``pix_tuser`` starts a frame: it is
+pixel 0 of row 0. Every accepted beat advances the column, and a beat with ``pix_tlast`` ends the row. Column ``c``
+of a row is packed into word ``c >> 2`` at byte ``c & 3`` (pixel ``4w`` in bits 7:0). A word is written when its
+fourth pixel arrives, if it lies inside the active width (``c < W``) and its row is below the active height
+``H``. The partial word at the end of a short row and every column at or beyond ``W`` are not written. Column
+and row counters stop at 4,095.
 
-Stream faults set sticky bits and flag the frame's record:
+Before the first start of frame after a core reset, beats are counted but nothing is written and no fault is
+flagged, so a stream joined in mid-frame starts clean.
 
-* a start of frame inside a row (column not 0): ``sof_in_line``;
-* a ``pix_tlast`` on a column other than ``W - 1``, or column ``W - 1`` without ``pix_tlast``: ``line_length``.
-  The row ends at ``pix_tlast`` alone; the counters resynchronise at the next ``pix_tlast`` or ``pix_tuser``.
+The frame ends at the ``pix_tlast`` that ends row ``H - 1`` (``wr_fend``), whether or not that beat also writes
+a word.
 
-The frame ends when the row counter reaches the active height.
+Stream faults are flagged with a pulse each and collected in the record (section Record output):
+
+* ``sof_in_line``, a start of frame while the column is not 0;
+* ``line_length``, a ``pix_tlast`` on a column other than ``W - 1``, or column ``W - 1`` without ``pix_tlast``.
+  A row that runs long is flagged twice, at column ``W - 1`` and at its ``pix_tlast``.
+
+The row ends at ``pix_tlast`` alone, and the counters resynchronise at the next ``pix_tlast`` or ``pix_tuser``.
+
+Every event leaves the ingest at a fixed number of edges after ``A``. The write bus is the only path from the
+pixel port to the line buffers.
+
+======================================= ====================================
+signal                                  register set by edge
+======================================= ====================================
+``sof_evt``                             ``A``
+``wr_*``, ``flt_sof_in_line``,          ``A + 1``
+``flt_line_len``
+``band_done``, ``frame_end``            ``A + 2`` (line buffers)
+macro write                             ``A + 3`` (line buffers)
+``rec_tvalid`` of the record            ``A + 639`` (record output)
+======================================= ====================================
 
 Line buffers
 ------------
 
 Each ``lb_sram`` wraps one RM_IHPSG13_1P_512x32_c2_bm_bist. BIST inputs are tied low, ``A_BIST_EN`` low,
-``A_BM`` all ones and ``A_DLY`` high. In ``test_mode`` every macro is disabled (``A_MEN`` low).
+``A_BM`` all ones and ``A_DLY`` high. In ``test_mode`` every macro is disabled (``A_MEN`` low), so nothing is
+written or read.
 
-Each macro does one access a cycle. Capture writes always win. Correlator reads take the other cycles; a read
-that meets a capture write on its macro returns zero and sets the frame's ``read_collision`` flag (this happens
-only outside the legal configuration). A debug read waits for a cycle in which its macro is not written and
-its channel is not read by the correlator.
+A word of row ``r`` is written into macro ``2b`` when ``r == R_b`` and into macro ``2b + 1`` when
+``r == R_b + 1``, both compared in 12-bit arithmetic. The compares take the row from the write bus and drive
+registered write enables, which reach the macros at edge ``A + 3``. ``band_done[b]`` is set by edge ``A + 2``
+for the beat that writes word ``W/4 - 1`` into macro ``2b + 1``, in the same cycle as that write enable.
+``frame_end`` follows ``wr_fend`` through the same register, so the two are high in the same cycle when the
+bottom band ends on row ``H - 1``.
+
+Each macro does one access a cycle. Capture writes always win, correlator reads take the other cycles, and a
+debug read takes a cycle that neither uses. A correlator read passes five registers:
+
+======= ================================================================
+edge    register
+======= ================================================================
+``T``   request (``rd_req``, ``rd_band``, ``rd_addr0``, ``rd_addr1``)
+``T+1`` issue, one set per channel, next to the macros
+``T+2`` macro read (``rd_addr0`` in macro ``2b``, ``rd_addr1`` in macro ``2b + 1``)
+``T+3`` capture flops at the macro pins, fed straight from ``A_DOUT``
+``T+4`` channel merge register, giving ``rd_valid``, ``rd_data`` and ``rd_collide``
+======= ================================================================
+
+So ``rd_valid`` is high exactly five cycles after ``rd_req``, for every request. ``rd_data`` holds the row 1
+word in bits 63:32 and the row 0 word in bits 31:0, and is zero whenever ``rd_valid`` is low. A read of band 6
+or 7 returns zero. A read whose macro cycle meets a capture write on either macro of its band returns zero in
+all 64 bits with ``rd_collide`` high, and the frame's record flags ``read_collision`` (this happens only outside
+the legal configuration). The capture flops of each band are clock-gated and load only in the cycle after
+their band was read.
 
 The macros stand in two pin channels. Channel 0 holds bands 0, 1 and 2, channel 1 bands 3, 4 and 5. Each
-channel's read data is merged and registered at the channel's east mouth.
+channel's read data is merged and registered at the channel's east mouth, and ``rd_data`` selects the channel
+of the correlator's read.
+
+A ``dbg_req`` pulse takes ``dbg_macro`` and ``dbg_addr`` into the line buffers. The read is issued in the
+first cycle in which that macro is not written and its channel has no correlator read at the issue register,
+so it never meets correlator data in the merge register. Four cycles after the issue, ``dbg_rdata`` is loaded
+from the merge register and ``dbg_ack`` pulses. ``dbg_rdata`` holds until the next acknowledge. A macro number
+of 12 to 15 is acknowledged with zero data at once. While the correlator reads a channel in three cycles of
+four, the debug read waits at most three cycles, unless its own macro is being captured in the free cycles.
+That can last until the captured row ends.
 
 Correlator
 ----------
@@ -132,6 +187,72 @@ entry is invalid has no valid pair.
 The scores are evaluated in the order marking, position, template, ``P`` a cycle. Score ``n`` of a marking is
 position ``n >> 2``, template ``n & 3``.
 
+Band order
+~~~~~~~~~~
+
+The correlator latches every ``band_done`` pulse and correlates the bands strictly in the order 0 to 5. Band
+``b`` starts once it has completed, band ``b - 1`` has started, and ``proj_ready`` is high. A band that completes
+while an earlier one is still pending waits for it, and a second ``band_done`` for a band that has already
+started is ignored. Within a band the markings run in the order 0 to 3. ``frame_abort`` forgets every band,
+drops the markings in flight and the reads still returning, and returns to band 0.
+
+Window fetch
+~~~~~~~~~~~~
+
+The correlator reads each table entry once, through ``pt_band`` and ``pt_mark``, which are answered in the same
+cycle. A valid marking then fetches 36 consecutive words of each row: row 0 from word ``floor((col - 68)/4)``
+on ``rd_addr0`` and row 1 from word ``floor((col - 69 + s0)/4)`` on ``rd_addr1``. A word outside 0 to
+``W/4 - 1`` is taken as zero, and a request in which both words lie outside is not issued (``rd_req`` stays
+low in its cycle). The data is taken from ``rd_data`` in the fifth cycle after the request, and ``rd_collide``
+is not used by the correlator. An invalid marking reads nothing.
+
+The marking in the lanes has first call on the read cycles, and the next marking's first words are fetched in
+the cycles it leaves free, so consecutive markings follow each other without a gap. After 15 consecutive
+cycles with ``rd_req`` high the correlator leaves one cycle free, so a debug read never waits more than 15
+cycles for the channel. The correlator reads in up to 36 of the 43 cycles of a marking at ``P = 12``, so the
+free cycles are fewer than one in four there.
+
+Score stream
+~~~~~~~~~~~~
+
+Each beat carries ``P`` consecutive scores of one marking. A valid marking has ``ceil(512/P)`` beats on
+consecutive cycles, beat ``i`` with ``sc_base = iP``. An invalid marking is sent as a single beat with
+``sc_first`` and ``sc_last`` high and no ok bit. The correlator starts a marking only in a cycle in which
+``pk_ready`` is high, and its first beat reaches peak select three cycles later.
+
+===================== ============================================================================
+signal                meaning
+===================== ============================================================================
+``sc_valid``          a beat
+``sc_base[9:0]``      score index ``n`` of lane 0
+``sc_score``          lane ``l`` in bits ``13l + 12 : 13l``: score ``sc_base + l``, 13-bit signed,
+                      undefined where its ok bit is low
+``sc_ok[P-1:0]``      the pair of lane ``l`` is valid; low for every index above 511
+``sc_first``          first beat of the marking (``sc_base`` is 0)
+``sc_last``           last beat of the marking
+``sc_band``           band, with ``sc_mark`` the marking and ``sc_col`` its table column
+===================== ============================================================================
+
+A band of four valid markings that starts while the correlator is idle and ``pk_ready`` is high takes exactly
+``4 ceil(512/P) + 13`` cycles, from its first ``rd_req`` to its last beat, both included. The 13 cycles are the
+fill: the five reads of the first words, the read latency of the last of them, and the start, window and lane
+stages. A band whose ``band_done`` has arrived by then follows the band before it without a gap.
+
+=== ================= ==============
+P   beats per marking band cycles
+=== ================= ==============
+6   86                357
+8   64                269
+10  52                221
+12  43                185
+=== ================= ==============
+
+An invalid marking takes one beat, and the valid marking after it pays the fill again.
+
+``corr_idle`` is low from the cycle of a ``band_done`` pulse for a band that has not started until the sixth
+cycle after the last beat, which is the cycle in which peak select shows the result of the last marking. It
+also stays low while a completed band waits for ``proj_ready`` or for an earlier band.
+
 Peak select
 -----------
 
@@ -140,16 +261,434 @@ Peak select
 * The positions form 16 blocks of eight. The runner-up is the largest ``S`` in the blocks ``i`` with
   ``|i - (p* >> 3)| >= 2``. It may not exist.
 * The marking is accepted when it has a valid position, ``S(p*) >= SCORE_MIN`` and, where a runner-up exists,
-  ``S(p*) - runner_up >= MARGIN_MIN``.
-* The measured column is ``z = col - 64 + p*``, the column of tap 4.
+  ``S(p*) - runner_up >= MARGIN_MIN``. ``SCORE_MIN`` is signed and ``MARGIN_MIN`` unsigned, both 13 bits.
+* The measured column is ``z = col - 64 + p*``, the column of tap 4, as 13-bit two's complement. For a valid
+  position it lies between 4 and 2,044.
 
-An accepted marking enters the measurement queue with its band, marking and ``z``.
+An accepted marking enters the measurement queue with its band, marking and ``z``. The result of a marking,
+its queue entry and its result bits, is visible in the sixth cycle after its ``sc_last`` beat. Peak select
+keeps only the largest ``S`` of each block and the four largest block maxima, which is exact because the
+runner-up excludes at most three blocks.
+
+The queue holds four entries in the order of the markings. ``mq_pop`` with the queue empty is ignored, and a
+push and a pop in one cycle both take effect. A marking holds a place in the queue from its first beat until
+its result, accepted or not, and ``pk_ready`` is high while the entries and the held places number fewer than
+four. So a result always finds room, and the correlator waits instead.
+
+===================== ============================================================================
+result                meaning
+===================== ============================================================================
+``res_valid[4b+k]``   marking ``k`` of band ``b`` had a valid position
+``res_accept[4b+k]``  marking ``k`` of band ``b`` was accepted
+``res_bottom_col``    bits ``16k + 15 : 16k``: ``z`` of band 5, marking ``k``, sign-extended; zero
+                      without a valid position
+``res_bottom_score``  bits ``16k + 15 : 16k``: ``S(p*)`` of band 5, marking ``k``, sign-extended;
+                      ``16'h8000`` without a valid position
+``res_collide``       ``rd_collide`` was seen since the last ``res_clear``
+===================== ============================================================================
+
+A core reset and ``res_clear`` set every result to its value without a valid position and clear
+``res_collide``. A result or an ``rd_collide`` in the cycle of ``res_clear`` is kept, so it belongs to the next
+record. ``frame_abort`` empties the queue and drops the markings in progress, and the results already gathered
+stay until ``res_clear``.
+
+Record output
+-------------
+
+The record output opens a frame at ``frame_track`` and starts the 640-cycle timer at the frame's end. It
+captures the record into a clock-gated buffer when the work of the frame is done, and sends it at the timer's
+end through a registered output slice.
+
+The frame number counts ``sof_evt`` since the core reset, this frame's included, so the first frame after a
+reset is frame 1. It is taken at ``frame_track``. A ``frame_track`` that arrives while ``snap_pending`` is high
+is ignored. ``snap_pending`` is high from ``frame_track`` until the record has been captured or dropped.
+
+Timer
+~~~~~
+
+The open frame ends at the first of these events. Events in one cycle are taken in the order of the table.
+
+==================== ============= ========== ====================
+event                sampled at    preset     ``short_frame``
+==================== ============= ========== ====================
+``band_done_last``   ``A + 3``     635        no
+``frame_end``        ``A + 3``     635        yes
+``sof_evt``          ``A + 1``     637        yes
+==================== ============= ========== ====================
+
+``A`` is the acceptance edge of the pixel that caused the event (section Ingest). The timer loads the preset
+at the edge that samples the event and counts down by one each cycle. The record is launched at the edge at
+which the timer reads zero, which sets ``rec_tvalid`` by edge ``A + 639``, so the controller first samples it
+high at edge ``A + 640``. A start of frame that arrives after ``band_done_last`` while the record still waits
+for its capture also sets ``short_frame``.
+
+Capture
+~~~~~~~
+
+While the record waits, it is captured at the first edge at which ``rec_tvalid`` is low and one of these holds:
+
+* the timer reads 630 or less and the work is done (``corr_idle`` high, ``mq_valid`` low, ``kf_idle`` high);
+* the timer reads 630 or less, a start of frame has been seen since the end event, and ``kf_idle`` is high;
+* the timer reads 2, whatever the work. The record then flags ``overrun`` unless one of the first two held.
+
+The first five cycles after the end event are skipped so that ``corr_idle`` and ``kf_idle`` have seen the
+band that ended the frame. The buffer takes state, results and flags at the capture edge. ``rec_capture`` is
+high in the next cycle and ``res_clear`` in the cycle after.
+
+A record is dropped, and never captured, in two cases. If the previous record is still in the output slice
+(``rec_tvalid`` high) when the timer reads 2, the waiting record is dropped. If a new frame ends while the
+timer still runs for the previous record, the new frame's record is dropped at that event. A drop pulses
+``res_clear`` and ``stat_valid`` as a capture does, but not ``rec_capture``, and counts one more dropped
+record (saturating at 255). The count is cleared when a record is launched, and beat 0 of that record carries
+the count as it stood just before.
+
+Flags
+~~~~~
+
+==== ================== ===============================================================
+bit  flag               value at the capture or drop
+==== ================== ===============================================================
+0    ``short_frame``    the frame ended at ``frame_end`` or ``sof_evt``, or a start of
+                        frame came before the capture
+1    ``overrun``        captured when the timer read 2 with the work not done
+2    ``no_update``      ``st_no_update``
+3    ``sof_in_line``    a ``flt_sof_in_line`` pulse since the last capture or drop,
+                        that cycle included
+4    ``line_length``    a ``flt_line_len`` pulse since the last capture or drop,
+                        that cycle included
+5    ``read_collision`` ``res_collide``
+6    ``restart``        ``st_restart``
+==== ================== ===============================================================
+
+Beat 0 carries the number of bits set in ``res_accept``. Beats 1 to 5 are built from ``st_*``, ``res_valid``
+and ``res_accept``, and beats 6 and 7 are ``res_bottom_col`` and ``res_bottom_score`` as peak select gives them.
+
+Output slice
+~~~~~~~~~~~~
+
+The slice holds one beat. ``rec_tready`` reaches the slice registers alone. Beat ``i + 1`` follows at the edge
+that accepts beat ``i``, ``rec_tlast`` is high with beat 7, and ``rec_tdata`` keeps beat 7 after the record.
+``rec_tready`` is never used to gate a clock.
+
+Status
+~~~~~~
+
+``stat_valid`` pulses in the cycle after each capture or drop. With it, ``stat_flags`` holds the record's
+flags, ``stat_frame`` its frame number, ``stat_accepted`` its accepted count and ``stat_dropped`` the dropped
+count after that event. The values hold until the next pulse.
 
 Filter arithmetic
 -----------------
 
-(The filter section gives the fixed-point formats, the programs and the exact rounding. It is written with
-the filter's reference model.)
+The filter works on 24-bit two's-complement numbers. Every quantity has its own binary point, given below as
+the number of fractional bits ``F`` (the stored integer is the value times ``2^F``). The binary points were
+chosen so that the production camera (1,280 x 960, ``f`` near 1,000 px, ``h`` near 1.2 m, speeds to 50 m/s,
+yaw rates to 0.5 rad/s, 60 frames/s) and the short test raster (width 256, height near 64, horizon near
+row 0, ``f`` near 200) both work without a change of format. The state vector is ``x = (y0, psi, c0, c1)``
+and is stored as ``X0`` to ``X3``.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Configuration registers (the shadows as the core sees them, bits 23:0 of each register):
+
+============== ========= ======= ==== ================================ ===========================
+register       symbol    unit    F    legal range                      production example
+============== ========= ======= ==== ================================ ===========================
+``CAM_FOCAL``  ``f``     px      8    64 to 1,280, ``f h <= 1,536``    1,000 px = 256,000
+``CAM_U0``     ``u0``    px      8    format                           640 px = 163,840
+``CAM_V0``     ``v0``    row     8    format                           479.5 = 122,752
+``CAM_HEIGHT`` ``h``     m       20   0.5 to 3.99                      1.2 m = 1,258,291
+``LANE_WIDTH`` ``w``     m       16   2 to 6                           3.5 m = 229,376
+``FRAME_DT``   ``dt``    s       23   0 to 0.25                        1/60 s = 139,810
+``SPEED``      ``v``     m/s     16   ``abs(v dt) < 8 m``              30 m/s = 1,966,080
+``YAW_RATE``   ``omega`` rad/s   20   ``abs(omega dt) < 2 rad``        0.1 rad/s = 104,858
+``Q_Y0``       ``q0``    m2      24   0 to format, as ``P00``          (0.01 m)^2 = 1,678
+``Q_PSI``      ``q1``    rad2    30   0 to format, as ``P11``          (0.001 rad)^2 = 1,074
+``Q_C0``       ``q2``    1/m2    42   0 to format, as ``P22``          (1e-5 /m)^2 = 440
+``Q_C1``       ``q3``    1/m4    56   0 to format, as ``P33``          (1e-7 /m2)^2 = 721
+``MEAS_R``     ``R``     px2     6    1 to 1,024                       (1.5 px)^2 = 144
+``P0_Y0``      ``p0_0``  m2      24   0 to format, as ``P00``          (0.3 m)^2 = 1,509,949
+``P0_PSI``     ``p0_1``  rad2    30   0 to format, as ``P11``          (0.02 rad)^2 = 429,497
+``P0_C0``      ``p0_2``  1/m2    42   0 to format, as ``P22``          (5e-4 /m)^2 = 1,099,512
+``P0_C1``      ``p0_3``  1/m4    56   0 to format, as ``P33``          (5e-6 /m2)^2 = 1,801,440
+============== ========= ======= ==== ================================ ===========================
+
+``YAW_RATE`` is positive when the vehicle turns toward positive ``y0`` (to the right). ``Q_*`` are the
+process noise added once per frame, not per second.
+
+State and covariance:
+
+======== ======================== ================ ======= ===============
+name     quantity                 F                unit    range
+======== ======================== ================ ======= ===============
+``X0``   ``y0``                   16               m       +-128
+``X1``   ``psi``                  22               rad     +-2
+``X2``   ``c0``                   27               1/m     +-0.0625
+``X3``   ``c1``                   32               1/m2    +-0.00195
+``Pij``  covariance, ``i <= j``   24 + k_i + k_j           ``k = (0, 3, 9, 16)``
+======== ======================== ================ ======= ===============
+
+The covariance is symmetric and only its ten elements with ``i <= j`` are kept (``P00``, ``P01``, ``P02``,
+``P03``, ``P11``, ``P12``, ``P13``, ``P22``, ``P23``, ``P33``). The offsets ``k`` act as a normalisation of the
+state (1 m, 1/8 rad, 2^-9 /m and 2^-16 /m2 per unit), so every element has about the same relative precision.
+The diagonal formats are 24, 30, 42 and 56 fractional bits, which allow standard deviations up to 0.70 m,
+0.088 rad, 1.4e-3 /m and 1.1e-5 /m2.
+
+Intermediates:
+
+========== ==================================== ======== =======
+name       meaning                              F        unit
+========== ==================================== ======== =======
+``D``      distance driven in a frame, ``v dt`` 20       m
+``D2``     ``D^2/2``                            18       m2
+``D3R``    ``D/3``                              20       m
+``D3``     ``D^3/6``                            16       m3
+``WDT``    heading change, ``omega dt``         22       rad
+``FH``     ``f h``                              12       px m
+``FH3``    ``f h / 3``                          12       px m
+``F2H``    ``f^2 h / 2``                        3        px2 m
+``INVH``   ``1/h``                              21       1/m
+``DKk``    marking offset ``d_k``               16       m
+``r_b``    ``R_b - v0``                         8        row
+``H0_b``   ``r_b / h``                          11       px/m
+``H2_b``   ``f Z_b / 2``                        4        px m
+``Z3``     ``Z/3`` of the band being projected   16       m
+``H3_b``   ``f Z_b^2 / 6``                      0        px m2
+``INVR``   ``1/r`` of the band being projected  25       1/row
+``BASE``   ``u0 + H_b x`` of the band           8        px
+``CT``     ``f Z/2 c0 + 2 f Z^2/6 c1``          12       px
+``SB``     ``y0/h - CT/r`` of the band          16       px/row
+``U``      marking column ``u_k``               8        px
+``SL``     marking slope ``s_k``                16       px/row
+``ZM``     measured column ``z``                8        px
+``E``      innovation ``z - u_k``               8        px
+``PHi``    ``(P H')_i``                         17 + k_i
+``S``      ``H P H' + R``                       6        px2
+``KGi``    gain ``PH_i / S``                    22 + k_i
+========== ==================================== ======== =======
+
+Constants used as operands: ``ONE`` (1, F = 0), ``THREE`` (3, F = 0) and ``THIRD`` (5,592,405, F = 24).
+A band row ``ROW_b`` enters as ``R_b`` with F = 8.
+
+Operations
+~~~~~~~~~~
+
+The datapath has one operation, a rounded multiply with an optional accumulation. With operands ``a`` and
+``b`` and the instruction's shift ``s`` (0 to 63):
+
+1. ``p = a b``, exact (48 bits).
+2. ``t = floor((p + 2^(s-1)) / 2^s)`` for ``s >= 1``, ``t = p`` for ``s = 0``. This is rounding to nearest
+   with halves rounded up.
+3. ``t`` is saturated to 24 bits (``-2^23`` to ``2^23 - 1``).
+4. The destination ``d`` receives one of ``t`` (set), ``d + t`` (add), ``d - t`` (subtract) or ``-t``
+   (negate), each saturated to 24 bits again.
+
+The programs below write the operation as ``d = a x b >> s``, ``d += a x b >> s``, ``d -= a x b >> s`` and
+``d = -(a x b >> s)``. The shift in every line follows from the formats, ``s = F_a + F_b - F_d``, plus one
+where a line halves its product and minus one where it doubles it, so a line can be checked against the
+tables. The reciprocal of a value with ``F_a`` fractional bits counts as having ``44 - F_a - n``. An add or subtract into a state or covariance register may follow any
+operation. An add or subtract into any other destination only directly follows an operation with the same
+destination, because the datapath takes the old value from its own output there.
+
+The reciprocal unit computes, for a 24-bit operand ``a``,
+
+* ``n = 23 - L`` with ``L`` the bit length of ``a`` (``2^(L-1) <= a < 2^L``), so ``0 <= n <= 22``, and
+* ``RQ = floor(2^44 / (a 2^n))``, so ``2^21 < RQ <= 2^22``.
+
+Then ``1/a = RQ 2^(n-44)`` to within one unit of ``RQ``. For ``a <= 0`` the result is ``RQ = 0`` and
+``n = 0``. An operation marked ``s - n`` uses the exponent of the last reciprocal, and a negative ``s - n``
+is taken as zero. A reciprocal is ready 25 cycles after it starts, and the programs keep other operations
+running meanwhile.
+
+Programs
+~~~~~~~~
+
+The sequencer runs fixed programs from a ROM. Operations issue in program order, one a cycle. A dependent
+operation waits until the operation it depends on has written its result, so the results follow from the
+lists alone and never from the timing. The filter's reference model (``model/rmt/filter.py``) runs the same
+lists and is bit-exact to the RTL. Names follow the tables above. A suffix ``_b`` or ``_p`` selects a
+band's register, ``DKk`` the marking's offset, and ``U_pk`` and ``SL_pk`` are the column and slope inputs of
+table entry ``4p + k``.
+
+**Frame setup.** This runs at every tracked frame.
+
+::
+
+    reciprocal of h
+    FH    = f x h >> 16
+    DK0   = -(w x THREE >> 1)
+    DK1   = -(w x ONE >> 1)
+    DK2   = w x ONE >> 1
+    DK3   = w x THREE >> 1
+    for b = 0 to 5:
+        H0_b  = ROW_b x ONE >> 0
+        H0_b -= v0 x ONE >> 0              (row check of band b)
+
+``H0_b`` holds ``r_b`` until the band loop converts it. The row check sets band ``b`` usable when
+``r_b >= 8`` rows (2,048 in its format).
+
+**Time update.** This runs at every tracked frame except a restart. The state comes first, in an order
+that reads every element before the element itself is changed:
+
+::
+
+    D     = v x dt >> 19
+    WDT   = omega x dt >> 21
+    D2    = D x D >> 23
+    D3R   = D x THIRD >> 24
+    X0   += D x X1 >> 26
+    X1   -= WDT x ONE >> 0
+    D3    = D2 x D3R >> 22
+    X0   += D2 x X2 >> 29
+    X1   += D x X2 >> 25
+    X1   += D2 x X3 >> 28
+    X2   += D x X3 >> 25
+    X0   += D3 x X3 >> 32
+
+The covariance becomes ``F P F' + Q`` with ``F`` the clothoid transition over ``D``. The rows are done first
+(``T = F P``, written in place), then the columns (``T F'``), then the noise:
+
+::
+
+    P00 += D x P01 >> 23     P00 += D2 x P02 >> 27     P00 += D3 x P03 >> 32
+    P01 += D x P11 >> 23     P01 += D2 x P12 >> 27     P01 += D3 x P13 >> 32
+    P02 += D x P12 >> 23     P02 += D2 x P22 >> 27     P02 += D3 x P23 >> 32
+    P03 += D x P13 >> 23     P03 += D2 x P23 >> 27     P03 += D3 x P33 >> 32
+    P11 += D x P12 >> 26     P11 += D2 x P13 >> 31
+    P12 += D x P22 >> 26     P12 += D2 x P23 >> 31
+    P13 += D x P23 >> 26     P13 += D2 x P33 >> 31
+    P22 += D x P23 >> 27
+    P23 += D x P33 >> 27
+
+    P00 += D x P01 >> 23     P00 += D2 x P02 >> 27     P00 += D3 x P03 >> 32
+    P01 += D x P02 >> 26     P01 += D2 x P03 >> 31
+    P02 += D x P03 >> 27
+    P11 += D x P12 >> 26     P11 += D2 x P13 >> 31
+    P12 += D x P13 >> 27
+    P22 += D x P23 >> 27
+
+    P00 += q0 x ONE >> 0
+    P11 += q1 x ONE >> 0
+    P22 += q2 x ONE >> 0
+    P33 += q3 x ONE >> 0
+
+The lines run left to right and then down.
+
+**Band geometry and projection.** These run in one loop over ``b = 0`` to 6, so that the projection of
+band ``p = b - 1`` runs while the reciprocal of band ``b`` is computed. Three constants come first. In the
+loop, lines marked G run for ``b <= 5`` and lines marked P for ``b >= 1``.
+
+::
+
+    FH3   = FH x THIRD >> 24
+    F2H   = f x FH >> 18
+    INVH  = RQ x ONE >> 3 - n              (the reciprocal of h from the frame setup)
+
+    G  reciprocal of H0_b                  (r_b)
+    P  H0_p   = H0_p x INVH >> 18          (r/h)
+    P  H3_p   = H2_p x Z3 >> 20            (f Z^2/6 from f Z/2 and Z/3)
+    P  BASE   = u0 x ONE >> 0
+    P  BASE  += f x X1 >> 22
+    P  BASE  += H2_p x X2 >> 23
+    P  BASE  += H0_p x X0 >> 19
+    P  BASE  += H3_p x X3 >> 24
+    P  CT     = H2_p x X2 >> 19
+    P  CT    += H3_p x X3 >> 19
+    P  U_p0   = BASE x ONE >> 0
+    P  U_p0  += H0_p x DK0 >> 19
+    P  U_p1   = BASE x ONE >> 0
+    P  U_p1  += H0_p x DK1 >> 19
+    P  SB     = X0 x INVH >> 21
+    P  SB    -= CT x INVR >> 21
+    P  U_p2   = BASE x ONE >> 0
+    P  U_p2  += H0_p x DK2 >> 19
+    P  U_p3   = BASE x ONE >> 0
+    P  U_p3  += H0_p x DK3 >> 19
+    P  SL_pk  = SB x ONE >> 0              (k = 0 to 3, each pair in turn)
+    P  SL_pk += DKk x INVH >> 21
+    G  INVR   = RQ x ONE >> 11 - n
+    G  H2_b   = F2H x RQ >> 35 - n
+    G  Z3     = FH3 x RQ >> 32 - n
+
+**Scalar update.** This runs once for each measurement taken from the queue, with ``b`` and ``k`` its band and
+marking. The measured column enters as ``ZM = 256 z``.
+
+::
+
+    PHi   = Pi0 x H0_b >> 18               (i = 0 to 3, with Pji = Pij)
+    PHi  += Pi1 x f >> 18
+    PHi  += Pi2 x H2_b >> 20
+    PHi  += Pi3 x H3_b >> 23
+    S     = R x ONE >> 0
+    S    += H0_b x PH0 >> 22
+    S    += f x PH1 >> 22
+    S    += H2_b x PH2 >> 24
+    S    += H3_b x PH3 >> 27
+    reciprocal of S
+    E     = ZM x ONE >> 0
+    E    -= u0 x ONE >> 0
+    E    -= H0_b x DKk >> 19
+    E    -= H0_b x X0 >> 19
+    E    -= f x X1 >> 22
+    E    -= H2_b x X2 >> 23
+    E    -= H3_b x X3 >> 24
+    KGi   = PHi x RQ >> 33 - n             (i = 0 to 3)
+    Pij  -= KGi x PHj >> 15                (i <= j, in the order P00, P01, P02, P03, P11, ..., P33)
+    X0   += KG0 x E >> 14
+    X1   += KG1 x E >> 11
+    X2   += KG2 x E >> 12
+    X3   += KG3 x E >> 14
+
+Projection table
+~~~~~~~~~~~~~~~~
+
+Each entry takes its column from the last value written to ``U_pk`` and its slope from ``SL_pk``:
+
+* ``col = floor((U + 128) / 256)``, the column rounded to nearest, stored saturated to 13-bit signed;
+* ``s0 = floor((SL + 2^15) / 2^16)`` limited to -6 to +6;
+* ``valid`` is set when band ``p`` passed its row check (``r_p >= 8`` rows below the horizon) and
+  ``-64 <= col <= W + 63`` before saturation. A marking further out has no position that the correlator
+  could score.
+
+Tracking, restart and the measurement queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The filter tracks from the first frame whose transfer leaves ``enable`` set after a core reset or after a
+  frame with ``enable`` clear. That frame restarts: the state is set to zero and the covariance to
+  ``diag(P0_Y0, P0_PSI, P0_C0, P0_C1)``, the time update is skipped, and the record flags ``restart``.
+* A frame whose transfer leaves ``enable`` clear stops tracking. The projection table is not marked ready
+  and measurements taken from the queue are dropped.
+* Measurements are taken strictly in queue order, one scalar update each. The state and covariance in the
+  record are the values after the last update of the frame.
+
+Legal ranges
+~~~~~~~~~~~~
+
+The configuration is legal when every register is inside the range of its table above, and when
+
+* every band row lies at least 8 and less than 2,000 rows below the horizon (``8 <= R_b - v0 < 2,000``),
+* ``H P0 H' + R`` stays below 2^17 px2 for every band (the format of ``S``), which holds for the production
+  example with a large margin.
+
+A band with ``R_b - v0 < 8`` is still handled: its entries are invalid and it gets no measurements.
+Results outside the formats saturate, so an illegal configuration gives a defined but unspecified state.
+
+Datapath and cycle counts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer fetches one ROM word a cycle and issues it unless one of its operands is still in the
+multiplier or it needs a reciprocal that is not ready. Operands come from a register file of 47 words (state,
+covariance, 11 scratch words, the four marking offsets and three geometry words per band) through two read
+ports, and from the configuration shadows and constants. Every word of the register file and every field of
+the projection table has its own clock gate, opened by its write, so no flop needs a hold multiplexer. At a
+restart the state and covariance are loaded at the clock edge that starts the programs.
+
+The multiplier has three pipeline stages and a rounding stage. Its operands are read one cycle before it, so
+a dependent operation can issue five cycles after the one it depends on. Frame setup, time update and the
+band loop must finish within 600 cycles of ``cfg_done``, and a scalar update within 96 cycles of its
+``mq_pop``. The filter's unit bench measured 318 cycles from ``cfg_done`` to ``proj_ready`` for a frame with
+a time update, and 76 cycles from ``mq_pop`` to ``kf_idle`` for every scalar update.
 
 Clocks, resets and crossings
 ----------------------------
@@ -162,6 +701,221 @@ Clock gates are instantiated ``cg_icg`` cells (sg13g2_slgcp_1) with ``scan_en`` 
 correlator, the filter registers, the projection table, the record buffer, the capture flops of each band,
 the configuration shadows and the APB configuration registers.
 
+Configuration transfer and crossings
+------------------------------------
+
+``apb_regs`` holds the APB4 slave and every register on ``pclk``. Its submodule ``cfg_cdc`` holds the core
+end of each crossing on ``clk``: the configuration shadows, the status snapshot and the debug window
+requester. Each module has one clock, and ``apb_regs`` has both only because it contains ``cfg_cdc``. Every
+crossing is a four-phase handshake of two levels or a toggle, each level passes one ``sync_2ff``, and all
+other crossing data is held stable while the far side samples it.
+
+APB slave
+~~~~~~~~~
+
+An access is taken in its first access-phase cycle, and ``apb_pready`` is driven from a register, so it rises in the
+second. The slave registers ``apb_prdata`` and ``apb_pslverr`` in the same cycle and drives them only when ``apb_pready``
+is high. No path runs from an APB input to an APB output within one cycle. A write changes the bytes whose strobe is
+set. The following accesses wait with ``apb_pready`` low:
+
+* a write to a configuration register while a transfer holds the registers (up to 7 access cycles in the
+  unit testbench);
+* a ``DBG_DATA`` read until the core has answered;
+* every access during the settling period after an APB reset.
+
+We took these decisions where the interface says nothing:
+
+* Writes to ``ID``, ``LAST`` and ``DBG_DATA`` complete without error and change nothing.
+* A ``DBG_DATA`` read with a macro number of 12 to 15 ends at once with ``apb_pslverr`` and reads zero. No request
+  reaches the core.
+* A write to ``STATUS`` clears the bits that are one in the write data under a set strobe. An event that arrives in
+  the cycle of the clear is kept.
+* ``STATUS`` and ``LAST`` clear while the core is in reset, because both belong to the core's frames.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The transfer is a four-phase handshake between ``xfer_req`` (core) and ``xfer_ack`` (APB):
+
+1. ``cfg_cdc`` raises ``xfer_req`` when ``cfg_req`` is high, ``xfer_ack`` is seen low, and ``cfg_req`` has been
+   low since the last ``cfg_done``. A ``cfg_req`` that stays high for a cycle after ``cfg_done`` therefore starts
+   nothing.
+2. On the APB side the request arrives when the synchronized ``xfer_req`` is high and ``xfer_ack`` is low. In
+   that cycle the update bit is copied to ``xfer_update`` and cleared, and ``xfer_ack`` rises. From then until
+   ``xfer_ack`` falls, configuration writes wait. The hold applies to every transfer, with or without an update.
+3. When the core sees ``xfer_ack``, it takes ``xfer_update``, loads all shadows in one cycle if it is set, and
+   pulses ``cfg_done`` with ``cfg_updated`` in the next cycle. The shadows hold the new values while
+   ``cfg_done`` is high. ``xfer_req`` falls in the same cycle.
+4. The APB side drops ``xfer_ack`` on the synchronized fall of ``xfer_req``, and the core waits for that fall
+   before it raises the next request.
+
+A transfer takes at most 16 core cycles from ``cfg_req`` to ``cfg_done`` at the nominal clocks, and 11 to 12 in the
+unit testbench. The update bit
+follows these rules, in priority order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - update bit
+   * - ``CTRL`` write with ``apb_pstrb[0]`` and data bit 1 set
+     - set, and the written set is complete
+   * - any other write to a configuration register
+     - cleared, and the set is incomplete
+   * - request arrives
+     - copied to ``xfer_update``, then cleared
+   * - the core leaves the live state, with the set complete
+     - set again
+
+A ``CTRL`` write with ``apb_pstrb[0]`` low is still a configuration write, so it cancels a pending update. The
+shadows are split over three clock gates by destination: image size and band rows (``u_cg_rows``), enable and the
+filter terms (``u_cg_filter``), and the two peak thresholds (``u_cg_peak``). All three open on the same load.
+
+Status and debug window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``stat_valid`` loads ``stat_held`` (35 bits: the six ``STATUS`` bits, then accepted, dropped and frame
+number) and flips ``stat_toggle``. The APB side ORs the bits into ``STATUS`` and loads ``LAST`` on each change of
+the synchronized toggle. The capture happens at most 4 ``pclk`` cycles after the toggle, so ``stat_valid``
+pulses must come at least 16 core cycles apart. ``rec_out`` sends one per record.
+
+A ``DBG_DATA`` read raises ``window_req`` once the previous acknowledge has fallen. The core copies ``DBG_ADDR``
+into ``dbg_macro`` and ``dbg_addr`` and pulses ``dbg_req`` in the same cycle. It stores ``dbg_rdata`` in
+``window_data`` on ``dbg_ack`` and raises ``window_ack``. The APB side then registers ``window_data`` into
+``apb_prdata``, completes the read, and drops ``window_req``. ``window_data`` has no reset, so that a core reset
+cannot change it while the APB side samples it. A read completes in ``(5 + D) x 8.417 ns`` plus 5 ``pclk``
+cycles, where D is the number of core cycles that ``lb_ctrl`` takes from ``dbg_req`` to ``dbg_ack``. The interface
+bound of 16 ``pclk`` cycles therefore holds for D up to 20. The unit testbench answers in 1 to 12 cycles and
+measures at most 12 ``pclk`` cycles.
+
+Resets
+~~~~~~
+
+Each side tells the other whether it is live through a register that falls with its own reset and rises
+only after a settling count.
+
+* ``core_live`` rises 8 core cycles after ``core_rst_n`` is released, so it is low for at least 10 core cycles
+  (84 ns). This is more than two ``pclk`` periods, so the APB side sees even the shortest core reset.
+* ``apb_live`` rises 8 ``pclk`` cycles after ``apb_rst_n`` is released, so it is low for at least 10 ``pclk``
+  cycles after ``presetn`` falls.
+
+While the core is not live as seen by the APB side, the APB side does the following:
+
+* It drops ``xfer_ack``.
+* It ends a ``DBG_DATA`` read in flight, and any new one, with ``apb_pslverr``, and ends ``STATUS`` and ``LAST``
+  reads the same way.
+* It clears ``STATUS`` and ``LAST``.
+* When the core leaves the live state, the APB side sets the update bit again, unless software has written a
+  configuration register since its last update request.
+
+The first start of frame after the core reset therefore reloads the last complete set. The APB side counts the
+core as in reset for about 10 core cycles and 3 ``pclk`` cycles after ``rst_n`` is released.
+
+The configuration registers, ``DBG_ADDR`` and ``xfer_update`` have no reset. The last step of the settling count
+clears them, because the core may still sample them after ``presetn`` falls. The core blocks its load once the
+synchronized ``apb_live`` is low, and a transfer that it blocks counts as no update. It samples APB data for
+the last time at most 4 core cycles (34 ns) after ``apb_live`` falls, and the registers clear at least 9
+``pclk`` periods (180 ns) after it. A request that is pending during an APB reset stays raised, and it is
+answered with no update once ``apb_live`` rises. Status events that arrive while the APB side is not live are
+dropped, and the core clears ``stat_toggle`` meanwhile. The APB side follows the toggle without taking events
+until it is live. An access that starts in the first cycle after an APB reset waits until the settling ends
+(9 to 10 access cycles in the unit testbench) and then reads the reset values.
+
+Crossing registers
+~~~~~~~~~~~~~~~~~~
+
+Instance names are given below the top level (``u_apb``). Every synchronizer is a ``sync_2ff`` reset by its
+destination domain's ``rst_sync`` output, and each one takes one source register directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - source register
+     - into
+     - purpose
+   * - ``u_apb.u_sync_xfer_req``
+     - ``u_apb.u_cdc.xfer_req``
+     - ``pclk``
+     - transfer request
+   * - ``u_apb.u_sync_core_live``
+     - ``u_apb.u_cdc.core_live``
+     - ``pclk``
+     - core reset, stretched
+   * - ``u_apb.u_sync_stat_toggle``
+     - ``u_apb.u_cdc.stat_toggle``
+     - ``pclk``
+     - status event
+   * - ``u_apb.u_sync_window_ack``
+     - ``u_apb.u_cdc.window_ack``
+     - ``pclk``
+     - debug word ready
+   * - ``u_apb.u_cdc.u_sync_xfer_ack``
+     - ``u_apb.xfer_ack``
+     - ``clk``
+     - transfer acknowledge
+   * - ``u_apb.u_cdc.u_sync_apb_live``
+     - ``u_apb.apb_live``
+     - ``clk``
+     - APB reset, stretched
+   * - ``u_apb.u_cdc.u_sync_window_req``
+     - ``u_apb.window_req``
+     - ``clk``
+     - debug read request
+
+.. list-table::
+   :header-rows: 1
+
+   * - held data (source)
+     - destination
+     - qualified by
+   * - ``u_apb.reg_enable``, ``u_apb.reg_width``, ``u_apb.reg_height``, ``u_apb.g_band*.row``,
+       ``u_apb.g_param*.value``, ``u_apb.reg_score_min``, ``u_apb.reg_margin_min``
+     - ``u_apb.u_cdc.rows_shadow``, ``u_apb.u_cdc.filter_shadow``, ``u_apb.u_cdc.peak_shadow``
+     - clock gates ``u_apb.u_cdc.u_cg_rows``, ``u_cg_filter`` and ``u_cg_peak``, enabled from
+       ``u_sync_xfer_ack``
+   * - ``u_apb.xfer_update``
+     - ``u_apb.u_cdc.updated``
+     - ``u_sync_xfer_ack``
+   * - ``u_apb.reg_dbg_macro``, ``u_apb.reg_dbg_word``
+     - ``u_apb.u_cdc.dbg_macro``, ``u_apb.u_cdc.dbg_addr``
+     - ``u_sync_window_req``
+   * - ``u_apb.u_cdc.window_data``
+     - ``u_apb.apb_prdata``
+     - ``u_sync_window_ack``
+   * - ``u_apb.u_cdc.stat_held``
+     - ``u_apb.reg_status``, ``u_apb.reg_last``
+     - ``u_sync_stat_toggle``
+
+Every path between the domains starts at one of these sources and is bounded at one destination period, as
+the section on clocks states. The held sources do not change while they are sampled, for these reasons:
+
+* The configuration registers and ``xfer_update`` change only outside a transfer, or at least 180 ns after the
+  core stopped sampling them.
+* ``DBG_ADDR`` cannot be written while the read that uses it waits.
+* ``window_data`` changes only on ``dbg_ack``, which needs a new request.
+* ``stat_held`` changes at least 16 core cycles apart.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+The unit testbench is ``tests/unit/apb``. It uses ``make run``, which builds the simulator model and runs nine
+tests with three seeds each. ``pclk`` is 20 ns, ``clk`` is 8.417 ns, and the phase between them is random. A
+stand-in filter sequencer, line buffer and record output drive the core side. The tests are:
+
+* register access, byte strobes and unmapped addresses;
+* transfers with and without an update, a set that is half written across a start of frame, and a cancelled
+  update;
+* a configuration write started at 48 offsets across a transfer;
+* a core reset and an APB reset at every point of a transfer, each followed by an access in the first cycle
+  after the reset;
+* debug reads, including reads cut by either reset;
+* the mapping, stickiness, clearing and resets of ``STATUS`` and ``LAST``.
+
+``make faults`` applies each fault in ``faults.txt`` to a copy of the RTL, or gives the stand-in a bad answer
+time. Each fault must fail the check that it names, and the run lists every check of the testbench that no
+fault made fail.
+
 Unit contract
 -------------
 
@@ -170,17 +924,17 @@ Widths follow the tables; rows and columns are 12-bit, signed columns 13-bit.
 
 ``pix_ingest``
 
-================== ===== ======================================================================
-signal             dir   meaning
-================== ===== ======================================================================
-``cfg_width``      in    active width W (12 bits), ``cfg_height`` active height H
-``wr_valid``       out   write-bus beat: ``wr_row``, ``wr_addr[8:0]``, ``wr_data[31:0]``, ``wr_last``
-``wr_last``        out   the beat carries word ``W/4 - 1`` of its row
-``wr_fend``        out   frame end; high with the beat that carries the last word of row ``H - 1``, or
-                         alone (``wr_valid`` low) when the row count reaches H without such a word
-``sof_evt``        out   pulse, the cycle after a ``pix_tuser`` beat is accepted
-``flt_sof_in_line`` out  pulse per fault; ``flt_line_len`` likewise
-================== ===== ======================================================================
+=================== ===== ======================================================================
+signal              dir   meaning
+=================== ===== ======================================================================
+``cfg_width``       in    active width W (12 bits), ``cfg_height`` active height H
+``wr_valid``        out   write-bus beat: ``wr_row``, ``wr_addr[8:0]``, ``wr_data[31:0]``, ``wr_last``
+``wr_last``         out   the beat carries word ``W/4 - 1`` of its row
+``wr_fend``         out   frame end; high with the write-bus beat of the ``pix_tlast`` that ends row
+                          ``H - 1``
+``sof_evt``         out   pulse, the cycle after a ``pix_tuser`` beat is accepted
+``flt_sof_in_line`` out   pulse per fault; ``flt_line_len`` likewise
+=================== ===== ======================================================================
 
 ``lb_ctrl``
 
@@ -232,7 +986,7 @@ signal             dir   meaning
 ``corr_idle``      in    with ``mq_valid`` low and ``kf_idle``: the work is done
 ``rec_capture``    out   pulse: the record buffer takes state, results and flags; ``res_clear`` follows
 ``snap_pending``   out   level: a frame is open or ended and its record is not yet captured
-``status_*``       out   snapshot for the APB side, loaded at each capture
+``stat_*``         out   snapshot for the APB side, loaded at each capture
 ================== ===== ======================================================================
 
 The port lists of ``rmt_top`` bind every unit: a unit's ports have the names and widths of the wires it is
