@@ -16,7 +16,22 @@ Sizing
 
 The correlator width ``P`` is a parameter of ``rmt_top`` and must be 6, 8, 10 or 12. An elaboration check
 stops any other value, because an odd width needs four-way template and offset selects in every lane.
-``P`` is 8 until the first synthesis sets it.
+
+The first synthesis of the full RTL counted the cells at each width (slow corner, every register kept,
+before scan, repair and the clock tree):
+
+===== ================ ============= ========== ===============
+P     standard cells   less buffers  registers  cell area um2
+===== ================ ============= ========== ===============
+8     29,797           28,224        7,693      587,206
+10    31,915           30,123        7,882      615,470
+12    31,728           30,114        8,003      617,711
+===== ================ ============= ========== ===============
+
+``P = 10`` comes nearest the planned 32,000 cells, so it is the default. A band then costs
+``4 ceil(512/10) = 208`` cycles of lane work plus the fill of 13. The plan's first estimate of about
+27,000 cells at ``P = 8`` is corrected to the count above. The filter and projection took about 10,900 cells
+against 8,000 planned, the correlator and peak select about 9,300 at ``P = 8`` against 12,400.
 
 Road model and camera
 ---------------------

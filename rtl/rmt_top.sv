@@ -1,6 +1,6 @@
 // Road-model tracker top level.
 module rmt_top #(
-  parameter int P = 8
+  parameter int P = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

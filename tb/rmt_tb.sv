@@ -7,7 +7,7 @@ module rmt_tb;
   localparam int MAGIC        = 32'h524D_4342;
   localparam int RECORD_WORDS = 34;
   localparam int LATENCY      = 640;
-  localparam int P_DEFAULT    = 8;           // correlator width that rmt_top builds by default
+  localparam int P_DEFAULT    = 10;          // correlator width that rmt_top builds by default
   localparam int RESET_GRACE  = 8;           // core cycles after rst_n rises before pix_tready must be high
 
   // COMMAND CODES
