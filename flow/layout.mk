@@ -1,0 +1,75 @@
+# LAYOUT STAGES
+# Each stage reads the checkpoint of the one before and writes its own .odb and .def. A stage reruns
+# when the content of its inputs changes, by the same hash stamps as synthesis.
+LAYOUT_THREADS := 4
+LAYOUT_STAGES := 1_floorplan 2_pdn 3_global_place 4_scan_stitch 5_place
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
+
+PLACED_DEF := $(LAYOUT_DIR)/5_place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/5_place.v
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+layout_env = LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) NETLIST=$(SYNTH_NETLIST) \
+  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+
+# $(1) stage, $(2) script
+define layout_stage
+	@mkdir -p $(LAYOUT_REPORTS)
+	start=$$(date +%s); \
+	env $(layout_env) $(PNR) -exit flow/$(2).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(LAYOUT_REPORTS)/$(1).time
+endef
+
+$(LAYOUT_DIR)/1_floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,)
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha
+	$(call layout_stage,1_floorplan,floorplan)
+
+$(LAYOUT_DIR)/2_pdn.sha: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,)
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha
+	$(call layout_stage,2_pdn,pdn)
+
+$(LAYOUT_DIR)/3_global_place.sha: $(LAYOUT_DIR)/2_pdn.odb flow/global_place.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,)
+$(LAYOUT_DIR)/3_global_place.odb: $(LAYOUT_DIR)/3_global_place.sha
+	$(call layout_stage,3_global_place,global_place)
+
+$(LAYOUT_DIR)/4_scan_stitch.sha: $(LAYOUT_DIR)/3_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,)
+$(LAYOUT_DIR)/4_scan_stitch.odb: $(LAYOUT_DIR)/4_scan_stitch.sha
+	$(call layout_stage,4_scan_stitch,scan_stitch)
+
+$(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,)
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.sha
+	$(call layout_stage,5_place,place)
+
+$(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).def): $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+$(PLACED_NETLIST): $(LAYOUT_DIR)/5_place.odb ;
+
+.PHONY: floorplan pdn global-place scan-stitch place floorplan-check layout-picture clean-layout
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+global-place: $(LAYOUT_DIR)/3_global_place.odb
+scan-stitch: $(LAYOUT_DIR)/4_scan_stitch.odb
+place: $(LAYOUT_DIR)/5_place.odb
+
+# FLOORPLAN TARGETS
+floorplan-check: $(LAYOUT_DIR)/1_floorplan.def $(PLACED_DEF)
+	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
+	  --chain-report $(LAYOUT_REPORTS)/scan_chains_check.rpt
+
+# PICTURE
+layout-picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(LAYOUT_REPORTS)/place.png \
+	  openroad -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)/[0-9]_* $(LAYOUT_REPORTS)

@@ -1,0 +1,76 @@
+# LIBRARIES
+# Cells and technology come from the platform's views, which sign-off reads too. The SRAM comes from the kit.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set macro_lef $kit_dir/sg13g2_sram/lef/$macro_master.lef
+set corner_libs(slow) [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
+set layer_rc_file $platform_dir/setRC.tcl
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antenna*}
+
+# FLOORPLAN
+set site_name CoreSite
+set target_utilization 0.52
+set aspect_ratio 2.0                   ;# die width over height
+set core_margin_x 20.16                ;# whole sites
+set core_margin_y 22.68                ;# whole rows
+set die_frozen {}                      ;# {width height} once the outline is frozen
+
+# MACRO BANK
+# Macro 2b holds row R_b of band b and sits above its partner 2b + 1.
+set macro_pattern {^u_lb\.g_macro\\?\[([0-9]+)\\?\]\.}
+set bank_columns 3
+set bands_per_channel 3
+set halo_pin_edge 40.0
+set halo_other_edge 10.0
+set channel_min 100.0
+set channel_max_density 0.45           ;# partial blockage left inside each pin channel
+
+# SCAN
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set core_chains 7
+set apb_chain 7
+set core_clock_port clk
+set apb_clock_port pclk
+set sync_first_stage {\.meta(\$|$)}    ;# first register of sync_2ff and rst_sync
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_pitch 4.0
+
+# TRACKS
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 2.8                    ;# TopMetal1, the block's supply pins
+set strap_pitch 75.6
+set strap_offset 12.0
+set macro_strap_width 3.0              ;# Metal5 across the macros
+set macro_strap_pitch 40.0
+set macro_strap_offset 8.5
+
+# PLACEMENT
+set place_density 0.62
+set timing_driven 1
+
+# ROUTING
+# Metal1 carries the rails and pin access only.
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
