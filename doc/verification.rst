@@ -207,3 +207,123 @@ Open items
 * Gate-level runs have not been made.
 * Collisions between correlator reads and capture writes are not modelled, because they happen only outside
   the legal configuration. No case produces one.
+
+Scan shift and four-state checks
+--------------------------------
+
+Two short simulations check what the functional bench cannot see: that every scan chain of the laid-out
+netlist shifts, and that the RTL leaves no control output unknown after reset. Both run in the simulator in
+four states, and each is run again on bad inputs that must make it fail.
+
+::
+
+    make scan-shift                                   # placed netlist
+    make scan-shift SCAN_NETLIST=build/layout/6_final.v
+    make xcheck
+
+Output goes to ``build/checks/``, one folder for each run with its file list and log.
+
+Scan shift
+~~~~~~~~~~
+
+The bench ``scan_shift_tb`` (``tests/scan/``) instantiates the netlist with the kit's cell and SRAM models,
+without cell delays. It holds ``test_mode`` and ``scan_en`` at 1 and both resets high, and drives ``clk``
+and ``pclk`` together at the shift period of 40 ns. The other inputs are held at 0. ``scan_in`` changes and
+``scan_out`` is sampled half a period away from the rising edge.
+
+No register is reset before the shift, so every chain starts at X, and the pattern must push the X out.
+The run lasts the longest chain plus 256 cycles, with a random bit on each of the eight ``scan_in`` pins in
+every cycle. For each chain the bench counts the cycles in which ``scan_out`` differs from the bit sent
+``L`` cycles before, where ``L`` is the chain's length in the scan stitch's chain table
+(``reports/scan_chains.rpt``). It also measures the length as the shortest delay at which every sample
+matches. A chain passes when no sample differs and the measured length is ``L``. The harness
+(``scripts/scan_shift_sim.py``) also counts the registers of the netlist, which must equal the sum of the
+chain lengths, because a register outside every chain would not show in the shift. Any failure gives a
+non-zero exit.
+
+Cells run without delay, so a register behind a longer clock path could in principle see its neighbour's
+new value and lose a bit. We tried a copy of the placed netlist with six buffers ahead of the clock pin of
+half the ungated core registers, and a netlist written from the DEF of the first clock-tree stage run
+(``6_1_cts``, 43,413 cells, with the tree and hold buffers). Every chain measured its full length in both,
+in 1.6 s for the second.
+
+On the placed netlist (``5_place.v``, 7,882 registers, 1,292 shift cycles, seed 1):
+
+===== ===== ======== ========= ======== ======
+chain clock reported measured  compared result
+===== ===== ======== ========= ======== ======
+0     clk   1,035    1,035     257      pass
+1     clk   1,035    1,035     257      pass
+2     clk   1,036    1,036     256      pass
+3     clk   1,035    1,035     257      pass
+4     clk   1,036    1,036     256      pass
+5     clk   1,035    1,035     257      pass
+6     clk   1,036    1,036     256      pass
+7     pclk  634      634       658      pass
+===== ===== ======== ========= ======== ======
+
+A run takes about 1.2 s, build included.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The bench ``xcheck_tb`` (``tests/xcheck/``) runs ``rmt_top`` from the RTL with the kit's models of the
+clock gate and the SRAM, in place of the unit benches' own clock gate model, because the kit's carries X
+through its latch. Every input has a known value from time zero and nothing inside is initialised. Both
+resets are asserted 1 ns in, before the first clock edge, and held for 16 ``pclk`` cycles. ``rst_n`` is
+then released on a ``clk`` edge and ``presetn`` on the next ``pclk`` edge, and the block idles for 400 core
+cycles: no pixel is valid, ``rec_tready`` is high, there is no APB access, and ``test_mode`` and
+``scan_en`` are low.
+
+Each output is sampled on the falling edge of its own clock from the eighth ``pclk`` cycle of the reset to
+the end. An X or Z on a control output (``pix_tready``, ``rec_tvalid``, ``rec_tlast``, ``apb_pready``,
+``apb_pslverr``, ``scan_out``) fails the run. ``rec_tdata`` and ``apb_prdata`` are counted and reported.
+No output was unknown in any sample:
+
+=============== ======= ======= ======= ======
+output          kind    samples unknown result
+=============== ======= ======= ======= ======
+``pix_tready``  control 421     0       pass
+``rec_tvalid``  control 421     0       pass
+``rec_tlast``   control 421     0       pass
+``apb_pready``  control 177     0       pass
+``apb_pslverr`` control 177     0       pass
+``scan_out``    control 421     0       pass
+``rec_tdata``   data    421     0       reported
+``apb_prdata``  data    177     0       reported
+=============== ======= ======= ======= ======
+
+A run takes about 0.2 s. The RTL assertions stay on. A first version of the bench ran some clock edges
+before asserting the resets, and the assertions in ``corr`` and ``peak`` then failed on the unknown start
+state, so the resets are now asserted ahead of the first edge, as at power-up.
+
+Bad inputs
+~~~~~~~~~~
+
+Each bad input is a listed run of its make target and must fail, and the target stops if one passes.
+
+====================== ============================================================ ====================================
+run                    bad input                                                    result
+====================== ============================================================ ====================================
+``cut_chain_3``        a netlist copy in which the last register of chain 3 takes   chain 3 measured no length, 141 of
+                       its scan input from a constant                               257 bits differ
+``short_chain_7``      chain 7 expected one register shorter (633)                  measured 634, 316 bits differ, and
+                                                                                    7,882 registers against 7,881
+``rst_n_unknown``      ``rst_n`` held at X for the whole run                        ``rec_tvalid`` and ``rec_tlast``
+                                                                                    unknown in all 421 samples
+``presetn_unknown``    ``presetn`` held at X for the whole run                      ``apb_pslverr`` unknown in all 177
+                                                                                    samples
+``rec_tvalid_unreset`` an RTL copy without the reset of ``rec_tvalid``              ``rec_tvalid`` unknown in 421 and
+                                                                                    ``rec_tlast`` in 398 samples
+====================== ============================================================ ====================================
+
+With ``presetn`` unknown, ``apb_pready`` stayed known, because it is loaded in every cycle and an idle bus
+loads 0 whatever the state. The lost APB reset still shows on ``apb_pslverr``.
+
+Open items
+~~~~~~~~~~
+
+* The routed netlist has not been run, because the layout does not yet reach routing.
+* Only shift is simulated. Capture through the functional logic is not checked here.
+* The four-state run covers both resets together at power-up. A reset of one domain alone is left to the
+  ``core_reset`` and ``apb_reset`` runs of the functional bench.

@@ -1,0 +1,38 @@
+# SCAN SHIFT AND FOUR-STATE CHECKS
+# Each check runs once on the design and once on each bad input listed after it, which must fail.
+CHECKS_DIR := $(BUILD)/checks
+KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+.PHONY: scan-shift xcheck
+
+require_simulate = $(if $(value simulate),,$(error the tool include must define simulate, the simulator's command for a file list and a top))
+
+# SCAN SHIFT
+# The placed netlist is checked unless another is given, for example SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v.
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(LAYOUT_DIR)/reports/scan_chains.rpt
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+# $(1) run name, $(2) harness options
+scan_run = python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --kit $(KIT_VIEWS) \
+  --out $(SCAN_DIR)/$(1) $(2) -- $(call simulate,$(SCAN_DIR)/$(1)/files.f,scan_shift_tb)
+
+scan-shift: $(SCAN_NETLIST)
+	$(require_simulate)
+	$(call scan_run,chains,)
+	$(call scan_run,cut_chain_3,--cut 3 --expect fail)
+	$(call scan_run,short_chain_7,--short 7 --expect fail)
+
+# FOUR-STATE RESET
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+
+# $(1) run name, $(2) harness options
+xcheck_run = python3 scripts/xcheck_sim.py --kit $(KIT_VIEWS) --out $(XCHECK_DIR)/$(1) $(2) \
+  -- $(call simulate,$(XCHECK_DIR)/$(1)/files.f,xcheck_tb)
+
+xcheck: $(RTL_FILES)
+	$(require_simulate)
+	$(call xcheck_run,reset,)
+	$(call xcheck_run,rst_n_unknown,--x-reset rst_n --expect fail)
+	$(call xcheck_run,presetn_unknown,--x-reset presetn --expect fail)
+	$(call xcheck_run,rec_tvalid_unreset,--remove "rtl/rec_out.sv:rec_tvalid <= 1'b0;" --expect fail)
