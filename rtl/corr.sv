@@ -45,6 +45,7 @@ module corr #(
 
   // BAND ORDER
   logic [5:0] pending;
+  logic [7:0] pending_any;
   logic [5:0] band_ahead;
   logic [5:0] band_taken;
   logic [2:0] table_band;
@@ -59,7 +60,9 @@ module corr #(
     assign band_taken[b] = table_read && table_mark == 2'd3 && table_band == 3'(b);
   end
 
-  assign table_read = !live[table_slot] && table_band < 3'd6 && pending[table_band] && proj_ready;
+  // bands 6 and 7 read a zero bit, so no index leaves the vector
+  assign pending_any = {2'b00, pending};
+  assign table_read  = !live[table_slot] && table_band < 3'd6 && pending_any[table_band] && proj_ready;
   assign pt_band    = table_band;
   assign pt_mark    = table_mark;
 

@@ -149,13 +149,18 @@ module kf_regs (
   logic [23:0] scratch_a_word;
   logic [23:0] scratch_b_word;
   logic [23:0] band_b_word;
+  logic [2:0]  band_index;
+  logic [1:0]  slot_index;
 
-  assign bank_word      = rd_a_addr[3:0] < 4'(BANK_SIZE) ? bank[rd_a_addr[3:0]] : 24'd0;
+  // out-of-range addresses read entry 0 and are then replaced by zero, so no index leaves its array
+  assign bank_word      = rd_a_addr[3:0] < 4'(BANK_SIZE) ? bank[rd_a_addr[3:0] < 4'(BANK_SIZE) ? rd_a_addr[3:0] : 4'd0] : 24'd0;
   assign offset_word    = offset[rd_a_addr[1:0]];
-  assign scratch_a_word = rd_a_addr[3:0] < 4'(SCRATCH_SIZE) ? scratch[rd_a_addr[3:0]] : 24'd0;
-  assign scratch_b_word = rd_b_addr[3:0] < 4'(SCRATCH_SIZE) ? scratch[rd_b_addr[3:0]] : 24'd0;
+  assign scratch_a_word = rd_a_addr[3:0] < 4'(SCRATCH_SIZE) ? scratch[rd_a_addr[3:0] < 4'(SCRATCH_SIZE) ? rd_a_addr[3:0] : 4'd0] : 24'd0;
+  assign scratch_b_word = rd_b_addr[3:0] < 4'(SCRATCH_SIZE) ? scratch[rd_b_addr[3:0] < 4'(SCRATCH_SIZE) ? rd_b_addr[3:0] : 4'd0] : 24'd0;
+  assign band_index     = rd_b_addr[4:2] < 3'(BANDS) ? rd_b_addr[4:2] : 3'd0;
+  assign slot_index     = rd_b_addr[1:0] < 2'(SLOTS) ? rd_b_addr[1:0] : 2'd0;
   assign band_b_word    = rd_b_addr[4:2] < 3'(BANDS) && rd_b_addr[1:0] < 2'(SLOTS)
-                        ? band[rd_b_addr[4:2]][rd_b_addr[1:0]] : 24'd0;
+                        ? band[band_index][slot_index] : 24'd0;
 
   always_comb begin
     case (rd_a_addr[6:4])

@@ -529,8 +529,11 @@ module kf_seq (
   logic [4:0]  recip_exponent;
   logic        recip_busy;
   logic [11:0] band_row;
+  logic [95:0] band_rows_any;
 
-  assign band_row = cfg_band_rows[12 * band +: 12];
+  // bands 6 and 7 read row zero, so no index leaves the vector
+  assign band_rows_any = {24'd0, cfg_band_rows};
+  assign band_row      = band_rows_any[12 * band +: 12];
 
   // Port A reaches every register but the band geometry, and four read-only
   // operands. Port B reaches the scratch and band registers and every read-only operand.
@@ -649,8 +652,11 @@ module kf_seq (
   logic [23:0] value_a;
   logic [23:0] value_b;
 
-  assign value_a = operand_a(addr_a, rd_a_data);
-  assign value_b = operand_b(addr_b, rd_b_data);
+  // the operand functions read the configuration, which a continuous assignment would not follow
+  always_comb begin
+    value_a = operand_a(addr_a, rd_a_data);
+    value_b = operand_b(addr_b, rd_b_data);
+  end
 
   always_comb begin
     shift = ir.shift;

@@ -23,6 +23,7 @@ module proj (
   logic [3:0]  slope [ENTRIES];
   logic        valid [ENTRIES];
   logic [5:0]  band_ok;
+  logic [7:0]  band_ok_any;
 
   // COLUMN ROUNDING AND RANGE
   logic signed [16:0] rounded_col;
@@ -34,7 +35,8 @@ module proj (
   assign rounded_col  = 17'((25'(signed'(wr_value)) + 25'sd128) >>> 8);
   assign right_limit  = 14'(cfg_width) + 14'sd63;
   assign in_range     = rounded_col >= -17'sd64 && rounded_col <= 17'(right_limit);
-  assign stored_valid = band_ok[wr_band] && in_range;
+  assign band_ok_any  = {2'b00, band_ok};
+  assign stored_valid = band_ok_any[wr_band] && in_range;
 
   always_comb begin
     if (rounded_col > 17'sd4095) begin
