@@ -1,0 +1,110 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+THREADS := 8
+export THREADS
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+EQUIV_DIR := $(BUILD)/eqcheck
+LAYOUT_DIR := $(BUILD)/layout
+export LAYOUT_DIR
+
+SIGNOFF_CONFIG := signoff/rmt.toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_NETLIST := $(SYNTH_DIR)/rmt_top.v
+
+include tools/tools.mk
+include $(wildcard flow/layout.mk)
+include tests/checks.mk
+
+# The flow's placed and final designs, named by the layout's make rules where they give them. The final
+# ones must match [files] of the sign-off configuration.
+PLACED_DEF ?= $(LAYOUT_DIR)/5_place.def
+PLACED_NETLIST ?= $(LAYOUT_DIR)/5_place.v
+FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
+FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
+
+.PHONY: synth eqcheck eqcheck-placed early bench check check-function signoff clean-synth FORCE
+
+# CONTENT STAMPS
+# A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
+# reruns on a change of content and never on a touched date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) $(1) | sed 's| .*||' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.tcl FORCE
+	$(call stamp,)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/count.txt
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
+
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its working folder, so each job runs in the real
+# build folder with its inputs one level down.
+EQUIV_REAL = $(realpath $(BUILD))/eqcheck
+JOB_PATHS = -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_SLOW_LIB@|$(SRAM_SLOW_LIB)|'
+
+$(EQUIV_DIR)/synth/inputs.sha: $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml FORCE
+	$(call stamp,)
+
+$(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sha
+	rm -rf $(EQUIV_DIR)/synth/in && mkdir -p $(EQUIV_DIR)/synth/in
+	$(call write_reference,$(EQUIV_DIR)/synth/in/reference.v,$(RTL_FILES),) > $(EQUIV_DIR)/synth/reference.log 2>&1
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
+	sed -e 's|@CONSTANTS@|{}|' $(JOB_PATHS) tools/eqcheck.yaml > $(EQUIV_DIR)/synth/job.yaml
+	cd $(EQUIV_REAL)/synth && $(call prove_equal,job.yaml) > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/synth/run.log
+	touch $@
+
+# The placed netlist has scan, so scan_en is held at 0 and the chain outputs leave both designs.
+$(EQUIV_DIR)/placed/inputs.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml FORCE
+	$(call stamp,)
+
+$(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed/inputs.sha
+	rm -rf $(EQUIV_DIR)/placed/in && mkdir -p $(EQUIV_DIR)/placed/in
+	$(call write_reference,$(EQUIV_DIR)/placed/in/reference.v,$(RTL_FILES),scan_out) > $(EQUIV_DIR)/placed/reference.log 2>&1
+	python3 scripts/drop_outputs.py scan_out < $(PLACED_NETLIST) > $(EQUIV_DIR)/placed/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed/in/stages
+	sed -e 's|@CONSTANTS@|{scan_en: 0}|' $(JOB_PATHS) tools/eqcheck.yaml > $(EQUIV_DIR)/placed/job.yaml
+	cd $(EQUIV_REAL)/placed && $(call prove_equal,job.yaml) > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/placed/run.log
+	touch $@
+
+eqcheck: $(EQUIV_DIR)/synth/pass
+
+eqcheck-placed: $(EQUIV_DIR)/placed/pass
+
+# SIGN-OFF
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# The sequence that runs on every landing. With make -k every step runs even after one has failed.
+check: check-function eqcheck-placed early floorplan-check scan-shift xcheck
+
+check-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)

@@ -1,0 +1,41 @@
+# CLOCKS
+set core_period 8.417
+set apb_period 20.0
+
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name apb_clk -period $apb_period [get_ports pclk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# TEST CONTROLS
+# Scan shift and the test bypasses are off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# DESIGN RULES
+set_max_fanout 8 [current_design]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# PORTS AND CROSSINGS
+source [file join [file dirname [info script]] common.tcl]
+
+# RESETS
+# Both resets are asserted asynchronously and released through a synchronizer, so each is bounded to one
+# period of its domain and has no removal check. The input delay only keeps the port from counting as
+# unconstrained, and the bound replaces it.
+set_input_delay 0.0 -clock core_clk [get_ports rst_n]
+set_input_delay 0.0 -clock apb_clk [get_ports presetn]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]

@@ -1,0 +1,39 @@
+# CLOCKS
+set core_period 40.0
+set apb_period 40.0
+
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name apb_clk -period $apb_period [get_ports pclk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# TEST CONTROLS
+# Every register shifts, every clock gate is open, the reset synchronizers are bypassed and the SRAMs are
+# disabled.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DESIGN RULES
+set_max_fanout 8 [current_design]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# PORTS AND CROSSINGS
+source [file join [file dirname [info script]] common.tcl]
+
+# RESETS
+# The tester drives both resets, which the bypass takes straight to the registers, so they are timed like
+# the scan inputs.
+set_input_delay {*}$core_outside -max $core_scan_budget [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$apb_outside -max $apb_scan_budget [get_ports presetn]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports presetn]
