@@ -931,6 +931,29 @@ stand-in filter sequencer, line buffer and record output drive the core side. Th
 time. Each fault must fail the check that it names, and the run lists every check of the testbench that no
 fault made fail.
 
+Test and scan
+-------------
+
+The block has full scan. Every flip-flop is swapped for its scan twin after the floorplan, and the chains are
+stitched by placement after the first global placement. There are eight chains, so that no chain crosses a
+clock:
+
+========= ============= =============================================
+chain     clock         length in the placed design
+========= ============= =============================================
+0 to 6    ``core_clk``  1,035 or 1,036 each, balanced
+7         ``apb_clk``   634
+========= ============= =============================================
+
+No chain ends on a synchronizer's first stage. ``scan_en`` is the shift enable of every scan flop and the test
+enable of every clock gate. ``test_mode`` bypasses both reset synchronizers, so the tester drives the resets
+directly, and holds every SRAM disabled.
+
+In ``shift`` both clocks run at 40 ns. Each scan port, and in that mode each reset, has a quarter of its
+clock's period in and out: 10 ns of 40 ns. In ``func`` the scan ports carry no data and have a quarter of the
+core period (2.1 ns), and ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` the functional ports keep
+their functional budgets.
+
 Unit contract
 -------------
 
