@@ -98,6 +98,10 @@ next start of frame, the active width a multiple of 4 from 16 to 2,048, and ever
 least the minimum given in Filter arithmetic. Outside these limits the block still behaves in a defined way: the
 record is flagged and sent, nothing hangs, and the next frame starts clean. Its state fields are then not specified.
 
+Band rows closer than two rows apart, equal or out of order are the one exception. They only crowd the schedule:
+every band is still captured, and correlated once complete, strictly in band order, and the correlator waits
+while the measurement queue is full. The record is then exact unless it is flagged as an overrun or a short frame.
+
 Ingest
 ------
 

@@ -469,6 +469,13 @@ def case_outside():
     start(case)
     case.frame(case.stream(case.image()))
 
+    # bands 0 to 4 on shared rows, then in reverse order: every band is still correlated in band order,
+    # the queue holds the correlator once it fills, and the record stays exact
+    case.configure(rows=[30, 30, 30, 30, 30, 55])
+    case.frame(case.stream(case.image()))
+    case.configure(rows=[42, 38, 34, 30, 26, 55])
+    case.frame(case.stream(case.image()))
+
     # one limit broken in each frame: R_0, band spacing, line time
     case.configure(rows=[1, 43, 46, 49, 52, 55])
     case.frame(case.stream(case.image()), legal=False)

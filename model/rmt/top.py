@@ -169,8 +169,6 @@ class Tracker:
         rows = c['band_rows']
         if rows[0] < 2 or rows[5] + 1 >= c['height']:
             return False
-        if any(rows[b + 1] < rows[b] + 2 for b in range(5)):
-            return False
         return c['width'] % 4 == 0 and 16 <= c['width'] <= 2048
 
     def start_of_frame(self, transfer=None, legal=True):
