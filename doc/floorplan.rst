@@ -169,3 +169,156 @@ settings. It fails on utilization more than one point from 52%, a macro outside 
 orientation, a cell inside a halo, a port on the wrong edge, signal routing above Metal5, anything but eight
 complete chains, a register without its scan twin, a chain that holds registers of two clocks or ends on a
 synchronizer's first stage, and core chains more than 10% apart in length.
+
+Clock tree and routing
+----------------------
+
+Three more stages take the placed design to a routed and filled layout, and a KLayout script streams it
+to GDS. Each stage stops on a fault rather than hand a bad database to the next.
+
+============== ========================== ================================================================
+checkpoint     script                     work
+============== ========================== ================================================================
+6_1_cts        ``flow/cts.tcl``           clock trees, ECO leaves, macro clock branch, hold repair
+6_2_route      ``flow/route.tcl``         global route, repair, antennas, detailed route, repair on
+                                          extracted wires
+6_final        ``flow/finish.tcl``        fill, checks, final database, DEF and netlist, timing
+6_final.gds    ``scripts/merge_gds.py``   DEF with the kit's cell and SRAM layouts
+============== ========================== ================================================================
+
+``make cts``, ``make route``, ``make finish`` and ``make gds`` run them, with the same content stamps as
+the placement stages. ``make gds`` also draws ``reports/final.png``.
+
+Clock trees
+~~~~~~~~~~~
+
+Both clocks get a buffer tree whose leaves drive eight sinks at most, which is the kit's fanout limit.
+The skew bound of 0.3 ns includes the builder's reserve for routing. A trial tree without the bound spent
+skew on the data paths and gave the core clock a skew of 0.57 ns.
+
+The macros' clock pins are taken off the clock net before the tree is built, because the builder would
+otherwise balance them with the registers. Once the tree stands they are hung on a branch of their own:
+
+- a buffer between the two macros of each band, driving their two pins,
+- a buffer in the middle of each channel, driving its three bands,
+- a root buffer on a net of the core tree.
+
+The root's net and cell are chosen by measurement. The three tree nets whose arrival best fits a lead of
+0.5 ns are each tried with a root of ``sg13g2_buf_8`` down to ``sg13g2_buf_1``, placed at the net's
+driver, and the pair that puts the macros nearest 0.5 ns ahead of the register mean at the slow corner is
+kept. The weaker root cells give steps finer than a tree level. In the run below this was the net of the
+tree's first buffer, beside the clock port, with a ``sg13g2_buf_2`` root.
+
+After the tree the constraints are read again, so that the port budgets count from the mean arrival.
+Setup is repaired only where it fails, because the repair otherwise rebuilds met logic for area, which the
+ECO and the equivalence proof would then have to follow. Hold is repaired in both modes at both corners to
+a margin of 0.1 ns for the SRAM data and address inputs, whose hold times reach 1.4 ns at the slow
+corner.
+
+ECO leaves
+~~~~~~~~~~
+
+The functional ECO adds six registers on the rows shadow gate (``u_apb.u_cdc.u_cg_rows``) and six on an
+APB configuration gate, and a new clock buffer would break the frozen tree. We use the image size gate
+(``u_apb.u_cg_img_size``) for the APB side. For each of the two gates the stage finds the logic that
+the gate's registers drive and takes the leaf whose sinks lie nearest it. If that leaf has more than two
+sinks, all but the two nearest move to a twin of the leaf buffer on the same parent net, so both keep the
+depth and nearly the load of the leaf they came from. ``reports/cts_eco_leaves.rpt`` and
+``reports/final_eco_leaves.rpt`` list every leaf of both gates with its sinks, and the stage fails if no
+leaf of a gate has room for six more.
+
+Routing
+~~~~~~~
+
+Signals and clocks route on Metal2 to Metal5. The route stage uses its own capacity adjustments:
+
+======== ========= =======
+layer    placement routing
+======== ========= =======
+Metal2   0.65      0.3
+Metal3   0.5       0.4
+Metal4   0.15      0.05
+Metal5   0.15      0.1
+======== ========= =======
+
+Read data and parts of the tree cross between the two channels through the 20-um gaps between the macro
+columns, where only Metal2 and Metal4 run north-south. With placement's adjustments the global route left
+10 gcell edges over capacity, in the gap between the second and third columns at the pin edge of the
+south pair's upper row. Detailed routing takes seconds on this block, so the room that Metal2 otherwise
+keeps for pin access costs little.
+
+The stage proceeds as follows:
+
+- Global routing must end with no gcell edge over its adjusted capacity, or the stage stops.
+- Hold is padded to the margin on the global routes, and setup repaired if it fails, in an incremental
+  session. Detailed routing starts only if the worst setup slack is -0.05 ns or better.
+- Antenna faults found on the global routes get diodes (``sg13g2_antennanp``, 10% below the ratio
+  limits). The detailed router bridges the rest.
+- The detailed route runs on 8 threads with a limit of 40 minutes. A route that still has violations
+  then has not converged, and the stage stops.
+- Hold is repaired once more on extracted wires. Before this step was added, the global routes' estimate
+  read the worst hold slack 0.17 ns better than extraction did (0.176 against 0.005 ns at the slow
+  corner).
+- The router's checker, the antenna check and the wiring check must each find nothing.
+
+Finish and GDS
+~~~~~~~~~~~~~~
+
+The rows are filled with ``sg13g2_fill_*`` cells only, because the decap cells break the Metal1 spacing
+rule M1.b of the kit's deck. The stage checks placement, supplies, endpoints, routing and antennas again,
+and writes ``6_final.odb``, ``6_final.def`` and ``6_final.v`` (without fill cells) before any extraction,
+which would drop the router's patches. Timing is then reported on the router's extraction, with one set of
+RC values for all scenes, where sign-off takes the minimum RC at the fast corner.
+
+``scripts/merge_gds.py`` reads the DEF with the technology, cell and SRAM LEF files and the platform's
+layer map. It then replaces every LEF abstract with the kit's layout of that cell, stops if a placed cell
+has none, and writes only the design's own tree. The map puts each port on its metal's drawing and pin
+purposes with a label, so no pins need copying. The final DEF and GDS are ``build/layout/6_final.def`` and
+``build/layout/6_final.gds`` (``FINAL_DEF`` and ``FINAL_GDS``).
+
+Results
+~~~~~~~
+
+Figures of the ``make gds`` run on the 31,870-cell netlist, from the stage reports. Slack is in ns, the
+worst over all endpoints of the scene. Placement and the tree use estimated wires, the route the router's
+extraction.
+
+============ ========== ========== ========== ========== ========== ==========
+stage        setup func setup shift hold func  hold func  hold shift hold shift
+             slow       slow       slow       fast       slow       fast
+============ ========== ========== ========== ========== ========== ==========
+5_place      0.956      22.68      -0.409     -0.174     0.286      0.084
+6_1_cts      0.771      22.01      0.140      0.100      0.311      0.100
+6_2_route    0.901      22.55      0.294      0.138      0.410      0.138
+============ ========== ========== ========== ========== ========== ==========
+
+A partial sign-off run on this layout (slack, clocks, electrical, routing, antenna, placement, grid and
+macros) passed every item. It read a setup slack of 0.876 ns and a hold slack of 0.112 ns. A second
+partial run, of drc and lvs on the GDS, passed both, with the SRAM as a black box and density unchecked.
+The kit's deck with its extra rules took 32 minutes and LVS 8.
+
+=================================== ======================= =======================
+clock figure (routed, ns)           slow corner             fast corner
+=================================== ======================= =======================
+core registers, mean insertion      1.826                   0.791
+core registers, spread              0.171                   0.061
+macro clock pins, arrival           1.361 to 1.371          0.543 to 0.563
+macros ahead of the register mean   0.459                   0.237
+APB registers, mean insertion       0.908                   0.395
+APB registers, spread               0.046                   0.023
+=================================== ======================= =======================
+
+=================================== ===============================================
+quantity                            value
+=================================== ===============================================
+cells after the tree and repair     44,013 (835,049 um2, 59.6% of the placeable area)
+cells after routing                 44,522 (839,046 um2, 59.9%), 63,084 fill cells
+global route overflow               0 gcell edges
+router violations                   0
+antenna violations                  0 (1 diode, 94 bridges)
+rows shadow leaf kept for the ECO   2 sinks, room for 6
+image size leaf kept for the ECO    2 sinks, room for 6
+run time                            tree 38 s, route 23 s, finish 10 s, GDS 7 s
+=================================== ===============================================
+
+The hold repair on extracted wires added 452 buffers to keep the 0.1-ns margin.

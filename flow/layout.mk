@@ -73,3 +73,58 @@ layout-picture: $(PLACED_DEF)
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)/[0-9]_* $(LAYOUT_REPORTS)
+
+# CLOCK TREE, ROUTING AND FINISH
+FINAL_DEF := $(LAYOUT_DIR)/6_final.def
+FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
+FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
+
+$(LAYOUT_DIR)/6_1_cts.sha: $(LAYOUT_DIR)/5_place.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,)
+$(LAYOUT_DIR)/6_1_cts.odb: $(LAYOUT_DIR)/6_1_cts.sha
+	$(call layout_stage,6_1_cts,cts)
+
+.PHONY: cts route finish gds
+cts: $(LAYOUT_DIR)/6_1_cts.odb
+
+$(LAYOUT_DIR)/6_2_route.sha: $(LAYOUT_DIR)/6_1_cts.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,)
+$(LAYOUT_DIR)/6_2_route.odb: $(LAYOUT_DIR)/6_2_route.sha
+	$(call layout_stage,6_2_route,route)
+
+route: $(LAYOUT_DIR)/6_2_route.odb
+
+$(LAYOUT_DIR)/6_final.sha: $(LAYOUT_DIR)/6_2_route.odb flow/finish.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,)
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha
+	$(call layout_stage,6_final,finish)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/6_final.odb ;
+
+finish: $(LAYOUT_DIR)/6_final.odb
+
+# GDS
+# The kit's cell and SRAM layouts replace the LEF abstracts of the routed DEF.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO_MASTER := RM_IHPSG13_1P_512x32_c2_bm_bist
+GDS_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(KIT_DIR)/sg13g2_sram/lef/$(MACRO_MASTER).lef
+GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/$(MACRO_MASTER).gds
+
+$(LAYOUT_DIR)/6_final_gds.sha: $(FINAL_DEF) scripts/merge_gds.py $(GDS_LEF) $(GDS_CELLS) FORCE
+	$(call stamp,)
+$(FINAL_GDS): $(LAYOUT_DIR)/6_final_gds.sha
+	start=$$(date +%s); \
+	python3 scripts/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  $(foreach lef,$(GDS_LEF),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	  --top rmt_top --output $@ > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; exit 1; }; \
+	echo "6_final_gds $$(( $$(date +%s) - start )) s" | tee $(LAYOUT_REPORTS)/6_final_gds.time
+
+$(LAYOUT_REPORTS)/final.png: $(FINAL_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ ROUTED=1 \
+	  openroad -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/final_picture.log; exit 1; }
+
+gds: $(FINAL_GDS) $(LAYOUT_REPORTS)/final.png

@@ -39,10 +39,31 @@ proc read_stage {stage} {
 # STAGE CHECKS
 # A stage stops on an endpoint that a mode leaves untimed and on a supply pin without a net, so that
 # CI catches a renamed register, a missing port budget or a cell that missed global_connect.
+# Behind the tree the router also lists input ports that drive nothing (unused address and data bits)
+# once their delay has a reference pin, so the check leaves those out.
+proc drop_unloaded_inputs {log} {
+  set kept {}
+  set listed 0
+  foreach line [split $log "\n"] {
+    set name [string trim $line]
+    set port [get_ports -quiet $name]
+    if {[string match "  *" $line] && [llength $port] == 1 && [get_property $port direction] eq "input" &&
+        [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      continue
+    }
+    if {[string match "  *" $line]} {
+      incr listed
+    }
+    lappend kept $line
+  }
+  return [expr {$listed > 0 ? [join $kept "\n"] : ""}]
+}
+
 proc check_endpoints {} {
   foreach mode {func shift} {
     set_mode $mode
     tee -quiet -variable log {check_setup -unconstrained_endpoints -verbose}
+    set log [drop_unloaded_inputs $log]
     if {[string trim $log] ne ""} {
       puts $log
       error "mode $mode leaves endpoints unconstrained"
@@ -124,4 +145,179 @@ proc placeable_area {} {
   }
   set core_area [expr {double([$core dx]) * [$core dy]}]
   return [expr {($core_area - $kept_out) / $dbu / $dbu}]
+}
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets count from the mean register arrival once the tree is built, so the constraints of
+# every mode are read again after clock tree synthesis and in each later stage.
+proc read_modes_again {} {
+  set ::clock_tree_built 1
+  foreach mode {func shift} {
+    read_sdc -mode $mode $::env([string toupper $mode]_SDC)
+  }
+}
+
+proc read_built_stage {stage} {
+  set ::clock_tree_built 1
+  read_stage $stage
+}
+
+# STAGE REPORTS
+proc write_timing_table {file} {
+  set report [open $file w]
+  puts $report [format "%-11s %9s %9s %9s %9s" scene setup_wns setup_tns hold_wns hold_tns]
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set found [sta::find_scene $scene]
+    set figures {}
+    foreach min_max {max min} {
+      lappend figures [expr {1e9 * [sta::worst_slack_scene $found $min_max]}]
+      lappend figures [expr {1e9 * [sta::total_negative_slack_scene_cmd $found $min_max]}]
+    }
+    puts $report [format "%-11s %9.3f %9.3f %9.3f %9.3f" $scene {*}$figures]
+  }
+  close $report
+  puts [exec cat $file]
+}
+
+proc write_paths {file} {
+  tee -quiet -file $file {report_checks -scenes func_slow -path_delay max -group_path_count 3}
+  tee -quiet -append -file $file {report_checks -scenes func_fast -path_delay min -group_path_count 3}
+  tee -quiet -append -file $file {report_checks -scenes func_slow -path_delay min -group_path_count 3}
+  tee -quiet -append -file $file {report_checks -scenes shift_slow -path_delay max -group_path_count 1}
+  tee -quiet -append -file $file {report_checks -scenes shift_fast -path_delay min -group_path_count 3}
+}
+
+# Rising-edge clock arrival at a pin in one scene, midway between early and late, in ns.
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Arrivals at the registers of a clock in one scene, clock gates and macros left out.
+proc register_arrivals {clock scene} {
+  set times {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set cell_name [get_property [get_property $cell liberty_cell] name]
+    if {$cell_name eq $::macro_master || [string match sg13g2_slgcp* $cell_name]} {
+      continue
+    }
+    set time [clock_arrival $pin $clock $scene]
+    if {$time ne {}} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Spread and mean of the registers' arrivals of each clock, and the macros' lead on that mean.
+proc write_clock_table {file} {
+  set report [open $file w]
+  puts $report [format "%-8s %-10s %6s %7s %7s %7s %7s  %s" clock scene sinks min mean max spread macro_lead]
+  foreach clock {core_clk apb_clk} {
+    foreach scene {func_slow func_fast} {
+      set times [register_arrivals $clock $scene]
+      set register_mean [mean $times]
+      set min [tcl::mathfunc::min {*}$times]
+      set max [tcl::mathfunc::max {*}$times]
+      set macro_times {}
+      foreach pin [get_pins -quiet $::macro_clock_pins] {
+        set time [clock_arrival $pin $clock $scene]
+        if {$time ne {}} {
+          lappend macro_times $time
+        }
+      }
+      set lead -
+      if {[llength $macro_times] > 0} {
+        set lead [format "%.3f (%d macros, %.3f to %.3f)" [expr {$register_mean - [mean $macro_times]}] \
+          [llength $macro_times] [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
+      }
+      puts $report [format "%-8s %-10s %6d %7.3f %7.3f %7.3f %7.3f  %s" $clock $scene [llength $times] \
+        $min $register_mean $max [expr {$max - $min}] $lead]
+    }
+  }
+  close $report
+  puts [exec cat $file]
+}
+
+# CLOCK LEAVES
+proc is_register {iterm} {
+  return [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The nets below a clock net that drive registers.
+proc leaf_nets {net} {
+  set loads [net_loads $net]
+  foreach iterm $loads {
+    if {[is_register $iterm]} {
+      return [list $net]
+    }
+  }
+  set leaves {}
+  foreach iterm $loads {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend leaves {*}[leaf_nets [$output getNet]]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Every leaf of each clock gate whose registers the functional ECO joins, with its sinks and the room
+# left under the fanout limit. The gate passes if one leaf has room for the new registers.
+proc write_eco_leaf_table {file} {
+  set block [ord::get_db_block]
+  set report [open $file w]
+  set short {}
+  foreach gate_name $::eco_leaf_gates {
+    set gate [$block findInst $gate_name]
+    set best {}
+    foreach leaf [leaf_nets [[$gate findITerm GCLK] getNet]] {
+      set loads [llength [net_loads $leaf]]
+      set room [expr {$::cts_cluster_size - $loads}]
+      puts $report [format "%-40s %-45s sinks %d room %d" $gate_name [$leaf getName] $loads $room]
+      if {$best eq {} || $room > $best} {
+        set best $room
+      }
+    }
+    if {$best < $::eco_leaf_sinks} {
+      lappend short $gate_name
+    }
+  }
+  close $report
+  puts [exec cat $file]
+  if {[llength $short] > 0} {
+    error "no leaf of [join $short {, }] has room for $::eco_leaf_sinks more sinks"
+  }
+}
+
+# Markers in a report of the router's checker or of global route congestion.
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
 }

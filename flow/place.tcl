@@ -16,8 +16,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # The scan enable is held by case analysis in both modes, so repair needs -case_ports to give it a
-# buffer tree.
+# buffer tree. Every port that switches meets a buffer first, as sign-off requires.
 detailed_placement
+buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -74,3 +74,32 @@ set timing_driven 1
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# CLOCK TREE
+# Leaves drive eight sinks at most, the kit's fanout limit. The macros' clock pins hang on a branch of
+# their own that taps the tree so that they are clocked ahead of the registers.
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set macro_clock_pins {*/A_CLK}
+set macro_clock_lead 0.5
+set macro_clock_buffer sg13g2_buf_8
+set macro_root_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set eco_leaf_gates {u_apb.u_cdc.u_cg_rows.u_cell u_apb.u_cg_img_size.u_cell}
+set eco_leaf_sinks 6                   ;# room kept on one leaf of each gate
+set hold_margin 0.1                    ;# ns, which the SRAM inputs need
+
+# GLOBAL AND DETAILED ROUTING
+# Routing gives every layer more room than placement's estimate does. Read data and the tree cross
+# between the channels only through the 20-um gaps between macro columns, on Metal2 and Metal4, and
+# these overflowed at placement's adjustments. Detailed routing takes seconds, so the room that Metal2
+# keeps for pin access elsewhere costs little.
+set route_layer_adjustment {Metal2 0.3 Metal3 0.4 Metal4 0.05 Metal5 0.1}
+set route_setup_floor -0.05            ;# worst setup on global routes that detailed routing starts from
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                  ;# percent below the antenna ratio limits
+set route_threads 8
+set route_time_limit 2400              ;# seconds; a route still failing then has not converged
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
