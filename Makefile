@@ -27,7 +27,7 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/5_place.v
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
 
-.PHONY: synth eqcheck eqcheck-placed early bench check check-function signoff clean-synth FORCE
+.PHONY: synth eqcheck eqcheck-placed eqcheck-final early bench check check-function signoff clean-synth FORCE
 
 # CONTENT STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
@@ -86,9 +86,26 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed/inputs.sha
 	tail -3 $(EQUIV_DIR)/placed/run.log
 	touch $@
 
+# The routed netlist is proved the same way as the placed one.
+$(EQUIV_DIR)/final/inputs.sha: $(FINAL_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml FORCE
+	$(call stamp,)
+
+$(EQUIV_DIR)/final/pass: $(EQUIV_DIR)/final/inputs.sha
+	rm -rf $(EQUIV_DIR)/final/in && mkdir -p $(EQUIV_DIR)/final/in
+	$(call write_reference,$(EQUIV_DIR)/final/in/reference.v,$(RTL_FILES),scan_out) > $(EQUIV_DIR)/final/reference.log 2>&1
+	python3 scripts/drop_outputs.py scan_out < $(FINAL_NETLIST) > $(EQUIV_DIR)/final/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/final/in/stages
+	sed -e 's|@CONSTANTS@|{scan_en: 0}|' $(JOB_PATHS) tools/eqcheck.yaml > $(EQUIV_DIR)/final/job.yaml
+	cd $(EQUIV_REAL)/final && $(call prove_equal,job.yaml) > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/final/run.log
+	touch $@
+
 eqcheck: $(EQUIV_DIR)/synth/pass
 
 eqcheck-placed: $(EQUIV_DIR)/placed/pass
+
+eqcheck-final: $(EQUIV_DIR)/final/pass
 
 # SIGN-OFF
 early: $(PLACED_DEF)
@@ -103,8 +120,16 @@ check: check-function eqcheck-placed early floorplan-check scan-shift xcheck
 check-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
+# The full sign-off of the base revision, then the project's own checks on the routed netlist. The feed
+# points follow the grid, so they are written again from the layout's reports first.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	python3 scripts/feed_points.py --grid $(LAYOUT_DIR)/reports/grid.rpt \
+	  --floorplan $(LAYOUT_DIR)/reports/floorplan.rpt --out signoff/feed_points.toml
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12
+	$(MAKE) floorplan-check
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) xcheck
+	$(MAKE) eqcheck-final
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
