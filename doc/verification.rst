@@ -200,13 +200,38 @@ read data bit flipped                   read of 0x030 gave ...                  
 The record count and an access cut by a reset that the case did not allow for were seen to fail while the
 cases were being written.
 
+Mutants
+-------
+
+Sign-off's mutant check passes: 26 of 30 drawn over all modules are caught, and the control-logic draw is
+above its bar (run ``r04-check``). The first runs caught 22 of 30 with the workload alone in the run list and
+25 of 30 with all twelve runs. The outside run then gained two frames with bands 0 to 4 on shared and reversed
+rows, which caught a mutant that let one band's completion clear the others. The survivors, each still owed a
+better test:
+
+* ``corr.sv``, a bit of a window's end bound stuck: the bound matters only for a window that ends beyond
+  column 2,040, and no case reaches it.
+* ``proj.sv``, a table entry's valid bit not reset: the table is always written before it is read.
+* ``cfg_cdc.sv``, the core-live count compared with 5, not 7: the APB side's view of a core reset ends two
+  cycles early, and no access lands in those cycles.
+* ``peak.sv``, bit 2 of the open-marking count inverted: ``pk_ready`` toggles, but the queue never holds four
+  entries while it does.
+* ``corr.sv``, the window valid flag not reset (control): the flag is written before its first use.
+* ``corr.sv``, a constant in the abort branch of the prefetch count (control): the count is cleared again
+  before it is used.
+* ``rec_out.sv``, the drop counter's saturation (control): no case drops 255 records.
+* ``lb_ctrl.sv``, the debug read's write-enable guard (control): no debug read lands in a capture write's cycle
+  on the same macro.
+
 Open items
 ----------
 
-* The run list in ``design.json`` holds the workload alone. The twelve runs above belong there.
-* Gate-level runs have not been made.
+* Gate-level runs of the bench are made by sign-off (``gatesim``) only.
 * Collisions between correlator reads and capture writes are not modelled, because they happen only outside
   the legal configuration. No case produces one.
+* A debug read of a macro that is being captured while the correlator reads the same channel in step with
+  the writes can wait until the end of the row, beyond the 16 ``pclk`` bound. Only that case is affected;
+  no case exercises it.
 
 Scan shift and four-state checks
 --------------------------------
