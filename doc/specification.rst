@@ -33,6 +33,13 @@ P     standard cells   less buffers  registers  cell area um2
 27,000 cells at ``P = 8`` is corrected to the count above. The filter and projection took about 10,900 cells
 against 8,000 planned, the correlator and peak select about 9,300 at ``P = 8`` against 12,400.
 
+Outline
+-------
+
+The outline was frozen with the RTL. At 52% utilization over the core less the macros and their halos, the
+synthesized netlist at ``P = 10`` gives a die of 2,358.72 x 1,179.36 um (2,781,780 um2) and a core of
+2,318.40 x 1,134.00 um (2,629,066 um2). The derivation is in the layout notes.
+
 Road model and camera
 ---------------------
 

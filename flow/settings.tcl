@@ -21,7 +21,7 @@ set target_utilization 0.52
 set aspect_ratio 2.0                   ;# die width over height
 set core_margin_x 20.16                ;# whole sites
 set core_margin_y 22.68                ;# whole rows
-set die_frozen {}                      ;# {width height} once the outline is frozen
+set die_frozen {2358.72 1179.36}      ;# {width height}, frozen with the RTL
 
 # MACRO BANK
 # Macro 2b holds row R_b of band b and sits above its partner 2b + 1.
