@@ -67,7 +67,7 @@ floorplan-check: $(LAYOUT_DIR)/1_floorplan.def $(PLACED_DEF)
 
 # PICTURE
 layout-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(LAYOUT_REPORTS)/place.png \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(LAYOUT_REPORTS)/place.png PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
@@ -123,7 +123,7 @@ $(FINAL_GDS): $(LAYOUT_DIR)/6_final_gds.sha
 	echo "6_final_gds $$(( $$(date +%s) - start )) s" | tee $(LAYOUT_REPORTS)/6_final_gds.time
 
 $(LAYOUT_REPORTS)/final.png: $(FINAL_DEF) scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ ROUTED=1 \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ ROUTED=1 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/final_picture.log; exit 1; }
 
