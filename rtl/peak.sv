@@ -96,7 +96,7 @@ module peak #(
   logic [12:0] stage1_col;
   logic [7:0]  stage1_position;
   logic        stage1_last_exists;
-  logic [13:0] stage1_slot [SLOTS];
+  logic [14*SLOTS-1:0] stage1_slot;    // one 14-bit field a slot
 
   always_ff @(posedge clk) begin
     stage1_first       <= sc_first;
@@ -106,7 +106,9 @@ module peak #(
     stage1_col         <= sc_col;
     stage1_position    <= sc_base[9:2];
     stage1_last_exists <= last_exists;
-    stage1_slot        <= slot_score;
+    for (int u = 0; u < SLOTS; u++) begin
+      stage1_slot[14*u +: 14] <= slot_score[u];
+    end
   end
 
   // BEAT BEST AND BLOCK SPLIT
@@ -121,24 +123,24 @@ module peak #(
   logic [3:0]  closed_block;
 
   always_comb begin
-    beat_best          = stage1_slot[0];
+    beat_best          = stage1_slot[13:0];
     beat_best_position = stage1_position;
     for (int u = 1; u < SLOTS; u++) begin
-      if (stage1_slot[u][13] && (!beat_best[13] || signed'(stage1_slot[u][12:0]) > signed'(beat_best[12:0]))) begin
-        beat_best          = stage1_slot[u];
+      if (stage1_slot[14*u+13] && (!beat_best[13] || signed'(stage1_slot[14*u +: 13]) > signed'(beat_best[12:0]))) begin
+        beat_best          = stage1_slot[14*u +: 14];
         beat_best_position = stage1_position + 8'(u);
       end
     end
   end
 
   always_comb begin
-    prefix[0] = stage1_slot[0];
+    prefix[0] = stage1_slot[13:0];
     for (int u = 1; u < SLOTS; u++) begin
-      prefix[u] = larger(prefix[u-1], stage1_slot[u]);
+      prefix[u] = larger(prefix[u-1], stage1_slot[14*u +: 14]);
     end
-    suffix[SLOTS-1] = stage1_slot[SLOTS-1];
+    suffix[SLOTS-1] = stage1_slot[14*(SLOTS-1) +: 14];
     for (int u = SLOTS - 2; u >= 0; u--) begin
-      suffix[u] = larger(stage1_slot[u], suffix[u+1]);
+      suffix[u] = larger(stage1_slot[14*u +: 14], suffix[u+1]);
     end
   end
 
