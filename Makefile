@@ -125,7 +125,7 @@ check-function:
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	python3 scripts/feed_points.py --grid $(LAYOUT_DIR)/reports/grid.rpt \
 	  --floorplan $(LAYOUT_DIR)/reports/floorplan.rpt --out signoff/feed_points.toml
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 --record
 	$(MAKE) floorplan-check
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck

@@ -93,7 +93,7 @@ set hold_margin 0.1                    ;# ns, which the SRAM inputs need
 # between the channels only through the 20-um gaps between macro columns, on Metal2 and Metal4, and
 # these overflowed at placement's adjustments. Detailed routing takes seconds, so the room that Metal2
 # keeps for pin access elsewhere costs little.
-set route_layer_adjustment {Metal2 0.3 Metal3 0.4 Metal4 0.05 Metal5 0.1}
+set route_layer_adjustment {Metal2 0.2 Metal3 0.4 Metal4 0.05 Metal5 0.1}
 set route_setup_floor -0.05            ;# worst setup on global routes that detailed routing starts from
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10                  ;# percent below the antenna ratio limits
