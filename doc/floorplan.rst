@@ -235,7 +235,7 @@ Signals and clocks route on Metal2 to Metal5. The route stage uses its own capac
 ======== ========= =======
 layer    placement routing
 ======== ========= =======
-Metal2   0.65      0.3
+Metal2   0.65      0.2
 Metal3   0.5       0.4
 Metal4   0.15      0.05
 Metal5   0.15      0.1
@@ -245,7 +245,9 @@ Read data and parts of the tree cross between the two channels through the 20-um
 columns, where only Metal2 and Metal4 run north-south. With placement's adjustments the global route left
 10 gcell edges over capacity, in the gap between the second and third columns at the pin edge of the
 south pair's upper row. Detailed routing takes seconds on this block, so the room that Metal2 otherwise
-keeps for pin access costs little.
+keeps for pin access costs little. A Metal2 derate of 0.3 first served, but after a change of peak select's
+registers one edge at the same place was over capacity again, and Metal2 now has the stock 0.2. Keeping
+channel 0's read data out of channel 1's mouth at placement would remove the cause; that is still open.
 
 The stage proceeds as follows:
 
@@ -279,18 +281,22 @@ purposes with a label, so no pins need copying. The final DEF and GDS are ``buil
 Results
 ~~~~~~~
 
-Figures of the ``make gds`` run on the 31,870-cell netlist, from the stage reports. Slack is in ns, the
-worst over all endpoints of the scene. Placement and the tree use estimated wires, the route the router's
-extraction.
+Figures of the ``make gds`` run of run ``r05-route`` (commit ``4950397``), from the stage reports. Slack is in
+ns, the worst over all endpoints of the scene. Placement and the tree use estimated wires, the route the
+router's extraction.
 
-============ ========== ========== ========== ========== ========== ==========
-stage        setup func setup shift hold func  hold func  hold shift hold shift
-             slow       slow       slow       fast       slow       fast
-============ ========== ========== ========== ========== ========== ==========
-5_place      0.956      22.68      -0.409     -0.174     0.286      0.084
-6_1_cts      0.771      22.01      0.140      0.100      0.311      0.100
-6_2_route    0.901      22.55      0.294      0.138      0.410      0.138
-============ ========== ========== ========== ========== ========== ==========
+============ =========== =========== ========== ========== =========== ===========
+stage        setup func  setup shift hold func  hold func  hold shift  hold shift
+             slow        slow        slow       fast       slow        fast
+============ =========== =========== ========== ========== =========== ===========
+5_place      0.956       22.68       -0.409     -0.174     0.286       0.084
+6_1_cts      0.771       22.01       0.140      0.100      0.311       0.100
+6_2_route    0.901       22.55       0.294      0.138      0.410       0.138
+============ =========== =========== ========== ========== =========== ===========
+
+After the peak-select register change and the Metal2 derate of 0.2 (commit ``df7d055``) the routed figures were
+1.117 ns setup at the slow corner and 0.139 ns hold at the fast corner, with no overflow and no router or
+antenna violation.
 
 A partial sign-off run on this layout (slack, clocks, electrical, routing, antenna, placement, grid and
 macros) passed every item. It read a setup slack of 0.876 ns and a hold slack of 0.112 ns. A second
