@@ -1,0 +1,26 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup figures are the worst slack at the
+slow corner (1.08 V, 125 C) in functional mode, hold the worst at either corner, with the constraints'
+uncertainty and 5% derates. Before the clock tree, clocks are ideal and hold is not yet repaired. Overflow is
+the count of global-route gcell edges over capacity. Area is the standard-cell area of the netlist at that
+stage.
+
+=================== ========= =========== ========= ========= ================ ========== ======= ==========
+run                 commit    stage       WNS (ns)  TNS (ns)  hold (ns)        overflow   DRC     area (um2)
+=================== ========= =========== ========= ========= ================ ========== ======= ==========
+``r01-synth-width`` 3943601   synthesis   n/a       n/a       n/a              n/a        n/a     615,470
+``r03-place-p10``   0a442fd   placement   +0.871    0         -0.417 (ideal)   4          n/a     802,299
+``r04-check``       faa5a08   placement   +0.971    0         -0.409 (ideal)   7          n/a     803,291
+``r05-route``       4950397   routed      +0.901    0         +0.138           0          0       839,046
+``r06-signoff``     f4e191b   sign-off    +0.876    0         +0.112           0          0       839,046
+``r07-signoff``     df7d055   sign-off    +1.105    0         +0.121           0          0       839,485
+=================== ========= =========== ========= ========= ================ ========== ======= ==========
+
+Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
+hold buffers (fill cells aside). ``r04-check`` is the landing check (``make check``) run on a fresh clone.
+``r05-route`` gives the flow's own timing on extracted wires, ``r06-signoff`` and ``r07-signoff`` the sign-off
+command's. ``r07-signoff`` is the run that signed off the base revision. ``signoff.csv`` holds its figures, as the
+sign-off command wrote them with ``--record``. ``layout.png`` is the routed picture that ``make gds`` draws,
+reduced to 480 pixels wide.
