@@ -8,7 +8,7 @@ export THREADS
 
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equiv
 LAYOUT_DIR := $(BUILD)/layout
 export LAYOUT_DIR
 
@@ -27,7 +27,7 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/5_place.v
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
 
-.PHONY: synth eqcheck eqcheck-placed eqcheck-final early bench check check-function signoff clean-synth FORCE
+.PHONY: synth equiv equiv-placed equiv-final early bench check check-function signoff clean-synth FORCE
 
 # CONTENT STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
@@ -54,10 +54,10 @@ synth: $(SYNTH_NETLIST)
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so each job runs in the real
 # build folder with its inputs one level down.
-EQUIV_REAL = $(realpath $(BUILD))/eqcheck
+EQUIV_REAL = $(realpath $(BUILD))/equiv
 JOB_PATHS = -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_SLOW_LIB@|$(SRAM_SLOW_LIB)|'
 
-$(EQUIV_DIR)/synth/inputs.sha: $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml FORCE
+$(EQUIV_DIR)/synth/inputs.sha: $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_job.yaml FORCE
 	$(call stamp,)
 
 $(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sha
@@ -65,14 +65,14 @@ $(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sha
 	$(call write_reference,$(EQUIV_DIR)/synth/in/reference.v,$(RTL_FILES),) > $(EQUIV_DIR)/synth/reference.log 2>&1
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
-	sed -e 's|@CONSTANTS@|{}|' $(JOB_PATHS) tools/eqcheck.yaml > $(EQUIV_DIR)/synth/job.yaml
+	sed -e 's|@CONSTANTS@|{}|' $(JOB_PATHS) tools/equiv_job.yaml > $(EQUIV_DIR)/synth/job.yaml
 	cd $(EQUIV_REAL)/synth && $(call prove_equal,job.yaml) > run.log 2>&1 \
 	  || { tail -20 run.log; exit 1; }
 	tail -3 $(EQUIV_DIR)/synth/run.log
 	touch $@
 
 # The placed netlist has scan, so scan_en is held at 0 and the chain outputs leave both designs.
-$(EQUIV_DIR)/placed/inputs.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml FORCE
+$(EQUIV_DIR)/placed/inputs.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_job.yaml FORCE
 	$(call stamp,)
 
 $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed/inputs.sha
@@ -80,14 +80,14 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed/inputs.sha
 	$(call write_reference,$(EQUIV_DIR)/placed/in/reference.v,$(RTL_FILES),scan_out) > $(EQUIV_DIR)/placed/reference.log 2>&1
 	python3 scripts/drop_outputs.py scan_out < $(PLACED_NETLIST) > $(EQUIV_DIR)/placed/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed/in/stages
-	sed -e 's|@CONSTANTS@|{scan_en: 0}|' $(JOB_PATHS) tools/eqcheck.yaml > $(EQUIV_DIR)/placed/job.yaml
+	sed -e 's|@CONSTANTS@|{scan_en: 0}|' $(JOB_PATHS) tools/equiv_job.yaml > $(EQUIV_DIR)/placed/job.yaml
 	cd $(EQUIV_REAL)/placed && $(call prove_equal,job.yaml) > run.log 2>&1 \
 	  || { tail -20 run.log; exit 1; }
 	tail -3 $(EQUIV_DIR)/placed/run.log
 	touch $@
 
 # The routed netlist is proved the same way as the placed one.
-$(EQUIV_DIR)/final/inputs.sha: $(FINAL_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml FORCE
+$(EQUIV_DIR)/final/inputs.sha: $(FINAL_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_job.yaml FORCE
 	$(call stamp,)
 
 $(EQUIV_DIR)/final/pass: $(EQUIV_DIR)/final/inputs.sha
@@ -95,17 +95,17 @@ $(EQUIV_DIR)/final/pass: $(EQUIV_DIR)/final/inputs.sha
 	$(call write_reference,$(EQUIV_DIR)/final/in/reference.v,$(RTL_FILES),scan_out) > $(EQUIV_DIR)/final/reference.log 2>&1
 	python3 scripts/drop_outputs.py scan_out < $(FINAL_NETLIST) > $(EQUIV_DIR)/final/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/final/in/stages
-	sed -e 's|@CONSTANTS@|{scan_en: 0}|' $(JOB_PATHS) tools/eqcheck.yaml > $(EQUIV_DIR)/final/job.yaml
+	sed -e 's|@CONSTANTS@|{scan_en: 0}|' $(JOB_PATHS) tools/equiv_job.yaml > $(EQUIV_DIR)/final/job.yaml
 	cd $(EQUIV_REAL)/final && $(call prove_equal,job.yaml) > run.log 2>&1 \
 	  || { tail -20 run.log; exit 1; }
 	tail -3 $(EQUIV_DIR)/final/run.log
 	touch $@
 
-eqcheck: $(EQUIV_DIR)/synth/pass
+equiv: $(EQUIV_DIR)/synth/pass
 
-eqcheck-placed: $(EQUIV_DIR)/placed/pass
+equiv-placed: $(EQUIV_DIR)/placed/pass
 
-eqcheck-final: $(EQUIV_DIR)/final/pass
+equiv-final: $(EQUIV_DIR)/final/pass
 
 # SIGN-OFF
 early: $(PLACED_DEF)
@@ -115,7 +115,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # The sequence that runs on every landing. With make -k every step runs even after one has failed.
-check: check-function eqcheck-placed early floorplan-check scan-shift xcheck
+check: check-function equiv-placed early floorplan-check scan-shift xcheck
 
 check-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
@@ -129,7 +129,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) floorplan-check
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck
-	$(MAKE) eqcheck-final
+	$(MAKE) equiv-final
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
