@@ -1,12 +1,8 @@
-"""Writes the supply feed points of the block for sign-off's drop analysis.
-
-The chip feeds the block only where its TopMetal2 straps cross the block's TopMetal1 supply straps. The chip's
-straps run east-west, each net every 150 um, VDD and VSS interleaved 75 um apart, as the integration notes
-state. The block's strap positions come from the power-grid report of the layout.
-"""
 import argparse
 import re
 
+# The chip feeds the block only where its TopMetal2 straps cross the block's TopMetal1 straps. Those run
+# east-west, each net every 150 um, VDD and VSS 75 um apart, as the integration notes assume.
 PITCH_UM = 150.0
 FIRST_UM = {'VDD': 90.0, 'VSS': 165.0}
 
