@@ -8,8 +8,8 @@ clothoid road model with a Kalman filter. Each frame ends in a record of eight 6
 controller, sent exactly 640 core cycles after the last pixel of the bottom band.
 
 The block is flat, in IHP SG13G2, with the top module ``rmt_top``. The core clock is the pixel clock,
-118.8 MHz (8.417 ns). What is seen at the ports and registers is given in the interface specification
-(``doc/interface.rst``); this document gives the plan, the algorithms, the schedule and the unit contract.
+118.8 MHz (8.417 ns). What is seen at the ports and registers is given in the Bleak-RMT interface; this document
+gives the plan, the algorithms, the schedule and the unit contract.
 
 Sizing
 ------
