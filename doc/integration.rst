@@ -32,3 +32,41 @@ Clocks and ports
   corner (run ``r05-route``). The SRAM clock pins are clocked about 0.46 ns ahead of the registers.
 * ``rst_n`` and ``presetn`` are asserted asynchronously and released through synchronizers inside the block.
   ``test_mode`` bypasses the synchronizers, so in test the tester drives the resets directly.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into ``build/handoff``. It starts from the final
+database and rebuilds earlier stages only when their inputs have changed.
+
+================= ============================ ===========================================================
+view              file                         how made
+================= ============================ ===========================================================
+layout            ``rmt_top.gds``              copy of the final GDS, with the kit's cell and SRAM layouts
+abstract          ``rmt_top.lef``              the router's abstract of the final database, with pins,
+                                               antenna data and obstructions on Metal1 to TopMetal1
+netlist           ``rmt_top.v``                copy of the final netlist, without fill cells
+timing            ``rmt_top_slow.lib``         timing model of the functional mode at each corner
+                  ``rmt_top_typ.lib``          (1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C), one session
+                  ``rmt_top_fast.lib``         a corner, timed on that corner's extracted wires
+parasitics        ``rmt_top_slow.spef``        extraction of the final database with the platform's
+                  ``rmt_top_typ.spef``         RC rules, one file a corner
+                  ``rmt_top_fast.spef``
+constraints       ``rmt_top_func.sdc``         the functional and shift constraints as the final stage
+                  ``rmt_top_shift.sdc``        reads them, written out with the port references resolved
+================= ============================ ===========================================================
+
+* Each timing model is written in a session with one corner loaded, because with several corners loaded every
+  model takes the slow corner's clock-to-output, which would hide hold misses at the chip. At the smallest
+  load and slew, ``rec_tvalid`` then reads 2.30, 1.46 and 1.00 ns after ``clk`` at the three corners
+  (final layout of revision 7e42318).
+* The models are written from the functional constraints without the input driving cell, which would
+  otherwise be counted into every arc from the clock port. The constraint files keep it, as the chip's
+  assumption for the ports.
+* The models leave out path exceptions with ``-to``. In our constraints these cover only the crossings
+  between the two clocks inside the block. The APB inputs do reach some of their registers, but launched by
+  ``pclk``, which those exceptions do not name, so no port arc changes.
+* The platform's RC rules hold a single model, so the three SPEF files describe the same wires. They differ
+  only by rounding in a few hundred coupling values.
+* The fast model's header gives -55 C, the SRAM view's temperature, although the cells are characterized
+  at -40 C.

@@ -128,3 +128,39 @@ $(LAYOUT_REPORTS)/final.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	  || { tail -20 $(LAYOUT_DIR)/final_picture.log; exit 1; }
 
 gds: $(FINAL_GDS) $(LAYOUT_REPORTS)/final.png
+
+# HAND-OFF VIEWS
+# The timing views are written one corner a session, because a session with several corners gives
+# every view the slow corner's clock-to-output.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEWS := $(HANDOFF_DIR)/rmt_top.gds $(HANDOFF_DIR)/rmt_top.v $(HANDOFF_DIR)/rmt_top.lef \
+  $(HANDOFF_DIR)/rmt_top_func.sdc $(HANDOFF_DIR)/rmt_top_shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rmt_top_$(corner).lib $(HANDOFF_DIR)/rmt_top_$(corner).spef)
+
+# $(1) corner, or all for the abstract and the constraints
+define handoff_session
+	@mkdir -p $(HANDOFF_DIR)/work
+	start=$$(date +%s); \
+	env $(layout_env) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$(1) $(PNR) -exit flow/handoff.tcl \
+	  > $(HANDOFF_DIR)/work/$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/$(1).log; exit 1; }; \
+	echo "handoff $(1) $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_DIR)/work/$(1).time
+endef
+
+$(HANDOFF_DIR)/rmt_top.gds: $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/rmt_top.v: $(FINAL_NETLIST)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/rmt_top.lef $(HANDOFF_DIR)/rmt_top_func.sdc $(HANDOFF_DIR)/rmt_top_shift.sdc &: \
+  $(LAYOUT_DIR)/6_final.odb flow/handoff.tcl $(LAYOUT_COMMON)
+	$(call handoff_session,all)
+
+$(HANDOFF_DIR)/rmt_top_%.lib $(HANDOFF_DIR)/rmt_top_%.spef: $(LAYOUT_DIR)/6_final.odb flow/handoff.tcl $(LAYOUT_COMMON)
+	$(call handoff_session,$*)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)

@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set corner $::env(CORNER)
+set handoff_dir $::env(HANDOFF_DIR)
+set work_dir $handoff_dir/work
+file mkdir $work_dir
+
+# CONSTRAINTS AND ABSTRACT
+# Both modes are read as every stage reads them, at both flow corners, so that the written constraints
+# hold the same port references as the routed layout's own timing.
+if {$corner eq "all"} {
+  read_built_stage 6_final
+  foreach mode {func shift} {
+    write_sdc -mode $mode $handoff_dir/rmt_top_$mode.sdc
+  }
+  write_abstract_lef $handoff_dir/rmt_top.lef
+  exit
+}
+
+# CORNER LIBRARIES
+set corner_libs(typ) [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib]
+foreach lib $corner_libs($corner) {
+  read_liberty $lib
+}
+read_db $layout_dir/6_final.odb
+
+# PARASITICS
+# The platform's rules hold a single model, so every corner gets the same wires.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $handoff_dir/rmt_top_$corner.spef
+read_spef -name routed $handoff_dir/rmt_top_$corner.spef
+
+# MODEL CONSTRAINTS
+# The timing model is written from the functional constraints without the input driving cell, which
+# would otherwise be counted into every arc from the clock port. The copy takes in the files that the
+# constraints source beside themselves, because it is read from another folder.
+proc model_constraints {sdc} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set kept {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      continue
+    }
+    if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]} $line -> name]} {
+      lappend kept [model_constraints [file join [file dirname $sdc] $name]]
+      continue
+    }
+    lappend kept $line
+  }
+  return [join $kept "\n"]
+}
+
+set model_sdc $work_dir/func_$corner.sdc
+set channel [open $model_sdc w]
+puts $channel [model_constraints $::env(FUNC_SDC)]
+close $channel
+
+# The scene is defined ahead of the constraints, so that the port references that they compute see the
+# extracted wires.
+set ::clock_tree_built 1
+set_mode func
+define_scene func_$corner -mode func -liberty $corner_libs($corner) -spef routed
+read_sdc -mode func $model_sdc
+
+# TIMING MODEL
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_timing_model -scene func_$corner -library_name rmt_top_$corner -cell_name rmt_top \
+  $handoff_dir/rmt_top_$corner.lib
