@@ -36,8 +36,9 @@ started, so the block as a whole, which hands over both revisions, is not yet do
 
 ## Open items
 
-- The functional ECO revision (row offset) is not started, and `make` has no target yet for the hand-off views
-  (LEF, Liberty, SPEF, SDC); the netlist, DEF and GDS are built.
+- The functional ECO revision (row offset) is not started.
+- The hand-off views of `make handoff` have not been read back at a chip level or checked by sign-off, and the
+  three SPEF files come from the platform's single set of RC rules.
 - The locked limits give a planned size of 64,000 cells where the statement of work says about 32,000; this
   stands as an open item in `signoff/pending`.
 - The filter's write-back stage has about 6 ns of logic, above the plan's 5.5 ns a stage. It meets timing after
@@ -56,7 +57,8 @@ started, so the block as a whole, which hands over both revisions, is not yet do
 | `make check` | the landing test: sign-off's lock, design, bench and mutant checks, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan target check, the scan shift simulation and the four-state reset check |
 | `make synth` | synthesis into `build/synth/` |
 | `make place`, `make cts`, `make route`, `make finish`, `make gds` | the layout stages, each with a checkpoint in `build/layout/` |
-| `make signoff` | rebuilds the base revision to GDS and runs the full sign-off |
+| `make signoff` | rebuilds the base revision to GDS, runs the full sign-off and then the project's own checks on the routed netlist |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner |
 
 `make check` is the test command that CI runs. Stages are redone when the content of their inputs changes.
 `build/` may be a link to a folder elsewhere.
