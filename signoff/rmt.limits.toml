@@ -62,3 +62,8 @@ max = 640
 [[goal]]
 figure = "bench_pixel_stalls"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 2781500
+max = 2782100
