@@ -10,6 +10,10 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
+# LAYOUT
+# The layout stages source these procs for the router's own commands.
+FLOW_HOOKS := tools/flow_hooks.tcl
+
 # SYNTHESIS
 # $(1) output folder, $(2) sources
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2)

@@ -1,0 +1,12 @@
+# Commands of the router's own that the layout stages reach by the project's proc names.
+
+# Hold repair on extracted wires, with the touched nets routed again.
+proc repair_hold_on_routes {hold_margin rc_rules time_limit} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules] \
+    -route_args [list -droute_time_limit $time_limit]
+}
+
+# Opens, shorts and dangling wires in the routed database; returns their count.
+proc wiring_faults {} {
+  return [check_wiring]
+}
