@@ -59,6 +59,11 @@ macro. The flop's centre then lies 43 to 54 um from its pin (47 um on average), 
 read path was budgeted with. Each tied test pin gets a tie cell of its own beside it, so that no tie net runs
 along the channel.
 
+Each channel's merge register (64 flops) is placed before global placement at the channel's east mouth, in
+eight rows centred on the channel and in bit order, and held there through global placement. Left to the
+placer, the merge registers of both channels spread along the channel interiors, and channel 0's read data
+then reached the read-data select in channel 1 through the gaps between the macro columns.
+
 Outline
 ~~~~~~~
 
@@ -212,8 +217,10 @@ tree's first buffer, beside the clock port, with a ``sg13g2_buf_2`` root.
 After the tree the constraints are read again, so that the port budgets count from the mean arrival.
 Setup is repaired only where it fails, because the repair otherwise rebuilds met logic for area, which the
 ECO and the equivalence proof would then have to follow. Hold is repaired in both modes at both corners to
-a margin of 0.1 ns for the SRAM data and address inputs, whose hold times reach 1.4 ns at the slow
-corner.
+a margin of 0.05 ns. The SRAM data and address inputs, whose hold times reach 1.4 ns at the slow corner,
+get 0.1 ns, because the flow's stages add a hold uncertainty of 0.1 ns (0.05 ns above the constraints) at the
+macros' clock pins. A single margin of 0.1 ns for every endpoint put 551 of 915 hold cells on scan paths,
+which need none of it; with the split margin the layout has 141 (run ``r09-cell-growth``).
 
 ECO leaves
 ~~~~~~~~~~
@@ -235,19 +242,23 @@ Signals and clocks route on Metal2 to Metal5. The route stage uses its own capac
 ======== ========= =======
 layer    placement routing
 ======== ========= =======
-Metal2   0.65      0.2
+Metal2   0.65      0.3
 Metal3   0.5       0.4
 Metal4   0.15      0.05
 Metal5   0.15      0.1
 ======== ========= =======
 
-Read data and parts of the tree cross between the two channels through the 20-um gaps between the macro
-columns, where only Metal2 and Metal4 run north-south. With placement's adjustments the global route left
-10 gcell edges over capacity, in the gap between the second and third columns at the pin edge of the
-south pair's upper row. Detailed routing takes seconds on this block, so the room that Metal2 otherwise
-keeps for pin access costs little. A Metal2 derate of 0.3 first served, but after a change of peak select's
-registers one edge at the same place was over capacity again, and Metal2 now has the stock 0.2. Keeping
-channel 0's read data out of channel 1's mouth at placement would remove the cause; that is still open.
+Only Metal2 and Metal4 run north-south through the 20-um gaps between the macro columns. The write bus, the
+debug address and the decoded macro controls are shared by the two channels and must cross there. Read
+data no longer does, since the merge registers sit at the channel mouths (see Channels). In the first
+layouts the placer left channel 0's merge register in the channel interiors and its read data crossed the
+gaps to the select logic in channel 1, and global routing needed the stock Metal2 adjustment of 0.2 to end
+without overflow (runs ``r05-route`` and ``r07-signoff``). With the merge registers at the mouths the nets
+through the two column gaps fell from 79 and 78 to 67 and 53, and the busiest gap gcell from 103% and
+107% of its tracks to 89% and 85% (run ``r08-congestion``). Metal2 now keeps 70% of its tracks for global
+routing. With placement's adjustments the route stage still ended with two or three gcell edges over
+capacity, in the gap between the second and third columns or in the filter's register bank, so routing
+keeps its own set.
 
 The stage proceeds as follows:
 

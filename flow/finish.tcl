@@ -15,7 +15,7 @@ check_endpoints
 detailed_route -check_only -output_drc $report_dir/final_drc.rpt
 set violations [count_markers $report_dir/final_drc.rpt]
 set antennas [check_antennas -report_file $report_dir/final_antennas.rpt]
-set wiring [check_wiring]
+set wiring [wiring_faults]
 set report [open $report_dir/final_checks.rpt w]
 puts $report "router_violations $violations"
 puts $report "antenna_violations $antennas"

@@ -64,6 +64,53 @@ foreach macro [$block getInsts] {
 }
 puts "placed [llength $captured] capture flops beside their macro pins"
 
+# MERGE REGISTERS
+# Each channel's merge register is put at the channel's east mouth, in bit order, and held there
+# through global placement. Left free, the placer spread it along the channel interiors, and channel 0's
+# read data then crossed to logic in channel 1 through the gaps between the macro columns.
+set merge_rows 8
+set merge_flops {}
+foreach channel {0 1} {
+  set top [$core yMax]
+  set bottom [$core yMin]
+  set mouth [$core xMin]
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $macro_master || ![regexp $macro_pattern [$macro getName] -> index]
+        || $index / (2 * $bands_per_channel) != $channel} {
+      continue
+    }
+    set box [$macro getBBox]
+    if {[$macro getOrient] in {R0 MY}} {
+      set top [expr {min($top, [$box yMin] - $halo)}]
+    } else {
+      set bottom [expr {max($bottom, [$box yMax] + $halo)}]
+    }
+    set mouth [expr {max($mouth, [$box xMax])}]
+  }
+  set mouth [expr {$mouth + round($halo_other_edge * [$block getDbUnitsPerMicron])}]
+  set mouth [expr {[$core xMin] + ($mouth - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+  set first_row [expr {(($top + $bottom) / 2 - [$core yMin]) / $row_height - $merge_rows / 2}]
+  set entries {}
+  foreach inst [$block getInsts] {
+    if {[regexp $merge_pattern [$inst getName] -> owner bit] && $owner == $channel
+        && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend entries [list $bit $inst]
+    }
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $entries] {
+    set flop [lindex $entry 1]
+    set row [expr {$first_row + $index % $merge_rows}]
+    set x [expr {$mouth + ($index / $merge_rows) * [[$flop getMaster] getWidth]}]
+    $flop setOrient [expr {$row % 2 == 0 ? "R0" : "MX"}]
+    $flop setLocation $x [expr {[$core yMin] + $row * $row_height}]
+    $flop setPlacementStatus FIRM
+    lappend merge_flops $flop
+    incr index
+  }
+}
+puts "placed [llength $merge_flops] merge flops at the channel mouths"
+
 # PLACEMENT
 # A first pass places the cells for the ports, the ports move to their cells, and a second pass
 # places again from there.
@@ -78,7 +125,7 @@ if {$timing_driven} {
 global_placement -skip_io {*}$placement_options
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_pitch
 global_placement {*}$placement_options
-foreach flop $captured {
+foreach flop [concat $captured $merge_flops] {
   $flop setPlacementStatus PLACED
 }
 global_connect

@@ -27,10 +27,29 @@ foreach lib $corner_libs($corner) {
 read_db $layout_dir/6_final.odb
 
 # PARASITICS
-# The platform's rules hold a single model, so every corner gets the same wires.
+# Each corner's wires are those that sign-off times it with: the kit's extraction rules and cut
+# resistances from the technology LEF, then capacitance scaled to maximum RC at the slow corner and
+# minimum RC at the fast one. The layout's own stages set lower via resistances for their estimates,
+# and the database keeps them, so the LEF's values are put back first.
+set tech [ord::get_db_tech]
+dict for {layer ohms} $cut_resistance {
+  [$tech findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $rc_rules
-write_spef $handoff_dir/rmt_top_$corner.spef
-read_spef -name routed $handoff_dir/rmt_top_$corner.spef
+set spef $handoff_dir/rmt_top_$corner.spef
+write_spef $work_dir/nominal_$corner.spef
+set input [open $work_dir/nominal_$corner.spef]
+set output [open $spef w]
+while {[gets $input line] >= 0} {
+  if {[regexp {^\*C_UNIT 1 PF} $line]} {
+    set line "*C_UNIT [dict get $corner_cap_scale $corner] PF"
+  }
+  puts $output $line
+}
+close $input
+close $output
+file delete $work_dir/nominal_$corner.spef
+read_spef -name routed $spef
 
 # MODEL CONSTRAINTS
 # The timing model is written from the functional constraints without the input driving cell, which

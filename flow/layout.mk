@@ -3,7 +3,7 @@
 # when the content of its inputs changes, by the same hash stamps as synthesis.
 LAYOUT_THREADS := 4
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_global_place 4_scan_stitch 5_place
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_HOOKS) constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
 PLACED_DEF := $(LAYOUT_DIR)/5_place.def
@@ -12,7 +12,8 @@ PLACED_NETLIST := $(LAYOUT_DIR)/5_place.v
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) NETLIST=$(SYNTH_NETLIST) \
-  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+  FLOW_HOOKS=$(FLOW_HOOKS)
 
 # $(1) stage, $(2) script
 define layout_stage
@@ -51,7 +52,7 @@ $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.sha
 $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).def): $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 $(PLACED_NETLIST): $(LAYOUT_DIR)/5_place.odb ;
 
-.PHONY: floorplan pdn global-place scan-stitch place floorplan-check layout-picture clean-layout
+.PHONY: floorplan pdn global-place scan-stitch place floorplan-check layout-picture congestion-map cell-growth gap-usage clean-layout
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -71,6 +72,25 @@ layout-picture: $(PLACED_DEF)
 	  openroad -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+# CELL GROWTH
+cell-growth: $(FINAL_DEF)
+	python3 scripts/cell_growth.py --layout $(LAYOUT_DIR) --out $(LAYOUT_REPORTS)/cell_growth.rpt
+
+# GAP USAGE
+# Global routes through the gaps between the macros, from the route stage's guides.
+gap-usage: $(LAYOUT_DIR)/6_2_route.odb
+	python3 scripts/gap_usage.py --def $(LAYOUT_DIR)/6_1_cts.def --guides $(LAYOUT_REPORTS)/route.guide \
+	  --adjustments "$$(sed -n 's/^set route_layer_adjustment {\(.*\)}.*/\1/p' flow/settings.tcl)" \
+	  --out $(LAYOUT_REPORTS)/gap_usage.rpt
+
+# CONGESTION MAP
+# The map needs the viewer's heat maps, which are filled only with the viewer loaded; it runs offscreen.
+congestion-map: $(LAYOUT_DIR)/6_1_cts.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< OUT_PREFIX=$(LAYOUT_REPORTS)/congestion PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -gui -threads $(LAYOUT_THREADS) -exit scripts/congestion_map.tcl > $(LAYOUT_DIR)/congestion_map.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/congestion_map.log; exit 1; }
+	python3 scripts/heat_png.py $(LAYOUT_REPORTS)/congestion.csv $(LAYOUT_REPORTS)/congestion.png
+
 clean-layout:
 	rm -rf $(LAYOUT_DIR)/[0-9]_* $(LAYOUT_REPORTS)
 
@@ -86,6 +106,7 @@ $(LAYOUT_DIR)/6_1_cts.odb: $(LAYOUT_DIR)/6_1_cts.sha
 
 .PHONY: cts route finish gds
 cts: $(LAYOUT_DIR)/6_1_cts.odb
+$(LAYOUT_DIR)/6_1_cts.def: $(LAYOUT_DIR)/6_1_cts.odb ;
 
 $(LAYOUT_DIR)/6_2_route.sha: $(LAYOUT_DIR)/6_1_cts.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,)
@@ -162,5 +183,34 @@ $(HANDOFF_DIR)/rmt_top.lef $(HANDOFF_DIR)/rmt_top_func.sdc $(HANDOFF_DIR)/rmt_to
 $(HANDOFF_DIR)/rmt_top_%.lib $(HANDOFF_DIR)/rmt_top_%.spef: $(LAYOUT_DIR)/6_final.odb flow/handoff.tcl $(LAYOUT_COMMON)
 	$(call handoff_session,$*)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 handoff: $(HANDOFF_VIEWS)
+
+# MODEL CHECK
+# Each corner's timing model is timed as one instance in a bare top and its port slacks compared with
+# the routed block's own, from the same wires and constraints. The reset inputs carry a bound that
+# ignores clock latency, which no model arc can hold, so only their hold is compared.
+HANDOFF_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_MASTER)_slow_1p08V_125C.lib
+HANDOFF_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_MASTER)_typ_1p20V_25C.lib
+HANDOFF_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_MASTER)_fast_1p32V_m55C.lib
+MODEL_SETUP_TOLERANCE := 0.02
+MODEL_HOLD_TOLERANCE := 0.02
+
+$(HANDOFF_DIR)/check_%.rpt: $(HANDOFF_DIR)/rmt_top_%.lib $(HANDOFF_DIR)/rmt_top_%.spef $(HANDOFF_DIR)/rmt_top.v \
+  scripts/port_timing.tcl scripts/compare_port_timing.py
+	for view in block model; do \
+	  CORNER=$* VIEW=$$view LIBS="$(HANDOFF_LIBS_$*)" NETLIST=$(HANDOFF_DIR)/rmt_top.v \
+	    SPEF=$(HANDOFF_DIR)/rmt_top_$*.spef MODEL_LIB=$(HANDOFF_DIR)/rmt_top_$*.lib \
+	    SDC=$(HANDOFF_DIR)/work/func_$*.sdc OUT=$(HANDOFF_DIR)/work/check_$*_$$view \
+	    sta -exit scripts/port_timing.tcl > $(HANDOFF_DIR)/work/check_$*_$$view.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/work/check_$*_$$view.log; exit 1; }; \
+	done
+	python3 scripts/compare_port_timing.py --block $(HANDOFF_DIR)/work/check_$*_block.tsv \
+	  --model $(HANDOFF_DIR)/work/check_$*_model.tsv --setup-tolerance $(MODEL_SETUP_TOLERANCE) \
+	  --hold-tolerance $(MODEL_HOLD_TOLERANCE) --setup-only-bound rst_n --setup-only-bound presetn --report $@.new
+	mv $@.new $@
+
+handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check_$(corner).rpt)

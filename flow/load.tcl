@@ -5,6 +5,9 @@ set report_dir $layout_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
+# The router's own commands are reached through procs that the tool folder defines.
+source $::env(FLOW_HOOKS)
+
 # TIMING SCENES
 # Both modes at both corners, so every placement, repair and report sees setup at the slow corner and
 # hold at both.
@@ -13,6 +16,17 @@ proc read_libraries {} {
     foreach lib $::corner_libs($corner) {
       read_liberty $lib
     }
+  }
+}
+
+# The SRAM inputs hold for up to 1.4 ns at the slow corner, and their hold slack is padded further than
+# the registers'. A hold uncertainty of their own at the macros' clock pins adds that margin to every check
+# at the macros and nowhere else, so that hold repair does not pad the scan paths to the macros' margin.
+proc add_macro_hold_uncertainty {} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $::macro_master"] -filter "name == A_CLK"]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $::macro_hold_uncertainty $pins
   }
 }
 
@@ -26,6 +40,7 @@ proc read_modes {} {
       define_scene ${mode}_$corner -mode $mode -liberty $::corner_libs($corner)
     }
   }
+  add_macro_hold_uncertainty
   source $::layer_rc_file
   set_dont_use $::dont_use_cells
 }
@@ -155,6 +170,7 @@ proc read_modes_again {} {
   foreach mode {func shift} {
     read_sdc -mode $mode $::env([string toupper $mode]_SDC)
   }
+  add_macro_hold_uncertainty
 }
 
 proc read_built_stage {stage} {

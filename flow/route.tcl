@@ -13,6 +13,7 @@ foreach {layer adjustment} $route_layer_adjustment {
 file delete $report_dir/route_congestion_markers.rpt
 tee -file $report_dir/route_congestion.rpt [list global_route -verbose \
   -congestion_report_file $report_dir/route_congestion_markers.rpt]
+write_guides $report_dir/route.guide
 set overflow [count_markers $report_dir/route_congestion_markers.rpt]
 if {$overflow > 0} {
   error "global route leaves $overflow gcell edges over their adjusted capacity"
@@ -59,13 +60,12 @@ puts "detailed route [expr {[clock seconds] - $start}] s"
 # REPAIR ON EXTRACTED WIRES
 # The global routes' estimate read the worst hold slack 0.17 ns better than extraction did, so hold
 # is repaired once more on the routed design.
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules] \
-  -route_args [list -droute_time_limit $route_time_limit]
+repair_hold_on_routes $hold_margin $rc_rules $route_time_limit
 set_thread_count $::env(THREADS)
 detailed_route -check_only -output_drc $report_dir/route_drc_check.rpt
 set violations [count_markers $report_dir/route_drc_check.rpt]
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
-set wiring [check_wiring]
+set wiring [wiring_faults]
 set report [open $report_dir/route_checks.rpt w]
 puts $report "router_violations $violations"
 puts $report "antenna_violations $antennas"

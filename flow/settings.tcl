@@ -26,6 +26,7 @@ set die_frozen {2358.72 1179.36}      ;# {width height}, frozen with the RTL
 # MACRO BANK
 # Macro 2b holds row R_b of band b and sits above its partner 2b + 1.
 set macro_pattern {^u_lb\.g_macro\\?\[([0-9]+)\\?\]\.}
+set merge_pattern {^u_lb\.merge\\?\[([01])\\?\]\\?\[([0-9]+)\\?\]}
 set bank_columns 3
 set bands_per_channel 3
 set halo_pin_edge 40.0
@@ -86,20 +87,22 @@ set macro_clock_buffer sg13g2_buf_8
 set macro_root_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set eco_leaf_gates {u_apb.u_cdc.u_cg_rows.u_cell u_apb.u_cg_img_size.u_cell}
 set eco_leaf_sinks 6                   ;# room kept on one leaf of each gate
-set hold_margin 0.1                    ;# ns, which the SRAM inputs need
+set hold_margin 0.05                   ;# ns, at every endpoint
+set macro_hold_uncertainty 0.10        ;# ns at the SRAM clock pins, 0.05 above the constraints
 
 # GLOBAL AND DETAILED ROUTING
-# Routing gives every layer more room than placement's estimate does. Read data and the tree cross
-# between the channels only through the 20-um gaps between macro columns, on Metal2 and Metal4, and
-# these overflowed at placement's adjustments. Detailed routing takes seconds, so the room that Metal2
-# keeps for pin access elsewhere costs little.
-set route_layer_adjustment {Metal2 0.2 Metal3 0.4 Metal4 0.05 Metal5 0.1}
+# Routing gives every layer more room than placement's estimate does. The write bus and the shared
+# macro controls cross between the channels only through the 20-um gaps between the macro columns,
+# where Metal2 and Metal4 alone run north-south, so Metal2 keeps 70% of its tracks there.
+set route_layer_adjustment {Metal2 0.3 Metal3 0.4 Metal4 0.05 Metal5 0.1}
 set route_setup_floor -0.05            ;# worst setup on global routes that detailed routing starts from
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10                  ;# percent below the antenna ratio limits
 set route_threads 8
 set route_time_limit 2400              ;# seconds; a route still failing then has not converged
 set rc_rules $platform_dir/rcx_patterns.rules
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}   ;# sign-off's maximum and minimum RC
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohm, technology LEF
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
