@@ -54,4 +54,4 @@ sign-off read +0.101 ns (``r08-congestion``). The padding that is left ends at t
 and address pins and at the inverters and buffers in front of them, and at a few scan and data pins.
 
 Not changed: the tie cells, because the repair gives every tied pin its own cell and the kit has no scan flop
-without a reset pin, and the placer's rebuffering, whose buffers carry the placement's +0.99 ns setup margin.
+without a reset pin, and the placer's rebuffering, which was not tried without.
