@@ -54,3 +54,44 @@ S6           serious   an APB reset changed the registers while the      the cor
                        core was loading them                             synchronized reset first; the registers      crossing
                                                                          clear only after the longest load delay
 ============ ========= ================================================= ============================================ ==============================================
+
+Row offset (ECO revision)
+-------------------------
+
+The row offset sections of the specification and the interface were reviewed in the same way, by a reader who
+had only the statement of work and the specification. The findings E1 to E5 and the minor points M below were
+fixed in those sections. The runs in the last column are planned runs of the ECO revision's bench, each with
+the case that it must contain.
+
+============ ========= ================================================= ============================================ ==============================================
+finding      severity  failing case                                      fix                                          covered by
+============ ========= ================================================= ============================================ ==============================================
+E1           serious   ``R = (40, 10, 42, 44, 46, 48)``, ``v0 = 2``,     ``2 <= M_b`` and ``M_b + 1 <= H - 1`` for    ECO bench ``eco_limits``: ``M_0 = 2`` and
+                       ``o = -11``: band 1 paired row 0 with a stale     every band, out-of-order rows included;      ``M_5 + 1 = H - 1`` exact and unflagged, the
+                       row, was correlated and left no flag, under rules ``M_b`` of -1 to 1 gives a record that may   failing case's rows with ``o = -8`` exact;
+                       that called the set legal                         be unflagged, with its state not specified   ``eco_edges``: the failing case with
+                                                                                                                      ``o = -11`` already in use, record at 640 with
+                                                                                                                      state, results and flags masked
+E2           serious   the offset took effect at the load before         the compares use the previous rows and       ECO bench ``eco_update``: ``o`` from 0 to -11
+                       ``cfg_done``, after the first words of row 0 were offset until the load; rows 0 and 1 of a     and back in consecutive frames, every
+                       compared, so the stated row 0 outcomes were wrong frame that loads are not specified           ``M_b >= 2`` in both, each record exact
+E3           serious   a ``ROW_OFFSET`` write without an update request  "latched at start of frame" stated as the    ECO bench ``eco_update``: a ``ROW_OFFSET``
+                       never applied, one after a request cancelled a    load with update, with both cases; reason:   write alone keeps the old offset with
+                       row change, and the reason given for loading only the copy is on the rows shadow gate and the  ``no_update`` until a ``CTRL`` update; a
+                       with update was wrong                             clock tree is frozen                         ``CTRL`` update, then a ``ROW_OFFSET`` write
+                                                                                                                      before the start of frame keeps old rows and
+                                                                                                                      offset with ``no_update``
+E4           minor     ``M_b = H - 1`` was said both to capture row      macro ``2b`` holds row ``H - 1`` and macro   ECO bench ``eco_edges``: ``M_5 = H - 1`` after
+                       ``H - 1`` and to leave the macros as they were    ``2b + 1`` keeps its previous contents       a legal frame flags ``short_frame``; debug
+                                                                                                                      reads give row ``H - 1`` in macro 10 and the
+                                                                                                                      earlier row in macro 11
+E5           minor     software was said to know the offset a frame      the applied offset is stated as not          ECO bench ``eco_update``: ``ROW_OFFSET`` reads
+                       applied, which no port or record shows            observable: no room on the record buffer's   the written value while another offset is in
+                                                                         gate leaves, clock tree frozen               use; beat 0 bits 31:21 zero in every record
+M            minor     a 13-bit sum cannot reach 4,126; results after an 14-bit two's complement compare; results of  ECO bench ``eco_edges``: ``R_5 = 4,090``,
+                       overrun were said to be clear; ``o = 0`` was said an overrun frame stay until ``res_clear``;   ``o = +10`` after a legal frame leaves macros
+                       to match the base revision at 0x02C               0x02C excepted                               10 and 11 unchanged (no wrap to row 4) and
+                                                                                                                      flags ``short_frame``; ``eco_update``: 0x02C
+                                                                                                                      answers without error; the results left by an
+                                                                                                                      overrun are not checked
+============ ========= ================================================= ============================================ ==============================================

@@ -195,3 +195,77 @@ APB access while the core is in reset            registers answer; ``DBG_DATA``,
                                                  ``LAST`` reads end with ``apb_pslverr``
 transfer request while the APB side is in reset  answered as no update once the reset ends
 ================================================ ===============================================
+
+Row offset (ECO revision)
+-------------------------
+
+The ECO revision adds one register, a signed row offset ``o`` that moves the capture of every band. Each band
+captures rows ``R_b + o`` and ``R_b + o + 1`` instead of ``R_b`` and ``R_b + 1``, and the record leaves 640 core
+cycles after the last pixel of row ``R_5 + o + 1`` is accepted. Everything else in this document stands for both
+revisions. With ``o = 0`` the ECO revision behaves as the base revision, except at 0x02C. There an access
+completes without error and a write cancels a pending update, where the base revision ends the access with
+``apb_pslverr``. The exact capture rule, the legal rows and what a band moved off the image does are in the
+specification, section Row offset (ECO revision).
+
+======= ============== ===== ==============================================================
+address name           type  fields
+======= ============== ===== ==============================================================
+0x02C   ``ROW_OFFSET`` RW    5:0 ``o``, two's complement, -32 to +31; bits 31:6 read zero
+======= ============== ===== ==============================================================
+
+A write takes bits 5:0 when ``apb_pstrb[0]`` is set and ignores the rest. A read returns the register, which is
+the value last written and not necessarily the offset in use. ``ROW_OFFSET`` is a configuration register, so it
+resets to zero and follows every rule of sections Registers and Configuration update. The access error at
+0x02C in the base revision tells software which revision it has.
+
+The offset rides the configuration transfer, so it is latched at a start of frame only when that frame's
+transfer carries an update. A frame applies the value that ``ROW_OFFSET`` held when the frame's transfer request
+arrived at the APB side with ``update`` set, and the core loads it in the same cycle as the band rows. Rows and
+offset therefore change together, and only at a start of frame or a core reset.
+
+* A ``ROW_OFFSET`` write that is not followed by a ``CTRL`` write with ``update`` set is not applied. Every frame
+  keeps the offset it last loaded and flags ``no_update`` until software requests an update.
+* A ``ROW_OFFSET`` write cancels a pending update, as any configuration write does (table below), so software
+  writes the offset first and then requests the update, together with any change of the band rows.
+* The new rows and offset take effect some cycles after the ``pix_tuser`` beat, so capture of rows 0 and 1 in
+  a frame that loads new values is not specified.
+
+The offset that a frame applied cannot be observed. The record does not carry it, and its unused bits (beat 0
+bits 31:21, beat 5 bits 63:48 and flag bit 7) stay zero. ``ROW_OFFSET`` returns the register, and ``no_update``
+shows only whether the frame loaded a set.
+
+==================================== =================================================================
+reset                                result for the offset
+==================================== =================================================================
+``rst_n`` alone                      the offset in use returns to 0 with the other shadows.
+                                     ``ROW_OFFSET`` keeps its value, and the first start of frame after
+                                     release reloads it with the band rows when the APB side has set
+                                     ``update`` again. A ``ROW_OFFSET`` write during the core reset
+                                     cancels that update, as any configuration write does.
+``presetn`` alone                    ``ROW_OFFSET`` reads 0 once the settling ends. The core keeps the
+                                     offset it last loaded until a transfer with ``update`` completes.
+``presetn`` during a transfer        the core either loads rows and offset together, as they stood before
+                                     the reset, or loads neither and the frame flags ``no_update``. The
+                                     register clears only after the core has stopped sampling it, so a
+                                     mixture of old and cleared bits is never loaded.
+access in the first cycle after      after ``rst_n``: ``ROW_OFFSET`` is read and written as usual. After
+a reset                              ``presetn``: the access waits for the settling and reads 0.
+==================================== =================================================================
+
+================================================ ===============================================
+case                                             outcome
+================================================ ===============================================
+``ROW_OFFSET`` write during a transfer           the write waits until the transfer ends and
+                                                 applies at a later frame with ``update``
+``ROW_OFFSET`` write in the cycle in which a     the write completes before that frame's request
+``pix_tuser`` beat is accepted                   arrives and clears ``update``. The frame keeps
+                                                 its old rows and offset and flags ``no_update``,
+                                                 unless a ``CTRL`` write with ``update`` set
+                                                 completes after it and before the request
+                                                 arrives. The frame then loads the new offset
+                                                 with the rows.
+``CTRL`` update write, then ``ROW_OFFSET`` write the update is cancelled, and the next frame keeps
+                                                 its old rows and offset (``no_update``)
+``ROW_OFFSET`` read while another offset is in   returns the register, not the offset in use
+use
+================================================ ===============================================

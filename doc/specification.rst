@@ -1040,3 +1040,143 @@ signal              dir   meaning
 
 The port lists of ``rmt_top`` bind every unit: a unit's ports have the names and widths of the wires it is
 connected to there.
+
+Row offset (ECO revision)
+-------------------------
+
+The ECO revision adds a signed 6-bit row offset ``o`` (register ``ROW_OFFSET``, described in the Bleak-RMT
+interface, section Row offset (ECO revision)) to every band's capture row. Only the capture moves. The filter's
+band geometry, the row check and the projection keep the programmed ``R_b``, so the offset shifts the image rows
+under an unchanged road geometry, which is what a pitch correction needs. The rest of this document stands for
+both revisions where this section does not replace it. With ``o = 0`` the ECO revision behaves as the base
+revision, except that address 0x02C holds ``ROW_OFFSET``. An access to it completes without error and a write
+to it cancels a pending update, where the base revision ends the access with ``apb_pslverr``.
+
+Capture rows
+~~~~~~~~~~~~
+
+A word of row ``r`` is written into macro ``2b`` when ``r == R_b + o`` and into macro ``2b + 1`` when
+``r == S_b + o``, where ``S_b = (R_b + 1) mod 4,096`` as in the base revision. ``R_b`` is 12-bit unsigned,
+``o`` runs from -32 to +31 and ``r`` from 0 to 4,095, so the compare is exact in 14-bit two's complement. A
+moved row outside 0 to 4,095 matches no row, and no band wraps to the other end of the image. ``S_b`` wraps
+only for ``R_b = 4,095``, which no legal configuration uses. Subtracting ``o`` once from the write-bus row
+(``r - o == R_b``) gives the same compare as adding it to each of the twelve shadow rows, and the netlist may
+use either form.
+
+We write ``M_b = R_b + o`` for band ``b``'s moved row. The compares keep their registers, so the write enables
+still reach the macros at edge ``A + 3`` and ``band_done`` is set by edge ``A + 2``. Band completion is the
+write of word ``W/4 - 1`` of row ``M_b + 1`` into macro ``2b + 1``, and the timer of section Record output
+starts from band 5's completion as before. The 640 cycles therefore count from the last pixel of row
+``M_5 + 1``. A bottom band with ``M_5 + 1 = H - 1`` is an ordinary frame (design review, case S2).
+
+When the offset takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compares read the band rows and the offset from the shadows, and both change only at the load, in the cycle
+before ``cfg_done`` (section Configuration transfer). Until the load the compares use the previous frame's rows
+and offset, and from the cycle in which ``cfg_done`` is high they use the new ones. The load waits for a running
+scalar update to finish (96 cycles or fewer, section Frame schedule) and then for the transfer (16 cycles or
+fewer from ``cfg_req`` to ``cfg_done`` at the nominal clocks), so it comes up to about 120 cycles after the
+acceptance edge ``A0`` of the ``pix_tuser`` beat. Word ``w`` of row 0 is compared at edge ``A0 + 4w + 5``, so
+capture of rows 0 and 1 in a frame that loads new rows or a new offset is not specified. Row 2 starts at least
+640 cycles after ``A0`` in a legal configuration and always sees the new values.
+
+Legal configuration with the offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of section Legal configuration that name captured rows apply to the moved rows:
+
+* ``2 <= M_b`` and ``M_b + 1 <= H - 1`` for every band ``b``, also where the band rows are closer than two
+  apart, equal or out of order
+* ``R_(b+1) >= R_b + 2`` outside that exception, unchanged because every band moves by the same ``o``
+* at least 700 cycles from the last pixel of row ``M_5 + 1`` to the next start of frame
+
+The horizon rule and the legal ranges of section Filter arithmetic stay on the programmed ``R_b``. Within
+these rules every band is captured under the rows and offset that its frame loaded, and the record is exact
+unless it is flagged as an overrun or a short frame.
+
+Bands outside the legal rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A moved row outside these rules does not always give a flagged record. For the ECO revision this replaces the
+statement of section Legal configuration that such a record is flagged. In a frame that loads nothing, a band
+falls into one of these cases:
+
+* ``M_b`` of -1, 0 or 1: the band captures row 0 or 1, or with ``M_b = -1`` pairs row 0 in macro
+  ``2b + 1`` with an older row in macro ``2b``. It can complete and be correlated like any other band. The
+  record may be unflagged, and its state and results are not specified.
+* ``M_b <= -2`` or ``M_b >= H``: neither macro is written and the band does not complete.
+* ``M_b = H - 1``: macro ``2b`` holds row ``H - 1``, macro ``2b + 1`` keeps its previous contents, and the
+  band does not complete. The debug window reads those contents.
+
+In a frame that loads new values, rows 0 and 1 may also be written under the previous ones. A band that does
+not complete has no capture in the frame, even where macro ``2b`` took a row:
+
+* The correlator never starts it. Bands are correlated strictly in order, so no later band of the frame is
+  correlated either, and the next start of frame forgets them.
+* The filter takes no measurement from it or from any later band, and these bands set no result bits. Their
+  markings show no valid position in the record (``res_valid`` and ``res_accept`` clear, and for band 5
+  beats 6 and 7 hold zero and ``16'h8000``), except where the previous frame was captured as an overrun.
+  Results of that frame that arrived after its capture stay until the next ``res_clear`` and appear in this
+  record.
+* If band 5 does not complete, the timer starts at the frame's end and the record is flagged
+  ``short_frame``.
+* If band 5 completes while an earlier band does not, the timer starts at band 5's own completion. The work
+  is then never done, and the record is captured when the timer reads 2 and flagged ``overrun``, unless a
+  start of frame comes first and it is flagged ``short_frame`` (section Capture).
+
+A band that does not complete therefore always leaves its record flagged ``short_frame`` or ``overrun``,
+although no flag of its own is added. The state fields of such a record are not specified.
+
+Transfer
+~~~~~~~~
+
+``ROW_OFFSET`` is one more configuration register, and its core copy is loaded by the same load as the band
+rows. In this design "latched at start of frame" means that the transfer at the start of frame takes the
+offset only when it carries an update, as for every other configuration register:
+
+* A ``ROW_OFFSET`` write that is not followed by a ``CTRL`` write with ``update`` set is not applied. Every
+  frame keeps the offset last loaded and flags ``no_update`` until software requests an update.
+* A ``ROW_OFFSET`` write cancels a pending update, like any configuration write, and the next frame keeps its
+  old rows and offset. Software must therefore write the offset before it requests the update, in the same
+  set as any change of the band rows.
+
+The register waits while a transfer holds the registers, and the settling step after an APB reset clears
+it. The update-bit table of section Configuration transfer applies unchanged, so the design review's cases
+S1, S3, S5 and S6 hold for the offset as they do for the rows.
+
+The offset is loaded only with an update because its core copy sits on the rows shadow gate
+(``u_apb.u_cdc.u_cg_rows``), whose enable is the load with update. A load at every transfer would need
+another gated clock, and the clock tree is frozen.
+
+=================================== ======== ============================= ============ ==========================
+register                            clock    clock gate                    scan chain   reset
+=================================== ======== ============================= ============ ==========================
+``u_apb.reg_row_offset[5:0]``       ``pclk`` ``u_apb.u_cg_img_size``       7            none, cleared by the
+                                                                                        settling step
+``u_apb.u_cdc.rows_shadow``,        ``clk``  ``u_apb.u_cdc.u_cg_rows``     one of 0     ``rst_n``, to 0
+six more bits                                                              to 6
+=================================== ======== ============================= ============ ==========================
+
+These are the two gates whose leaves keep room for six more sinks (Bleak-RMT layout, section ECO leaves).
+The image size gate also opens on a ``ROW_OFFSET`` write, and ``IMG_SIZE`` keeps its value in that cycle. The
+rows gate keeps its enable. Chain 7 grows to 640 flops and one core chain by six. The offset crosses under the
+held-data rule of section Crossing registers, from ``u_apb.reg_row_offset`` into ``u_apb.u_cdc.rows_shadow``,
+qualified by ``u_cg_rows``.
+
+``lb_ctrl`` takes the core copy on one more input:
+
+================== ===== ======================================================================
+``cfg_row_offset`` in    6 bits, two's complement, ``o``
+================== ===== ======================================================================
+
+Record
+~~~~~~
+
+The record does not report the offset, and the offset that a frame applied is not observable in this
+revision. ``ROW_OFFSET`` reads back the register and not the offset in use, and ``no_update`` shows only
+whether the frame loaded a set. Whether an update requested near a start of frame is taken by that frame or
+the next depends on when the transfer request arrives. A record field would fit in beat 0 (bits 31:21 are
+spare), but it needs six more registers in the record buffer, and the leaves of its gate
+(``u_rec.u_buffer_gate``) were not kept with room for them. A new leaf buffer would change the frozen clock
+tree.
