@@ -436,6 +436,57 @@ def check_chains(design, settings, failures, notes, report):
     if stray or enable is None:
         failures.append(f"{len(stray)} scan enable pins are not driven from scan_en")
     notes.append(f"chains {[lengths[c] for c in sorted(lengths)]}, {len(scan_flops)} scan registers")
+    return lengths
+
+
+def check_growth(lengths, base_report, added, failures, notes):
+    """ECO revision: each chain keeps its base length plus the new registers it took, no more."""
+    base = {}
+    with open(base_report) as handle:
+        next(handle)
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 2:
+                base[int(fields[0])] = int(fields[1])
+    if set(base) != set(lengths):
+        failures.append(f"chains {sorted(lengths)} against the base revision's {sorted(base)}")
+        return
+    grown = {chain: lengths[chain] - base[chain] for chain in base}
+    shrunk = [chain for chain, growth in grown.items() if growth < 0]
+    if shrunk:
+        failures.append(f"chains {shrunk} are shorter than in the base revision")
+    if sum(grown.values()) != added:
+        failures.append(f"chains grew by {sum(grown.values())} registers, the ECO added {added}")
+    notes.append(f"chain growth over the base revision {[grown[c] for c in sorted(grown)]}")
+
+
+def check_leaves(design, gates, limit, failures, notes):
+    """Every leaf net below each named clock gate drives at most the fanout limit."""
+    for gate in gates:
+        if gate not in design.pin_of:
+            failures.append(f"clock gate {gate} is not in the layout")
+            continue
+        leaves = []
+        frontier = [design.pin_of[gate].get("GCLK")]
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            sinks = 0
+            for inst, pin in design.loads(net):
+                master = design.layout["components"][inst]["master"]
+                if re.match(r"sg13g2_(buf|inv|clkbuf)", master):
+                    frontier.extend(out for name, out in design.pin_of[inst].items() if name in ("X", "Y"))
+                else:
+                    sinks += 1
+            if sinks:
+                leaves.append(sinks)
+        over = [count for count in leaves if count > limit]
+        if over or not leaves:
+            failures.append(f"leaves of {gate} drive {leaves} sinks, limit {limit}")
+        notes.append(f"leaves of {gate}: {sorted(leaves)} sinks")
 
 
 def main():
@@ -444,6 +495,10 @@ def main():
     parser.add_argument("--floorplan", help="DEF after the floorplan stage, for utilization")
     parser.add_argument("--placed", required=True, help="DEF after placement and scan stitching")
     parser.add_argument("--chain-report", help="file for the table of chains")
+    parser.add_argument("--base-chains", help="the base revision's table of chains, for an ECO revision")
+    parser.add_argument("--added-registers", type=int, default=0, help="registers that the ECO added")
+    parser.add_argument("--leaf-gate", action="append", default=[], help="clock gate whose leaves to check")
+    parser.add_argument("--max-fanout", type=int, default=8)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -459,7 +514,10 @@ def main():
     check_halos(placed, failures, notes)
     check_pins(placed, failures, notes)
     check_layers(settings, failures, notes)
-    check_chains(placed, settings, failures, notes, report)
+    lengths = check_chains(placed, settings, failures, notes, report)
+    if args.base_chains:
+        check_growth(lengths, args.base_chains, args.added_registers, failures, notes)
+    check_leaves(placed, args.leaf_gate, args.max_fanout, failures, notes)
 
     if args.chain_report:
         with open(args.chain_report, "w") as handle:

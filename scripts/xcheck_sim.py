@@ -27,11 +27,12 @@ def remove_line(root, out, source, name, text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="four-state reset check of the RTL top")
+    parser = argparse.ArgumentParser(description="four-state reset check of the RTL top or of a netlist")
     parser.add_argument("--kit", required=True, help="the kit's libs.ref folder")
     parser.add_argument("--out", required=True, help="run folder; the file list is written there as files.f")
     parser.add_argument("--x-reset", choices=["rst_n", "presetn"], help="leave this reset input at X")
     parser.add_argument("--remove", metavar="FILE:TEXT", help="simulate a copy of the RTL without the line of FILE that holds TEXT")
+    parser.add_argument("--netlist", help="simulate this gate-level netlist in place of the RTL")
     parser.add_argument("--expect", choices=["pass", "fail"], default="pass")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- and the simulator's command")
     args = parser.parse_args()
@@ -57,7 +58,12 @@ def main():
         srams / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
         srams / "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
     ]
-    sources += [root / name for name in design["files"]]
+    if args.netlist:
+        if args.remove:
+            sys.exit("--remove edits the RTL, not a netlist")
+        sources.append(pathlib.Path(args.netlist).resolve())
+    else:
+        sources += [root / name for name in design["files"]]
     if args.remove:
         sources = [remove_line(root, out, source, *args.remove.split(":", 1)) for source in sources]
     sources.append(root / BENCH)

@@ -3,7 +3,7 @@
 CHECKS_DIR := $(BUILD)/checks
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: scan-shift xcheck
+.PHONY: scan-shift xcheck xcheck-netlist
 
 require_simulate = $(if $(value simulate),,$(error the tool include must define simulate, the simulator's command for a file list and a top))
 
@@ -36,3 +36,14 @@ xcheck: $(RTL_FILES)
 	$(call xcheck_run,rst_n_unknown,--x-reset rst_n --expect fail)
 	$(call xcheck_run,presetn_unknown,--x-reset presetn --expect fail)
 	$(call xcheck_run,rec_tvalid_unreset,--remove "rtl/rec_out.sv:rec_tvalid <= 1'b0;" --expect fail)
+
+# The same check on a laid-out netlist, for example XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v. The bad inputs
+# are the two resets left at X.
+XCHECK_NETLIST ?= $(FINAL_NETLIST)
+XCHECK_NETLIST_DIR = $(XCHECK_DIR)/$(notdir $(basename $(XCHECK_NETLIST)))
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	$(require_simulate)
+	$(call xcheck_run,$(notdir $(basename $(XCHECK_NETLIST)))/reset,--netlist $(XCHECK_NETLIST))
+	$(call xcheck_run,$(notdir $(basename $(XCHECK_NETLIST)))/rst_n_unknown,--netlist $(XCHECK_NETLIST) --x-reset rst_n --expect fail)
+	$(call xcheck_run,$(notdir $(basename $(XCHECK_NETLIST)))/presetn_unknown,--netlist $(XCHECK_NETLIST) --x-reset presetn --expect fail)

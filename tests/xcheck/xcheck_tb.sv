@@ -85,7 +85,9 @@ module xcheck_tb;
   // OUTPUT RECORD
   // One count of unknown samples for each output; index order follows the names below.
   localparam int OUTPUTS = 8;
-  localparam int CONTROL = 6;                  // the first six are control outputs and must be known
+  // The first five are control outputs and must be known. In a laid-out netlist scan_out carries the last
+  // register of its chain, which may hold data without a reset, so it is reported with the data.
+  localparam int CONTROL = 5;
   string names [OUTPUTS] = '{"pix_tready", "rec_tvalid", "rec_tlast", "apb_pready", "apb_pslverr",
                              "scan_out", "rec_tdata", "apb_prdata"};
   int    samples [OUTPUTS];
