@@ -63,8 +63,8 @@
       "+test=outside",
       "+test=short",
       "+test=markings",
-      "+test=config",
       "+test=debug",
+      "+test=debug_step",
       "+test=faults",
       "+test=backpressure",
       "+test=update"

@@ -15,7 +15,7 @@ R2           serious   odd P gave every lane four-way template and       P is 6,
                        offset selects                                                                                 synthesis at the chosen P
 R3           serious   zeros beyond column 1,279 beside asphalt scored   a pair touching a pixel outside the active   bench ``markings``
                        as an edge and won the peak                       width is invalid; no valid pair, rejected
-R4           serious   at P = 12 two measurements waited while an        four-entry measurement queue tagged with     bench ``markings``
+R4           serious   at P = 12 two measurements waited while an        four-entry measurement queue tagged with     bench ``markings``, which fills the queue
                        update ran, and one was lost                      band and marking; the correlator waits
                                                                          when it is full
 R5           serious   a bottom band that never completes gave no        the timer also starts at the frame's end,    bench ``short``
@@ -24,7 +24,7 @@ R6           serious   the ECO offset moved the capture but not band     band co
                        completion or the timer start                     from the band's own last write enable        (ECO revision)
 R7           serious   the ECO's new flops had no clock leaf with room   APB configuration registers gated; the two   clock-tree target report (first full pass)
                                                                          leaves keep six free sinks
-R8           serious   half a configuration across a start of frame      update bit; the transfer takes registers     bench ``config``
+R8           serious   half a configuration across a start of frame      update bit; the transfer takes registers     bench ``update``
                        loaded a torn set                                 only when it is set
 R9           serious   ``set_max_delay -datapath_only`` stops OpenSTA    ``-ignore_clock_latency`` with               ``signoff run --early`` in CI
                                                                          ``set_false_path -hold``
@@ -32,12 +32,14 @@ R10          serious   52% over core less macros hid a 66% east          utiliza
                        region                                                                                         density map
 R11          minor     a debug read met correlator data in a channel     the debug read waits for a cycle with no     bench ``debug``
                        register                                          correlator read on its channel
-R12          minor     a debug read cannot finish in one wait state      PREADY low until the acknowledge, bound of   bench ``debug`` measures the longest wait
-                                                                         16 pclk cycles
+R12          minor     a debug read cannot finish in one wait state      PREADY low until the acknowledge, bound of   bench ``debug`` and ``debug_step`` measure
+                                                                         16 pclk cycles                               the longest wait; ``debug_step`` fails at
+                                                                                                                      20 cycles (Bleak-RMT verification, Open
+                                                                                                                      items)
 R13          minor     chains of 500 and 770 flops were called equal     the specification states the real lengths    scan chain report of the placed design
 R14          minor     a missing ``pix_tlast`` shifted the lower bands   every stream fault of the frame is flagged   bench ``faults``
                        with only a sticky bit to show it                 in its record
-S1           serious   with the update bit clear the request stayed      every request is answered with the bit as    bench ``config``
+S1           serious   with the update bit clear the request stayed      every request is answered with the bit as    bench ``update``
                        pending, and a later update loaded mid-frame      sampled on arrival
 S2           serious   ``R_5 + 1 = H - 1``: the row count reached H      the frame-end event passes the write-enable  bench ``limits``
                        before band 5's last write, a good frame was      pipeline; band completion wins a tie
@@ -47,8 +49,8 @@ S3           serious   speed B was loaded with yaw rate A because the    any con
 S4           serious   after a truncated frame, its record reported the  a start of frame discards correlation and    bench ``short``
                        next frame's prediction and leftover              the queue, lets a running update finish and
                        measurements reached the new state                captures the record before the time update
-S5           serious   a core reset alone left the shadows at their      the APB side sets the update bit again on    bench ``core_reset``
-                       reset values, so tracking never restarted         a core reset unless registers were written
+S5           serious   a core reset alone left the shadows at their      the APB side sets the update bit again on    bench ``core_reset``, with reads on every
+                       reset values, so tracking never restarted         a core reset unless registers were written   ``pclk`` edge around the end of the reset
                                                                          since the last update request
 S6           serious   an APB reset changed the registers while the      the core's load is blocked through the       bench ``apb_reset``; unit bench of the
                        core was loading them                             synchronized reset first; the registers      crossing

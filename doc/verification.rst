@@ -18,7 +18,8 @@ an edge. Inputs are driven just after clock edges and outputs are sampled on the
 part                what it does
 =================== ================================================================================
 command sequencer   reads the case file and runs its commands in order: APB accesses, frames, waits
-                    on a pixel count or a number of cycles, resets, sink settings, a poll
+                    on a pixel count or a number of cycles, resets, sink settings, a poll, a core
+                    reset with reads timed around its end, and marks on pixel beats for figures
 pixel source        AXI4-Stream master; streams queued frames back to back, row by row, with the
                     blanking that the case gives after each row; ``pix_tuser`` and ``pix_tlast`` come
                     from the case, so stream faults are ordinary rows
@@ -37,6 +38,16 @@ A reset of the core domain ends the frame in flight at the pixel source, and the
 with its first beat valid, so it is accepted in the first cycle in which ``pix_tready`` is high again. An APB
 access that a reset cuts short is counted and not judged, and is allowed only where the case says so.
 
+The end of a core reset as the APB side sees it follows from the specification's counts: ``rst_sync`` takes
+two core edges, ``core_live`` eight more, and its ``sync_2ff`` two ``pclk`` edges. A register read of
+``STATUS`` or ``LAST`` therefore ends with ``apb_pslverr`` when its first access-phase edge is at or before
+the second ``pclk`` edge after the tenth core edge that follows the rise of ``rst_n``, and without it from the
+third edge on. The sweep command asserts ``rst_n`` for 40 core cycles and reads ``STATUS`` back to back on
+every fourth ``pclk`` edge around that boundary, eight reads in all, and judges each read by this rule. The
+case picks which edge of four, so four sweeps read on every edge. The sweep starts the reset at a core edge
+that places the last ``pclk`` edge before the boundary's core edge 4 to 12.4 ns ahead of it, so that no edge
+is close enough to go either way.
+
 A case may give more than one expected outcome where the specification allows two, for example an APB reset
 that meets a configuration transfer. A record then passes if it matches any outcome that every earlier
 record matched.
@@ -53,9 +64,22 @@ figure                meaning
                       counted, because ``pix_tready`` follows the reset synchronizer
 ``band_cycles``       cycles from the last pixel of band 5 to the first ``LAST`` read that shows the
                       frame's record, in a frame that accepts no marking (workload only)
-``debug_wait_max``    longest debug window read, in ``pclk`` wait states; must be 16 or fewer
+``debug_wait_max``    longest debug window read, in ``pclk`` wait states; every read must wait 16
+                      or fewer, and a longer one is reported with its wait
+``run_from_ns``       time at which the first pixel of the workload is accepted, and ``run_to_ns``
+                      the time at which the last record beat is accepted (workload only)
+``busy_from_ns``      the busiest stretch of the workload, from the last pixel of band 0 to the
+                      last pixel of band 5 in the fifth frame, with ``busy_to_ns`` (workload only)
 ``cycles``            core cycles from reset release to the end of the run
 ===================== ===========================================================================
+
+The power check of sign-off takes its window from ``busy_from_ns`` and ``busy_to_ns``. In the workload the
+bands are two rows apart, the closest legal spacing, so each band is correlated while the first row of the
+next band is written and the filter takes the band's accepted markings. In the busy window of 3,200 cycles
+(26.9 us) the correlator works for 1,145 cycles, capture rows are written for 2,560 cycles and the filter runs
+for 912 cycles. All three overlap for 624 cycles, in five stretches of up to 156 cycles, one after each of
+bands 0 to 4. The four debug reads that follow band 0 fall in the window as well. These counts were taken
+once from the RTL's own signals in a probe that is not kept.
 
 Band cycles cannot be seen at the ports directly. The record itself always leaves at 640, so the bench
 measures when the record was captured instead. In the last workload frame ``SCORE_MIN`` rejects every
@@ -63,7 +87,7 @@ marking, so the capture follows the correlation of band 5 with no update after i
 capture, and the bench reads it back to back. The figure is therefore an upper bound on the band's cost: it
 includes the band completion pipeline, the read latency, peak select, the status crossing (two to three
 ``pclk`` cycles) and the poll interval (three ``pclk`` cycles). The bench requires it to lie between
-``4 ceil(512/P)`` and 80 cycles more, with ``P`` at its default of 8.
+``4 ceil(512/P)`` and 80 cycles more, with ``P`` at its default of 10.
 
 Model
 -----
@@ -93,8 +117,8 @@ Cases
 yaw rate from frame to frame (``model/rmt/road.py``). Each frame is drawn by a flat-road pinhole camera over
 textured asphalt with noise, and the markings are drawn 2 to 3.6 pixels wide, which the edge templates see.
 The usual raster is 256 by 64 pixels with 64 cycles of horizontal blanking (320 cycles a line), the horizon
-at row 14 and the bands on rows 40 to 56. A row that no band captures is replaced by one filler row in the
-file, because its pixels never reach a result.
+at row 14 and the bands between rows 40 and 56. A row that no band captures is replaced by one filler row in
+the file, because its pixels never reach a result.
 
 A case file is a list of 32-bit words for ``$readmemh``: a header, the commands, a table of pixel rows and the
 expected records with their masks, the index of the beat that starts each record's timer, and one list of
@@ -110,68 +134,85 @@ Runs
 ============== ================================================================================ ======
 run            what it covers                                                                   review
 ============== ================================================================================ ======
-workload       eight frames back to back, per-frame speed and yaw rate, random record back-     R1
-               pressure, debug reads of both channels under load, ``LAST`` and ``STATUS``,
-               band cycles in the last frame
-core_reset     core reset in mid-frame during APB traffic; ``STATUS``, ``LAST`` and
+workload       eight frames back to back with the bands two rows apart, per-frame speed and     R1
+               yaw rate, random record backpressure, debug reads of both channels under load,
+               ``LAST`` and ``STATUS``, band cycles in the last frame, the power window
+core_reset     core reset in mid-frame during APB traffic; ``STATUS``, ``LAST`` and             S5
                ``DBG_DATA`` end with an error meanwhile and read zero after it; the next
                start of frame is taken in the first cycle after; the configuration reloads
-               and tracking restarts
-apb_reset      APB reset in mid-frame with an access cut short, an access in the first cycle
+               and tracking restarts; four more core resets in mid-frame, with ``STATUS``
+               read on every ``pclk`` edge around the end of the reset as the APB side sees it
+apb_reset      APB reset in mid-frame with an access cut short, an access in the first cycle    S6
                after it, the pending update lost; two more APB resets 4 and 5 ``pclk``
                cycles after a start of frame, as the transfer is answered, where both
                outcomes are allowed
-limits         ``R_0 = 2`` at the horizon minimum, bands two rows apart, band 5 on the last
+limits         ``R_0 = 2`` at the horizon minimum, bands two rows apart, band 5 on the last     S2
                active rows with 700 cycles to the next frame (an ordinary frame at 640),
-               320-cycle lines without blanking, widths 16 and 2,048
+               320-cycle lines without blanking, widths 16 and 2,048, the right markings'
+               windows at width 2,048 ending beyond its last column
 outside        ``R_0 = 1``, bands one row apart, 316-cycle lines: records are sent at 640 with
                the state open; a frame with tracking off; a clean restart
-short          a start of frame before band 4 completes; band 5 on the last row and the row     R5
+short          a start of frame before band 4 completes; band 5 on the last row and the row     R5, S4
                after it; short frame flag and ``STATUS`` clear
-markings       four accepted markings in band 5 on a 320-pixel raster; outer markings           R3, R4
-               predicted across both image edges with a score bar that a false edge passes
-config         half the band rows written across a start of frame: the old set stays, checked   R8
-               in the line buffers through the debug window
-debug          debug reads of the channel that the correlator is reading, after every band;     R11,
-               the longest wait                                                                 R12
+markings       four accepted markings in band 5 on a 320-pixel raster; bands 0 to 4 on one      R3, R4
+               pair of rows, so that the queue fills and holds the correlator; outer
+               markings predicted across both image edges with a score bar that a false edge
+               passes; a restart in which the only marking in the image lies near the start
+               of its window, in the first words that the frame fetches
+debug          debug reads of the channel that the correlator is reading, after every band      R11
+debug_step     debug reads of a macro whose row is written while the correlator fetches the     R12
+               first words of the band before it on the same channel; fails, see Open items
 faults         an extra and a missing ``pix_tlast`` (rows counted one off), a start of frame    R14
                inside a row; flags, ``STATUS`` and its clear
 backpressure   a record held until the next is due: dropped, counted in the next record and in
-               ``LAST`` and ``STATUS``
-update         register map, strobes and errors; writes to read-only registers; a debug read
-               of macro 15; new values without the update bit; an update request withdrawn
+               ``LAST`` and ``STATUS``; one record held while 256 more fall due on a 16 x 4
+               raster, so that the count stops at 255
+update         register map, strobes and errors; writes to read-only registers; a debug read    R8, S1,
+               of macro 15; new values without the update bit; an update request withdrawn      S3
                by a later write and by a ``CTRL`` write without byte 0; tracking off still
-               captures; restart
+               captures; with tracking off, 20 debug reads of each macro while its row is
+               written; restart; half the band rows written across a start of frame, where
+               the old set stays, checked in the line buffers through the debug window
 ============== ================================================================================ ======
 
 Results
 -------
 
-All twelve runs pass on the RTL as it stands, in Verilator 5.046 (``--binary --timing``, the kit's SRAM model
-with ``FUNCTIONAL``) and in the project's simulator. Times are the wall time of each run after one build.
+Eleven of the twelve runs pass on the RTL as it stands, in Verilator 5.046 (``--binary --timing``, the kit's
+SRAM model with ``FUNCTIONAL``) and in the project's simulator. ``debug_step`` fails in both, as it should
+while the debug read can wait longer than the interface allows (Open items). Times are the wall time of each
+run after one build.
 
 ============== ======== ========= ========= ======= ============================================
 run            result   Verilator simulator records figures
 ============== ======== ========= ========= ======= ============================================
-workload       pass     2.4 s     1.1 s     8       ``record_latency`` 640, ``pixel_stalls`` 0,
-                                                    ``band_cycles`` 294, ``debug_wait_max`` 12,
-                                                    ``cycles`` 167,223
-core_reset     pass     1.3 s     0.7 s     4       ``record_latency`` 640
-apb_reset      pass     1.8 s     0.8 s     6       fourth frame refused, fifth taken; one
+workload       pass     1.8 s     0.5 s     8       ``record_latency`` 640, ``pixel_stalls`` 0,
+                                                    ``band_cycles`` 248, ``debug_wait_max`` 14,
+                                                    ``cycles`` 167,223, ``busy_from_ns``
+                                                    809,349, ``busy_to_ns`` 836,284,
+                                                    ``run_from_ns`` 2,672, ``run_to_ns`` about
+                                                    1,362,500 (it moves with the sink's seed)
+core_reset     pass     1.2 s     0.4 s     5       ``record_latency`` 640; four reset sweeps
+apb_reset      pass     1.6 s     0.4 s     6       fourth frame refused, fifth taken; one
                                                     access cut by a reset
-limits         pass     1.8 s     0.6 s     6       ``record_latency`` 640
-outside        pass     1.3 s     0.7 s     5       ``record_latency`` 640
-short          pass     1.5 s     0.7 s     5       ``record_latency`` 640
-markings       pass     1.6 s     0.7 s     5       ``record_latency`` 640
-config         pass     1.2 s     0.6 s     4       24 debug reads, ``debug_wait_max`` 7
-debug          pass     1.0 s     0.6 s     3       108 debug reads, ``debug_wait_max`` 11
-faults         pass     1.8 s     0.5 s     6       ``record_latency`` 640
-backpressure   pass     1.7 s     0.8 s     5       one record dropped and counted
-update         pass     1.3 s     0.6 s     6       ``record_latency`` 640
+limits         pass     1.9 s     0.3 s     6       ``record_latency`` 640
+outside        pass     1.5 s     0.4 s     7       ``record_latency`` 640
+short          pass     1.0 s     0.3 s     5       ``record_latency`` 640
+markings       pass     2.0 s     0.5 s     8       ``record_latency`` 640
+debug          pass     1.1 s     0.2 s     3       108 debug reads, ``debug_wait_max`` 8
+debug_step     fail     0.3 s     0.2 s     4       12 debug reads, each waiting 19 or 20
+                                                    ``pclk`` cycles, ``debug_wait_max`` 20
+faults         pass     1.3 s     0.3 s     6       ``record_latency`` 640
+backpressure   pass     3.2 s     1.0 s     8       one record dropped and counted, then 256
+                                                    dropped and 255 counted
+update         pass     3.2 s     0.4 s     10      268 debug reads, ``debug_wait_max`` 8
 ============== ======== ========= ========= ======= ============================================
 
-The twelve runs take about 19 s of simulation together, against the 40 s allowed. With all twelve listed,
-the coverage check of sign-off gives 98.2% of the RTL's lines and 96.9% of its branches.
+The twelve runs take about 20 s of simulation together, against the 40 s allowed. Sign-off's coverage and
+gate-level checks cannot run while ``debug_step`` fails, because they need every run to pass. With
+``debug_step`` taken out of the run list, coverage gives 98.7% of the RTL's lines and 97.5% of its branches,
+and the gate-level check passes every run on the synthesized and the routed netlist, from three random starts
+and from all ones. The longest gate-level run, ``backpressure`` on the routed netlist, took 14.9 s.
 
 Every check of the bench was seen to fail once. A wrapper around ``rmt_top``, used only for this and not kept,
 broke one behaviour at the ports at a time, and one case file was given a wrong expected bit:
@@ -200,38 +241,97 @@ read data bit flipped                   read of 0x030 gave ...                  
 The record count and an access cut by a reset that the case did not allow for were seen to fail while the
 cases were being written.
 
+The checks added with the reset sweeps, the figure marks and the bound on each debug read were seen to fail as
+follows. The bad case files were written for this and not kept, and the mutants are sign-off's.
+
+======================================= ============================================== ==============
+change                                  message                                        run
+======================================= ============================================== ==============
+core-live count compared with 5         read of 0x008 taken 112.2 ns after rst_n       core_reset
+(mutant)                                rose: pslverr 0, expected 1
+sweep planned to start before its       sweep read taken at 5793.1 ns, planned for     bad case
+reset                                   4613.1 ns
+sweep reads expecting ``STATUS`` 1      sweep read of 0x008 gave 00000000, expected    bad case
+                                        00000001
+sweep reads of ``DBG_DATA``             sweep read of 0x084 took 7 wait states,        bad case
+                                        expected 1
+mark on a beat never sent               mark 1 names beat 1000000, but only 16384      bad case
+                                        beats were accepted
+debug read in step with the writes      debug read waited 19 pclk cycles, the bound    debug_step
+(the RTL as it stands)                  is 16
+drop count not saturating (mutant)      record 6 differs from the model; read of       backpressure
+                                        0x00c gave 00000108, expected 00ff0108
+debug read in a write cycle (mutant)    read of 0x084 gave 494f5446, expected ...      update
+prefetch count 1 after an abort         record 7 differs from the model (beat 7)       markings
+(mutant)
+======================================= ============================================== ==============
+
 Mutants
 -------
 
-Sign-off's mutant check passes: 26 of 30 drawn over all modules are caught, and the control-logic draw is
-above its bar (run ``r04-check``). The first runs caught 22 of 30 with the workload alone in the run list and
-25 of 30 with all twelve runs. The outside run then gained two frames with bands 0 to 4 on shared and reversed
-rows, which caught a mutant that let one band's completion clear the others. The survivors, each still owed a
-better test:
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and needs every run to
+pass with no mutant on. While ``debug_step`` fails the check stops with an error, so the figures below come
+from the same check with ``debug_step`` taken out of the run list. It then passes: 27 of 30 over all modules
+and 19 of 20 in control logic are caught. Before the runs of this round it caught 26 of 30 and 16 of 20.
 
-* ``corr.sv``, a bit of a window's end bound stuck: the bound matters only for a window that ends beyond
-  column 2,040, and no case reaches it.
-* ``proj.sv``, a table entry's valid bit not reset: the table is always written before it is read.
-* ``cfg_cdc.sv``, the core-live count compared with 5, not 7: the APB side's view of a core reset ends two
-  cycles early, and no access lands in those cycles.
-* ``peak.sv``, bit 2 of the open-marking count inverted: ``pk_ready`` toggles, but the queue never holds four
-  entries while it does.
-* ``corr.sv``, the window valid flag not reset (control): the flag is written before its first use.
-* ``corr.sv``, a constant in the abort branch of the prefetch count (control): the count is cleared again
-  before it is used.
-* ``rec_out.sv``, the drop counter's saturation (control): no case drops 255 records.
-* ``lb_ctrl.sv``, the debug read's write-enable guard (control): no debug read lands in a capture write's cycle
-  on the same macro.
+The new tests caught four former survivors:
+
+* ``cfg_cdc.sv``, the core-live count compared with 5, not 7: ``core_reset``, by its reset sweeps.
+* ``rec_out.sv``, the drop counter's saturation (control): ``backpressure``, by 256 dropped records.
+* ``lb_ctrl.sv``, the debug read's write-enable guard (control): ``update``, by debug reads while rows are
+  written.
+* ``corr.sv``, a constant in the abort branch of the prefetch count (control): ``markings``, by the restart
+  whose only marking lies at the start of its window. The count started at one after every start of frame,
+  so the first valid marking of a frame started a cycle early with a stale head word and one stale queue word.
+  The earlier cases never saw it, because the first valid marking of each of their frames had no valid
+  position in those words.
+
+Four survivors remain, and none of them changes a record within the legal configuration:
+
+* ``corr.sv``, bit 4 of a window's end bound stuck at 1 in the compare ``value < 0``. The compare reads the
+  sign bit alone, so the mutant is equivalent. Sign-off proved it so in one run and drew the ``kf_seq.sv``
+  mutant below in its place. In the run above its proof did not finish in time.
+* ``proj.sv``, the valid bit of table entry 3 not reset. The correlator reads the table only while
+  ``proj_ready`` is high. A core reset clears ``proj_ready``, and it is set only after the band loop has
+  written every entry of the frame, valid bits included.
+* ``corr.sv``, the window valid flag not reset (control). The flag is loaded in every cycle from ``issue``,
+  which is low while the core is in reset, so it is zero from the first clock edge of any core reset. The
+  reset synchronizer holds the reset for at least two edges, and every reader of the flag is held in reset
+  until then.
+* ``peak.sv``, bit 2 of the open-marking count inverted. The count then reads four too high in every other
+  cycle, which holds ``pk_ready`` low in those cycles, so a marking starts at most one cycle late. In an RTL
+  copy with this change band 5 took 224 cycles instead of 223 in every frame, and every record was the same.
+  The count wraps to zero when a fourth marking opens in such a cycle, which lets one more marking start, but
+  only invalid markings are ever open four at a time, and they never enter the queue. The full queue of
+  ``markings`` does not change this.
+
+When the end-bound mutant is proved, the draw takes ``kf_seq.sv``, the compare ``dest[i] == address`` stuck
+at 1 in the hazard check, which also survives. The sequencer then waits on any operation in that multiplier
+stage. Results follow from the program lists alone, so only the time changes. In RTL copies with the compare
+stuck for one stage and one operand, a scalar update took 104 to 110 cycles against 76 and the bound of 96, and
+the frame setup 433 to 515 cycles against 318 and 600. At the ports this could show only as an overrun. The
+first update after band 5 starts about 78 cycles after its last pixel and the capture deadline is 636 cycles,
+so five updates end in time at 96 cycles each and at 110, and six may miss it at 96. No case inside the
+specification's budgets therefore tells the two apart. The filter's unit bench holds each update to 96 cycles
+and would fail on this change, which was not run.
 
 Open items
 ----------
 
+* ``debug_step`` fails. A debug read of a macro whose row is being written, while the correlator fetches the
+  first words of a band on the same channel, waits 19 or 20 ``pclk`` cycles against the interface's bound of
+  16. In ``lb_ctrl`` the read is issued only in a cycle in which its macro is not written and its channel has
+  no correlator read. The correlator leaves one cycle free after 15 reads in a row, so its free cycles come
+  every 16 cycles, a multiple of the 4-cycle pattern of the capture writes. When the first free cycle falls on
+  a write, every later one does too, for as long as the correlator reads back to back. At the start of a band
+  it does so for about 30 cycles (the first words of two markings), and the read was seen pending for up to
+  32 core cycles. The case needs bands two rows apart and a line time that is a multiple of four cycles, both
+  legal. The fix belongs to the RTL and the specification and is not made here.
+* While ``debug_step`` fails, sign-off's coverage and mutant checks stop with an error, and its gate-level
+  check fails, because each of them needs every run to pass.
 * Gate-level runs of the bench are made by sign-off (``gatesim``) only.
 * Collisions between correlator reads and capture writes are not modelled, because they happen only outside
   the legal configuration. No case produces one.
-* A debug read of a macro that is being captured while the correlator reads the same channel in step with
-  the writes can wait until the end of the row, beyond the 16 ``pclk`` bound. Only that case is affected;
-  no case exercises it.
 
 Scan shift and four-state checks
 --------------------------------

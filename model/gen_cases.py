@@ -26,6 +26,12 @@ OP_SINK_HOLD = 0x0A
 OP_SINK_RAND = 0x0B
 OP_POLL = 0x0C
 OP_WAIT_RESET = 0x0D
+OP_LIVE_SWEEP = 0x0E
+OP_MARK = 0x0F
+
+MARK_RUN_FROM = 0
+MARK_BUSY_FROM = 1
+MARK_BUSY_TO = 2
 
 F_SLVERR = 1 << 0
 F_SLVERR_ANY = 1 << 1
@@ -137,6 +143,7 @@ class Case:
     def image(self):
         rows = render(self.camera, self.road, self.rng.randrange(1 << 30))
         self.road.advance(self.speed, self.yaw_rate, self.dt)
+        self.last_image = rows
         return rows
 
     def stream(self, image, hblank=64, vblank=200, width=None):
@@ -196,6 +203,16 @@ class Case:
 
     def wait_reset(self):
         self.commands.append(OP_WAIT_RESET << 24)
+
+    def live_sweep(self, residue, reads=8, length=40, address=None, expect=0, mask=0xFFFFFFFF):
+        """Core reset with register reads timed on every fourth pclk edge around the end of the reset as the
+        APB side sees it; the residue (0 to 3) selects which edge of four. The caller resets the models."""
+        address = top.STATUS if address is None else address
+        self.commands += [OP_LIVE_SWEEP << 24 | residue << 16 | reads << 8, length, address, expect, mask]
+        self.apb_ns += 80 * reads + 2 * CLOCK_NS * length
+
+    def mark(self, which, beat):
+        self.commands += [OP_MARK << 24 | which, beat]
 
     def sink_hold(self, cycles):
         self.commands.append(OP_SINK_HOLD << 24 | cycles)
@@ -311,10 +328,21 @@ def start(case, **values):
 
 def case_workload():
     case = Case('workload', 1)
+
+    # bands two rows apart, the closest legal spacing: each band is correlated while the next one is captured
+    # and the filter takes the accepted markings
+    case.rows = [40, 42, 44, 46, 48, 50]
     start(case)
     case.sink_random(25)
     for index in range(7):
         first = case.frame(case.stream(case.image()))
+        if index == 0:
+            case.mark(MARK_RUN_FROM, first)
+
+        # the window for power: from the last pixel of band 0 to the last pixel of band 5 of the fifth frame
+        if index == 4:
+            case.mark(MARK_BUSY_FROM, band_end(first, case, 0))
+            case.mark(MARK_BUSY_TO, band_end(first, case, 5))
 
         # debug window under load, both channels while their bands are correlated
         if index in (2, 4):
@@ -385,7 +413,26 @@ def case_core_reset():
     case.read(top.LAST)
     case.motion()
     case.frame(case.stream(case.image()))
-    case.notes.append('core reset in row 20 of the third frame; the next start of frame waits on pix_tready')
+
+    # four more core resets in row 20, each with STATUS reads on every fourth pclk edge around the end of the
+    # reset as the APB side sees it, so that together they read on every edge. The next frame waits with its
+    # first beat valid.
+    cut = row_start(case.beat(), case, 20)
+    case.frame(case.stream(case.image()), model_rows=20)
+    for residue in range(4):
+        for model in case.models:
+            model.core_reset()
+        following = row_start(case.beat(), case, 20)
+        if residue < 3:
+            case.frame(case.stream(case.image()), model_rows=20, settle=False)
+        else:
+            case.frame(case.stream(case.image()), settle=False)
+        case.wait_beat(cut)
+        case.live_sweep(residue)
+        case.wait_reset()
+        cut = following
+    case.notes.append('core resets in row 20 of the third frame and of frames 6 to 9; the next start of frame waits '
+                      'on pix_tready')
     return case
 
 
@@ -451,11 +498,11 @@ def case_limits():
     case.configure(rows=[40, 43, 46, 49, 52, 55], width=320)
     case.frame(case.stream(case.image(), hblank=0, vblank=700))
 
-    # the narrowest and the widest raster
+    # the narrowest and the widest raster, the widest with the right markings' windows across its right edge
     case.camera = Camera(width=16, height=16, focal=64.0, u0=8.0, v0=-8.0)
     case.configure(rows=[2, 4, 6, 8, 10, 12], width=16, height=16)
     case.frame(case.stream(case.image(), hblank=304, vblank=1000))
-    case.camera = Camera(width=2048, height=16, focal=1000.0, u0=1024.0, v0=-8.0)
+    case.camera = Camera(width=2048, height=16, focal=1000.0, u0=1990.0, v0=-8.0)
     case.configure(rows=[2, 4, 6, 8, 10, 12], width=2048, height=16)
     case.frame(case.stream(case.image(), hblank=8, vblank=700))
     case.camera = Camera(width=256, height=64, focal=200.0, u0=128.0, v0=14.0)
@@ -532,26 +579,45 @@ def case_markings():
     for _ in range(3):
         case.frame(case.stream(case.image(), hblank=0, vblank=700))
 
+    # bands 0 to 4 on one pair of rows: their 20 markings are scored back to back, the accepted ones arrive
+    # faster than the filter takes them, and the full queue holds the correlator
+    case.configure(rows=[37] * 5 + [47], width=320)
+    case.frame(case.stream(case.image(), hblank=0, vblank=700))
+    case.configure(rows=rows, width=320)
+    case.frame(case.stream(case.image(), hblank=0, vblank=700))
+
     # outer markings predicted across the image edges, with a score bar that a false edge would pass
     case.camera = Camera(width=256, height=64, focal=200.0, u0=128.0, v0=14.0)
     case.configure(width=256, score_min=-100 & 0x1FFF, margin_min=0)
     for _ in range(2):
         case.frame(case.stream(case.image()))
+
+    # a restart with the principal point far right, so that band 5 marking 0 is the only marking in the image,
+    # and the road 0.84 m left of the prediction: the marking lies near the start of its window, in the first
+    # words that the frame fetches
+    case.configure(enable=0)
+    case.frame(case.stream(case.image())[:2], legal=False)
+    case.camera = Camera(width=320, height=64, focal=200.0, u0=590.0, v0=-8.0)
+    case.road = Road(y0=-0.84)
+    case.configure(width=320, rows=[10, 12, 14, 16, 18, 58])
+    case.frame(case.stream(case.image(), hblank=0, vblank=700))
     for model in case.models:
         records = model.records
         assert all(r.beats[5] >> (20 + k) & 1 for r in records[:3] for k in range(4)), 'R4 not reached'
-        edge = [r for r in records[3:] if r.beats[5] >> 47 & 1 and not r.beats[5] >> 23 & 1]
+        edge = [r for r in records[5:] if r.beats[5] >> 47 & 1 and not r.beats[5] >> 23 & 1]
         assert edge, 'R3 not reached'
-    case.notes.append('frames 1 to 3 accept four markings in band 5; frames 4 and 5 search across both edges')
+        assert bin(records[3].beats[5] & 0xFFFFF).count('1') >= 16, 'queue not filled'
+    case.notes.append('frames 1 to 3 accept four markings in band 5, frame 4 fills the queue, frames 6 and 7 search '
+                      'across both edges, frame 9 restarts with one marking in the image')
     return case
 
 
-def case_config():
-    case = Case('config', 8)
+def config_torn(case):
+    """Half of a new set of band rows written across a start of frame without an update."""
     case.camera.v0 = 8.0
     old = [16, 20, 24, 28, 32, 36]
     new = [40, 43, 46, 49, 52, 55]
-    start(case, rows=old)
+    case.configure(rows=old)
     case.frame(case.stream(case.image()))
 
     # half of the new rows written, no update: the old set stays
@@ -571,7 +637,6 @@ def case_config():
         case.write(top.DBG_ADDR, macro << 16 | 21)
         case.read(top.DBG_DATA)
     case.frame(case.stream(case.image()))
-    return case
 
 
 def case_debug():
@@ -590,6 +655,58 @@ def case_debug():
                 case.read(top.DBG_DATA)
         case.motion()
     return case
+
+
+def case_debug_step():
+    case = Case('debug_step', 13)
+    start(case)
+    debug_in_step(case)
+    case.notes.append('every debug read meets the correlator fetching in step with the writes of its macro')
+    return case
+
+
+def debug_in_capture(case):
+    """Tracking off, and the same picture twice on a raster 1,024 pixels wide, so that a word reads the same
+    before and after its write.
+
+    Each macro is read 20 times while its row is written, with the correlator idle. The word changes from
+    read to read, so a read issued in a write cycle would return the macro's last output instead.
+    """
+    normal = case.camera
+    case.camera = Camera(width=1024, height=14, focal=200.0, u0=512.0, v0=-6.0)
+    rows = [2, 4, 6, 8, 10, 12]
+    case.configure(enable=0, rows=rows)
+    image = case.image()
+    case.frame(case.stream(image, vblank=700))
+    first = case.frame(case.stream(image, vblank=700))
+    for band in range(6):
+        for half in range(2):
+            macro = 2 * band + half
+            case.wait_beat(row_start(first, case, rows[band] + half))
+            for step in range(20):
+                case.write(top.DBG_ADDR, macro << 16 | (13 * step + 5 * macro) % 256)
+                case.read(top.DBG_DATA)
+    case.camera = normal
+
+
+def debug_in_step(case, leads=(0, 1, 2)):
+    """Bands two rows apart on 320-cycle lines without blanking, the same picture in every frame.
+
+    The first row of band b + 1 is written while the correlator fetches the first words of band b, and the
+    correlator's free read slots then fall on the write cycles of that row. A debug read of the macro being
+    written waits for the fetch to end. Each frame starts the reads one pixel earlier than the last.
+    """
+    case.camera = Camera(width=320, height=14, focal=200.0, u0=160.0, v0=-6.0)
+    rows = [2, 4, 6, 8, 10, 12]
+    case.configure(rows=rows)
+    image = case.image()
+    case.frame(case.stream(image, hblank=0, vblank=700))
+    for lead in leads:
+        first = case.frame(case.stream(image, hblank=0, vblank=700))
+        for band in (0, 1, 3, 4):
+            case.write(top.DBG_ADDR, (2 * band + 2) << 16 | 9 + band)
+            case.wait_beat(band_end(first, case, band, rows) + 1 - lead)
+            case.read(top.DBG_DATA)
 
 
 def case_faults():
@@ -644,6 +761,32 @@ def case_backpressure():
     case.read(top.STATUS)
     case.read(top.LAST)
     case.frame(case.stream(case.image()))
+
+    # one record held while 256 more fall due: all are dropped, and the count stops at 255. The frames are
+    # 16 x 4 with every band on rows 2 and 3, so each takes 776 cycles, more than the 640 of its record.
+    normal = case.camera
+    case.camera = Camera(width=16, height=4, focal=64.0, u0=8.0, v0=0.0)
+    case.configure(rows=[2] * 6)
+    period = 3 * (16 + 4) + 16 + 700
+    first = case.frame(case.stream(case.image(), hblank=4, vblank=700), legal=False)
+    for model in case.models:
+        model.blocked_after = model.sof_total
+    case.sink_hold(257 * period + 150 - 76)
+    for _ in range(256):
+        case.frame(case.stream(case.image(), hblank=4, vblank=700), legal=False)
+    for model in case.models:
+        model.blocked_after = None
+    last = case.frame(case.stream(case.image(), hblank=4, vblank=700), legal=False)
+    case.wait_beat(last + 64)
+    case.wait_clk(800)
+    case.read(top.LAST)
+    case.read(top.STATUS)
+    case.camera = normal
+    case.configure()
+    case.frame(case.stream(case.image()))
+    for model in case.models:
+        assert model.records[-2].beats[0] >> 8 & 0xFF == 255, 'drop count not saturated'
+    case.notes.append('frames 7 to 264 are 16 x 4: the record of frame 7 is held while frames 8 to 263 are dropped')
     return case
 
 
@@ -696,8 +839,12 @@ def case_update():
     for macro in (0, 5, 11):
         case.write(top.DBG_ADDR, macro << 16 | 30)
         case.read(top.DBG_DATA)
-    case.write(top.CTRL, 0x3)
+    debug_in_capture(case)
+    case.configure()
     case.frame(case.stream(case.image()))
+
+    # half of the new band rows written across a start of frame: the old set stays
+    config_torn(case)
     return case
 
 
@@ -727,8 +874,8 @@ CASES = {
     'outside': case_outside,
     'short': case_short,
     'markings': case_markings,
-    'config': case_config,
     'debug': case_debug,
+    'debug_step': case_debug_step,
     'faults': case_faults,
     'backpressure': case_backpressure,
     'update': case_update,

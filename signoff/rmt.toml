@@ -4,11 +4,20 @@ design = "design.json"
 
 [vars]
 rev = "base"
+window = "busy"
 
 [files]
 synth = "build/synth/rmt_top.v"
 def = "build/layout/6_final.def"
 gds = "build/layout/6_final.gds"
+
+# POWER WINDOW
+# Power and drop are taken over the busiest stretch of the workload, a band's correlation while ingest
+# writes capture rows and a filter update runs, which the workload run prints as figures. The whole run
+# is "run" (-D window=run).
+[power]
+from_ns = "${window}_from_ns"
+to_ns = "${window}_to_ns"
 
 # MODES
 [[mode]]

@@ -9,6 +9,13 @@ module rmt_tb;
   localparam int LATENCY      = 640;
   localparam int P_DEFAULT    = 10;          // correlator width that rmt_top builds by default
   localparam int RESET_GRACE  = 8;           // core cycles after rst_n rises before pix_tready must be high
+  localparam int DEBUG_BOUND  = 16;          // pclk cycles that a debug window read may wait
+  localparam real PCLK_NS     = 20.0;
+
+  // The APB side sees the core live from the third pclk edge after the tenth core edge that follows the
+  // rise of rst_n: two edges of reset synchronizer, eight of settling count, then a two-stage synchronizer.
+  localparam int LIVE_CLK_EDGES  = 10;
+  localparam int LIVE_PCLK_EDGES = 2;
 
   // COMMAND CODES
   localparam logic [7:0] OP_END        = 8'h00;
@@ -25,6 +32,14 @@ module rmt_tb;
   localparam logic [7:0] OP_SINK_RAND  = 8'h0B;
   localparam logic [7:0] OP_POLL       = 8'h0C;
   localparam logic [7:0] OP_WAIT_RESET = 8'h0D;
+  localparam logic [7:0] OP_LIVE_SWEEP = 8'h0E;
+  localparam logic [7:0] OP_MARK       = 8'h0F;
+
+  // MARKS
+  localparam int MARK_RUN_FROM  = 0;
+  localparam int MARK_BUSY_FROM = 1;
+  localparam int MARK_BUSY_TO   = 2;
+  localparam int MARKS          = 3;
 
   // READ AND WRITE FLAGS
   localparam int F_SLVERR      = 0;          // expect apb_pslverr high
@@ -122,6 +137,9 @@ module rmt_tb;
   int          band_cycles = 0;
   int          aborted_accesses = 0;
   int          run_start = 0;
+  int          sweeps = 0;
+  int          mark_beat [MARKS];
+  real         last_record_ns = 0.0;
 
   // reset and release handshakes between the reset drivers and the masters
   bit          apb_go = 1'b0;
@@ -143,6 +161,11 @@ module rmt_tb;
 
   // CLOCKS
   real clk_half;
+
+  // the accepting edge of a beat, from its cycle number: edge n rises at (2n + 1) half periods
+  function automatic longint beat_ns(input int index);
+    return longint'((2.0 * beat_cycle[index] + 1.0) * clk_half);
+  endfunction
 
   initial begin
     real period_ns;
@@ -275,10 +298,21 @@ module rmt_tb;
   logic [31:0] apb_sampled_data;
   bit          apb_sampled_error;
 
+  real         access_edge_ns = 0.0;
+  bit          access_seen = 1'b0;
+  real         pclk_rise_ns = 0.0;
+
   always @(posedge pclk) begin
     apb_taken = apb_psel && apb_penable && apb_pready;
     apb_sampled_data = apb_prdata;
     apb_sampled_error = apb_pslverr;
+    pclk_rise_ns = $realtime;
+    if (!apb_psel) begin
+      access_seen = 1'b0;
+    end else if (apb_penable && !access_seen) begin
+      access_edge_ns = $realtime;
+      access_seen = 1'b1;
+    end
   end
 
   task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
@@ -447,6 +481,7 @@ module rmt_tb;
           end
           beat_index = beat_index + 1;
           if (beat_index == 8) begin
+            last_record_ns = $realtime;
             judge_record(records_in, first_valid_cycle);
             records_in = records_in + 1;
             beat_index = 0;
@@ -485,6 +520,62 @@ module rmt_tb;
     @(negedge pclk);
     presetn = 1'b1;
     resets_running--;
+  endtask
+
+  // CORE RESET SEEN FROM THE APB SIDE
+  // A core reset with register reads whose first access-phase edges fall on every fourth pclk edge around the
+  // last edge at which the APB side must still answer with an error. The residue picks which edge of four.
+  task automatic live_sweep(input int residue, input int reads, input int length, input logic [11:0] addr,
+                            input logic [31:0] expected, input logic [31:0] mask);
+    real live_ns;
+    real edge_ns;
+    real boundary_ns;
+    // The reset starts at a core edge that puts the last pclk edge before the core end goes live 4 to
+    // 12.4 ns ahead of it, so that no pclk edge is close enough to that core edge to go either way.
+    do begin
+      @(posedge clk);
+      live_ns = $realtime + 2.0 * clk_half * (length + LIVE_CLK_EDGES);
+      edge_ns = pclk_rise_ns;
+      while (edge_ns <= live_ns) begin
+        edge_ns += PCLK_NS;
+      end
+    end while (live_ns - (edge_ns - PCLK_NS) < 4.0 || live_ns - (edge_ns - PCLK_NS) >= 4.0 + 2.0 * clk_half);
+    fork
+      automatic int hold = length;
+      core_reset(0, hold);
+    join_none
+    boundary_ns = edge_ns + PCLK_NS * (LIVE_PCLK_EDGES - 1);
+    sweeps++;
+    for (int i = 0; i < reads; i++) begin
+      real taken_ns;
+      logic [31:0] rdata;
+      bit slverr;
+      int waits;
+      bit aborted;
+      bit error_due;
+      taken_ns = boundary_ns + PCLK_NS * (4 * (i - reads / 2) + residue);
+      if (taken_ns - 40.0 > $realtime) begin
+        #(taken_ns - 40.0 - $realtime);
+      end
+      apb_access(1'b0, {4'h0, addr}, 32'h0, 4'h0, rdata, slverr, waits, aborted);
+      error_due = taken_ns < boundary_ns + 1.0;
+      if (access_edge_ns < taken_ns - 1.0 || access_edge_ns > taken_ns + 1.0) begin
+        fail($sformatf("sweep read taken at %0.1f ns, planned for %0.1f ns", access_edge_ns, taken_ns));
+      end else if (aborted) begin
+        fail($sformatf("sweep read of 0x%03h cut by a reset", addr));
+      end else begin
+        if (slverr != error_due) begin
+          fail($sformatf("read of 0x%03h taken %0.1f ns after rst_n rose: pslverr %0d, expected %0d", addr,
+                         taken_ns - (live_ns - 2.0 * clk_half * LIVE_CLK_EDGES + clk_half), slverr, error_due));
+        end
+        if (waits != 1) begin
+          fail($sformatf("sweep read of 0x%03h took %0d wait states, expected 1", addr, waits));
+        end
+        if (((rdata ^ expected) & mask) != 0) begin
+          fail($sformatf("sweep read of 0x%03h gave %08h, expected %08h", addr, rdata, expected));
+        end
+      end
+    end
   endtask
 
   // COMMAND SEQUENCER
@@ -528,6 +619,9 @@ module rmt_tb;
           if (judged && word[16 + F_DEBUG]) begin
             debug_reads++;
             if (waits > debug_wait_max) debug_wait_max = waits;
+            if (waits > DEBUG_BOUND) begin
+              fail($sformatf("debug read waited %0d pclk cycles, the bound is %0d", waits, DEBUG_BOUND));
+            end
           end
           pc += 3;
         end
@@ -610,6 +704,14 @@ module rmt_tb;
           end
           pc += 1;
         end
+        OP_LIVE_SWEEP: begin
+          live_sweep(word[23:16], word[15:8], mem[pc + 1], mem[pc + 2][11:0], mem[pc + 3], mem[pc + 4]);
+          pc += 5;
+        end
+        OP_MARK: begin
+          mark_beat[word[7:0]] = mem[pc + 1];
+          pc += 2;
+        end
         default: begin
           fail($sformatf("unknown command %08h at word %0d", word, pc));
           return;
@@ -633,6 +735,7 @@ module rmt_tb;
     apb_pstrb = '0;
     latency_min = 1 << 30;
     for (int c = 0; c < 4; c++) chain_alive[c] = 1'b1;
+    for (int m = 0; m < MARKS; m++) mark_beat[m] = -1;
 
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -679,8 +782,11 @@ module rmt_tb;
     if (stalls != 0) begin
       fail($sformatf("pix_tready low for %0d cycles of valid pixels", stalls));
     end
-    if (debug_wait_max > 16) begin
-      fail($sformatf("a debug read waited %0d pclk cycles, the bound is 16", debug_wait_max));
+    for (int m = 0; m < MARKS; m++) begin
+      if (mark_beat[m] >= beat_count) begin
+        fail($sformatf("mark %0d names beat %0d, but only %0d beats were accepted", m, mark_beat[m], beat_count));
+        mark_beat[m] = -1;
+      end
     end
     if (band_cycles != 0) begin
       int floor_cycles;
@@ -701,9 +807,17 @@ module rmt_tb;
     if (debug_reads != 0) begin
       $display("FIGURE debug_wait_max %0d", debug_wait_max);
     end
+    if (mark_beat[MARK_RUN_FROM] >= 0) begin
+      $display("FIGURE run_from_ns %0d", beat_ns(mark_beat[MARK_RUN_FROM]));
+      $display("FIGURE run_to_ns %0d", longint'(last_record_ns));
+    end
+    if (mark_beat[MARK_BUSY_FROM] >= 0 && mark_beat[MARK_BUSY_TO] >= 0) begin
+      $display("FIGURE busy_from_ns %0d", beat_ns(mark_beat[MARK_BUSY_FROM]));
+      $display("FIGURE busy_to_ns %0d", beat_ns(mark_beat[MARK_BUSY_TO]));
+    end
     $display("FIGURE cycles %0d", cycle - run_start);
-    $display("records %0d, latency checks %0d, debug reads %0d, cut accesses %0d", records_in,
-             latency_checked, debug_reads, aborted_accesses);
+    $display("records %0d, latency checks %0d, debug reads %0d, cut accesses %0d, reset sweeps %0d", records_in,
+             latency_checked, debug_reads, aborted_accesses, sweeps);
     if (chain_count > 1) begin
       for (int c = 0; c < chain_count; c++) begin
         $display("outcome %0d %s", c, chain_alive[c] ? "matched" : "not matched");

@@ -76,6 +76,7 @@ class Tracker:
         self.beat = 0
         self.sof_total = 0
         self.held = set()
+        self.blocked_after = None
         self.records = []
         self.used = set()
         self.pending_sof = None
@@ -305,8 +306,11 @@ class Tracker:
         accepted = bin(frame['accept']).count('1')
         self.status |= (flags & SHORT_FRAME) << 1 | (flags & SOF_IN_LINE) >> 1 | (flags & LINE_LENGTH) >> 1
 
-        # a record due while the last one is held back is dropped
-        if frame['sof'] - 1 in self.held and self.records and self.records[-1].frame == frame['sof'] - 1:
+        # a record due while the last one is held back is dropped, and so is the record of every frame after
+        # blocked_after, whose own record the sink holds
+        held = frame['sof'] - 1 in self.held and self.records and self.records[-1].frame == frame['sof'] - 1
+        blocked = self.blocked_after is not None and frame['sof'] > self.blocked_after
+        if held or blocked:
             self.dropped = min(255, self.dropped + 1)
             self.status |= 1 << 4
             return
