@@ -33,9 +33,9 @@ R10          serious   52% over core less macros hid a 66% east          utiliza
 R11          minor     a debug read met correlator data in a channel     the debug read waits for a cycle with no     bench ``debug``
                        register                                          correlator read on its channel
 R12          minor     a debug read cannot finish in one wait state      PREADY low until the acknowledge, bound of   bench ``debug`` and ``debug_step`` measure
-                                                                         16 pclk cycles                               the longest wait; ``debug_step`` fails at
-                                                                                                                      20 cycles (Bleak-RMT verification, Open
-                                                                                                                      items)
+                                                                         16 pclk cycles; two free correlator cycles   the longest wait; ``debug_step`` waited 20
+                                                                         after 14 reads, so a capture write cannot    cycles before the two free cycles, 13 after
+                                                                         take every free cycle
 R13          minor     chains of 500 and 770 flops were called equal     the specification states the real lengths    scan chain report of the placed design
 R14          minor     a missing ``pix_tlast`` shifted the lower bands   every stream fault of the frame is flagged   bench ``faults``
                        with only a sticky bit to show it                 in its record

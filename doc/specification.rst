@@ -191,9 +191,9 @@ A ``dbg_req`` pulse takes ``dbg_macro`` and ``dbg_addr`` into the line buffers. 
 first cycle in which that macro is not written and its channel has no correlator read at the issue register,
 so it never meets correlator data in the merge register. Four cycles after the issue, ``dbg_rdata`` is loaded
 from the merge register and ``dbg_ack`` pulses. ``dbg_rdata`` holds until the next acknowledge. A macro number
-of 12 to 15 is acknowledged with zero data at once. While the correlator reads a channel in three cycles of
-four, the debug read waits at most three cycles, unless its own macro is being captured in the free cycles.
-That can last until the captured row ends.
+of 12 to 15 is acknowledged with zero data at once. A capture write takes one cycle in four of its macro,
+and the correlator leaves two consecutive cycles free after every 14 reads of a channel (section Window
+fetch), so the debug read waits at most 15 cycles before it is issued.
 
 Correlator
 ----------
@@ -233,9 +233,11 @@ low in its cycle). The data is taken from ``rd_data`` in the fifth cycle after t
 is not used by the correlator. An invalid marking reads nothing.
 
 The marking in the lanes has first call on the read cycles, and the next marking's first words are fetched in
-the cycles it leaves free, so consecutive markings follow each other without a gap. After 15 consecutive
-cycles with ``rd_req`` high the correlator leaves one cycle free, so a debug read never waits more than 15
-cycles for the channel. The correlator reads in up to 36 of the 43 cycles of a marking at ``P = 12``, so the
+the cycles it leaves free, so consecutive markings follow each other without a gap. After 14 consecutive
+cycles with ``rd_req`` high the correlator leaves two cycles free. A capture write can take only one of them,
+so a debug read of a macro that is being captured still finds a cycle. With a single free cycle in 16 the
+free cycles fell on the same phase of the 4-cycle write pattern every time, and a debug read waited up to 32
+cycles (20 ``pclk``) while the correlator read back to back (bench run ``debug_step``). The correlator reads in up to 36 of the 43 cycles of a marking at ``P = 12``, so the
 free cycles are fewer than one in four there.
 
 Score stream

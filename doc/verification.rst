@@ -161,7 +161,7 @@ markings       four accepted markings in band 5 on a 320-pixel raster; bands 0 t
                of its window, in the first words that the frame fetches
 debug          debug reads of the channel that the correlator is reading, after every band      R11
 debug_step     debug reads of a macro whose row is written while the correlator fetches the     R12
-               first words of the band before it on the same channel; fails, see Open items
+               first words of the band before it on the same channel
 faults         an extra and a missing ``pix_tlast`` (rows counted one off), a start of frame    R14
                inside a row; flags, ``STATUS`` and its clear
 backpressure   a record held until the next is due: dropped, counted in the next record and in
@@ -178,10 +178,13 @@ update         register map, strobes and errors; writes to read-only registers; 
 Results
 -------
 
-Eleven of the twelve runs pass on the RTL as it stands, in Verilator 5.046 (``--binary --timing``, the kit's
-SRAM model with ``FUNCTIONAL``) and in the project's simulator. ``debug_step`` fails in both, as it should
-while the debug read can wait longer than the interface allows (Open items). Times are the wall time of each
-run after one build.
+All twelve runs pass on the RTL, in Verilator 5.046 (``--binary --timing``, the kit's SRAM model with
+``FUNCTIONAL``) and in the project's simulator. ``debug_step`` first failed: with one free cycle after 15
+correlator reads, each of its 12 debug reads waited 19 or 20 ``pclk`` cycles against the interface's 16,
+because the free cycles fell on the same phase of the 4-cycle capture-write pattern every time. The correlator
+now leaves two free cycles after 14 reads (``rtl/corr.sv``), of which a write takes one at most, and the run
+passes with ``debug_wait_max`` 13. The table below was taken before that change, except for ``debug_step``.
+Times are the wall time of each run after one build.
 
 ============== ======== ========= ========= ======= ============================================
 run            result   Verilator simulator records figures
@@ -200,8 +203,8 @@ outside        pass     1.5 s     0.4 s     7       ``record_latency`` 640
 short          pass     1.0 s     0.3 s     5       ``record_latency`` 640
 markings       pass     2.0 s     0.5 s     8       ``record_latency`` 640
 debug          pass     1.1 s     0.2 s     3       108 debug reads, ``debug_wait_max`` 8
-debug_step     fail     0.3 s     0.2 s     4       12 debug reads, each waiting 19 or 20
-                                                    ``pclk`` cycles, ``debug_wait_max`` 20
+debug_step     pass     0.3 s     0.2 s     4       12 debug reads, ``debug_wait_max`` 13
+                                                    (20 before the two free cycles)
 faults         pass     1.3 s     0.3 s     6       ``record_latency`` 640
 backpressure   pass     3.2 s     1.0 s     8       one record dropped and counted, then 256
                                                     dropped and 255 counted
@@ -258,7 +261,7 @@ sweep reads of ``DBG_DATA``             sweep read of 0x084 took 7 wait states, 
 mark on a beat never sent               mark 1 names beat 1000000, but only 16384      bad case
                                         beats were accepted
 debug read in step with the writes      debug read waited 19 pclk cycles, the bound    debug_step
-(the RTL as it stands)                  is 16
+(the RTL before the fix)                is 16
 drop count not saturating (mutant)      record 6 differs from the model; read of       backpressure
                                         0x00c gave 00000108, expected 00ff0108
 debug read in a write cycle (mutant)    read of 0x084 gave 494f5446, expected ...      update
@@ -318,17 +321,6 @@ and would fail on this change, which was not run.
 Open items
 ----------
 
-* ``debug_step`` fails. A debug read of a macro whose row is being written, while the correlator fetches the
-  first words of a band on the same channel, waits 19 or 20 ``pclk`` cycles against the interface's bound of
-  16. In ``lb_ctrl`` the read is issued only in a cycle in which its macro is not written and its channel has
-  no correlator read. The correlator leaves one cycle free after 15 reads in a row, so its free cycles come
-  every 16 cycles, a multiple of the 4-cycle pattern of the capture writes. When the first free cycle falls on
-  a write, every later one does too, for as long as the correlator reads back to back. At the start of a band
-  it does so for about 30 cycles (the first words of two markings), and the read was seen pending for up to
-  32 core cycles. The case needs bands two rows apart and a line time that is a multiple of four cycles, both
-  legal. The fix belongs to the RTL and the specification and is not made here.
-* While ``debug_step`` fails, sign-off's coverage and mutant checks stop with an error, and its gate-level
-  check fails, because each of them needs every run to pass.
 * Gate-level runs of the bench are made by sign-off (``gatesim``) only.
 * Collisions between correlator reads and capture writes are not modelled, because they happen only outside
   the legal configuration. No case produces one.

@@ -41,7 +41,7 @@ module corr #(
   localparam int REQUESTS  = 36;     // row words per marking, one ahead for alignment
   localparam int DEPTH     = 8;      // stream words behind the head, a power of two for the pointers
   localparam int PEAK_WAIT = 5;      // peak select takes 6 cycles from a beat to its result
-  localparam int READ_RUN  = 15;     // longest run of reads that a debug read may wait out
+  localparam int READ_RUN  = 14;     // longest run of reads that a debug read may wait out
 
   // BAND ORDER
   logic [5:0] pending;
@@ -213,10 +213,12 @@ module corr #(
                                                     : queue_claimed < 4'(DEPTH) && !older_filling);
   end
 
-  // A debug read needs a cycle without a correlator read on its channel.
+  // A debug read needs a cycle without a correlator read on its channel, and its macro may be taking a
+  // capture write in one cycle of every four. A run of reads is therefore followed by two free cycles,
+  // of which a write can take only one.
   logic [3:0] read_run;
 
-  assign grant       = |wants && read_run != 4'(READ_RUN);
+  assign grant       = |wants && read_run < 4'(READ_RUN);
   assign grant_slot  = wants[beat_slot] ? beat_slot : !beat_slot;
   assign grant_index = slot_index[grant_slot];
 
@@ -243,6 +245,8 @@ module corr #(
     if (!rst_n) begin
       read_run <= '0;
     end else if (grant && !frame_abort && (real0 || real1)) begin
+      read_run <= read_run + 4'd1;
+    end else if (read_run == 4'(READ_RUN)) begin
       read_run <= read_run + 4'd1;
     end else begin
       read_run <= '0;
