@@ -10,3 +10,10 @@ proc repair_hold_on_routes {hold_margin rc_rules time_limit} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# The functional ECO: the routed design takes on the new netlist's connections at its registers, blocks
+# and ports, keeps every cell that still serves and removes the rest. New cells are placed near their
+# pins but not legally. Returns the number of nets whose pins changed.
+proc take_new_netlist {file} {
+  return [update_netlist $file]
+}
