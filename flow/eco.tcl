@@ -1,0 +1,292 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# START
+# The base revision's routed database, with its constraints read as every routed stage reads them.
+set ::clock_tree_built 1
+read_libraries
+read_db $::env(BASE_DB)
+read_modes
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+# NEW NETLIST
+# Fill comes out first, so that the new cells find room beside their pins.
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+set changed_nets [take_new_netlist $::env(ECO_NETLIST)]
+puts "the new netlist changed the pins of $changed_nets nets"
+
+# CAPTURE COMPARE
+# The compare behind the line buffers' write enables is unchanged logic on a moved row. Its gates stay: the
+# subtractor is built beside them and takes over the loads of the bus row and its valid bit. Taking the
+# resynthesized cone instead copied some 180 gates.
+proc odb_name {name} {
+  regsub -all {([][])} [string trimleft $name "\\"] {\\\1} name
+  return $name
+}
+proc net_called {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+set moves {}
+set patch_pins [dict create]
+set channel [open $::env(ECO_PATCH)]
+while {[gets $channel line] >= 0} {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] eq "move"} {
+    lappend moves [lrange $fields 1 3]
+  } else {
+    dict lappend patch_pins [lindex $fields 1] [lrange $fields 2 5]
+  }
+}
+close $channel
+set targets [lmap move $moves {odb_name [lindex $move 2]}]
+
+# The subtractor goes where the loads that it takes over are.
+set xs {}
+set ys {}
+foreach move $moves {
+  foreach iterm [[[[$block findInst [odb_name [lindex $move 0]]] findITerm [lindex $move 1]] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+}
+set patch_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+set patch_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+
+set patch_cells {}
+dict for {name pins} $patch_pins {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pins 0 0]] eco_[odb_name $name]]
+  lappend patch_cells $inst
+  foreach entry $pins {
+    lassign $entry - pin net source
+    if {$source ne ""} {
+      set register [$block findInst [odb_name [lindex [split $source /] 0]]]
+      set target [[$register findITerm [lindex [split $source /] 1]] getNet]
+    } elseif {[odb_name $net] in $targets} {
+      set target [net_called [odb_name $net]]
+    } else {
+      set target [net_called eco_[odb_name $net]]
+    }
+    [$inst findITerm $pin] connect $target
+  }
+  $inst setLocation $patch_x $patch_y
+  $inst setPlacementStatus PLACED
+}
+
+# Every load of the register's output, through buffers, moves to the new net; scan inputs and the
+# subtractor's own inputs stay.
+foreach move $moves {
+  lassign $move register pin net
+  set target [net_called [odb_name $net]]
+  set nets [list [[[$block findInst [odb_name $register]] findITerm $pin] getNet]]
+  set moved_loads 0
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets signal]
+    foreach iterm [$signal getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD" || $inst in $patch_cells} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $target
+      incr moved_loads
+    }
+  }
+  puts "moved $moved_loads loads of [odb_name $register] to [$target getName]"
+}
+
+# The database now holds the changed RTL's netlist: taking it in whole must change nothing.
+set left [take_new_netlist $::env(ECO_FULL_NETLIST)]
+puts "the composed netlist changed the pins of $left more nets"
+
+# The constraints name cells by pattern, so they are read again for the new registers.
+read_modes_again
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]]} {
+    lappend added $inst
+  }
+}
+set removed {}
+dict for {name record} $start {
+  if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill* [lindex $record 0]]} {
+    lappend removed $name
+  }
+}
+
+# NEW REGISTERS ON THE KEPT LEAVES
+# A new register's clock comes from one of the two gates whose leaves kept room for it. It moves from
+# wherever the netlist put it in that gate's tree to the gate's leaf with the most room, so that the
+# tree itself stays as it was built.
+proc gate_above {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] in $::eco_leaf_gates} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set report [open $report_dir/eco_registers.rpt w]
+foreach inst $added {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set gate [gate_above [$clock_pin getNet]]
+  if {$gate eq ""} {
+    error "new register [$inst getName] is clocked by none of the kept gates ($eco_leaf_gates)"
+  }
+  set best ""
+  foreach leaf [leaf_nets [[$gate findITerm GCLK] getNet]] {
+    set room [expr {$cts_cluster_size - [llength [net_loads $leaf]]}]
+    if {$leaf eq [$clock_pin getNet]} {
+      incr room
+    }
+    if {$best eq "" || $room > [lindex $best 1]} {
+      set best [list $leaf $room]
+    }
+  }
+  lassign $best leaf room
+  if {$room < 1} {
+    error "no leaf of [$gate getName] has room for [$inst getName]"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  puts $report [format "%-50s %-40s leaf %s" [$inst getName] [$gate getName] [$leaf getName]]
+}
+close $report
+
+# PLACEMENT
+# Every cell of the base stays where it is: only the new cells are legalized.
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $start $name] 3]
+  }
+}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name]} {
+    lassign [dict get $start $name] master x y
+    if {[list $x $y] ne [$inst getLocation] || $master ne [[$inst getMaster] getName]} {
+      lappend moved $name
+    }
+  }
+}
+global_connect
+check_placement -verbose -report_file_name $report_dir/eco_placement_faults.rpt
+
+# ROUTING
+# Every net whose pins changed loses its wires and is routed again; the rest keep theirs.
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+  set name [$net getName]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+}
+global_route -end_incremental
+set_thread_count $route_threads
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $signal_layer_min \
+  -top_routing_layer $signal_layer_max -droute_time_limit $route_time_limit -verbose 1
+set_thread_count $::env(THREADS)
+
+# FILL AND CHECKS
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/eco_final_placement_faults.rpt
+check_supplies
+check_endpoints
+detailed_route -check_only -output_drc $report_dir/eco_drc.rpt
+set violations [count_markers $report_dir/eco_drc.rpt]
+set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+set wiring [wiring_faults]
+
+set report [open $report_dir/eco_summary.rpt w]
+puts $report "cells_added [llength $added]"
+puts $report "nets_changed_by_second_update $left"
+puts $report "cells_removed [llength $removed]"
+puts $report "cells_moved [llength $moved]"
+puts $report "nets_rerouted [llength $rerouted]"
+puts $report "router_violations $violations"
+puts $report "antenna_violations $antennas"
+puts $report "wiring_faults $wiring"
+foreach inst $added {
+  puts $report "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach name $removed {
+  puts $report "removed $name [lindex [dict get $start $name] 0]"
+}
+foreach name $moved {
+  puts $report "moved $name"
+}
+close $report
+puts [exec head -7 $report_dir/eco_summary.rpt]
+if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+  error "the ECO leaves $violations violations, $antennas antenna faults and $wiring wiring faults"
+}
+
+# VIEWS
+write_stage 7_eco
+write_verilog $layout_dir/7_eco.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -for_timing -ext_model_file $rc_rules
+write_timing_table $report_dir/eco_timing.rpt
+write_paths $report_dir/eco_paths.rpt
+set eco_leaf_sinks 0
+write_eco_leaf_table $report_dir/eco_leaves.rpt

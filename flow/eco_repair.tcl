@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# The ECO's timing repair. The ECO stage timed its database on extracted wires; nothing is changed unless
+# that left a setup or hold miss. Extraction drops the router's patches, so a database that needs no repair
+# is passed on as the ECO stage wrote it.
+proc table_worst {file column} {
+  set worst {}
+  set channel [open $file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    set value [lindex $line $column]
+    if {$worst eq {} || $value < $worst} {
+      set worst $value
+    }
+  }
+  close $channel
+  return $worst
+}
+set setup [table_worst $report_dir/eco_timing.rpt 1]
+set hold [table_worst $report_dir/eco_timing.rpt 3]
+set report [open $report_dir/eco_repair.rpt w]
+puts $report [format "before: setup %.3f ns, hold %.3f ns" $setup $hold]
+
+if {$setup >= 0 && $hold >= 0} {
+  puts $report "no repair needed"
+  close $report
+  foreach suffix {odb def v} {
+    file copy -force $layout_dir/7_eco.$suffix $layout_dir/8_eco_repair.$suffix
+  }
+  file copy -force $report_dir/eco_timing.rpt $report_dir/eco_repair_timing.rpt
+  puts [exec cat $report_dir/eco_repair.rpt]
+  exit
+}
+
+# REPAIR
+# Only new cells may move: every cell of the ECO's database is locked while repair legalizes its own.
+read_built_stage 7_eco
+set block [ord::get_db_block]
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [$inst getPlacementStatus]
+}
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+repair_hold_on_routes $hold_margin $rc_rules $route_time_limit
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]]} {
+    $inst setPlacementStatus [dict get $start [$inst getName]]
+  }
+}
+filler_placement $fill_cells
+global_connect
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    incr added
+  }
+}
+puts $report "repair cells added $added"
+
+# CHECKS
+check_placement -verbose -report_file_name $report_dir/eco_repair_placement_faults.rpt
+check_supplies
+check_endpoints
+detailed_route -check_only -output_drc $report_dir/eco_repair_drc.rpt
+set violations [count_markers $report_dir/eco_repair_drc.rpt]
+set antennas [check_antennas -report_file $report_dir/eco_repair_antennas.rpt]
+set wiring [wiring_faults]
+puts $report "router_violations $violations"
+puts $report "antenna_violations $antennas"
+puts $report "wiring_faults $wiring"
+close $report
+puts [exec cat $report_dir/eco_repair.rpt]
+if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+  error "the repair leaves $violations violations, $antennas antenna faults and $wiring wiring faults"
+}
+
+write_stage 8_eco_repair
+write_verilog $layout_dir/8_eco_repair.v
+extract_parasitics -for_timing -ext_model_file $rc_rules
+write_timing_table $report_dir/eco_repair_timing.rpt
