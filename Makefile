@@ -13,12 +13,15 @@ LAYOUT_DIR := $(BUILD)/layout
 export LAYOUT_DIR
 
 SIGNOFF_CONFIG := signoff/rmt.toml
+ECO_SIGNOFF_CONFIG := signoff/rmt_eco.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_NETLIST := $(SYNTH_DIR)/rmt_top.v
 
 include tools/tools.mk
 include $(wildcard flow/layout.mk)
 include tests/checks.mk
+include eco/apply.mk
+include flow/eco.mk
 
 # The flow's placed and final designs, named by the layout's make rules where they give them. The final
 # ones must match [files] of the sign-off configuration.
@@ -27,7 +30,7 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/5_place.v
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
 
-.PHONY: synth equiv equiv-placed equiv-final early bench check check-function signoff clean-synth FORCE
+.PHONY: synth equiv equiv-placed equiv-final early bench check check-function signoff signoff-base signoff-eco clean-synth FORCE
 
 # CONTENT STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
@@ -120,16 +123,32 @@ check: check-function equiv-placed early floorplan-check scan-shift xcheck
 check-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
-# The full sign-off of the base revision, then the project's own checks on the routed netlist. The feed
-# points follow the grid, so they are written again from the layout's reports first.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+# The full sign-off of both revisions, each followed by the project's own checks on its routed netlist and
+# its hand-off views. The feed points follow the grid, so they are written again from the layout's reports
+# first. Power and drop are signed off over the workload's busiest stretch; the whole run's figures are
+# taken too, for the record.
+signoff: signoff-base signoff-eco
+
+signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	python3 scripts/feed_points.py --grid $(LAYOUT_DIR)/reports/grid.rpt \
 	  --floorplan $(LAYOUT_DIR)/reports/floorplan.rpt --out signoff/feed_points.toml
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 --record
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 --only power,ir -D window=run --out $(BUILD)/signoff/rmt-base-run
 	$(MAKE) floorplan-check
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) equiv-final
+	$(MAKE) handoff-check
+
+signoff-eco: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) signoff-base
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 12 --record
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 12 --only power,ir -D window=run --out $(BUILD)/signoff/rmt-eco-run
+	$(MAKE) eco-floorplan-check
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_REPORTS)/scan_chains_check.rpt
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL_NETLIST)
+	$(MAKE) equiv-eco equiv-eco-repair
+	$(MAKE) handoff-check-eco
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)

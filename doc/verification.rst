@@ -211,11 +211,11 @@ backpressure   pass     3.2 s     1.0 s     8       one record dropped and count
 update         pass     3.2 s     0.4 s     10      268 debug reads, ``debug_wait_max`` 8
 ============== ======== ========= ========= ======= ============================================
 
-The twelve runs take about 20 s of simulation together, against the 40 s allowed. Sign-off's coverage and
-gate-level checks cannot run while ``debug_step`` fails, because they need every run to pass. With
-``debug_step`` taken out of the run list, coverage gives 98.7% of the RTL's lines and 97.5% of its branches,
-and the gate-level check passes every run on the synthesized and the routed netlist, from three random starts
-and from all ones. The longest gate-level run, ``backpressure`` on the routed netlist, took 14.9 s.
+The twelve runs take about 20 s of simulation together, against the 40 s allowed. With all twelve runs,
+coverage gives 98.7% of the RTL's lines and 97.5% of its branches (``signoff run --only coverage,mutants`` on
+commit ``763956a``). Before the correlator change, with ``debug_step`` taken out of the run list, the
+gate-level check passed every run on the synthesized and the routed netlist, from three random starts and from
+all ones; the longest, ``backpressure`` on the routed netlist, took 14.9 s.
 
 Every check of the bench was seen to fail once. A wrapper around ``rmt_top``, used only for this and not kept,
 broke one behaviour at the ports at a time, and one case file was given a wrong expected bit:
@@ -273,9 +273,8 @@ Mutants
 -------
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and needs every run to
-pass with no mutant on. While ``debug_step`` fails the check stops with an error, so the figures below come
-from the same check with ``debug_step`` taken out of the run list. It then passes: 27 of 30 over all modules
-and 19 of 20 in control logic are caught. Before the runs of this round it caught 26 of 30 and 16 of 20.
+pass with no mutant on. On commit ``763956a`` it catches 27 of 30 over all modules and 19 of 20 in control
+logic. Before the runs of this round it caught 26 of 30 and 16 of 20.
 
 The new tests caught four former survivors:
 

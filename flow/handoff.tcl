@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set corner $::env(CORNER)
+set stage $::env(HANDOFF_STAGE)
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $handoff_dir/work
 file mkdir $work_dir
@@ -9,7 +10,7 @@ file mkdir $work_dir
 # Both modes are read as every stage reads them, at both flow corners, so that the written constraints
 # hold the same port references as the routed layout's own timing.
 if {$corner eq "all"} {
-  read_built_stage 6_final
+  read_built_stage $stage
   foreach mode {func shift} {
     write_sdc -mode $mode $handoff_dir/rmt_top_$mode.sdc
   }
@@ -24,7 +25,7 @@ set corner_libs(typ) [list \
 foreach lib $corner_libs($corner) {
   read_liberty $lib
 }
-read_db $layout_dir/6_final.odb
+read_db $layout_dir/$stage.odb
 
 # PARASITICS
 # Each corner's wires are those that sign-off times it with: the kit's extraction rules and cut

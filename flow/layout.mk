@@ -153,7 +153,11 @@ gds: $(FINAL_GDS) $(LAYOUT_REPORTS)/final.png
 # HAND-OFF VIEWS
 # The timing views are written one corner a session, because a session with several corners gives
 # every view the slow corner's clock-to-output.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LAYOUT_DIR ?= $(LAYOUT_DIR)
+HANDOFF_STAGE ?= 6_final
+HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_NETLIST ?= $(FINAL_NETLIST)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEWS := $(HANDOFF_DIR)/rmt_top.gds $(HANDOFF_DIR)/rmt_top.v $(HANDOFF_DIR)/rmt_top.lef \
   $(HANDOFF_DIR)/rmt_top_func.sdc $(HANDOFF_DIR)/rmt_top_shift.sdc \
@@ -163,24 +167,25 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/rmt_top.gds $(HANDOFF_DIR)/rmt_top.v $(HANDOFF_D
 define handoff_session
 	@mkdir -p $(HANDOFF_DIR)/work
 	start=$$(date +%s); \
-	env $(layout_env) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$(1) $(PNR) -exit flow/handoff.tcl \
+	env $(layout_env) LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STAGE=$(HANDOFF_STAGE) \
+	  CORNER=$(1) $(PNR) -exit flow/handoff.tcl \
 	  > $(HANDOFF_DIR)/work/$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/$(1).log; exit 1; }; \
 	echo "handoff $(1) $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_DIR)/work/$(1).time
 endef
 
-$(HANDOFF_DIR)/rmt_top.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/rmt_top.gds: $(HANDOFF_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/rmt_top.v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/rmt_top.v: $(HANDOFF_NETLIST)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 $(HANDOFF_DIR)/rmt_top.lef $(HANDOFF_DIR)/rmt_top_func.sdc $(HANDOFF_DIR)/rmt_top_shift.sdc &: \
-  $(LAYOUT_DIR)/6_final.odb flow/handoff.tcl $(LAYOUT_COMMON)
+  $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE).odb flow/handoff.tcl $(LAYOUT_COMMON)
 	$(call handoff_session,all)
 
-$(HANDOFF_DIR)/rmt_top_%.lib $(HANDOFF_DIR)/rmt_top_%.spef: $(LAYOUT_DIR)/6_final.odb flow/handoff.tcl $(LAYOUT_COMMON)
+$(HANDOFF_DIR)/rmt_top_%.lib $(HANDOFF_DIR)/rmt_top_%.spef: $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE).odb flow/handoff.tcl $(LAYOUT_COMMON)
 	$(call handoff_session,$*)
 
 .PHONY: handoff handoff-check
@@ -213,4 +218,4 @@ $(HANDOFF_DIR)/check_%.rpt: $(HANDOFF_DIR)/rmt_top_%.lib $(HANDOFF_DIR)/rmt_top_
 	  --hold-tolerance $(MODEL_HOLD_TOLERANCE) --setup-only-bound rst_n --setup-only-bound presetn --report $@.new
 	mv $@.new $@
 
-handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check_$(corner).rpt)
+handoff-check: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check_$(corner).rpt)

@@ -1,0 +1,174 @@
+include = ["signoff/rmt.limits.toml", "signoff/feed_points.toml"]
+name = "rmt-$rev"
+design = "eco/design.json"
+
+[vars]
+rev = "eco"
+window = "busy"
+
+[files]
+synth = "build/eco/synth/rmt_top.v"
+def = "build/eco/layout/8_eco_repair.def"
+gds = "build/eco/layout/8_eco_repair.gds"
+
+# FROZEN
+# The ECO is a script on the base revision's routed database. Its outline, pins and clock tree stay as
+# they are, and so does TopMetal1, which carries only the grid.
+[frozen]
+start = "build/layout/6_final.def"
+keep = ["outline", "pins", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["u_apb.reg_row_offset*", "u_apb.u_cdc.rows_shadow_offset*"]
+reason = "the twelve row offset registers are new sinks on the two leaves kept for them"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 200
+
+# POWER WINDOW
+# Power and drop are taken over the busiest stretch of the workload, a band's correlation while ingest
+# writes capture rows and a filter update runs, which the workload run prints as figures. The whole run
+# is "run" (-D window=run).
+[power]
+from_ns = "${window}_from_ns"
+to_ns = "${window}_to_ns"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORTS
+# The functional budgets are the specification's. Scan ports take a quarter of their clock's period, and in
+# shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.1]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.1]
+load_ff = 10
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+
+# RESETS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester drives the resets on the shift clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its domain's rst_sync"
+
+# HANDSHAKES
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_apb.xfer_ack*",
+  "u_apb.apb_live*",
+  "u_apb.window_req*",
+  "u_apb.u_cdc.xfer_req*",
+  "u_apb.u_cdc.core_live*",
+  "u_apb.u_cdc.stat_toggle*",
+  "u_apb.u_cdc.window_ack*",
+]
+reason = "level handshakes of the configuration transfer, the status snapshot and the debug window, and each domain's liveness after its reset, each through a sync_2ff"
+
+# HELD DATA
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_apb.reg_enable*",
+  "u_apb.reg_width*",
+  "u_apb.reg_height*",
+  "u_apb.g_band*",
+  "u_apb.g_param*",
+  "u_apb.reg_score_min*",
+  "u_apb.reg_margin_min*",
+  "u_apb.xfer_update*",
+  "u_apb.reg_dbg_macro*",
+  "u_apb.reg_dbg_word*",
+  "u_apb.reg_row_offset*",
+]
+reason = "configuration and debug address, held by the APB side while the synchronized xfer_ack or window_req stands"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_cdc.stat_held*", "u_apb.u_cdc.window_data*"]
+reason = "status snapshot and debug read word, held by the core until the synchronized stat_toggle or window_ack has been seen"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the byte address bits 1:0 are ignored, and no register has a field above bit 27"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
