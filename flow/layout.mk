@@ -201,8 +201,8 @@ HANDOFF_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_MASTER)_typ_1p20V_25C.lib
 HANDOFF_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_MASTER)_fast_1p32V_m55C.lib
-MODEL_SETUP_TOLERANCE := 0.02
-MODEL_HOLD_TOLERANCE := 0.02
+MODEL_OPTIMISTIC_TOLERANCE := 0.01
+MODEL_PESSIMISTIC_TOLERANCE := 0.05
 
 $(HANDOFF_DIR)/check_%.rpt: $(HANDOFF_DIR)/rmt_top_%.lib $(HANDOFF_DIR)/rmt_top_%.spef $(HANDOFF_DIR)/rmt_top.v \
   scripts/port_timing.tcl scripts/compare_port_timing.py
@@ -214,8 +214,8 @@ $(HANDOFF_DIR)/check_%.rpt: $(HANDOFF_DIR)/rmt_top_%.lib $(HANDOFF_DIR)/rmt_top_
 	    || { tail -20 $(HANDOFF_DIR)/work/check_$*_$$view.log; exit 1; }; \
 	done
 	python3 scripts/compare_port_timing.py --block $(HANDOFF_DIR)/work/check_$*_block.tsv \
-	  --model $(HANDOFF_DIR)/work/check_$*_model.tsv --setup-tolerance $(MODEL_SETUP_TOLERANCE) \
-	  --hold-tolerance $(MODEL_HOLD_TOLERANCE) --setup-only-bound rst_n --setup-only-bound presetn --report $@.new
+	  --model $(HANDOFF_DIR)/work/check_$*_model.tsv --optimistic-tolerance $(MODEL_OPTIMISTIC_TOLERANCE) \
+	  --pessimistic-tolerance $(MODEL_PESSIMISTIC_TOLERANCE) --setup-only-bound rst_n --setup-only-bound presetn --report $@.new
 	mv $@.new $@
 
 handoff-check: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check_$(corner).rpt)

@@ -19,8 +19,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--block", required=True)
     parser.add_argument("--model", required=True)
-    parser.add_argument("--setup-tolerance", type=float, required=True, help="ns")
-    parser.add_argument("--hold-tolerance", type=float, required=True, help="ns")
+    parser.add_argument("--optimistic-tolerance", type=float, required=True,
+                        help="ns by which the model's slack may exceed the block's")
+    parser.add_argument("--pessimistic-tolerance", type=float, required=True,
+                        help="ns by which the model's slack may fall short of the block's")
     parser.add_argument("--report", required=True)
     parser.add_argument("--setup-only-bound", action="append", default=[], metavar="PORT",
                         help="a port whose setup is a bound that ignores clock latency, compared for hold only")
@@ -47,7 +49,7 @@ def main():
                          f"not compared, a bound that ignores clock latency")
             continue
         difference = theirs - ours
-        tolerance = args.setup_tolerance if min_max == "max" else args.hold_tolerance
+        tolerance = args.optimistic_tolerance if difference > 0 else args.pessimistic_tolerance
         worst[min_max] = max(worst[min_max], abs(difference))
         lines.append(f"{direction:6s} {port:24s} {min_max} block {ours:8.4f} model {theirs:8.4f} "
                      f"difference {difference:+.4f}")
