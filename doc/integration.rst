@@ -28,16 +28,35 @@ Clocks and ports
 * ``clk`` (118.8 MHz) and ``pclk`` (50 MHz) are asynchronous. In scan shift both run at 25 MHz.
 * Port budgets count from the mean clock arrival at the block's port registers: 3.4 ns for the pixel stream,
   4.6 ns for the record stream and 9.0 ns for APB, in and out, with a drive-4 buffer and 10 fF assumed.
-* Core clock insertion delay at the registers is about 1.83 ns at the slow corner and 0.79 ns at the fast
-  corner (run ``r05-route``). The SRAM clock pins are clocked about 0.46 ns ahead of the registers.
+* Core clock insertion delay at the registers is 1.59 to 1.77 ns (mean 1.69 ns) at the slow corner and 0.70
+  to 0.77 ns at the fast corner; the SRAM clock pins are clocked 0.42 ns ahead of the register mean at the
+  slow corner. The APB clock's insertion is 0.90 ns (slow) and 0.39 ns (fast). These are the flow's own
+  figures for the base revision's final layout (``reports/final_clocks.rpt``); the ECO revision keeps the
+  tree unchanged.
 * ``rst_n`` and ``presetn`` are asserted asynchronously and released through synchronizers inside the block.
   ``test_mode`` bypasses the synchronizers, so in test the tester drives the resets directly.
+
+Revisions
+---------
+
+Two revisions are delivered, the base revision and the ECO revision. They have the same outline, pins,
+supplies, feed points and clock trees, and the same views. The ECO revision differs only in the register
+map and in the capture rows:
+
+* ``ROW_OFFSET`` at 0x02C holds a signed 6-bit row offset (reset 0), loaded into the core with the band rows
+  at a start of frame that carries an update. In the base revision the address answers with
+  ``apb_pslverr``. The specification and the interface notes give the rules.
+* The ECO adds 12 registers, 6 on a leaf of the image size gate (APB clock, chain 7, now 640 long) and 6 on a
+  leaf of the rows shadow gate (core clock, chains 1 and 2, now 1,039 and 1,038 long). No clock buffer, port
+  or supply changed.
+
+Chip software can tell the revisions apart by a write to 0x02C, which the base revision refuses.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into ``build/handoff``. It starts from the final
-database and rebuilds earlier stages only when their inputs have changed.
+``make handoff`` writes the base revision's views into ``build/handoff`` and ``make handoff-eco`` the ECO
+revision's into ``build/handoff-eco``. Each starts from its revision's final database.
 
 ================= ============================ ===========================================================
 view              file                         how made
@@ -48,25 +67,50 @@ abstract          ``rmt_top.lef``              the router's abstract of the fina
 netlist           ``rmt_top.v``                copy of the final netlist, without fill cells
 timing            ``rmt_top_slow.lib``         timing model of the functional mode at each corner
                   ``rmt_top_typ.lib``          (1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C), one session
-                  ``rmt_top_fast.lib``         a corner, timed on that corner's extracted wires
-parasitics        ``rmt_top_slow.spef``        extraction of the final database with the platform's
-                  ``rmt_top_typ.spef``         RC rules, one file a corner
-                  ``rmt_top_fast.spef``
+                  ``rmt_top_fast.lib``         a corner, timed on that corner's SPEF
+parasitics        ``rmt_top_slow.spef``        extraction of the final database with the kit's RC rules
+                  ``rmt_top_typ.spef``         and the technology LEF's cut resistances, capacitance
+                  ``rmt_top_fast.spef``        scaled by 1.12 (slow, maximum RC), 1.0 and 0.88 (fast,
+                                               minimum RC), as sign-off times its corners
 constraints       ``rmt_top_func.sdc``         the functional and shift constraints as the final stage
                   ``rmt_top_shift.sdc``        reads them, written out with the port references resolved
 ================= ============================ ===========================================================
 
 * Each timing model is written in a session with one corner loaded, because with several corners loaded every
-  model takes the slow corner's clock-to-output, which would hide hold misses at the chip. At the smallest
-  load and slew, ``rec_tvalid`` then reads 2.30, 1.46 and 1.00 ns after ``clk`` at the three corners
-  (final layout of revision 7e42318).
+  model takes the slow corner's clock-to-output, which would hide hold misses at the chip.
 * The models are written from the functional constraints without the input driving cell, which would
   otherwise be counted into every arc from the clock port. The constraint files keep it, as the chip's
   assumption for the ports.
 * The models leave out path exceptions with ``-to``. In our constraints these cover only the crossings
   between the two clocks inside the block. The APB inputs do reach some of their registers, but launched by
   ``pclk``, which those exceptions do not name, so no port arc changes.
-* The platform's RC rules hold a single model, so the three SPEF files describe the same wires. They differ
-  only by rounding in a few hundred coupling values.
 * The fast model's header gives -55 C, the SRAM view's temperature, although the cells are characterized
   at -40 C.
+
+Model check
+~~~~~~~~~~~
+
+``make handoff-check`` (and ``make handoff-check-eco``) times each corner's model as the only instance of a
+bare top and the routed block itself, with the same SPEF and the same functional constraints, the port
+budgets put at the clock ports. ``scripts/port_timing.tcl`` gives the worst setup and hold slack at every port
+of each, and ``scripts/compare_port_timing.py`` compares them. We hold the model to these tolerances:
+
+* It may read at most 10 ps more slack than the block at any port. A model that is optimistic hides a miss
+  at the chip. The largest seen was 1.2 ps.
+* It may read at most 50 ps less slack than the block, one hold uncertainty. A pessimistic model only costs
+  margin, and table interpolation in the model's slew and load axes gave up to 32 ps.
+* The setup of ``rst_n`` and ``presetn`` is not compared. Inside the block each is bounded to one period by a
+  maximum delay that ignores clock latency, which no model arc can carry, so the model reads their slack with
+  the clock insertion added (0.8 and 1.7 ns more at the slow corner). The chip must hold the reset wiring to
+  the block's own bound. Their hold is compared.
+
+Both revisions pass at all three corners; the block at the slow corner against the fast model fails at 346
+ports, which shows that the check can fail.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The views were not read into a chip-level floorplan, and no chip-level DRC, LVS or flat timing was run.
+* The LEF abstract was not compared with the GDS beyond what sign-off's routing and LVS checks of the block
+  cover.
+* The shift-mode constraints have no timing model; only the functional mode was modelled.
