@@ -339,3 +339,54 @@ run time                            tree 38 s, route 23 s, finish 10 s, GDS 7 s
 =================================== ===============================================
 
 The hold repair on extracted wires added 452 buffers to keep the 0.1-ns margin.
+
+ECO revision
+------------
+
+The ECO revision (row offset) is built by a script on the base revision's routed and filled database,
+``6_final.odb``; the base revision's RTL, scripts and database stay as they are. ``make eco`` runs these steps,
+each content-stamped like the base stages:
+
+============================ ============================================ ===========================================
+step                         script                                       work
+============================ ============================================ ===========================================
+``build/eco/src``            ``eco/apply.mk``                             copy of the sources with ``eco/*.patch``
+``build/eco/synth``          the base's synthesis script                  synthesis of the changed RTL
+``eco_composed.v``           ``scripts/eco_compose_netlist.py``           the netlist that the layout takes
+``eco_scan.v``               ``scripts/eco_scan_netlist.py``              scan flops and the base's chain order
+``7_eco``                    ``flow/eco.tcl``                             the change in the routed database
+``8_eco_repair``             ``flow/eco_repair.tcl``                      timing repair, only where timing fails
+``8_eco_repair.gds``         ``scripts/merge_gds.py``                     GDS
+============================ ============================================ ===========================================
+
+The changed RTL moves the capture rows, so the write enables' compare reads the bus row less the offset. A
+synthesis of the whole changed RTL builds that compare anew, and taking its cones into the database copied
+some 180 gates of the compare, whose logic did not change. The patch keeps the capture row and its valid bit as
+nets of their own (``keep``), and the composed netlist takes the compare's 271 gates from the base netlist,
+fed from those nets. The rest is the new synthesis. The layout then changes in this order:
+
+- The routed database takes on the composed netlist in which the compare still reads the bus row. The netlist
+  update keeps every cell that still serves and removes the rest; the new cells get a place near their pins.
+- The subtractor (the gates behind the capture nets, from the same netlist) is built beside the compare and
+  takes over every load of the bus row and its valid bit, scan inputs excepted.
+- The composed netlist with the capture nets is taken in whole, which must change nothing; the stage reports
+  the count.
+- The new registers move onto the leaves of their kept clock gates (``u_apb.u_cg_img_size`` and
+  ``u_apb.u_cdc.u_cg_rows``) with the most room, so no clock buffer is added.
+- The constraints are read again, because their exceptions name cells by pattern and must include the new
+  rows shadow bits.
+- Every base cell is locked while the new cells are legalized, so only new cells are placed.
+- Fill is removed before and placed again after. Nets whose pins changed lose their wires, and the incremental
+  global and detailed routes route them again.
+
+The new registers join the chains after the base register with the longest common name, so the APB offset
+follows ``reg_width`` on chain 7 and the six shadow bits follow ``rows_shadow[9]`` and ``rows_shadow[10]`` on
+chains 1 and 2. ``make equiv-eco`` proves the routed ECO netlist equal to the changed RTL, ``make
+equiv-eco-repair`` the repair stage's netlist equal to the ECO stage's, and ``make eco-floorplan-check`` holds
+each chain to its base length plus the registers that the ECO put on it and every leaf of the two gates to eight
+sinks.
+
+The first ECO on the base layout of ``763956a`` added 168 cells (12 registers, the subtractor of 43 gates and
+the APB changes), removed 29, moved none and rerouted 338 nets. Setup was +0.854 ns and hold +0.099 ns on
+extracted wires, so the repair stage changed nothing. Before the compare was kept, the same ECO added 299 cells
+and missed setup by 1.45 ns on the subtractor and compare; the repair stage would have added 347 more.
