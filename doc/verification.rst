@@ -443,3 +443,141 @@ Open items
 * Only shift is simulated. Capture through the functional logic is not checked here.
 * The four-state run covers both resets together at power-up. A reset of one domain alone is left to the
   ``core_reset`` and ``apb_reset`` runs of the functional bench.
+
+ECO revision bench
+------------------
+
+The ECO revision's bench is the base bench, model and case generator with one patch (``eco/bench.patch``), which
+make applies to the copy of the sources in ``build/eco/src`` together with the RTL patch. The base revision's
+files stay as they are. After the patches the copy's own generator writes its case files, in about 10 s:
+
+::
+
+    python3 build/eco/src/model/gen_cases.py --out build/eco/src/tests/cases
+
+The patch changes three things:
+
+* The model holds ``ROW_OFFSET`` at 0x02C as one more configuration register, loaded with the band rows on an
+  update. A word of row ``r`` goes into macro ``2b`` when ``r = R_b + o`` and into macro ``2b + 1`` when
+  ``r = S_b + o``, compared without wrapping, and band completion follows the moved second row. The legal rows
+  are taken on the moved rows.
+* The bench reads its cases from the copy. A core reset can hold the APB master, so that the next access starts
+  at the first falling edge of ``pclk`` after ``rst_n`` rises.
+* Three runs carry the row offset cases. Sign-off allows twelve runs, so ``eco_limits``, ``eco_edges`` and
+  ``eco_update`` take the places of ``limits``, ``short`` and ``update`` and play those cases first, unchanged
+  but for the accesses to 0x02C.
+
+Besides what the base model leaves open, the ECO model masks the following:
+
+* in a frame that loads new rows or a new offset, the words of rows 0 and 1 that the previous and the new set
+  capture differently. Where only one of the two sets completes a band there, the record's state, results,
+  accepted count, ``short_frame``, ``overrun`` and ``read_collision`` are masked;
+* the same fields in every record of a frame with a moved row ``M_b`` of -1, 0 or 1.
+
+Where band 5 completes after an earlier band has missed its rows, the work is never done, so the model expects
+``overrun`` there and the bench checks it. With the offset at zero before and after a load, the model is the
+base revision's. The nine base case files that the ECO runs keep regenerate byte for byte, and the first 6, 5
+and 10 records of ``eco_limits``, ``eco_edges`` and ``eco_update`` equal those of the base ``limits``,
+``short`` and ``update``.
+
+Frames with an offset are drawn with the horizon moved by the offset, as a pitched camera would see them, so
+that the moved rows show the road that the projection expects at ``R_b`` and markings are accepted as in the
+base runs. After each such frame the bench reads one word of every macro through the debug window. The
+generator picks a word that differs in the rows one above and one below the expected row, in the rows of the
+other offsets that the case uses and in the filler row, so that every read tells the captured row apart.
+
+Runs
+~~~~
+
+============== ================================================================================ ========
+run            row offset cases                                                                 review
+============== ================================================================================ ========
+workload to    the base runs ``workload``, ``core_reset``, ``apb_reset``, ``outside``,
+backpressure   ``markings``, ``debug``, ``debug_step``, ``faults`` and ``backpressure`` with
+               the base case files, offset 0 throughout
+eco_limits     after ``limits``: ``o = -32`` with ``M_0 = 2`` (two frames), ``o = +31`` with    E1, S2,
+               ``M_5 + 1 = H - 1`` and 700 cycles to the next frame, the review's rows (40,     R6
+               10, 42, 44, 46, 48) with ``o = -8`` (two frames); every record exact and at
+               640, with neither ``short_frame`` nor ``overrun``
+eco_edges      after ``short``, each after a legal frame: ``M_5 = H - 1`` (``o = +23``) with    E1, E4,
+               debug reads of macros 10 and 11; ``R_5 = 4,090`` with ``o = +10``, macros 10     M
+               and 11 unchanged; band 0 above the image at -32, flagged ``overrun`` with no
+               result; bands 4 and 5 below it at +31 (``M_4 = H``), flagged ``short_frame``;
+               the review's rows with -11 loaded a frame before, macro 3 holding row 0; a
+               restart after each
+eco_update     after ``update``, where 0x02C takes bits 5:0, keeps them on a write without      E2, E3,
+               byte 0 and is set back to 0: 0, -11 and 0 in consecutive frames; +5 written      E5, M
+               alone, read back and kept out for two frames with ``no_update``, then applied;
+               new rows with an update cancelled by a ``ROW_OFFSET`` write; +6 and its update
+               written between bands 1 and 2; ``rst_n`` alone with -3 pending, ``ROW_OFFSET``
+               read in the first ``pclk`` cycle after; ``presetn`` alone with +4 pending, the
+               first access reading 0 and the next frame keeping -3 with ``no_update``
+============== ================================================================================ ========
+
+The review asks for the record of case E1 with its flags masked. The bench masks only the three flags above
+and checks ``no_update`` and the others. Beat 0 bits 31:21 are compared in every record of every run.
+
+Results
+~~~~~~~
+
+All twelve runs pass on the patched RTL in Verilator, through sign-off's bench check from a copy of the
+sources made by the apply step (``signoff run signoff/rmt_eco.toml --only design,bench``). The ECO runs took
+these times after one build, and every record of every run gave a ``record_latency`` of 640, timed from the
+last pixel of row ``M_5 + 1`` or from the frame's end.
+
+============== ====== ======= ======= =========== ==============
+run            result time    records debug reads debug_wait_max
+============== ====== ======= ======= =========== ==============
+eco_limits     pass   1.6 s   11      60          7
+eco_edges      pass   2.6 s   15      50          7
+eco_update     pass   5.4 s   23      412         8
+============== ====== ======= ======= =========== ==============
+
+The nine base runs took 10.4 s together, and the twelve runs 20 s against the 40 s allowed.
+
+The new checks were seen to fail on RTL copies with one fault each, and on one bad case file. None was kept.
+
+========================================== ============================================== ===================
+change                                     first message                                  runs that failed
+========================================== ============================================== ===================
+capture compare without the offset         read of 0x084 gave 50434148, expected          eco_limits,
+                                           514a4154; also first rec_tvalid 10880 cycles   eco_edges,
+                                           after its last pixel                           eco_update
+moved rows compared in 12 bits, wrapping   record 7 differs from the model (macros 10     eco_edges
+                                           and 11 took rows 4 and 5)
+compare fed from ``ROW_OFFSET``, not from  record 5 differs from the model                eco_limits,
+its shadow                                                                                eco_edges,
+                                                                                          eco_update
+``ROW_OFFSET`` write keeps a pending       read of 0x004 gave 00000003, expected 00000001 eco_update
+update
+write taken without ``apb_pstrb[0]``       read of 0x02c gave 00000000, expected 0000003f eco_update
+not cleared by the settling step           read of 0x02c gave 00000004, expected 00000000 eco_update
+bit 6 read as one                          read of 0x02c gave 00000040, expected 00000000 eco_update
+read with an error while the core is not   access to 0x02c: pslverr 1, expected 0         eco_update
+live
+``overrun`` cleared in the expected        record 9 differs from the model                eco_edges
+record
+========================================== ============================================== ===================
+
+The read after ``rst_n`` first passed the fault that answers it with an error, because the APB master started
+the read before the reset was asserted. The core reset now holds the master from its command on. The
+generator stops with "no word of macro 0 tells the capture rows apart" when the rows it must tell apart are the
+expected ones.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check on the patched RTL passes: 28 of 30 over all modules are caught, with 3 others proved
+equivalent, and 19 of 20 in control logic, with 1 set aside. The draw put one mutant into the capture compare
+(``row_hit[1]`` stuck at 1 in ``lb_ctrl``), which was caught. The three survivors are those of the base
+revision (``proj.sv`` entry valid bit, ``peak.sv`` open-marking count, ``corr.sv`` window valid flag), none
+in a changed file, and section Mutants above argues each of them. The draw reaches the offset's logic so
+rarely that the faults above were put in by hand.
+
+Open items
+~~~~~~~~~~
+
+* Not tested: a ``ROW_OFFSET`` write that meets a transfer, one in the cycle of a ``pix_tuser`` beat, an APB
+  reset during a transfer that carries a new offset, and a ``ROW_OFFSET`` write during a core reset.
+* ``M_b`` of 0 or 1, and -1 for any band but band 1, are not played. What the model masks is not checked.
+* Coverage and the gate-level runs of sign-off have not been run on the ECO revision.

@@ -18,7 +18,7 @@ gds = "build/eco/layout/8_eco_repair.gds"
 start = "build/layout/6_final.def"
 keep = ["outline", "pins", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_apb.reg_row_offset*", "u_apb.u_cdc.rows_shadow_offset*"]
+except = ["u_apb.reg_row_offset*", "u_apb.u_cdc.rows_shadow*96*", "u_apb.u_cdc.rows_shadow*97*", "u_apb.u_cdc.rows_shadow*98*", "u_apb.u_cdc.rows_shadow*99*", "u_apb.u_cdc.rows_shadow*100*", "u_apb.u_cdc.rows_shadow*101*"]
 reason = "the twelve row offset registers are new sinks on the two leaves kept for them"
 
 [[goal]]
