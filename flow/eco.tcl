@@ -128,6 +128,82 @@ puts "the composed netlist changed the pins of $left more nets"
 # The constraints name cells by pattern, so they are read again for the new registers.
 read_modes_again
 
+# DESIGN RULES OF THE CHANGE
+# The netlist update hangs new loads on nets as the netlist has them: on an input port's own net, ahead of
+# its port buffer, and beyond the fanout limit. Loads of a port net move behind its buffer, and a net with
+# too many loads keeps the nearest and gives the rest to a new buffer beside them.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set port_buffer ""
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[dict exists $start [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set port_buffer $inst
+    }
+  }
+  if {$port_buffer eq ""} {
+    continue
+  }
+  set buffered [[$port_buffer findITerm X] getNet]
+  foreach iterm [input_loads $net] {
+    if {[$iterm getInst] ne $port_buffer} {
+      $iterm disconnect
+      $iterm connect $buffered
+      puts "moved [[$iterm getInst] getName] behind the buffer of port [$bterm getName]"
+    }
+  }
+}
+
+set max_fanout 8                       ;# the kit's limit, which sign-off holds every pin to
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set split 0
+set pending [$block getNets]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  set driver [$net getFirstOutput]
+  set loads [input_loads $net]
+  if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength $loads] <= $max_fanout} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x0 y0
+  set ranked [lsort -integer -index 0 [lmap iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
+  }]]
+  set far [lrange $ranked [expr {$max_fanout - 1}] end]
+  set buffer [odb::dbInst_create $block $buffer_master eco_fanout_[incr split]]
+  set branch [odb::dbNet_create $block eco_fanout_net_$split]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  set xs {}
+  set ys {}
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  lappend pending $branch
+  puts "split [$net getName]: [llength $far] of [llength $loads] loads behind [$buffer getName]"
+}
+
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $start [$inst getName]]} {
