@@ -328,14 +328,21 @@ Scan shift and four-state checks
 --------------------------------
 
 Two short simulations check what the functional bench cannot see: that every scan chain of the laid-out
-netlist shifts, and that the RTL leaves no control output unknown after reset. Both run in the simulator in
-four states, and each is run again on bad inputs that must make it fail.
+netlist shifts, and that the RTL and each routed netlist leave no control output unknown after reset. Both
+run in the simulator in four states, and each is run again on bad inputs that must make it fail. ``make
+signoff`` runs them on the routed netlists of both revisions.
 
 ::
 
     make scan-shift                                   # placed netlist
     make scan-shift SCAN_NETLIST=build/layout/6_final.v
-    make xcheck
+    make scan-shift SCAN_NETLIST=build/eco/layout/8_eco_repair.v SCAN_CHAINS=build/eco/layout/reports/scan_chains_check.rpt
+    make xcheck                                       # RTL
+    make xcheck-netlist XCHECK_NETLIST=build/layout/6_final.v
+    make xcheck-netlist XCHECK_NETLIST=build/eco/layout/8_eco_repair.v
+
+On a netlist the bad inputs are the two resets left at X, and ``scan_out`` is reported with the data outputs,
+since there it carries the last register of its chain, which may hold data without a reset.
 
 Output goes to ``build/checks/``, one folder for each run with its file list and log.
 
