@@ -16,11 +16,22 @@ run                 commit    stage       WNS (ns)  TNS (ns)  hold (ns)        o
 ``r05-route``       4950397   routed      +0.901    0         +0.138           0          0       839,046
 ``r06-signoff``     f4e191b   sign-off    +0.876    0         +0.112           0          0       839,046
 ``r07-signoff``     df7d055   sign-off    +1.105    0         +0.121           0          0       839,485
+``r08-congestion``  ce4400b   partial     +0.598    0         +0.101           0          0       n/a
+``r09-cell-growth`` ce4400b   routed      +0.727    0         +0.103           0          0       n/a
+``r10-debug-wait``  763956a   routed      +0.855    0         +0.098           0          0       n/a
+``r11-eco``         6f23873   sign-off    n/a       n/a       n/a              0          0       n/a
+``r12-signoff``     db96217   sign-off    +0.802    0         +0.080           0          0       835,542
+``r12-signoff`` ECO db96217   sign-off    +0.740    0         +0.080           0          0       837,558
 =================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
 hold buffers (fill cells aside). ``r04-check`` is the landing check (``make check``) run on a fresh clone.
-``r05-route`` gives the flow's own timing on extracted wires, ``r06-signoff`` and ``r07-signoff`` the sign-off
-command's. ``r07-signoff`` is the run that signed off the base revision. ``signoff.csv`` holds its figures, as the
-sign-off command wrote them with ``--record``. ``layout.png`` is the routed picture that ``make gds`` draws,
-reduced to 480 pixels wide.
+``r05-route``, ``r09-cell-growth`` and ``r10-debug-wait`` give the flow's own timing on extracted wires;
+``r06-signoff``, ``r07-signoff`` and ``r12-signoff`` the sign-off command's, and ``r08-congestion`` (stage "partial")
+a partial sign-off of slack, routing and electrical checks. ``r11-eco`` is the first sign-off of the ECO
+revision, which failed electrical only; its record gives the ECO's before-and-after table.
+
+``r12-signoff``     db96217   sign-off    +0.802    0         +0.080           0          0       835,542
+``signoff.csv`` holds its figures for both, as the sign-off command wrote them with ``--record``.
+``layout.png`` is the routed base revision of that run, drawn by ``make gds`` at 480 pixels wide.
+``r08-congestion-before.png`` and ``r08-congestion-after.png`` are the congestion maps of ``r08-congestion``.

@@ -1,5 +1,5 @@
 r08-congestion: read data kept out of the column gaps
-====================================================
+=====================================================
 
 Global routing of the base revision passed only with the route stage's stock Metal2 adjustment of 0.2
 (``r05-route``, ``r07-signoff``). The router's congestion markers at Metal2 0.65 and 0.3 named the same place

@@ -1,5 +1,5 @@
 r09-cell-growth: where the cells after synthesis come from
-=========================================================
+==========================================================
 
 Synthesis gives 31,870 cells at ``P = 10``; ``r07-signoff`` placed 44,538 (+40%). ``make cell-growth``
 (``scripts/cell_growth.py``) compares the instances of each stage's DEF with the stage before, sorts the added

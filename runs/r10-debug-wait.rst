@@ -1,5 +1,5 @@
 r10-debug-wait: a debug read waited 20 pclk under capture
-========================================================
+=========================================================
 
 The new bench run ``debug_step`` reads a macro through the debug window while its row is being captured and
 the correlator reads the same channel back to back at a band start (bands two rows apart on 320-cycle lines,

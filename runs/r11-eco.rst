@@ -1,5 +1,5 @@
 r11-eco: the row offset ECO on the routed base
-=============================================
+==============================================
 
 The ECO revision is one scripted stage on the base revision's routed database (``flow/eco.tcl``), with a repair
 stage after it that changes nothing unless timing fails (``flow/eco_repair.tcl``). The layout notes, section
@@ -41,19 +41,23 @@ figure                            base (``r12``)       ECO revision (``r12``)
 ================================= ==================== =====================
 cells added / removed / moved     n/a                  179 / 29 / 0
 cells resized                     n/a                  0
-nets rerouted                     n/a                  347
+cells added + moved (goal 200)    n/a                  179
+nets rerouted                     n/a                  436 (the stage's own count: 347)
 registers                         7,882                7,894
 synthesized cells                 31,897               32,024
-setup slack, slow corner          +0.802 ns            ECO_SETUP_SLOW
-setup slack, fast corner          +2.557 ns            ECO_SETUP_FAST
-hold slack, slow corner           +0.298 ns            ECO_HOLD_SLOW
-hold slack, fast corner           +0.080 ns            ECO_HOLD_FAST
+setup slack, slow corner          +0.802 ns            +0.740 ns
+power / drop, busiest stretch     24.29 mW / 0.132%    24.29 mW / 0.132%
+power / drop, whole workload      18.52 mW / 0.117%    18.52 mW / 0.117%
+setup slack, fast corner          +2.557 ns            +2.557 ns
+hold slack, slow corner           +0.298 ns            +0.298 ns
+hold slack, fast corner           +0.080 ns            +0.080 ns
 chains                            7 x 1,035/1,036, 634 1,035, 1,039, 1,038, 1,035, 1,036, 1,035,
                                                        1,036 and 640
 kept leaves, largest fanout       8 and 5              8 and 5
 ================================= ==================== =====================
 
-The 179 cells are the 12 registers with 6 tie cells for the APB offset register's reset pins, the subtractor of
+Figures of both columns are sign-off's, from ``r12-signoff`` (``make signoff`` on a clean checkout of
+``db96217``). The 179 cells are the 12 registers with 6 tie cells for the APB offset register's reset pins, the subtractor of
 43 gates, the APB decode, strobe mask and read-back changes, and 11 fanout buffers. The 29 removed cells are
 the base's gates of the APB logic that the new netlist no longer needs. The flow's own timing on extracted wires
 after the ECO was +0.854 ns setup and +0.099 ns hold, so the repair stage passed the database on unchanged.
