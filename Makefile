@@ -150,5 +150,23 @@ signoff-eco: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) signoff-base
 	$(MAKE) equiv-eco equiv-eco-repair
 	$(MAKE) handoff-check-eco
 
+# POWER BY GROUP
+# Registers behind a clock gate and ungated, the clock tree by level, logic, buffers, tie cells and SRAMs,
+# from the power tables of the base's sign-off (busy window) and of its whole-run power run. Sign-off
+# writes its full run under build/ whatever BUILD is.
+POWER_BUSY_DIR ?= build/signoff/rmt-base
+POWER_RUN_DIR ?= $(BUILD)/signoff/rmt-base-run
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(BUILD)/signoff
+	python3 scripts/power_groups.py --netlist $(FINAL_NETLIST) \
+	  --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --macro-lib $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_MASTER)_typ_1p20V_25C.lib \
+	  --clock core=clk --clock APB=pclk \
+	  --power busy=$(POWER_BUSY_DIR)/power/instances.tsv --power run=$(POWER_RUN_DIR)/power/instances.tsv \
+	  --blocks > $(BUILD)/signoff/power_groups.rpt
+	cat $(BUILD)/signoff/power_groups.rpt
+
 clean-synth:
 	rm -rf $(SYNTH_DIR)
