@@ -110,6 +110,24 @@ eco-floorplan-check: $(LAYOUT_DIR)/1_floorplan.def $(ECO_FINAL_DEF)
 	  --added-registers $$(sed -n 's/.*of which new \([0-9]*\)$$/\1/p' $(ECO_REPORTS)/eco_scan.rpt) \
 	  --leaf-gate u_apb.u_cdc.u_cg_rows.u_cell --leaf-gate u_apb.u_cg_img_size.u_cell
 
+# FROZEN BASE
+# Sign-off's frozen check takes its exceptions from signoff/rmt_eco_frozen.toml, written here from the ECO
+# stage's reports: the new registers on the kept leaves and the removed gates. Cell names follow the base's
+# synthesis, so the file is written again before every sign-off of the ECO revision.
+.PHONY: eco-frozen-except eco-grid-check
+eco-frozen-except: $(ECO_FINAL_DEF)
+	python3 scripts/eco_frozen_except.py --summary $(ECO_REPORTS)/eco_summary.rpt \
+	  --registers $(ECO_REPORTS)/eco_registers.rpt \
+	  --leaf-gate u_apb.u_cdc.u_cg_rows.u_cell --leaf-gate u_apb.u_cg_img_size.u_cell \
+	  --out signoff/rmt_eco_frozen.toml
+
+# Signal wires share Metal1 to Metal5 with the grid and the ECO reroutes some 350 of them, so the supply
+# nets' shapes are compared here rather than by sign-off's frozen layers.
+eco-grid-check: $(FINAL_DEF) $(ECO_FINAL_DEF)
+	python3 scripts/check_eco_grid.py --start $(FINAL_DEF) --final $(ECO_FINAL_DEF) --layer Metal1 --layer Metal5
+
+signoff-eco: eco-frozen-except eco-grid-check
+
 # HAND-OFF VIEWS OF THE ECO REVISION
 ECO_HANDOFF_DIR := $(BUILD)/handoff-eco
 eco_handoff = $(MAKE) $(1) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \

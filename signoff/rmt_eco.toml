@@ -1,4 +1,4 @@
-include = ["signoff/rmt.limits.toml", "signoff/feed_points.toml"]
+include = ["signoff/rmt.limits.toml", "signoff/feed_points.toml", "signoff/rmt_eco_frozen.toml"]
 name = "rmt-$rev"
 design = "eco/design.json"
 
@@ -13,13 +13,15 @@ gds = "build/eco/layout/8_eco_repair.gds"
 
 # FROZEN
 # The ECO is a script on the base revision's routed database. Its outline, pins and clock tree stay as
-# they are, and so does TopMetal1, which carries only the grid.
+# they are, every base cell that it keeps stays in its place (the macros too), and TopMetal1 carries only
+# the grid. The exceptions stand in signoff/rmt_eco_frozen.toml, which make writes from the ECO stage's
+# reports. The grid's Metal1 rails and Metal5 stripes share their layers with rerouted signal wires, so
+# make eco-grid-check compares them.
 [frozen]
 start = "build/layout/6_final.def"
-keep = ["outline", "pins", "clock_tree"]
+keep = ["outline", "pins", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_apb.reg_row_offset*", "u_apb.u_cdc.rows_shadow*96*", "u_apb.u_cdc.rows_shadow*97*", "u_apb.u_cdc.rows_shadow*98*", "u_apb.u_cdc.rows_shadow*99*", "u_apb.u_cdc.rows_shadow*100*", "u_apb.u_cdc.rows_shadow*101*"]
-reason = "the twelve row offset registers are new sinks on the two leaves kept for them"
+reason = "the row offset registers are new sinks on the two leaves kept for them, and the removed cells are base gates of the APB logic that the changed netlist no longer needs"
 
 [[goal]]
 figure = "eco_cells"
