@@ -390,3 +390,41 @@ The first ECO on the base layout of ``763956a`` added 168 cells (12 registers, t
 the APB changes), removed 29, moved none and rerouted 338 nets. Setup was +0.854 ns and hold +0.099 ns on
 extracted wires, so the repair stage changed nothing. Before the compare was kept, the same ECO added 299 cells
 and missed setup by 1.45 ns on the subtractor and compare; the repair stage would have added 347 more.
+
+Frozen base
+~~~~~~~~~~~
+
+The change order freezes the macros, pins, power grid and clock tree, and the ECO also leaves every cell of
+the base that it keeps in its place. Sign-off's frozen check compares the ECO revision's DEF with the base's
+``6_final.def`` for the outline, the pins, the clock tree, the place of every base cell (macros included) and
+TopMetal1 with its vias, which carry only the grid. Two kinds of change are listed as exceptions:
+
+- the new registers, which are new sinks on the two kept leaves,
+- the base gates that the netlist update removes because the changed netlist no longer needs them.
+
+The removed gates carry the base synthesis' numbered names, so ``make eco-frozen-except`` writes both lists into
+``signoff/rmt_eco_frozen.toml`` from the ECO stage's reports before each sign-off of the ECO revision. It stops
+if the stage removed a register, a macro, a clock gate or one of the layout's buffers, delay cells, ties or
+diodes, and sign-off fails an exception that matches no change.
+
+The Metal1 rails and the Metal5 stripes share their layers with signal wires. Sign-off's frozen layers name a
+change by its net, and an exception for the rerouted nets would also free the cells whose names it matches,
+because nets and cells are numbered alike. A trial with Metal1 and Metal5 as frozen layers reported 340 nets
+with new shapes on Metal1 (their Via1 cuts) and 69 on Metal5, none of them a supply net. ``make
+eco-grid-check`` therefore compares the special wiring of the supply nets in both DEFs, every wire and via on
+every layer, and fails on any shape that is gone or new and on a grid without Metal1 or Metal5 shapes.
+
+Both checks were run on the ECO of the release 1.0 base (commit ``db96217``), rebuilt with commit ``61f0673``:
+
+================================= =========================================================
+check                             result
+================================= =========================================================
+frozen, placement                 0 changes, 29 removed gates excepted, 0 cells moved
+frozen, clock tree                0 changes, 12 new registers excepted
+frozen, outline, pins, TopMetal1  0 changes
+grid, VDD and VSS                 38,451 supply shapes kept, none gone or new
+================================= =========================================================
+
+Each check was seen to fail on a copy of the ECO revision's DEF: with one unchanged gate moved by one site or
+one macro moved by one row, the frozen check reported the cell under placement, and with one Metal5 stripe
+moved by 1 um or one Metal1 rail shortened by one site, the grid check reported the shape as gone and new.
