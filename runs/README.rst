@@ -20,7 +20,6 @@ run                 commit    stage       WNS (ns)  TNS (ns)  hold (ns)        o
 ``r09-cell-growth`` ce4400b   routed      +0.727    0         +0.103           0          0       n/a
 ``r10-debug-wait``  763956a   routed      +0.855    0         +0.098           0          0       n/a
 ``r11-eco``         6f23873   sign-off    n/a       n/a       n/a              0          0       n/a
-``r12-signoff``     db96217   sign-off    +0.802    0         +0.080           0          0       835,542
 ``r12-signoff`` ECO db96217   sign-off    +0.740    0         +0.080           0          0       837,558
 =================== ========= =========== ========= ========= ================ ========== ======= ==========
 

@@ -36,7 +36,7 @@ nets through the row gap                 13                    11
 setup slack, slow corner                 +1.105 ns             +0.598 ns
 hold slack, slow / fast corner           +0.402 / +0.121 ns    +0.340 / +0.101 ns
 setup slack, fast corner                 n/a                   +2.490 ns
-wire length (sign-off)                   2.739 mm              2.782 mm
+wire length (sign-off)                   2.739 m               2.782 m
 detailed route                           3 s                   4 s
 ======================================== ===================== =====================
 

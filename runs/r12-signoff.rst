@@ -35,7 +35,7 @@ power / drop, busiest 26.9 us          24.29 mW / 0.132%      24.29 mW / 0.132%
 power / drop, whole workload           18.52 mW / 0.117%      18.52 mW / 0.117%
 synthesized cells, registers           31,897, 7,882          32,024, 7,894
 placed cells, cell area                44,262, 835,542 um2    44,412, 837,558 um2
-wire length                            2.813 mm               2.834 mm
+wire length                            2.813 m                2.834 m
 coverage, lines / branches             98.7% / 97.5%          98.7% / 97.6%
 mutants caught, all / control          90% / 95%              90% / 95%
 ECO cells added / removed / moved      n/a                    179 / 29 / 0
