@@ -125,15 +125,16 @@ check-function:
 
 # The full sign-off of both revisions, each followed by the project's own checks on its routed netlist and
 # its hand-off views. The feed points follow the grid, so they are written again from the layout's reports
-# first. Power and drop are signed off over the workload's busiest stretch; the whole run's figures are
-# taken too, for the record.
+# first. Power and drop are signed off over the workload's busiest stretch, and the base revision's power
+# over the whole workload is held to its own bound in a second, partial run.
 signoff: signoff-base signoff-eco
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	python3 scripts/feed_points.py --grid $(LAYOUT_DIR)/reports/grid.rpt \
 	  --floorplan $(LAYOUT_DIR)/reports/floorplan.rpt --out signoff/feed_points.toml
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 --record
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 --only power,ir -D window=run --out $(BUILD)/signoff/rmt-base-run
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 --only bench,placement,power,ir,goals -D window=run -D power_bound_mw=15.0 \
+	  --out $(BUILD)/signoff/rmt-base-run
 	$(MAKE) floorplan-check
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck

@@ -5,6 +5,7 @@ design = "design.json"
 [vars]
 rev = "base"
 window = "busy"
+power_bound_mw = "21.0"               # 15.0 with window = "run"
 
 [files]
 synth = "build/synth/rmt_top.v"
@@ -18,6 +19,22 @@ gds = "build/layout/6_final.gds"
 [power]
 from_ns = "${window}_from_ns"
 to_ns = "${window}_to_ns"
+
+# AREA AND POWER
+# Release 1.1's bounds on the base revision. The power bound follows the window: 21.0 mW over the busiest
+# stretch and 15.0 mW over the whole workload, which the whole-run sign-off passes as -D power_bound_mw=15.0.
+[[goal]]
+figure = "placed_cells"
+max = 37500
+
+[[goal]]
+figure = "cell_area_um2"
+max = 790000
+
+[[goal]]
+figure = "power_over_bound_mw"
+value = "power_mw - ${power_bound_mw}"
+max = 0
 
 # MODES
 [[mode]]
