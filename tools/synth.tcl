@@ -4,7 +4,12 @@ set sources [lrange $argv 1 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro RM_IHPSG13_1P_512x32_c2_bm_bist
 
-set_thread_count 8
+# Threads from the make variable THREADS, so that runs side by side keep to their share.
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+} else {
+  set_thread_count 8
+}
 
 # LIBRARIES
 # The slow corner sets the time unit, so the SRAM's view comes last.
@@ -95,3 +100,38 @@ close $summary
 
 # NETLIST
 write_netlist $out/rmt_top.v
+
+# CLOCK GATING COVERAGE
+# Registers behind a clock gate, of all registers on each clock, counted from the written netlist.
+set netlist [open $out/rmt_top.v]
+set text [read $netlist]
+close $netlist
+set gate_clock [dict create]
+set register_clocks {}
+foreach {match cell body} [regexp -all -inline {(sg13g2_\w+)\s+\S+\s*\(([^;]*)\);} $text] {
+  if {![regexp {\.CLK\(([^()]*)\)} $body -> clock]} {
+    continue
+  }
+  set clock [string trim $clock]
+  if {[string match sg13g2_slgcp_* $cell]} {
+    regexp {\.GCLK\(([^()]*)\)} $body -> gated
+    dict set gate_clock [string trim $gated] $clock
+  } elseif {[string match sg13g2_*df* $cell]} {
+    lappend register_clocks $clock
+  }
+}
+set summary [open $out/count.txt a]
+foreach root {clk pclk} {
+  set total 0
+  set gated 0
+  foreach clock $register_clocks {
+    if {$clock eq $root} {
+      incr total
+    } elseif {[dict exists $gate_clock $clock] && [dict get $gate_clock $clock] eq $root} {
+      incr total
+      incr gated
+    }
+  }
+  puts $summary [format "%-20s %8d of %d" "gated on $root" $gated $total]
+}
+close $summary
