@@ -467,6 +467,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except Fault as fault:
+    except (Fault, OSError) as fault:
         print(f"power_groups: {fault}", file=sys.stderr)
         sys.exit(1)
