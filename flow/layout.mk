@@ -44,7 +44,7 @@ $(LAYOUT_DIR)/4_scan_stitch.sha: $(LAYOUT_DIR)/3_global_place.odb flow/scan_stit
 $(LAYOUT_DIR)/4_scan_stitch.odb: $(LAYOUT_DIR)/4_scan_stitch.sha
 	$(call layout_stage,4_scan_stitch,scan_stitch)
 
-$(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl $(LAYOUT_COMMON) FORCE
+$(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl flow/reset_tree.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,)
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.sha
 	$(call layout_stage,5_place,place)

@@ -15,6 +15,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# RESET TREES
+# Built before repair, which leaves them as they are.
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # The scan enable is held by case analysis in both modes, so repair needs -case_ports to give it a
 # buffer tree. Every port that switches meets a buffer first, as sign-off requires.
 detailed_placement
