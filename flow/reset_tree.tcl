@@ -173,14 +173,23 @@ foreach tree $trees {
   # Trunk
   # The synchronizer stays beside its reset port, which can be far from its registers, so the root beside
   # the multiplexer drives a trunk to the centre buffer with a repeater every segment length at most. The
-  # far end is built first, so that sizing meets each load before its driver.
+  # trunk runs along the root's row first and then turns, which keeps it in a pin channel where the root
+  # sits in one rather than across the macros. The far end is built first, so that sizing meets each
+  # load before its driver.
   lassign [lindex $items 0] centre_x centre_y load
   lassign [place_centre $driver] root_x root_y
-  set length [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
+  set run_x [expr {$centre_x - $root_x}]
+  set run_y [expr {$centre_y - $root_y}]
+  set length [expr {abs($run_x) + abs($run_y)}]
   set segments [expr {max(1, int(ceil($length / ($reset_trunk_segment * double($dbu)))))}]
   for {set step [expr {$segments - 1}]} {$step >= 0} {incr step -1} {
-    set location [list [expr {round($root_x + ($centre_x - $root_x) * $step / double($segments))}] \
-      [expr {round($root_y + ($centre_y - $root_y) * $step / double($segments))}]]
+    set along [expr {$length * $step / double($segments)}]
+    if {$along <= abs($run_x)} {
+      set location [list [expr {round($root_x + ($run_x < 0 ? -$along : $along))}] $root_y]
+    } else {
+      set rise [expr {$along - abs($run_x)}]
+      set location [list $centre_x [expr {round($root_y + ($run_y < 0 ? -$rise : $rise))}]]
+    }
     set buffer [tree_buffer [expr {$step == 0 ? "${port}_tree_root" : "${port}_tree_trunk_$step"}] $location]
     $load connect [[$buffer findITerm X] getNet]
     set load [$buffer findITerm A]
