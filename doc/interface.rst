@@ -230,42 +230,93 @@ offset therefore change together, and only at a start of frame or a core reset.
 * The new rows and offset take effect some cycles after the ``pix_tuser`` beat, so capture of rows 0 and 1 in
   a frame that loads new values is not specified.
 
+The request reaches the APB side a few ``pclk`` cycles after the ``pix_tuser`` beat. With the filter idle, the core
+raises it at core edge ``A0 + 3``, where ``A0`` is the edge that accepts the beat, and the APB side takes it on the
+third ``pclk`` edge after that, 65 to 85 ns after ``A0`` at the nominal clocks. A running scalar update (up to 96
+core cycles) or a waiting status snapshot delays the request, and after a core reset it waits until the core is
+live. We call the ``pclk`` edge at which the request is taken the arrival edge. At the nominal clocks the APB side
+holds the configuration registers on five edges, the arrival edge and the four after it, and a configuration
+write taken on any of them completes on the sixth.
+
 The offset that a frame applied cannot be observed. The record does not carry it, and its unused bits (beat 0
 bits 31:21, beat 5 bits 63:48 and flag bit 7) stay zero. ``ROW_OFFSET`` returns the register, and ``no_update``
 shows only whether the frame loaded a set.
 
-==================================== =================================================================
-reset                                result for the offset
-==================================== =================================================================
-``rst_n`` alone                      the offset in use returns to 0 with the other shadows.
-                                     ``ROW_OFFSET`` keeps its value, and the first start of frame after
-                                     release reloads it with the band rows when the APB side has set
-                                     ``update`` again. A ``ROW_OFFSET`` write during the core reset
-                                     cancels that update, as any configuration write does.
-``presetn`` alone                    ``ROW_OFFSET`` reads 0 once the settling ends. The core keeps the
-                                     offset it last loaded until a transfer with ``update`` completes.
-``presetn`` during a transfer        the core either loads rows and offset together, as they stood before
-                                     the reset, or loads neither and the frame flags ``no_update``. The
-                                     register clears only after the core has stopped sampling it, so a
-                                     mixture of old and cleared bits is never loaded.
-access in the first cycle after      after ``rst_n``: ``ROW_OFFSET`` is read and written as usual. After
-a reset                              ``presetn``: the access waits for the settling and reads 0.
-==================================== =================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-================================================ ===============================================
-case                                             outcome
-================================================ ===============================================
-``ROW_OFFSET`` write during a transfer           the write waits until the transfer ends and
-                                                 applies at a later frame with ``update``
-``ROW_OFFSET`` write in the cycle in which a     the write completes before that frame's request
-``pix_tuser`` beat is accepted                   arrives and clears ``update``. The frame keeps
-                                                 its old rows and offset and flags ``no_update``,
-                                                 unless a ``CTRL`` write with ``update`` set
-                                                 completes after it and before the request
-                                                 arrives. The frame then loads the new offset
-                                                 with the rows.
-``CTRL`` update write, then ``ROW_OFFSET`` write the update is cancelled, and the next frame keeps
-                                                 its old rows and offset (``no_update``)
-``ROW_OFFSET`` read while another offset is in   returns the register, not the offset in use
-use
-================================================ ===============================================
+   * - reset
+     - result for the offset
+   * - ``rst_n`` alone
+     - The offset in use returns to 0 with the other shadows. ``ROW_OFFSET`` keeps its value, and the first
+       start of frame after release reloads it with the band rows when the APB side has set ``update`` again.
+   * - ``ROW_OFFSET`` write while ``rst_n`` is low
+     - The write completes with one wait state and no error, also before the APB side has seen the reset, and
+       reads back. It cancels the reload that the reset sets up, as any configuration write does, so the first
+       start of frame after release loads nothing. That frame runs on the shadows' reset values: ``enable`` is
+       clear, no row is captured, no record is sent, and every row is a line-length fault because the width
+       is zero. The new offset applies with the band rows at the first frame after a ``CTRL`` write with
+       ``update`` set. Tracking restarts there, and its record flags ``restart`` and ``line_length``.
+   * - ``presetn`` alone
+     - ``ROW_OFFSET`` reads 0 once the settling ends. The core keeps the offset it last loaded until a transfer
+       with ``update`` completes.
+   * - ``presetn`` during a transfer that carries a new offset
+     - The core either loads rows and offset together, as they stood before the reset, or loads neither and
+       the frame flags ``no_update``. Which one depends on whether the core takes the acknowledge before it
+       sees the reset, which software cannot observe. The register clears only after the core has stopped
+       sampling it, so a mixture of old and cleared bits is never loaded. The core keeps what it loaded until
+       a new set is written and requested.
+   * - access in the first cycle after a reset
+     - After ``rst_n``, ``ROW_OFFSET`` is read and written as usual. After ``presetn``, the access waits for
+       the settling and reads 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - ``ROW_OFFSET`` write taken before the arrival edge, for example on the ``pclk`` edge nearest the
+       acceptance of a ``pix_tuser`` beat
+     - The write completes with one wait state and cancels a pending update. The frame keeps its old rows and
+       offset and flags ``no_update``, unless a ``CTRL`` write with ``update`` set is also taken before the
+       arrival edge. The frame then loads the new offset with the rows.
+   * - ``ROW_OFFSET`` write taken on the arrival edge or while the registers are held
+     - The write waits and completes after the hold. The frame loads the set as it stood before the write.
+       The write leaves ``update`` clear, so the next frame keeps that offset and flags ``no_update``, and the
+       written value applies at the first later frame whose transfer carries an update.
+   * - ``CTRL`` write with ``update`` set taken on the arrival edge or while the registers are held
+     - The write waits, and the frame takes ``update`` as it stood at the arrival edge. The request applies
+       to the next frame.
+   * - ``ROW_OFFSET`` write on the ``pix_tuser`` beat, then ``CTRL`` with ``update`` from a master that takes
+       four ``pclk`` cycles an access
+     - The ``CTRL`` write is taken on the arrival edge or the one after and waits. The frame keeps its old rows
+       and offset (``no_update``), and the next frame loads the new offset.
+   * - ``CTRL`` update write, then ``ROW_OFFSET`` write
+     - The update is cancelled, and the next frame keeps its old rows and offset (``no_update``).
+   * - ``ROW_OFFSET`` read while another offset is in use
+     - It returns the register, not the offset in use.
+
+Moved rows at the top of the image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A moved row ``M_b = R_b + o`` of 1, 0 or -1 lies outside the legal configuration (``M_b`` at least 2) but is
+still captured. In a frame that loads nothing, band ``b`` does the following:
+
+========== ================================================================ ===============================
+``M_b``    capture                                                          band completes at the end of
+========== ================================================================ ===============================
+1          macros ``2b`` and ``2b + 1`` take rows 1 and 2                    row 2
+0          macros ``2b`` and ``2b + 1`` take rows 0 and 1                    row 1
+-1         macro ``2b + 1`` takes row 0, and macro ``2b`` keeps the row     row 0
+           that an earlier frame wrote into it
+========== ================================================================ ===============================
+
+The band is correlated once the frame's projection is ready, and bands are still taken in order. If band 5 is
+the band, the timer starts at its completion, so the record leaves 640 core cycles after the last pixel of
+row ``M_5 + 1`` (row 0 at -1), possibly before the other bands are captured. In the record of such a frame the
+frame number, the drop count and the flags ``no_update``, ``restart``, ``sof_in_line`` and ``line_length``
+follow the usual rules. The state, the results, the accepted count and the flags ``short_frame``, ``overrun``
+and ``read_collision`` are not specified, and the state stays unspecified until tracking restarts. In the frame
+that loads such a set, rows 0 and 1 may still be captured under the previous set, as the rules above say.
