@@ -462,7 +462,7 @@ files stay as they are. After the patches the copy's own generator writes its ca
 
     python3 build/eco/src/model/gen_cases.py --out build/eco/src/tests/cases
 
-The patch changes three things:
+The patch changes four things:
 
 * The model holds ``ROW_OFFSET`` at 0x02C as one more configuration register, loaded with the band rows on an
   update. A word of row ``r`` goes into macro ``2b`` when ``r = R_b + o`` and into macro ``2b + 1`` when
@@ -470,6 +470,12 @@ The patch changes three things:
   are taken on the moved rows.
 * The bench reads its cases from the copy. A core reset can hold the APB master, so that the next access starts
   at the first falling edge of ``pclk`` after ``rst_n`` rises.
+* The bench takes one more command, which plans the next APB access or APB reset on a chosen ``pclk`` edge: the
+  ``k``-th rising edge after a given beat's acceptance plus some core cycles and picoseconds. It works from the
+  simulated time of the beat and the simulated clock period, because the simulator rounds the half period to
+  4.209 ns. Three more access flags check that an access was taken on the planned edge (and, where a beat is
+  named, within 10.5 ns of that beat's acceptance), that it waited more than one cycle, and that ``rst_n`` was
+  low when it was taken. A plan that is already past when the command runs fails the run.
 * Three runs carry the row offset cases. Sign-off allows twelve runs, so ``eco_limits``, ``eco_edges`` and
   ``eco_update`` take the places of ``limits``, ``short`` and ``update`` and play those cases first, unchanged
   but for the accesses to 0x02C.
@@ -493,6 +499,15 @@ base runs. After each such frame the bench reads one word of every macro through
 generator picks a word that differs in the rows one above and one below the expected row, in the rows of the
 other offsets that the case uses and in the filler row, so that every read tells the captured row apart.
 
+The writes against the transfer are planned from the interface's rule for the arrival edge: with the filter idle,
+the request rises at core edge ``A0 + 3`` and arrives on the third ``pclk`` edge after it. Each such frame is
+queued right behind the previous one, so ``A0`` follows from the previous frame's last beat and blanking. The plans
+check each other. The write on the edge before the arrival must complete with one wait state and the one on the
+arrival edge must wait, so a plan that is one edge off fails one of them. We traced the handshake once, with a
+probe bound into a throwaway copy of the RTL. In every frame that found the filter idle and the core live, the
+request rose 25.25 ns after ``A0``, the acknowledge rose on the planned arrival edge and fell four ``pclk`` edges
+later, and the core loaded its shadows 27 to 33 ns after the arrival edge.
+
 Runs
 ~~~~
 
@@ -505,42 +520,61 @@ backpressure   ``markings``, ``debug``, ``debug_step``, ``faults`` and ``backpre
 eco_limits     after ``limits``: ``o = -32`` with ``M_0 = 2`` (two frames), ``o = +31`` with    E1, S2,
                ``M_5 + 1 = H - 1`` and 700 cycles to the next frame, the review's rows (40,     R6
                10, 42, 44, 46, 48) with ``o = -8`` (two frames); every record exact and at
-               640, with neither ``short_frame`` nor ``overrun``
+               640, with neither ``short_frame`` nor ``overrun``. Then, after a restart, band
+               0 at rows 1, 0 and -1 (``R_0 = 5`` with -4, -5 and -6) and band 5 at -1
+               (``R_5 = 5`` with -6), each set loaded in one frame and kept in the next, whose
+               captures are read through the debug window and whose record is checked at 640
+               with the fields that the interface leaves open masked
 eco_edges      after ``short``, each after a legal frame: ``M_5 = H - 1`` (``o = +23``) with    E1, E4,
                debug reads of macros 10 and 11; ``R_5 = 4,090`` with ``o = +10``, macros 10     M
                and 11 unchanged; band 0 above the image at -32, flagged ``overrun`` with no
                result; bands 4 and 5 below it at +31 (``M_4 = H``), flagged ``short_frame``;
                the review's rows with -11 loaded a frame before, macro 3 holding row 0; a
-               restart after each
+               restart after each. Then ``presetn`` 4 ns after the arrival edge of a transfer
+               that carries new rows and +3, and 24 ns after that of one with new rows and
+               -4, each frame with both outcomes allowed and the set written again after it
 eco_update     after ``update``, where 0x02C takes bits 5:0, keeps them on a write without      E2, E3,
                byte 0 and is set back to 0: 0, -11 and 0 in consecutive frames; +5 written      E5, M
                alone, read back and kept out for two frames with ``no_update``, then applied;
                new rows with an update cancelled by a ``ROW_OFFSET`` write; +6 and its update
                written between bands 1 and 2; ``rst_n`` alone with -3 pending, ``ROW_OFFSET``
                read in the first ``pclk`` cycle after; ``presetn`` alone with +4 pending, the
-               first access reading 0 and the next frame keeping -3 with ``no_update``
+               first access reading 0 and the next frame keeping -3 with ``no_update``. Then
+               ``ROW_OFFSET`` written on the ``pclk`` edge before the arrival edge, on the
+               arrival edge and on the last edge of the hold; on the edge nearest a
+               ``pix_tuser`` beat, alone and followed by a ``CTRL`` update; and while ``rst_n``
+               is low, on the second ``pclk`` edge after it falls and 30 ``pclk`` cycles into
+               the reset, each followed by a frame that loads nothing and a ``CTRL`` update
 ============== ================================================================================ ========
 
 The review asks for the record of case E1 with its flags masked. The bench masks only the three flags above
 and checks ``no_update`` and the others. Beat 0 bits 31:21 are compared in every record of every run.
 
+The two ``presetn`` frames of ``eco_edges`` give four outcomes together, and the RTL matched one of them. At 4 ns
+after the arrival edge the core loaded nothing, because it saw ``apb_live`` fall before it had taken the
+acknowledge. At 24 ns it loaded the new rows and offset while ``presetn`` was low, from registers that still held
+them. A load of cleared registers matches no outcome (table of faults below).
+
 Results
 ~~~~~~~
 
 All twelve runs pass on the patched RTL in Verilator, through sign-off's bench check from a copy of the
-sources made by the apply step (``signoff run signoff/rmt_eco.toml --only design,bench``). The ECO runs took
-these times after one build, and every record of every run gave a ``record_latency`` of 640, timed from the
-last pixel of row ``M_5 + 1`` or from the frame's end.
+sources made by the apply step (``signoff run signoff/rmt_eco.toml --only lock,design,bench``, verdict SIGNOFF
+PARTIAL with lock, design and bench passed). The ECO runs took these times after one build. Every record whose
+latency the model fixes gave a ``record_latency`` of 640, timed from the last pixel of row ``M_5 + 1`` or from
+the frame's end. The one record left open is that of the frame that loads band 5 at -1, whose row 0 may be
+captured under either set.
 
-============== ====== ======= ======= =========== ==============
-run            result time    records debug reads debug_wait_max
-============== ====== ======= ======= =========== ==============
-eco_limits     pass   1.6 s   11      60          7
-eco_edges      pass   2.6 s   15      50          7
-eco_update     pass   5.4 s   23      412         8
-============== ====== ======= ======= =========== ==============
+============== ====== ======= ======= ============== =========== ============== ================
+run            result time    records latency checks debug reads debug_wait_max planned accesses
+============== ====== ======= ======= ============== =========== ============== ================
+eco_limits     pass   3.3 s   22      21             108         8              0
+eco_edges      pass   3.0 s   20      20             50          7              0
+eco_update     pass   5.7 s   34      34             544         8              6
+============== ====== ======= ======= ============== =========== ============== ================
 
-The nine base runs took 10.4 s together, and the twelve runs 20 s against the 40 s allowed.
+The nine base runs took 9.8 s together, and the twelve runs 21.8 s against the 40 s allowed. The two planned
+``presetn`` assertions are not counted as accesses.
 
 The new checks were seen to fail on RTL copies with one fault each, and on one bad case file. None was kept.
 
@@ -571,20 +605,65 @@ the read before the reset was asserted. The core reset now holds the master from
 generator stops with "no word of macro 0 tells the capture rows apart" when the rows it must tell apart are the
 expected ones.
 
+The cases where requests meet on ``ROW_OFFSET`` were seen to fail in the same way, each on an RTL copy with one
+fault, played in the runs named and not in all twelve. None was kept.
+
+========================================== ============================================== ===================
+change                                     first message                                  runs that failed
+========================================== ============================================== ===================
+no hold in the arrival cycle               access to 0x02c took 1 wait states, expected   eco_update
+                                           more than 1 (arrival edge), then debug reads
+                                           of the new offset loaded with the old rows
+hold ends one edge early                   access to 0x02c took 1 wait states, expected   eco_update
+                                           more than 1 (last edge of the hold)
+update bit copied five cycles late         record 23 differs from the model (edge before  eco_update
+                                           the arrival)
+``CTRL`` writes not held by a transfer     access to 0x004 took 1 wait states, expected   eco_update
+                                           more than 1 (after the ``pix_tuser`` write)
+offset cleared as ``presetn`` falls        record 17 differs from the model (load during  eco_edges
+                                           the reset, all four outcomes)
+reload despite a configuration write       read of 0x004 gave 00000003, expected          eco_update
+                                           00000001 (write before the APB side sees the
+                                           reset)
+configuration writes held in core reset    access to 0x02c took 146 wait states,          eco_update
+                                           expected 1 (write 30 cycles into the reset)
+image rows 0 and 1 never captured          read of 0x084 gave 3c3c4146, expected          eco_limits,
+                                           433c4d56 (``M_0 = 1``); then ``M_0 = 0`` and   eco_edges
+                                           -1, and first rec_tvalid 20800 cycles after
+                                           its last pixel (``M_5 = -1``)
+========================================== ============================================== ===================
+
+In the third fault the arrival copies the update bit as it stood five ``pclk`` cycles earlier. It also breaks the
+write on the ``pix_tuser`` beat, but the frame before it already fails. With the write on the edge before the
+arrival replaced by a plain write of the same value in a throwaway copy of the case, the first failure was the
+debug reads after the ``pix_tuser`` frame. With the fault that reloads despite a configuration write, the other
+eleven runs pass, so no other case, the base runs included, checks that such a write stops the reload after a core
+reset. A write that the APB side takes after it has seen the reset does not show the fault, because it cancels
+the reload anyway.
+
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check on the patched RTL passes: 28 of 30 over all modules are caught, with 3 others proved
-equivalent, and 19 of 20 in control logic, with 1 set aside. The draw put one mutant into the capture compare
-(``row_hit[1]`` stuck at 1 in ``lb_ctrl``), which was caught. The three survivors are those of the base
-revision (``proj.sv`` entry valid bit, ``peak.sv`` open-marking count, ``corr.sv`` window valid flag), none
-in a changed file, and section Mutants above argues each of them. The draw reaches the offset's logic so
-rarely that the faults above were put in by hand.
+Sign-off's mutant check on the patched RTL passes with the bench above (``signoff run signoff/rmt_eco.toml --only
+mutants``, 444 s at two threads): 28 of 30 over all modules are caught (93%, at least 85% required), with 3 others
+proved equivalent, and 19 of 20 in control logic (95%, at least 70%), with 1 set aside. The figures, the draw and
+the survivors are the same as before the cases where requests meet were added. The draw put one mutant into the
+capture compare (``row_hit[1]`` stuck at 1 in ``lb_ctrl``), which was caught. The three survivors are those of the
+base revision (``proj.sv`` entry valid bit, ``peak.sv`` open-marking count, ``corr.sv`` window valid flag), none in
+a changed file, and section Mutants above argues each of them. The draw reaches the offset's logic and the
+transfer's hold so rarely that the faults above were put in by hand.
 
 Open items
 ~~~~~~~~~~
 
-* Not tested: a ``ROW_OFFSET`` write that meets a transfer, one in the cycle of a ``pix_tuser`` beat, an APB
-  reset during a transfer that carries a new offset, and a ``ROW_OFFSET`` write during a core reset.
-* ``M_b`` of 0 or 1, and -1 for any band but band 1, are not played. What the model masks is not checked.
+* Not played: a ``CTRL`` update taken after a ``ROW_OFFSET`` write on the ``pix_tuser`` beat and before the
+  arrival edge, which the bench's APB master cannot do at four ``pclk`` cycles an access; writes against a
+  transfer whose request a running scalar update or the end of a core reset delays; and writes against a
+  transfer at clock ratios other than the nominal one, where the hold covers another number of edges.
+* The bench accepts either outcome of ``presetn`` during a transfer, as the interface does, so a design that
+  never loads in that case would pass. A load of cleared or partly cleared registers fails.
+* The planned accesses rest on the request timing of an idle filter. A change of that timing fails the plans'
+  own checks and needs new plans, but passes nothing unchecked.
+* What the model masks is not checked, including the state, results and three flags of a frame with a moved row
+  of -1 to 1.
 * Coverage and the gate-level runs of sign-off have not been run on the ECO revision.
