@@ -139,6 +139,69 @@ through its east half, so both ends lie near the south edge. The APB registers f
 first stage never ends a chain: it is moved one place up. The chain table is written to
 ``reports/scan_chains.rpt``.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each reset is released through its own ``rst_sync``, whose test bypass multiplexer drives every reset pin of
+its domain. Of the 7,882 registers, 2,506 take the core reset (``rst_n``) and 87 the APB reset
+(``presetn``). The four synchronizer stages take their port directly, and the other 5,285 registers have no
+reset, so their pins are tied high. A synchronizer's output drives only its multiplexer and the scan input
+of the next register in its chain, and the multiplexer drives only the root of its tree.
+
+Left to the global placer and repair, the core reset became 542 buffers, mostly ``sg13g2_buf_1``, with reset
+pins from 2 to 34 buffers below the multiplexer. Its longest branch reached the filter's multiplier 5.4 ns
+after the multiplexer at the slow corner. The placement stage now replaces these buffers with a planned tree
+before repair (``flow/reset_tree.tcl``):
+
+- Every reset pin is traced back through buffers to its driver. A driver that is neither a tie cell nor a
+  port and drives more than eight registers is a synchronizer's multiplexer, and the buffers below it are
+  removed.
+- The reset pins are split by location into groups of at most seven. A group is cut across the longer side
+  of its box at the median, or at the share of groups on each side when their count is odd, until every
+  group fits. A leaf buffer is placed at the centroid of each group.
+- The leaf buffers are split the same way into groups of at most eight, the kit's fanout limit, and so on
+  up to a single buffer at the centre of all the reset pins.
+- A root beside the multiplexer drives a trunk to that buffer, with a repeater every 500 um at most. The
+  trunk runs along the root's row first and then turns, so the core trunk stays in pin channel 1 instead of
+  crossing the macros.
+- Each buffer is the smallest of ``sg13g2_buf_1`` to ``sg13g2_buf_16`` whose drive resistance at the slow
+  corner times its net's estimated capacitance is at most 0.2 ns. On extracted wires the worst slew on a
+  tree net is then 0.19 ns at the slow corner, under a third of the slew limit there (0.595 ns).
+- The tree's cells and nets are marked dont-touch, so the repairs of the placement, clock tree and route
+  stages leave them as they are.
+
+Leaves take seven pins rather than eight, so every leaf keeps a place for a register that an ECO adds. The
+levels follow from the counts: ``ceil(n / 7)`` leaves for ``n`` reset pins, then ``ceil(k / 8)`` buffers for
+the ``k`` buffers below, until one is left. The stage writes the tree to ``reports/reset_tree.rpt``. In run
+``r13-reset-tree`` the trees were:
+
+================ ====================================== ======================================
+level            core reset, 2,506 pins                 APB reset, 87 pins
+================ ====================================== ======================================
+leaves           358, 7 pins each, 78 um across         13, 6 or 7 pins, 89 um across
+next             45, fanout 7 or 8, 264 um across       2, fanout 6 or 7, 288 um across
+next             6, fanout 7 or 8, 843 um across        none
+centre           1, fanout 6, 1,431 um across           1, fanout 2
+trunk            root and 4 repeaters, about 2.1 mm     root and 1 repeater, about 510 um
+depth            9 buffers                              5 buffers
+cells            345 buf_2, 57 buf_4, 9 buf_8,          15 buf_2, 2 buf_4, 1 buf_1
+                 4 buf_16
+================ ====================================== ======================================
+
+The spans are the mean half-perimeters of each level's nets. Where registers are sparse, at the channel
+mouths and in the channels, a leaf can take registers from both channels: six of the 358 core leaves span
+more than 300 um, the widest 1.0 mm.
+
+Every reset pin of a tree now sits at the same depth, and on extracted wires the core reset reaches its
+pins 2.12 to 2.27 ns after the multiplexer at the slow corner. Its recovery slack there rose from +1.77 to
++4.93 ns and its removal slack at the fast corner from +0.35 to +0.96 ns. The 433 tree buffers
+(4,523 um2) replaced 564 placer and repair buffers (4,863 um2). Run ``r13-reset-tree`` gives the rest.
+
+An ECO register with a reset must join the leaf of its tree nearest to it that has fewer than eight pins,
+so that it keeps the tree's depth and no leaf is split. The netlist update refuses to change a dont-touch
+net, so the ECO stage must lift the mark from the tree's nets (``*_tree_*_net``) while it runs, and set it
+again once the new registers sit on their leaves.
+
 Routing
 ~~~~~~~
 
@@ -159,7 +222,8 @@ checkpoint     script                     work
 2_pdn          ``flow/pdn.tcl``           power grid
 3_global_place ``flow/global_place.tcl``  tie cells, capture flops, timing-driven global placement
 4_scan_stitch  ``flow/scan_stitch.tcl``   chains
-5_place        ``flow/place.tcl``         legalization, design-rule repair, timing, utilization, congestion
+5_place        ``flow/place.tcl``         reset trees, legalization, design-rule repair, timing,
+                                          utilization, congestion
 ============== ========================== ================================================================
 
 A stage stops on a constraint that names an object the netlist lacks, on an endpoint that either mode leaves
