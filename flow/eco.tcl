@@ -28,6 +28,11 @@ foreach {layer adjustment} $route_layer_adjustment {
 }
 remove_fillers
 global_route -start_incremental
+
+# The reset trees are marked dont-touch, which the netlist update refuses to change; the mark is lifted
+# here and put back once the new registers sit on the trees' leaves.
+set reset_tree_nets [get_nets -quiet *_tree_*_net]
+unset_dont_touch $reset_tree_nets
 set changed_nets [take_new_netlist $::env(ECO_NETLIST)]
 puts "the new netlist changed the pins of $changed_nets nets"
 
@@ -124,6 +129,51 @@ foreach move $moves {
 # The database now holds the changed RTL's netlist: taking it in whole must change nothing.
 set left [take_new_netlist $::env(ECO_FULL_NETLIST)]
 puts "the composed netlist changed the pins of $left more nets"
+
+# RESET LEAVES
+# A new register with a reset moves to the leaf of that reset's tree nearest to it that has room under the
+# fanout limit, so it keeps the tree's depth and no leaf is split.
+proc reset_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+set report [open $report_dir/eco_reset_leaves.rpt w]
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm RESET_B]
+  if {[dict exists $start [$inst getName]] || $pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set leaves [leaf_nets [reset_root [$pin getNet]]]
+  if {[llength $leaves] < 2} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach leaf $leaves {
+    set loads [llength [net_loads $leaf]]
+    if {$leaf eq [$pin getNet]} {
+      incr loads -1
+    }
+    if {$loads >= $cts_cluster_size} {
+      continue
+    }
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] lx ly
+    set away [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq {} || $away < [lindex $best 1]} {
+      set best [list $leaf $away]
+    }
+  }
+  if {$best eq {}} {
+    error "no reset leaf has room for [$inst getName]"
+  }
+  $pin disconnect
+  $pin connect [lindex $best 0]
+  puts $report [format "%-50s leaf %-28s %.0f um" [$inst getName] [[lindex $best 0] getName] [expr {[lindex $best 1] / double($dbu)}]]
+}
+close $report
+set_dont_touch $reset_tree_nets
 
 # The constraints name cells by pattern, so they are read again for the new registers.
 read_modes_again
