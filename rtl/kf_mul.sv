@@ -2,6 +2,7 @@
 module kf_mul (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        in_valid,
   input  logic [23:0] in_a,
   input  logic [23:0] in_b,
@@ -19,27 +20,40 @@ module kf_mul (
   localparam logic [1:0] MODE_SUB = 2'd2;
 
   // OPERAND REGISTERS
+  // The data of every stage loads only with the valid bit of the stage before it, through its own gate.
   logic               op_valid;
   logic signed [23:0] op_a;
   logic signed [23:0] op_b;
   logic [5:0]         op_shift;
   logic [1:0]         op_mode;
+  logic               op_gclk;
+
+  cg_icg u_cg_op (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (test_en),
+    .gclk    (op_gclk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
+    end else begin
+      op_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge op_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       op_a     <= '0;
       op_b     <= '0;
       op_shift <= '0;
       op_mode  <= '0;
     end else begin
-      op_valid <= in_valid;
-      if (in_valid) begin
-        op_a     <= in_a;
-        op_b     <= in_b;
-        op_shift <= in_shift;
-        op_mode  <= in_mode;
-      end
+      op_a     <= in_a;
+      op_b     <= in_b;
+      op_shift <= in_shift;
+      op_mode  <= in_mode;
     end
   end
 
@@ -54,29 +68,41 @@ module kf_mul (
   logic               s1_valid;
   logic [5:0]         s1_shift;
   logic [1:0]         s1_mode;
+  logic               s1_gclk;
 
   assign wide_a = 32'(op_a);
   assign b_low  = {24'd0, op_b[7:0]};
   assign b_mid  = {24'd0, op_b[15:8]};
   assign b_high = 32'(signed'(op_b[23:16]));
 
+  cg_icg u_cg_s1 (
+    .clk     (clk),
+    .en      (op_valid),
+    .test_en (test_en),
+    .gclk    (s1_gclk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge s1_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       pp_low   <= '0;
       pp_mid   <= '0;
       pp_high  <= '0;
       s1_shift <= '0;
       s1_mode  <= '0;
     end else begin
-      s1_valid <= op_valid;
-      if (op_valid) begin
-        pp_low   <= wide_a * b_low;
-        pp_mid   <= wide_a * b_mid;
-        pp_high  <= wide_a * b_high;
-        s1_shift <= op_shift;
-        s1_mode  <= op_mode;
-      end
+      pp_low   <= wide_a * b_low;
+      pp_mid   <= wide_a * b_mid;
+      pp_high  <= wide_a * b_high;
+      s1_shift <= op_shift;
+      s1_mode  <= op_mode;
     end
   end
 
@@ -87,6 +113,7 @@ module kf_mul (
   logic               s2_valid;
   logic [5:0]         s2_shift;
   logic [1:0]         s2_mode;
+  logic               s2_gclk;
 
   always_comb begin
     round_const = '0;
@@ -95,21 +122,32 @@ module kf_mul (
     end
   end
 
+  cg_icg u_cg_s2 (
+    .clk     (clk),
+    .en      (s1_valid),
+    .test_en (test_en),
+    .gclk    (s2_gclk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge s2_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       s2_sum   <= '0;
       s2_zero  <= 1'b0;
       s2_shift <= '0;
       s2_mode  <= '0;
     end else begin
-      s2_valid <= s1_valid;
-      if (s1_valid) begin
-        s2_sum   <= 49'(pp_low) + (49'(pp_mid) <<< 8) + (49'(pp_high) <<< 16) + round_const;
-        s2_zero  <= s1_shift > 6'd47;
-        s2_shift <= s1_shift;
-        s2_mode  <= s1_mode;
-      end
+      s2_sum   <= 49'(pp_low) + (49'(pp_mid) <<< 8) + (49'(pp_high) <<< 16) + round_const;
+      s2_zero  <= s1_shift > 6'd47;
+      s2_shift <= s1_shift;
+      s2_mode  <= s1_mode;
     end
   end
 
@@ -120,6 +158,7 @@ module kf_mul (
   logic               s3_valid;
   logic signed [23:0] s3_term;
   logic [1:0]         s3_mode;
+  logic               s3_gclk;
 
   assign shifted = s2_sum >>> s2_shift;
 
@@ -135,17 +174,28 @@ module kf_mul (
     end
   end
 
+  cg_icg u_cg_s3 (
+    .clk     (clk),
+    .en      (s2_valid),
+    .test_en (test_en),
+    .gclk    (s3_gclk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-      s3_term  <= '0;
-      s3_mode  <= '0;
     end else begin
       s3_valid <= s2_valid;
-      if (s2_valid) begin
-        s3_term <= term;
-        s3_mode <= s2_mode;
-      end
+    end
+  end
+
+  always_ff @(posedge s3_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_term <= '0;
+      s3_mode <= '0;
+    end else begin
+      s3_term <= term;
+      s3_mode <= s2_mode;
     end
   end
 
@@ -176,10 +226,19 @@ module kf_mul (
 
   assign out_valid = s3_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic result_gclk;
+
+  cg_icg u_cg_result (
+    .clk     (clk),
+    .en      (s3_valid),
+    .test_en (test_en),
+    .gclk    (result_gclk)
+  );
+
+  always_ff @(posedge result_gclk or negedge rst_n) begin
     if (!rst_n) begin
       last_result <= '0;
-    end else if (s3_valid) begin
+    end else begin
       last_result <= out_result;
     end
   end

@@ -2,6 +2,7 @@
 module kf_recip (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        start,
   input  logic [23:0] operand,
   output logic        busy,
@@ -42,46 +43,25 @@ module kf_recip (
   assign doubled  = {remainder[23:0], 1'b0};
   assign reduced  = doubled - {2'b00, divisor};
 
+  // STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      value     <= '0;
-      divisor   <= '0;
-      remainder <= '0;
-      quotient  <= '0;
-      count     <= '0;
-      mantissa  <= '0;
-      exponent  <= '0;
+      state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
-            value <= operand;
             state <= NORMALISE;
           end
         end
 
         NORMALISE: begin
-          divisor   <= value[22:0] << zeros;
-          remainder <= 24'd1 << 21;
-          quotient  <= '0;
-          count     <= 5'(STEPS - 1);
-          exponent  <= positive ? zeros : 5'd0;
-          state     <= DIVIDE;
+          state <= DIVIDE;
         end
 
         DIVIDE: begin
-          if (reduced[24]) begin
-            remainder <= doubled[23:0];
-            quotient  <= {quotient[20:0], 1'b0};
-          end else begin
-            remainder <= reduced[23:0];
-            quotient  <= {quotient[20:0], 1'b1};
-          end
-          count <= count - 5'd1;
           if (count == 5'd0) begin
-            mantissa <= positive ? {1'b0, quotient[21:0], !reduced[24]} : 24'd0;
-            state    <= IDLE;
+            state <= IDLE;
           end
         end
 
@@ -89,6 +69,87 @@ module kf_recip (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // DATA REGISTERS
+  // Each group has its own gate, opened in the state that writes it.
+  logic operand_gclk;
+  logic normalise_gclk;
+  logic divide_gclk;
+  logic result_gclk;
+
+  cg_icg u_cg_operand (
+    .clk     (clk),
+    .en      (state == IDLE && start),
+    .test_en (test_en),
+    .gclk    (operand_gclk)
+  );
+
+  cg_icg u_cg_normalise (
+    .clk     (clk),
+    .en      (state == NORMALISE),
+    .test_en (test_en),
+    .gclk    (normalise_gclk)
+  );
+
+  cg_icg u_cg_divide (
+    .clk     (clk),
+    .en      (state == NORMALISE || state == DIVIDE),
+    .test_en (test_en),
+    .gclk    (divide_gclk)
+  );
+
+  cg_icg u_cg_result (
+    .clk     (clk),
+    .en      (state == DIVIDE && count == 5'd0),
+    .test_en (test_en),
+    .gclk    (result_gclk)
+  );
+
+  always_ff @(posedge operand_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      value <= '0;
+    end else begin
+      value <= operand;
+    end
+  end
+
+  always_ff @(posedge normalise_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor  <= '0;
+      exponent <= '0;
+    end else begin
+      divisor  <= value[22:0] << zeros;
+      exponent <= positive ? zeros : 5'd0;
+    end
+  end
+
+  always_ff @(posedge divide_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+      quotient  <= '0;
+      count     <= '0;
+    end else if (state == NORMALISE) begin
+      remainder <= 24'd1 << 21;
+      quotient  <= '0;
+      count     <= 5'(STEPS - 1);
+    end else if (reduced[24]) begin
+      remainder <= doubled[23:0];
+      quotient  <= {quotient[20:0], 1'b0};
+      count     <= count - 5'd1;
+    end else begin
+      remainder <= reduced[23:0];
+      quotient  <= {quotient[20:0], 1'b1};
+      count     <= count - 5'd1;
+    end
+  end
+
+  always_ff @(posedge result_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      mantissa <= '0;
+    end else begin
+      mantissa <= positive ? {1'b0, quotient[21:0], !reduced[24]} : 24'd0;
     end
   end
 

@@ -428,12 +428,21 @@ module kf_seq (
   logic [1:0]  queue_mark;
   logic [12:0] queue_col;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic queue_gclk;
+
+  cg_icg u_cg_queue (
+    .clk     (clk),
+    .en      (start_update),
+    .test_en (scan_en),
+    .gclk    (queue_gclk)
+  );
+
+  always_ff @(posedge queue_gclk or negedge rst_n) begin
     if (!rst_n) begin
       queue_band <= '0;
       queue_mark <= '0;
       queue_col  <= '0;
-    end else if (start_update) begin
+    end else begin
       queue_band <= mq_band;
       queue_mark <= mq_mark;
       queue_col  <= mq_col;
@@ -452,25 +461,45 @@ module kf_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running   <= 1'b0;
-      pc        <= '0;
-      ir        <= rom(FRAME_START);
       loop_band <= '0;
     end else if (start_frame) begin
       running   <= 1'b1;
-      pc        <= FRAME_START + 8'd1;
-      ir        <= rom(FRAME_START);
       loop_band <= '0;
     end else if (start_update) begin
       running   <= 1'b1;
-      pc        <= UPDATE_START + 8'd1;
-      ir        <= rom(UPDATE_START);
     end else if (program_done) begin
       running <= 1'b0;
     end else if (jump) begin
-      pc        <= LOOP_START + 8'd1;
-      ir        <= rom(LOOP_START);
       loop_band <= loop_band + 3'd1;
-    end else if (advance) begin
+    end
+  end
+
+  // The counter and instruction register move on a start, a jump or an advance, never in the cycle of
+  // program_done, which only an end instruction raises. The gate is also open in reset, because the
+  // instruction register's reset value is not zero and a simulation may start in reset with no edge of it.
+  logic fetch_gclk;
+
+  cg_icg u_cg_fetch (
+    .clk     (clk),
+    .en      (start_frame || start_update || jump || advance || !rst_n),
+    .test_en (scan_en),
+    .gclk    (fetch_gclk)
+  );
+
+  always_ff @(posedge fetch_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pc <= '0;
+      ir <= rom(FRAME_START);
+    end else if (start_frame) begin
+      pc <= FRAME_START + 8'd1;
+      ir <= rom(FRAME_START);
+    end else if (start_update) begin
+      pc <= UPDATE_START + 8'd1;
+      ir <= rom(UPDATE_START);
+    end else if (jump) begin
+      pc <= LOOP_START + 8'd1;
+      ir <= rom(LOOP_START);
+    end else begin
       pc <= pc + 8'd1;
       ir <= rom(pc);
     end
@@ -580,13 +609,13 @@ module kf_seq (
   // An operand waits until every older operation writing it has left the
   // multiplier, which makes the results independent of the timing.
   typedef struct packed {
-    logic       valid;
     logic [6:0] dest;
     logic [2:0] band;
     logic [1:0] mark;
     logic       row_check;
   } tag_t;
 
+  logic tag_valid [1:5];
   tag_t tag [1:5];
 
   logic [6:0] flight_dest [1:4];
@@ -595,7 +624,7 @@ module kf_seq (
   always_comb begin
     for (int i = 1; i <= 4; i++) begin
       flight_dest[i]  = tag[i].dest;
-      flight_valid[i] = tag[i].valid;
+      flight_valid[i] = tag_valid[i];
     end
   end
 
@@ -618,8 +647,8 @@ module kf_seq (
   logic issue_rcp;
 
   assign uses_recip = ir.use_exp || addr_a == A_RQ || addr_b == A_RQ;
-  assign drained    = !tag[1].valid && !tag[2].valid && !tag[3].valid && !tag[4].valid
-                   && !tag[5].valid && !recip_busy;
+  assign drained    = !tag_valid[1] && !tag_valid[2] && !tag_valid[3] && !tag_valid[4]
+                   && !tag_valid[5] && !recip_busy;
 
   always_comb begin
     hazard = pending(addr_b, flight_dest, flight_valid);
@@ -668,18 +697,48 @@ module kf_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 1; i <= 5; i++) begin
-        tag[i] <= '0;
+        tag_valid[i] <= 1'b0;
       end
     end else begin
-      tag[1].valid     <= issue_mul;
-      tag[1].dest      <= addr_dest;
-      tag[1].band      <= band;
-      tag[1].mark      <= mark;
-      tag[1].row_check <= ir.row_check;
+      tag_valid[1] <= issue_mul;
       for (int i = 2; i <= 5; i++) begin
-        tag[i] <= tag[i - 1];
+        tag_valid[i] <= tag_valid[i - 1];
       end
     end
+  end
+
+  // A tag's fields are read only while its valid bit is set, so each stage loads with the valid bit
+  // that enters it.
+  for (genvar i = 1; i <= 5; i++) begin : g_tag
+    logic tag_gclk;
+    logic tag_enable;
+    tag_t word;
+    tag_t word_next;
+
+    if (i == 1) begin : g_issue
+      assign tag_enable = issue_mul;
+      assign word_next  = '{addr_dest, band, mark, ir.row_check};
+    end else begin : g_follow
+      assign tag_enable = tag_valid[i - 1];
+      assign word_next  = tag[i - 1];
+    end
+
+    cg_icg u_cg (
+      .clk     (clk),
+      .en      (tag_enable),
+      .test_en (scan_en),
+      .gclk    (tag_gclk)
+    );
+
+    always_ff @(posedge tag_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= word_next;
+      end
+    end
+
+    assign tag[i] = word;
   end
 
   // MULTIPLIER
@@ -696,6 +755,7 @@ module kf_seq (
   kf_mul u_mul (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (scan_en),
     .in_valid    (issue_mul),
     .in_a        (value_a),
     .in_b        (value_b),
@@ -712,6 +772,7 @@ module kf_seq (
   kf_recip u_recip (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_en  (scan_en),
     .start    (issue_rcp),
     .operand  (value_b),
     .busy     (recip_busy),
@@ -757,7 +818,7 @@ module kf_seq (
   // multiplier's last result, to keep rounding off the accumulate stage.
   logic table_write;
 
-  assign table_write = tag[5].valid && (tag[5].dest == A_COL || tag[5].dest == A_SLP || tag[5].row_check);
+  assign table_write = tag_valid[5] && (tag[5].dest == A_COL || tag[5].dest == A_SLP || tag[5].row_check);
 
   proj u_proj (
     .clk          (clk),
