@@ -255,12 +255,28 @@ module corr #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_req   <= 1'b0;
+      rd_req <= 1'b0;
+    end else begin
+      rd_req <= grant && !frame_abort && (real0 || real1);
+    end
+  end
+
+  // The read address and the first tag stage are taken only with a grant.
+  logic grant_clk;
+
+  cg_icg u_grant_gate (
+    .clk     (clk),
+    .en      (grant),
+    .test_en (scan_en),
+    .gclk    (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rd_band  <= '0;
       rd_addr0 <= '0;
       rd_addr1 <= '0;
     end else begin
-      rd_req   <= grant && !frame_abort && (real0 || real1);
       rd_band  <= slot_band[grant_slot];
       rd_addr0 <= word0[8:0];
       rd_addr1 <= word1[8:0];
@@ -280,17 +296,42 @@ module corr #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag_slot[0]  <= grant_slot;
-    tag_index[0] <= grant_index;
-    tag_real0[0] <= real0;
-    tag_real1[0] <= real1;
-    for (int stage = 1; stage < TAG_STAGES; stage++) begin
-      tag_slot[stage]  <= tag_slot[stage-1];
-      tag_index[stage] <= tag_index[stage-1];
-      tag_real0[stage] <= tag_real0[stage-1];
-      tag_real1[stage] <= tag_real1[stage-1];
+  // A tag stage moves only when the stage before it holds a read, and the first with a grant.
+  for (genvar stage = 0; stage < TAG_STAGES; stage++) begin : g_tag
+    logic       slot_q;
+    logic [5:0] index_q;
+    logic       real0_q;
+    logic       real1_q;
+
+    if (stage == 0) begin : g_first
+      always_ff @(posedge grant_clk) begin
+        slot_q  <= grant_slot;
+        index_q <= grant_index;
+        real0_q <= real0;
+        real1_q <= real1;
+      end
+    end else begin : g_later
+      logic tag_clk;
+
+      cg_icg u_tag_gate (
+        .clk     (clk),
+        .en      (tag_valid[stage-1]),
+        .test_en (scan_en),
+        .gclk    (tag_clk)
+      );
+
+      always_ff @(posedge tag_clk) begin
+        slot_q  <= tag_slot[stage-1];
+        index_q <= tag_index[stage-1];
+        real0_q <= tag_real0[stage-1];
+        real1_q <= tag_real1[stage-1];
+      end
     end
+
+    assign tag_slot[stage]  = slot_q;
+    assign tag_index[stage] = index_q;
+    assign tag_real0[stage] = real0_q;
+    assign tag_real1[stage] = real1_q;
   end
 
   // ALIGNMENT
@@ -416,21 +457,37 @@ module corr #(
   assign offset     = beat_base[3:2];
   assign phase      = beat_base[1];
 
+  logic base_clk;
+
+  cg_icg u_base_gate (
+    .clk     (clk),
+    .en      (issue || frame_abort),
+    .test_en (scan_en),
+    .gclk    (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= '0;
+    end else if (frame_abort) begin
+      base <= '0;
+    end else begin
+      base <= beat_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run       <= 1'b0;
-      base      <= '0;
       beat_slot <= 1'b0;
       live      <= '0;
     end else if (frame_abort) begin
       run       <= 1'b0;
-      base      <= '0;
       beat_slot <= 1'b0;
       live      <= '0;
     end else begin
       if (issue) begin
-        run  <= !beat_last;
-        base <= beat_next;
+        run <= !beat_last;
       end
       if (issue && beat_last) begin
         beat_slot <= !beat_slot;
