@@ -4,6 +4,7 @@ module peak #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            frame_abort,
   input  logic [12:0]     cfg_score_min,
   input  logic [12:0]     cfg_margin_min,
@@ -37,6 +38,17 @@ module peak #(
   localparam bit CARRY  = (HALVES % 2) == 1;   // a position can straddle two beats
 
   localparam logic [13:0] NONE = 14'd0;
+
+  // BEAT CLOCK
+  // Stage 1 and the straddle carry take a beat only in the cycle of sc_valid.
+  logic stage1_clk;
+
+  cg_icg u_stage1_gate (
+    .clk     (clk),
+    .en      (sc_valid),
+    .test_en (scan_en),
+    .gclk    (stage1_clk)
+  );
 
   function automatic logic [13:0] larger(input logic [13:0] a, input logic [13:0] b);
     if (a[13] && (!b[13] || signed'(a[12:0]) >= signed'(b[12:0]))) begin
@@ -74,10 +86,8 @@ module peak #(
     end
 
     // Straddling beats follow aligned ones, so the carry is always fresh when read.
-    always_ff @(posedge clk) begin
-      if (sc_valid) begin
-        carry <= pair[HALVES-1];
-      end
+    always_ff @(posedge stage1_clk) begin
+      carry <= pair[HALVES-1];
     end
   end else begin : g_aligned
     assign last_exists = 1'b1;
@@ -98,7 +108,7 @@ module peak #(
   logic        stage1_last_exists;
   logic [14*SLOTS-1:0] stage1_slot;    // one 14-bit field a slot
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     stage1_first       <= sc_first;
     stage1_last        <= sc_last;
     stage1_band        <= sc_band;
@@ -174,8 +184,16 @@ module peak #(
   logic [13:0] stage2_ending;
   logic [13:0] stage2_starting;
   logic [3:0]  stage2_block;
+  logic        stage2_clk;
 
-  always_ff @(posedge clk) begin
+  cg_icg u_stage2_gate (
+    .clk     (clk),
+    .en      (stage1_valid),
+    .test_en (scan_en),
+    .gclk    (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     stage2_first         <= stage1_first;
     stage2_last          <= stage1_last;
     stage2_band          <= stage1_band;
@@ -190,6 +208,7 @@ module peak #(
   end
 
   // RUNNING BEST AND OPEN BLOCK
+  // The running values share the stage 3 clock, which runs in the cycle of stage2_valid.
   logic [13:0] best;
   logic [7:0]  best_position;
   logic [13:0] open_block;
@@ -197,22 +216,35 @@ module peak #(
   logic [13:0] open_in;
   logic [13:0] closed_max;
   logic        best_wins;
+  logic        stage3_clk;
+  logic        position_clk;
 
   assign best_in    = stage2_first ? NONE : best;
   assign open_in    = stage2_first ? NONE : open_block;
   assign closed_max = larger(open_in, stage2_ending);
   assign best_wins  = stage2_beat_best[13] && (!best_in[13] || signed'(stage2_beat_best[12:0]) > signed'(best_in[12:0]));
 
-  always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      open_block <= stage2_closes ? stage2_starting : closed_max;
-      if (best_wins) begin
-        best          <= stage2_beat_best;
-        best_position <= stage2_beat_position;
-      end else begin
-        best          <= best_in;
-      end
-    end
+  cg_icg u_stage3_gate (
+    .clk     (clk),
+    .en      (stage2_valid),
+    .test_en (scan_en),
+    .gclk    (stage3_clk)
+  );
+
+  cg_icg u_position_gate (
+    .clk     (clk),
+    .en      (stage2_valid && best_wins),
+    .test_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    open_block <= stage2_closes ? stage2_starting : closed_max;
+    best       <= best_wins ? stage2_beat_best : best_in;
+  end
+
+  always_ff @(posedge position_clk) begin
+    best_position <= stage2_beat_position;
   end
 
   // STAGE 3 REGISTERS
@@ -226,7 +258,7 @@ module peak #(
   logic [12:0] stage3_value;
   logic [3:0]  stage3_block;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     stage3_first  <= stage2_first;
     stage3_last   <= stage2_last;
     stage3_band   <= stage2_band;
@@ -268,18 +300,34 @@ module peak #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage3_valid && stage3_insert) begin
-      for (int i = 0; i < 4; i++) begin
-        if (above[i] && (i == 0 || !above[(i == 0) ? 0 : i - 1])) begin
-          leader_value[i] <= stage3_value;
-          leader_block[i] <= stage3_block;
-        end else if (above[i]) begin
-          leader_value[i] <= leader_value[(i == 0) ? 0 : i - 1];
-          leader_block[i] <= leader_block[(i == 0) ? 0 : i - 1];
-        end
+  // A leader moves only when the inserted value lands at or above it, so each has its own gate.
+  for (genvar i = 0; i < 4; i++) begin : g_leader
+    logic        leader_clk;
+    logic        take_value;
+    logic [12:0] value_q;
+    logic [3:0]  block_q;
+
+    assign take_value = i == 0 || !above[(i == 0) ? 0 : i - 1];
+
+    cg_icg u_leader_gate (
+      .clk     (clk),
+      .en      (stage3_valid && stage3_insert && above[i]),
+      .test_en (scan_en),
+      .gclk    (leader_clk)
+    );
+
+    always_ff @(posedge leader_clk) begin
+      if (take_value) begin
+        value_q <= stage3_value;
+        block_q <= stage3_block;
+      end else begin
+        value_q <= leader_value[(i == 0) ? 0 : i - 1];
+        block_q <= leader_block[(i == 0) ? 0 : i - 1];
       end
     end
+
+    assign leader_value[i] = value_q;
+    assign leader_block[i] = block_q;
   end
 
   // STAGE 4 REGISTERS
@@ -289,8 +337,16 @@ module peak #(
   logic [12:0] stage4_col;
   logic [13:0] stage4_best;
   logic [7:0]  stage4_position;
+  logic        stage4_clk;
 
-  always_ff @(posedge clk) begin
+  cg_icg u_stage4_gate (
+    .clk     (clk),
+    .en      (stage3_valid && stage3_last),
+    .test_en (scan_en),
+    .gclk    (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
     stage4_band     <= stage3_band;
     stage4_mark     <= stage3_mark;
     stage4_col      <= stage3_col;
@@ -320,8 +376,16 @@ module peak #(
   logic [12:0] stage5_z;
   logic [13:0] stage5_best;
   logic [13:0] stage5_runner_up;
+  logic        stage5_clk;
 
-  always_ff @(posedge clk) begin
+  cg_icg u_stage5_gate (
+    .clk     (clk),
+    .en      (stage4_done),
+    .test_en (scan_en),
+    .gclk    (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
     stage5_band      <= stage4_band;
     stage5_mark      <= stage4_mark;
     stage5_z         <= stage4_col - 13'd64 + 13'(stage4_position);
@@ -367,11 +431,13 @@ module peak #(
   logic        pop;
   logic [2:0]  count_next;
   logic [2:0]  open_next;
+  logic [1:0]  tail;
 
   assign push       = stage5_done && accept;
   assign pop        = mq_pop && count != 3'd0;
   assign count_next = count + 3'(push) - 3'(pop);
   assign open_next  = open_markings + 3'(sc_valid && sc_first) - 3'(stage5_done);
+  assign tail       = head + count[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -392,13 +458,28 @@ module peak #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[head + count[1:0]] <= {stage5_band, stage5_mark, stage5_z};
+  // Every result is written at the tail, a rejected one too, so the gate needs no acceptance test. The
+  // tail place is free then, because a marking in flight keeps the queue below four entries, and a
+  // rejected result is never counted in.
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic        entry_clk;
+    logic [17:0] word_q;
+
+    cg_icg u_entry_gate (
+      .clk     (clk),
+      .en      (stage5_done && tail == 2'(e)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_q <= {stage5_band, stage5_mark, stage5_z};
     end
+
+    assign entry[e] = word_q;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || count != 3'd4 || pop);
+  assert property (@(posedge clk) disable iff (!rst_n) !stage5_done || count != 3'd4 || pop);
 
   assign mq_valid = count != 3'd0;
   assign mq_band  = entry[head][17:15];
@@ -406,32 +487,72 @@ module peak #(
   assign mq_col   = entry[head][12:0];
 
   // FRAME RESULTS
-  // A result or collision in the cycle of res_clear belongs to the next record.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A result or collision in the cycle of res_clear belongs to the next record. The valid and accept bits
+  // share one gate and keep a select for their index.
+  logic result_clk;
+
+  cg_icg u_result_gate (
+    .clk     (clk),
+    .en      (res_clear || stage5_done),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid        <= '0;
-      res_accept       <= '0;
-      res_bottom_col   <= '0;
-      res_bottom_score <= {4{16'h8000}};
-      res_collide      <= 1'b0;
+      res_valid  <= '0;
+      res_accept <= '0;
     end else begin
       if (res_clear) begin
-        res_valid        <= '0;
-        res_accept       <= '0;
-        res_bottom_col   <= '0;
-        res_bottom_score <= {4{16'h8000}};
+        res_valid  <= '0;
+        res_accept <= '0;
       end
       if (stage5_done) begin
         res_valid[result_index]  <= stage5_best[13];
         res_accept[result_index] <= accept;
-        // one field a marking, selected by compare to keep every reader's index width the same
-        for (int k = 0; k < 4; k++) begin
-          if (stage5_band == 3'd5 && stage5_mark == 2'(k)) begin
-            res_bottom_col[16*k +: 16]   <= stage5_best[13] ? 16'(signed'(stage5_z)) : 16'd0;
-            res_bottom_score[16*k +: 16] <= stage5_best[13] ? 16'(signed'(stage5_best[12:0])) : 16'h8000;
-          end
-        end
       end
+    end
+  end
+
+  // one field a marking, selected by compare to keep every reader's index width the same
+  for (genvar k = 0; k < 4; k++) begin : g_bottom
+    logic        bottom_clk;
+    logic        bottom_write;
+    logic [15:0] col_q;
+    logic [15:0] score_q;
+
+    assign bottom_write = stage5_done && stage5_band == 3'd5 && stage5_mark == 2'(k);
+
+    // The gate is open in reset too, because the score's reset value is not zero and a simulation may
+    // start in reset with no edge of it.
+    cg_icg u_bottom_gate (
+      .clk     (clk),
+      .en      (res_clear || bottom_write || !rst_n),
+      .test_en (scan_en),
+      .gclk    (bottom_clk)
+    );
+
+    always_ff @(posedge bottom_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        col_q   <= 16'd0;
+        score_q <= 16'h8000;
+      end else if (bottom_write) begin
+        col_q   <= stage5_best[13] ? 16'(signed'(stage5_z)) : 16'd0;
+        score_q <= stage5_best[13] ? 16'(signed'(stage5_best[12:0])) : 16'h8000;
+      end else begin
+        col_q   <= 16'd0;
+        score_q <= 16'h8000;
+      end
+    end
+
+    assign res_bottom_col[16*k +: 16]   = col_q;
+    assign res_bottom_score[16*k +: 16] = score_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_collide <= 1'b0;
+    end else begin
       res_collide <= rd_collide || (res_collide && !res_clear);
     end
   end

@@ -2,6 +2,7 @@
 module pix_ingest (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  pix_tdata,
   input  logic        pix_tvalid,
   input  logic        pix_tuser,
@@ -71,31 +72,49 @@ module pix_ingest (
   assign in_frame    = (row_cur != NO_ROW);
   assign at_last_col = (col_cur == last_col);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is open in reset, so that a simulation that starts in reset, with no falling edge of it,
+  // still loads the row's reset value, which is not zero.
+  logic position_clk;
+
+  cg_icg u_position_gate (
+    .clk     (clk),
+    .en      (in_valid || !rst_n),
+    .test_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       column <= 12'd0;
       row    <= NO_ROW;
-    end else if (in_valid) begin
+    end else begin
       column <= in_last ? 12'd0 : col_next;
       row    <= in_last ? row_next : row_cur;
     end
   end
 
   // PACKING
+  // Each byte lane of the packing register has its own gate.
   logic [23:0] pack;
   logic        word_done;
   logic        word_write;
 
-  always_ff @(posedge clk) begin
-    if (in_valid && col_cur[1:0] == 2'd0) begin
-      pack[7:0] <= in_data;
+  for (genvar k = 0; k < 3; k++) begin : g_pack
+    logic       lane_clk;
+    logic [7:0] byte_q;
+
+    cg_icg u_pack_gate (
+      .clk     (clk),
+      .en      (in_valid && col_cur[1:0] == 2'(k)),
+      .test_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      byte_q <= in_data;
     end
-    if (in_valid && col_cur[1:0] == 2'd1) begin
-      pack[15:8] <= in_data;
-    end
-    if (in_valid && col_cur[1:0] == 2'd2) begin
-      pack[23:16] <= in_data;
-    end
+
+    assign pack[8*k +: 8] = byte_q;
   end
 
   assign word_done  = in_valid & (col_cur[1:0] == 2'd3);
@@ -114,7 +133,17 @@ module pix_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The bus fields are read only with wr_valid, so they load only when a word is complete.
+  logic bus_clk;
+
+  cg_icg u_bus_gate (
+    .clk     (clk),
+    .en      (word_done),
+    .test_en (scan_en),
+    .gclk    (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     wr_row  <= row_cur;
     wr_addr <= col_cur[10:2];
     wr_data <= {in_data, pack};

@@ -173,6 +173,7 @@ module rmt_top #(
   pix_ingest u_ingest (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .pix_tdata       (pix_tdata),
     .pix_tvalid      (pix_tvalid),
     .pix_tuser       (pix_tuser),
@@ -259,6 +260,7 @@ module rmt_top #(
   peak #(.P(P)) u_peak (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .frame_abort      (sof_evt),
     .cfg_score_min    (cfg_score_min),
     .cfg_margin_min   (cfg_margin_min),
