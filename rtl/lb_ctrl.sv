@@ -66,7 +66,17 @@ module lb_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The write bus is taken only with a beat, so the macros see it unchanged between writes.
+  logic write_clk;
+
+  cg_icg u_write_gate (
+    .clk     (clk),
+    .en      (wr_valid),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_addr <= wr_addr;
     write_data <= wr_data;
   end
@@ -92,7 +102,16 @@ module lb_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  cg_icg u_request_gate (
+    .clk     (clk),
+    .en      (rd_req),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     req_band  <= rd_band;
     req_addr0 <= rd_addr0;
     req_addr1 <= rd_addr1;
@@ -121,13 +140,25 @@ module lb_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (|req_band_hot[3*c +: 3]) begin
-        issue_addr0[c] <= req_addr0;
-        issue_addr1[c] <= req_addr1;
-      end
+  for (genvar c = 0; c < 2; c++) begin : g_issue
+    logic       issue_clk;
+    logic [8:0] addr0_q;
+    logic [8:0] addr1_q;
+
+    cg_icg u_issue_gate (
+      .clk     (clk),
+      .en      (|req_band_hot[3*c +: 3]),
+      .test_en (scan_en),
+      .gclk    (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk) begin
+      addr0_q <= req_addr0;
+      addr1_q <= req_addr1;
     end
+
+    assign issue_addr0[c] = addr0_q;
+    assign issue_addr1[c] = addr1_q;
   end
 
   assign issue_chan[0] = |issue_band[2:0];
@@ -153,12 +184,19 @@ module lb_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dbg_req) begin
-      dbg_word <= dbg_addr;
-      for (int m = 0; m < 12; m++) begin
-        dbg_hot[m] <= (dbg_macro == 4'(m));
-      end
+  logic dbg_clk;
+
+  cg_icg u_dbg_gate (
+    .clk     (clk),
+    .en      (dbg_req),
+    .test_en (scan_en),
+    .gclk    (dbg_clk)
+  );
+
+  always_ff @(posedge dbg_clk) begin
+    dbg_word <= dbg_addr;
+    for (int m = 0; m < 12; m++) begin
+      dbg_hot[m] <= (dbg_macro == 4'(m));
     end
   end
 
@@ -305,7 +343,18 @@ module lb_ctrl (
   logic        merge_dbg_half;
   logic        merge_dbg_chan;
 
-  always_ff @(posedge clk) begin
+  // The merge registers load in every cycle after a read, also after a read that met a capture write, for
+  // which they load zero. They are read in no other cycle, so their clock stops in between.
+  logic merge_clk;
+
+  cg_icg u_merge_gate (
+    .clk     (clk),
+    .en      (|cap_chan || |cap_read),
+    .test_en (scan_en),
+    .gclk    (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
     for (int c = 0; c < 2; c++) begin
       merge[c] <= ({64{cap_read[3*c]}} & capture[3*c])
                 | ({64{cap_read[3*c+1]}} & capture[3*c+1])
@@ -340,15 +389,28 @@ module lb_ctrl (
 
   assign dbg_merge = merge_dbg_chan ? merge[1] : merge[0];
 
+  logic result_clk;
+
+  cg_icg u_result_gate (
+    .clk     (clk),
+    .en      (merge_dbg),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dbg_ack   <= 1'b0;
-      dbg_rdata <= 32'd0;
+      dbg_ack <= 1'b0;
     end else begin
       dbg_ack <= merge_dbg;
-      if (merge_dbg) begin
-        dbg_rdata <= merge_dbg_null ? 32'd0 : (merge_dbg_half ? dbg_merge[63:32] : dbg_merge[31:0]);
-      end
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dbg_rdata <= 32'd0;
+    end else begin
+      dbg_rdata <= merge_dbg_null ? 32'd0 : (merge_dbg_half ? dbg_merge[63:32] : dbg_merge[31:0]);
     end
   end
 
