@@ -60,11 +60,19 @@ module rec_out (
   // FRAME NUMBER
   logic [15:0] frame_count;
   logic [15:0] frame_number;
+  logic        count_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cg_icg u_count_gate (
+    .clk     (clk),
+    .en      (sof_evt),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= 16'd0;
-    end else if (sof_evt) begin
+    end else begin
       frame_count <= frame_count + 16'd1;
     end
   end
@@ -107,15 +115,48 @@ module rec_out (
   assign close        = capture_go | drop;
   assign launch       = timing & captured & (timer == 10'd0);
 
+  logic number_clk;
+  logic timer_clk;
+
+  cg_icg u_number_gate (
+    .clk     (clk),
+    .en      (track_go),
+    .test_en (scan_en),
+    .gclk    (number_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number <= 16'd0;
+    end else begin
+      frame_number <= frame_count;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_open   <= 1'b0;
-      frame_number <= 16'd0;
+      frame_open <= 1'b0;
     end else if (track_go) begin
-      frame_open   <= 1'b1;
-      frame_number <= frame_count;
+      frame_open <= 1'b1;
     end else if (end_event) begin
-      frame_open   <= 1'b0;
+      frame_open <= 1'b0;
+    end
+  end
+
+  cg_icg u_timer_gate (
+    .clk     (clk),
+    .en      (timer_start || timing),
+    .test_en (scan_en),
+    .gclk    (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer <= 10'd0;
+    end else if (timer_start) begin
+      timer <= (band_done_last | frame_end) ? PRESET_DONE : PRESET_SOF;
+    end else begin
+      timer <= timer - 10'd1;
     end
   end
 
@@ -125,15 +166,12 @@ module rec_out (
       captured    <= 1'b0;
       short_frame <= 1'b0;
       sof_seen    <= 1'b0;
-      timer       <= 10'd0;
     end else if (timer_start) begin
       timing      <= 1'b1;
       captured    <= 1'b0;
       short_frame <= event_short;
       sof_seen    <= sof_evt;
-      timer       <= (band_done_last | frame_end) ? PRESET_DONE : PRESET_SOF;
     end else if (timing) begin
-      timer <= timer - 10'd1;
       if (launch || drop_late) begin
         timing <= 1'b0;
       end
@@ -195,7 +233,16 @@ module rec_out (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic dropped_clk;
+
+  cg_icg u_dropped_gate (
+    .clk     (clk),
+    .en      (launch || drop),
+    .test_en (scan_en),
+    .gclk    (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 8'd0;
     end else begin
@@ -205,28 +252,40 @@ module rec_out (
 
   // STATUS SNAPSHOT
   logic close_seen;
+  logic status_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rec_capture   <= 1'b0;
-      close_seen    <= 1'b0;
-      res_clear     <= 1'b0;
-      stat_valid    <= 1'b0;
-      stat_flags    <= 8'd0;
-      stat_frame    <= 16'd0;
-      stat_dropped  <= 8'd0;
-      stat_accepted <= 5'd0;
+      rec_capture <= 1'b0;
+      close_seen  <= 1'b0;
+      res_clear   <= 1'b0;
+      stat_valid  <= 1'b0;
     end else begin
       rec_capture <= capture_go;
       close_seen  <= close;
       res_clear   <= close_seen;
       stat_valid  <= close;
-      if (close) begin
-        stat_flags    <= flags_now;
-        stat_frame    <= frame_number;
-        stat_dropped  <= dropped_next;
-        stat_accepted <= accepted_now;
-      end
+    end
+  end
+
+  cg_icg u_status_gate (
+    .clk     (clk),
+    .en      (close),
+    .test_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_flags    <= 8'd0;
+      stat_frame    <= 16'd0;
+      stat_dropped  <= 8'd0;
+      stat_accepted <= 5'd0;
+    end else begin
+      stat_flags    <= flags_now;
+      stat_frame    <= frame_number;
+      stat_dropped  <= dropped_next;
+      stat_accepted <= accepted_now;
     end
   end
 
@@ -295,7 +354,8 @@ module rec_out (
   // OUTPUT SLICE
   // rec_tready reaches the slice flops alone, as the last select in front of
   // them, so that the east port path stays short. It never reaches a clock gate
-  // enable, where a bench that drives it on the clock edge would race the latch.
+  // enable, where a bench that drives it on the clock edge would race the latch,
+  // so the data flops are gated by the launch and rec_tvalid and keep their select.
   logic        take;
   logic [63:0] data_stay;
   logic [63:0] data_take;
@@ -330,17 +390,32 @@ module rec_out (
     beat_take  = rec_tlast ? beat : beat + 3'd1;
   end
 
+  logic slice_clk;
+
+  cg_icg u_slice_gate (
+    .clk     (clk),
+    .en      (launch || rec_tvalid),
+    .test_en (scan_en),
+    .gclk    (slice_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_tvalid <= 1'b0;
       rec_tlast  <= 1'b0;
-      rec_tdata  <= 64'd0;
       beat       <= 3'd0;
     end else begin
       rec_tvalid <= take ? valid_take : valid_stay;
       rec_tlast  <= take ? last_take : last_stay;
-      rec_tdata  <= take ? data_take : data_stay;
       beat       <= take ? beat_take : beat_stay;
+    end
+  end
+
+  always_ff @(posedge slice_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_tdata <= 64'd0;
+    end else begin
+      rec_tdata <= take ? data_take : data_stay;
     end
   end
 
