@@ -398,18 +398,34 @@ module apb_regs (
     if (!apb_rst_n) begin
       stat_seen  <= 1'b0;
       reg_status <= 6'd0;
-      reg_last   <= 29'd0;
     end else begin
       stat_seen <= stat_toggle_sync;
       if (!core_live_sync) begin
         reg_status <= 6'd0;
-        reg_last   <= 29'd0;
       end else if (stat_event) begin
         reg_status <= (reg_status & ~status_clear) | stat_held[34:29];
-        reg_last   <= stat_held[28:0];
       end else begin
         reg_status <= reg_status & ~status_clear;
       end
+    end
+  end
+
+  logic last_gclk;
+
+  cg_icg u_cg_last (
+    .clk     (pclk),
+    .en      (!core_live_sync || stat_event),
+    .test_en (scan_en),
+    .gclk    (last_gclk)
+  );
+
+  always_ff @(posedge last_gclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      reg_last <= 29'd0;
+    end else if (!core_live_sync) begin
+      reg_last <= 29'd0;
+    end else begin
+      reg_last <= stat_held[28:0];
     end
   end
 
@@ -470,23 +486,37 @@ module apb_regs (
 
   assign read_error = !mapped || (core_read && !core_live_sync);
 
+  // The response registers load only when an access completes.
+  logic response_gclk;
+
+  cg_icg u_cg_response (
+    .clk     (pclk),
+    .en      (complete),
+    .test_en (scan_en),
+    .gclk    (response_gclk)
+  );
+
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= 32'd0;
+      apb_pready <= 1'b0;
     end else begin
       apb_pready <= complete;
-      if (window_done) begin
-        apb_pslverr <= 1'b0;
-        apb_prdata  <= window_data;
-      end else if (window_error) begin
-        apb_pslverr <= 1'b1;
-        apb_prdata  <= 32'd0;
-      end else if (reg_done) begin
-        apb_pslverr <= read_error;
-        apb_prdata  <= apb_pwrite || read_error ? 32'd0 : read_word;
-      end
+    end
+  end
+
+  always_ff @(posedge response_gclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= 32'd0;
+    end else if (window_done) begin
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= window_data;
+    end else if (window_error) begin
+      apb_pslverr <= 1'b1;
+      apb_prdata  <= 32'd0;
+    end else begin
+      apb_pslverr <= read_error;
+      apb_prdata  <= apb_pwrite || read_error ? 32'd0 : read_word;
     end
   end
 

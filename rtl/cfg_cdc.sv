@@ -192,15 +192,30 @@ module cfg_cdc (
   assign stat_bits = {stat_flags[5], stat_dropped != 8'd0, stat_flags[4], stat_flags[3], stat_flags[0],
                       stat_flags[1]};
 
+  logic held_gclk;
+
+  cg_icg u_cg_held (
+    .clk     (clk),
+    .en      (apb_live_sync && stat_valid),
+    .test_en (scan_en),
+    .gclk    (held_gclk)
+  );
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stat_toggle <= 1'b0;
-      stat_held   <= 35'd0;
     end else if (!apb_live_sync) begin
       stat_toggle <= 1'b0;
     end else if (stat_valid) begin
       stat_toggle <= !stat_toggle;
-      stat_held   <= {stat_bits, stat_accepted, stat_dropped, stat_frame};
+    end
+  end
+
+  always_ff @(posedge held_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stat_held <= 35'd0;
+    end else begin
+      stat_held <= {stat_bits, stat_accepted, stat_dropped, stat_frame};
     end
   end
 
@@ -217,21 +232,42 @@ module cfg_cdc (
 
   assign window_open = window_req_sync && apb_live_sync;
 
+  logic window_start;
+  logic window_load;
+  logic address_gclk;
+  logic data_gclk;
+
+  assign window_start = window_state == WINDOW_IDLE && window_open && core_live;
+  assign window_load  = window_state == WINDOW_READ && dbg_ack;
+
+  cg_icg u_cg_address (
+    .clk     (clk),
+    .en      (window_start),
+    .test_en (scan_en),
+    .gclk    (address_gclk)
+  );
+
+  always_ff @(posedge address_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dbg_macro <= 4'd0;
+      dbg_addr  <= 9'd0;
+    end else begin
+      dbg_macro <= window_macro;
+      dbg_addr  <= window_word;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       window_state <= WINDOW_IDLE;
       window_ack   <= 1'b0;
       dbg_req      <= 1'b0;
-      dbg_macro    <= 4'd0;
-      dbg_addr     <= 9'd0;
     end else begin
       dbg_req <= 1'b0;
       case (window_state)
         WINDOW_IDLE: begin
           if (window_open && core_live) begin
             dbg_req      <= 1'b1;
-            dbg_macro    <= window_macro;
-            dbg_addr     <= window_word;
             window_state <= WINDOW_READ;
           end
         end
@@ -261,10 +297,15 @@ module cfg_cdc (
   end
 
   // the word has no reset, so that a core reset cannot change it while the APB side samples it
-  always_ff @(posedge clk) begin
-    if (dbg_ack && window_state == WINDOW_READ) begin
-      window_data <= dbg_rdata;
-    end
+  cg_icg u_cg_data (
+    .clk     (clk),
+    .en      (window_load),
+    .test_en (scan_en),
+    .gclk    (data_gclk)
+  );
+
+  always_ff @(posedge data_gclk) begin
+    window_data <= dbg_rdata;
   end
 
 endmodule
