@@ -725,9 +725,150 @@ There are two asynchronous domains: ``core_clk`` on ``clk`` and ``apb_clk`` on `
 ``rst_sync`` (asynchronous assertion, synchronous release, bypassed in ``test_mode``). A reset of either
 domain also clears both ends of every handshake, through a synchronized copy of the other domain's reset.
 
-Clock gates are instantiated ``cg_icg`` cells (sg13g2_slgcp_1) with ``scan_en`` as test enable, on the
-correlator, the filter registers, the projection table, the record buffer, the capture flops of each band,
-the configuration shadows and the APB configuration registers.
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are instantiated ``cg_icg`` cells (sg13g2_slgcp_1) with ``scan_en`` as test enable, so every
+gated register is clocked in scan shift. A register behind a gate has no hold multiplexer, and its
+asynchronous reset acts whether the gate is open or not. The gate's latch must hold the enable from the
+falling edge before the clock edge at the gate, and the gate sits above its registers in the tree. So every
+enable is a short decode of registers. The APB gates also decode the APB inputs, which leave 11 ns of the
+20 ns period. ``rec_tready`` reaches no gate.
+
+Release 1.0 gated the correlator, the filter registers, the projection table, the record buffer, the
+capture flops of each band, the configuration shadows and the APB configuration registers. Its sign-off
+power (run ``r12-signoff``) was 24.29 mW in the busiest window. Of that, 6.4 mW was taken by the 1,358
+registers that took an enable through a feedback multiplexer on the free-running clock, and 4.2 mW by the
+820 ungated registers without an enable. Release 1.1 therefore changes the RTL after the freeze as follows:
+
+* Every group of eight or more registers that shares an enable is put behind a gate on that enable.
+* A pipeline stage of eight or more registers is gated by the valid bit that loads it, where that bit is low
+  in most cycles of the workload (activity table below). A gated stage is read only while its valid bit is
+  set, so every port sees the same values in every cycle as in release 1.0.
+
+The new gates are listed below. Names are below the unit instance. Counts are registers of the synthesized
+netlist at ``P = 10``.
+
+========== =============================== ============================================= ====================================== =======
+unit       gate                            enable                                        registers                              count
+========== =============================== ============================================= ====================================== =======
+u_ingest   ``u_position_gate``             ``in_valid``, or reset                        ``column``, ``row``                    24
+u_ingest   ``g_pack[k].u_pack_gate``       ``in_valid``, column bits 1:0 equal to k      byte k of ``pack`` (k = 0 to 2)        8 each
+u_ingest   ``u_bus_gate``                  ``word_done``                                 ``wr_row``, ``wr_addr``, ``wr_data``   53
+u_lb       ``u_write_gate``                ``wr_valid``                                  ``write_addr``, ``write_data``         41
+u_lb       ``u_request_gate``              ``rd_req``                                    ``req_band``, ``req_addr0/1``          21
+u_lb       ``g_issue[c].u_issue_gate``     a request of a band of channel c              ``issue_addr0/1[c]``                   18 each
+u_lb       ``u_dbg_gate``                  ``dbg_req``                                   ``dbg_word``, ``dbg_hot``              21
+u_lb       ``u_merge_gate``                a read of either channel (``cap_chan``,       ``merge[0]``, ``merge[1]``             128
+                                           ``cap_read``)
+u_lb       ``u_result_gate``               ``merge_dbg``                                 ``dbg_rdata``                          32
+u_corr     ``u_grant_gate``                ``grant``                                     ``rd_band``, ``rd_addr0/1``, tag 0     30
+u_corr     ``g_tag[s].g_later.u_tag_gate`` ``tag_valid[s-1]``                            tag stage s (s = 1 to 5)               9 each
+u_corr     ``u_base_gate``                 ``issue`` or ``frame_abort``                  ``base``                               9
+u_peak     ``u_stage1_gate``               ``sc_valid``                                  stage 1, ``g_carry.carry``             85
+u_peak     ``u_stage2_gate``               ``stage1_valid``                              stage 2                                75
+u_peak     ``u_stage3_gate``               ``stage2_valid``                              stage 3, ``best``, ``open_block``      66
+u_peak     ``u_position_gate``             ``stage2_valid`` and ``best_wins``            ``best_position``                      8
+u_peak     ``g_leader[i].u_leader_gate``   ``stage3_valid``, ``stage3_insert``,          leader i, value and block              17 each
+                                           ``above[i]``
+u_peak     ``u_stage4_gate``               ``stage3_valid`` and ``stage3_last``          stage 4                                40
+u_peak     ``u_stage5_gate``               ``stage4_done``                               stage 5                                46
+u_peak     ``g_entry[e].u_entry_gate``     ``stage5_done``, queue tail at e              queue entry e                          18 each
+u_peak     ``u_result_gate``               ``res_clear`` or ``stage5_done``              ``res_valid``, ``res_accept``          48
+u_peak     ``g_bottom[k].u_bottom_gate``   ``res_clear``, a result of band 5, marking    marking k of ``res_bottom_col`` and    32 each
+                                           k, or reset                                   ``res_bottom_score``
+u_kf       ``u_cg_fetch``                  ``start_frame``, ``start_update``, ``jump``,  ``pc``, ``ir``                         51
+                                           ``advance``, or reset
+u_kf       ``u_cg_queue``                  ``start_update``                              ``queue_band/mark/col``                18
+u_kf       ``g_tag[i].u_cg``               ``issue_mul`` (i = 1), ``tag_valid[i-1]``     tag i fields (i = 1 to 5)              13 each
+u_kf       ``u_mul.u_cg_op``               ``in_valid``                                  ``op_a``, ``op_b``, ``op_shift/mode``  56
+u_kf       ``u_mul.u_cg_s1``               ``op_valid``                                  ``pp_*``, ``s1_shift/mode``            104
+u_kf       ``u_mul.u_cg_s2``               ``s1_valid``                                  ``s2_sum/zero/shift/mode``             58
+u_kf       ``u_mul.u_cg_s3``               ``s2_valid``                                  ``s3_term``, ``s3_mode``               26
+u_kf       ``u_mul.u_cg_result``           ``s3_valid``                                  ``last_result``                        24
+u_kf       ``u_recip.u_cg_operand``        ``start`` in ``IDLE``                         ``value``                              24
+u_kf       ``u_recip.u_cg_normalise``      state ``NORMALISE``                           ``divisor``, ``exponent``              28
+u_kf       ``u_recip.u_cg_divide``         state ``NORMALISE`` or ``DIVIDE``             ``remainder``, ``quotient``, ``count`` 51
+u_kf       ``u_recip.u_cg_result``         state ``DIVIDE`` with ``count`` 0             ``mantissa``                           24
+u_rec      ``u_count_gate``                ``sof_evt``                                   ``frame_count``                        16
+u_rec      ``u_number_gate``               ``track_go``                                  ``frame_number``                       16
+u_rec      ``u_timer_gate``                ``timer_start`` or ``timing``                 ``timer``                              10
+u_rec      ``u_dropped_gate``              ``launch`` or ``drop``                        ``dropped``                            8
+u_rec      ``u_status_gate``               ``close``                                     ``stat_*``                             34
+u_rec      ``u_slice_gate``                ``launch`` or ``rec_tvalid``                  ``rec_tdata``                          64
+u_apb      ``u_cg_response`` (``pclk``)    ``complete``                                  ``apb_prdata``, ``apb_pslverr``        33
+u_apb      ``u_cg_last`` (``pclk``)        ``core_live_sync`` low, or ``stat_event``     ``reg_last``                           29
+u_apb      ``u_cdc.u_cg_held``             ``apb_live_sync`` and ``stat_valid``          ``stat_held``                          35
+u_apb      ``u_cdc.u_cg_address``          ``window_start``                              ``dbg_macro``, ``dbg_addr``            13
+u_apb      ``u_cdc.u_cg_data``             ``window_load``                               ``window_data``                        32
+========== =============================== ============================================= ====================================== =======
+
+These 65 gates take 1,919 registers. Most lose their hold multiplexer. 120 keep a select behind the gate:
+``res_valid`` and ``res_accept`` (one bit written per result), ``rec_tdata`` (``rec_tready`` stays the last
+select in front of the output slice) and ``dropped`` (it holds at 255). The gates of release 1.0 keep their
+names and their registers, ``u_apb.u_cg_img_size`` and ``u_apb.u_cdc.u_cg_rows`` among them. Four cases
+need a note:
+
+* Three gates also open in reset: those of ``row`` (reset to 4,095), of ``res_bottom_score`` (reset to
+  ``16'h8000`` a field) and of ``ir``. A simulation that starts with the reset low, as a two-state
+  simulator does, sees no falling edge of the reset, and the reset value then reaches a gated register only
+  through a clock edge. Registers that reset to zero need no such gate, because such a simulator starts
+  them at zero.
+* A queue entry of peak select is written with every result at the queue's tail, a rejected one too, so its
+  gate needs no acceptance test. The place is free then, because a marking in flight keeps the queue below
+  four entries, and a rejected result is not counted in. An assertion in ``peak`` checks that no result
+  arrives at a full queue that does not pop.
+* The merge registers of the line buffers load in every cycle after a read, also after a read that met a
+  capture write, for which they load zero. They are read in no other cycle. Both channels share one gate,
+  so that the registers keep the name by which the layout places them at the channel mouths.
+* ``rec_tdata`` is a port register. Its gate opens at the launch and stays open while ``rec_tvalid`` is
+  high, so the data follow ``rec_tready`` exactly as before.
+
+The following registers stay on the free-running clock: the valid bits and the control registers, the
+synchronizers and reset synchronizers, groups of fewer than eight registers, and the pixel register
+``in_data`` of the ingest.
+
+We measured how often each enable is high on the bench's workload run, by counting the core cycles in
+which it was high, over the whole run (``run_from_ns`` to ``run_to_ns``, 161,539 cycles) and over the
+busiest window (``busy_from_ns`` to ``busy_to_ns``, 3,200 cycles), the windows that the run prints for the
+power figures. The enables of the pipeline stages are the valid bits of release 1.0, so these figures
+decided which stages to gate:
+
+======================================================= ============ ==============
+enable (gates)                                          whole run    busiest window
+======================================================= ============ ==============
+``in_valid`` (ingest position; the pixel register)      79.6%        80.0%
+``word_done`` (ingest packing and write bus)            19.9%        20.0%
+``wr_valid`` (line-buffer write bus)                    19.9%        20.0%
+``rd_req`` (line-buffer request); a read (merge)        3.1%         16.6%
+``grant``, ``tag_valid`` (correlator tags)              4.3%         22.5%
+a request of channel 0 or 1 (issue registers)           1.4 to 1.7%  6.2 to 10.4%
+``sc_valid`` to ``stage2_valid`` (peak stages 1 to 3)   6.2%         32.5%
+``stage4_done``, ``stage5_done`` (peak stages 4, 5)     0.12%        0.63%
+``issue_mul`` to ``s3_valid`` (multiplier and tags)     4.0%         17.3%
+``start_frame`` to ``advance`` (fetch)                  4.4%         18.0%
+``NORMALISE`` or ``DIVIDE`` (reciprocal)                2.3%         9.0%
+``timing`` (record timer)                               3.2%         0%
+``rec_tvalid`` or the launch (output slice)             0.06%        0%
+every other new gate                                    below 1%     below 5%
+======================================================= ============ ==============
+
+The pixel register ``in_data`` (8 registers) loads in 80% of the cycles, so it stays on the free-running
+clock. Every stage that was gated has its valid bit low in at least two thirds of the cycles of the
+busiest window.
+
+The coverage of the gating is counted from the synthesized netlist by the synthesis script, which writes it
+to ``count.txt`` (lines ``gated on clk`` and ``gated on pclk``):
+
+============ ========================== ==========================
+clock        release 1.0 (``db96217``)  release 1.1
+============ ========================== ==========================
+``core_clk`` 5,161 of 7,248 (71.2%)     7,018 of 7,248 (96.8%)
+``apb_clk``  543 of 634 (85.6%)         605 of 634 (95.4%)
+============ ========================== ==========================
+
+The synthesized netlist shrinks from 31,897 to 30,044 standard cells (614,967 to 600,209 um2 of cell area).
+It keeps its 7,882 registers, and its clock gates go from 151 to 216. ``P`` stays 10, and the planned size of about 32,000 cells stays.
 
 Configuration transfer and crossings
 ------------------------------------
@@ -907,13 +1048,13 @@ destination domain's ``rst_sync`` output, and each one takes one source register
      - ``u_sync_xfer_ack``
    * - ``u_apb.reg_dbg_macro``, ``u_apb.reg_dbg_word``
      - ``u_apb.u_cdc.dbg_macro``, ``u_apb.u_cdc.dbg_addr``
-     - ``u_sync_window_req``
+     - clock gate ``u_apb.u_cdc.u_cg_address``, enabled from ``u_sync_window_req``
    * - ``u_apb.u_cdc.window_data``
      - ``u_apb.apb_prdata``
-     - ``u_sync_window_ack``
+     - clock gate ``u_apb.u_cg_response``, enabled from ``u_sync_window_ack``
    * - ``u_apb.u_cdc.stat_held``
      - ``u_apb.reg_status``, ``u_apb.reg_last``
-     - ``u_sync_stat_toggle``
+     - ``u_sync_stat_toggle``, for ``reg_last`` through clock gate ``u_apb.u_cg_last``
 
 Every path between the domains starts at one of these sources and is bounded at one destination period, as
 the section on clocks states. The held sources do not change while they are sampled, for these reasons:
