@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] load.tcl]
 read_stage 2_pdn
 
 # TIE CELLS
-# Every tied input gets its own tie cell, so the macros' test pins are tied from beside their own pins
-# and no tie net runs along the channel.
+# Every tied input gets its own tie cell for placement. The cells are shared once the pins have their
+# places (SHARED TIE CELLS below).
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 global_connect
@@ -128,6 +128,9 @@ global_placement {*}$placement_options
 foreach flop [concat $captured $merge_flops] {
   $flop setPlacementStatus PLACED
 }
+
+# SHARED TIE CELLS
+source [file join [file dirname [info script]] tie_cells.tcl]
 global_connect
 check_supplies
 

@@ -34,7 +34,7 @@ $(LAYOUT_DIR)/2_pdn.sha: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COM
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha
 	$(call layout_stage,2_pdn,pdn)
 
-$(LAYOUT_DIR)/3_global_place.sha: $(LAYOUT_DIR)/2_pdn.odb flow/global_place.tcl $(LAYOUT_COMMON) FORCE
+$(LAYOUT_DIR)/3_global_place.sha: $(LAYOUT_DIR)/2_pdn.odb flow/global_place.tcl flow/tie_cells.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,)
 $(LAYOUT_DIR)/3_global_place.odb: $(LAYOUT_DIR)/3_global_place.sha
 	$(call layout_stage,3_global_place,global_place)

@@ -66,6 +66,11 @@ set macro_strap_width 3.0              ;# Metal5 across the macros
 set macro_strap_pitch 40.0
 set macro_strap_offset 8.5
 
+# TIE CELLS
+set tie_max_fanout 8                   ;# the kit's limit
+set tie_reach 100.0                    ;# um from a tied pin to the centre of its tie cell
+set tie_legalization 10.0              ;# um of the reach left for legalization
+
 # PLACEMENT
 set place_density 0.62
 set timing_driven 1
