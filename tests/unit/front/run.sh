@@ -3,9 +3,10 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+out_root=${OUT:-$root/build/front}
 
 build() {
-  out=$root/build/front/$1
+  out=$out_root/$1
   mkdir -p "$out"
   if [ ! -x "$out/V$1" ] || [ -n "$(find "$root/rtl" "$root/tests/unit/front" -newer "$out/V$1" -name '*.sv')" ]; then
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
@@ -22,14 +23,14 @@ if [ "$1" != all ]; then
   bench=$1
   shift
   build "$bench"
-  exec "$root/build/front/$bench/V$bench" "$@"
+  exec "$out_root/$bench/V$bench" "$@"
 fi
 
 # every run must pass, and every run with a bad input must fail
 failed=0
 while read -r bench expect args; do
   build "$bench"
-  if "$root/build/front/$bench/V$bench" $args > "$root/build/front/last.log" 2>&1; then
+  if "$out_root/$bench/V$bench" $args > "$out_root/last.log" 2>&1; then
     result=pass
   else
     result=fail

@@ -296,12 +296,12 @@ module tb_lb;
 
   // CORRELATOR STAND-IN
   task automatic read(input int band, input int addr0, input int addr1);
-    rd_req   <= 1'b1;
-    rd_band  <= 3'(band);
-    rd_addr0 <= 9'(addr0);
-    rd_addr1 <= 9'(addr1);
+    rd_req   <= #1 1'b1;
+    rd_band  <= #1 3'(band);
+    rd_addr0 <= #1 9'(addr0);
+    rd_addr1 <= #1 9'(addr1);
     @(posedge clk);
-    rd_req   <= 1'b0;
+    rd_req   <= #1 1'b0;
   endtask
 
   task automatic read_back();
@@ -338,11 +338,11 @@ module tb_lb;
 
   task automatic debug_read(input int macro, input int addr, input int limit);
     logic [31:0] expected;
-    dbg_macro <= 4'(macro);
-    dbg_addr  <= 9'(addr);
-    dbg_req   <= 1'b1;
+    dbg_macro <= #1 4'(macro);
+    dbg_addr  <= #1 9'(addr);
+    dbg_req   <= #1 1'b1;
     @(posedge clk);
-    dbg_req  <= 1'b0;
+    dbg_req   <= #1 1'b0;
     dbg_wait = 0;
     while (!dbg_ack && dbg_wait < 1000) begin
       @(posedge clk);
