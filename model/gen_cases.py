@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rmt import top  # noqa: E402
+from rmt.corr import BLOCK, position_scores  # noqa: E402
 from rmt.road import Camera, Road, render  # noqa: E402
 
 # COMMAND CODES (tb/rmt_tb.sv)
@@ -612,6 +613,75 @@ def case_markings():
     return case
 
 
+def runner_up_markings(case, plan):
+    """Markings of the next frame whose runner-up is the third or fourth largest block maximum and is followed
+    by a smaller block maximum outside the best's neighbours, as (rank, S(p*), margin, band, mark).
+
+    The frame is played on a copy of the model, which takes the same projection table and rows.
+    """
+    probe = case.models[0].fork()
+    rows = [(line[offset:offset + beats], user, last, None) for line, offset, beats, user, last, _ in plan]
+    probe.run_frame_rows(rows)
+    frame = probe.open
+    width = frame['cfg']['width']
+    words = (width + 3) // 4
+    found = []
+    for band in range(6):
+        pixels = [b''.join((probe.macros[2 * band + r][w] or 0).to_bytes(4, 'little') for w in range(words))
+                  for r in range(2)]
+        for mark in range(4):
+            col, s0, valid = frame['table'][4 * band + mark]
+            scores = position_scores(pixels[0], pixels[1], width, col, s0, valid)
+            maxima = {}
+            for block in range(len(scores) // BLOCK):
+                inside = [score for score in scores[BLOCK * block:BLOCK * block + BLOCK] if score is not None]
+                if inside:
+                    maxima[block] = max(inside)
+            if not maxima:
+                continue
+            best = max(score for score in scores if score is not None)
+            best_block = scores.index(best) // BLOCK
+            outside = {block: value for block, value in maxima.items() if abs(block - best_block) >= 2}
+            if not outside:
+                continue
+            runner_block = min(outside, key=lambda block: (-outside[block], block))
+            rank = 1 + sum(1 for value in maxima.values() if value > outside[runner_block])
+            smaller_after = any(block > runner_block and value < outside[runner_block]
+                                for block, value in outside.items())
+            if rank >= 3 and smaller_after:
+                found.append((rank, best, best - outside[runner_block], band, mark))
+    return found
+
+
+def case_runner_up():
+    case = Case('runner_up', 14)
+    start(case)
+    case.frame(case.stream(case.image()))
+
+    # MARGIN_MIN set from each frame's own scores: one above the margin of a marking whose runner-up is the
+    # third or fourth block maximum, which must then be rejected, and in every other frame equal to it, which
+    # must be accepted. Smaller block maxima outside the best's neighbours close after the runner-up's block.
+    # Frames 2, 3, 6 and 7 take a third block maximum where they have one, frames 4 and 5 a fourth.
+    for index in range(6):
+        plan = case.stream(case.image())
+        found = [item for item in runner_up_markings(case, plan) if item[1] >= 150]
+        assert found, 'no marking with its runner-up third or fourth in frame %d' % (index + 2)
+        rank = 4 if index in (2, 3) else 3
+        rank, best, margin, band, mark = max([item for item in found if item[0] == rank] or found,
+                                             key=lambda item: (item[0] == rank, item[1]))
+        bar = margin + 1 if index % 2 == 0 else margin
+        case.write(0x078, bar)
+        case.write(top.CTRL, 0x3)
+        case.frame(plan)
+        case.notes.append('frame %d: MARGIN_MIN %d, band %d marking %d with S(p*) %d and its runner-up the %s '
+                          'block maximum, %s' % (index + 2, bar, band, mark, best, ('third', 'fourth')[rank - 3],
+                                                 'rejected' if bar > margin else 'accepted'))
+    case.write(0x078, 60)
+    case.write(top.CTRL, 0x3)
+    case.frame(case.stream(case.image()))
+    return case
+
+
 def config_torn(case):
     """Half of a new set of band rows written across a start of frame without an update."""
     case.camera.v0 = 8.0
@@ -855,7 +925,7 @@ def main():
     parser.add_argument('-v', '--verbose', action='store_true')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for name, build in sorted(CASES.items()):
+    for name, build in sorted({**CASES, **EXTRA_CASES}.items()):
         if args.only and name not in args.only:
             continue
         case = build()
@@ -865,6 +935,11 @@ def main():
             for line in describe(case):
                 print('    ' + line)
 
+
+# played by sign-off's extra bench only
+EXTRA_CASES = {
+    'runner_up': case_runner_up,
+}
 
 CASES = {
     'workload': case_workload,
