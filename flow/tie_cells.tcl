@@ -55,7 +55,8 @@ proc region {iterm x y} {
 }
 
 # Global placement leaves some cells on the hard blockages of the halos and gaps, and legalization
-# then moves them by up to 250 um, so their tied pins keep a cell of their own.
+# then moves them by up to 250 um. Their tied pins keep a cell of their own, which is put on the same
+# spot so that legalization takes both to the same place.
 set hard_boxes {}
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] == 0 || [$blockage getMaxDensity] >= 100} {
@@ -92,7 +93,11 @@ foreach tie $ties {
   }
   incr before
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [on_hard_blockage [$iterm getInst]]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[on_hard_blockage [$iterm getInst]]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
       continue
     }
     lassign [centre [$iterm getBBox]] x y
