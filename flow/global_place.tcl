@@ -113,12 +113,15 @@ puts "placed [llength $merge_flops] merge flops at the channel mouths"
 
 # PLACEMENT
 # A first pass places the cells for the ports, the ports move to their cells, and a second pass
-# places again from there.
+# places again from there. Synthesis's buffers are removed first. The timing-driven placer times its
+# nets with buffers of its own but keeps none of them, because the place stage buffers the placed
+# netlist with fewer.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set placement_options [list -density $place_density]
+remove_buffers
+set placement_options [list -density $place_density -keep_resize_below_overflow 0]
 if {$timing_driven} {
   lappend placement_options -timing_driven
 }

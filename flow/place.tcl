@@ -25,6 +25,34 @@ detailed_placement
 buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
+
+# SRAM INPUTS
+# Repair leaves some address pins at the end of long wires from weak gates, near the SRAM's own slew
+# limit of 0.595 ns, which routing then exceeds. Each SRAM input above the margin gets a buffer in
+# front of its pin, just outside the pin halo.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "direction == input"] {
+  if {[get_property $pin is_clock] || [get_property $pin slew_max] <= $macro_input_slew} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set macro [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  if {[$macro getOrient] in {R0 MY}} {
+    set y [expr {[[$macro getBBox] yMin] / double($dbu) - $halo_pin_edge - 2.0}]
+  } else {
+    set y [expr {[[$macro getBBox] yMax] / double($dbu) + $halo_pin_edge + 2.0}]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list $x $y] -buffer_name sram_input
+}
+
+# SETUP
+# Setup is repaired to a margin by sizing alone, in place of the placer's own buffering. Buffering here
+# would put inverter pairs on the stitched scan paths, which the ECO's scan netlist cannot follow.
+repair_timing -setup -setup_margin $place_setup_margin -sequence size
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/placement_faults.rpt
 global_connect

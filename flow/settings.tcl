@@ -74,6 +74,8 @@ set tie_legalization 10.0              ;# um of the reach left for legalization
 # PLACEMENT
 set place_density 0.62
 set timing_driven 1
+set place_setup_margin 0.3             ;# ns, setup repair of the placed netlist
+set macro_input_slew 0.36              ;# ns at placement, 60% of the SRAM inputs' limit
 
 # ROUTING
 # Metal1 carries the rails and pin access only.
