@@ -56,8 +56,8 @@ Read data leaves a macro 6.4 to 6.7 ns after its clock at the slow corner, so ev
 driven by an ``A_DOUT`` pin is placed before global placement in the first two rows outside that macro's pin
 halo, in the order of the pins. Two rows are needed because 32 scan flops (16.8 um each) are wider than the
 macro. The flop's centre then lies 43 to 54 um from its pin (47 um on average), about the 50 um that the
-read path was budgeted with. Each tied test pin gets a tie cell of its own beside it, so that no tie net runs
-along the channel.
+read path was budgeted with. The macros' tied test pins share tie cells that stand in front of their own
+pins (see Tie cells).
 
 Each channel's merge register (64 flops) is placed before global placement at the channel's east mouth, in
 eight rows centred on the channel and in bit order, and held there through global placement. Left to the
@@ -202,6 +202,105 @@ so that it keeps the tree's depth and no leaf is split. The netlist update refus
 net, so the ECO stage must lift the mark from the tree's nets (``*_tree_*_net``) while it runs, and set it
 again once the new registers sit on their leaves.
 
+Tie cells
+~~~~~~~~~
+
+The block has 6,620 tied inputs. The reset pins of the 5,285 registers without a reset and three register
+data pins are tied high. Every macro has 111 tied pins: the write mask (``A_BM``) and ``A_DLY`` high, and 78
+BIST inputs low. Release 1.0 gave each of them a tie cell of its own. The layout now shares them:
+
+- A tie cell drives at most eight pins, the kit's fanout limit.
+- Every pin lies within 100 um of the centre of its tie cell, counted as the distance in x plus that in y.
+- A tie net stays in one region: the pins of one macro, the cells of one pin channel, or the logic east of
+  the bank. No tie net runs along a channel or from one macro to the next.
+
+Global placement still sees a tie cell for every pin, because a shared tie net would pull eight registers
+together. Once the cells have their places, ``flow/tie_cells.tcl`` groups the pins of each region and
+polarity, and each group keeps one of its cells:
+
+- The pins are cut into two parts across the longer side of their box, the first part holding whole groups
+  of eight, until every group holds eight pins or fewer and fits within the reach.
+- A cell for logic pins goes to the centre of its group's box in the axes x + y and x - y, which is the
+  point whose farthest pin is nearest. A macro's cell stands in the first row outside the pin halo, in
+  front of the middle of its group, so it sits in that macro's pin channel.
+- A cell that global placement left on a hard blockage (a halo or a gap) is moved by up to 250 um in
+  legalization. Its tied pins keep their own tie cell, which is put on the same spot so that both move
+  together.
+- Repair gives every pin of a net into a block its own tie cell again, so the macros' tie nets are marked
+  dont-touch.
+
+Groups are formed within 90 um, which leaves 10 um for legalization. In run ``r14-tie-cells`` the
+farthest tied pin after legalization was 92.4 um from its cell, a macro's mask pin.
+
+The reach follows from the macros. The mask pins are one a bit, 11.24 um apart, so eight of them span 78.7
+um. Their cell must stand outside the 40-um pin halo, and its centre is then 41.9 um from the pin edge, so
+the farthest of the eight is 39.4 + 41.9 = 81.3 um away. With the 10 um for legalization this gives about
+90 um, which we round up to 100 um. Two limits bound it from above:
+
+- Capacitance. The tie outputs have no limit of their own in Liberty, so the default of 0.3 pF holds. Eight
+  pins take at most 39 fF (``RESET_B`` is 4.8 fF, the macro pins 2.6 to 3.9 fF). Eight wires of 100 um, one
+  to each pin, with a router detour of 25%, make 1,000 um, which at 0.173 fF/um (the platform's signal wire
+  estimate) and the slow corner's factor of 1.12 is 194 fF. The net then has 233 fF, and the limit would
+  allow about 135 um. The longest routed tie net of ``r14-tie-cells`` was 266 um, with eight pins.
+- Region. A macro's tie cells stand 132 um from the pins of the macro that faces it across the 174-um
+  channel, beyond the reach. The nearest tied pins of two macros in one row are only 28 um apart across the
+  column gap, which is why the regions are kept by macro.
+
+A shared tie net into a macro runs up to about 80 um through the pin halo beside the macro's address and
+data wires. No check covers crosstalk onto it.
+
+=============================== =================== ===================
+tie cells (routed)              release 1.0         shared
+=============================== =================== ===================
+tie-high, registers             5,288               671
+tie-high, macro pins            396                 60
+tie-low, macro pins             936                 120
+all, with area                  6,620 (48,045 um2)  851 (6,176 um2)
+=============================== =================== ===================
+
+The counts are those of run ``r14-tie-cells``. The scan outputs are tied in the RTL as well; their tie cells
+drive ports and are left as they are until the chains are stitched.
+
+Placement buffers
+~~~~~~~~~~~~~~~~~
+
+In release 1.0 the timing-driven global placer put buffers into the netlist on its trial repairs and kept
+them, 5,101 in all, and the place stage's design-rule repair added 522 more. By the nets that they drive:
+
+=========================== ===== ======= ============ ============
+nets driven                 nets  loads   release 1.0  this flow
+=========================== ===== ======= ============ ============
+scan enable                 1     8,033   1,395        1,351
+resets                      2     2,593   564          519
+SRAM inputs                 158   735     573          433
+logic, over 32 loads        89    6,046   1,099        919
+logic, 9 to 32 loads        520   8,673   1,467        1,119
+logic, 8 loads or fewer     468   2,401   504          396
+ports                       2     19      21           0
+all                                       5,623        4,737
+=========================== ===== ======= ============ ============
+
+The nets and loads are those of release 1.0, and both columns count the buffers of its netlist after the
+place stage, before the reset trees. The kit's fanout limit of 8 sets most of these buffers, and the
+rest serve slew on long wires, above all the write data and addresses that leave the logic for the bank.
+None of them lay on the worst register-to-register paths, which run through the filter's multiplier with
+one buffer or none. Only the core reset's recovery path went through 33 of them (see Reset distribution).
+
+So the flow no longer keeps the placer's buffers. Global placement stays timing-driven, but synthesis's
+buffers are removed before it and the placer keeps none of its own trial buffers. The place stage then
+buffers the placed netlist:
+
+- Design rules are repaired as before, with ``-case_ports`` for the scan enable.
+- Every SRAM input whose estimated slew is above 0.36 ns, 60% of the SRAM's limit of 0.595 ns, gets a
+  ``sg13g2_buf_2`` in front of its pin, just outside the pin halo. Repair leaves some address pins at the end
+  of 400-um wires from single gates. Without these buffers one address pin reached 0.600 ns at sign-off.
+  In run ``r15-placement-buffers`` the rule took 25 address pins.
+- Cells are sized for a setup margin of 0.3 ns. Sizing alone is used, because setup buffering on the
+  stitched netlist puts inverter pairs on scan paths, which the ECO's scan netlist cannot follow.
+
+Run ``r15-placement-buffers`` gives the figures. The placement stage ends with 4,737 buffers in place of
+5,623, and the worst setup slack after the clock tree rose from +0.74 to +1.00 ns.
+
 Routing
 ~~~~~~~
 
@@ -220,10 +319,10 @@ checkpoint     script                     work
 ============== ========================== ================================================================
 1_floorplan    ``flow/floorplan.tcl``     outline, rows and tracks, macro bank, keep-outs, pins, scan flops
 2_pdn          ``flow/pdn.tcl``           power grid
-3_global_place ``flow/global_place.tcl``  tie cells, capture flops, timing-driven global placement
+3_global_place ``flow/global_place.tcl``  capture flops, timing-driven global placement, shared tie cells
 4_scan_stitch  ``flow/scan_stitch.tcl``   chains
-5_place        ``flow/place.tcl``         reset trees, legalization, design-rule repair, timing,
-                                          utilization, congestion
+5_place        ``flow/place.tcl``         reset trees, legalization, design-rule repair, SRAM input buffers,
+                                          setup sizing, timing, utilization, congestion
 ============== ========================== ================================================================
 
 A stage stops on a constraint that names an object the netlist lacks, on an endpoint that either mode leaves
