@@ -4,12 +4,9 @@ set sources [lrange $argv 1 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro RM_IHPSG13_1P_512x32_c2_bm_bist
 
-# Threads from the make variable THREADS, so that runs side by side keep to their share.
-if {[info exists ::env(THREADS)]} {
-  set_thread_count $::env(THREADS)
-} else {
-  set_thread_count 8
-}
+# The netlist, names included, changes with the thread count, and the ECO revision's synthesis must
+# repeat the base revision's names, so the count is fixed.
+set_thread_count 8
 
 # LIBRARIES
 # The slow corner sets the time unit, so the SRAM's view comes last.
