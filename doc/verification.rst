@@ -173,7 +173,18 @@ update         register map, strobes and errors; writes to read-only registers; 
                captures; with tracking off, 20 debug reads of each macro while its row is
                written; restart; half the band rows written across a start of frame, where
                the old set stays, checked in the line buffers through the debug window
+runner_up      ``MARGIN_MIN`` set from each frame's own scores, one above the margin of a
+               marking whose runner-up is the third or fourth largest block maximum
+               (frames 2, 4 and 6, rejected) and equal to it (frames 3, 5 and 7, accepted);
+               a smaller block maximum away from the best closes after the runner-up's block
 ============== ================================================================================ ======
+
+Sign-off's bench takes twelve runs at most, so ``runner_up`` is played by the same bench as an extra bench
+(``[[extra_bench]]`` in the sign-off configuration of each revision). It counts for coverage and mutants,
+not at a release. The generator finds the markings of each frame on a copy of the model before it writes
+``MARGIN_MIN``, and the bars and markings it chose are listed at the head of the case file. The test aims at
+the four block leaders of peak select: a leader that is lost, or replaced by a later and smaller block
+maximum, shrinks the runner-up and accepts a marking that must be rejected.
 
 Results
 -------
@@ -210,6 +221,9 @@ backpressure   pass     3.2 s     1.0 s     8       one record dropped and count
                                                     dropped and 255 counted
 update         pass     3.2 s     0.4 s     10      268 debug reads, ``debug_wait_max`` 8
 ============== ======== ========= ========= ======= ============================================
+
+``runner_up`` passes on the clock-gated RTL with 8 records, each with a ``record_latency`` of 640, in 1.8 s
+in Verilator and 0.6 s in the project's simulator.
 
 The twelve runs take about 20 s of simulation together, against the 40 s allowed. With all twelve runs,
 coverage gives 98.7% of the RTL's lines and 97.5% of its branches (``signoff run --only coverage,mutants`` on
@@ -273,10 +287,9 @@ Mutants
 -------
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and needs every run to
-pass with no mutant on. On commit ``763956a`` it catches 27 of 30 over all modules and 19 of 20 in control
-logic. Before the runs of this round it caught 26 of 30 and 16 of 20.
-
-The new tests caught four former survivors:
+pass with no mutant on. For release 1.0, on commit ``763956a``, it caught 27 of 30 over all modules and 19 of
+20 in control logic. Before the runs of that round it caught 26 of 30 and 16 of 20, and the new tests caught
+four former survivors:
 
 * ``cfg_cdc.sv``, the core-live count compared with 5, not 7: ``core_reset``, by its reset sweeps.
 * ``rec_out.sv``, the drop counter's saturation (control): ``backpressure``, by 256 dropped records.
@@ -288,11 +301,42 @@ The new tests caught four former survivors:
   The earlier cases never saw it, because the first valid marking of each of their frames had no valid
   position in those words.
 
-Four survivors remain, and none of them changes a record within the legal configuration:
+Release 1.1 draw
+~~~~~~~~~~~~~~~~
 
-* ``corr.sv``, bit 4 of a window's end bound stuck at 1 in the compare ``value < 0``. The compare reads the
-  sign bit alone, so the mutant is equivalent. Sign-off proved it so in one run and drew the ``kf_seq.sv``
-  mutant below in its place. In the run above its proof did not finish in time.
+The clock gates of release 1.1 changed the RTL of most modules, and with it the draw. With the twelve runs
+alone the check caught 25 of 30 over all modules (83.3%, against the bar of 85%) and 19 of 20 in control
+logic. The new survivor in peak select is caught by ``runner_up``, played as an extra bench:
+
+=============================== ============ =============
+mutants                         all modules  control logic
+=============================== ============ =============
+counted                         30           20
+caught by the twelve runs       25           19
+caught with ``runner_up``       26           19
+score with ``runner_up``        86.7%        95.0%
+proved equivalent, redrawn      2            0
+set aside by rule, redrawn      2            1
+=============================== ============ =============
+
+These are the figures of ``signoff run signoff/rmt.toml --only lock,design,bench,coverage,mutants -j 4`` on
+commit ``3c84b8b``, which passed lock, design, bench, coverage and mutants. A release counts the design's
+own runs alone, so there the check reads 25 of 30 (83.3%) and fails by one mutant (open items below).
+Proved equivalent are the end bound's bit 4 in ``value < 0`` in ``corr.sv``, a survivor of release 1.0,
+and ``captured`` inverted in ``rec_out.sv``. Set aside are a packing enable of ``pix_ingest.sv``, the
+``core_live`` synchronizer's reset and a read enable of ``lb_ctrl.sv`` (control).
+
+``runner_up`` catches ``peak.sv``, the compare of the inserted block maximum with leader 2 (the third largest)
+stuck at 1. Leader 2 then takes every later block maximum below leader 1, and the runner-up it held is lost or
+moved behind a smaller one. The runner-up therefore shrinks where it is the third or fourth block maximum and a
+smaller block maximum away from the best closes after it. The twelve runs had such markings, but their
+``MARGIN_MIN`` of 60 lay far below every margin of this kind (about 420 to 560 on the usual raster, where the
+runner-up is asphalt), so no decision changed. In ``runner_up`` the mutant accepted two markings of frame 2
+that the model rejects, and record 1 differed from the model.
+
+Five survivors remain, and we hold that none of them changes a record within the legal configuration. Each
+is argued below, without a proof:
+
 * ``proj.sv``, the valid bit of table entry 3 not reset. The correlator reads the table only while
   ``proj_ready`` is high. A core reset clears ``proj_ready``, and it is set only after the band loop has
   written every entry of the frame, valid bits included.
@@ -302,24 +346,42 @@ Four survivors remain, and none of them changes a record within the legal config
   until then.
 * ``peak.sv``, bit 2 of the open-marking count inverted. The count then reads four too high in every other
   cycle, which holds ``pk_ready`` low in those cycles, so a marking starts at most one cycle late. In an RTL
-  copy with this change band 5 took 224 cycles instead of 223 in every frame, and every record was the same.
-  The count wraps to zero when a fourth marking opens in such a cycle, which lets one more marking start, but
-  only invalid markings are ever open four at a time, and they never enter the queue. The full queue of
-  ``markings`` does not change this.
-
-When the end-bound mutant is proved, the draw takes ``kf_seq.sv``, the compare ``dest[i] == address`` stuck
-at 1 in the hazard check, which also survives. The sequencer then waits on any operation in that multiplier
-stage. Results follow from the program lists alone, so only the time changes. In RTL copies with the compare
-stuck for one stage and one operand, a scalar update took 104 to 110 cycles against 76 and the bound of 96, and
-the frame setup 433 to 515 cycles against 318 and 600. At the ports this could show only as an overrun. The
-first update after band 5 starts about 78 cycles after its last pixel and the capture deadline is 636 cycles,
-so five updates end in time at 96 cycles each and at 110, and six may miss it at 96. No case inside the
-specification's budgets therefore tells the two apart. The filter's unit bench holds each update to 96 cycles
-and would fail on this change, which was not run.
+  copy of release 1.0 with this change band 5 took 224 cycles instead of 223 in every frame, and every record
+  was the same. The count and ``pk_ready`` are unchanged by the clock gates. The count wraps to zero when a
+  fourth marking opens in such a cycle, which lets one more marking start, but only invalid markings are
+  ever open four at a time, and they never enter the queue. The full queue of ``markings`` does not change
+  this.
+* ``kf_seq.sv``, the compare ``dest[i] == address`` stuck at 1 in the hazard check. The sequencer then waits
+  on any operation in that multiplier stage. Results follow from the program lists alone, so only the time
+  changes. In RTL copies of release 1.0 with the compare stuck for one stage and one operand, a scalar update
+  took 104 to 110 cycles against 76 and the bound of 96, and the frame setup 433 to 515 cycles against 318
+  and 600. At the ports this could show only as an overrun. The first update after band 5 starts about 78
+  cycles after its last pixel and the capture deadline is 636 cycles, so five updates end in time at 96
+  cycles each and at 110, and six may miss it at 96. No case inside the specification's budgets therefore
+  tells the two apart. The filter's unit bench holds each update to 96 cycles and would fail on this change,
+  which was not run.
+* ``kf_seq.sv``, ``tag_valid[4]`` stuck at 0 in ``drained``, a survivor new with the clock gates, which split
+  the stage valid bits from the gated tag words. The mutant ends a program while an operation is in stage 4 of
+  the multiplier. ``drained`` is read only while an end instruction waits, and nothing issues after it is
+  fetched, so the mutant can change ``program_done`` only when stage 4 is busy and stages 1 to 3 and 5 are
+  empty, that is when the last operation issued at least two cycles after the one before it and the end
+  instruction was fetched no more than four cycles after it. Neither program ends that way. In the frame program
+  the last operation (the slope of band 5, marking 3) is followed by three operations that the loop guard skips,
+  one cycle each, and by the loop instruction, so the end instruction arrives with that operation in stage 5 and
+  stage 4 empty from then on. The scalar update ends with four state updates that read only the gains and the
+  innovation, written ten or more instructions earlier, so they never wait and issue on consecutive cycles. The
+  end instruction follows at once, and stage 4 is busy only with the previous update in stage 5. Both orders are
+  fixed by the program ROM: a core reset clears every stage, and every program runs to its end instruction.
+  Sign-off's proof found no difference within its bound and left the mutant undecided. A probe in a throwaway
+  copy of the RTL counted, over the twelve runs and ``runner_up``, 7,082 cycles with an end instruction waiting
+  in 1,411 programs, 4,260 of them with stage 4 busy, and none with stage 4 busy and the other stages empty.
 
 Open items
 ----------
 
+* The mutant check passes only with the extra bench. A release counts the twelve runs of the design's own
+  bench, where the release 1.1 draw reads 25 of 30 (83.3%) against the bar of 85%, and design.json has no
+  free run for ``runner_up``.
 * Gate-level runs of the bench are made by sign-off (``gatesim``) only.
 * Collisions between correlator reads and capture writes are not modelled, because they happen only outside
   the legal configuration. No case produces one.
@@ -649,9 +711,11 @@ mutants``, 444 s at two threads): 28 of 30 over all modules are caught (93%, at 
 proved equivalent, and 19 of 20 in control logic (95%, at least 70%), with 1 set aside. The figures, the draw and
 the survivors are the same as before the cases where requests meet were added. The draw put one mutant into the
 capture compare (``row_hit[1]`` stuck at 1 in ``lb_ctrl``), which was caught. The three survivors are those of the
-base revision (``proj.sv`` entry valid bit, ``peak.sv`` open-marking count, ``corr.sv`` window valid flag), none in
-a changed file, and section Mutants above argues each of them. The draw reaches the offset's logic and the
-transfer's hold so rarely that the faults above were put in by hand.
+base revision (``proj.sv`` entry valid bit, ``peak.sv`` open-marking count, ``corr.sv`` window valid flag), none
+in a changed file, and section Mutants above argues each of them. The draw reaches the offset's logic and the
+transfer's hold so rarely that the faults above were put in by hand. These figures are of release 1.0's RTL. The
+ECO configuration now plays ``runner_up`` as an extra bench too, from the case that the patched generator writes
+with the others (byte for byte the base file), and its mutant check has not been run on the clock-gated base.
 
 Open items
 ~~~~~~~~~~
