@@ -290,7 +290,7 @@ So the flow no longer keeps the placer's buffers. Global placement stays timing-
 buffers are removed before it and the placer keeps none of its own trial buffers. The place stage then
 buffers the placed netlist:
 
-- Design rules are repaired as before, with ``-case_ports`` for the scan enable.
+- Design rules are repaired as before, the scan enable's tree included.
 - Every SRAM input whose estimated slew is above 0.36 ns, 60% of the SRAM's limit of 0.595 ns, gets a
   ``sg13g2_buf_2`` in front of its pin, just outside the pin halo. Repair leaves some address pins at the end
   of 400-um wires from single gates. Without these buffers one address pin reached 0.600 ns at sign-off.
