@@ -95,6 +95,9 @@ sign-off setup / hold              +0.902 / +0.094 ns       +0.997 / +0.100 ns
 sign-off cell area, wire length    794,740 um2, 2.79 m      790,080 um2, 2.73 m
 ================================== ======================== ========================
 
+On the routed "after" netlist the equivalence checker's run (``make equiv-final``) proved it equal to the
+RTL, and the floorplan check, the scan shift of all eight chains and the four-state reset check passed.
+
 The ECO stage on the "after" base added 193 cells, removed 37 and moved none (179, 29 and 0 on release
 1.0, 186, 24 and 0 on "before"), with setup +0.920 ns after it. The netlist update brought 58 gates of the
 new netlist where it brought 47 on release 1.0, and the stage split 10 nets at the fanout limit. It also
