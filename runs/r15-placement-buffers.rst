@@ -112,8 +112,10 @@ channel 0 mouth, (1397, 778) to (1426, 806) um, and the route stage stopped. Tha
 global routing in every trial of the gated netlist, at 109 to 115% of what detailed routing can use. With a placement
 density of 0.60 in place of 0.62 the layout routed (35,879 cells, 781,834 um2) and sign-off's partial run
 passed with the placed-cell and area goals, at +1.109 ns setup and +0.089 ns hold; after a later change to
-the tie script the same setting missed by one track again. The density stays at 0.62 and the congestion at
-the mouth is open. The same setting on the release 1.0 netlist stopped the clock tree stage: the leaf that
+the tie script the same setting missed by one track again. These builds synthesized on 3 threads. With the
+synthesis of ``ac3ce58`` (8 threads) the flow at 0.62 routed with the same gcell at 110%: 35,901 routed
+cells and 783,781 um2, and sign-off's partial run passed with the placed-cell and area goals, at +1.098 ns
+setup and +0.078 ns hold. The density stays at 0.62, and the congestion at the mouth stays open. The same setting on the release 1.0 netlist stopped the clock tree stage: the leaf that
 the ECO keeps on ``u_apb.u_cdc.u_cg_rows`` was driven by an ``sg13g2_inv_4``, and the stage's twin of a
 leaf buffer takes the pin ``X``.
 
