@@ -40,10 +40,12 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 
 # COMPOSED NETLISTS
 # The write enables' compare is unchanged logic on a moved row, so the netlist that the layout takes keeps
-# the base's compare gates, fed from the kept capture nets of the new synthesis. The first netlist reads the
+# the base's compare gates, fed from the kept capture nets of the new synthesis. The units that the change
+# does not touch keep the base's gates too, because synthesis of the changed RTL builds some of their logic
+# afresh (the filter's multiplier, 300 cells). The first netlist reads the
 # bus row as the base does, the second the capture nets; the layout takes the first, builds the subtractor
 # from the patch list and must then find nothing left to change against the second.
-ECO_ROOTS := u_lb\.(write_en|band_done)\[
+ECO_ROOTS := u_lb\.(write_en|band_done)\[|^\\?u_(kf|corr|peak|ingest|rec)\.
 ECO_REWIRES := --rewire 'u_ingest\.wr_row\[(\d+)\]=u_lb.capture_row[\1]' --rewire 'u_ingest\.wr_valid=u_lb.capture_valid'
 ECO_COMPOSED := $(ECO_LAYOUT_DIR)/eco_composed.v
 ECO_COMPOSED_BASE := $(ECO_LAYOUT_DIR)/eco_composed_base.v

@@ -37,11 +37,16 @@ def parse(path):
     return text, cells, driver
 
 
+def data_pin(cell):
+    return "GATE" if cell.startswith("sg13g2_slgcp") else "D"
+
+
 def cone(cells, driver, roots, stop, nets=()):
-    """Gates in the fan-in of the roots' D pins and of the nets, up to registers, ports and the stop nets."""
+    """Gates in the fan-in of the roots' data or enable pins and of the nets, up to registers, ports and the
+    stop nets."""
     gates = set()
     leaves = set()
-    stack = [cells[root][1]["D"] for root in roots] + list(nets)
+    stack = [cells[root][1][data_pin(cells[root][0])] for root in roots] + list(nets)
     while stack:
         net = stack.pop()
         if net in stop or net not in driver:
@@ -78,7 +83,8 @@ def main():
 
     _, base, base_driver = parse(args.base)
     text, new, new_driver = parse(args.new)
-    roots = sorted(name for name, (cell, _, _) in base.items() if re.search(args.roots, name) and sequential(cell))
+    roots = sorted(name for name, (cell, _, _) in base.items()
+                   if re.search(args.roots, name) and sequential(cell) and not cell.startswith("sg13g2_tie"))
     if not roots or any(root not in new for root in roots):
         sys.exit(f"roots {args.roots}: {len(roots)} in the base, some missing in the new netlist")
 
@@ -90,10 +96,12 @@ def main():
     base_gates, base_leaves = cone(base, base_driver, roots, set())
 
     # Base leaf nets: register outputs by register name, rewired ones to their new nets, ports as they are.
-    new_q = {}
+    new_out = {}
     for name, (cell, pins, _) in new.items():
-        if sequential(cell) and "Q" in pins:
-            new_q[name] = pins["Q"]
+        if sequential(cell):
+            for pin, net in pins.items():
+                if is_output(pin):
+                    new_out[(name, pin)] = net
     new_nets = {net.strip() for _, pins, _ in new.values() for net in pins.values()}
     leaf_map = {}
     stop = set()
@@ -102,7 +110,7 @@ def main():
         if net not in base_driver:
             leaf_map[net] = net
             continue
-        register, _ = base_driver[net]
+        register, register_pin = base_driver[net]
         target = None
         for pattern, replacement in rewires:
             match = pattern.match(register.lstrip("\\"))
@@ -110,10 +118,14 @@ def main():
                 target = escaped(match.expand(replacement))
                 stop.add(target)
                 moved[register.strip()] = target.strip()
+        if target is None and base[register][0].startswith("sg13g2_tie"):
+            # A constant of the kept cone comes with its own tie cell, so that it stays where the layout has it.
+            base_gates.add(register)
+            continue
         if target is None:
-            if register not in new_q:
+            if (register, register_pin) not in new_out:
                 sys.exit(f"base register {register} has no twin in the new netlist")
-            target = new_q[register]
+            target = new_out[(register, register_pin)]
         if target not in new_nets:
             sys.exit(f"net {target} is not in the new netlist")
         leaf_map[net] = target
@@ -123,6 +135,24 @@ def main():
         sys.exit("the new netlist's cone of the roots does not end on the rewired nets: are they kept?")
     used_stops = stop
 
+    # Flat synthesis shares gates between cones: a gate of the new cone that also feeds logic outside it
+    # stays, with its own fan-in.
+    root_pins = {(root, data_pin(new[root][0])) for root in roots}
+    loads = collections.defaultdict(list)
+    for name, (cell, pins, _) in new.items():
+        for pin, net in pins.items():
+            if not is_output(pin):
+                loads[net].append((name, pin))
+    shared = set()
+    for name in new_gates:
+        for pin, net in new[name][1].items():
+            if is_output(pin) and any(load not in new_gates and (load, load_pin) not in root_pins
+                                      for load, load_pin in loads[net]):
+                shared.add(name)
+    kept, _ = cone(new, new_driver, [], stop, nets=[net for name in shared
+                                                  for pin, net in new[name][1].items() if is_output(pin)])
+    new_gates -= kept
+
     def mapped(net):
         if net in leaf_map:
             return leaf_map[net]
@@ -131,7 +161,7 @@ def main():
         return escaped(args.prefix + net.lstrip("\\").strip())
 
     # The roots' D pins take the kept cone's outputs.
-    root_d = {root: mapped(base[root][1]["D"]) for root in roots}
+    root_d = {root: mapped(base[root][1][data_pin(base[root][0])]) for root in roots}
 
     edits = []
     for name in new_gates:
@@ -140,7 +170,9 @@ def main():
     for root in roots:
         cell, pins, (start, end) = new[root]
         statement = text[start:end]
-        statement = re.sub(r"\.D\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[[0-9]+\])?)\s*\)", f".D({root_d[root]} )", statement, count=1)
+        pin = data_pin(cell)
+        statement = re.sub(r"\." + pin + r"\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[[0-9]+\])?)\s*\)", lambda match, pin=pin, net=root_d[root]: f".{pin}({net} )",
+                           statement, count=1)
         edits.append((start, end, statement))
     added = []
     for name in sorted(base_gates):
