@@ -11,7 +11,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 set start [dict create]
 foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  set output {}
+  set output_pin [$inst findITerm X]
+  if {$output_pin ne "NULL" && [$output_pin getNet] ne "NULL"} {
+    set output [[$output_pin getNet] getName]
+  }
+  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus] \
+    [$inst getOrient] $output]
 }
 set start_nets [dict create]
 foreach net [$block getNets] {
@@ -203,6 +209,23 @@ foreach bterm [$block getBTerms] {
       set port_buffer $inst
     }
   }
+  # The update drops a port buffer whose loads all changed; the base's buffer is put back as it was.
+  if {$port_buffer eq "" && [dict exists $start_nets [$net getName]]} {
+    foreach entry [dict get $start_nets [$net getName]] {
+      lassign $entry name pin
+      if {$pin ne "A" || [$block findInst $name] ne "NULL"} {
+        continue
+      }
+      lassign [dict get $start $name] master x y status orient output
+      set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      $port_buffer setOrient $orient
+      $port_buffer setLocation $x $y
+      $port_buffer setPlacementStatus $status
+      [$port_buffer findITerm A] connect $net
+      [$port_buffer findITerm X] connect [net_called $output]
+      puts "put back $name, the buffer of port [$bterm getName]"
+    }
+  }
   if {$port_buffer eq ""} {
     continue
   }
@@ -321,9 +344,12 @@ foreach inst $added {
 close $report
 
 # PLACEMENT
-# Every cell of the base stays where it is: only the new cells are legalized.
+# Every cell of the base stays where it is: only the new cells are legalized. A base cell that the
+# netlist update gave another master has left its site, so it is legalized like a new one.
 foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [$inst getPlacementStatus] ne "FIRM"
+      && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
