@@ -7,21 +7,29 @@ uncertainty and 5% derates. Before the clock tree, clocks are ideal and hold is 
 the count of global-route gcell edges over capacity. Area is the standard-cell area of the netlist at that
 stage.
 
-=================== ========= =========== ========= ========= ================ ========== ======= ==========
-run                 commit    stage       WNS (ns)  TNS (ns)  hold (ns)        overflow   DRC     area (um2)
-=================== ========= =========== ========= ========= ================ ========== ======= ==========
-``r01-synth-width`` 3943601   synthesis   n/a       n/a       n/a              n/a        n/a     615,470
-``r03-place-p10``   0a442fd   placement   +0.871    0         -0.417 (ideal)   4          n/a     802,299
-``r04-check``       faa5a08   placement   +0.971    0         -0.409 (ideal)   7          n/a     803,291
-``r05-route``       4950397   routed      +0.901    0         +0.138           0          0       839,046
-``r06-signoff``     f4e191b   sign-off    +0.876    0         +0.112           0          0       839,046
-``r07-signoff``     df7d055   sign-off    +1.105    0         +0.121           0          0       839,485
-``r08-congestion``  ce4400b   partial     +0.598    0         +0.101           0          0       n/a
-``r09-cell-growth`` ce4400b   routed      +0.727    0         +0.103           0          0       n/a
-``r10-debug-wait``  763956a   routed      +0.855    0         +0.098           0          0       n/a
-``r11-eco``         6f23873   sign-off    n/a       n/a       n/a              0          0       n/a
-``r12-signoff`` ECO db96217   sign-off    +0.740    0         +0.080           0          0       837,558
-=================== ========= =========== ========= ========= ================ ========== ======= ==========
+=========================== ========= =========== ========= ========= ================ ========== ======= ==========
+run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns)        overflow   DRC     area (um2)
+=========================== ========= =========== ========= ========= ================ ========== ======= ==========
+``r01-synth-width``         3943601   synthesis   n/a       n/a       n/a              n/a        n/a     615,470
+``r03-place-p10``           0a442fd   placement   +0.871    0         -0.417 (ideal)   4          n/a     802,299
+``r04-check``               faa5a08   placement   +0.971    0         -0.409 (ideal)   7          n/a     803,291
+``r05-route``               4950397   routed      +0.901    0         +0.138           0          0       839,046
+``r06-signoff``             f4e191b   sign-off    +0.876    0         +0.112           0          0       839,046
+``r07-signoff``             df7d055   sign-off    +1.105    0         +0.121           0          0       839,485
+``r08-congestion``          ce4400b   partial     +0.598    0         +0.101           0          0       n/a
+``r09-cell-growth``         ce4400b   routed      +0.727    0         +0.103           0          0       n/a
+``r10-debug-wait``          763956a   routed      +0.855    0         +0.098           0          0       n/a
+``r11-eco``                 6f23873   sign-off    n/a       n/a       n/a              0          0       n/a
+``r12-signoff``             db96217   sign-off    +0.802    0         +0.080           0          0       835,542
+``r12-signoff`` ECO         db96217   sign-off    +0.740    0         +0.080           0          0       837,558
+``r13-reset-tree``          aebeff7   partial     +0.910    0         +0.080           0          0       836,037
+``r14-tie-cells``           4a48e54   partial     +0.902    0         +0.094           0          0       794,743
+``r15-placement-buffers``   f7504d0   partial     +0.997    0         +0.100           0          0       790,077
+``r16-drop``                67ecdad   partial     n/a       n/a       n/a              n/a        n/a     n/a
+``r17-power-groups``        29f14c2   partial     n/a       n/a       n/a              n/a        n/a     n/a
+``r18-integration``         96b2999   partial     +1.098    0         +0.078           0          0       783,781
+``r19-eco-rebase``          4cbab25   partial     +0.379    0         +0.078           0          0       785,635
+=========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
 hold buffers (fill cells aside). ``r04-check`` is the landing check (``make check``) run on a fresh clone.
@@ -30,7 +38,13 @@ hold buffers (fill cells aside). ``r04-check`` is the landing check (``make chec
 a partial sign-off of slack, routing and electrical checks. ``r11-eco`` is the first sign-off of the ECO
 revision, which failed electrical only; its record gives the ECO's before-and-after table.
 
-``r12-signoff``     db96217   sign-off    +0.802    0         +0.080           0          0       835,542
-``signoff.csv`` holds its figures for both, as the sign-off command wrote them with ``--record``.
+``r13-reset-tree``, ``r14-tie-cells`` and ``r15-placement-buffers`` each changed one stage of the layout on the
+release 1.0 RTL and were judged by partial sign-offs of slack, electrical and routing checks on the routed
+layout. ``r16-drop`` and ``r17-power-groups`` are partial runs of power and drop on the release 1.0 layout.
+``r18-integration`` and ``r19-eco-rebase`` are partial sign-offs of the clock-gated base and of the ECO revision
+built on it.
+
+``signoff.csv`` holds the figures of both revisions in the last full run, as the sign-off command wrote them
+with ``--record``.
 ``layout.png`` is the routed base revision of that run, drawn by ``make gds`` at 480 pixels wide.
 ``r08-congestion-before.png`` and ``r08-congestion-after.png`` are the congestion maps of ``r08-congestion``.
