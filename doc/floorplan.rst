@@ -526,19 +526,30 @@ The changed RTL moves the capture rows, so the write enables' compare reads the 
 synthesis of the whole changed RTL builds that compare anew, and taking its cones into the database copied
 some 180 gates of the compare, whose logic did not change. The patch keeps the capture row and its valid bit as
 nets of their own (``keep``), and the composed netlist takes the compare's 271 gates from the base netlist,
-fed from those nets. The rest is the new synthesis. The layout then changes in this order:
+fed from those nets. The units that the change does not touch (``u_kf``, ``u_corr``, ``u_peak``, ``u_ingest``
+and ``u_rec``) take their gates from the base netlist too, for every register and every clock gate's enable,
+with the base's own tie cells for their constants. On the clock-gated base of release 1.1, synthesis of the
+changed RTL built some 300 gates of the filter's multiplier afresh, and the ECO then added 476 cells. A gate of
+a replaced cone that also feeds logic outside it stays in the netlist. The rest is the new synthesis. The layout
+then changes in this order:
 
 - The routed database takes on the composed netlist in which the compare still reads the bus row. The netlist
   update keeps every cell that still serves and removes the rest; the new cells get a place near their pins.
+  The reset trees' dont-touch mark is lifted for the update and put back afterwards.
 - The subtractor (the gates behind the capture nets, from the same netlist) is built beside the compare and
   takes over every load of the bus row and its valid bit, scan inputs excepted.
 - The composed netlist with the capture nets is taken in whole, which must change nothing; the stage reports
   the count.
 - The new registers move onto the leaves of their kept clock gates (``u_apb.u_cg_img_size`` and
   ``u_apb.u_cdc.u_cg_rows``) with the most room, so no clock buffer is added.
+- New registers with a reset move to the nearest leaf of their reset tree that has room under the fanout
+  limit, so every reset pin keeps the tree's depth.
+- An input port whose buffer the update dropped, because all of the buffer's loads changed, gets the base's
+  buffer back in its place, and the new loads move behind it.
 - The constraints are read again, because their exceptions name cells by pattern and must include the new
   rows shadow bits.
-- Every base cell is locked while the new cells are legalized, so only new cells are placed.
+- Every base cell is locked while the new cells are legalized, so only new cells are placed. A base cell that
+  the update gave another master is legalized with them, and counts as moved.
 - Fill is removed before and placed again after. Nets whose pins changed lose their wires, and the incremental
   global and detailed routes route them again.
 
