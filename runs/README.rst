@@ -29,6 +29,8 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r17-power-groups``        29f14c2   partial     n/a       n/a       n/a              n/a        n/a     n/a
 ``r18-integration``         96b2999   partial     +1.098    0         +0.078           0          0       783,781
 ``r19-eco-rebase``          4cbab25   partial     +0.379    0         +0.078           0          0       785,635
+``r20-signoff``             e789d97   sign-off    +1.098    0         +0.078           0          0       783,781
+``r20-signoff`` ECO         e789d97   sign-off    +0.379    0         +0.078           0          0       785,635
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -42,9 +44,10 @@ revision, which failed electrical only; its record gives the ECO's before-and-af
 release 1.0 RTL and were judged by partial sign-offs of slack, electrical and routing checks on the routed
 layout. ``r16-drop`` and ``r17-power-groups`` are partial runs of power and drop on the release 1.0 layout.
 ``r18-integration`` and ``r19-eco-rebase`` are partial sign-offs of the clock-gated base and of the ECO revision
-built on it.
+built on it. ``r20-signoff`` is the sign-off of release 1.1, whose ``--release`` runs are in its record.
 
 ``signoff.csv`` holds the figures of both revisions in the last full run, as the sign-off command wrote them
 with ``--record``.
-``layout.png`` is the routed base revision of that run, drawn by ``make gds`` at 480 pixels wide.
+``layout.png`` is the routed base revision of ``r20-signoff``, drawn by the layout picture script at 480 pixels
+wide.
 ``r08-congestion-before.png`` and ``r08-congestion-after.png`` are the congestion maps of ``r08-congestion``.

@@ -101,3 +101,48 @@ reset syncs   4         0.01       0.01       0         0          0
 here: glitch power, which sign-off's activity leaves out, and which of the ungated registers take an enable
 through a feedback multiplexer, which the script does not look for. The APB clock's gated registers and the
 buffers behind its gates show almost no power, so these gates stay closed nearly all of the workload.
+
+After: release 1.1
+------------------
+
+The same report on the release 1.1 base, from the power tables of ``r20-signoff`` (``make power-groups`` in the
+build of that run, commit ``e789d97``):
+
+::
+
+    group                                                cells     busy mW  uW/cell      run mW  uW/cell
+    registers ungated, core clock                          230       1.200     5.22       1.180     5.13
+    registers behind a gate, core clock                   7018       5.621     0.80       1.393     0.20
+    registers ungated, APB clock                            29       0.063     2.17       0.061     2.09
+    registers behind a gate, APB clock                     605       0.003     0.00       0.001     0.00
+    clock gates, core clock                                187       0.384     2.05       0.355     1.90
+    clock tree                                            1895       4.489     2.37       3.353     1.77
+    logic                                                20461       1.343     0.07       0.305     0.01
+    buffers and delay cells                               4803       0.678     0.14       0.307     0.06
+    SRAMs                                                   12       0.467    38.91       0.315    26.22
+    total                                                95649      13.864                6.915
+    clock gating, core clock (clk): 7018 of 7248 registers behind 187 gates (96.8%)
+    clock gating, APB clock (pclk): 605 of 634 registers behind 29 gates (95.4%)
+
+=================================== ================= ================= ================= =================
+group                               busy, 1.0 (mW)    busy, 1.1 (mW)    run, 1.0 (mW)     run, 1.1 (mW)
+=================================== ================= ================= ================= =================
+core registers, ungated             10.42             1.20              10.12             1.18
+core registers, behind a gate       3.92              5.62              0.79              1.39
+APB registers                       0.20              0.07              0.19              0.06
+clock tree, gates included          6.78              4.49              6.08              3.35
+logic                               1.69              1.34              0.57              0.31
+buffers and delay cells             0.58              0.68              0.22              0.31
+SRAMs                               0.69              0.47              0.54              0.32
+total                               24.29             13.86             18.52             6.91
+=================================== ================= ================= ================= =================
+
+Clock-gating coverage of the core clock rose from 71.2% (5,161 of 7,248 registers behind 124 gates) to 96.8%
+(7,018 of 7,248 behind 187 gates), and of the APB clock from 85.6% to 95.4%. The 230 core registers left on the
+free clock are valid bits, control registers, synchronizers and the pixel register, and take 1.2 mW in both
+windows. The free-running part of the tree, ten levels of 152 buffers above the gates, still takes 2.4 mW in
+every window, and the 1,373 buffers behind the gates 1.5 mW in the busy window and 0.4 mW over the whole run. A
+gated register takes 0.80 uW in the busy window, more than the 0.76 uW of release 1.0, because the gates now
+include pipeline stages that run in most cycles of the busy window (peak select's first three stages 32% and
+the multiplier 17%, specification, "Clock gating"). The targets of 21.0 mW busy and 15.0 mW over the whole
+workload are met with 7.1 and 8.1 mW to spare.
