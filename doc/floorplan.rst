@@ -503,6 +503,20 @@ run time                            tree 38 s, route 23 s, finish 10 s, GDS 7 s
 
 The hold repair on extracted wires added 452 buffers to keep the 0.1-ns margin.
 
+Release 1.1 (run ``r20-signoff``, commit ``e789d97``), with the clock-gated RTL, shared tie cells, reset trees
+and the placement stage that keeps none of the placer's buffers, gave these figures on the same stages:
+
+============ =========== =========== ========== ========== =========== ===========
+stage        setup func  setup shift hold func  hold func  hold shift  hold shift
+             slow        slow        slow       fast       slow        fast
+============ =========== =========== ========== ========== =========== ===========
+5_place      1.093       25.39       -0.488     -0.236     0.290       0.089
+6_1_cts      0.574       24.72       0.055      0.051      0.237       0.051
+6_2_route    1.145       25.13       0.212      0.101      0.304       0.088
+============ =========== =========== ========== ========== =========== ===========
+
+The stages from floorplan to GDS took 63 s on 4 threads, the route 11 s of it.
+
 ECO revision
 ------------
 
@@ -564,6 +578,10 @@ The first ECO on the base layout of ``763956a`` added 168 cells (12 registers, t
 the APB changes), removed 29, moved none and rerouted 338 nets. Setup was +0.854 ns and hold +0.099 ns on
 extracted wires, so the repair stage changed nothing. Before the compare was kept, the same ECO added 299 cells
 and missed setup by 1.45 ns on the subtractor and compare; the repair stage would have added 347 more.
+
+On the base of release 1.1 (``r20-signoff``) the ECO added 161 cells, removed 28, moved none and rerouted 316
+nets. Sign-off read +0.379 ns of setup on the new offset into the write enables and +0.078 ns of hold, so the
+repair stage again changed nothing (``r19-eco-rebase``).
 
 Frozen base
 ~~~~~~~~~~~
