@@ -11,57 +11,87 @@ Two revisions are delivered: the base revision and the ECO revision, which adds 
 
 ![Routed base revision](runs/layout.png)
 
-**Status.** Both revisions are signed off. `make signoff` on a clean checkout of commit db96217 gave
-SIGNOFF PASS for the base revision (`rmt-base`) and for the ECO revision (`rmt-eco`), and the project's own checks
-passed on both routed netlists (run `r12-signoff`). Sign-off with `--release` then passed on both with no item
-pending: this is release 1.0, at commit db96217. The RTL was frozen at commit 442d375 with the outline below; two
-changes followed, each with its reason from a report or a failing test (066ad12, 763956a).
+**Status.** Release 1.1 rebuilds both revisions with clock gating on every register group that has an enable
+or a valid bit, shared tie cells, planned reset trees and a placement stage that keeps none of the placer's trial
+buffers. `make signoff` on a clean checkout of commit e789d97 gave SIGNOFF PASS for the base revision
+(`rmt-base`) and the ECO revision (`rmt-eco`), and the project's own checks passed on both routed netlists (run
+`r20-signoff`), with the area and power goals of 1.1 met. Sign-off with `--release` passed on the ECO revision
+(31 checks) but failed on the base revision in the mutant check alone, 25 of 30 caught (83.3%) against the bar
+of 26 (85%). Release 1.1 is therefore signed off but not released; the open items give the cause. Release 1.0
+(commit db96217, run `r12-signoff`) stays reproducible from its commit. The RTL was frozen at commit 442d375;
+two changes followed for 1.0 (066ad12, 763956a) and the clock gating of 1.1 (d69040c to 2f6c398), each with its
+reason from a report or a failing test.
 
 ## Targets and results
 
-Figures are sign-off's, from `make signoff` on a clean checkout of commit db96217 (run `r12-signoff`). Setup is at the slow corner (1.08 V, 125 C), hold the worst of the slow and
-fast corners, with 250 ps setup and 50 ps hold uncertainty and 5% derates.
+Figures are sign-off's, from `make signoff` on a clean checkout: release 1.0 at commit db96217 (run
+`r12-signoff`), release 1.1 at commit e789d97 (run `r20-signoff`). Each cell gives the base revision first and
+the ECO revision second where they differ. Setup is at the slow corner (1.08 V, 125 C), hold the worst of the
+slow and fast corners, with 250 ps setup and 50 ps hold uncertainty and 5% derates.
 
-| target | required | base revision | ECO revision |
+| target | required | release 1.0 (db96217) | release 1.1 (e789d97) |
 | --- | --- | --- | --- |
-| core clock 118.8 MHz, setup | slack >= 0 | +0.802 ns | +0.740 ns |
-| hold, slow and fast corners | slack >= 0 | +0.298 ns slow, +0.080 ns fast | +0.298 ns slow, +0.080 ns fast |
-| APB clock 50 MHz, scan shift 25 MHz | met | met; +22.65 ns setup in shift | met; +22.65 ns setup in shift |
+| core clock 118.8 MHz, setup | slack >= 0 | +0.802 / +0.740 ns | +1.098 ns / +0.379 ns |
+| hold, slow and fast corners | slack >= 0 | +0.298 slow, +0.080 fast (both) | +0.306 ns slow, +0.078 ns fast / +0.307 ns, +0.078 ns |
+| reset recovery and removal | slack >= 0 | recovery +1.655 ns slow; removal +0.329 ns fast | recovery +4.894 / +3.699 ns slow; removal +0.616 / +0.625 ns fast |
+| APB clock 50 MHz, scan shift 25 MHz | met | met; +22.65 ns setup in shift | met; +24.886 ns / +24.645 ns setup in shift |
 | modes | functional and scan shift | both timed at both corners | both timed at both corners |
-| full scan, clock gating | yes | 8 chains (7 x 1,035/1,036, 634); shift simulation passes on the routed netlist | 8 chains (1,035 to 1,039, 640); shift simulation passes |
-| port budgets | pixel 3.4 ns, record 4.6 ns, APB 9.0 ns | met; port skew 0.083 ns | met; port skew 0.084 ns |
-| record latency | exactly 640 cycles | 640 in every record of every run | 640 in every record, moved bottom band included |
-| planned size | about 32,000 cells | 31,897 synthesized | 32,024 synthesized |
-| outline | 2:1, long side east-west, fixed at freeze | 2,358.72 x 1,179.36 um (2,781,780 um2) | the same, frozen |
-| starting utilization | 52% | 52.1% of core less macros and halos | unchanged |
+| full scan | 8 chains | 7 x 1,035/1,036 and 634 / 1,035 to 1,039 and 640; shift simulation passes | 7 x 1,035/1,036 and 634 / 1,035 to 1,042 and 640; shift simulation passes |
+| clock gating | yes | 71.2% of core-clock registers behind 124 gates | 96.8% of core-clock registers behind 187 gates, 95.4% of APB-clock registers behind 29 |
+| port budgets | pixel 3.4 ns, record 4.6 ns, APB 9.0 ns | met; port skew 0.083 / 0.084 ns | met; port skew 0.097 / 0.098 ns |
+| record latency | exactly 640 cycles | 640 in every record of every run | 640 in every record of every run, moved bottom band included |
+| planned size | about 32,000 cells | 31,897 / 32,024 synthesized | 30,044 / 30,173 synthesized (the planned size stays) |
+| placed standard cells (1.1) | at most 37,500 | 44,262 / 44,412 | 35,901 / 36,034 |
+| cell area (1.1) | at most 790,000 um2 | 835,542 / 837,558 um2 | 783,781 / 785,635 um2 |
+| power, busiest 26.9 us (1.1) | at most 21.0 mW | 24.29 mW | 13.86 / 13.87 mW |
+| power, whole workload (1.1) | at most 15.0 mW | 18.52 mW | 6.91 / 6.92 mW |
+| outline | 2:1, long side east-west, fixed at freeze | 2,358.72 x 1,179.36 um (2,781,780 um2) | unchanged |
+| starting utilization | 52% | 52.1% of core less macros and halos | unchanged (51.1% of the placeable area after synthesis of 1.1) |
 | signal layers | Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 to the chip | met | met |
-| static IR drop | 3% per rail | 0.132% (1.58 mV) in the busiest 26.9 us at 24.3 mW; 0.117% over the whole workload at 18.5 mW | 0.132% (1.58 mV) in the busiest stretch at 24.3 mW; 0.117% at 18.5 mW over the whole workload |
+| static IR drop | 3% per rail | 0.132% busiest, 0.117% whole workload | 0.101% / 0.101% busiest, 0.101% / 0.101% whole workload |
 | SRAM pin edges | zero DRC, no unconnected pin | 0 DRC, LVS clean, no open | 0 DRC, LVS clean, no open |
-| ECO: macros, pins, grid, clock tree frozen | unchanged | n/a | frozen check passes (new sinks on the kept leaves) |
-| ECO: cells added or moved | at most 200 | n/a | 179 (179 added, 0 moved) |
-| ECO: new flops on existing leaves and chains | yes | n/a | 12 flops, leaves of 8 sinks at most, chains grown by 12 |
-| ECO: equivalence | proved against the changed RTL; repair against the post-ECO netlist | n/a | both proved (`make equiv-eco equiv-eco-repair`); no repair was needed |
-| equivalence, routed netlist to RTL | proved | proved (scan enable held at 0) | proved |
+| ECO: macros, pins, grid, clock tree frozen | unchanged | frozen check passes (outline, pins, clock tree, TopMetal1) | frozen check passes with placement added; grid check passes on every Metal1 and Metal5 supply shape |
+| ECO: cells added or moved | at most 200 | 179 (179 added, 0 moved) | 161 (161 added, 0 moved, 28 removed) |
+| ECO: new flops on existing leaves and chains | yes | 12 flops, chains grown by 12 | 12 flops on the kept clock leaves (the six with a reset also on reset-tree leaves), chains grown by 12 |
+| ECO: equivalence | proved against the changed RTL; repair against the post-ECO netlist | both proved; no repair needed | both proved (`make equiv-eco equiv-eco-repair`); no repair needed |
+| equivalence, routed netlist to RTL | proved | proved by the equivalence checker (scan enable held at 0) | proved by the equivalence checker (`make equiv-final`, scan enable held at 0); sign-off's own RTL check proves all but 92 of 25,581 compare points and runs those 20,000 random cycles |
 | sign-off | SIGNOFF PASS, both revisions | SIGNOFF PASS | SIGNOFF PASS |
-| release | --release passes on both | passes (`--release`, 30 checks) | passes (`--release`, 31 checks) |
+| release | --release passes on both | passes (30 / 31 checks) | ECO passes (31 checks); base fails the mutant check alone, 83.3% against 85% |
 
-Coverage is 98.7% of lines and 97.5% of branches (base) and 98.7% and 97.6% (ECO); sign-off catches 90% of
-its mutants over all modules and 95% in control logic in both. The scan shift simulation, the four-state reset check on the RTL and on each
-routed netlist, the floorplan and scan target check and the hand-off model check passed on both revisions in
-the same run.
+Coverage of release 1.1 is 98.8% of lines and 97.6% of branches by the design's own bench. Sign-off
+catches 86.7% of its mutants over all modules and 95% in control logic in the base, with the case `runner_up` run as
+an extra bench; by the design's own twelve runs alone, which bind at a release, it is 83.3% against the bar of
+85%. The scan shift simulation, the four-state reset check on the RTL and on each routed netlist, the floorplan
+and scan target check and the hand-off model check passed on both revisions in the same run. The whole-workload
+power bound is a goal of the base's second, partial run (`-D window=run -D power_bound_mw=15.0`).
 
 ## Open items
 
-- The ECO revision's bench does not play a `ROW_OFFSET` write that meets a transfer or falls in the cycle of
-  a `pix_tuser` beat, an APB reset during a transfer that carries a new offset, a `ROW_OFFSET` write during a
-  core reset, or moved rows of 0 and 1 (and -1 for bands other than band 1). The verification notes list them.
-- Three mutants survive in both revisions; the verification notes argue each as equivalent.
+- Release 1.1 is not released: `--release` fails the base revision's mutant check, 25 of 30 mutants caught
+  (83.3%) against the bar of 26 (85%), because a release counts only the design's own twelve runs. The clock
+  gates moved the draw onto peak select's leader compare (survivor 9), which no locked case reaches. The new case
+  `runner_up` catches it, but the bench is locked and has twelve runs at most, all of them locked cases, so
+  `runner_up` runs as an extra bench and counts only outside a release (`r20-signoff`, verification notes).
+  The miss stands in `signoff/pending`, with the limit below.
+- Four other mutants survive in both revisions: three argued as equivalent since release 1.0, and the filter's
+  `drained` condition (survivor 24), which no legal program timing reaches, argued but not proved.
+- The locked limits plan 64,000 cells, twice the statement's "about 32,000 standard cells". The size check
+  passes on either figure (30,044 synthesized), and the limit is listed as pending.
+- The ECO revision's bench does not play a `CTRL` update that lands before the arrival edge after a
+  `pix_tuser` write, writes against a transfer delayed by a filter update or the end of a core reset, or other
+  clock ratios. The verification notes list them.
+- The global route's tightest area is at the mouth of channel 0, 109% of what detailed routing can fill; it
+  routes clean but has little room (`r18-integration`).
+- The scan enable's buffer tree has about 1,350 buffers, some 200 above what a planned tree of fanout 8 would
+  need; it was left to repair (`r15-placement-buffers`).
+- The six new APB offset registers of the ECO revision each got a tie cell of their own from the netlist update,
+  where shared tie nets with room lie near them (`r19-eco-rebase`).
+- The whole-workload drop (0.10%) peaks where clock buffers sit on rail stubs beside the bank that are fed from
+  one end; the cause is written in `r16-drop` and nothing was changed for it.
+- The worst hold slack, +0.078 ns at the fast corner on a scan path in the filter, is 0.002 ns below release
+  1.0's.
 - The hand-off views were not read into a chip-level floorplan; the timing models cannot carry the reset
   inputs' bound, whose setup the model check leaves out (integration notes).
-- The whole-workload drop is 0.117% at 18.5 mW, where `r07-signoff` read 0.065% at the same power on the
-  layout before the merge registers moved; the cause was not looked into. Both are far under the 3% limit.
-- The worst setup path of both revisions is the core reset's recovery into the filter's multiplier, through a
-  chain of about 40 repair buffers; it meets with 0.74 ns to spare and was left as it is.
 - The filter's write-back stage has about 6 ns of logic, above the plan's 5.5 ns a stage; it meets timing after
   layout.
 - The open tool's congestion map does not show the drop in gap usage that the router's own guides show
@@ -79,6 +109,8 @@ the same run.
 | `make handoff`, `make handoff-eco` | the hand-off views of each revision: GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner |
 | `make handoff-check`, `make handoff-check-eco` | each corner's timing model against the block |
 | `make congestion-map`, `make gap-usage`, `make cell-growth` | the route congestion map, the routes through the macro gaps, the cells added by stage |
+| `make power-groups` | power by group (registers gated and ungated, clock tree by level, logic, SRAMs) and clock-gating coverage from the base's sign-off power tables |
+| `make eco-frozen-except`, `make eco-grid-check` | the ECO revision's frozen exceptions, written from the ECO stage's reports, and the comparison of its supply shapes with the base's |
 
 `make check` is the test command that CI runs. Stages are redone when the content of their inputs changes.
 `build/` may be a link to a folder elsewhere.
