@@ -372,7 +372,9 @@ is argued below, without a proof:
   innovation, written ten or more instructions earlier, so they never wait and issue on consecutive cycles. The
   end instruction follows at once, and stage 4 is busy only with the previous update in stage 5. Both orders are
   fixed by the program ROM: a core reset clears every stage, and every program runs to its end instruction.
-  Sign-off's proof found no difference within its bound and left the mutant undecided. A probe in a throwaway
+  Sign-off's proof found no difference within its bound and left the mutant undecided. A mutant-only run
+  with ``patience = 4``, four times every time-out, on commit ``e789d97`` left it and the other four survivors
+  undecided too, so the setting was not kept. A probe in a throwaway
   copy of the RTL counted, over the twelve runs and ``runner_up``, 7,082 cycles with an end instruction waiting
   in 1,411 programs, 4,260 of them with stage 4 busy, and none with stage 4 busy and the other stages empty.
 
@@ -381,7 +383,9 @@ Open items
 
 * The mutant check passes only with the extra bench. A release counts the twelve runs of the design's own
   bench, where the release 1.1 draw reads 25 of 30 (83.3%) against the bar of 85%, and design.json has no
-  free run for ``runner_up``.
+  free run for ``runner_up``. The base revision's ``--release`` run of ``r20-signoff`` failed on this alone.
+  The ECO revision's draw does not take the leader compare and reads 86.7% by its own runs, and its
+  ``--release`` run passed.
 * Gate-level runs of the bench are made by sign-off (``gatesim``) only.
 * Collisions between correlator reads and capture writes are not modelled, because they happen only outside
   the legal configuration. No case produces one.
