@@ -47,3 +47,17 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	$(call xcheck_run,$(notdir $(basename $(XCHECK_NETLIST)))/reset,--netlist $(XCHECK_NETLIST))
 	$(call xcheck_run,$(notdir $(basename $(XCHECK_NETLIST)))/rst_n_unknown,--netlist $(XCHECK_NETLIST) --x-reset rst_n --expect fail)
 	$(call xcheck_run,$(notdir $(basename $(XCHECK_NETLIST)))/presetn_unknown,--netlist $(XCHECK_NETLIST) --x-reset presetn --expect fail)
+
+# MUTANT PROBE
+# The bench's runs and runner_up on copies of the RTL, each with one surviving mutant of sign-off's draw made
+# by hand, compared at the ports with the unchanged RTL. Mutant 13, which sign-off catches, must fail. It is
+# a study of the survivors, so neither check nor signoff runs it.
+MUTANT_DIR := $(CHECKS_DIR)/mutants
+MUTANT_JOBS ?= 1
+
+.PHONY: mutant-probe
+
+mutant-probe: $(RTL_FILES)
+	$(require_simulate)
+	python3 tests/mutants/probe.py --out $(MUTANT_DIR) --kit $(KIT_VIEWS) --sanity 13 --extra-run runner_up \
+	  --internal --jobs $(MUTANT_JOBS) $(if $(MUTANTS),--mutants $(MUTANTS)) -- $(call simulate,@FILES@,rmt_tb)

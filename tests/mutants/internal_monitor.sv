@@ -1,0 +1,71 @@
+`timescale 1ns/1ps
+module internal_monitor;
+
+  integer figures;
+  string path;
+
+  // PEAK SELECT
+  longint ready_low = 0;
+
+  always @(posedge rmt_tb.dut.clk) begin
+    if (rmt_tb.dut.pk_ready !== 1'b1) ready_low++;
+  end
+
+  // FILTER PROGRAMS
+  // A program's length counts the cycles with running high, its end cycle included. A program cut by a
+  // core reset is not counted.
+  int length = 0;
+  bit update = 1'b0;
+  int count [2] = '{0, 0};
+  int shortest [2] = '{0, 0};
+  int longest [2] = '{0, 0};
+
+  always @(posedge rmt_tb.dut.clk) begin
+    if (rmt_tb.dut.u_kf.start_frame === 1'b1) update = 1'b0;
+    if (rmt_tb.dut.u_kf.start_update === 1'b1) update = 1'b1;
+    if (rmt_tb.dut.u_kf.running !== 1'b1) begin
+      length = 0;
+    end else begin
+      length++;
+      if (rmt_tb.dut.u_kf.program_done === 1'b1) begin
+        if (count[update] == 0 || length < shortest[update]) shortest[update] = length;
+        if (length > longest[update]) longest[update] = length;
+        count[update]++;
+        length = 0;
+      end
+    end
+  end
+
+  // END INSTRUCTION WAITS
+  // Cycles in which an end instruction waits for the multiplier and the divider: in all, with stage 1 of
+  // the multiplier busy, and with only stage 1 or only stage 4 busy.
+  longint end_wait = 0;
+  longint stage1_busy = 0;
+  longint stage1_alone = 0;
+  longint stage4_alone = 0;
+  logic [1:5] busy;
+
+  always @(posedge rmt_tb.dut.clk) begin
+    for (int stage = 1; stage <= 5; stage++) busy[stage] = rmt_tb.dut.u_kf.tag_valid[stage] === 1'b1;
+    if (rmt_tb.dut.u_kf.running === 1'b1 && rmt_tb.dut.u_kf.ir.kind === 2'd3
+        && rmt_tb.dut.u_kf.drained !== 1'b1) begin
+      end_wait++;
+      if (busy[1]) stage1_busy++;
+      if (busy == 5'b10000 && rmt_tb.dut.u_kf.recip_busy !== 1'b1) stage1_alone++;
+      if (busy == 5'b00010 && rmt_tb.dut.u_kf.recip_busy !== 1'b1) stage4_alone++;
+    end
+  end
+
+  final begin
+    if (!$value$plusargs("internal_out=%s", path)) path = "internal.txt";
+    figures = $fopen(path, "w");
+    $fwrite(figures, "pk_ready_low %0d\n", ready_low);
+    $fwrite(figures, "frame_programs %0d %0d %0d\n", count[0], shortest[0], longest[0]);
+    $fwrite(figures, "update_programs %0d %0d %0d\n", count[1], shortest[1], longest[1]);
+    $fwrite(figures, "end_wait %0d %0d %0d %0d\n", end_wait, stage1_busy, stage1_alone, stage4_alone);
+    $fclose(figures);
+  end
+
+endmodule
+
+bind rmt_tb internal_monitor internal_monitor ();
