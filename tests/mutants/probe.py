@@ -4,6 +4,7 @@ import argparse
 import concurrent.futures
 import json
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -73,7 +74,10 @@ def simulate(simulator, folder, run, plusargs, seconds):
         verdict = "fail"
     else:
         verdict = f"no verdict, exit {status}"
-    errors = [line.strip() for line in text.splitlines() if "ERROR" in line]
+    # the bench's own messages come before the simulator's, which may repeat an assertion in every cycle
+    lines = text.splitlines()
+    errors = [line.strip() for line in lines if re.match(r"(\d+\.\d+ ns: )?ERROR ", line)]
+    errors += [line.strip() for line in lines if "ERROR" in line]
     return verdict, errors[0] if errors else "", time.monotonic() - started
 
 
