@@ -350,7 +350,13 @@ is argued below, without a proof:
   was the same. The count and ``pk_ready`` are unchanged by the clock gates. The count wraps to zero when a
   fourth marking opens in such a cycle, which lets one more marking start, but only invalid markings are
   ever open four at a time, and they never enter the queue. The full queue of ``markings`` does not change
-  this.
+  this. On the release 1.1 RTL (``r22-survivor-probe``) ``pk_ready`` was low in 83,610 cycles of the workload
+  against none, so the mutant breaks the specification's rule that ``pk_ready`` is high while the entries and
+  held places number fewer than four (section Peak select). At the ports it moved only the wait states of
+  debug reads, in ``workload`` (24 of 226 changes of the APB outputs, by -1 to +2 ``pclk`` cycles) and
+  ``debug`` (206 of 510, by -1 to +8, the longest wait from 8 to 12 cycles), with the same read data. Every
+  wait stayed within the interface's bound of 16 ``pclk`` cycles (section Debug window), and the interface
+  gives no exact count that a check could hold the reads to.
 * ``kf_seq.sv``, the compare ``dest[i] == address`` stuck at 1 in the hazard check. The sequencer then waits
   on any operation in that multiplier stage. Results follow from the program lists alone, so only the time
   changes. In RTL copies of release 1.0 with the compare stuck for one stage and one operand, a scalar update
@@ -359,24 +365,40 @@ is argued below, without a proof:
   cycles after its last pixel and the capture deadline is 636 cycles, so five updates end in time at 96
   cycles each and at 110, and six may miss it at 96. No case inside the specification's budgets therefore
   tells the two apart. The filter's unit bench holds each update to 96 cycles and would fail on this change,
-  which was not run.
+  which was not run. ``r22-survivor-probe`` made the draw's exact change on the release 1.1 RTL, the compare
+  of ``addr_a`` with stage 4: every scalar update ran 106 cycles against 75 and the specification's 96
+  (section Frame schedule), and the frame program 469 to 513 cycles against 311 to 316 and 600. No run
+  overran, and no output moved in any run.
 * ``kf_seq.sv``, ``tag_valid[4]`` stuck at 0 in ``drained``, a survivor new with the clock gates, which split
-  the stage valid bits from the gated tag words. The mutant ends a program while an operation is in stage 4 of
-  the multiplier. ``drained`` is read only while an end instruction waits, and nothing issues after it is
-  fetched, so the mutant can change ``program_done`` only when stage 4 is busy and stages 1 to 3 and 5 are
-  empty, that is when the last operation issued at least two cycles after the one before it and the end
-  instruction was fetched no more than four cycles after it. Neither program ends that way. In the frame program
-  the last operation (the slope of band 5, marking 3) is followed by three operations that the loop guard skips,
-  one cycle each, and by the loop instruction, so the end instruction arrives with that operation in stage 5 and
-  stage 4 empty from then on. The scalar update ends with four state updates that read only the gains and the
-  innovation, written ten or more instructions earlier, so they never wait and issue on consecutive cycles. The
-  end instruction follows at once, and stage 4 is busy only with the previous update in stage 5. Both orders are
-  fixed by the program ROM: a core reset clears every stage, and every program runs to its end instruction.
-  Sign-off's proof found no difference within its bound and left the mutant undecided. A mutant-only run
-  with ``patience = 4``, four times every time-out, on commit ``e789d97`` left it and the other four survivors
-  undecided too, so the setting was not kept. A probe in a throwaway
-  copy of the RTL counted, over the twelve runs and ``runner_up``, 7,082 cycles with an end instruction waiting
-  in 1,411 programs, 4,260 of them with stage 4 busy, and none with stage 4 busy and the other stages empty.
+  the stage valid bits from the gated tag words. The draw counts the bits of ``logic tag_valid [1:5]`` from
+  the right, so its bit 4 is element [1], and the term it sticks is ``!tag_valid[1]``, as its description
+  quotes. The mutant ends a program while an operation is in stage 1 of the multiplier. ``drained`` is read
+  only while an end instruction waits, and nothing issues after the end instruction is fetched, so stage 1
+  can be busy only in the first cycle of a wait, holding the operation issued just before. The mutant
+  changes ``program_done`` only if stage 1 is then the only busy stage and the divider is idle, that is if
+  the last operation issued right before the end instruction and five or more cycles after the one before it.
+  Neither program ends that way. In the frame program the last operation (the slope of band 5, marking 3) is
+  followed by three operations that the loop guard skips, one cycle each, and by the loop instruction, so
+  stage 1 is empty whenever the end instruction waits. The scalar update ends with four state updates that
+  read only the gains and the innovation, written ten or more instructions earlier, so they never wait and
+  issue on consecutive cycles. The end instruction follows at once, and finds the last of them in stage 1
+  and the other three in stages 2 to 4. Both orders are fixed by the program ROM: a core reset clears every
+  stage, and every program runs to its end instruction. ``r22-survivor-probe`` counted, over the twelve runs
+  and ``runner_up``, 5,671 cycles with an end instruction waiting in 1,411 programs. Stage 1 was busy in
+  1,065 of them, one in each scalar update, and never alone. The stage 4 term, which these notes named
+  before, was never the only busy stage either, and the port traces of both readings were identical to the
+  unchanged RTL's in every run. Sign-off's proof found no difference within its bound and left the mutant
+  undecided. A mutant-only run with ``patience = 4``, four times every time-out, on commit ``e789d97`` left
+  it and the other four survivors undecided too, so the setting was not kept.
+
+The five survivors were made by hand from the draw's descriptions, one diff each in ``tests/mutants/``, and
+run through the twelve runs and ``runner_up`` with a monitor on the ports of ``rmt_top`` that writes every
+change of its outputs (``make mutant-probe``, about two and a half minutes, outside ``make check`` and
+``make signoff``). Mutant 13, which sign-off catches, must fail there, and failed in every run. Survivors 7,
+24, 32 and 96 left every output identical in value and cycle in all 13 runs, survivor 9 changed only
+``runner_up``, and survivor 30 only the debug wait states above (``r22-survivor-probe``). On the locked
+stimulus, therefore, no check at the ports of a stated rule catches any survivor but 9, and only with
+``runner_up``. The release bar of 26 of 30 cannot be reached by the design's twelve runs at this draw.
 
 Open items
 ----------
@@ -385,7 +407,9 @@ Open items
   bench, where the release 1.1 draw reads 25 of 30 (83.3%) against the bar of 85%, and design.json has no
   free run for ``runner_up``. The base revision's ``--release`` run of ``r20-signoff`` failed on this alone.
   The ECO revision's draw does not take the leader compare and reads 86.7% by its own runs, and its
-  ``--release`` run passed.
+  ``--release`` run passed. ``r22-survivor-probe`` found no check at the ports of a stated rule that catches
+  another survivor on the locked stimulus, so the base revision cannot reach the bar by the twelve runs at
+  this draw.
 * Gate-level runs of the bench are made by sign-off (``gatesim``) only.
 * Collisions between correlator reads and capture writes are not modelled, because they happen only outside
   the legal configuration. No case produces one.
