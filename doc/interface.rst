@@ -234,9 +234,12 @@ The request reaches the APB side a few ``pclk`` cycles after the ``pix_tuser`` b
 raises it at core edge ``A0 + 3``, where ``A0`` is the edge that accepts the beat, and the APB side takes it on the
 third ``pclk`` edge after that, 65 to 85 ns after ``A0`` at the nominal clocks. A running scalar update (up to 96
 core cycles) or a waiting status snapshot delays the request, and after a core reset it waits until the core is
-live. We call the ``pclk`` edge at which the request is taken the arrival edge. At the nominal clocks the APB side
-holds the configuration registers on five edges, the arrival edge and the four after it, and a configuration
-write taken on any of them completes on the sixth.
+live. After a core reset the ``pix_tuser`` beat that waits at the port is accepted at the fourth core edge after
+``rst_n`` rises, and the core raises the request at ``A0 + 7``, one edge after it becomes live. However late the
+request is raised, the APB side takes it on the third ``pclk`` edge after that. We call the ``pclk`` edge at which
+the request is taken the arrival edge. At the nominal clocks the APB side holds the configuration registers on five
+edges, the arrival edge and the four after it, and a configuration write taken on any of them completes on the
+sixth.
 
 The offset that a frame applied cannot be observed. The record does not carry it, and its unused bits (beat 0
 bits 31:21, beat 5 bits 63:48 and flag bit 7) stay zero. ``ROW_OFFSET`` returns the register, and ``no_update``
@@ -295,6 +298,17 @@ shows only whether the frame loaded a set.
        and offset (``no_update``), and the next frame loads the new offset.
    * - ``CTRL`` update write, then ``ROW_OFFSET`` write
      - The update is cancelled, and the next frame keeps its old rows and offset (``no_update``).
+   * - ``ROW_OFFSET`` write against a request that a scalar update delays
+     - The cases above apply at the delayed arrival edge. Taken before it, the write completes and cancels a
+       pending update, so the frame keeps its old rows and offset (``no_update``). Taken on it, the write waits
+       and the frame loads the set as it stood.
+   * - ``ROW_OFFSET`` write against the first request after a core reset
+     - Taken before the arrival edge, the write cancels the reload, so the frame loads nothing and runs on the
+       shadows' reset values, as for a write while ``rst_n`` is low. Taken on the arrival edge, the write waits,
+       and the frame reloads the last complete set, offset included, and restarts tracking.
+   * - ``ROW_OFFSET`` write on the ``pix_tuser`` beat, then ``CTRL`` with ``update``, both taken before a
+       delayed arrival edge
+     - The frame loads the new offset with the rows. After a core reset, tracking restarts in that frame.
    * - ``ROW_OFFSET`` read while another offset is in use
      - It returns the register, not the offset in use.
 

@@ -583,6 +583,9 @@ base revision's. The nine base case files that the ECO runs keep regenerate byte
 and 10 records of ``eco_limits``, ``eco_edges`` and ``eco_update`` equal those of the base ``limits``,
 ``short`` and ``update``.
 
+A case can also tell the model that a start of frame meets the last frame's filter work. The core then captures
+that frame's record only when the running scalar update ends, and the model adds ``short_frame`` to it.
+
 Frames with an offset are drawn with the horizon moved by the offset, as a pitched camera would see them, so
 that the moved rows show the road that the projection expects at ``R_b`` and markings are accepted as in the
 base runs. After each such frame the bench reads one word of every macro through the debug window. The
@@ -597,6 +600,21 @@ arrival edge must wait, so a plan that is one edge off fails one of them. We tra
 probe bound into a throwaway copy of the RTL. In every frame that found the filter idle and the core live, the
 request rose 25.25 ns after ``A0``, the acknowledge rose on the planned arrival edge and fell four ``pclk`` edges
 later, and the core loaded its shadows 27 to 33 ns after the arrival edge.
+
+Two delayed requests are planned in the same way, each with a pair of writes on the edge before the arrival and
+on the arrival edge:
+
+* After a core reset the request rises at ``A0 + 7`` (interface, section Row offset). The reset falls in the
+  blanking after a whole frame, whose record has left by then, so the bench counts the same beats as the model.
+  For the write on the ``pix_tuser`` beat the plan starts from the frame's last beat instead, because the beat
+  after the reset is taken too late to plan from. The sequencer starts the reset one edge after that beat,
+  with a delay of 20 cycles and a length of 200, and the waiting beat is accepted 225 cycles after it.
+* The interface bounds the delay that a scalar update adds but does not fix it. The frame before ends band 5
+  on the last active row (offset +11) with 249 cycles of blanking, less than the legal 700, so that the next
+  start of frame meets its last scalar update. Its state is left open, and its record is flagged
+  ``short_frame``. In a trace of the RTL the two updates of band 5 (markings 1 and 2 accepted) started 127 and
+  203 cycles after band 5's last pixel, and the request rose at ``A0 + 32``. The plans take that count, and the
+  generator stops if band 5 of such a frame accepts other markings.
 
 Runs
 ~~~~
@@ -634,7 +652,13 @@ eco_update     after ``update``, where 0x02C takes bits 5:0, keeps them on a wri
                arrival edge and on the last edge of the hold; on the edge nearest a
                ``pix_tuser`` beat, alone and followed by a ``CTRL`` update; and while ``rst_n``
                is low, on the second ``pclk`` edge after it falls and 30 ``pclk`` cycles into
-               the reset, each followed by a frame that loads nothing and a ``CTRL`` update
+               the reset, each followed by a frame that loads nothing and a ``CTRL`` update.
+               Then the same pair of edges against a request that waits for a scalar update (+5
+               cancels a pending +8, then +5 waits while the frame loads +8) and against the
+               first request after a core reset (-3 cancels the reload, then +4 waits while the
+               frame reloads -3), and +6 and -2 written on the ``pix_tuser`` beat with a
+               ``CTRL`` update that lands before such a delayed arrival, each loaded by that
+               frame
 ============== ================================================================================ ========
 
 The review asks for the record of case E1 with its flags masked. The bench masks only the three flags above
@@ -650,7 +674,9 @@ Results
 
 All twelve runs pass on the patched RTL in Verilator, through sign-off's bench check from a copy of the
 sources made by the apply step (``signoff run signoff/rmt_eco.toml --only lock,design,bench``, verdict SIGNOFF
-PARTIAL with lock, design and bench passed). The ECO runs took these times after one build. Every record whose
+PARTIAL with lock, design and bench passed). The figures below are of commit ``6399b8f``, whose bench check
+(``signoff run signoff/rmt_eco.toml --only lock,design,bench,coverage,mutants -j 4``) passed, and the times
+were taken after it with sign-off's build, one run at a time, at a machine load of about 10. Every record whose
 latency the model fixes gave a ``record_latency`` of 640, timed from the last pixel of row ``M_5 + 1`` or from
 the frame's end. The one record left open is that of the frame that loads band 5 at -1, whose row 0 may be
 captured under either set.
@@ -658,13 +684,17 @@ captured under either set.
 ============== ====== ======= ======= ============== =========== ============== ================
 run            result time    records latency checks debug reads debug_wait_max planned accesses
 ============== ====== ======= ======= ============== =========== ============== ================
-eco_limits     pass   3.3 s   22      21             108         8              0
-eco_edges      pass   3.0 s   20      20             50          7              0
-eco_update     pass   5.7 s   34      34             544         8              6
+eco_limits     pass   4.3 s   22      21             108         8              0
+eco_edges      pass   4.0 s   20      20             50          7              0
+eco_update     pass   11.0 s  49      49             652         8              12
 ============== ====== ======= ======= ============== =========== ============== ================
 
-The nine base runs took 9.8 s together, and the twelve runs 21.8 s against the 40 s allowed. The two planned
-``presetn`` assertions are not counted as accesses.
+The nine base runs took 13.8 s together, and the twelve runs 33.2 s against the 40 s allowed. When these notes
+first gave the table, before the cases against delayed requests, the same nine runs took 9.8 s, the twelve 21.8 s
+and ``eco_update`` 5.7 s, so the machine ran about 40% slower here. The new cases add 15 records, and
+``eco_update`` took 8.6 s before them and 10.4 s after them in the bench logs of the two sign-off runs
+(``6b53981`` and ``6399b8f``, four runs at a time). The two planned ``presetn`` assertions are not counted as
+accesses.
 
 The new checks were seen to fail on RTL copies with one fault each, and on one bad case file. None was kept.
 
@@ -731,31 +761,69 @@ eleven runs pass, so no other case, the base runs included, checks that such a w
 reset. A write that the APB side takes after it has seen the reset does not show the fault, because it cancels
 the reload anyway.
 
+The plans against delayed requests were seen to fail with each plan moved by one ``pclk`` edge, in throwaway
+copies of the generator, played in ``eco_update`` alone. None was kept.
+
+======================================== ======================================================================
+plan moved by one edge                   first message
+======================================== ======================================================================
+scalar update, edge before the arrival,  access to 0x02c took 6 wait states, expected 1
+one edge later
+scalar update, arrival edge, one edge    access to 0x02c took 1 wait states, expected more than 1
+earlier
+scalar update, ``pix_tuser`` beat, one   access to 0x02c taken at 8085693.100 ns, not within 10.5 ns of beat
+edge later                               764928
+core reset, edge before the arrival,     access to 0x02c took 6 wait states, expected 1
+one edge later
+core reset, arrival edge, one edge       access to 0x02c took 1 wait states, expected more than 1
+earlier
+core reset, ``pix_tuser`` beat, one edge access to 0x02c taken at 9474673.100 ns, not within 10.5 ns of beat
+later                                    896000
+======================================== ======================================================================
+
+Before the count of 5 cycles from the last beat to the waiting beat was taken from a trace, the plan of the
+``pix_tuser`` write after a core reset used 4 and failed in the same way, 15 ns before the beat.
+
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check on the patched RTL passes with the bench above (``signoff run signoff/rmt_eco.toml --only
-mutants``, 444 s at two threads): 28 of 30 over all modules are caught (93%, at least 85% required), with 3 others
-proved equivalent, and 19 of 20 in control logic (95%, at least 70%), with 1 set aside. The figures, the draw and
-the survivors are the same as before the cases where requests meet were added. The draw put one mutant into the
-capture compare (``row_hit[1]`` stuck at 1 in ``lb_ctrl``), which was caught. The three survivors are those of the
-base revision (``proj.sv`` entry valid bit, ``peak.sv`` open-marking count, ``corr.sv`` window valid flag), none
-in a changed file, and section Mutants above argues each of them. The draw reaches the offset's logic and the
-transfer's hold so rarely that the faults above were put in by hand. These figures are of release 1.0's RTL. The
-ECO configuration now plays ``runner_up`` as an extra bench too, from the case that the patched generator writes
-with the others (byte for byte the base file), and its mutant check has not been run on the clock-gated base.
+Sign-off's mutant check on the patched RTL of release 1.1 passes with the bench above (commit ``6399b8f``,
+``signoff run signoff/rmt_eco.toml --only lock,design,bench,coverage,mutants -j 4``, 416 s). The twelve runs catch
+27 of 30 over all modules (90.0%, at least 85% required), with 2 others proved equivalent and 2 set aside, and 19
+of 20 in control logic (95.0%, at least 70%), with 1 set aside. The same check at ``6b53981``, before the cases
+against delayed requests, gave 26 of 30 (86.7%) and 19 of 20, as in ``r20-signoff``. The one mutant that those
+cases add stuck ``dest[i] == address`` at 1 in the filter's hazard check (``kf_seq.sv``), a survivor of the base
+revision argued in section Mutants above. It stalls every scalar update beyond the specification's 96 cycles, so
+the request after a busy frame arrives later than the traced count and the write planned on its arrival edge
+completes with one wait state. With the fault on each of the four stages in turn, in throwaway copies of the RTL
+traced through ``eco_update``, an update took 111, 109, 108 and 107 cycles from ``mq_pop`` to ``kf_idle``, and the
+run failed in the same way. The catch rests on that count and on a frame outside the legal configuration, so it
+leaves the argument for the base revision as it is. The survivors are those of the base revision (``proj.sv`` entry
+valid bit, ``kf_seq.sv`` drained condition, ``peak.sv`` open-marking count, and ``corr.sv`` window valid flag in
+control logic), none in a changed file, and section Mutants above argues each of them. The draw reaches the
+offset's logic and the transfer's hold so rarely that the faults above were put in by hand. Release 1.0's RTL gave
+28 of 30 (93%) with the cases where requests meet. The ECO configuration plays ``runner_up`` as an extra bench too,
+from the case that the patched generator writes with the others (byte for byte the base file).
+
+The same run gave a line coverage of 98.96% (1,525 of 1,541) and a branch coverage of 97.74% (692 of 708), against
+98.77% and 97.60% (1,522 and 691) at ``6b53981``. The busy frames reach the branch of the record output that takes
+a start of frame while a record waits for its capture (``rec_out.sv``), which no other run reached.
 
 Open items
 ~~~~~~~~~~
 
-* Not played: a ``CTRL`` update taken after a ``ROW_OFFSET`` write on the ``pix_tuser`` beat and before the
-  arrival edge, which the bench's APB master cannot do at four ``pclk`` cycles an access; writes against a
-  transfer whose request a running scalar update or the end of a core reset delays; and writes against a
-  transfer at clock ratios other than the nominal one, where the hold covers another number of edges.
+* Not played: writes against a transfer at clock ratios other than the nominal one, where the hold covers
+  another number of edges. Sign-off appends the design's core period to every run after the run's own
+  arguments, so no run can change it, and the bench fixes the ``pclk`` period.
+* A ``CTRL`` update that lands before the arrival edge after a ``ROW_OFFSET`` write on the ``pix_tuser`` beat is
+  played only against delayed requests. With the filter idle the bench's APB master, at four ``pclk`` cycles an
+  access, cannot take it before the arrival edge.
 * The bench accepts either outcome of ``presetn`` during a transfer, as the interface does, so a design that
   never loads in that case would pass. A load of cleared or partly cleared registers fails.
-* The planned accesses rest on the request timing of an idle filter. A change of that timing fails the plans'
-  own checks and needs new plans, but passes nothing unchecked.
+* The planned accesses rest on the request timing of an idle filter, on the reset counts of the specification
+  and, for the request that waits for a scalar update, on one count taken from a trace of the RTL. A change of
+  that timing fails the plans' own checks and needs new plans, but passes nothing unchecked.
 * What the model masks is not checked, including the state, results and three flags of a frame with a moved row
   of -1 to 1.
-* Coverage and the gate-level runs of sign-off have not been run on the ECO revision.
+* Coverage and the gate-level runs of the bench ran on the ECO revision in its full sign-off (``r20-signoff``),
+  before the cases against delayed requests. The gate-level runs have not been repeated since.

@@ -77,9 +77,10 @@ power bound is a goal of the base's second, partial run (`-D window=run -D power
   `drained` condition (survivor 24), which no legal program timing reaches, argued but not proved.
 - The locked limits plan 64,000 cells, twice the statement's "about 32,000 standard cells". The size check
   passes on either figure (30,044 synthesized), and the limit is listed as pending.
-- The ECO revision's bench does not play a `CTRL` update that lands before the arrival edge after a
-  `pix_tuser` write, writes against a transfer delayed by a filter update or the end of a core reset, or other
-  clock ratios. The verification notes list them.
+- The ECO revision's bench plays `ROW_OFFSET` writes against transfers at the nominal clock ratio only, because
+  sign-off fixes the core period of every run, and a `CTRL` update that lands before the arrival edge after a
+  `pix_tuser` write only where a scalar update or a core reset delays the request. The verification notes give
+  both reasons.
 - The global route's tightest area is at the mouth of channel 0, 109% of what detailed routing can fill; it
   routes clean but has little room (`r18-integration`).
 - The scan enable's buffer tree has about 1,350 buffers, some 200 above what a planned tree of fanout 8 would
