@@ -560,6 +560,9 @@ then changes in this order:
   limit, so every reset pin keeps the tree's depth.
 - An input port whose buffer the update dropped, because all of the buffer's loads changed, gets the base's
   buffer back in its place, and the new loads move behind it.
+- The update gives every new tied pin a tie cell of its own. The base's tie nets beside the new registers
+  already drive eight pins each, so the new pins share new tie cells under the base's rules (eight pins at most,
+  each within 90 um of its cell's centre), and the spare cells are removed.
 - The constraints are read again, because their exceptions name cells by pattern and must include the new
   rows shadow bits.
 - Every base cell is locked while the new cells are legalized, so only new cells are placed. A base cell that
@@ -581,7 +584,8 @@ and missed setup by 1.45 ns on the subtractor and compare; the repair stage woul
 
 On the base of release 1.1 (``r20-signoff``) the ECO added 161 cells, removed 28, moved none and rerouted 316
 nets. Sign-off read +0.379 ns of setup on the new offset into the write enables and +0.078 ns of hold, so the
-repair stage again changed nothing (``r19-eco-rebase``).
+repair stage again changed nothing (``r19-eco-rebase``). With the new tied pins on one shared cell, the ECO adds 156 cells and reroutes 311
+nets, at +0.383 ns of setup and +0.077 ns of hold (``r21-eco-ties``).
 
 Frozen base
 ~~~~~~~~~~~

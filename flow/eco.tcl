@@ -277,6 +277,80 @@ while {[llength $pending] > 0} {
   puts "split [$net getName]: [llength $far] of [llength $loads] loads behind [$buffer getName]"
 }
 
+# TIED PINS OF NEW CELLS
+# The netlist update gives every new tied pin a tie cell of its own. The base's tie nets near the new
+# registers already drive eight pins each, so the new pins share new cells under the base's rules: eight
+# pins at most, each within the reach less the legalization allowance of its cell's centre.
+set tie_reach_dbu [expr {round(($tie_reach - $tie_legalization) * $dbu)}]
+array unset new_tied
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $start [$inst getName]] || $master ni {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  set net NULL
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set net [$output getNet]
+    }
+  }
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend new_tied($master) [list $x $y $iterm $inst]
+    }
+  }
+}
+
+proc pin_centre {pins} {
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set ys [lmap pin $pins {lindex $pin 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set far [tcl::mathfunc::max {*}[lmap pin $pins {expr {abs([lindex $pin 0] - $x) + abs([lindex $pin 1] - $y)}}]]
+  return [list $x $y $far]
+}
+
+set report [open $report_dir/eco_tie_cells.rpt w]
+foreach master [lsort [array names new_tied]] {
+  set groups {}
+  foreach pin [lsort -integer -index 0 $new_tied($master)] {
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [concat [lindex $groups $index] [list $pin]]
+      if {[llength $group] <= $tie_max_fanout && [lindex [pin_centre $group] 2] <= $tie_reach_dbu} {
+        lset groups $index $group
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $pin]
+    }
+  }
+  foreach group $groups {
+    lassign [pin_centre $group] x y far
+    set keeper [lindex $group 0 3]
+    set net [[lindex $group 0 2] getNet]
+    foreach pin [lrange $group 1 end] {
+      lassign $pin - - iterm inst
+      set old_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old_net
+    }
+    set keeper_master [$keeper getMaster]
+    $keeper setLocation [expr {$x - [$keeper_master getWidth] / 2}] [expr {$y - [$keeper_master getHeight] / 2}]
+    $keeper setPlacementStatus PLACED
+    puts $report [format "%-14s %-12s %2d pins %6.1f um" $master [$keeper getName] [llength $group] [expr {$far / double($dbu)}]]
+  }
+}
+close $report
+
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $start [$inst getName]]} {
