@@ -31,6 +31,7 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r19-eco-rebase``          4cbab25   partial     +0.379    0         +0.078           0          0       785,635
 ``r20-signoff``             e789d97   sign-off    +1.098    0         +0.078           0          0       783,781
 ``r20-signoff`` ECO         e789d97   sign-off    +0.379    0         +0.078           0          0       785,635
+``r21-eco-ties``            9a68cfe   sign-off    +0.383    0         +0.077           0          0       785,599
 ``r22-survivor-probe``      d8dba19   probe       n/a       n/a       n/a              n/a        n/a     n/a
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
@@ -46,6 +47,7 @@ release 1.0 RTL and were judged by partial sign-offs of slack, electrical and ro
 layout. ``r16-drop`` and ``r17-power-groups`` are partial runs of power and drop on the release 1.0 layout.
 ``r18-integration`` and ``r19-eco-rebase`` are partial sign-offs of the clock-gated base and of the ECO revision
 built on it. ``r20-signoff`` is the sign-off of release 1.1, whose ``--release`` runs are in its record.
+``r21-eco-ties`` is a sign-off of the ECO revision alone, with the ECO's new tied pins on one shared cell.
 ``r22-survivor-probe`` runs the surviving mutants of release 1.1's draw through the bench and compares each with
 the unchanged RTL at the ports.
 

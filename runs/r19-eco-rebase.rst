@@ -54,3 +54,4 @@ read +0.642 ns:
 On release 1.0 the worst path of the ECO revision was the reset recovery (+0.740 ns), which the reset trees
 have removed from the top of the list. The six new APB offset registers have no reset and each got its own tie
 cell from the netlist update; joining them to shared tie nets with room would save six cells and was not done.
+Every base tie net near them proved to be full (``r21-eco-ties``), and they now share one new cell.

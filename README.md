@@ -85,8 +85,6 @@ power bound is a goal of the base's second, partial run (`-D window=run -D power
   routes clean but has little room (`r18-integration`).
 - The scan enable's buffer tree has about 1,350 buffers, some 200 above what a planned tree of fanout 8 would
   need; it was left to repair (`r15-placement-buffers`).
-- The six new APB offset registers of the ECO revision each got a tie cell of their own from the netlist update,
-  where shared tie nets with room lie near them (`r19-eco-rebase`).
 - The whole-workload drop (0.10%) peaks where clock buffers sit on rail stubs beside the bank that are fed from
   one end; the cause is written in `r16-drop` and nothing was changed for it.
 - The worst hold slack, +0.078 ns at the fast corner on a scan path in the filter, is 0.002 ns below release
