@@ -364,8 +364,8 @@ is argued below, without a proof:
   and 600. At the ports this could show only as an overrun. The first update after band 5 starts about 78
   cycles after its last pixel and the capture deadline is 636 cycles, so five updates end in time at 96
   cycles each and at 110, and six may miss it at 96. No case inside the specification's budgets therefore
-  tells the two apart. The filter's unit bench holds each update to 96 cycles and would fail on this change,
-  which was not run. ``r22-survivor-probe`` made the draw's exact change on the release 1.1 RTL, the compare
+  tells the two apart. The filter's unit bench holds each update to 96 cycles, and fails on this change (see
+  below). ``r22-survivor-probe`` made the draw's exact change on the release 1.1 RTL, the compare
   of ``addr_a`` with stage 4: every scalar update ran 106 cycles against 75 and the specification's 96
   (section Frame schedule), and the frame program 469 to 513 cycles against 311 to 316 and 600. No run
   overran, and no output moved in any run.
@@ -399,6 +399,13 @@ change of its outputs (``make mutant-probe``, about two and a half minutes, outs
 ``runner_up``, and survivor 30 only the debug wait states above (``r22-survivor-probe``). On the locked
 stimulus, therefore, no check at the ports of a stated rule catches any survivor but 9, and only with
 ``runner_up``. The release bar of 26 of 30 cannot be reached by the design's twelve runs at this draw.
+
+The unit benches see two of the survivors, because they check the internal rules that these break. With the
+diff of ``tests/mutants/`` applied to a copy of the repository, ``tests/unit/filter/run.sh`` fails on survivor 32
+(``kf_seq_tb``: 51 mismatches of "update in time", 107-cycle updates against the limit of 96), and
+``WIDTHS=10 tests/unit/corr/run.sh`` fails on survivor 30 (each band took 222 cycles where the vectors expect
+221). Survivors 7 and 24 pass the filter's unit benches, and 9 and 96 the correlator's, as the unchanged RTL
+does. Sign-off counts only benches of the top, so these catches do not enter its figures.
 
 Open items
 ----------
