@@ -503,7 +503,8 @@ run time                            tree 38 s, route 23 s, finish 10 s, GDS 7 s
 
 The hold repair on extracted wires added 452 buffers to keep the 0.1-ns margin.
 
-Release 1.1 (run ``r20-signoff``, commit ``e789d97``), with the clock-gated RTL, shared tie cells, reset trees
+Release 1.1 (run ``r20-signoff``, commit ``e789d97``, and byte for byte again in ``r23-signoff`` at ``52a5aa4``),
+with the clock-gated RTL, shared tie cells, reset trees
 and the placement stage that keeps none of the placer's buffers, gave these figures on the same stages:
 
 ============ =========== =========== ========== ========== =========== ===========

@@ -832,5 +832,5 @@ Open items
   that timing fails the plans' own checks and needs new plans, but passes nothing unchecked.
 * What the model masks is not checked, including the state, results and three flags of a frame with a moved row
   of -1 to 1.
-* Coverage and the gate-level runs of the bench ran on the ECO revision in its full sign-off (``r20-signoff``),
-  before the cases against delayed requests. The gate-level runs have not been repeated since.
+* Coverage and the gate-level runs of the bench ran on the ECO revision with the cases against delayed
+  requests in its full sign-off (``r23-signoff``), and passed.

@@ -33,6 +33,8 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r20-signoff`` ECO         e789d97   sign-off    +0.379    0         +0.078           0          0       785,635
 ``r21-eco-ties``            9a68cfe   sign-off    +0.383    0         +0.077           0          0       785,599
 ``r22-survivor-probe``      d8dba19   probe       n/a       n/a       n/a              n/a        n/a     n/a
+``r23-signoff``             52a5aa4   sign-off    +1.098    0         +0.078           0          0       783,781
+``r23-signoff`` ECO         52a5aa4   sign-off    +0.383    0         +0.077           0          0       785,599
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -50,9 +52,11 @@ built on it. ``r20-signoff`` is the sign-off of release 1.1, whose ``--release``
 ``r21-eco-ties`` is a sign-off of the ECO revision alone, with the ECO's new tied pins on one shared cell.
 ``r22-survivor-probe`` runs the surviving mutants of release 1.1's draw through the bench and compares each with
 the unchanged RTL at the ports.
+``r23-signoff`` is the sign-off of release 1.1 with the ECO's shared tie cell and the ECO bench's new cases, and
+its record holds the ``--release`` runs.
 
 ``signoff.csv`` holds the figures of both revisions in the last full run, as the sign-off command wrote them
-with ``--record``.
-``layout.png`` is the routed base revision of ``r20-signoff``, drawn by the layout picture script at 480 pixels
+with ``--record`` (``r23-signoff``).
+``layout.png`` is the routed base revision of ``r20-signoff``, the same layout as ``r23-signoff``'s, drawn by the layout picture script at 480 pixels
 wide.
 ``r08-congestion-before.png`` and ``r08-congestion-after.png`` are the congestion maps of ``r08-congestion``.

@@ -31,17 +31,17 @@ rmt-eco,bench_pixel_stalls,0
 rmt-eco,bench_record_latency,640
 rmt-eco,bench_run_from_ns,2672
 rmt-eco,bench_run_to_ns,1.36247e+06
-rmt-eco,cell_area_um2,785635
+rmt-eco,cell_area_um2,785599
 rmt-eco,core_area_um2,2.62907e+06
 rmt-eco,die_area_um2,2.78178e+06
-rmt-eco,eco_cells,161
+rmt-eco,eco_cells,156
 rmt-eco,excepted_endpoints,2514
 rmt-eco,exceptions,12
-rmt-eco,hold_slack_ns,0.07778
+rmt-eco,hold_slack_ns,0.077331
 rmt-eco,max_delays_ns,68.417
 rmt-eco,period_ns,8.417
-rmt-eco,power_mw,13.8703
-rmt-eco,setup_slack_ns,0.378943
+rmt-eco,power_mw,13.87
+rmt-eco,setup_slack_ns,0.383436
 rmt-eco,synth_cells,30173
 rmt-eco,timed_endpoints,37955
-rmt-eco,wire_length_um,2.78787e+06
+rmt-eco,wire_length_um,2.7878e+06

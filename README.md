@@ -13,11 +13,13 @@ Two revisions are delivered: the base revision and the ECO revision, which adds 
 
 **Status.** Release 1.1 rebuilds both revisions with clock gating on every register group that has an enable
 or a valid bit, shared tie cells, planned reset trees and a placement stage that keeps none of the placer's trial
-buffers. `make signoff` on a clean checkout of commit e789d97 gave SIGNOFF PASS for the base revision
+buffers. `make signoff` on a clean checkout of commit 52a5aa4 gave SIGNOFF PASS for the base revision
 (`rmt-base`) and the ECO revision (`rmt-eco`), and the project's own checks passed on both routed netlists (run
-`r20-signoff`), with the area and power goals of 1.1 met. Sign-off with `--release` passed on the ECO revision
+`r23-signoff`), with the area and power goals of 1.1 met. Sign-off with `--release` passed on the ECO revision
 (31 checks) but failed on the base revision in the mutant check alone, 25 of 30 caught (83.3%) against the bar
-of 26 (85%). Release 1.1 is therefore signed off but not released; the open items give the cause. Release 1.0
+of 26 (85%). Release 1.1 is therefore signed off but not released; the open items give the cause. The first
+sign-off of 1.1 (commit e789d97, run `r20-signoff`) gave the same base revision; since then the ECO's new tied
+pins share one tie cell and the ECO bench plays writes against delayed transfers. Release 1.0
 (commit db96217, run `r12-signoff`) stays reproducible from its commit. The RTL was frozen at commit 442d375;
 two changes followed for 1.0 (066ad12, 763956a) and the clock gating of 1.1 (d69040c to 2f6c398), each with its
 reason from a report or a failing test.
@@ -25,24 +27,24 @@ reason from a report or a failing test.
 ## Targets and results
 
 Figures are sign-off's, from `make signoff` on a clean checkout: release 1.0 at commit db96217 (run
-`r12-signoff`), release 1.1 at commit e789d97 (run `r20-signoff`). Each cell gives the base revision first and
+`r12-signoff`), release 1.1 at commit 52a5aa4 (run `r23-signoff`). Each cell gives the base revision first and
 the ECO revision second where they differ. Setup is at the slow corner (1.08 V, 125 C), hold the worst of the
 slow and fast corners, with 250 ps setup and 50 ps hold uncertainty and 5% derates.
 
-| target | required | release 1.0 (db96217) | release 1.1 (e789d97) |
+| target | required | release 1.0 (db96217) | release 1.1 (52a5aa4) |
 | --- | --- | --- | --- |
-| core clock 118.8 MHz, setup | slack >= 0 | +0.802 / +0.740 ns | +1.098 ns / +0.379 ns |
-| hold, slow and fast corners | slack >= 0 | +0.298 slow, +0.080 fast (both) | +0.306 ns slow, +0.078 ns fast / +0.307 ns, +0.078 ns |
-| reset recovery and removal | slack >= 0 | recovery +1.655 ns slow; removal +0.329 ns fast | recovery +4.894 / +3.699 ns slow; removal +0.616 / +0.625 ns fast |
+| core clock 118.8 MHz, setup | slack >= 0 | +0.802 / +0.740 ns | +1.098 ns / +0.383 ns |
+| hold, slow and fast corners | slack >= 0 | +0.298 slow, +0.080 fast (both) | +0.306 ns slow, +0.078 ns fast / +0.308 ns, +0.077 ns |
+| reset recovery and removal | slack >= 0 | recovery +1.655 ns slow; removal +0.329 ns fast | recovery +4.894 / +3.701 ns slow; removal +0.616 / +0.624 ns fast |
 | APB clock 50 MHz, scan shift 25 MHz | met | met; +22.65 ns setup in shift | met; +24.886 ns / +24.645 ns setup in shift |
 | modes | functional and scan shift | both timed at both corners | both timed at both corners |
 | full scan | 8 chains | 7 x 1,035/1,036 and 634 / 1,035 to 1,039 and 640; shift simulation passes | 7 x 1,035/1,036 and 634 / 1,035 to 1,042 and 640; shift simulation passes |
 | clock gating | yes | 71.2% of core-clock registers behind 124 gates | 96.8% of core-clock registers behind 187 gates, 95.4% of APB-clock registers behind 29 |
-| port budgets | pixel 3.4 ns, record 4.6 ns, APB 9.0 ns | met; port skew 0.083 / 0.084 ns | met; port skew 0.097 / 0.098 ns |
+| port budgets | pixel 3.4 ns, record 4.6 ns, APB 9.0 ns | met; port skew 0.083 / 0.084 ns | met; port skew 0.098 / 0.097 ns |
 | record latency | exactly 640 cycles | 640 in every record of every run | 640 in every record of every run, moved bottom band included |
 | planned size | about 32,000 cells | 31,897 / 32,024 synthesized | 30,044 / 30,173 synthesized (the planned size stays) |
-| placed standard cells (1.1) | at most 37,500 | 44,262 / 44,412 | 35,901 / 36,034 |
-| cell area (1.1) | at most 790,000 um2 | 835,542 / 837,558 um2 | 783,781 / 785,635 um2 |
+| placed standard cells (1.1) | at most 37,500 | 44,262 / 44,412 | 35,901 / 36,029 |
+| cell area (1.1) | at most 790,000 um2 | 835,542 / 837,558 um2 | 783,781 / 785,599 um2 |
 | power, busiest 26.9 us (1.1) | at most 21.0 mW | 24.29 mW | 13.86 / 13.87 mW |
 | power, whole workload (1.1) | at most 15.0 mW | 18.52 mW | 6.91 / 6.92 mW |
 | outline | 2:1, long side east-west, fixed at freeze | 2,358.72 x 1,179.36 um (2,781,780 um2) | unchanged |
@@ -51,30 +53,37 @@ slow and fast corners, with 250 ps setup and 50 ps hold uncertainty and 5% derat
 | static IR drop | 3% per rail | 0.132% busiest, 0.117% whole workload | 0.101% / 0.101% busiest, 0.101% / 0.101% whole workload |
 | SRAM pin edges | zero DRC, no unconnected pin | 0 DRC, LVS clean, no open | 0 DRC, LVS clean, no open |
 | ECO: macros, pins, grid, clock tree frozen | unchanged | frozen check passes (outline, pins, clock tree, TopMetal1) | frozen check passes with placement added; grid check passes on every Metal1 and Metal5 supply shape |
-| ECO: cells added or moved | at most 200 | 179 (179 added, 0 moved) | 161 (161 added, 0 moved, 28 removed) |
+| ECO: cells added or moved | at most 200 | 179 (179 added, 0 moved) | 156 (156 added, 0 moved, 28 removed) |
 | ECO: new flops on existing leaves and chains | yes | 12 flops, chains grown by 12 | 12 flops on the kept clock leaves (the six with a reset also on reset-tree leaves), chains grown by 12 |
 | ECO: equivalence | proved against the changed RTL; repair against the post-ECO netlist | both proved; no repair needed | both proved (`make equiv-eco equiv-eco-repair`); no repair needed |
 | equivalence, routed netlist to RTL | proved | proved by the equivalence checker (scan enable held at 0) | proved by the equivalence checker (`make equiv-final`, scan enable held at 0); sign-off's own RTL check proves all but 92 of 25,581 compare points and runs those 20,000 random cycles |
 | sign-off | SIGNOFF PASS, both revisions | SIGNOFF PASS | SIGNOFF PASS |
 | release | --release passes on both | passes (30 / 31 checks) | ECO passes (31 checks); base fails the mutant check alone, 83.3% against 85% |
 
-Coverage of release 1.1 is 98.8% of lines and 97.6% of branches by the design's own bench. Sign-off
-catches 86.7% of its mutants over all modules and 95% in control logic in the base, with the case `runner_up` run as
-an extra bench; by the design's own twelve runs alone, which bind at a release, it is 83.3% against the bar of
-85%. The scan shift simulation, the four-state reset check on the RTL and on each routed netlist, the floorplan
+Coverage of release 1.1 is 98.8% of lines and 97.6% of branches by the design's own bench (99.0% and 97.7% in
+the ECO revision). Sign-off catches 86.7% of its mutants over all modules and 95% in control logic in the base,
+with the case `runner_up` run as an extra bench; by the design's own twelve runs alone, which bind at a release,
+it is 83.3% against the bar of 85%. The ECO revision's twelve runs catch 90.0% and 95%. The scan shift simulation, the four-state reset check on the RTL and on each routed netlist, the floorplan
 and scan target check and the hand-off model check passed on both revisions in the same run. The whole-workload
 power bound is a goal of the base's second, partial run (`-D window=run -D power_bound_mw=15.0`).
 
 ## Open items
 
 - Release 1.1 is not released: `--release` fails the base revision's mutant check, 25 of 30 mutants caught
-  (83.3%) against the bar of 26 (85%), because a release counts only the design's own twelve runs. The clock
-  gates moved the draw onto peak select's leader compare (survivor 9), which no locked case reaches. The new case
-  `runner_up` catches it, but the bench is locked and has twelve runs at most, all of them locked cases, so
-  `runner_up` runs as an extra bench and counts only outside a release (`r20-signoff`, verification notes).
-  The miss stands in `signoff/pending`, with the limit below.
-- Four other mutants survive in both revisions: three argued as equivalent since release 1.0, and the filter's
-  `drained` condition (survivor 24), which no legal program timing reaches, argued but not proved.
+  (83.3%) against the bar of 26 (85%), because a release counts only the design's own twelve runs (`r23-signoff`).
+  The clock gates moved the draw onto peak select's leader compare (survivor 9), which no locked case reaches. The
+  new case `runner_up` catches it, but the bench is locked and has twelve runs at most, all of them locked cases,
+  so `runner_up` runs as an extra bench and counts only outside a release. Three attempts were made: the new
+  case, longer proofs of the survivors (`patience = 4`, all undecided), and a port-level probe of every survivor
+  through the twelve runs (`r22-survivor-probe`, `make mutant-probe`), which found that no check at the ports of a
+  stated rule catches another survivor on the locked stimulus. The bar therefore cannot be reached at this draw
+  without a thirteenth run or a change to the locked bench or cases, which is a decision outside this job. The
+  miss stands in `signoff/pending`, with the limit below.
+- Survivors of the base: proj's entry valid bit (7), the filter's `drained` term of stage 1 (24), the open-marking
+  count (30), the filter's hazard compare (32) and, in control logic, the window valid flag (96). They are argued,
+  not proved, in the verification notes. Survivors 30 and 32 break internal rules of the specification (`pk_ready`
+  and the 96-cycle scalar update) and the unit benches fail on them, but the locked bench shows neither at the
+  ports beyond debug wait states within their bound. The ECO revision's bench catches 32.
 - The locked limits plan 64,000 cells, twice the statement's "about 32,000 standard cells". The size check
   passes on either figure (30,044 synthesized), and the limit is listed as pending.
 - The ECO revision's bench plays `ROW_OFFSET` writes against transfers at the nominal clock ratio only, because
@@ -87,8 +96,8 @@ power bound is a goal of the base's second, partial run (`-D window=run -D power
   need; it was left to repair (`r15-placement-buffers`).
 - The whole-workload drop (0.10%) peaks where clock buffers sit on rail stubs beside the bank that are fed from
   one end; the cause is written in `r16-drop` and nothing was changed for it.
-- The worst hold slack, +0.078 ns at the fast corner on a scan path in the filter, is 0.002 ns below release
-  1.0's.
+- The worst hold slack, +0.078 ns (base) and +0.077 ns (ECO) at the fast corner on a scan path in the filter, is
+  0.002 and 0.003 ns below release 1.0's.
 - The hand-off views were not read into a chip-level floorplan; the timing models cannot carry the reset
   inputs' bound, whose setup the model check leaves out (integration notes).
 - The filter's write-back stage has about 6 ns of logic, above the plan's 5.5 ns a stage; it meets timing after
@@ -108,6 +117,7 @@ power bound is a goal of the base's second, partial run (`-D window=run -D power
 | `make handoff`, `make handoff-eco` | the hand-off views of each revision: GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner |
 | `make handoff-check`, `make handoff-check-eco` | each corner's timing model against the block |
 | `make congestion-map`, `make gap-usage`, `make cell-growth` | the route congestion map, the routes through the macro gaps, the cells added by stage |
+| `make mutant-probe` | the surviving mutants of the base's draw, one diff each in `tests/mutants/`, through the twelve runs and `runner_up`, compared at the ports with the unchanged RTL (outside `make check` and `make signoff`) |
 | `make power-groups` | power by group (registers gated and ungated, clock tree by level, logic, SRAMs) and clock-gating coverage from the base's sign-off power tables |
 | `make eco-frozen-except`, `make eco-grid-check` | the ECO revision's frozen exceptions, written from the ECO stage's reports, and the comparison of its supply shapes with the base's |
 
