@@ -35,6 +35,7 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r22-survivor-probe``      d8dba19   probe       n/a       n/a       n/a              n/a        n/a     n/a
 ``r23-signoff``             52a5aa4   sign-off    +1.098    0         +0.078           0          0       783,781
 ``r23-signoff`` ECO         52a5aa4   sign-off    +0.383    0         +0.077           0          0       785,599
+``r24-antenna``             52a5aa4   antenna     n/a       n/a       n/a              n/a        0       n/a
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -54,6 +55,7 @@ built on it. ``r20-signoff`` is the sign-off of release 1.1, whose ``--release``
 the unchanged RTL at the ports.
 ``r23-signoff`` is the sign-off of release 1.1 with the ECO's shared tie cell and the ECO bench's new cases, and
 its record holds the ``--release`` runs.
+``r24-antenna`` runs a stricter copy of the kit's antenna deck on both GDS files of ``r23-signoff``.
 
 ``signoff.csv`` holds the figures of both revisions in the last full run, as the sign-off command wrote them
 with ``--record`` (``r23-signoff``).

@@ -64,7 +64,9 @@ Coverage of release 1.1 is 98.8% of lines and 97.6% of branches by the design's 
 the ECO revision). Sign-off catches 86.7% of its mutants over all modules and 95% in control logic in the base,
 with the case `runner_up` run as an extra bench; by the design's own twelve runs alone, which bind at a release,
 it is 83.3% against the bar of 85%. The ECO revision's twelve runs catch 90.0% and 95%. The scan shift simulation, the four-state reset check on the RTL and on each routed netlist, the floorplan
-and scan target check and the hand-off model check passed on both revisions in the same run. The whole-workload
+and scan target check and the hand-off model check passed on both revisions in the same run. A stricter copy of
+the kit's antenna deck, which credits a diode only where a layer joins it, found nothing in either GDS
+(`r24-antenna`). The whole-workload
 power bound is a goal of the base's second, partial run (`-D window=run -D power_bound_mw=15.0`).
 
 ## Open items
