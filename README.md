@@ -96,7 +96,8 @@ power bound is a goal of the base's second, partial run (`-D window=run -D power
   routes clean but has little room (`r18-integration`).
 - The scan enable's buffer tree, left to repair (`r15-placement-buffers`), has 1,379 `sg13g2_buf_1` for 8,098
   pins, up to 22 deep. A planned tree of fanout 8 would need at least 1,159 buffers, or about 1,330 with a place
-  kept on every leaf for an ECO as on the reset trees, so it was not rebuilt; both timing modes hold the signal by case analysis.
+  kept on every leaf for an ECO as on the reset trees, so it was not rebuilt. Both timing modes hold the signal
+  by case analysis.
 - The whole-workload drop (0.10%) peaks where clock buffers sit on rail stubs beside the bank that are fed from
   one end; the cause is written in `r16-drop` and nothing was changed for it.
 - The worst hold slack, +0.078 ns (base) and +0.077 ns (ECO) at the fast corner on a scan path in the filter, is
