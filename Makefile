@@ -141,6 +141,7 @@ signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) equiv-final
 	$(MAKE) handoff-check
+	$(MAKE) handoff-top
 
 signoff-eco: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) signoff-base
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 12 --record
@@ -150,6 +151,7 @@ signoff-eco: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) signoff-base
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL_NETLIST)
 	$(MAKE) equiv-eco equiv-eco-repair
 	$(MAKE) handoff-check-eco
+	$(MAKE) handoff-top-eco
 
 # POWER BY GROUP
 # Registers behind a clock gate and ungated, the clock tree by level, logic, buffers, tie cells and SRAMs,

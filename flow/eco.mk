@@ -135,12 +135,15 @@ ECO_HANDOFF_DIR := $(BUILD)/handoff-eco
 eco_handoff = $(MAKE) $(1) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
   HANDOFF_STAGE=8_eco_repair HANDOFF_GDS=$(ECO_FINAL_GDS) HANDOFF_NETLIST=$(ECO_FINAL_NETLIST)
 
-.PHONY: handoff-eco handoff-check-eco
+.PHONY: handoff-eco handoff-check-eco handoff-top-eco
 handoff-eco: $(ECO_FINAL_GDS)
 	$(call eco_handoff,handoff)
 
 handoff-check-eco: $(ECO_FINAL_GDS)
 	$(call eco_handoff,handoff-check)
+
+handoff-top-eco: $(ECO_FINAL_GDS)
+	$(call eco_handoff,handoff-top)
 
 # EQUIVALENCE OF THE ECO REVISION
 # The routed ECO netlist against the changed RTL, and the repair stage's netlist against the ECO stage's.

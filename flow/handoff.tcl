@@ -14,7 +14,10 @@ if {$corner eq "all"} {
   foreach mode {func shift} {
     write_sdc -mode $mode $handoff_dir/rmt_top_$mode.sdc
   }
-  write_abstract_lef $handoff_dir/rmt_top.lef
+  # A merged-shape abstract puts each pin's own wire inside the block into an anonymous obstruction, so a
+  # chip route that turns at the pin breaks spacing to it (rec_tvalid in the bare top). Every layer that the
+  # block uses is therefore blocked whole, and the pins are reached from the block's edge.
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/rmt_top.lef
   exit
 }
 

@@ -219,3 +219,26 @@ $(HANDOFF_DIR)/check_%.rpt: $(HANDOFF_DIR)/rmt_top_%.lib $(HANDOFF_DIR)/rmt_top_
 	mv $@.new $@
 
 handoff-check: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check_$(corner).rpt)
+
+# BARE TOP
+# The abstract goes into a die of its own, and the router joins every signal pin to a port on the die's
+# edge. A copy of the abstract with rec_tvalid moved into the middle of the block must fail.
+HANDOFF_TOP_DIR = $(HANDOFF_DIR)/top
+handoff_top = mkdir -p $(HANDOFF_TOP_DIR)/$(1) && \
+  python3 scripts/handoff_top_netlist.py --lef $(2) --out $(HANDOFF_TOP_DIR)/$(1)/chip_top.v && \
+  env TOP_DIR=$(HANDOFF_TOP_DIR)/$(1) BLOCK_LEF=$(2) TOP_NETLIST=$(HANDOFF_TOP_DIR)/$(1)/chip_top.v \
+    THREADS=$(LAYOUT_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+    $(PNR) -exit flow/handoff_top.tcl > $(HANDOFF_TOP_DIR)/$(1)/run.log 2>&1
+
+.PHONY: handoff-top
+handoff-top: $(HANDOFF_DIR)/rmt_top.lef scripts/handoff_top_netlist.py scripts/lef_pin_move.py flow/handoff_top.tcl
+	$(call handoff_top,block,$(HANDOFF_DIR)/rmt_top.lef) || { tail -20 $(HANDOFF_TOP_DIR)/block/run.log; exit 1; }
+	cat $(HANDOFF_TOP_DIR)/block/top_read.rpt
+	mkdir -p $(HANDOFF_TOP_DIR)/pin_inside
+	python3 scripts/lef_pin_move.py --lef $(HANDOFF_DIR)/rmt_top.lef --pin rec_tvalid --to 1179.0 589.5 \
+	  --out $(HANDOFF_TOP_DIR)/pin_inside/rmt_top.lef
+	if $(call handoff_top,pin_inside,$(HANDOFF_TOP_DIR)/pin_inside/rmt_top.lef); then \
+	  echo "the bare top passed with rec_tvalid inside the block"; exit 1; \
+	else \
+	  echo "FAIL as it must: rec_tvalid inside the block, $$(grep -m1 -o '\[ERROR.*\|^Error.*' $(HANDOFF_TOP_DIR)/pin_inside/run.log)"; \
+	fi
