@@ -63,7 +63,7 @@ view              file                         how made
 ================= ============================ ===========================================================
 layout            ``rmt_top.gds``              copy of the final GDS, with the kit's cell and SRAM layouts
 abstract          ``rmt_top.lef``              the router's abstract of the final database, with pins,
-                                               antenna data and obstructions on Metal1 to TopMetal1
+                                               antenna data and each of Metal1 to TopMetal1 blocked whole
 netlist           ``rmt_top.v``                copy of the final netlist, without fill cells
 timing            ``rmt_top_slow.lib``         timing model of the functional mode at each corner
                   ``rmt_top_typ.lib``          (1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C), one session
@@ -107,10 +107,27 @@ of each, and ``scripts/compare_port_timing.py`` compares them. We hold the model
 Both revisions pass at all three corners; the block at the slow corner against the fast model fails at 346
 ports, which shows that the check can fail.
 
+Bare top
+~~~~~~~~
+
+``make handoff-top`` (and ``make handoff-top-eco``) places the abstract in a die of its own, 100 um larger on
+every side, puts one top port for each of its 190 signal pins on the die's edge (Metal2 and Metal3) and routes
+them on Metal2 to Metal5. Every net must be routed and the router's checker must find nothing. A copy of the
+abstract with ``rec_tvalid`` moved into the middle of the block must fail, and does, in global routing.
+
+The router's default abstract grew the block's shapes until they merged, so each pin's own wire inside the block
+became part of an anonymous obstruction beside the pin. In the bare top the route to ``rec_tvalid`` turned 0.19
+um from that obstruction, under the 0.21-um spacing of Metal3, and the checker reported it although both shapes
+are one net (``r25-handoff-top``). The abstract now blocks every layer that the block uses over its whole area,
+with the pins left as pins, so a chip reaches each pin from the block's edge. With it both revisions route all
+190 pins with no fault. Routes over the block are then possible on TopMetal2 only, which the floorplan keeps
+for the chip.
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-* The views were not read into a chip-level floorplan, and no chip-level DRC, LVS or flat timing was run.
+* The views were read only into the bare top above, not into a chip floorplan, and no chip-level DRC, LVS or
+  flat timing was run.
 * The LEF abstract was not compared with the GDS beyond what sign-off's routing and LVS checks of the block
   cover.
 * The shift-mode constraints have no timing model; only the functional mode was modelled.

@@ -19,7 +19,9 @@ buffers. `make signoff` on a clean checkout of commit 52a5aa4 gave SIGNOFF PASS 
 (31 checks) but failed on the base revision in the mutant check alone, 25 of 30 caught (83.3%) against the bar
 of 26 (85%). Release 1.1 is therefore signed off but not released; the open items give the cause. The first
 sign-off of 1.1 (commit e789d97, run `r20-signoff`) gave the same base revision; since then the ECO's new tied
-pins share one tie cell and the ECO bench plays writes against delayed transfers. Release 1.0
+pins share one tie cell and the ECO bench plays writes against delayed transfers. Commit c211e71 then changed
+the hand-off abstract and added the bare-top read to `make signoff`; the layout and every sign-off input are
+unchanged, and the hand-off checks passed on the `r23-signoff` build (`r25-handoff-top`). Release 1.0
 (commit db96217, run `r12-signoff`) stays reproducible from its commit. The RTL was frozen at commit 442d375;
 two changes followed for 1.0 (066ad12, 763956a) and the clock gating of 1.1 (d69040c to 2f6c398), each with its
 reason from a report or a failing test.
@@ -102,8 +104,9 @@ power bound is a goal of the base's second, partial run (`-D window=run -D power
   one end; the cause is written in `r16-drop` and nothing was changed for it.
 - The worst hold slack, +0.078 ns (base) and +0.077 ns (ECO) at the fast corner on a scan path in the filter, is
   0.002 and 0.003 ns below release 1.0's.
-- The hand-off views were not read into a chip-level floorplan; the timing models cannot carry the reset
-  inputs' bound, whose setup the model check leaves out (integration notes).
+- The hand-off views were read only into a bare top that routes every block pin to a port (`make handoff-top`,
+  `r25-handoff-top`), not into a chip floorplan; the timing models cannot carry the reset inputs' bound, whose
+  setup the model check leaves out (integration notes).
 - The filter's write-back stage has about 6 ns of logic, above the plan's 5.5 ns a stage; it meets timing after
   layout.
 - The open tool's congestion map does not show the drop in gap usage that the router's own guides show
@@ -120,6 +123,7 @@ power bound is a goal of the base's second, partial run (`-D window=run -D power
 | `make signoff` | rebuilds both revisions to GDS, runs the full sign-off of each and the project's own checks on each routed netlist |
 | `make handoff`, `make handoff-eco` | the hand-off views of each revision: GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner |
 | `make handoff-check`, `make handoff-check-eco` | each corner's timing model against the block |
+| `make handoff-top`, `make handoff-top-eco` | the abstract of each revision in a bare top, every signal pin routed to a port, and a bad copy that must fail |
 | `make congestion-map`, `make gap-usage`, `make cell-growth` | the route congestion map, the routes through the macro gaps, the cells added by stage |
 | `make mutant-probe` | the surviving mutants of the base's draw, one diff each in `tests/mutants/`, through the twelve runs and `runner_up`, compared at the ports with the unchanged RTL (outside `make check` and `make signoff`) |
 | `make power-groups` | power by group (registers gated and ungated, clock tree by level, logic, SRAMs) and clock-gating coverage from the base's sign-off power tables |
