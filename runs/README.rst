@@ -37,6 +37,8 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r23-signoff`` ECO         52a5aa4   sign-off    +0.383    0         +0.077           0          0       785,599
 ``r24-antenna``             52a5aa4   antenna     n/a       n/a       n/a              n/a        0       n/a
 ``r25-handoff-top``         c211e71   hand-off    n/a       n/a       n/a              n/a        0       n/a
+``r26-signoff``             5998504   sign-off    +1.098    0         +0.078           0          0       783,781
+``r26-signoff`` ECO         5998504   sign-off    +0.383    0         +0.077           0          0       785,599
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -58,6 +60,8 @@ the unchanged RTL at the ports.
 its record holds the ``--release`` runs.
 ``r24-antenna`` runs a stricter copy of the kit's antenna deck on both GDS files of ``r23-signoff``.
 ``r25-handoff-top`` reads the hand-off abstract of both revisions into a bare top and routes every pin.
+``r26-signoff`` repeats the full sign-off on the landing commit of release 1.1, with the same layouts as
+``r23-signoff``.
 
 ``signoff.csv`` holds the figures of both revisions in the last full run, as the sign-off command wrote them
 with ``--record`` (``r23-signoff``).

@@ -20,8 +20,8 @@ buffers. `make signoff` on a clean checkout of commit 52a5aa4 gave SIGNOFF PASS 
 of 26 (85%). Release 1.1 is therefore signed off but not released; the open items give the cause. The first
 sign-off of 1.1 (commit e789d97, run `r20-signoff`) gave the same base revision; since then the ECO's new tied
 pins share one tie cell and the ECO bench plays writes against delayed transfers. Commit c211e71 then changed
-the hand-off abstract and added the bare-top read to `make signoff`; the layout and every sign-off input are
-unchanged, and the hand-off checks passed on the `r23-signoff` build (`r25-handoff-top`). Release 1.0
+the hand-off abstract and added the bare-top read to `make signoff` (`r25-handoff-top`), and `make signoff` on a
+clean checkout of 5998504 passed again with byte-identical layouts and the same figures (`r26-signoff`). Release 1.0
 (commit db96217, run `r12-signoff`) stays reproducible from its commit. The RTL was frozen at commit 442d375;
 two changes followed for 1.0 (066ad12, 763956a) and the clock gating of 1.1 (d69040c to 2f6c398), each with its
 reason from a report or a failing test.
