@@ -6,6 +6,13 @@ proc repair_hold_on_routes {hold_margin rc_rules time_limit} {
     -route_args [list -droute_time_limit $time_limit]
 }
 
+# Setup and hold repair on extracted wires, with the touched nets routed again. Cells marked do-not-touch
+# keep their masters.
+proc repair_on_routes {setup_margin hold_margin rc_rules time_limit} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rc_rules] -route_args [list -droute_time_limit $time_limit]
+}
+
 # Opens, shorts and dangling wires in the routed database; returns their count.
 proc wiring_faults {} {
   return [check_wiring]
