@@ -261,8 +261,9 @@ detailed_placement
 read_modes_again
 estimate_parasitics -placement
 write_timing_table $report_dir/cts_timing_before_repair.rpt
-set setup_worst [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene func_slow] max], \
-  [sta::worst_slack_scene [sta::find_scene shift_slow] max])}]
+set setup_worst [tcl::mathfunc::min {*}[lmap scene $setup_scenes {
+  expr {1e9 * [sta::worst_slack_scene [sta::find_scene $scene] max]}
+}]]
 if {$setup_worst < 0} {
   repair_timing -setup
 }

@@ -16,7 +16,7 @@ ECO_FINAL_NETLIST := $(ECO_LAYOUT_DIR)/8_eco_repair.v
 ECO_FINAL_GDS := $(ECO_LAYOUT_DIR)/8_eco_repair.gds
 ECO_COMMON := $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_final.odb
 eco_env = LAYOUT_DIR=$(ECO_LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) BASE_DB=$(LAYOUT_DIR)/6_final.odb \
-  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc CAPTURE_SDC=constraints/capture.sdc PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
   FLOW_HOOKS=$(FLOW_HOOKS)
 
 # $(1) stage, $(2) script, $(3) more variables

@@ -7,11 +7,11 @@ set work_dir $handoff_dir/work
 file mkdir $work_dir
 
 # CONSTRAINTS AND ABSTRACT
-# Both modes are read as every stage reads them, at both flow corners, so that the written constraints
+# Every mode is read as every stage reads them, at both flow corners, so that the written constraints
 # hold the same port references as the routed layout's own timing.
 if {$corner eq "all"} {
   read_built_stage $stage
-  foreach mode {func shift} {
+  foreach mode $timing_modes {
     write_sdc -mode $mode $handoff_dir/rmt_top_$mode.sdc
   }
   # A merged-shape abstract puts each pin's own wire inside the block into an anonymous obstruction, so a

@@ -3,7 +3,7 @@
 # when the content of its inputs changes, by the same hash stamps as synthesis.
 LAYOUT_THREADS := 4
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_global_place 4_scan_stitch 5_place
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_HOOKS) constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_HOOKS) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
 PLACED_DEF := $(LAYOUT_DIR)/5_place.def
@@ -12,7 +12,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/5_place.v
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) NETLIST=$(SYNTH_NETLIST) \
-  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc CAPTURE_SDC=constraints/capture.sdc PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
   FLOW_HOOKS=$(FLOW_HOOKS)
 
 # $(1) stage, $(2) script
@@ -160,7 +160,7 @@ HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF_NETLIST ?= $(FINAL_NETLIST)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEWS := $(HANDOFF_DIR)/rmt_top.gds $(HANDOFF_DIR)/rmt_top.v $(HANDOFF_DIR)/rmt_top.lef \
-  $(HANDOFF_DIR)/rmt_top_func.sdc $(HANDOFF_DIR)/rmt_top_shift.sdc \
+  $(HANDOFF_DIR)/rmt_top_func.sdc $(HANDOFF_DIR)/rmt_top_shift.sdc $(HANDOFF_DIR)/rmt_top_capture.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rmt_top_$(corner).lib $(HANDOFF_DIR)/rmt_top_$(corner).spef)
 
 # $(1) corner, or all for the abstract and the constraints
@@ -181,7 +181,8 @@ $(HANDOFF_DIR)/rmt_top.v: $(HANDOFF_NETLIST)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/rmt_top.lef $(HANDOFF_DIR)/rmt_top_func.sdc $(HANDOFF_DIR)/rmt_top_shift.sdc &: \
+$(HANDOFF_DIR)/rmt_top.lef $(HANDOFF_DIR)/rmt_top_func.sdc $(HANDOFF_DIR)/rmt_top_shift.sdc \
+  $(HANDOFF_DIR)/rmt_top_capture.sdc &: \
   $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE).odb flow/handoff.tcl $(LAYOUT_COMMON)
 	$(call handoff_session,all)
 

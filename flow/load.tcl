@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 source $::env(FLOW_HOOKS)
 
 # TIMING SCENES
-# Both modes at both corners, so every placement, repair and report sees setup at the slow corner and
+# Every mode at both corners, so every placement, repair and report sees setup at the slow corner and
 # hold at both.
 proc read_libraries {} {
   foreach corner {slow fast} {
@@ -24,14 +24,14 @@ proc read_libraries {} {
 # at the macros and nowhere else, so that hold repair does not pad the scan paths to the macros' margin.
 proc add_macro_hold_uncertainty {} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name == $::macro_master"] -filter "name == A_CLK"]
-  foreach mode {func shift} {
+  foreach mode $::timing_modes {
     set_mode $mode
     set_clock_uncertainty -hold $::macro_hold_uncertainty $pins
   }
 }
 
 proc read_modes {} {
-  foreach mode {func shift} {
+  foreach mode $::timing_modes {
     tee -variable log [list read_sdc -mode $mode $::env([string toupper $mode]_SDC)]
     if {[regexp {STA-0349|STA-0473} $log]} {
       error "constraints of mode $mode name objects that the design lacks"
@@ -75,7 +75,7 @@ proc drop_unloaded_inputs {log} {
 }
 
 proc check_endpoints {} {
-  foreach mode {func shift} {
+  foreach mode $::timing_modes {
     set_mode $mode
     tee -quiet -variable log {check_setup -unconstrained_endpoints -verbose}
     set log [drop_unloaded_inputs $log]
@@ -167,7 +167,7 @@ proc placeable_area {} {
 # every mode are read again after clock tree synthesis and in each later stage.
 proc read_modes_again {} {
   set ::clock_tree_built 1
-  foreach mode {func shift} {
+  foreach mode $::timing_modes {
     read_sdc -mode $mode $::env([string toupper $mode]_SDC)
   }
   add_macro_hold_uncertainty
@@ -182,7 +182,7 @@ proc read_built_stage {stage} {
 proc write_timing_table {file} {
   set report [open $file w]
   puts $report [format "%-11s %9s %9s %9s %9s" scene setup_wns setup_tns hold_wns hold_tns]
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
+  foreach scene $::timing_scenes {
     set found [sta::find_scene $scene]
     set figures {}
     foreach min_max {max min} {
@@ -201,6 +201,7 @@ proc write_paths {file} {
   tee -quiet -append -file $file {report_checks -scenes func_slow -path_delay min -group_path_count 3}
   tee -quiet -append -file $file {report_checks -scenes shift_slow -path_delay max -group_path_count 1}
   tee -quiet -append -file $file {report_checks -scenes shift_fast -path_delay min -group_path_count 3}
+  tee -quiet -append -file $file {report_checks -scenes capture_fast -path_delay min -group_path_count 3}
 }
 
 # Rising-edge clock arrival at a pin in one scene, midway between early and late, in ns.

@@ -66,7 +66,7 @@ write_verilog $layout_dir/5_place.v
 estimate_parasitics -placement
 set report [open $report_dir/place_timing.rpt w]
 puts $report [format "%-11s %9s %9s %9s %9s" scene setup_wns setup_tns hold_wns hold_tns]
-foreach scene [list func_slow func_fast shift_slow shift_fast] {
+foreach scene $timing_scenes {
   set found [sta::find_scene $scene]
   set figures {}
   foreach min_max {max min} {
@@ -83,6 +83,7 @@ tee -quiet -append -file $paths {report_checks -scenes func_fast -path_delay min
 tee -quiet -append -file $paths {report_checks -scenes func_slow -path_delay min -group_path_count 3}
 tee -quiet -append -file $paths {report_checks -scenes shift_slow -path_delay max -group_path_count 1}
 tee -quiet -append -file $paths {report_checks -scenes shift_fast -path_delay min -group_path_count 3}
+tee -quiet -append -file $paths {report_checks -scenes capture_fast -path_delay min -group_path_count 3}
 tee -quiet -file $report_dir/place_limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # UTILIZATION

@@ -30,7 +30,7 @@ proc worst {scenes min_max} {
   }]]
 }
 global_route -start_incremental
-if {[worst {func_slow shift_slow} max] < 0} {
+if {[worst $setup_scenes max] < 0} {
   repair_timing -setup
 }
 repair_timing -hold -hold_margin $hold_margin
@@ -38,7 +38,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 write_timing_table $report_dir/route_global_repaired_timing.rpt
-set setup_worst [worst {func_slow shift_slow} max]
+set setup_worst [worst $setup_scenes max]
 if {$setup_worst < $route_setup_floor} {
   error [format "setup misses by %.3f ns on global routes, so detailed routing is not started" $setup_worst]
 }

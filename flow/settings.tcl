@@ -13,6 +13,13 @@ set corner_libs(fast) [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_dir/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
 set layer_rc_file $platform_dir/setRC.tcl
+
+# TIMING MODES
+# The specification's functional and shift modes, and the stuck-at capture between shifts, in which scan_en
+# switches the registers at the shift period. Each has its constraints in constraints/MODE.sdc.
+set timing_modes {func shift capture}
+set timing_scenes [concat {*}[lmap mode $timing_modes {list ${mode}_slow ${mode}_fast}]]
+set setup_scenes [lmap mode $timing_modes {set mode ${mode}_slow}]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antenna*}
 
 # FLOORPLAN

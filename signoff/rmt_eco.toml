@@ -53,9 +53,23 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The stuck-at capture between shifts, which times the scan enable's switching; the specification's modes
+# are func and shift.
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# The capture mode runs both clocks at the shift period, with the specification's uncertainties.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
 # PORTS
-# The functional budgets are the specification's. Scan ports take a quarter of their clock's period, and in
-# shift mode the functional ports keep their functional budgets.
+# The functional budgets are the specification's. Scan ports, and in the test modes the resets and the scan
+# enable, take a quarter of their clock's period, and in the test modes the functional ports keep their
+# functional budgets.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -70,7 +84,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "pix_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.4]
 output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
@@ -78,7 +92,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "rec_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.6]
 output_ns = [0.0, 4.6]
 driver = "sg13g2_buf_4"
@@ -86,7 +100,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "apb_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_4"
@@ -94,25 +108,31 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
-modes = ["shift"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
 input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "presetn"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 
@@ -124,7 +144,7 @@ driver = "sg13g2_buf_4"
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test_mode bypasses both reset synchronizers, and the tester drives the resets on the shift clocks"
 
 [[crossing]]
