@@ -366,8 +366,10 @@ dict for {name record} $start {
 
 # NEW REGISTERS ON THE KEPT LEAVES
 # A new register's clock comes from one of the two gates whose leaves kept room for it. It moves from
-# wherever the netlist put it in that gate's tree to the gate's leaf with the most room, so that the
-# tree itself stays as it was built.
+# wherever the netlist put it in that gate's tree to the leaf of that gate nearest to it that has room
+# under the fanout limit, so that the tree itself stays as it was built and the leaf's wire stays short.
+# Clock tree synthesis kept that room on the leaf nearest the logic that the gate's registers drive, where
+# the netlist update puts the new registers; a leaf elsewhere with more room would need a long wire.
 proc gate_above {net} {
   for {set depth 0} {$depth < 20} {incr depth} {
     set driver [$net getFirstOutput]
@@ -397,23 +399,30 @@ foreach inst $added {
   if {$gate eq ""} {
     error "new register [$inst getName] is clocked by none of the kept gates ($eco_leaf_gates)"
   }
+  lassign [$inst getLocation] x y
   set best ""
   foreach leaf [leaf_nets [[$gate findITerm GCLK] getNet]] {
     set room [expr {$cts_cluster_size - [llength [net_loads $leaf]]}]
     if {$leaf eq [$clock_pin getNet]} {
       incr room
     }
-    if {$best eq "" || $room > [lindex $best 1]} {
-      set best [list $leaf $room]
+    if {$room < 1} {
+      continue
+    }
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] lx ly
+    set away [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $away < [lindex $best 1]} {
+      set best [list $leaf $away]
     }
   }
-  lassign $best leaf room
-  if {$room < 1} {
+  if {$best eq ""} {
     error "no leaf of [$gate getName] has room for [$inst getName]"
   }
+  lassign $best leaf away
   $clock_pin disconnect
   $clock_pin connect $leaf
-  puts $report [format "%-50s %-40s leaf %s" [$inst getName] [$gate getName] [$leaf getName]]
+  puts $report [format "%-50s %-40s leaf %-36s %.0f um" [$inst getName] [$gate getName] [$leaf getName] \
+    [expr {$away / double($dbu)}]]
 }
 close $report
 

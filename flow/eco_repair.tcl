@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # The ECO's timing repair. The ECO stage timed its database on extracted wires; nothing is changed unless
-# that left a setup or hold miss. Extraction drops the router's patches, so a database that needs no repair
-# is passed on as the ECO stage wrote it.
+# that left a hold miss or less setup slack than the ECO's margin. The stage's extraction read 0.27 ns more
+# setup slack than sign-off's slow corner on the ECO's worst path, which runs from the new row shadow through
+# the offset adder to the line buffers' write enables, so the margin covers that. Extraction drops the
+# router's patches, so a database that needs no repair is passed on as the ECO stage wrote it.
 proc table_worst {file column} {
   set worst {}
   set channel [open $file]
@@ -21,7 +23,7 @@ set hold [table_worst $report_dir/eco_timing.rpt 3]
 set report [open $report_dir/eco_repair.rpt w]
 puts $report [format "before: setup %.3f ns, hold %.3f ns" $setup $hold]
 
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= $eco_setup_margin && $hold >= 0} {
   puts $report "no repair needed"
   close $report
   foreach suffix {odb def v} {
@@ -33,26 +35,47 @@ if {$setup >= 0 && $hold >= 0} {
 }
 
 # REPAIR
-# Only new cells may move: every cell of the ECO's database is locked while repair legalizes its own.
+# Only new cells may move: every cell of the ECO's database is locked while repair legalizes its own. The
+# base revision's cells also keep their masters, so that repair sizes only the ECO's cells and adds its own.
 read_built_stage 7_eco
 set block [ord::get_db_block]
 set start [dict create]
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [$inst getPlacementStatus]
 }
+set eco_cells [dict create]
+set channel [open $report_dir/eco_summary.rpt]
+while {[gets $channel line] >= 0} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] eq "added"} {
+    dict set eco_cells [lindex $fields 1] 1
+  }
+}
+close $channel
 remove_fillers
+set base_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend base_cells $inst
+  }
+}
 foreach inst [$block getInsts] {
   if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
     $inst setPlacementStatus LOCKED
   }
 }
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-repair_hold_on_routes $hold_margin $rc_rules $route_time_limit
+repair_on_routes $eco_setup_margin $hold_margin $rc_rules $route_time_limit
 foreach inst [$block getInsts] {
   if {[dict exists $start [$inst getName]]} {
     $inst setPlacementStatus [dict get $start [$inst getName]]
   }
 }
+foreach inst $base_cells {
+  $inst setDoNotTouch 0
+}
+
 filler_placement $fill_cells
 global_connect
 set added 0

@@ -102,6 +102,7 @@ set macro_root_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set eco_leaf_gates {u_apb.u_cdc.u_cg_rows.u_cell u_apb.u_cg_img_size.u_cell}
 set eco_leaf_sinks 6                   ;# room kept on one leaf of each gate
 set hold_margin 0.05                   ;# ns, at every endpoint
+set eco_setup_margin 0.5               ;# ns on the ECO's own extraction, 0.27 ns above sign-off on its worst path
 set macro_hold_uncertainty 0.10        ;# ns at the SRAM clock pins, 0.05 above the constraints
 
 # GLOBAL AND DETAILED ROUTING

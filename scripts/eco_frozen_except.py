@@ -24,7 +24,7 @@ def main():
         fields = line.split()
         if not fields:
             continue
-        if len(fields) != 4 or fields[2] != 'leaf':
+        if len(fields) != 6 or fields[2] != 'leaf' or fields[5] != 'um':
             raise SystemExit(f'register report: cannot read "{line.strip()}"')
         name, gate = plain(fields[0]), fields[1]
         if gate not in args.leaf_gate:
