@@ -325,7 +325,7 @@ checkpoint     script                     work
                                           setup sizing, timing, utilization, congestion
 ============== ========================== ================================================================
 
-A stage stops on a constraint that names an object the netlist lacks, on an endpoint that either mode leaves
+A stage stops on a constraint that names an object the netlist lacks, on an endpoint that any mode leaves
 untimed, on a macro that leaves the core, overlaps another or lies off the manufacturing grid, and on a
 supply pin without a net.
 
@@ -379,7 +379,7 @@ tree's first buffer, beside the clock port, with a ``sg13g2_buf_2`` root.
 
 After the tree the constraints are read again, so that the port budgets count from the mean arrival.
 Setup is repaired only where it fails, because the repair otherwise rebuilds met logic for area, which the
-ECO and the equivalence proof would then have to follow. Hold is repaired in both modes at both corners to
+ECO and the equivalence proof would then have to follow. Hold is repaired in every mode at both corners to
 a margin of 0.05 ns. The SRAM data and address inputs, whose hold times reach 1.4 ns at the slow corner,
 get 0.1 ns, because the flow's stages add a hold uncertainty of 0.1 ns (0.05 ns above the constraints) at the
 macros' clock pins. A single margin of 0.1 ns for every endpoint put 551 of 915 hold cells on scan paths,
@@ -518,6 +518,22 @@ stage        setup func  setup shift hold func  hold func  hold shift  hold shif
 
 The stages from floorplan to GDS took 63 s on 4 threads, the route 11 s of it.
 
+With the capture mode read by every stage (run ``r27-capture-mode``, and the same layout in ``r28-signoff``),
+the placer took a slightly different course and the hold repair covers the scan enable's switching too. The base
+then has 35,917 placed cells and 780,150 um2 of cell area, and the stages gave:
+
+============ =========== =========== ========== ========== =========== =============
+stage        setup func  setup shift hold func  hold func  hold shift  hold capture
+             slow        slow        slow       fast       fast        fast
+============ =========== =========== ========== ========== =========== =============
+5_place      1.093       25.11       -0.488     -0.236     0.089       0.089
+6_1_cts      1.005       24.73       0.072      0.052      0.052       0.052
+6_2_route    1.027       24.97       0.265      0.104      0.090       0.090
+============ =========== =========== ========== ========== =========== =============
+
+The capture mode's setup at the slow corner was 22.89 ns after routing. The stages from floorplan to GDS took
+105 s on 4 threads.
+
 ECO revision
 ------------
 
@@ -533,7 +549,7 @@ step                         script                                       work
 ``eco_composed.v``           ``scripts/eco_compose_netlist.py``           the netlist that the layout takes
 ``eco_scan.v``               ``scripts/eco_scan_netlist.py``              scan flops and the base's chain order
 ``7_eco``                    ``flow/eco.tcl``                             the change in the routed database
-``8_eco_repair``             ``flow/eco_repair.tcl``                      timing repair, only where timing fails
+``8_eco_repair``             ``flow/eco_repair.tcl``                      timing repair, where setup or hold is short
 ``8_eco_repair.gds``         ``scripts/merge_gds.py``                     GDS
 ============================ ============================================ ===========================================
 
@@ -556,7 +572,10 @@ then changes in this order:
 - The composed netlist with the capture nets is taken in whole, which must change nothing; the stage reports
   the count.
 - The new registers move onto the leaves of their kept clock gates (``u_apb.u_cg_img_size`` and
-  ``u_apb.u_cdc.u_cg_rows``) with the most room, so no clock buffer is added.
+  ``u_apb.u_cdc.u_cg_rows``), each to the leaf nearest to it that has room under the fanout limit, so no clock
+  buffer is added and no leaf wire grows long. Until ``r27-capture-mode`` the choice was the leaf with the most
+  room; on the base with the capture mode that was a leaf 350 um away, whose five registers then had 185 ps of
+  clock slew at the typical corner, over the limit of 150 ps.
 - New registers with a reset move to the nearest leaf of their reset tree that has room under the fanout
   limit, so every reset pin keeps the tree's depth.
 - An input port whose buffer the update dropped, because all of the buffer's loads changed, gets the base's
@@ -572,8 +591,8 @@ then changes in this order:
   global and detailed routes route them again.
 
 The new registers join the chains after the base register with the longest common name, so the APB offset
-follows ``reg_width`` on chain 7 and the six shadow bits follow ``rows_shadow[9]`` and ``rows_shadow[10]`` on
-chains 1 and 2. ``make equiv-eco`` proves the routed ECO netlist equal to the changed RTL, ``make
+follows ``reg_width`` on chain 7 and the six shadow bits follow ``rows_shadow[9]`` and ``rows_shadow[10]``, both
+on chain 2 in the layout of ``r28-signoff`` (chain 2 then 1,042 long, chain 7 640). ``make equiv-eco`` proves the routed ECO netlist equal to the changed RTL, ``make
 equiv-eco-repair`` the repair stage's netlist equal to the ECO stage's, and ``make eco-floorplan-check`` holds
 each chain to its base length plus the registers that the ECO put on it and every leaf of the two gates to eight
 sinks.
@@ -588,6 +607,15 @@ nets. Sign-off read +0.379 ns of setup on the new offset into the write enables 
 repair stage again changed nothing (``r19-eco-rebase``). With the new tied pins on one shared cell, the ECO adds 156 cells and reroutes 311
 nets, at +0.383 ns of setup and +0.077 ns of hold (``r21-eco-ties``).
 
+On the base with the capture mode (``r27-capture-mode``) the same ECO adds 156 cells, removes 28, moves none and
+reroutes 311 nets. The stage's own extraction read +0.355 ns of setup where sign-off read +0.084 ns, on the path
+from the new row shadow through the offset adder to ``u_lb.write_en[0]``; the stage reads 0.27 ns above
+sign-off on this path on both bases. The repair stage therefore now runs whenever the stage's setup is under 0.5
+ns (``eco_setup_margin``) as well as on any hold miss. It marks every cell of the base do-not-touch, so that it
+only sizes the ECO's own cells and adds buffers, and routes what it touched. In ``r28-signoff`` it added 16 cells
+(4 load buffers, 7 rebuffering cells and 5 hold buffers), moved and resized no base cell, and sign-off read
++0.332 ns of setup and +0.089 ns of hold, with 172 cells added in all against the limit of 200.
+
 Frozen base
 ~~~~~~~~~~~
 
@@ -596,7 +624,7 @@ the base that it keeps in its place. Sign-off's frozen check compares the ECO re
 ``6_final.def`` for the outline, the pins, the clock tree, the place of every base cell (macros included) and
 TopMetal1 with its vias, which carry only the grid. Two kinds of change are listed as exceptions:
 
-- the new registers, which are new sinks on the two kept leaves,
+- the new registers, which are new sinks on leaves of the two kept gates,
 - the base gates that the netlist update removes because the changed netlist no longer needs them.
 
 The removed gates carry the base synthesis' numbered names, so ``make eco-frozen-except`` writes both lists into

@@ -28,11 +28,14 @@ Clocks and ports
 * ``clk`` (118.8 MHz) and ``pclk`` (50 MHz) are asynchronous. In scan shift both run at 25 MHz.
 * Port budgets count from the mean clock arrival at the block's port registers: 3.4 ns for the pixel stream,
   4.6 ns for the record stream and 9.0 ns for APB, in and out, with a drive-4 buffer and 10 fF assumed.
-* Core clock insertion delay at the registers is 1.59 to 1.77 ns (mean 1.69 ns) at the slow corner and 0.70
-  to 0.77 ns at the fast corner; the SRAM clock pins are clocked 0.42 ns ahead of the register mean at the
-  slow corner. The APB clock's insertion is 0.90 ns (slow) and 0.39 ns (fast). These are the flow's own
-  figures for the base revision's final layout (``reports/final_clocks.rpt``); the ECO revision keeps the
-  tree unchanged.
+* Core clock insertion delay at the registers is 1.68 to 1.82 ns (mean 1.75 ns) at the slow corner and 0.76
+  to 0.82 ns at the fast corner; the SRAM clock pins are clocked 0.36 ns ahead of the register mean at the
+  slow corner. The APB clock's insertion is 0.94 ns (slow) and 0.40 ns (fast). These are the flow's own
+  figures for the base revision's final layout (``reports/final_clocks.rpt``, run ``r28-signoff``); the ECO
+  revision keeps the tree unchanged.
+* In test both clocks run in phase at 25 MHz. ``scan_en`` is timed in the capture mode against both clocks,
+  with 10 ns from the clock edge, for its fall before a capture edge and its rise before the next shift edge;
+  ``test_mode`` and the resets, as in shift, are static or have the same 10 ns.
 * ``rst_n`` and ``presetn`` are asserted asynchronously and released through synchronizers inside the block.
   ``test_mode`` bypasses the synchronizers, so in test the tester drives the resets directly.
 
@@ -46,9 +49,9 @@ map and in the capture rows:
 * ``ROW_OFFSET`` at 0x02C holds a signed 6-bit row offset (reset 0), loaded into the core with the band rows
   at a start of frame that carries an update. In the base revision the address answers with
   ``apb_pslverr``. The specification and the interface notes give the rules.
-* The ECO adds 12 registers, 6 on a leaf of the image size gate (APB clock, chain 7, now 640 long) and 6 on a
-  leaf of the rows shadow gate (core clock, chains 1 and 2, now 1,039 and 1,038 long). No clock buffer, port
-  or supply changed.
+* The ECO adds 12 registers, 6 on leaves of the image size gate (APB clock, chain 7, now 640 long) and 6 on
+  leaves of the rows shadow gate (core clock, chain 2, now 1,042 long), each on the nearest leaf with room. No clock
+  buffer, port or supply changed.
 
 Chip software can tell the revisions apart by a write to 0x02C, which the base revision refuses.
 
@@ -72,8 +75,9 @@ parasitics        ``rmt_top_slow.spef``        extraction of the final database 
                   ``rmt_top_typ.spef``         and the technology LEF's cut resistances, capacitance
                   ``rmt_top_fast.spef``        scaled by 1.12 (slow, maximum RC), 1.0 and 0.88 (fast,
                                                minimum RC), as sign-off times its corners
-constraints       ``rmt_top_func.sdc``         the functional and shift constraints as the final stage
-                  ``rmt_top_shift.sdc``        reads them, written out with the port references resolved
+constraints       ``rmt_top_func.sdc``         the functional, shift and capture constraints as the final
+                  ``rmt_top_shift.sdc``        stage reads them, written out with the port references
+                  ``rmt_top_capture.sdc``      resolved
 ================= ============================ ===========================================================
 
 * Each timing model is written in a session with one corner loaded, because with several corners loaded every
@@ -130,4 +134,4 @@ What was not checked
   flat timing was run.
 * The LEF abstract was not compared with the GDS beyond what sign-off's routing and LVS checks of the block
   cover.
-* The shift-mode constraints have no timing model; only the functional mode was modelled.
+* The shift and capture constraints have no timing model; only the functional mode was modelled.

@@ -1108,6 +1108,14 @@ clock's period in and out: 10 ns of 40 ns. In ``func`` the scan ports carry no d
 core period (2.1 ns), and ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` the functional ports keep
 their functional budgets.
 
+Both modes hold ``scan_en`` constant, so neither times its switching. A third mode, ``capture``, is the
+tester's stuck-at capture between shifts: both clocks at 40 ns in phase, ``test_mode`` held at 1 as in
+``shift``, and ``scan_en`` free, with a quarter of the period (10 ns) in from each clock, so that its fall
+before the capture edge and its rise before the next shift edge are timed at every scan flop and clock gate,
+at both corners. Every functional path is timed at 40 ns in that mode, and the ports keep the budgets of
+``shift``. The statement of work names the functional and shift modes; ``capture`` is the block's own
+addition, and its constraints are handed off with the other two.
+
 Unit contract
 -------------
 

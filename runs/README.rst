@@ -39,6 +39,10 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r25-handoff-top``         c211e71   hand-off    n/a       n/a       n/a              n/a        0       n/a
 ``r26-signoff``             5998504   sign-off    +1.098    0         +0.078           0          0       783,781
 ``r26-signoff`` ECO         5998504   sign-off    +0.383    0         +0.077           0          0       785,599
+``r27-capture-mode``        b71c090   partial     +0.971    0         +0.089           0          0       780,150
+``r27-capture-mode`` ECO    8fa45e6   partial     +0.332    0         +0.089           0          0       n/a
+``r28-signoff``             8fa45e6   sign-off    +0.971    0         +0.089           0          0       780,150
+``r28-signoff`` ECO         8fa45e6   sign-off    +0.332    0         +0.089           0          0       782,168
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -62,9 +66,13 @@ its record holds the ``--release`` runs.
 ``r25-handoff-top`` reads the hand-off abstract of both revisions into a bare top and routes every pin.
 ``r26-signoff`` repeats the full sign-off on the landing commit of release 1.1, with the same layouts as
 ``r23-signoff``.
+``r27-capture-mode`` adds a capture mode that times the scan enable's switching, first on the layout of
+``r26-signoff`` and then in every layout stage, and fixes the two faults of the ECO script that the new base
+showed; its partial sign-offs judged each step. ``r28-signoff`` is the full sign-off of release 1.1 with the
+capture mode, and its record holds the ``--release`` runs and the stricter antenna deck on both GDS files.
 
 ``signoff.csv`` holds the figures of both revisions in the last full run, as the sign-off command wrote them
-with ``--record`` (``r23-signoff``).
-``layout.png`` is the routed base revision of ``r20-signoff``, the same layout as ``r23-signoff``'s, drawn by the layout picture script at 480 pixels
-wide.
+with ``--record`` (``r28-signoff``).
+``layout.png`` is the routed base revision of ``r28-signoff``, drawn by the layout picture script at 480 pixels
+wide (``IMAGE_WIDTH=480``).
 ``r08-congestion-before.png`` and ``r08-congestion-after.png`` are the congestion maps of ``r08-congestion``.

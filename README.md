@@ -13,68 +13,70 @@ Two revisions are delivered: the base revision and the ECO revision, which adds 
 
 **Status.** Release 1.1 rebuilds both revisions with clock gating on every register group that has an enable
 or a valid bit, shared tie cells, planned reset trees and a placement stage that keeps none of the placer's trial
-buffers. `make signoff` on a clean checkout of commit 52a5aa4 gave SIGNOFF PASS for the base revision
-(`rmt-base`) and the ECO revision (`rmt-eco`), and the project's own checks passed on both routed netlists (run
-`r23-signoff`), with the area and power goals of 1.1 met. Sign-off with `--release` passed on the ECO revision
-(31 checks) but failed on the base revision in the mutant check alone, 25 of 30 caught (83.3%) against the bar
-of 26 (85%). Release 1.1 is therefore signed off but not released; the open items give the cause. The first
-sign-off of 1.1 (commit e789d97, run `r20-signoff`) gave the same base revision; since then the ECO's new tied
-pins share one tie cell and the ECO bench plays writes against delayed transfers. Commit c211e71 then changed
-the hand-off abstract and added the bare-top read to `make signoff` (`r25-handoff-top`), and `make signoff` on a
-clean checkout of 5998504 passed again with byte-identical layouts and the same figures (`r26-signoff`). Release 1.0
-(commit db96217, run `r12-signoff`) stays reproducible from its commit. The RTL was frozen at commit 442d375;
-two changes followed for 1.0 (066ad12, 763956a) and the clock gating of 1.1 (d69040c to 2f6c398), each with its
-reason from a report or a failing test.
+buffers, and times the scan enable's switching in a third, capture mode. `make signoff` on a clean checkout of
+commit 8fa45e6 gave SIGNOFF PASS for the base revision (`rmt-base`) and the ECO revision (`rmt-eco`), and the
+project's own checks passed on both routed netlists (run `r28-signoff`), with the area and power goals of 1.1 met.
+Sign-off with `--release` passed on the ECO revision (31 checks) but failed on the base revision in the mutant
+check alone, 25 of 30 caught (83.3%) against the bar of 26 (85%). Release 1.1 is therefore signed off but not
+released; the open items give the cause. The first sign-offs of 1.1 (commit e789d97, run `r20-signoff`; commit
+52a5aa4, run `r23-signoff`; commit 5998504, run `r26-signoff`) had the two test modes only. The capture mode
+(`r27-capture-mode`) moved the base layout slightly and exposed two faults of the ECO script, which commit 8fa45e6
+fixed: a new register could take a far clock leaf, and the repair step ran only on a miss although the ECO
+stage reads 0.27 ns more setup than sign-off. Release 1.0 (commit db96217, run `r12-signoff`) stays reproducible
+from its commit. The RTL was frozen at commit 442d375; two changes followed for 1.0 (066ad12, 763956a) and the
+clock gating of 1.1 (d69040c to 2f6c398), each with its reason from a report or a failing test.
 
 ## Targets and results
 
 Figures are sign-off's, from `make signoff` on a clean checkout: release 1.0 at commit db96217 (run
-`r12-signoff`), release 1.1 at commit 52a5aa4 (run `r23-signoff`). Each cell gives the base revision first and
+`r12-signoff`), release 1.1 at commit 8fa45e6 (run `r28-signoff`). Each cell gives the base revision first and
 the ECO revision second where they differ. Setup is at the slow corner (1.08 V, 125 C), hold the worst of the
 slow and fast corners, with 250 ps setup and 50 ps hold uncertainty and 5% derates.
 
-| target | required | release 1.0 (db96217) | release 1.1 (52a5aa4) |
+| target | required | release 1.0 (db96217) | release 1.1 (8fa45e6) |
 | --- | --- | --- | --- |
-| core clock 118.8 MHz, setup | slack >= 0 | +0.802 / +0.740 ns | +1.098 ns / +0.383 ns |
-| hold, slow and fast corners | slack >= 0 | +0.298 slow, +0.080 fast (both) | +0.306 ns slow, +0.078 ns fast / +0.308 ns, +0.077 ns |
-| reset recovery and removal | slack >= 0 | recovery +1.655 ns slow; removal +0.329 ns fast | recovery +4.894 / +3.701 ns slow; removal +0.616 / +0.624 ns fast |
-| APB clock 50 MHz, scan shift 25 MHz | met | met; +22.65 ns setup in shift | met; +24.886 ns / +24.645 ns setup in shift |
-| modes | functional and scan shift | both timed at both corners | both timed at both corners |
+| core clock 118.8 MHz, setup | slack >= 0 | +0.802 / +0.740 ns | +0.971 ns / +0.332 ns |
+| hold, slow and fast corners | slack >= 0 | +0.298 slow, +0.080 fast (both) | +0.314 ns slow, +0.089 ns fast (both) |
+| reset recovery and removal | slack >= 0 | recovery +1.655 ns slow; removal +0.329 ns fast | recovery +4.937 / +4.878 ns slow; removal +0.610 / +0.616 ns fast |
+| APB clock 50 MHz, scan shift 25 MHz | met | met; +22.65 ns setup in shift | met; +24.483 ns / +24.268 ns setup in shift |
+| modes | functional and scan shift | both timed at both corners | both timed at both corners, and a capture mode that times the scan enable's switching: +22.474 / +22.473 ns setup, +0.089 ns hold |
 | full scan | 8 chains | 7 x 1,035/1,036 and 634 / 1,035 to 1,039 and 640; shift simulation passes | 7 x 1,035/1,036 and 634 / 1,035 to 1,042 and 640; shift simulation passes |
 | clock gating | yes | 71.2% of core-clock registers behind 124 gates | 96.8% of core-clock registers behind 187 gates, 95.4% of APB-clock registers behind 29 |
-| port budgets | pixel 3.4 ns, record 4.6 ns, APB 9.0 ns | met; port skew 0.083 / 0.084 ns | met; port skew 0.098 / 0.097 ns |
+| port budgets | pixel 3.4 ns, record 4.6 ns, APB 9.0 ns | met; port skew 0.083 / 0.084 ns | met; port skew 0.078 / 0.078 ns |
 | record latency | exactly 640 cycles | 640 in every record of every run | 640 in every record of every run, moved bottom band included |
 | planned size | about 32,000 cells | 31,897 / 32,024 synthesized | 30,044 / 30,173 synthesized (the planned size stays) |
-| placed standard cells (1.1) | at most 37,500 | 44,262 / 44,412 | 35,901 / 36,029 |
-| cell area (1.1) | at most 790,000 um2 | 835,542 / 837,558 um2 | 783,781 / 785,599 um2 |
-| power, busiest 26.9 us (1.1) | at most 21.0 mW | 24.29 mW | 13.86 / 13.87 mW |
-| power, whole workload (1.1) | at most 15.0 mW | 18.52 mW | 6.91 / 6.92 mW |
+| placed standard cells (1.1) | at most 37,500 | 44,262 / 44,412 | 35,917 / 36,061 |
+| cell area (1.1) | at most 790,000 um2 | 835,542 / 837,558 um2 | 780,150 / 782,168 um2 |
+| power, busiest 26.9 us (1.1) | at most 21.0 mW | 24.29 mW | 13.77 / 13.78 mW |
+| power, whole workload (1.1) | at most 15.0 mW | 18.52 mW | 6.89 / 6.89 mW |
 | outline | 2:1, long side east-west, fixed at freeze | 2,358.72 x 1,179.36 um (2,781,780 um2) | unchanged |
 | starting utilization | 52% | 52.1% of core less macros and halos | unchanged (51.1% of the placeable area after synthesis of 1.1) |
 | signal layers | Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 to the chip | met | met |
-| static IR drop | 3% per rail | 0.132% busiest, 0.117% whole workload | 0.101% / 0.101% busiest, 0.101% / 0.101% whole workload |
+| static IR drop | 3% per rail | 0.132% busiest, 0.117% whole workload | 0.071% / 0.071% busiest, 0.067% / 0.067% whole workload |
 | SRAM pin edges | zero DRC, no unconnected pin | 0 DRC, LVS clean, no open | 0 DRC, LVS clean, no open |
 | ECO: macros, pins, grid, clock tree frozen | unchanged | frozen check passes (outline, pins, clock tree, TopMetal1) | frozen check passes with placement added; grid check passes on every Metal1 and Metal5 supply shape |
-| ECO: cells added or moved | at most 200 | 179 (179 added, 0 moved) | 156 (156 added, 0 moved, 28 removed) |
-| ECO: new flops on existing leaves and chains | yes | 12 flops, chains grown by 12 | 12 flops on the kept clock leaves (the six with a reset also on reset-tree leaves), chains grown by 12 |
-| ECO: equivalence | proved against the changed RTL; repair against the post-ECO netlist | both proved; no repair needed | both proved (`make equiv-eco equiv-eco-repair`); no repair needed |
-| equivalence, routed netlist to RTL | proved | proved by the equivalence checker (scan enable held at 0) | proved by the equivalence checker (`make equiv-final`, scan enable held at 0); sign-off's own RTL check proves all but 92 of 25,581 compare points and runs those 20,000 random cycles |
+| ECO: cells added or moved | at most 200 | 179 (179 added, 0 moved) | 172 (156 by the ECO stage and 16 by its repair step, 0 moved, 28 removed) |
+| ECO: new flops on existing leaves and chains | yes | 12 flops, chains grown by 12 | 12 flops on leaves of the two kept clock gates, each on the nearest leaf with room (the six with a reset also on reset-tree leaves), chains grown by 12 |
+| ECO: equivalence | proved against the changed RTL; repair against the post-ECO netlist | both proved; no repair needed | both proved (`make equiv-eco equiv-eco-repair`); the repair step's 16 cells proved against the ECO stage's netlist |
+| equivalence, routed netlist to RTL | proved | proved by the equivalence checker (scan enable held at 0) | proved by the equivalence checker (`make equiv-final`, scan enable held at 0); sign-off's own RTL check proves all but 92 of 25,581 compare points (89 of 25,617 in the ECO revision) and runs those 20,000 random cycles |
 | sign-off | SIGNOFF PASS, both revisions | SIGNOFF PASS | SIGNOFF PASS |
 | release | --release passes on both | passes (30 / 31 checks) | ECO passes (31 checks); base fails the mutant check alone, 83.3% against 85% |
 
 Coverage of release 1.1 is 98.8% of lines and 97.6% of branches by the design's own bench (99.0% and 97.7% in
 the ECO revision). Sign-off catches 86.7% of its mutants over all modules and 95% in control logic in the base,
 with the case `runner_up` run as an extra bench; by the design's own twelve runs alone, which bind at a release,
-it is 83.3% against the bar of 85%. The ECO revision's twelve runs catch 90.0% and 95%. The scan shift simulation, the four-state reset check on the RTL and on each routed netlist, the floorplan
-and scan target check and the hand-off model check passed on both revisions in the same run. A stricter copy of
-the kit's antenna deck, which credits a diode only where a layer joins it, found nothing in either GDS
-(`r24-antenna`). The whole-workload
-power bound is a goal of the base's second, partial run (`-D window=run -D power_bound_mw=15.0`).
+it is 83.3% against the bar of 85%. The ECO revision's twelve runs catch 90.0% and 95%. The scan shift
+simulation, the four-state reset check on the RTL and on each routed netlist, the floorplan and scan target
+check, the hand-off model check and the bare-top read of the abstract passed on both revisions in the same run. A
+stricter copy of the kit's antenna deck, which credits a diode only where a layer joins it, found nothing in
+either GDS of `r28-signoff` (its record; `r24-antenna` gives the method). The whole-workload power
+bound is a goal of the base's second, partial run (`-D window=run -D power_bound_mw=15.0`).
 
 ## Open items
 
 - Release 1.1 is not released: `--release` fails the base revision's mutant check, 25 of 30 mutants caught
-  (83.3%) against the bar of 26 (85%), because a release counts only the design's own twelve runs (`r23-signoff`).
+  (83.3%) against the bar of 26 (85%), because a release counts only the design's own twelve runs (`r28-signoff`,
+  as in `r20-signoff` and `r23-signoff`).
   The clock gates moved the draw onto peak select's leader compare (survivor 9), which no locked case reaches. The
   new case `runner_up` catches it, but the bench is locked and has twelve runs at most, all of them locked cases,
   so `runner_up` runs as an extra bench and counts only outside a release. Three attempts were made: the new
@@ -96,14 +98,22 @@ power bound is a goal of the base's second, partial run (`-D window=run -D power
   both reasons.
 - The global route's tightest area is at the mouth of channel 0, 109% of what detailed routing can fill; it
   routes clean but has little room (`r18-integration`).
-- The scan enable's buffer tree, left to repair (`r15-placement-buffers`), has 1,379 `sg13g2_buf_1` for 8,098
-  pins, up to 22 deep. A planned tree of fanout 8 would need at least 1,159 buffers, or about 1,330 with a place
-  kept on every leaf for an ECO as on the reset trees, so it was not rebuilt. Both timing modes hold the signal
-  by case analysis.
-- The whole-workload drop (0.10%) peaks where clock buffers sit on rail stubs beside the bank that are fed from
-  one end; the cause is written in `r16-drop` and nothing was changed for it.
-- The worst hold slack, +0.078 ns (base) and +0.077 ns (ECO) at the fast corner on a scan path in the filter, is
-  0.002 and 0.003 ns below release 1.0's.
+- The scan enable's buffer tree is left to repair (`r15-placement-buffers`): in `r28-signoff` it has 1,356
+  buffers (1,353 `sg13g2_buf_1`, two `sg13g2_buf_2` and one hold delay cell) for 8,098 pins, up to 14 deep. A
+  planned tree of fanout 8 would need at least 1,159 buffers, or about 1,330 with a place kept on every leaf for
+  an ECO as on the reset trees, so it was not rebuilt. Its switching is timed in the capture mode since
+  `r27-capture-mode`, which is the block's own addition to the specification's two modes: +22.47 ns of setup at
+  the slow corner, and +0.273 ns of hold at the fast corner at its worst pin. The hold figure comes from a
+  report of the capture constraints on sign-off's parasitics, read by hand; sign-off's own capture-mode hold,
+  +0.089 ns, is a scan path and bounds it. No timing model covers the capture mode.
+- The drop (0.071% over the busiest window and 0.067% over the whole workload in `r28-signoff`) peaks at a clock
+  buffer at the bank's east edge (`clkbuf_leaf_5_clk`). `r16-drop` traced the peak of an earlier layout to clock
+  buffers on rail stubs beside the bank that are fed from one end; the peak of this layout was not analysed
+  further, and nothing was changed for it.
+- The ECO stage's own timing on extracted wires reads 0.27 ns more setup slack than sign-off's slow corner on
+  its worst path, on both bases that it was run on (`r27-capture-mode`). The repair step's margin of 0.5 ns is
+  set from that measured gap; its cause (the stage's extraction against sign-off's maximum-RC scaling, and the
+  launch clock's latency, 0.16 ns later at sign-off) was not resolved further.
 - The hand-off views were read only into a bare top that routes every block pin to a port (`make handoff-top`,
   `r25-handoff-top`), not into a chip floorplan; the timing models cannot carry the reset inputs' bound, whose
   setup the model check leaves out (integration notes).
