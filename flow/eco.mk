@@ -114,7 +114,7 @@ eco-floorplan-check: $(LAYOUT_DIR)/1_floorplan.def $(ECO_FINAL_DEF)
 
 # FROZEN BASE
 # Sign-off's frozen check takes its exceptions from signoff/rmt_eco_frozen.toml, written here from the ECO
-# stage's reports: the new registers on the kept leaves and the removed gates. Cell names follow the base's
+# stage's reports: the new registers on leaves of the kept gates and the removed gates. Cell names follow the base's
 # synthesis, so the file is written again before every sign-off of the ECO revision.
 .PHONY: eco-frozen-except eco-grid-check
 eco-frozen-except: $(ECO_FINAL_DEF)

@@ -21,7 +21,7 @@ gds = "build/eco/layout/8_eco_repair.gds"
 start = "build/layout/6_final.def"
 keep = ["outline", "pins", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "the row offset registers are new sinks on the two leaves kept for them, and the removed cells are base gates of the APB logic that the changed netlist no longer needs"
+reason = "the row offset registers are new sinks on leaves of the two clock gates kept for them, and the removed cells are base gates of the APB logic that the changed netlist no longer needs"
 
 [[goal]]
 figure = "eco_cells"
