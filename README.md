@@ -22,7 +22,8 @@ released; the open items give the cause. The first sign-offs of 1.1 (commit e789
 52a5aa4, run `r23-signoff`; commit 5998504, run `r26-signoff`) had the two test modes only. The capture mode
 (`r27-capture-mode`) moved the base layout slightly and exposed two faults of the ECO script, which commit 8fa45e6
 fixed: a new register could take a far clock leaf, and the repair step ran only on a miss although the ECO
-stage reads 0.27 ns more setup than sign-off. Release 1.0 (commit db96217, run `r12-signoff`) stays reproducible
+stage reads 0.27 ns more setup than sign-off. `make signoff` on a clean checkout of the landing commit 6bc29dc
+passed again with the same routed layouts and figures (`r29-signoff`). Release 1.0 (commit db96217, run `r12-signoff`) stays reproducible
 from its commit. The RTL was frozen at commit 442d375; two changes followed for 1.0 (066ad12, 763956a) and the
 clock gating of 1.1 (d69040c to 2f6c398), each with its reason from a report or a failing test.
 
