@@ -87,6 +87,29 @@ hold, fast corner              +0.088 ns             +0.088 ns             +0.08
 cells added (stage / repair)   156 / 0               156 / 0               156 / 16
 ============================== ===================== ===================== =====================
 
+Gap between the ECO stage's timing and sign-off's
+-------------------------------------------------
+
+The ECO stage's database before repair (``7_eco.odb`` of ``8fa45e6``) was read again in the router and timed on
+its own extraction in four ways, worst setup in the functional mode at the slow corner:
+
+======================================================= ============
+extraction                                              setup
+======================================================= ============
+the stage's own (``-for_timing``, cut resistances as     +0.355 ns
+the database keeps them)
+SPEF written and read back                              +0.355 ns
+the technology LEF's cut resistances                    +0.357 ns
+the LEF's cut resistances, capacitance times 1.12       -0.038 ns
+sign-off, slow corner with maximum RC                   +0.084 ns
+======================================================= ============
+
+The cut resistances do not explain the gap. Scaling every capacitance of the SPEF by 1.12 overshoots sign-off
+by 0.12 ns, so sign-off's maximum RC is not a plain scaling of the same extraction; it was not reproduced. The
+path's weak drivers on long wires (an ``sg13g2_xnor2_1`` on 82 fF and an ``sg13g2_buf_1`` on 157 fF) make it
+far more sensitive to wire capacitance than the base's worst path, where the stage and sign-off differ by
+0.056 ns (+1.027 against +0.971 ns). The repair margin of 0.5 ns therefore rests on the measured gap of this path.
+
 Runs: partial sign-offs with ``--out`` under the build folder, each about four minutes on 4 or 8 cores; the
 flow from floorplan to the ECO's GDS took about three minutes. The full sign-off of these commits is
 ``r28-signoff``.

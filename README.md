@@ -113,8 +113,10 @@ bound is a goal of the base's second, partial run (`-D window=run -D power_bound
   further, and nothing was changed for it.
 - The ECO stage's own timing on extracted wires reads 0.27 ns more setup slack than sign-off's slow corner on
   its worst path, on both bases that it was run on (`r27-capture-mode`). The repair step's margin of 0.5 ns is
-  set from that measured gap; its cause (the stage's extraction against sign-off's maximum-RC scaling, and the
-  launch clock's latency, 0.16 ns later at sign-off) was not resolved further.
+  set from that measured gap. The stage extracts at nominal capacitance; with every capacitance scaled by 1.12,
+  as sign-off takes the slow corner, the same path reads -0.04 ns, 0.12 ns below sign-off, and the technology
+  LEF's cut resistances move it by 2 ps. Sign-off's own scaling was not reproduced, so the stage's estimate
+  stays a measured, path-dependent 0.27 ns above sign-off's on this path, which has weak drivers on long wires.
 - The hand-off views were read only into a bare top that routes every block pin to a port (`make handoff-top`,
   `r25-handoff-top`), not into a chip floorplan; the timing models cannot carry the reset inputs' bound, whose
   setup the model check leaves out (integration notes).
