@@ -1,5 +1,5 @@
 r27-capture-mode: the scan enable's switching timed in a capture mode
-===================================================================
+=====================================================================
 
 Both timing modes of the specification hold ``scan_en`` by case analysis, 0 in ``func`` and 1 in ``shift``, so
 no run had timed the enable's switching between the last shift edge and the capture edge, or back. Its tree is
@@ -93,16 +93,15 @@ Gap between the ECO stage's timing and sign-off's
 The ECO stage's database before repair (``7_eco.odb`` of ``8fa45e6``) was read again in the router and timed on
 its own extraction in four ways, worst setup in the functional mode at the slow corner:
 
-======================================================= ============
-extraction                                              setup
-======================================================= ============
-the stage's own (``-for_timing``, cut resistances as     +0.355 ns
-the database keeps them)
-SPEF written and read back                              +0.355 ns
-the technology LEF's cut resistances                    +0.357 ns
-the LEF's cut resistances, capacitance times 1.12       -0.038 ns
-sign-off, slow corner with maximum RC                   +0.084 ns
-======================================================= ============
+================================================================== ============
+extraction                                                         setup
+================================================================== ============
+the stage's own (``-for_timing``, the database's cut resistances)  +0.355 ns
+SPEF written and read back                                         +0.355 ns
+the technology LEF's cut resistances                               +0.357 ns
+the LEF's cut resistances, capacitance times 1.12                  -0.038 ns
+sign-off, slow corner with maximum RC                              +0.084 ns
+================================================================== ============
 
 The cut resistances do not explain the gap. Scaling every capacitance of the SPEF by 1.12 overshoots sign-off
 by 0.12 ns, so sign-off's maximum RC is not a plain scaling of the same extraction; it was not reproduced. The
