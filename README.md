@@ -97,8 +97,10 @@ bound is a goal of the base's second, partial run (`-D window=run -D power_bound
   sign-off fixes the core period of every run, and a `CTRL` update that lands before the arrival edge after a
   `pix_tuser` write only where a scalar update or a core reset delays the request. The verification notes give
   both reasons.
-- The global route's tightest area is at the mouth of channel 0, 109% of what detailed routing can fill; it
-  routes clean but has little room (`r18-integration`).
+- The global route's tightest area in the layout of `r29-signoff` lies in the logic east of the bank, at (1,930,
+  734) um, 115% of what detailed routing can fill, with 0.2% of the die above 100% (the flow's route report).
+  Before the capture mode it was the mouth of channel 0, 109 to 110% (`r18-integration`, `r26-signoff`). Both
+  route clean, with little room there.
 - The scan enable's buffer tree is left to repair (`r15-placement-buffers`): in `r28-signoff` it has 1,356
   buffers (1,353 `sg13g2_buf_1`, two `sg13g2_buf_2` and one hold delay cell) for 8,098 pins, up to 14 deep. A
   planned tree of fanout 8 would need at least 1,159 buffers, or about 1,330 with a place kept on every leaf for
