@@ -389,7 +389,9 @@ is argued below, without a proof:
   before, was never the only busy stage either, and the port traces of both readings were identical to the
   unchanged RTL's in every run. Sign-off's proof found no difference within its bound and left the mutant
   undecided. A mutant-only run with ``patience = 4``, four times every time-out, on commit ``e789d97`` left
-  it and the other four survivors undecided too, so the setting was not kept.
+  it and the other four survivors undecided too, so the setting was not kept. With ``patience = 16`` on commit
+  ``f1f8b7c`` (``r30-patience``) the whole check took 153 s and left the same five survivors, so their proofs end
+  undecided before any time-out.
 
 The five survivors were made by hand from the draw's descriptions, one diff each in ``tests/mutants/``, and
 run through the twelve runs and ``runner_up`` with a monitor on the ports of ``rmt_top`` that writes every

@@ -45,6 +45,7 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r28-signoff`` ECO         8fa45e6   sign-off    +0.332    0         +0.089           0          0       782,168
 ``r29-signoff``             6bc29dc   sign-off    +0.971    0         +0.089           0          0       780,150
 ``r29-signoff`` ECO         6bc29dc   sign-off    +0.332    0         +0.089           0          0       782,168
+``r30-patience``            f1f8b7c   mutants     n/a       n/a       n/a              n/a        n/a     n/a
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -73,6 +74,7 @@ its record holds the ``--release`` runs.
 showed; its partial sign-offs judged each step. ``r28-signoff`` is the full sign-off of release 1.1 with the
 capture mode, and its record holds the ``--release`` runs and the stricter antenna deck on both GDS files.
 ``r29-signoff`` repeats the full sign-off on the landing commit, with the same layouts as ``r28-signoff``.
+``r30-patience`` runs the mutant check with sixteen times the proof time, which decides no survivor.
 
 ``signoff.csv`` holds the figures of both revisions in the last full run, as the sign-off command wrote them
 with ``--record`` (``r28-signoff``).

@@ -77,15 +77,15 @@ bound is a goal of the base's second, partial run (`-D window=run -D power_bound
 
 - Release 1.1 is not released: `--release` fails the base revision's mutant check, 25 of 30 mutants caught
   (83.3%) against the bar of 26 (85%), because a release counts only the design's own twelve runs (`r28-signoff`,
-  as in `r20-signoff` and `r23-signoff`).
-  The clock gates moved the draw onto peak select's leader compare (survivor 9), which no locked case reaches. The
-  new case `runner_up` catches it, but the bench is locked and has twelve runs at most, all of them locked cases,
-  so `runner_up` runs as an extra bench and counts only outside a release. Three attempts were made: the new
-  case, longer proofs of the survivors (`patience = 4`, all undecided), and a port-level probe of every survivor
-  through the twelve runs (`r22-survivor-probe`, `make mutant-probe`), which found that no check at the ports of a
-  stated rule catches another survivor on the locked stimulus. The bar therefore cannot be reached at this draw
-  without a thirteenth run or a change to the locked bench or cases, which is a decision outside this job. The
-  miss stands in `signoff/pending`, with the limit below.
+  as in `r20-signoff` and `r23-signoff`). The clock gates moved the draw onto peak select's leader compare
+  (survivor 9), which no locked case reaches. The new case `runner_up` catches it, but the bench is locked and has
+  twelve runs at most, all of them locked cases, so `runner_up` runs as an extra bench and counts only outside a
+  release. Three attempts were made: the new case, longer proofs of the survivors (`patience = 4`, and 16 in
+  `r30-patience`, all undecided), and a port-level probe of every survivor through the twelve runs
+  (`r22-survivor-probe`, `make mutant-probe`), which found that no check at the ports of a stated rule catches
+  another survivor on the locked stimulus. The bar therefore cannot be reached at this draw without a thirteenth
+  run or a change to the locked bench or cases, which is a decision outside this job. The miss stands in
+  `signoff/pending`, with the limit below.
 - Survivors of the base: proj's entry valid bit (7), the filter's `drained` term of stage 1 (24), the open-marking
   count (30), the filter's hazard compare (32) and, in control logic, the window valid flag (96). They are argued,
   not proved, in the verification notes. Survivors 30 and 32 break internal rules of the specification (`pk_ready`
