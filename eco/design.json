@@ -64,7 +64,7 @@
       "+test=eco_edges",
       "+test=markings",
       "+test=debug",
-      "+test=debug_step",
+      "+test=debug_step_runner_up",
       "+test=faults",
       "+test=backpressure",
       "+test=eco_update"

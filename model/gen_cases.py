@@ -78,6 +78,7 @@ class Case:
         self.dt = 1.0 / 60
         self.rows = [40, 43, 46, 49, 52, 55]
         self.notes = []
+        self.filler_width = None    # the row that stands for rows no model writes; else the last camera's width
 
     # APB
     def write(self, address, data, strb=0xF, flags=0):
@@ -232,7 +233,7 @@ class Case:
         used = set()
         for model in self.models:
             used |= model.used
-        filler = render(Camera(width=self.camera.width, height=1, v0=-1000.0), Road(), 7)[0]
+        filler = render(Camera(width=self.filler_width or self.camera.width, height=1, v0=-1000.0), Road(), 7)[0]
         words = []
         for item in self.commands:
             if isinstance(item, tuple):
@@ -655,6 +656,11 @@ def runner_up_markings(case, plan):
 
 def case_runner_up():
     case = Case('runner_up', 14)
+    play_runner_up(case)
+    return case
+
+
+def play_runner_up(case):
     start(case)
     case.frame(case.stream(case.image()))
 
@@ -674,12 +680,11 @@ def case_runner_up():
         case.write(top.CTRL, 0x3)
         case.frame(plan)
         case.notes.append('frame %d: MARGIN_MIN %d, band %d marking %d with S(p*) %d and its runner-up the %s '
-                          'block maximum, %s' % (index + 2, bar, band, mark, best, ('third', 'fourth')[rank - 3],
+                          'block maximum, %s' % (case.frames, bar, band, mark, best, ('third', 'fourth')[rank - 3],
                                                  'rejected' if bar > margin else 'accepted'))
     case.write(0x078, 60)
     case.write(top.CTRL, 0x3)
     case.frame(case.stream(case.image()))
-    return case
 
 
 def config_torn(case):
@@ -732,6 +737,27 @@ def case_debug_step():
     start(case)
     debug_in_step(case)
     case.notes.append('every debug read meets the correlator fetching in step with the writes of its macro')
+    return case
+
+
+def case_debug_step_runner_up():
+    """debug_step as it stands, then runner_up's frames on their own pictures.
+
+    The bench takes twelve runs at most, so the peak select cases of runner_up follow the shortest case in one
+    run. The camera, the road and the picture generator start again as in runner_up, whose configuration is
+    written in full; the filter tracks on from debug_step's last frame, with no restart. Each frame's
+    MARGIN_MIN is found as in runner_up, from the model's own scores in this run.
+    """
+    case = case_debug_step()
+    case.name = 'debug_step_runner_up'
+    case.filler_width = case.camera.width
+    prefix_records = len(case.models[0].records)
+    fresh = Case('runner_up', 14)
+    case.rng, case.camera, case.road = fresh.rng, fresh.camera, fresh.road
+    case.speed, case.yaw_rate, case.rows = fresh.speed, fresh.yaw_rate, fresh.rows
+    play_runner_up(case)
+    case.notes.append('debug_step\'s commands and its %d records come first, unchanged; runner_up\'s frames follow'
+                      % prefix_records)
     return case
 
 
@@ -936,7 +962,8 @@ def main():
                 print('    ' + line)
 
 
-# played by sign-off's extra bench only
+# not played by sign-off: runner_up stands whole for the mutant probe and as the reference of the run that
+# plays it after debug_step
 EXTRA_CASES = {
     'runner_up': case_runner_up,
 }
@@ -954,6 +981,7 @@ CASES = {
     'faults': case_faults,
     'backpressure': case_backpressure,
     'update': case_update,
+    'debug_step_runner_up': case_debug_step_runner_up,
 }
 
 if __name__ == '__main__':

@@ -12,14 +12,6 @@ synth = "build/synth/rmt_top.v"
 def = "build/layout/6_final.def"
 gds = "build/layout/6_final.gds"
 
-# EXTRA BENCH
-# The locked bench again, with a case that design.json's twelve runs leave no room for. It counts for
-# coverage and mutants, not at a release.
-[[extra_bench]]
-top = "rmt_tb"
-files = ["tb/rmt_tb.sv"]
-plusargs = ["+test=runner_up"]
-
 # POWER WINDOW
 # Power and drop are taken over the busiest stretch of the workload, a band's correlation while ingest
 # writes capture rows and a filter update runs, which the workload run prints as figures. The whole run

@@ -28,14 +28,6 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 200
 
-# EXTRA BENCH
-# The patched bench again, with a case that eco/design.json's twelve runs leave no room for, written by the
-# patched generator with the others. It counts for coverage and mutants, not at a release.
-[[extra_bench]]
-top = "rmt_tb"
-files = ["build/eco/src/tb/rmt_tb.sv"]
-plusargs = ["+test=runner_up"]
-
 # POWER WINDOW
 # Power and drop are taken over the busiest stretch of the workload, a band's correlation while ingest
 # writes capture rows and a filter update runs, which the workload run prints as figures. The whole run

@@ -61,3 +61,32 @@ mutant-probe: $(RTL_FILES)
 	$(require_simulate)
 	python3 tests/mutants/probe.py --out $(MUTANT_DIR) --kit $(KIT_VIEWS) --sanity 13 --extra-run runner_up \
 	  --internal --jobs $(MUTANT_JOBS) $(if $(MUTANTS),--mutants $(MUTANTS)) -- $(call simulate,@FILES@,rmt_tb)
+
+# CASE FILES
+# Every committed case file equals what the generator writes now, and the run that plays debug_step and then
+# runner_up begins with debug_step exactly, in both revisions. Two bad inputs must fail: a copy whose joined
+# run has one command of debug_step changed (the joined check alone, since the copy stands on both sides),
+# and the same copy against the generator's files.
+CASES_DIR := $(CHECKS_DIR)/cases
+CASES_JOINED := --joined debug_step_runner_up=debug_step
+
+.PHONY: cases-check
+
+cases-check: eco-src
+	rm -rf $(CASES_DIR)
+	mkdir -p $(CASES_DIR)/generated $(CASES_DIR)/bad
+	python3 model/gen_cases.py --out $(CASES_DIR)/generated > $(CASES_DIR)/generated.log
+	python3 scripts/check_cases.py --generated $(CASES_DIR)/generated --committed tests/cases $(CASES_JOINED)
+	python3 scripts/check_cases.py --generated $(ECO_SRC)/tests/cases --committed $(ECO_SRC)/tests/cases \
+	  $(CASES_JOINED) > $(CASES_DIR)/eco.log || { cat $(CASES_DIR)/eco.log; exit 1; }
+	tail -n 2 $(CASES_DIR)/eco.log
+	cp tests/cases/*.hex $(CASES_DIR)/bad/
+	awk '/^\/\/ commands/ { n = 1 } !/^\/\// && n && n++ == 5 { $$0 = "deadbeef" } { print }' \
+	  tests/cases/debug_step_runner_up.hex > $(CASES_DIR)/bad/debug_step_runner_up.hex
+	! python3 scripts/check_cases.py --generated $(CASES_DIR)/bad --committed $(CASES_DIR)/bad $(CASES_JOINED) \
+	  > $(CASES_DIR)/bad-joined.log
+	grep -q "FAIL .*command .* differs from" $(CASES_DIR)/bad-joined.log
+	! python3 scripts/check_cases.py --generated $(CASES_DIR)/generated --committed $(CASES_DIR)/bad \
+	  > $(CASES_DIR)/bad-generated.log
+	grep -q "FAIL debug_step_runner_up.hex: differs from the generator" $(CASES_DIR)/bad-generated.log
+	@echo "cases-check: both bad inputs failed as they must"
