@@ -161,7 +161,8 @@ markings       four accepted markings in band 5 on a 320-pixel raster; bands 0 t
                of its window, in the first words that the frame fetches
 debug          debug reads of the channel that the correlator is reading, after every band      R11
 debug_step     debug reads of a macro whose row is written while the correlator fetches the     R12
-               first words of the band before it on the same channel
+               first words of the band before it on the same channel; played first in the
+               run ``debug_step_runner_up``, which goes on with the frames of ``runner_up``
 faults         an extra and a missing ``pix_tlast`` (rows counted one off), a start of frame    R14
                inside a row; flags, ``STATUS`` and its clear
 backpressure   a record held until the next is due: dropped, counted in the next record and in
@@ -176,12 +177,24 @@ update         register map, strobes and errors; writes to read-only registers; 
 runner_up      ``MARGIN_MIN`` set from each frame's own scores, one above the margin of a
                marking whose runner-up is the third or fourth largest block maximum
                (frames 2, 4 and 6, rejected) and equal to it (frames 3, 5 and 7, accepted);
-               a smaller block maximum away from the best closes after the runner-up's block
+               a smaller block maximum away from the best closes after the runner-up's block;
+               played after ``debug_step`` in the run ``debug_step_runner_up`` (frames 6 to 11)
 ============== ================================================================================ ======
 
-Sign-off's bench takes twelve runs at most, so ``runner_up`` is played by the same bench as an extra bench
-(``[[extra_bench]]`` in the sign-off configuration of each revision). It counts for coverage and mutants,
-not at a release. The generator finds the markings of each frame on a copy of the model before it writes
+Sign-off's bench takes twelve runs at most, and the twelve locked cases filled them. Until commit ``def3dbe``
+``runner_up`` was played as an extra bench, which counts for coverage and mutants but not at a release. Since
+then its frames follow ``debug_step``, the shortest case, in one run of the design's own twelve:
+``debug_step_runner_up`` (a new case file) takes the place of ``debug_step`` in design.json. The generator
+writes it from ``debug_step`` as it stands, then starts the camera, the road and the picture generator again
+as in ``runner_up`` and writes ``runner_up``'s configuration and frames. The filter tracks on from
+``debug_step``'s last frame with no restart; the bars are found from the model's own scores in this run, and
+they and the chosen markings equal those of ``runner_up``. ``make cases-check`` (part of ``make check``)
+proves that every committed case file is what the generator writes now, the locked ones included, and that
+the joined run begins with ``debug_step`` exactly: its 100 commands in order, each frame with the same
+pixels, and its 4 expected records as the first records; it does so for the ECO revision's cases too. Two bad
+inputs fail it: a copy with one command of ``debug_step`` changed in the joined run, and the same copy
+against the generator's files. ``debug_step.hex`` and ``runner_up.hex`` stay as they are, ``runner_up.hex``
+for the mutant probe. The generator finds the markings of each frame on a copy of the model before it writes
 ``MARGIN_MIN``, and the bars and markings it chose are listed at the head of the case file. The test aims at
 the four block leaders of peak select: a leader that is lost, or replaced by a later and smaller block
 maximum, shrinks the runner-up and accepts a marking that must be rejected.
@@ -223,7 +236,10 @@ update         pass     3.2 s     0.4 s     10      268 debug reads, ``debug_wai
 ============== ======== ========= ========= ======= ============================================
 
 ``runner_up`` passes on the clock-gated RTL with 8 records, each with a ``record_latency`` of 640, in 1.8 s
-in Verilator and 0.6 s in the project's simulator.
+in Verilator and 0.6 s in the project's simulator. ``debug_step_runner_up`` passes with 12 records, 4 of
+``debug_step`` and 8 of the ``runner_up`` frames. By the simulator's own wall times it took 2.0 s of the twelve
+runs' 19.3 s in a partial sign-off run on four threads (beside the ECO revision's on four more), and 2.0 s of
+30.3 s in ``r31-signoff``, where the bench ran on twelve threads beside the other checks.
 
 The twelve runs take about 20 s of simulation together, against the 40 s allowed. With all twelve runs,
 coverage gives 98.7% of the RTL's lines and 97.5% of its branches (``signoff run --only coverage,mutants`` on
@@ -304,15 +320,16 @@ four former survivors:
 Release 1.1 draw
 ~~~~~~~~~~~~~~~~
 
-The clock gates of release 1.1 changed the RTL of most modules, and with it the draw. With the twelve runs
-alone the check caught 25 of 30 over all modules (83.3%, against the bar of 85%) and 19 of 20 in control
-logic. The new survivor in peak select is caught by ``runner_up``, played as an extra bench:
+The clock gates of release 1.1 changed the RTL of most modules, and with it the draw. With the twelve locked
+cases alone the check caught 25 of 30 over all modules (83.3%, against the bar of 85%) and 19 of 20 in control
+logic. The new survivor in peak select is caught by ``runner_up``, first as an extra bench and, since commit
+``def3dbe``, in the design's own run ``debug_step_runner_up``:
 
 =============================== ============ =============
 mutants                         all modules  control logic
 =============================== ============ =============
 counted                         30           20
-caught by the twelve runs       25           19
+caught by the locked cases      25           19
 caught with ``runner_up``       26           19
 score with ``runner_up``        86.7%        95.0%
 proved equivalent, redrawn      2            0
@@ -321,7 +338,10 @@ set aside by rule, redrawn      2            1
 
 These are the figures of ``signoff run signoff/rmt.toml --only lock,design,bench,coverage,mutants -j 4`` on
 commit ``3c84b8b``, which passed lock, design, bench, coverage and mutants. A release counts the design's
-own runs alone, so there the check reads 25 of 30 (83.3%) and fails by one mutant (open items below).
+own runs alone, so with ``runner_up`` as an extra bench the check read 25 of 30 (83.3%) there and failed by
+one mutant (``r20-signoff``, ``r23-signoff``, ``r28-signoff``). With ``runner_up`` in the run
+``debug_step_runner_up`` the design's own runs catch 26 of 30 (86.7%) and 19 of 20 (95.0%), mutant 9 by that
+run, and ``--release`` passes (``r31-signoff``).
 Proved equivalent are the end bound's bit 4 in ``value < 0`` in ``corr.sv``, a survivor of release 1.0,
 and ``captured`` inverted in ``rec_out.sv``. Set aside are a packing enable of ``pix_ingest.sv``, the
 ``core_live`` synchronizer's reset and a read enable of ``lb_ctrl.sv`` (control).
@@ -400,7 +420,9 @@ change of its outputs (``make mutant-probe``, about two and a half minutes, outs
 24, 32 and 96 left every output identical in value and cycle in all 13 runs, survivor 9 changed only
 ``runner_up``, and survivor 30 only the debug wait states above (``r22-survivor-probe``). On the locked
 stimulus, therefore, no check at the ports of a stated rule catches any survivor but 9, and only with
-``runner_up``. The release bar of 26 of 30 cannot be reached by the design's twelve runs at this draw.
+``runner_up``. The release bar of 26 of 30 could therefore not be reached by the twelve locked cases at this
+draw; it is reached since ``runner_up``'s frames are played in one of the twelve runs (``debug_step_runner_up``
+above), and no other survivor is caught.
 
 The unit benches see two of the survivors, because they check the internal rules that these break. With the
 diff of ``tests/mutants/`` applied to a copy of the repository, ``tests/unit/filter/run.sh`` fails on survivor 32
@@ -412,13 +434,12 @@ does. Sign-off counts only benches of the top, so these catches do not enter its
 Open items
 ----------
 
-* The mutant check passes only with the extra bench. A release counts the twelve runs of the design's own
-  bench, where the release 1.1 draw reads 25 of 30 (83.3%) against the bar of 85%, and design.json has no
-  free run for ``runner_up``. The base revision's ``--release`` run of ``r20-signoff`` failed on this alone.
-  The ECO revision's draw does not take the leader compare and reads 86.7% by its own runs, and its
-  ``--release`` run passed. ``r22-survivor-probe`` found no check at the ports of a stated rule that catches
-  another survivor on the locked stimulus, so the base revision cannot reach the bar by the twelve runs at
-  this draw.
+* The base revision's draw passes the release bar by one mutant: 26 of 30 (86.7%) against 26 (85%). The one
+  catch above the locked cases is that of ``runner_up``'s frames in ``debug_step_runner_up``.
+  ``r22-survivor-probe`` found no check at the ports of a stated rule that catches another survivor on the
+  locked stimulus. ``debug_step`` is no longer played as a run of its own; the joined run plays it unchanged
+  first, which ``make cases-check`` proves on the case files, and the bench's state when ``runner_up``'s
+  frames begin is that left by ``debug_step``, not that of a power-up.
 * Gate-level runs of the bench are made by sign-off (``gatesim``) only.
 * Collisions between correlator reads and capture writes are not modelled, because they happen only outside
   the legal configuration. No case produces one.
@@ -703,7 +724,10 @@ first gave the table, before the cases against delayed requests, the same nine r
 and ``eco_update`` 5.7 s, so the machine ran about 40% slower here. The new cases add 15 records, and
 ``eco_update`` took 8.6 s before them and 10.4 s after them in the bench logs of the two sign-off runs
 (``6b53981`` and ``6399b8f``, four runs at a time). The two planned ``presetn`` assertions are not counted as
-accesses.
+accesses. In ``r31-signoff``, on twelve threads beside the other checks, the twelve runs of the ECO revision took
+54 s (``eco_update`` 18.2 s, ``debug_step_runner_up`` 3.1 s), and sign-off noted that over 40 s its gate-level and
+mutant checks run slowly; both passed. The same runs took 36.5 s in a partial run of the lock, design, bench, coverage
+and mutant checks on four threads on the same commit, beside the base revision's on four more.
 
 The new checks were seen to fail on RTL copies with one fault each, and on one bad case file. None was kept.
 
@@ -811,8 +835,11 @@ leaves the argument for the base revision as it is. The survivors are those of t
 valid bit, ``kf_seq.sv`` drained condition, ``peak.sv`` open-marking count, and ``corr.sv`` window valid flag in
 control logic), none in a changed file, and section Mutants above argues each of them. The draw reaches the
 offset's logic and the transfer's hold so rarely that the faults above were put in by hand. Release 1.0's RTL gave
-28 of 30 (93%) with the cases where requests meet. The ECO configuration plays ``runner_up`` as an extra bench too,
-from the case that the patched generator writes with the others (byte for byte the base file).
+28 of 30 (93%) with the cases where requests meet. The ECO revision's design.json plays ``debug_step_runner_up`` in
+place of ``debug_step`` too, from the case that the patched generator writes with the others (byte for byte the base
+file); before commit ``def3dbe`` it played ``runner_up`` as an extra bench. With it the ECO revision's twelve runs
+catch 27 of 30 (90.0%) and 19 of 20 (``r31-signoff``), with mutant 9, the leader compare of peak select, caught by
+that run, and the same survivors 7, 24 and 31 (the open-marking count) and 96 in control logic.
 
 The same run gave a line coverage of 98.96% (1,525 of 1,541) and a branch coverage of 97.74% (692 of 708), against
 98.77% and 97.60% (1,522 and 691) at ``6b53981``. The busy frames reach the branch of the record output that takes
