@@ -82,7 +82,8 @@ revision's took 42 s. Over 40 s sign-off notes that its gate-level and mutant ch
 After the release runs, partial runs of the lock, design, bench, coverage and mutant checks on four threads
 each, both revisions at once, in the same build (``--out`` ``r31-fn`` and ``r31-fn-eco``), gave 19.3 s for the
 base's twelve runs and 36.5 s for the ECO revision's, below 40 s, and the same mutant figures and survivors as
-the full run (26 of 30 and 27 of 30, 19 of 20 in each).
+the full run (26 of 30 and 27 of 30, 19 of 20 in each). The message of commit ``def3dbe`` gives the ECO
+revision's draw as 28 of 30; that is wrong, and every run of the commit gave 27 of 30 (90.0%).
 
 Not run here: the stricter antenna deck and the capture-mode report of the scan enable, whose inputs did not
 change since ``r28-signoff``; a chip-level read of the hand-off views.
