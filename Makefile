@@ -171,5 +171,18 @@ power-groups:
 	  --blocks > $(BUILD)/signoff/power_groups.rpt
 	cat $(BUILD)/signoff/power_groups.rpt
 
+# DROP PEAK
+# Where the supply drop of the base's sign-off peaks, and the power and moment of the Metal1 rail stubs fed
+# from one end, over the busiest window and over the whole workload (a report, outside check and signoff).
+.PHONY: drop-peak
+drop-peak:
+	@mkdir -p $(BUILD)/signoff
+	{ for run in $(POWER_BUSY_DIR) $(POWER_RUN_DIR); do \
+	    echo "== $$run"; \
+	    python3 scripts/drop_peak.py --run $$run --net VDD --volts 1.2 || exit 1; \
+	    python3 scripts/drop_peak.py --run $$run --net VSS --volts 0 --stubs 4 || exit 1; \
+	  done; } > $(BUILD)/signoff/drop_peak.rpt
+	cat $(BUILD)/signoff/drop_peak.rpt
+
 clean-synth:
 	rm -rf $(SYNTH_DIR)
