@@ -48,6 +48,8 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r30-patience``            f1f8b7c   mutants     n/a       n/a       n/a              n/a        n/a     n/a
 ``r31-signoff``             def3dbe   sign-off    +0.971    0         +0.089           0          0       780,150
 ``r31-signoff`` ECO         def3dbe   sign-off    +0.332    0         +0.089           0          0       782,168
+``r32-signoff``             296f921   sign-off    +0.971    0         +0.089           0          0       780,150
+``r32-signoff`` ECO         296f921   sign-off    +0.332    0         +0.089           0          0       782,168
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -79,9 +81,12 @@ capture mode, and its record holds the ``--release`` runs and the stricter anten
 ``r30-patience`` runs the mutant check with sixteen times the proof time, which decides no survivor.
 ``r31-signoff`` is the full sign-off of release 1.1 with ``runner_up``'s frames in one of the bench's twelve runs,
 and its record holds the ``--release`` runs, which pass on both revisions: release 1.1 is released at ``def3dbe``.
+``r32-signoff`` repeats the full sign-off on main after release 1.1 from a clean checkout, with the same figures
+and record, shows that each hand-off timing view carries its own corner's delays, and finds the drop peak of the
+1.1 layout on a rail stub beside the bank fed from one end.
 
 ``signoff.csv`` holds the figures of both revisions in the last full run, as the sign-off command wrote them
-with ``--record`` (``r31-signoff``, the same file as ``r28-signoff`` and ``r29-signoff`` wrote).
+with ``--record`` (``r32-signoff``, the same file as ``r28-signoff``, ``r29-signoff`` and ``r31-signoff`` wrote).
 ``layout.png`` is the routed base revision of ``r28-signoff``, drawn by the layout picture script at 480 pixels
 wide (``IMAGE_WIDTH=480``).
 ``r08-congestion-before.png`` and ``r08-congestion-after.png`` are the congestion maps of ``r08-congestion``.

@@ -25,7 +25,8 @@ twelve runs (`debug_step_runner_up`). The first sign-offs of 1.1 (commit e789d97
 52a5aa4, run `r23-signoff`; commit 5998504, run `r26-signoff`) had the two test modes only. The capture mode
 (`r27-capture-mode`) moved the base layout slightly and exposed two faults of the ECO script, which commit 8fa45e6
 fixed: a new register could take a far clock leaf, and the repair step ran only on a miss although the ECO
-stage reads 0.27 ns more setup than sign-off. Release 1.0 (commit db96217, run `r12-signoff`) stays reproducible
+stage reads 0.27 ns more setup than sign-off. Main after the release (commit 296f921) gave the same sign-off,
+figures and record from a clean checkout (run `r32-signoff`). Release 1.0 (commit db96217, run `r12-signoff`) stays reproducible
 from its commit. The RTL was frozen at commit 442d375; two changes followed for 1.0 (066ad12, 763956a) and the
 clock gating of 1.1 (d69040c to 2f6c398), each with its reason from a report or a failing test.
 
@@ -89,7 +90,8 @@ bound is a goal of the base's second, partial run (`-D window=run -D power_bound
   power-up.
 - The ECO revision's bench took 54 s in the full sign-off on twelve threads and 42 s in its `--release` run,
   above the 40 s after which sign-off notes that its gate-level and mutant checks run slowly; both passed
-  (`r31-signoff`; 36.5 s on four threads in a partial run of the same commit).
+  (`r31-signoff`; 36.5 s on four threads in a partial run of the same commit). The same runs took 36.3 s in the
+  full sign-off of `r32-signoff`: the time follows the machine's load, and the margin under 40 s is small.
 - Survivors of the base: proj's entry valid bit (7), the filter's `drained` term of stage 1 (24), the open-marking
   count (30), the filter's hazard compare (32) and, in control logic, the window valid flag (96). They are argued,
   not proved, in the verification notes. Survivors 30 and 32 break internal rules of the specification (`pk_ready`
@@ -113,10 +115,13 @@ bound is a goal of the base's second, partial run (`-D window=run -D power_bound
   the slow corner, and +0.273 ns of hold at the fast corner at its worst pin. The hold figure comes from a
   report of the capture constraints on sign-off's parasitics, read by hand; sign-off's own capture-mode hold,
   +0.089 ns, is a scan path and bounds it. No timing model covers the capture mode.
-- The drop (0.071% over the busiest window and 0.067% over the whole workload in `r28-signoff`) peaks at a clock
-  buffer at the bank's east edge (`clkbuf_leaf_5_clk`). `r16-drop` traced the peak of an earlier layout to clock
-  buffers on rail stubs beside the bank that are fed from one end; the peak of this layout was not analysed
-  further, and nothing was changed for it.
+- The drop (0.071% over the busiest window and 0.067% over the whole workload, `r32-signoff`, both revisions)
+  peaks on a Metal1 rail stub fed from one end: the rows beside the bank begin at x = 1,320.48 um and their VDD
+  rails are first fed at x = 1,392.96 um, and the tree builder put three `sg13g2_buf_16` leaf buffers of the core
+  clock on such stubs (`clkbuf_leaf_5_clk` at the peak). `r16-drop` found the same cause in the 1.0 layout with
+  other clock buffers; `make drop-peak` ranks every stub by its moment. The drop is far inside its 3% limit, so
+  nothing was changed; the three measures named in `r16-drop` (high-drive clock buffers kept off these stubs, a
+  narrower east halo, or a strap offset that brings a VDD strap into these rows) are untried.
 - The ECO stage's own timing on extracted wires reads 0.27 ns more setup slack than sign-off's slow corner on
   its worst path, on both bases that it was run on (`r27-capture-mode`). The repair step's margin of 0.5 ns is
   set from that measured gap. The stage extracts at nominal capacitance; with every capacitance scaled by 1.12,
@@ -125,7 +130,9 @@ bound is a goal of the base's second, partial run (`-D window=run -D power_bound
   stays a measured, path-dependent 0.27 ns above sign-off's on this path, which has weak drivers on long wires.
 - The hand-off views were read only into a bare top that routes every block pin to a port (`make handoff-top`,
   `r25-handoff-top`), not into a chip floorplan; the timing models cannot carry the reset inputs' bound, whose
-  setup the model check leaves out (integration notes).
+  setup the model check leaves out (integration notes). Each timing view is written in a
+  session that holds its corner alone, so that the fast view keeps the fast clock-to-output (`rec_tvalid` 1.12 ns
+  fast, 2.57 ns slow, `r32-signoff`).
 - The filter's write-back stage has about 6 ns of logic, above the plan's 5.5 ns a stage; it meets timing after
   layout.
 - The open tool's congestion map does not show the drop in gap usage that the router's own guides show
@@ -147,6 +154,7 @@ bound is a goal of the base's second, partial run (`-D window=run -D power_bound
 | `make cases-check` | regenerates every case file from the model and compares it byte for byte, and proves that the joined run `debug_step_runner_up` begins with `debug_step` exactly (both revisions' cases) |
 | `make mutant-probe` | the surviving mutants of the base's draw, one diff each in `tests/mutants/`, through the twelve runs and `runner_up`, compared at the ports with the unchanged RTL (outside `make check` and `make signoff`) |
 | `make power-groups` | power by group (registers gated and ungated, clock tree by level, logic, SRAMs) and clock-gating coverage from the base's sign-off power tables |
+| `make drop-peak` | where the base's supply drop peaks, and the power and moment of each Metal1 rail stub fed from one end, from the sign-off's drop solution and routed DEF, busiest window and whole workload |
 | `make eco-frozen-except`, `make eco-grid-check` | the ECO revision's frozen exceptions, written from the ECO stage's reports, and the comparison of its supply shapes with the base's |
 
 `make check` is the test command that CI runs. Stages are redone when the content of their inputs changes.
