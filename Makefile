@@ -21,7 +21,7 @@ include tools/tools.mk
 include $(wildcard flow/layout.mk)
 include tests/checks.mk
 include eco/apply.mk
-include metal/apply.mk
+include eco/metal/apply.mk
 include flow/eco.mk
 
 # The flow's placed and final designs, named by the layout's make rules where they give them. The final

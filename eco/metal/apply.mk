@@ -1,15 +1,15 @@
 # METAL REVISION SOURCES
 # The metal revision (band mask) changes the base revision alone. Its sources are a copy of rtl/, tb/ and
-# model/ with the patches in metal/ applied in name order, and the patched model writes its cases.
+# model/ with the patches in eco/metal/ applied in name order, and the patched model writes its cases.
 METAL_SRC := $(BUILD)/metal/src
-METAL_PATCHES := $(sort $(wildcard metal/*.patch))
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
 METAL_TOUCHED := $(sort $(shell sed -n 's|^+++ b/||p' $(METAL_PATCHES) /dev/null))
 METAL_COPIED := $(wildcard rtl/* tb/*.sv model/*.py model/rmt/*.py $(filter-out rtl/%,$(METAL_TOUCHED)))
 METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
 
 .PHONY: metal-src
 
-$(METAL_SRC).sha: $(METAL_COPIED) $(METAL_PATCHES) metal/apply.mk FORCE
+$(METAL_SRC).sha: $(METAL_COPIED) $(METAL_PATCHES) eco/metal/apply.mk FORCE
 	$(call stamp,)
 
 $(METAL_SRC)/applied: $(METAL_SRC).sha
