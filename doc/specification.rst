@@ -1331,3 +1331,237 @@ the next depends on when the transfer request arrives. A record field would fit 
 spare), but it needs six more registers in the record buffer, and the leaves of its gate
 (``u_rec.u_buffer_gate``) were not kept with room for them. A new leaf buffer would change the frozen clock
 tree.
+
+Band mask (metal revision)
+--------------------------
+
+The metal revision adds one configuration register, ``BAND_MASK`` (described in the Bleak-RMT interface, section
+Band mask (metal revision)), with one bit a band. A band whose bit is set in the loaded configuration is still
+captured, correlated and reported, but none of its markings is accepted. The metal revision is the base revision
+with this register alone. It has no row offset, so 0x02C still ends with ``apb_pslverr`` there, and the ECO
+revision stays the base revision with ``ROW_OFFSET`` and without the mask. The rest of this document stands for
+the metal revision where this section does not replace it. With the mask at zero the metal revision behaves as
+the base revision, except at 0x07C. There an access completes without error and a write cancels a pending
+update, where the base and ECO revisions end the access with ``apb_pslverr``.
+
+The revision is made on the base revision's routed and filled database by changing Metal1 to Metal5 and Via1 to
+Via4 alone. Its logic is built from the spare cells of the base, and no cell is added, removed, moved, resized
+or swapped. Near any spot there are at most a few dozen spare gates and about a dozen spare scan flops, and each
+spare module has one spare clock gate with a test enable. So we keep the change to two registers of six bits,
+one clock gate and about 30 gates, and we apply the mask at the single net where acceptance is decided.
+
+Where the mask acts
+~~~~~~~~~~~~~~~~~~~
+
+Peak select decides a marking's acceptance on one net, ``accept`` of stage 5 (section Peak select). That net
+drives both the push into the measurement queue and the marking's bit of ``res_accept``. The metal revision
+replaces it by
+
+``accept and not cfg_band_mask[stage5_band]``
+
+where ``cfg_band_mask`` is the core copy of the register. The correlator correlates bands 0 to 5 only, so
+``stage5_band`` never selects a bit that does not exist. The rest follows from that net without change:
+
+* A masked marking does not enter the queue, so the filter takes no scalar update from it.
+* Its bit of ``res_accept`` stays clear. Beat 5 bits 23:0 show it as not accepted, and the accepted count in
+  beat 0, in ``LAST`` and in the status snapshot leaves it out.
+* ``res_valid``, ``res_bottom_col`` and ``res_bottom_score`` do not read ``accept``. The record therefore
+  reports the band's valid positions, and for band 5 the measured columns and best scores, as it does without
+  the mask.
+* The entry at the queue's tail is written with every result as before, but the count does not grow, as for a
+  rejected marking. The marking gives up its place in the queue at its result.
+
+A masked marking is thus a rejected marking at every port. No record, status bit or register tells the two
+apart, and the mask adds no flag.
+
+``peak`` takes the core copy on one more input:
+
+================== ===== ======================================================================
+``cfg_band_mask``  in    6 bits; with bit ``b`` set, no marking of band ``b`` is accepted
+================== ===== ======================================================================
+
+What stays unchanged
+~~~~~~~~~~~~~~~~~~~~
+
+The mask changes no capture, band completion, frame end or timer. Every band is captured and completes in the
+same cycles as in the base revision, and the timer starts at band 5's own completion. The record's first beat is
+valid exactly 640 core cycles after band 5's last pixel is accepted, also with band 5 masked and with every band
+masked. The mask only removes work. The filter runs fewer scalar updates and the correlator waits less often
+for room in the queue, so the record may be captured earlier, but it is still launched at the timer's end. A
+frame that overruns without the mask may finish in time with it.
+
+With every band masked a tracked frame still runs its time update. Its record carries the predicted state and
+the covariance grown by ``Q``, with beat 5 bits 23:0 and the accepted count at zero. A frame that restarts with
+every band masked reports the state at zero and the covariance at ``P0``. The bits of bands that a frame does not
+capture or correlate change nothing, and the mask plays no part in the legal configuration.
+
+Transfer
+~~~~~~~~
+
+``BAND_MASK`` is one more configuration register. Its core copy is six more bits of ``u_apb.u_cdc.rows_shadow``,
+loaded by the same load as the band rows, so it changes only in the cycle before ``cfg_done`` of a transfer that
+carries an update. A frame without an update keeps the mask that it had. The update-bit table of section
+Configuration transfer applies unchanged, so the design review's cases S1, S3, S5 and S6 hold for the mask as
+they do for the rows. The register waits while a transfer holds the registers, and the settling step after an
+APB reset clears it.
+
+The load comes only after the start of frame has emptied peak select. ``frame_abort`` clears every stage valid
+of peak select and the queue, and no marking of the new frame reaches peak select before ``proj_ready``, which
+follows ``cfg_done``. A result that peak select gives in the cycle of ``frame_abort`` belongs to the last frame
+and is decided under the last frame's mask. Every result of a frame is therefore decided under the one mask
+that the frame loaded or kept, and no band is seen under two masks. That holds as well for results of an
+overrun frame that arrive after its capture and appear in the next record (section Capture).
+
+The mask crosses under the held-data rule of section Crossing registers, from ``u_apb.reg_band_mask`` into the
+new bits of ``u_apb.u_cdc.rows_shadow``, qualified by ``u_cg_rows``. It crosses with the rows and not with the
+peak thresholds (``u_cg_peak``), although peak select reads it, because only the rows gate's leaves were kept
+with room for six more sinks (Bleak-RMT layout, section ECO leaves). The ECO revision uses that room, and the
+metal revision, which does not contain the ECO, uses it in the same way.
+
+The record does not report the mask, and the mask that a frame applied cannot be read. ``BAND_MASK`` returns the
+register, not the mask in use. A record field would need six more registers in the record buffer, whose gate
+(``u_rec.u_buffer_gate``) has no leaf with room for them.
+
+New registers
+~~~~~~~~~~~~~
+
+=================================== ======== ============================= ============ ==========================
+register                            clock    clock gate                    scan chain   reset
+=================================== ======== ============================= ============ ==========================
+``u_apb.reg_band_mask[5:0]``        ``pclk`` ``u_apb.u_cg_band_mask``, a   7            none, cleared by the
+                                             spare gate                                 settling step
+``u_apb.u_cdc.rows_shadow``,        ``clk``  ``u_apb.u_cdc.u_cg_rows``     one of 0     ``rst_n``, to 0
+six more bits                                                              to 6
+=================================== ======== ============================= ============ ==========================
+
+The register has a gate of its own, so that no existing register needs a new hold path and every existing gate
+keeps its enable. ``u_cg_band_mask`` opens on the settling step (``clear_step``) and on a ``BAND_MASK`` write
+with ``apb_pstrb[0]`` set. The register then takes ``apb_pwdata[5:0]``, or zero on the settling step. A write
+with ``apb_pstrb[0]`` low leaves the gate shut, so the register needs no hold multiplexer either. The settling
+step and a write never fall in one cycle, because every access waits during the settling. The rows gate keeps
+its enable and takes the six core flops on a leaf with room.
+
+All 12 flops and the gate are spare cells, which sets these conditions on the metal change:
+
+* The APB flops have no reset. If the spare flops have a reset pin, it stays tied inactive and does not join the
+  ``presetn`` tree, because the core may still sample the register after ``presetn`` falls (section Resets).
+* The core flops need an asynchronous reset, so they are spare flops with a reset pin, joined to a leaf of the
+  ``rst_n`` tree with room under the fanout limit.
+* Each flop is on a chain of its own clock, the APB flops on chain 7 and the core flops on one of chains 0 to 6.
+  A spare flop that the base stitched into a chain of the other clock is stitched again or not used, because no
+  chain crosses a clock.
+* The spare gate takes ``scan_en`` as its test enable, as every other gate does.
+* The core flops must lie near the leaf of ``u_cg_rows`` that takes them. In the ECO revision a leaf 350 um
+  from its new registers gave them 185 ps of clock slew at the typical corner, over the limit of 150 ps (run
+  ``r27-capture-mode``).
+* The crossing constraints find the shadow registers by name (``u_apb.u_cdc.rows_shadow*``). The spare flops
+  therefore take the RTL's names, or the metal revision's constraints name them, so that the path from
+  ``u_apb.reg_band_mask`` is bounded as a crossing and not timed as an ordinary path between the two clocks.
+
+Changed nets
+~~~~~~~~~~~~
+
+The metal change cuts and drives again these nets of the base. Everything that they feed follows without
+another change.
+
+============ ==================== ================================== =========================================
+unit         net                  base revision                      metal revision
+============ ==================== ================================== =========================================
+``u_apb``    ``config_hit``       ``CTRL``, ``IMG_SIZE``, the band   also 0x07C (``hit[31]``)
+                                  rows, the numeric registers and
+                                  the two peak thresholds
+``u_apb``    ``mapped``           ``config_hit`` and the other       also 0x07C, through ``config_hit``
+                                  registers
+``u_apb``    ``read_word[5:0]``   the read terms of the mapped       also ``reg_band_mask`` when ``hit[31]``
+                                  addresses
+``u_peak``   ``accept``           score and margin test              also not the band's mask bit
+============ ==================== ================================== =========================================
+
+Through ``config_hit``, the ``BAND_MASK`` write waits during a transfer (``config_write`` and ``stalled``) and
+clears a pending update and the reload after a core reset (``update`` and ``dirty``). Through ``mapped``, the
+access completes without ``apb_pslverr`` (``reg_write`` and ``read_error``). Through ``accept``, the queue's
+``push``, and with it the count, ``pk_ready`` and ``mq_valid``, and the result's ``res_accept`` bit follow the
+mask. A synthesized netlist may have merged these nets into others. The metal change then cuts the nets that
+carry the same function, and the equivalence proof against the changed RTL shows that it found them.
+
+The new nets are the decode ``hit[31]``, the gate's enable, the register's data and the six mask bits from the
+core copy to peak select. The base has no decode of 0x07C, because nothing reads it, so ``hit[31]`` is built
+from spare gates, on an existing decode of address bits 15:7 where the netlist has one. ``clear_step``,
+``reg_write``, ``apb_pstrb[0]`` and ``apb_pwdata[5:0]`` each gain a load.
+
+================================================ =======
+logic                                            gates
+================================================ =======
+decode of 0x07C                                  3 to 5
+``config_hit`` and ``mapped``                    1 to 2
+gate enable                                      2
+register data, zero on the settling step         6
+read terms                                       6 to 12
+mask select and ``accept``                       6 to 8
+================================================ =======
+
+That is 24 to 35 gates, 18 to 27 of them in the APB block and the rest beside peak select's stage 5.
+
+Timing
+~~~~~~
+
+No cycle is added, so no latency changes. The mask select reads only registers (``stage5_band`` and the core
+copy) and works beside the score compare, so ``accept`` gains one gate in series. ``accept`` reaches the queue
+count and ``pk_ready`` in the same cycle, and the base's slack on those paths must cover that gate and the wires
+to the spare cells. The gate enable has the path of the band row gates' enables, from APB inputs that leave
+11 ns of the 20 ns period, and the read term adds one gate before ``apb_prdata``. The mask bits are static
+between loads, and their path from the core copy to ``accept`` is timed as an ordinary core path.
+
+Cases
+~~~~~
+
+What software sees in each case is given in the Bleak-RMT interface, section Band mask (metal revision). In the
+core they come about as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - behaviour
+   * - one band ``b`` masked
+     - Band ``b`` is captured and correlated. Its markings are rejected at ``accept``, so it sets no bit of
+       beat 5 bits ``4b + 3`` to ``4b`` and gives the filter no measurement. The other bands are handled as
+       without the mask, on the state that the frame predicted. Later frames predict from a state without band
+       ``b``'s updates.
+   * - band 5 masked
+     - As for one band. Band 5 still completes and starts the timer, and beats 6 and 7 carry its columns and
+       scores. The record leaves 640 cycles after band 5's last pixel.
+   * - every band masked
+     - No measurement enters the queue. The filter runs the time update alone, and the record leaves at 640
+       cycles with no accepted marking.
+   * - mask changed by an update in mid-run
+     - The core copy changes at the load of the first frame whose transfer carries the update, and every
+       result of that frame and of later frames is decided under the new mask. Results of the frames before,
+       including one given in the cycle of ``frame_abort``, keep the old one.
+   * - ``BAND_MASK`` write meeting a transfer
+     - The write waits (``stalled``) from the arrival of the request until ``xfer_ack`` falls, so the core
+       loads the register as it stood before the write. The write then clears ``update``, so the next frame
+       loads nothing unless software requests an update again.
+   * - ``BAND_MASK`` write with an update pending
+     - The write clears ``update`` and sets ``dirty``, so the next transfer carries no update.
+   * - ``presetn`` during a transfer
+     - The core blocks its load once the synchronized ``apb_live`` falls, and the register clears only at the
+       settling step, after the core has stopped sampling it. The core loads the whole set as before the reset,
+       mask included, or nothing.
+   * - ``BAND_MASK`` write during a core reset
+     - The APB side takes the write as usual. It sets ``dirty``, so ``update`` is not set again when the APB
+       side sees the core leave the live state, or is cleared if it was, and the first start of frame after
+       the reset loads nothing.
+   * - access in the first cycle after a reset
+     - After ``rst_n`` the APB side is not in reset and the access is as any other. After ``presetn`` it
+       waits until ``apb_live`` rises, at the edge at which the settling step clears the register.
+
+Locked cases
+~~~~~~~~~~~~
+
+With the mask at zero the metal revision gives the base revision's records. The locked cases pass on it
+unchanged except ``update``, whose probe of unmapped addresses reads 0x07C and writes all ones to it. The metal
+revision answers both without ``apb_pslverr`` and then masks every band. Its bench plays ``update`` as the ECO
+revision's bench plays it (Bleak-RMT verification, section ECO revision bench), unchanged but for the accesses
+to 0x07C, and writes zero to ``BAND_MASK`` after the probe, so that the records are those of the base case.
