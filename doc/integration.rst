@@ -53,7 +53,15 @@ map and in the capture rows:
   leaves of the rows shadow gate (core clock, chain 2, now 1,042 long), each on the nearest leaf with room. No clock
   buffer, port or supply changed.
 
-Chip software can tell the revisions apart by a write to 0x02C, which the base revision refuses.
+The metal revision is the base revision with one more register, made by changing only the metal and vias of
+the base's layout on its spare cells:
+
+* ``BAND_MASK`` at 0x07C holds one bit a band (reset 0), loaded into the core with the band rows at a start of
+  frame that carries an update. No marking of a masked band is accepted. In the base and ECO revisions the
+  address answers with ``apb_pslverr``, and the metal revision has no ``ROW_OFFSET``.
+
+Chip software can tell the revisions apart by accesses to 0x02C and 0x07C. The base revision refuses both, the
+ECO revision accepts 0x02C alone and the metal revision 0x07C alone.
 
 Hand-off views
 --------------

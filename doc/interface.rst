@@ -334,3 +334,133 @@ frame number, the drop count and the flags ``no_update``, ``restart``, ``sof_in_
 follow the usual rules. The state, the results, the accepted count and the flags ``short_frame``, ``overrun``
 and ``read_collision`` are not specified, and the state stays unspecified until tracking restarts. In the frame
 that loads such a set, rows 0 and 1 may still be captured under the previous set, as the rules above say.
+
+Band mask (metal revision)
+--------------------------
+
+The metal revision adds one register, a mask with one bit a band. A band whose bit is set in the mask that its
+frame loaded is captured and correlated as before, but every one of its markings is handled as rejected. The
+metal revision is the base revision with this register. It does not have ``ROW_OFFSET``, and the ECO revision
+does not have ``BAND_MASK``. Everything else in this document stands for all three revisions. With the mask at
+zero the metal revision behaves as the base revision, except at 0x07C. There an access completes without error
+and a write cancels a pending update, where the base and ECO revisions end the access with ``apb_pslverr``.
+The detail is in the specification, section Band mask (metal revision).
+
+======= ============== ===== ==============================================================
+address name           type  fields
+======= ============== ===== ==============================================================
+0x07C   ``BAND_MASK``  RW    5:0, bit ``b`` masks band ``b``; bits 31:6 read zero
+======= ============== ===== ==============================================================
+
+A write takes bits 5:0 when ``apb_pstrb[0]`` is set and ignores the rest. A write with ``apb_pstrb[0]`` clear
+changes nothing in the register but still cancels a pending update. A read returns the register, which is the
+value last written and not necessarily the mask in use. ``BAND_MASK`` is a configuration register, so it resets
+to zero and follows every rule of sections Registers and Configuration update.
+
+Software can tell the three revisions apart by a read of the two addresses that only one revision maps:
+
+========== =========================== =========================== ===========================
+address    base revision               ECO revision                metal revision
+========== =========================== =========================== ===========================
+0x02C      ``apb_pslverr``             ``ROW_OFFSET``              ``apb_pslverr``
+0x07C      ``apb_pslverr``             ``apb_pslverr``             ``BAND_MASK``
+========== =========================== =========================== ===========================
+
+A masked band
+~~~~~~~~~~~~~
+
+A marking of a masked band gives exactly what a rejected marking gives, and nothing at the ports tells the two
+apart. For a frame that applies a mask with bit ``b`` set:
+
+================================= ============================================================================
+record field                      band ``b``
+================================= ============================================================================
+beat 0 bits 20:16                 counts no marking of band ``b``; ``LAST`` bits 28:24 likewise
+beat 5 bits ``4b + 3`` to ``4b``  clear
+beat 5 bits ``4b + 27`` to        as without the mask: set for each marking with a valid position
+``4b + 24``
+beats 6 and 7                     for band 5, as without the mask: the measured column and best score of each
+                                  marking with a valid position
+beats 1 to 4                      the state and covariance after the frame's updates, none of them from band
+                                  ``b``
+flags                             none added
+================================= ============================================================================
+
+The first beat is valid exactly 640 core cycles after the bottom band's last pixel is accepted, also with band 5
+masked and with every band masked. With every band masked a tracked frame runs its time update alone, and its
+record shows no accepted marking. The mask does not change the legal configuration, and bits of bands that the
+frame does not correlate have no effect.
+
+The mask rides the configuration transfer with the band rows, so a frame applies the value that ``BAND_MASK``
+held when the frame's transfer request arrived at the APB side with ``update`` set. The request's timing and the
+arrival edge are as section Row offset (ECO revision) gives them, because the metal revision keeps the base
+revision's transfer. Every result of a frame is decided under the one mask that the frame applied. A frame whose
+transfer carries no update keeps the mask that it had, and flags ``no_update``. The mask in use cannot be read.
+The record does not carry it, and ``BAND_MASK`` returns the register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reset
+     - result for the mask
+   * - ``rst_n`` alone
+     - The mask in use returns to 0 with the other shadows. ``BAND_MASK`` keeps its value, and the first start
+       of frame after release reloads it with the band rows when the APB side has set ``update`` again.
+   * - ``BAND_MASK`` write while ``rst_n`` is low
+     - The write completes with one wait state and no error, also before the APB side has seen the reset, and
+       reads back. It cancels the reload that the reset sets up, as any configuration write does, so the first
+       start of frame after release loads nothing. That frame runs on the shadows' reset values: ``enable`` is
+       clear, no row is captured, no record is sent, and every row is a line-length fault because the width is
+       zero. The new mask applies with the rest of the set at the first frame after a ``CTRL`` write with
+       ``update`` set. Tracking restarts there, and its record flags ``restart`` and ``line_length``.
+   * - ``presetn`` alone
+     - ``BAND_MASK`` reads 0 once the settling ends. The core keeps the mask it last loaded until a transfer
+       with ``update`` completes. That transfer loads ``BAND_MASK`` as it then stands, zero unless software has
+       written it since the reset.
+   * - ``presetn`` during a transfer that carries a new mask
+     - The core either loads the set as it stood before the reset, mask included, or loads nothing and the
+       frame flags ``no_update``. Which one depends on whether the core takes the acknowledge before it sees the
+       reset, which software cannot observe. The register clears only after the core has stopped sampling it,
+       so a mixture of old and cleared bits is never loaded.
+   * - access in the first cycle after ``rst_n`` rises
+     - ``BAND_MASK`` is read and written as usual, with one wait state. A write there cancels the reload, as a
+       write while ``rst_n`` is low does, unless a ``CTRL`` write with ``update`` set follows before the first
+       arrival edge.
+   * - access in the first cycle after ``presetn`` rises
+     - The access waits for the settling. A read then returns 0, and a write takes effect as any configuration
+       write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - ``BAND_MASK`` write taken before the arrival edge, for example on the ``pclk`` edge nearest the
+       acceptance of a ``pix_tuser`` beat
+     - The write completes with one wait state and cancels a pending update. The frame keeps its old mask and
+       set and flags ``no_update``, unless a ``CTRL`` write with ``update`` set is also taken before the arrival
+       edge. The frame then loads the new mask with the rest of the set.
+   * - ``BAND_MASK`` write taken on the arrival edge or while the registers are held
+     - The write waits and completes after the hold. The frame loads the set as it stood before the write. The
+       write leaves ``update`` clear, so the next frame keeps that mask and flags ``no_update``, and the written
+       value applies at the first later frame whose transfer carries an update.
+   * - ``BAND_MASK`` write with ``update`` pending and no transfer due
+     - The update is cancelled (``CTRL`` bit 1 reads 0), and the next frame keeps its old mask and set and flags
+       ``no_update``. Software writes the mask first and then requests the update.
+   * - ``BAND_MASK`` write with ``apb_pstrb[0]`` clear
+     - The register keeps its value, and a pending update is cancelled.
+   * - ``BAND_MASK`` write against the first request after a core reset
+     - Taken before the arrival edge, the write cancels the reload, so the frame loads nothing and runs on the
+       shadows' reset values, as for a write while ``rst_n`` is low. Taken on the arrival edge, the write waits,
+       and the frame reloads the last complete set, mask included, and restarts tracking.
+   * - ``BAND_MASK`` write against a request that a scalar update delays
+     - The cases above apply at the delayed arrival edge.
+   * - mask changed by an update in mid-run
+     - The first frame whose transfer carries the update applies the new mask to every band, and each frame
+       before it the old one. Results that the last frame still gives after the ``pix_tuser`` beat, and results
+       of an overrun frame that appear in the next record, are decided under the mask of the frame that they
+       belong to.
+   * - ``BAND_MASK`` read while another mask is in use
+     - It returns the register, not the mask in use.
