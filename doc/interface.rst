@@ -370,7 +370,8 @@ A masked band
 ~~~~~~~~~~~~~
 
 A marking of a masked band gives exactly what a rejected marking gives, and nothing at the ports tells the two
-apart. For a frame that applies a mask with bit ``b`` set:
+apart. A frame that applies a mask with bit ``b`` set gives this record, against the same frame with the same
+prediction and no mask:
 
 ================================= ============================================================================
 record field                      band ``b``
