@@ -2,7 +2,7 @@
 # Each stage reads the checkpoint of the one before and writes its own .odb and .def. A stage reruns
 # when the content of its inputs changes, by the same hash stamps as synthesis.
 LAYOUT_THREADS := 4
-LAYOUT_STAGES := 1_floorplan 2_pdn 3_global_place 4_scan_stitch 5_place
+LAYOUT_STAGES := 1_floorplan 2_pdn 3_global_place 4_scan_stitch 4_spares 5_place
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_HOOKS) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
@@ -44,7 +44,12 @@ $(LAYOUT_DIR)/4_scan_stitch.sha: $(LAYOUT_DIR)/3_global_place.odb flow/scan_stit
 $(LAYOUT_DIR)/4_scan_stitch.odb: $(LAYOUT_DIR)/4_scan_stitch.sha
 	$(call layout_stage,4_scan_stitch,scan_stitch)
 
-$(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl flow/reset_tree.tcl $(LAYOUT_COMMON) FORCE
+$(LAYOUT_DIR)/4_spares.sha: $(LAYOUT_DIR)/4_scan_stitch.odb flow/spares.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,)
+$(LAYOUT_DIR)/4_spares.odb: $(LAYOUT_DIR)/4_spares.sha
+	$(call layout_stage,4_spares,spares)
+
+$(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_spares.odb flow/place.tcl flow/reset_tree.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,)
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.sha
 	$(call layout_stage,5_place,place)
@@ -52,12 +57,13 @@ $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.sha
 $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).def): $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 $(PLACED_NETLIST): $(LAYOUT_DIR)/5_place.odb ;
 
-.PHONY: floorplan pdn global-place scan-stitch place floorplan-check layout-picture congestion-map cell-growth gap-usage clean-layout
+.PHONY: floorplan pdn global-place scan-stitch spares place floorplan-check layout-picture congestion-map cell-growth gap-usage clean-layout
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 global-place: $(LAYOUT_DIR)/3_global_place.odb
 scan-stitch: $(LAYOUT_DIR)/4_scan_stitch.odb
+spares: $(LAYOUT_DIR)/4_spares.odb
 place: $(LAYOUT_DIR)/5_place.odb
 
 # FLOORPLAN TARGETS

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 4_scan_stitch
+read_stage 4_spares
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment

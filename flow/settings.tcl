@@ -78,6 +78,24 @@ set tie_max_fanout 8                   ;# the kit's limit
 set tie_reach 100.0                    ;# um from a tied pin to the centre of its tie cell
 set tie_legalization 10.0              ;# um of the reach left for legalization
 
+# SPARE CELLS
+# Modules of spare cells for a change made in metal alone, on a grid over the logic area. The reach and
+# the module's contents are derived in the floorplan notes.
+set spare_reach 220.0                  ;# um, Manhattan, from any point of the logic area to a module
+set spare_mouth_clearance 150.0        ;# um east of a channel mouth kept free of modules
+set spare_module {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_slgcp_1   1
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    2
+  sg13g2_inv_1     2
+  sg13g2_a21oi_1   2
+  sg13g2_o21ai_1   2
+  sg13g2_xnor2_1   1
+  sg13g2_mux2_1    1
+  sg13g2_buf_8     1
+}
+
 # PLACEMENT
 set place_density 0.62
 set timing_driven 1

@@ -10,6 +10,7 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.M | re.S)
+SPARE = re.compile(r"spare_[0-9]+_[0-9]+_")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[[0-9]+\])?)\s*\)")
 
 
@@ -61,7 +62,7 @@ def base_chains(instances):
 
     before = {}
     for name, (cell, pins, _) in instances.items():
-        if cell.startswith("sg13g2_sdf"):
+        if cell.startswith("sg13g2_sdf") and not SPARE.match(name):
             before[name] = source(pins["SCD"])
     tails = {}
     for net, (name, cell, pins) in driver.items():
@@ -90,7 +91,7 @@ def main():
     args = parser.parse_args()
 
     twin = twins(args.settings)
-    _, base = parse(args.base)
+    base_text, base = parse(args.base)
     before, tails = base_chains(base)
     text, new = parse(args.new)
 
@@ -145,11 +146,22 @@ def main():
                                       f"    .X(scan_out[{chain}])\n  );"))
     for start, end, statement in sorted(edits, reverse=True):
         text = text[:start] + statement + text[end:]
+
+    # The base's spare cells and their tie cells stay, with their own tie nets.
+    spares = [name for name in base if SPARE.match(name)]
+    spare_nets = sorted({net for name in spares for net in base[name][1].values()})
+    if any(not SPARE.match(net) for net in spare_nets):
+        sys.exit(f"spare cells of the base reach nets of the logic: {[n for n in spare_nets if not SPARE.match(n)][:5]}")
+    block = "".join(f" wire {net};\n" for net in spare_nets)
+    block += "".join(base_text[base[name][2][0]:base[name][2][1]] + "\n" for name in spares)
+    end = text.rindex("endmodule")
+    text = text[:end] + block + text[end:]
     with open(args.out, "w") as out:
         out.write(text)
 
     with open(args.report, "w") as out:
         out.write(f"registers {len(flops)}, of which new {len(added)}\n")
+        out.write(f"spare cells kept {len(spares)}\n")
         for name in added:
             out.write(f"new {name} after {order[name]}\n")
         for chain in sorted(tails):
