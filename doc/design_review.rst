@@ -97,3 +97,58 @@ M            minor     a 13-bit sum cannot reach 4,126; results after an 14-bit 
                                                                                                                       answers without error; the results left by an
                                                                                                                       overrun are not checked
 ============ ========= ================================================= ============================================ ==============================================
+
+Band mask (metal revision)
+--------------------------
+
+The band mask sections of the specification and the interface, the line in the integration notes and the
+metal revision's model patch were reviewed in the same way, by a reader who had only the statement of work,
+the change as requested, the plan and the base RTL. We worked every meeting of requests on 0x07C through
+``apb_regs`` and ``cfg_cdc``, and masks with band 5 and with every band set through ``peak``, ``kf_seq`` and
+``rec_out``. Much of the plan held. The load comes after ``frame_abort`` has emptied peak select and before
+``proj_ready``, so no result is decided under two masks, and a masked marking is a rejected one at every
+port. The timer does not read ``accept``, so the record still leaves at 640 cycles, and the base and ECO
+``update`` runs still see ``apb_pslverr`` at 0x07C. On the database of run ``r32-signoff`` at the slow corner
+the endpoints behind ``accept`` keep +1.34 ns (``pk_ready``), +1.55 ns (queue count) and +2.14 ns
+(``res_accept``) of setup, the rows shadow leaf kept for the ECO lies about 0.5 mm from stage 5 of peak
+select, and the write data and strobe nets that gain a load drive at most five. The findings B1 to B5 are to
+be fixed in the plan. The runs in the last column are planned runs of the metal revision's bench.
+
+============ ========= ================================================= ============================================ ==============================================
+finding      severity  failing case                                      fix                                          covered by
+============ ========= ================================================= ============================================ ==============================================
+B1           serious   sign-off's crossing check sorts every path        the spare cells keep their names, and the    metal revision sign-off: crossings with no
+                       between the clocks by its source name             metal revision's constraints and sign-off    unlisted path, timing, and the frozen
+                       (``u_apb.reg_width*`` and the like), and the SDC  configuration name them from a list that the comparison with the base
+                       bounds the core copy by the name                  change writes. The held-data sources gain
+                       ``rows_shadow*``. Spare flops that keep their     ``u_apb.reg_band_mask*`` and those spare
+                       names match neither, so the path from the         flops, and section Crossing registers gains
+                       register to the core copy is unlisted and not     the row
+                       bounded as a crossing. Given the RTL names, they
+                       fail the frozen comparison, which matches cells
+                       by name, as 12 cells removed and 12 added
+B2           minor     the patched model's ``update`` case writes all    a patch of the metal case generator does     metal bench ``band_mask_update``, whose first
+                       ones to 0x07C in its address probe and never      what the ECO's does at 0x02C: after the      10 records equal those of the base ``update``
+                       clears it. All 10 records then show no accepted   probe, a read of 0x07C (0x3F), a write of 0
+                       marking (beat 5 bits 23:0 zero, where the base    with ``apb_pstrb`` 0xE, a read (0x3F), a
+                       case has 0x666677 in the first) and other states, write of 0 and a read (0)
+                       but the plan says they are the base case's
+B3           minor     ``update`` clear and a ``BAND_MASK`` write taken  the frame takes ``update`` as sampled on the metal bench ``band_mask_update``: writes
+                       on the arrival edge: the request is answered with arrival edge. Set, it loads the set as it    planned on the arrival edge with ``update``
+                       no update, so the frame loads nothing and flags   stood before the write; clear, it keeps its  set and clear
+                       ``no_update``. The interface says that the frame  set and flags ``no_update``. The ECO
+                       loads the set as it stood before the write        revision's row has the same sentence
+B4           minor     band 5 masked in a frame that overruns without    the masked-band table holds for frames       no bench case: the model gives no overrun
+                       the mask. Unmasked, band 5's accepted markings    captured without ``overrun`` both ways. An   timing, and the rule follows from section
+                       hold queue places, the correlator waits, and      overrun record holds the results that had    Capture
+                       marking 3 ends after the capture: beat 5 bit 47   arrived at its capture, so the mask can add
+                       clear, its beats 6 and 7 fields at 0 and 0x8000,  results and clear ``overrun``
+                       ``overrun``. Masked, it ends in time, so fields
+                       that the interface gives as without the mask
+                       differ
+B5           minor     the metal bench already plays the base's twelve   three runs take the mask cases after playing metal bench ``band_mask``,
+                       runs, the most that sign-off allows, and none of  their base case unchanged, as the ECO's runs ``band_mask_update`` and ``band_mask_reset``,
+                       the plan's cases (one band, band 5 and every band do: ``band_mask`` after ``markings``,        each with ``bench_record_latency`` at 640
+                       masked, an update in mid-run, the meetings on     ``band_mask_update`` after ``update`` and
+                       0x07C, the resets) has a run                      ``band_mask_reset`` after ``core_reset``
+============ ========= ================================================= ============================================ ==============================================
