@@ -1,16 +1,22 @@
 # Commands of the router's own that the layout stages reach by the project's proc names.
 
-# Hold repair on extracted wires, with the touched nets routed again.
-proc repair_hold_on_routes {hold_margin rc_rules time_limit} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules] \
+# Repair on extracted wires, with the touched nets routed again. The repair extracts for itself with one
+# rules file for every scene, so setup and the limits are repaired on the slow corner's rules and hold on
+# the fast corner's.
+proc repair_hold_on_routes {hold_margin slow_rules fast_rules time_limit} {
+  repair_routed_timing -skip_hold -extract_args [list -ext_model_file $slow_rules] \
+    -route_args [list -droute_time_limit $time_limit]
+  repair_routed_timing -skip_design -hold_margin $hold_margin -extract_args [list -ext_model_file $fast_rules] \
     -route_args [list -droute_time_limit $time_limit]
 }
 
 # Setup and hold repair on extracted wires, with the touched nets routed again. Cells marked do-not-touch
 # keep their masters.
-proc repair_on_routes {setup_margin hold_margin rc_rules time_limit} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rc_rules] -route_args [list -droute_time_limit $time_limit]
+proc repair_on_routes {setup_margin hold_margin slow_rules fast_rules time_limit} {
+  repair_routed_timing -skip_hold -setup_margin $setup_margin -extract_args [list -ext_model_file $slow_rules] \
+    -route_args [list -droute_time_limit $time_limit]
+  repair_routed_timing -skip_design -hold_margin $hold_margin -extract_args [list -ext_model_file $fast_rules] \
+    -route_args [list -droute_time_limit $time_limit]
 }
 
 # Opens, shorts and dangling wires in the routed database; returns their count.
