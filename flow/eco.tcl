@@ -520,8 +520,9 @@ write_stage 7_eco
 write_verilog $layout_dir/7_eco.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_corners
 write_timing_table $report_dir/eco_timing.rpt
 write_paths $report_dir/eco_paths.rpt
+write_endpoint_table $report_dir/eco_endpoints.tsv
 set eco_leaf_sinks 0
 write_eco_leaf_table $report_dir/eco_leaves.rpt

@@ -1,10 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 
-# The ECO's timing repair. The ECO stage timed its database on extracted wires; nothing is changed unless
-# that left a hold miss or less setup slack than the ECO's margin. The stage's extraction read 0.27 ns more
-# setup slack than sign-off's slow corner on the ECO's worst path, which runs from the new row shadow through
-# the offset adder to the line buffers' write enables, so the margin covers that. Extraction drops the
-# router's patches, so a database that needs no repair is passed on as the ECO stage wrote it.
+# The ECO's timing repair. The ECO stage timed its database on each corner's extraction; nothing is changed
+# unless that left a hold miss or less setup slack than the ECO's margin. Extraction drops the router's
+# patches, so a database that needs no repair is passed on as the ECO stage wrote it.
 proc table_worst {file column} {
   set worst {}
   set channel [open $file]
@@ -30,6 +28,7 @@ if {$setup >= $eco_setup_margin && $hold >= 0} {
     file copy -force $layout_dir/7_eco.$suffix $layout_dir/8_eco_repair.$suffix
   }
   file copy -force $report_dir/eco_timing.rpt $report_dir/eco_repair_timing.rpt
+  file copy -force $report_dir/eco_endpoints.tsv $report_dir/eco_repair_endpoints.tsv
   puts [exec cat $report_dir/eco_repair.rpt]
   exit
 }
@@ -66,7 +65,8 @@ foreach inst [$block getInsts] {
   }
 }
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-repair_on_routes $eco_setup_margin $hold_margin $rc_rules $route_time_limit
+use_lef_cut_resistance
+repair_on_routes $eco_setup_margin $hold_margin [corner_rules slow] [corner_rules fast] $route_time_limit
 foreach inst [$block getInsts] {
   if {[dict exists $start [$inst getName]]} {
     $inst setPlacementStatus [dict get $start [$inst getName]]
@@ -105,5 +105,6 @@ if {$violations > 0 || $antennas > 0 || $wiring > 0} {
 
 write_stage 8_eco_repair
 write_verilog $layout_dir/8_eco_repair.v
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_corners
 write_timing_table $report_dir/eco_repair_timing.rpt
+write_endpoint_table $report_dir/eco_repair_endpoints.tsv

@@ -32,10 +32,11 @@ write_stage 6_final
 write_verilog -remove_cells $fill_cells $layout_dir/6_final.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_corners
 write_timing_table $report_dir/final_timing.rpt
 write_paths $report_dir/final_paths.rpt
 write_clock_table $report_dir/final_clocks.rpt
+write_endpoint_table $report_dir/final_endpoints.tsv
 write_eco_leaf_table $report_dir/final_eco_leaves.rpt
 tee -quiet -file $report_dir/final_limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 

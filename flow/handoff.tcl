@@ -31,28 +31,13 @@ foreach lib $corner_libs($corner) {
 read_db $layout_dir/$stage.odb
 
 # PARASITICS
-# Each corner's wires are those that sign-off times it with: the kit's extraction rules and cut
-# resistances from the technology LEF, then capacitance scaled to maximum RC at the slow corner and
-# minimum RC at the fast one. The layout's own stages set lower via resistances for their estimates,
-# and the database keeps them, so the LEF's values are put back first.
-set tech [ord::get_db_tech]
-dict for {layer ohms} $cut_resistance {
-  [$tech findLayer $layer] setResistance $ohms
-}
-extract_parasitics -ext_model_file $rc_rules
+# Each corner's wires are extracted with that corner's rules, as every routed stage times them: the kit's
+# rules with the capacitance of sign-off's maximum RC at the slow corner and minimum RC at the fast one, and
+# the technology LEF's cut resistances in place of the lower ones that the stages set for their estimates.
+use_lef_cut_resistance
+extract_parasitics -ext_model_file [corner_rules $corner]
 set spef $handoff_dir/rmt_top_$corner.spef
-write_spef $work_dir/nominal_$corner.spef
-set input [open $work_dir/nominal_$corner.spef]
-set output [open $spef w]
-while {[gets $input line] >= 0} {
-  if {[regexp {^\*C_UNIT 1 PF} $line]} {
-    set line "*C_UNIT [dict get $corner_cap_scale $corner] PF"
-  }
-  puts $output $line
-}
-close $input
-close $output
-file delete $work_dir/nominal_$corner.spef
+write_spef $spef
 read_spef -name routed $spef
 
 # MODEL CONSTRAINTS

@@ -178,6 +178,51 @@ proc read_built_stage {stage} {
   read_stage $stage
 }
 
+# PARASITICS BY CORNER
+# Sign-off extracts with the kit's rules and the technology LEF's cut resistances, and times the slow corner
+# on that capacitance times 1.12 and the fast one times 0.88. The stages extract each corner with its own copy
+# of the rules, whose capacitance columns carry the corner's factor, because a repair extracts for itself
+# and can only be given a rules file. The resistance tables stay as they are.
+proc corner_rules {corner} {
+  set scale [dict get $::corner_cap_scale $corner]
+  set input [open $::rc_rules]
+  set file $::layout_dir/rc_$corner.rules
+  set output [open $file w]
+  set kind {}
+  while {[gets $input line] >= 0} {
+    regexp {^Metal \d+ (\S+)} $line -> kind
+    if {$kind ne "RESOVER" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+      lassign $line distance coupling fringe resistance
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  return $file
+}
+
+proc use_lef_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
+# Each corner's scenes time on that corner's extraction. The constraints are read again afterwards, so
+# that the port references see the extracted wires.
+proc extract_corners {} {
+  use_lef_cut_resistance
+  foreach corner {slow fast} {
+    extract_parasitics -ext_model_file [corner_rules $corner]
+    write_spef $::layout_dir/rc_$corner.spef
+    foreach mode $::timing_modes {
+      read_spef -corner ${mode}_$corner $::layout_dir/rc_$corner.spef
+    }
+  }
+  read_modes_again
+}
+
 # STAGE REPORTS
 proc write_timing_table {file} {
   set report [open $file w]
@@ -193,6 +238,21 @@ proc write_timing_table {file} {
   }
   close $report
   puts [exec cat $file]
+}
+
+# Worst slack of every endpoint in every scene, for the comparison with sign-off.
+proc write_endpoint_table {file} {
+  set report [open $file w]
+  puts $report "scene\tside\tcheck\tendpoint\tslack_ns"
+  foreach scene $::timing_scenes {
+    foreach side {max min} {
+      foreach end [sta::find_timing_paths -scenes [sta::find_scene $scene] -path_delay $side -group_path_count 10000000] {
+        puts $report [format "%s\t%s\t%s\t%s\t%.6f" $scene $side [$end check_role] [get_full_name [$end pin]] \
+          [expr {1e9 * [$end slack]}]]
+      }
+    }
+  }
+  close $report
 }
 
 proc write_paths {file} {

@@ -59,8 +59,9 @@ puts "detailed route [expr {[clock seconds] - $start}] s"
 
 # REPAIR ON EXTRACTED WIRES
 # The global routes' estimate read the worst hold slack 0.17 ns better than extraction did, so hold
-# is repaired once more on the routed design.
-repair_hold_on_routes $hold_margin $rc_rules $route_time_limit
+# is repaired once more on the routed design, on each corner's own rules.
+use_lef_cut_resistance
+repair_hold_on_routes $hold_margin [corner_rules slow] [corner_rules fast] $route_time_limit
 set_thread_count $::env(THREADS)
 detailed_route -check_only -output_drc $report_dir/route_drc_check.rpt
 set violations [count_markers $report_dir/route_drc_check.rpt]
@@ -80,7 +81,8 @@ check_endpoints
 write_stage 6_2_route
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_corners
 write_timing_table $report_dir/route_timing.rpt
 write_paths $report_dir/route_paths.rpt
 write_clock_table $report_dir/route_clocks.rpt
+write_endpoint_table $report_dir/route_endpoints.tsv

@@ -102,7 +102,7 @@ set macro_root_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set eco_leaf_gates {u_apb.u_cdc.u_cg_rows.u_cell u_apb.u_cg_img_size.u_cell}
 set eco_leaf_sinks 6                   ;# room kept on one leaf of each gate
 set hold_margin 0.05                   ;# ns, at every endpoint
-set eco_setup_margin 0.5               ;# ns on the ECO's own extraction, 0.27 ns above sign-off on its worst path
+set eco_setup_margin 0.05              ;# ns on the slow corner's extraction
 set macro_hold_uncertainty 0.10        ;# ns at the SRAM clock pins, 0.05 above the constraints
 
 # GLOBAL AND DETAILED ROUTING
@@ -115,8 +115,8 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10                  ;# percent below the antenna ratio limits
 set route_threads 8
 set route_time_limit 2400              ;# seconds; a route still failing then has not converged
-set rc_rules $platform_dir/rcx_patterns.rules
-set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}   ;# sign-off's maximum and minimum RC
+set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}   ;# capacitance of sign-off's maximum and minimum RC
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohm, technology LEF
 
 # FINISH
