@@ -432,9 +432,10 @@ The stage proceeds as follows:
   limits). The detailed router bridges the rest.
 - The detailed route runs on 8 threads with a limit of 40 minutes. A route that still has violations
   then has not converged, and the stage stops.
-- Hold is repaired once more on extracted wires. Before this step was added, the global routes' estimate
-  read the worst hold slack 0.17 ns better than extraction did (0.176 against 0.005 ns at the slow
-  corner).
+- Timing is repaired once more on extracted wires, setup and the slew and capacitance limits on the slow
+  corner's rules and then hold on the fast corner's (see Extraction and margins). Before this step was
+  added, the global routes' estimate read the worst hold slack 0.17 ns better than extraction did (0.176
+  against 0.005 ns at the slow corner).
 - The router's checker, the antenna check and the wiring check must each find nothing.
 
 Finish and GDS
@@ -443,14 +444,61 @@ Finish and GDS
 The rows are filled with ``sg13g2_fill_*`` cells only, because the decap cells break the Metal1 spacing
 rule M1.b of the kit's deck. The stage checks placement, supplies, endpoints, routing and antennas again,
 and writes ``6_final.odb``, ``6_final.def`` and ``6_final.v`` (without fill cells) before any extraction,
-which would drop the router's patches. Timing is then reported on the router's extraction, with one set of
-RC values for all scenes, where sign-off takes the minimum RC at the fast corner.
+which would drop the router's patches. Timing is then reported on each corner's own extraction.
 
 ``scripts/merge_gds.py`` reads the DEF with the technology, cell and SRAM LEF files and the platform's
 layer map. It then replaces every LEF abstract with the kit's layout of that cell, stops if a placed cell
 has none, and writes only the design's own tree. The map puts each port on its metal's drawing and pin
 purposes with a label, so no pins need copying. The final DEF and GDS are ``build/layout/6_final.def`` and
 ``build/layout/6_final.gds`` (``FINAL_DEF`` and ``FINAL_GDS``).
+
+Extraction and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed layout once and times each corner on a scaled copy of that extraction:
+
+- the kit's OpenRCX rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``, the same file as the
+  platform's ``rcx_patterns.rules``), which hold one model,
+- the technology LEF's cut resistances (20 ohm for Via1 to Via4, 4 ohm for TopVia1, 2.2 ohm for TopVia2),
+  where the stages' estimates use the platform's lower values,
+- capacitance times 1.12 at the slow corner (maximum RC), 1.0 at the typical corner and 0.88 at the fast
+  corner (minimum RC), with resistance unchanged and couplings counted as ground.
+
+Every stage on routed wires (route, finish, the ECO and its repair) takes the same rules, cut resistances and
+factors (``rc_rules`` and ``corner_cap_scale`` in ``flow/settings.tcl``). It extracts each corner with a copy of
+the rules whose capacitance columns carry that corner's factor, times the corner's scenes on that
+extraction, and reads the constraints again, so that the port references count from the clock arrival on
+extracted wires. Each corner's hand-off SPEF is that corner's own extraction. The router's repair extracts
+for itself with one rules file for every scene, so it repairs setup and the limits on the slow corner's rules
+and then hold on the fast corner's.
+
+``make rc-correlation`` compares each revision's final stage with a sign-off run of the same layout, on the
+100 worst setup endpoints at the slow corner and the 100 worst hold endpoints at the fast corner. The
+difference is the stage's slack less sign-off's, in ns (run ``r33-rc-correlation``):
+
+========== ===== ========== ================ ========== ================ ================
+revision   check before     before           after      after            after
+                 mean       most optimistic  mean       most optimistic  most pessimistic
+========== ===== ========== ================ ========== ================ ================
+base       setup +0.051     +0.205           -0.054     +0.002           -0.109
+base       hold  +0.019     +0.034           +0.001     +0.003           -0.001
+ECO        setup +0.090     +0.245           -0.072     +0.002           -0.145
+ECO        hold  +0.019     +0.034           +0.001     +0.003           -0.001
+========== ===== ========== ================ ========== ================ ================
+
+Hold now agrees within 3 ps. Setup reads 0.05 to 0.07 ns below sign-off on average, because the router's
+extractor gives a net about 3.6% more capacitance than sign-off's (the median over 25,285 nets, while
+resistance agrees within 0.5%). We leave that pessimism in place rather than fit a factor to one layout.
+
+The margins that the stages repair to on extracted wires follow from the most optimistic difference:
+
+- ``eco_setup_margin`` is 0.05 ns. The stage read at most 2 ps more setup slack than sign-off on the 200
+  compared setup endpoints, and the rest of the margin covers endpoints outside the compared sets and the
+  repair's own cells. On nominal capacitance the stage read up to 0.27 ns more than sign-off on the ECO's
+  worst path, and the margin was 0.5 ns.
+- ``hold_margin`` stays 0.05 ns. On extracted wires it needs to cover 3 ps. The same margin serves the hold
+  repair after the tree and on the global routes, whose estimates read hold up to 0.17 ns better than
+  extraction, so it is not lowered.
 
 Results
 ~~~~~~~
@@ -534,6 +582,11 @@ stage        setup func  setup shift hold func  hold func  hold shift  hold capt
 The capture mode's setup at the slow corner was 22.89 ns after routing. The stages from floorplan to GDS took
 105 s on 4 threads.
 
+With each corner timed on its own rules (run ``r33-rc-correlation``), the route stage's repair on the slow
+corner's rules found 12 pins at or over their slew or capacitance limits and added 10 buffers. The routed base
+then reads +0.869 ns of setup at the slow corner and +0.059 ns of hold at the fast corner, where sign-off reads
++0.971 and +0.060 ns, with 35,894 placed cells and 780,012 um2 of cell area.
+
 ECO revision
 ------------
 
@@ -608,13 +661,17 @@ repair stage again changed nothing (``r19-eco-rebase``). With the new tied pins 
 nets, at +0.383 ns of setup and +0.077 ns of hold (``r21-eco-ties``).
 
 On the base with the capture mode (``r27-capture-mode``) the same ECO adds 156 cells, removes 28, moves none and
-reroutes 311 nets. The stage's own extraction read +0.355 ns of setup where sign-off read +0.084 ns, on the path
-from the new row shadow through the offset adder to ``u_lb.write_en[0]``; the stage reads 0.27 ns above
-sign-off on this path on both bases. The repair stage therefore now runs whenever the stage's setup is under 0.5
-ns (``eco_setup_margin``) as well as on any hold miss. It marks every cell of the base do-not-touch, so that it
-only sizes the ECO's own cells and adds buffers, and routes what it touched. In ``r28-signoff`` it added 16 cells
-(4 load buffers, 7 rebuffering cells and 5 hold buffers), moved and resized no base cell, and sign-off read
-+0.332 ns of setup and +0.089 ns of hold, with 172 cells added in all against the limit of 200.
+reroutes 311 nets. At nominal capacitance the stage's own extraction read +0.355 ns of setup where sign-off read
++0.084 ns, on the path from the new row shadow through the offset adder to ``u_lb.write_en[0]``. The repair
+stage therefore runs whenever the stage's setup is under ``eco_setup_margin`` as well as on any hold miss. It
+marks every cell of the base do-not-touch, so that it only sizes the ECO's own cells and adds buffers, and
+routes what it touched. In ``r28-signoff``, with a margin of 0.5 ns, it added 16 cells (4 load buffers, 7
+rebuffering cells and 5 hold buffers), moved and resized no base cell, and sign-off read +0.332 ns of setup and
++0.089 ns of hold, with 172 cells added in all against the limit of 200.
+
+With each corner timed on its own rules and a margin of 0.05 ns (``r33-rc-correlation``), the ECO stage reads
+-0.039 ns on that path. The repair adds 10 cells (6 load buffers and 4 rebuffering inverters) and the stage then
+reads +0.178 ns, where sign-off reads +0.294 ns of setup and +0.060 ns of hold, with 166 cells added in all.
 
 Frozen base
 ~~~~~~~~~~~
