@@ -125,4 +125,6 @@ Unchecked
   table``) and on a missing sign-off folder.
 
 Runs: the layout of both revisions took about 4 minutes on 4 threads, each partial sign-off about 5 minutes
-on 4.
+on 4. The two extractions, the second reading of the constraints and the endpoint table lengthen the four
+routed stages from 71 to 134 s in all (route 21 to 38 s, finish 9 to 25 s, ECO 25 to 38 s, ECO repair 16 to
+33 s).
