@@ -42,6 +42,14 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Clock gates that the RTL holds open would otherwise be removed.
 set_dont_touch [get_cells *.u_cell]
 
+# A reference netlist for the metal revision keeps the nets that its change cuts, named as in the RTL.
+if {[info exists ::env(SYNTH_KEEP_NETS)]} {
+  set keep_file [open $::env(SYNTH_KEEP_NETS)]
+  set keep_nets [split [string trim [read $keep_file]] \n]
+  close $keep_file
+  set_dont_touch [get_nets $keep_nets]
+}
+
 # SYNTHESIS
 synthesize -stages $out/stages -removed $out/removed.txt
 

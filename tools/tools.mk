@@ -29,3 +29,9 @@ prove_equal = $(EQUIV_TOOL) --config $(1)
 # SIMULATION
 # $(1) file list, $(2) top; four states, cells without their timing
 simulate = $(SIM) sim -f $(1) --top $(2) -nospecify
+
+# $(1) output folder, $(2) sources, $(3) file of nets to keep by name
+synthesize_reference = SYNTH_KEEP_NETS=$(3) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2)
+
+# $(1) output folder, $(2) top, $(3) cell kinds it may use, $(4) sources
+synthesize_patch = $(SYNTH_TOOL) tools/synth_patch.tcl $(1) $(2) "$(3)" $(4)
