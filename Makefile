@@ -23,6 +23,7 @@ include tests/checks.mk
 include eco/apply.mk
 include eco/metal/apply.mk
 include flow/eco.mk
+include flow/metal.mk
 include flow/rc.mk
 
 # The flow's placed and final designs, named by the layout's make rules where they give them. The final

@@ -1,0 +1,54 @@
+// Band mask at the base netlist's cut points, for the spare cells of the metal revision.
+module band_mask_patch (
+  // ADDRESS AND WRITE
+  input  logic [15:2] apb_paddr,
+  input  logic        apb_pwrite,
+  input  logic        apb_pstrb0,
+  input  logic [5:0]  apb_pwdata,
+  input  logic        clear_step,
+  input  logic        reg_write,
+
+  // CUT NETS, BASE VALUES
+  input  logic        mapped_base,
+  input  logic        config_hit_base,
+  input  logic [5:0]  prdata_next_base,
+  input  logic        accept_base,
+  input  logic [2:0]  stage5_band,
+
+  // NEW REGISTERS
+  input  logic [5:0]  reg_band_mask,
+  input  logic [5:0]  band_mask_shadow,
+
+  // CUT NETS, NEW VALUES
+  output logic        mapped,
+  output logic        config_hit,
+  output logic [5:0]  prdata_next,
+  output logic        accept,
+  output logic        band_mask_gate_en,
+  output logic [5:0]  reg_band_mask_next
+);
+
+  logic hit_band_mask;
+  logic read_band_mask;
+  logic masked;
+
+  assign hit_band_mask = apb_paddr == 14'h1F;
+
+  assign mapped     = mapped_base || hit_band_mask;
+  assign config_hit = config_hit_base || hit_band_mask;
+
+  // REGISTER
+  assign band_mask_gate_en  = clear_step || (reg_write && hit_band_mask && apb_pstrb0);
+  assign reg_band_mask_next = clear_step ? 6'd0 : apb_pwdata;
+
+  // READ BACK
+  // The base answers an access to 0x07C with zero data, and no debug window completes on that address,
+  // so the mask is ORed into the base's response.
+  assign read_band_mask = hit_band_mask && !apb_pwrite;
+  assign prdata_next    = prdata_next_base | (read_band_mask ? reg_band_mask : 6'd0);
+
+  // ACCEPTANCE
+  assign masked = band_mask_shadow[stage5_band];
+  assign accept = accept_base && !masked;
+
+endmodule

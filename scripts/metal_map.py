@@ -1,0 +1,477 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+
+sys.path.insert(0, __file__.rsplit("/", 1)[0])
+from net_signatures import read_netlist  # noqa: E402
+from spare_report import pin_directions, read_def  # noqa: E402
+
+
+class Fault(Exception):
+    pass
+
+
+SPARE = re.compile(r"spare_\d+_\d+_")
+BUFFER = re.compile(r"sg13g2_(buf|clkbuf|dlygate)")
+
+
+def odb(name):
+    """A name as the database holds it, with its brackets escaped."""
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def new_net(name):
+    return "metal_" + re.sub(r"[^A-Za-z0-9]+", "_", name).strip("_")
+
+
+def expand(port, target):
+    """Pairs of bits for a bus binding such as a[5:0] to b[101:96]."""
+    first = re.fullmatch(r"(.*)\[(\d+):(\d+)\]", port)
+    second = re.fullmatch(r"(.*?)\[(\d+):(\d+)\](.*)", target)
+    if not first:
+        return [(port, target)]
+    if not second:
+        raise Fault(f"{port} is a bus and {target} is not")
+    a_name, a_high, a_low = first.group(1), int(first.group(2)), int(first.group(3))
+    b_name, b_high, b_low, b_rest = second.group(1), int(second.group(2)), int(second.group(3)), second.group(4)
+    if a_high - a_low != b_high - b_low:
+        raise Fault(f"{port} and {target} differ in width")
+    return [(f"{a_name}[{a_low + i}]", f"{b_name}[{b_low + i}]{b_rest}") for i in range(a_high - a_low + 1)]
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def centroid(points):
+    points = list(points)
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+class Design:
+    def __init__(self, def_file, lib):
+        self.components, self.nets = read_def(def_file)
+        self.directions = pin_directions(lib)
+        self.pin_net = {}
+        for net, pins in self.nets.items():
+            for pin in pins:
+                self.pin_net[pin] = net
+
+    def place(self, inst):
+        master, x, y = self.components[inst]
+        return (x, y)
+
+    def master(self, inst):
+        return self.components[inst][0]
+
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            return "port"
+        return self.directions.get(self.master(inst), {}).get(pin, "")
+
+    def driver(self, net):
+        for inst, pin in self.nets[net]:
+            if inst == "PIN" or self.direction(inst, pin) == "output":
+                return inst, pin
+        return None
+
+    def loads(self, net):
+        return [(inst, pin) for inst, pin in self.nets[net] if inst != "PIN" and self.direction(inst, pin) == "input"]
+
+    def find_instance(self, name):
+        """A register or cell by its RTL name, with or without synthesis's suffix."""
+        if name in self.components:
+            return name
+        found = [inst for inst in self.components if re.fullmatch(re.escape(name) + r"\$_DFF_[A-Z0-9]+_", inst)]
+        if len(found) != 1:
+            raise Fault(f"{len(found)} instances named {name}")
+        return found[0]
+
+    def clock_port(self, net):
+        """The port that a clock net traces back to, through buffers and clock gates."""
+        for _ in range(50):
+            source = self.driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            master = self.master(source[0])
+            if BUFFER.match(master) or master.startswith("sg13g2_inv"):
+                net = self.pin_net[(source[0], "A")]
+            elif master.startswith("sg13g2_slgcp"):
+                net = self.pin_net[(source[0], "CLK")]
+            else:
+                return None
+        return None
+
+    def root(self, net):
+        """Walk a buffered tree up to its root net."""
+        while True:
+            source = self.driver(net)
+            if source is None or source[0] == "PIN" or not BUFFER.match(self.master(source[0])):
+                return net
+            net = self.pin_net[(source[0], "A")]
+
+    def leaves(self, net, pin_name):
+        """Nets of a buffered tree below net that reach pins called pin_name."""
+        result = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            sinks = 0
+            for inst, pin in self.loads(current):
+                if BUFFER.match(self.master(inst)) and pin == "A":
+                    pending.append(self.pin_net[(inst, "X")])
+                elif pin == pin_name:
+                    sinks += 1
+            if sinks:
+                result.append((current, sinks))
+        return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="map a patch netlist onto the spare cells of a routed design")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lib", required=True)
+    parser.add_argument("--patch", required=True, help="the patch netlist, synthesized onto the spare kinds")
+    parser.add_argument("--points", required=True, help="what each port of the patch binds to")
+    parser.add_argument("--cut-nets", required=True, help="cut nets of the reference, found in the design")
+    parser.add_argument("--registers", required=True, help="new registers and clock gates")
+    parser.add_argument("--fanout", type=int, default=8)
+    parser.add_argument("--tie-reach", type=float, default=100.0)
+    parser.add_argument("--edits", required=True, help="Tcl edit list to write")
+    parser.add_argument("--changed", required=True, help="changed nets to write")
+    parser.add_argument("--names", required=True, help="spare instance and the RTL name it takes, to write")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    design = Design(args.def_file, args.lib)
+    patch, assigns = read_netlist(args.patch)
+    if assigns:
+        raise Fault(f"the patch netlist has assignments: {assigns[:3]}")
+    report = []
+
+    # FREE SPARES
+    free = collections.defaultdict(list)
+    for inst, (master, x, y) in design.components.items():
+        if SPARE.match(inst) and master != "sg13g2_tielo":
+            free[master].append(inst)
+
+    def take(master, target, why):
+        if not free[master]:
+            raise Fault(f"no free spare {master} left for {why}")
+        best = min(free[master], key=lambda inst: (manhattan(design.place(inst), target), inst))
+        free[master].remove(best)
+        return best
+
+    # CUT NETS
+    # Of the nets equal to a reference net, the root of the most buffered copies; a net whose loads move
+    # takes its copies along, because their buffers are among its loads.
+    equal = collections.defaultdict(list)
+    for line in open(args.cut_nets):
+        name, net, polarity = line.rstrip("\n").split("\t")
+        if polarity == "true":
+            equal[name].append(net)
+    cut = {}
+    for name, nets in equal.items():
+        roots = collections.Counter(design.root(net) for net in nets if net in design.nets)
+        ranked = sorted(roots.items(), key=lambda item: (-item[1], item[0]))
+        if len(ranked) > 1 and ranked[0][1] == ranked[1][1]:
+            raise Fault(f"{name}: nets {ranked[0][0]} and {ranked[1][0]} are equally likely")
+        cut[name] = ranked[0][0]
+        report.append(f"cut {name:30s} {cut[name]} ({ranked[0][1]} of {len(nets)} equal nets below it)")
+
+    # NEW REGISTERS AND GATES
+    registers = {}
+    gates = {}
+    for line in open(args.registers):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        record = dict(field.split("=", 1) for field in fields[2:])
+        (registers if fields[0] == "register" else gates)[fields[1]] = record
+
+    spare_of = {}
+    high_inverter = {}
+    edits = []
+    changed = set()
+
+    def connect(inst, pin, net):
+        old = design.pin_net.get((inst, pin))
+        if old == net:
+            return
+        if old is not None:
+            changed.add(old)
+            design.nets[old] = [p for p in design.nets[old] if p != (inst, pin)]
+            edits.append(f"[[$block findInst {{{odb(inst)}}}] findITerm {pin}] disconnect")
+        edits.append(f"[[$block findInst {{{odb(inst)}}}] findITerm {pin}] connect [net_called {{{odb(net)}}}]")
+        changed.add(net)
+        design.pin_net[(inst, pin)] = net
+        design.nets.setdefault(net, []).append((inst, pin))
+
+    # Leaves with room, counted as they fill.
+    room_taken = collections.Counter()
+
+    def leaf_with_room(net_root, pin_name, target, why):
+        candidates = [(leaf, sinks) for leaf, sinks in design.leaves(net_root, pin_name)
+                      if sinks + room_taken[leaf] < args.fanout]
+        if not candidates:
+            raise Fault(f"no leaf of {net_root} has room for {why}")
+        leaf = min(candidates, key=lambda item: (manhattan(design.place(design.driver(item[0])[0])
+                                                           if design.driver(item[0])[0] != "PIN" else target, target),
+                                                 item[0]))[0]
+        room_taken[leaf] += 1
+        return leaf
+
+    # Registers take the free spare flop nearest to their anchor: the leaf they must join, or a cell they
+    # serve.
+    for name, record in registers.items():
+        if record["clock"].startswith("leaf:"):
+            gate = design.find_instance(record["clock"][5:])
+            leaf = leaf_with_room(design.pin_net[(gate, "GCLK")], "CLK", design.place(gate), name)
+            record["clock_net"] = leaf
+            anchor = design.place(design.driver(leaf)[0])
+        else:
+            anchor = centroid(design.place(design.find_instance(pattern)) for pattern in record["anchor"].split(","))
+        record["anchor_xy"] = anchor
+        spare_of[name] = take("sg13g2_sdfrbpq_1", anchor, name)
+        # A register without a reset holds its reset pin high through a spare inverter of its own module,
+        # whose input stays on the module's tie-low net.
+        module = re.match(r"(spare_\d+_\d+)_", spare_of[name]).group(1)
+        if record["reset"] == "high" and module not in high_inverter:
+            inverters = sorted(inst for inst in free["sg13g2_inv_1"] if inst.startswith(module + "_"))
+            if not inverters:
+                raise Fault(f"no free spare inverter in {module} to hold its registers' reset high")
+            high_inverter[module] = inverters[0]
+            free["sg13g2_inv_1"].remove(inverters[0])
+            spare_of[f"{module} reset high"] = inverters[0]
+            report.append(f"tie high {module:36s} {inverters[0]}")
+        report.append(f"register {name:34s} {spare_of[name]:30s} {manhattan(design.place(spare_of[name]), anchor):6.0f} um from its anchor")
+
+    for name, record in gates.items():
+        members = [design.place(spare_of[r]) for r, rec in registers.items() if rec["clock"] == f"gate:{name}"]
+        anchor = centroid(members)
+        spare_of[name] = take("sg13g2_slgcp_1", anchor, name)
+        report.append(f"clock gate {name:32s} {spare_of[name]:30s} {manhattan(design.place(spare_of[name]), anchor):6.0f} um from its registers")
+
+    # PORT BINDINGS
+    bind_in = {}
+    bind_out = {}
+
+    def bind(port, kind, target):
+        if kind == "port":
+            net = design.pin_net[("PIN", target)]
+            buffers = [inst for inst, pin in design.loads(net) if BUFFER.match(design.master(inst))]
+            bind_in[port] = design.pin_net[(buffers[0], "X")] if len(buffers) == 1 else net
+        elif kind == "register":
+            bind_in[port] = design.pin_net[(design.find_instance(target), "Q")]
+        elif kind == "cut":
+            if target not in cut:
+                raise Fault(f"cut net {target} was not found in the design")
+            bind_in[port] = cut[target]
+        elif kind == "pin":
+            inst, pin = target.rsplit("/", 1)
+            bind_in[port] = design.pin_net[(design.find_instance(inst), pin)]
+        elif kind == "new_q":
+            bind_in[port] = new_net(target + "_q")
+        elif kind in ("replaces", "replaces_pin", "new_d", "gate_en"):
+            bind_out[port] = (kind, target)
+        else:
+            raise Fault(f"unknown binding {kind}")
+
+    for line in open(args.points):
+        if not line.strip() or line.startswith("#"):
+            continue
+        port_bus, kind, target_bus = line.split()
+        for port, target in expand(port_bus, target_bus):
+            bind(port, kind, target)
+
+    # PATCH NETS
+    # A patch net is a base net where a port binds it, else a new net.
+    port_of_net = {}
+    for inst, (cell, pins) in patch.items():
+        for pin, net in pins.items():
+            port_of_net.setdefault(net, net)
+
+    def base_net(patch_net):
+        bare = re.sub(r"\[(\d+)\]$", r"[\1]", patch_net)
+        if bare in bind_in:
+            return bind_in[bare]
+        return f"metal_{bare}"
+
+    # TARGETS
+    # A patch cell's target is the mean place of the base pins and the chosen spares that its nets reach;
+    # cells reached only through other patch cells settle by repeated averaging.
+    fixed = {}
+    for inst, (cell, pins) in patch.items():
+        points = []
+        for pin, net in pins.items():
+            bare = re.sub(r"\s+", "", net)
+            if bare in bind_in and not bind_in[bare].startswith("metal_"):
+                source = design.driver(bind_in[bare])
+                if source and source[0] != "PIN":
+                    points.append(design.place(source[0]))
+            if bare in bind_out:
+                kind, target = bind_out[bare]
+                if kind == "replaces":
+                    points += [design.place(i) for i, _ in design.loads(cut[target])]
+                elif kind == "replaces_pin":
+                    points.append(design.place(design.find_instance(target.rsplit("/", 1)[0])))
+                elif kind == "new_d":
+                    points.append(design.place(spare_of[target]))
+                elif kind == "gate_en":
+                    points.append(design.place(spare_of[target]))
+        fixed[inst] = points
+    new_q_places = {new_net(name + "_q"): design.place(spare_of[name]) for name in registers}
+    for inst, (cell, pins) in patch.items():
+        for pin, net in pins.items():
+            mapped = bind_in.get(re.sub(r"\s+", "", net), "")
+            if mapped in new_q_places:
+                fixed[inst].append(new_q_places[mapped])
+    neighbours = collections.defaultdict(set)
+    net_cells = collections.defaultdict(set)
+    for inst, (cell, pins) in patch.items():
+        for net in pins.values():
+            net_cells[net].add(inst)
+    for cells in net_cells.values():
+        for a in cells:
+            neighbours[a] |= cells - {a}
+    everything = [p for points in fixed.values() for p in points]
+    middle = centroid(everything)
+    position = {inst: centroid(points) if points else middle for inst, points in fixed.items()}
+    for _ in range(30):
+        for inst in patch:
+            points = fixed[inst] + [position[n] for n in neighbours[inst]]
+            position[inst] = centroid(points) if points else middle
+
+    order = sorted(patch, key=lambda inst: (-len(fixed[inst]), inst))
+    placed = {}
+    for inst in order:
+        cell = patch[inst][0]
+        points = fixed[inst] + [placed.get(n, position[n]) for n in neighbours[inst]]
+        target = centroid(points) if points else middle
+        spare = take(cell, target, inst)
+        placed[inst] = design.place(spare)
+        spare_of[inst] = spare
+        report.append(f"gate {inst:20s} {cell:18s} {spare:30s} {manhattan(placed[inst], target):6.0f} um from its target")
+
+    # REWIRING
+    # Loads of a replaced net move to the patch's output first; the patch then reads the base value.
+    for port, (kind, target) in bind_out.items():
+        net = new_net(port)
+        if kind == "replaces":
+            old = cut[target]
+            for inst, pin in design.loads(old):
+                connect(inst, pin, net)
+            # buffered copies of the old net follow it, so their loads move with the buffer inputs
+        elif kind == "replaces_pin":
+            inst, pin = target.rsplit("/", 1)
+            connect(design.find_instance(inst), pin, net)
+        elif kind == "new_d":
+            connect(spare_of[target], "D", net)
+        elif kind == "gate_en":
+            connect(spare_of[target], "GATE", net)
+    for inst, (cell, pins) in patch.items():
+        for pin, net in pins.items():
+            bare = re.sub(r"\s+", "", net)
+            connect(spare_of[inst], pin, bind_in.get(bare, new_net(bare)))
+
+    # REGISTER PINS
+    high_nets = {}
+    for name, record in registers.items():
+        flop = spare_of[name]
+        place = design.place(flop)
+        if record["clock"].startswith("leaf:"):
+            connect(flop, "CLK", record["clock_net"])
+        else:
+            connect(flop, "CLK", new_net(record["clock"][5:] + "_gclk"))
+        if record["d"].startswith("new:"):
+            connect(flop, "D", new_net(record["d"][4:] + "_q"))
+        connect(flop, "Q", new_net(name + "_q"))
+        if record["reset"] == "high":
+            module = re.match(r"(spare_\d+_\d+)_", flop).group(1)
+            if module not in high_nets:
+                inverter = high_inverter[module]
+                high_nets[module] = new_net(inverter + "_high")
+                connect(inverter, "Y", high_nets[module])
+            connect(flop, "RESET_B", high_nets[module])
+        else:
+            like = design.find_instance(record["reset"][5:])
+            root = design.root(design.pin_net[(like, "RESET_B")])
+            connect(flop, "RESET_B", leaf_with_room(root, "RESET_B", place, name))
+        like = design.find_instance(record["scan_like"])
+        root = design.root(design.pin_net[(like, "SCE")])
+        connect(flop, "SCE", leaf_with_room(root, "SCE", place, name))
+
+        # The register joins the chain after the nearest register of its own clock: it takes that register's
+        # scan successor's input, and the successor takes its output.
+        domain = design.clock_port(design.pin_net[(design.find_instance(record["chain_like"]), "CLK")])
+        candidates = [inst for inst, (master, x, y) in design.components.items()
+                      if master.startswith("sg13g2_sdf") and not SPARE.match(inst)
+                      and (inst, "SCD") in design.pin_net
+                      and design.clock_port(design.pin_net[(inst, "CLK")]) == domain]
+        best = None
+        for inst in sorted(candidates, key=lambda inst: manhattan(design.place(inst), place))[:40]:
+            successor = None
+            pending = [design.pin_net.get((inst, "Q"))]
+            while pending and successor is None:
+                net = pending.pop()
+                if net is None:
+                    continue
+                for load, pin in design.loads(net):
+                    if pin == "SCD":
+                        successor = (load, net)
+                    elif BUFFER.match(design.master(load)):
+                        pending.append(design.pin_net[(load, "X")])
+            if successor is None:
+                continue
+            best = (inst, successor)
+            break
+        if best is None:
+            raise Fault(f"no chain register near {flop}")
+        previous, (next_flop, feed) = best
+        connect(flop, "SCD", feed)
+        connect(next_flop, "SCD", new_net(name + "_q"))
+        report.append(f"chain {name:37s} after {previous} before {next_flop}")
+
+    for name, record in gates.items():
+        icg = spare_of[name]
+        place = design.place(icg)
+        root = design.pin_net[("PIN", record["clock"])]
+        connect(icg, "CLK", leaf_with_room(root, "CLK", place, name))
+        like = design.find_instance(record["scan_like"])
+        root = design.root(design.pin_net[(like, "SCE")])
+        connect(icg, "SCE", leaf_with_room(root, "SCE", place, name))
+        connect(icg, "GCLK", new_net(name + "_gclk"))
+
+    # OUTPUTS
+    with open(args.edits, "w") as out:
+        out.write("# Generated by scripts/metal_map.py; do not edit.\n")
+        out.write("\n".join(edits) + "\n")
+    with open(args.changed, "w") as out:
+        out.write("\n".join(sorted(changed)) + "\n")
+    with open(args.names, "w") as out:
+        for name in list(registers) + list(gates):
+            out.write(f"{spare_of[name]}\t{name}\n")
+    used = collections.Counter(design.master(spare) for spare in spare_of.values())
+    with open(args.report, "w") as out:
+        out.write("spares used by kind\n")
+        for master, count in sorted(used.items()):
+            out.write(f"  {master:20s} {count:4d} of {count + len(free[master])}\n")
+        out.write(f"nets changed {len(changed)}\n")
+        out.write("\n".join(report) + "\n")
+    print(open(args.report).read())
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (Fault, OSError, KeyError) as fault:
+        print(f"metal_map: {fault!r}", file=sys.stderr)
+        sys.exit(1)
