@@ -301,6 +301,77 @@ buffers the placed netlist:
 Run ``r15-placement-buffers`` gives the figures. The placement stage ends with 4,737 buffers in place of
 5,623, and the worst setup slack after the clock tree rose from +0.74 to +1.00 ns.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells so that a late fix can be made in metal and vias alone. They stand in 25 modules
+on a regular grid over the logic area, and a stage of their own (``flow/spares.tcl``) places them after scan
+stitching and before placement's legalization and repair.
+
+Reach. A change made on spares puts a spare gate into a path, with a new wire from the logic to the spare and
+one back, each driven by a spare of unit drive. At the slow corner a ``sg13g2_nand2_1`` or ``sg13g2_inv_1``
+drives about 4.3 kOhm (its delay table at 0.097 ns input slew), and a signal wire has 0.173 fF/um, so each
+micrometre between the logic and its module costs the path about 1.5 ps over both legs. We give that detour a
+third of the core clock's worst setup slack at sign-off in release 1.1 (+0.971 ns, ``r31-signoff``), 0.33 ns,
+which allows 220 um measured along the routing directions.
+
+Grid. The logic area is found by query: from the east edge of the bank's keep-out (x = 1,320.4 um) to the
+core's east edge, over the core's full height, 1,018 x 1,134 um. The stage takes the fewest modules whose grid
+puts every point of that area within the reach of a module's centre, which is 5 x 5 at a pitch of 204 x 227 um
+(215 um at worst). Modules stay out of the bank, the channels, the halos and the gaps. A module whose grid
+point lies within 150 um east of a channel mouth moves north or south out of the mouth's span widened by 75 um,
+because the channels' read data and merge registers leave the bank there and global routing overflowed with
+modules in the mouths (``r35-spares``).
+
+Contents. A module holds what a change of two registers and their next-state logic needs, in the proportions
+that the base's own logic uses:
+
+======================= ===== ==========================================================================
+kind                    count reason
+======================= ===== ==========================================================================
+``sg13g2_sdfrbpq_1``    2     the base's scan flop with reset (7,882 registers)
+``sg13g2_slgcp_1``      1     a clock gate with test enable, for a new register group
+``sg13g2_a21oi_1``      2     AND-OR-INVERT is the base's most used logic (7,280 AOI and AO cells)
+``sg13g2_nand2_1``      2     3,556 NAND cells in the base
+``sg13g2_nor2_1``       2     2,691 NOR cells
+``sg13g2_inv_1``        2     2,501 inverters
+``sg13g2_o21ai_1``      2     1,937 OR-AND-INVERT cells
+``sg13g2_xnor2_1``      1     1,625 XOR and XNOR cells, for compares and counters
+``sg13g2_mux2_1``       1     a select that would cost three other gates
+``sg13g2_buf_8``        1     a strong buffer for timing repair of the change
+======================= ===== ==========================================================================
+
+Each module's 41 inputs are tied to its own six ``sg13g2_tielo`` cells, eight pins a cell as the base's tie rule
+allows, and the outputs are left open. The 25 modules hold 400 spare cells and 150 tie cells, 1.1% and 1.5% of
+the 36,490 standard cells with the tie cells counted, and 8,346 um2. The count is bounded by the area as well
+as by the reach, because release 1.1's goal of 790,000 um2 left 9,850 um2 above the base's 780,150 um2.
+
+Spare registers take no clock leaf and no scan chain in the base. Their clock, data, scan and reset pins sit
+on the module's tie-low net, so they cost no clock power and leave the tree as it was built, and a change
+chooses their clock domain and clock gate when it is known. A change then joins each register to a leaf with
+room, a reset leaf and a scan-enable leaf with room, and a place in a chain of its own clock, and reroutes those
+nets.
+
+Every spare and tie cell is marked do-not-touch and fixed once legalized, so placement's repair, the clock tree,
+routing's repair and the ECO stage keep them. The partial blockages of the pin channels are removed before the
+stage's legalization, as the place stage does; left in, they pushed the channels' cells out to the mouths.
+
+The distance from every register to the nearest spare of each kind (``make spare-report``, ``r35-spares``):
+
+======================= ============= ============= =============== ===============
+kind                    logic, worst  logic, 95%    channels, worst channels, 95%
+======================= ============= ============= =============== ===============
+scan flop               247 um        183 um        1,543 um        1,448 um
+clock gate              265 um        189 um        1,564 um        1,471 um
+NAND2, NOR2             275, 283 um   190, 192 um   1,571, 1,580 um 1,476, 1,487 um
+buffer                  272 um        190 um        1,572 um        1,473 um
+======================= ============= ============= =============== ===============
+
+The worst distances in the logic area exceed the 220 um of the grid because registers sit at the core's edges
+and modules are spread over three rows. The 702 registers in the pin channels (capture and read registers of
+the line buffers) are far from any module, because the channels hold no spares. A change there would need a
+long wire and a spare buffer.
+
 Routing
 ~~~~~~~
 

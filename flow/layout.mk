@@ -249,3 +249,22 @@ handoff-top: $(HANDOFF_DIR)/rmt_top.lef scripts/handoff_top_netlist.py scripts/l
 	else \
 	  echo "FAIL as it must: rec_tvalid inside the block, $$(grep -m1 -o '\[ERROR.*\|^Error.*' $(HANDOFF_TOP_DIR)/pin_inside/run.log)"; \
 	fi
+# SPARE CELLS
+# The spares by kind and module, the distance from every register to the nearest spare of each kind, and
+# their power where a sign-off run has power tables. It fails on a module or pin that departs from the plan.
+SPARE_MODULE_ARGS = $(shell sed -n '/^set spare_module {/,/^}/p' flow/settings.tcl | awk 'NF == 2 && $$1 ~ /^sg13g2_/ {printf "--module %s=%s ", $$1, $$2}')
+SPARE_POWER = $(foreach window,busy run,$(if $(wildcard $(SPARE_POWER_$(window))),--power $(window)=$(SPARE_POWER_$(window))))
+SPARE_POWER_busy ?= $(BUILD)/signoff/rmt-base/power/instances.tsv
+SPARE_POWER_run ?= $(BUILD)/signoff/rmt-base-run/power/instances.tsv
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_USED ?=
+
+.PHONY: spare-report
+spare-report: $(SPARE_DEF)
+	python3 scripts/spare_report.py --def $(SPARE_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --logic-west $$(sed -n 's/^logic_area_um .* from x //p' $(LAYOUT_REPORTS)/spares.rpt) \
+	  --modules $$(awk '/^grid/ {print $$2 * $$4}' $(LAYOUT_REPORTS)/spares.rpt) $(SPARE_MODULE_ARGS) $(SPARE_POWER) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) | tee $(LAYOUT_REPORTS)/spare_report.rpt
+	! python3 scripts/spare_report.py --def $(SPARE_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --logic-west 0 --modules 25 $(subst sg13g2_nand2_1=2,sg13g2_nand2_1=3,$(SPARE_MODULE_ARGS)) > $(LAYOUT_REPORTS)/spare_report_bad.rpt 2>&1
+	@echo "spare-report: a plan of three NAND2 a module fails as it must, $$(grep -c '^FAULT' $(LAYOUT_REPORTS)/spare_report_bad.rpt) faults"

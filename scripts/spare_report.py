@@ -183,10 +183,10 @@ def main():
                 rows_read += 1
                 name = row.get("instance", "").replace("\\", "")
                 if name.startswith("spare_"):
-                    power += float(row["total_mw"]) if "total_mw" in row else float(row["total"])
+                    power += float(row["total_w"])
         if rows_read == 0:
             raise Fault(f"{path}: no rows")
-        print(f"power of spares and their ties, {window} window: {power * 1000.0:.2f} uW")
+        print(f"power of spares and their ties, {window} window: {power * 1e6:.3f} uW")
 
     if faults:
         for fault in faults[:20]:
