@@ -1,0 +1,166 @@
+diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
+--- a/rtl/apb_regs.sv
++++ b/rtl/apb_regs.sv
+@@ -21,6 +21,7 @@ module apb_regs (
+   output logic [11:0] cfg_width,
+   output logic [11:0] cfg_height,
+   output logic [71:0] cfg_band_rows,
++  output logic [5:0]  cfg_band_mask,
+   output logic [23:0] cfg_focal,
+   output logic [23:0] cfg_u0,
+   output logic [23:0] cfg_v0,
+@@ -65,6 +66,7 @@ module apb_regs (
+   localparam int W_PARAM0     = 12;
+   localparam int W_SCORE_MIN  = 29;
+   localparam int W_MARGIN_MIN = 30;
++  localparam int W_BAND_MASK  = 31;
+   localparam int W_DBG_ADDR   = 32;
+   localparam int W_DBG_DATA   = 33;
+ 
+@@ -146,7 +148,7 @@ module apb_regs (
+ 
+   assign param_hit  = |hit[W_PARAM0 + PARAMS - 1:W_PARAM0];
+   assign config_hit = hit[W_CTRL] || |hit[W_BAND_ROW0 + 5:W_IMG_SIZE] || param_hit
+-                      || hit[W_SCORE_MIN] || hit[W_MARGIN_MIN];
++                      || hit[W_SCORE_MIN] || hit[W_MARGIN_MIN] || hit[W_BAND_MASK];
+   assign mapped     = config_hit || hit[W_ID] || hit[W_STATUS] || hit[W_LAST] || hit[W_DBG_ADDR]
+                       || hit[W_DBG_DATA];
+ 
+@@ -198,6 +200,7 @@ module apb_regs (
+   logic [23:0] reg_param [PARAMS];
+   logic [12:0] reg_score_min;
+   logic [12:0] reg_margin_min;
++  logic [5:0]  reg_band_mask;
+ 
+   always_ff @(posedge pclk) begin
+     if (clear_step) begin
+@@ -306,6 +309,20 @@ module apb_regs (
+     end
+   end
+ 
++  // The mask gate opens only on a write with byte 0 strobed, so the register needs no hold term.
++  logic band_mask_gclk;
++
++  cg_icg u_cg_band_mask (
++    .clk     (pclk),
++    .en      (clear_step || (reg_write && hit[W_BAND_MASK] && apb_pstrb[0])),
++    .test_en (scan_en),
++    .gclk    (band_mask_gclk)
++  );
++
++  always_ff @(posedge band_mask_gclk) begin
++    reg_band_mask <= clear_step ? 6'd0 : apb_pwdata[5:0];
++  end
++
+   // DEBUG ADDRESS
+   // Sampled by the core like the configuration, so it is cleared by the settling step as well.
+   logic dbg_addr_gclk;
+@@ -476,6 +493,9 @@ module apb_regs (
+     if (hit[W_MARGIN_MIN]) begin
+       read_word = {19'd0, reg_margin_min};
+     end
++    if (hit[W_BAND_MASK]) begin
++      read_word = {26'd0, reg_band_mask};
++    end
+     if (hit[W_DBG_ADDR]) begin
+       read_word = dbg_addr_word;
+     end
+@@ -521,15 +541,15 @@ module apb_regs (
+   end
+ 
+   // CORE END OF THE CROSSINGS
+-  logic [95:0]  rows_config;
++  logic [101:0] rows_config;
+   logic [408:0] filter_config;
+   logic [25:0]  peak_config;
+-  logic [95:0]  rows_shadow;
++  logic [101:0] rows_shadow;
+   logic [408:0] filter_shadow;
+   logic [25:0]  peak_shadow;
+ 
+-  assign rows_config = {reg_band_row[5], reg_band_row[4], reg_band_row[3], reg_band_row[2], reg_band_row[1],
+-                        reg_band_row[0], reg_height, reg_width};
++  assign rows_config = {reg_band_mask, reg_band_row[5], reg_band_row[4], reg_band_row[3], reg_band_row[2],
++                        reg_band_row[1], reg_band_row[0], reg_height, reg_width};
+ 
+   always_comb begin
+     filter_config[0] = reg_enable;
+@@ -581,6 +601,7 @@ module apb_regs (
+   assign cfg_width      = rows_shadow[11:0];
+   assign cfg_height     = rows_shadow[23:12];
+   assign cfg_band_rows  = rows_shadow[95:24];
++  assign cfg_band_mask  = rows_shadow[101:96];
+   assign cfg_enable     = filter_shadow[0];
+   assign cfg_focal      = filter_shadow[1 +: 24];
+   assign cfg_u0         = filter_shadow[25 +: 24];
+diff --git a/rtl/cfg_cdc.sv b/rtl/cfg_cdc.sv
+--- a/rtl/cfg_cdc.sv
++++ b/rtl/cfg_cdc.sv
+@@ -8,10 +8,10 @@ module cfg_cdc (
+   input  logic         xfer_update,     // pclk, held while xfer_ack is high
+   input  logic         apb_live,        // pclk
+   output logic         core_live,
+-  input  logic [95:0]  rows_config,     // pclk, held during a transfer
++  input  logic [101:0] rows_config,     // pclk, held during a transfer
+   input  logic [408:0] filter_config,   // pclk, held during a transfer
+   input  logic [25:0]  peak_config,     // pclk, held during a transfer
+-  output logic [95:0]  rows_shadow,
++  output logic [101:0] rows_shadow,
+   output logic [408:0] filter_shadow,
+   output logic [25:0]  peak_shadow,
+   input  logic         cfg_req,
+diff --git a/rtl/peak.sv b/rtl/peak.sv
+--- a/rtl/peak.sv
++++ b/rtl/peak.sv
+@@ -8,6 +8,7 @@ module peak #(
+   input  logic            frame_abort,
+   input  logic [12:0]     cfg_score_min,
+   input  logic [12:0]     cfg_margin_min,
++  input  logic [5:0]      cfg_band_mask,
+   input  logic            sc_valid,
+   input  logic            sc_first,
+   input  logic            sc_last,
+@@ -395,12 +396,15 @@ module peak #(
+ 
+   // ACCEPTANCE
+   logic [13:0] margin;
++  logic        masked;
+   logic        accept;
+   logic [4:0]  result_index;
+ 
++  // Band indices 6 and 7 have no mask bit and are never masked.
++  assign masked       = stage5_band < 3'd6 && cfg_band_mask[stage5_band < 3'd6 ? stage5_band : 3'd0];
+   assign margin       = {stage5_best[12], stage5_best[12:0]} - {stage5_runner_up[12], stage5_runner_up[12:0]};
+   assign accept       = stage5_best[13] && signed'(stage5_best[12:0]) >= signed'(cfg_score_min)
+-                        && (!stage5_runner_up[13] || margin >= {1'b0, cfg_margin_min});
++                        && (!stage5_runner_up[13] || margin >= {1'b0, cfg_margin_min}) && !masked;
+   assign result_index = {stage5_band, stage5_mark};
+ 
+   // PIPELINE VALIDS
+diff --git a/rtl/rmt_top.sv b/rtl/rmt_top.sv
+--- a/rtl/rmt_top.sv
++++ b/rtl/rmt_top.sv
+@@ -62,6 +62,7 @@ module rmt_top #(
+   logic [11:0] cfg_width;
+   logic [11:0] cfg_height;
+   logic [71:0] cfg_band_rows;
++  logic [5:0]  cfg_band_mask;
+   logic [23:0] cfg_focal;
+   logic [23:0] cfg_u0;
+   logic [23:0] cfg_v0;
+@@ -264,6 +265,7 @@ module rmt_top #(
+     .frame_abort      (sof_evt),
+     .cfg_score_min    (cfg_score_min),
+     .cfg_margin_min   (cfg_margin_min),
++    .cfg_band_mask    (cfg_band_mask),
+     .sc_valid         (sc_valid),
+     .sc_first         (sc_first),
+     .sc_last          (sc_last),
+@@ -409,6 +411,7 @@ module rmt_top #(
+     .cfg_width      (cfg_width),
+     .cfg_height     (cfg_height),
+     .cfg_band_rows  (cfg_band_rows),
++    .cfg_band_mask  (cfg_band_mask),
+     .cfg_focal      (cfg_focal),
+     .cfg_u0         (cfg_u0),
+     .cfg_v0         (cfg_v0),
