@@ -93,3 +93,28 @@ metal-signoff-files: $(METAL_NAMES)
 	  --sdc constraints/metal.sdc
 
 metal-edit: $(METAL_LAYOUT_DIR)/9_metal_edit.odb
+
+# EQUIVALENCE OF THE METAL REVISION
+# The routed netlist against the changed RTL, scan enable held at 0 and the chain outputs left out, as for
+# the other revisions.
+METAL_FINAL_NETLIST ?= $(METAL_LAYOUT_DIR)/10_metal.v
+METAL_EQUIV_DIR := $(EQUIV_DIR)/metal
+METAL_EQUIV_REAL = $(realpath $(BUILD))/equiv/metal
+
+$(METAL_EQUIV_DIR)/final/inputs.sha: $(METAL_FINAL_NETLIST) $(METAL_SYNTH_NETLIST) $(METAL_RTL_FILES) tools/equiv_job.yaml FORCE
+	$(call stamp,)
+
+$(METAL_EQUIV_DIR)/final/pass: $(METAL_EQUIV_DIR)/final/inputs.sha
+	rm -rf $(METAL_EQUIV_DIR)/final/in && mkdir -p $(METAL_EQUIV_DIR)/final/in
+	$(call write_reference,$(METAL_EQUIV_DIR)/final/in/reference.v,$(METAL_RTL_FILES),scan_out) > $(METAL_EQUIV_DIR)/final/reference.log 2>&1
+	python3 scripts/drop_outputs.py scan_out < $(METAL_FINAL_NETLIST) > $(METAL_EQUIV_DIR)/final/in/netlist.v
+	cp -r $(METAL_SYNTH_DIR)/stages $(METAL_EQUIV_DIR)/final/in/stages
+	sed -e 's|@CONSTANTS@|{scan_en: 0}|' $(JOB_PATHS) tools/equiv_job.yaml > $(METAL_EQUIV_DIR)/final/job.yaml
+	cd $(METAL_EQUIV_REAL)/final && $(call prove_equal,job.yaml) > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+	tail -3 $(METAL_EQUIV_DIR)/final/run.log
+	touch $@
+
+.PHONY: equiv-metal metal-synth
+equiv-metal: $(METAL_EQUIV_DIR)/final/pass
+metal-synth: $(METAL_SYNTH_NETLIST)

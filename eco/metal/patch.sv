@@ -48,7 +48,8 @@ module band_mask_patch (
   assign prdata_next    = prdata_next_base | (read_band_mask ? reg_band_mask : 6'd0);
 
   // ACCEPTANCE
-  assign masked = band_mask_shadow[stage5_band];
+  // Band indices 6 and 7 have no mask bit and are never masked.
+  assign masked = stage5_band < 3'd6 && band_mask_shadow[stage5_band < 3'd6 ? stage5_band : 3'd0];
   assign accept = accept_base && !masked;
 
 endmodule
