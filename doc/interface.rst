@@ -286,9 +286,11 @@ shows only whether the frame loaded a set.
        offset and flags ``no_update``, unless a ``CTRL`` write with ``update`` set is also taken before the
        arrival edge. The frame then loads the new offset with the rows.
    * - ``ROW_OFFSET`` write taken on the arrival edge or while the registers are held
-     - The write waits and completes after the hold. The frame loads the set as it stood before the write.
-       The write leaves ``update`` clear, so the next frame keeps that offset and flags ``no_update``, and the
-       written value applies at the first later frame whose transfer carries an update.
+     - The write waits and completes after the hold. The frame takes ``update`` as it stood at the arrival
+       edge. With ``update`` set, the frame loads the set as it stood before the write. With ``update`` clear,
+       it keeps its rows and offset and flags ``no_update``. Either way the write leaves ``update`` clear, so
+       the next frame keeps the offset of this frame and flags ``no_update``, and the written value applies at
+       the first later frame whose transfer carries an update.
    * - ``CTRL`` write with ``update`` set taken on the arrival edge or while the registers are held
      - The write waits, and the frame takes ``update`` as it stood at the arrival edge. The request applies
        to the next frame.
@@ -300,8 +302,8 @@ shows only whether the frame loaded a set.
      - The update is cancelled, and the next frame keeps its old rows and offset (``no_update``).
    * - ``ROW_OFFSET`` write against a request that a scalar update delays
      - The cases above apply at the delayed arrival edge. Taken before it, the write completes and cancels a
-       pending update, so the frame keeps its old rows and offset (``no_update``). Taken on it, the write waits
-       and the frame loads the set as it stood.
+       pending update, so the frame keeps its old rows and offset (``no_update``). Taken on it, the write waits,
+       and with an update pending the frame loads the set as it stood before the write.
    * - ``ROW_OFFSET`` write against the first request after a core reset
      - Taken before the arrival edge, the write cancels the reload, so the frame loads nothing and runs on the
        shadows' reset values, as for a write while ``rst_n`` is low. Taken on the arrival edge, the write waits,
@@ -371,7 +373,7 @@ A masked band
 
 A marking of a masked band gives exactly what a rejected marking gives, and nothing at the ports tells the two
 apart. A frame that applies a mask with bit ``b`` set gives this record, against the same frame with the same
-prediction and no mask:
+prediction and no mask, where neither record is flagged ``overrun``:
 
 ================================= ============================================================================
 record field                      band ``b``
@@ -386,6 +388,12 @@ beats 1 to 4                      the state and covariance after the frame's upd
                                   ``b``
 flags                             none added
 ================================= ============================================================================
+
+An overrun record holds only the results that had arrived at its capture. The mask only removes work, so a
+frame that overruns without the mask may finish in time with it. The masked frame's record then lacks the
+``overrun`` flag and carries results that arrived too late for the unmasked one, for example a valid position
+of band 5 in beat 5 and its column and score in beats 6 and 7, where the unmasked record has 0 and
+``16'h8000``.
 
 The first beat is valid exactly 640 core cycles after the bottom band's last pixel is accepted, also with band 5
 masked and with every band masked. With every band masked a tracked frame runs its time update alone, and its
@@ -444,9 +452,11 @@ The record does not carry it, and ``BAND_MASK`` returns the register.
        set and flags ``no_update``, unless a ``CTRL`` write with ``update`` set is also taken before the arrival
        edge. The frame then loads the new mask with the rest of the set.
    * - ``BAND_MASK`` write taken on the arrival edge or while the registers are held
-     - The write waits and completes after the hold. The frame loads the set as it stood before the write. The
-       write leaves ``update`` clear, so the next frame keeps that mask and flags ``no_update``, and the written
-       value applies at the first later frame whose transfer carries an update.
+     - The write waits and completes after the hold. The frame takes ``update`` as it stood at the arrival
+       edge. With ``update`` set, the frame loads the set as it stood before the write. With ``update`` clear,
+       it keeps its mask and set and flags ``no_update``. Either way the write leaves ``update`` clear, so the
+       next frame keeps the mask of this frame and flags ``no_update``, and the written value applies at the
+       first later frame whose transfer carries an update.
    * - ``BAND_MASK`` write with ``update`` pending and no transfer due
      - The update is cancelled (``CTRL`` bit 1 reads 0), and the next frame keeps its old mask and set and flags
        ``no_update``. Software writes the mask first and then requests the update.

@@ -1043,6 +1043,12 @@ destination domain's ``rst_sync`` output, and each one takes one source register
      - ``u_apb.u_cdc.rows_shadow``, ``u_apb.u_cdc.filter_shadow``, ``u_apb.u_cdc.peak_shadow``
      - clock gates ``u_apb.u_cdc.u_cg_rows``, ``u_cg_filter`` and ``u_cg_peak``, enabled from
        ``u_sync_xfer_ack``
+   * - ``u_apb.reg_row_offset`` (ECO revision)
+     - ``u_apb.u_cdc.rows_shadow``, bits 101:96
+     - clock gate ``u_apb.u_cdc.u_cg_rows``, enabled from ``u_sync_xfer_ack``
+   * - ``u_apb.reg_band_mask`` (metal revision, spare flops)
+     - ``u_apb.u_cdc.rows_shadow``, bits 101:96 (spare flops)
+     - clock gate ``u_apb.u_cdc.u_cg_rows``, enabled from ``u_sync_xfer_ack``
    * - ``u_apb.xfer_update``
      - ``u_apb.u_cdc.updated``
      - ``u_sync_xfer_ack``
@@ -1055,6 +1061,13 @@ destination domain's ``rst_sync`` output, and each one takes one source register
    * - ``u_apb.u_cdc.stat_held``
      - ``u_apb.reg_status``, ``u_apb.reg_last``
      - ``u_sync_stat_toggle``, for ``reg_last`` through clock gate ``u_apb.u_cg_last``
+
+In the metal revision the 12 flops of ``reg_band_mask`` and of the mask bits of ``rows_shadow`` are spare flops
+of the base layout. They keep the spare cells' instance names (``spare_*``), because the frozen comparison with
+the base pairs cells by name and would count renamed flops as 12 cells removed and 12 added. The names in the
+table are those of the RTL. The metal change writes a list of the 12 spare flops with the register bit that
+each one holds, and the metal revision's constraints and sign-off configuration name the crossing's sources and
+destinations from that list.
 
 Every path between the domains starts at one of these sources and is bounded at one destination period, as
 the section on clocks states. The held sources do not change while they are sampled, for these reasons:
@@ -1454,9 +1467,12 @@ All 12 flops and the gate are spare cells, which sets these conditions on the me
 * The core flops must lie near the leaf of ``u_cg_rows`` that takes them. In the ECO revision a leaf 350 um
   from its new registers gave them 185 ps of clock slew at the typical corner, over the limit of 150 ps (run
   ``r27-capture-mode``).
-* The crossing constraints find the shadow registers by name (``u_apb.u_cdc.rows_shadow*``). The spare flops
-  therefore take the RTL's names, or the metal revision's constraints name them, so that the path from
-  ``u_apb.reg_band_mask`` is bounded as a crossing and not timed as an ordinary path between the two clocks.
+* The constraints bound the core copy by its name (``u_apb.u_cdc.rows_shadow*``), and sign-off's crossing
+  check sorts every path between the clocks by the name of its source. Under the names that the spare flops
+  keep for the frozen comparison, neither finds them. The metal change therefore writes the list of section
+  Crossing registers, and the metal revision's constraints and sign-off configuration take the names from it.
+  The path from the register to the core copy is then bounded and checked as a crossing, and not timed as an
+  ordinary path between the two clocks.
 
 Changed nets
 ~~~~~~~~~~~~
@@ -1540,9 +1556,10 @@ core they come about as follows:
        result of that frame and of later frames is decided under the new mask. Results of the frames before,
        including one given in the cycle of ``frame_abort``, keep the old one.
    * - ``BAND_MASK`` write meeting a transfer
-     - The write waits (``stalled``) from the arrival of the request until ``xfer_ack`` falls, so the core
-       loads the register as it stood before the write. The write then clears ``update``, so the next frame
-       loads nothing unless software requests an update again.
+     - The write waits (``stalled``) from the arrival of the request until ``xfer_ack`` falls. The transfer
+       carries ``update`` as it stood at the arrival, and with it set the core loads the register as it stood
+       before the write. The write then clears ``update``, so the next frame loads nothing unless software
+       requests an update again.
    * - ``BAND_MASK`` write with an update pending
      - The write clears ``update`` and sets ``dirty``, so the next transfer carries no update.
    * - ``presetn`` during a transfer
