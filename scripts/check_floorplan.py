@@ -390,6 +390,10 @@ def check_layers(settings, failures, notes):
 
 def check_chains(design, settings, failures, notes, report):
     scan_flops = {n for n, c in design.layout["components"].items() if re.match(r"sg13g2_sdf", c["master"])}
+    # Spare cells that no change has taken keep their scan enable on their module's tie net, off every chain.
+    idle_spares = {n for n, c in design.layout["components"].items()
+                   if re.match(r"spare_\d+_\d+_", n) and re.match(r"spare_\d+_\d+_tie_", design.pin_of[n].get("SCE") or "")}
+    scan_flops -= idle_spares
     sync_first = re.compile(settings["sync_first_stage"])
     core_chains = int(settings["core_chains"])
     apb_chain = int(settings["apb_chain"])
@@ -432,10 +436,11 @@ def check_chains(design, settings, failures, notes, report):
             failures.append(f"core chains range from {min(core_lengths)} to {max(core_lengths)}, over 10 % apart")
     enable = design.net_of_port.get("scan_en")
     stray = [i for i in scan_flops | {n for n, c in design.layout["components"].items() if "lgcp" in c["master"]}
-             if source_port(design, design.pin_of[i].get("SCE"), False) != "scan_en"]
+             if i not in idle_spares and source_port(design, design.pin_of[i].get("SCE"), False) != "scan_en"]
     if stray or enable is None:
         failures.append(f"{len(stray)} scan enable pins are not driven from scan_en")
-    notes.append(f"chains {[lengths[c] for c in sorted(lengths)]}, {len(scan_flops)} scan registers")
+    notes.append(f"chains {[lengths[c] for c in sorted(lengths)]}, {len(scan_flops)} scan registers, "
+                 f"{len(idle_spares)} idle spare registers and clock gates off the chains")
     return lengths
 
 
