@@ -30,12 +30,24 @@ proc add_macro_hold_uncertainty {} {
   }
 }
 
+# A revision's own constraints, read after every mode's, such as the metal revision's names of spare
+# registers.
+proc read_revision_sdc {mode} {
+  if {[info exists ::env(REVISION_SDC)]} {
+    tee -variable log [list read_sdc -mode $mode $::env(REVISION_SDC)]
+    if {[regexp {STA-0349|STA-0473} $log]} {
+      error "the revision's constraints name objects that the design lacks"
+    }
+  }
+}
+
 proc read_modes {} {
   foreach mode $::timing_modes {
     tee -variable log [list read_sdc -mode $mode $::env([string toupper $mode]_SDC)]
     if {[regexp {STA-0349|STA-0473} $log]} {
       error "constraints of mode $mode name objects that the design lacks"
     }
+    read_revision_sdc $mode
     foreach corner {slow fast} {
       define_scene ${mode}_$corner -mode $mode -liberty $::corner_libs($corner)
     }
@@ -169,6 +181,7 @@ proc read_modes_again {} {
   set ::clock_tree_built 1
   foreach mode $::timing_modes {
     read_sdc -mode $mode $::env([string toupper $mode]_SDC)
+    read_revision_sdc $mode
   }
   add_macro_hold_uncertainty
 }

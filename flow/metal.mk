@@ -18,14 +18,9 @@ metal_env = LAYOUT_DIR=$(METAL_LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) BASE_DB=$(L
   FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc CAPTURE_SDC=constraints/capture.sdc PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
   FLOW_HOOKS=$(FLOW_HOOKS)
 
-# $(1) stage, $(2) script, $(3) more variables
-define metal_stage
-	@mkdir -p $(METAL_REPORTS)
-	start=$$(date +%s); \
-	env $(metal_env) $(3) $(PNR) -exit flow/$(2).tcl > $(METAL_LAYOUT_DIR)/$(1).log 2>&1 \
-	  || { tail -20 $(METAL_LAYOUT_DIR)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(METAL_REPORTS)/$(1).time
-endef
+# $(1) stage, $(2) script, $(3) more variables; one shell line, whose status is the stage's
+metal_run = start=$$(date +%s); env $(metal_env) $(3) $(PNR) -exit flow/$(2).tcl > $(METAL_LAYOUT_DIR)/$(1).log 2>&1 \
+  && echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(METAL_REPORTS)/$(1).time
 
 # SYNTHESIS OF THE CHANGED RTL
 # Sign-off's equivalence and RTL checks read it; the layout takes only the patch.
@@ -67,22 +62,38 @@ $(METAL_PATCH_DIR)/patch.v: eco/metal/patch.sv tools/synth_patch.tcl flow/settin
 	  > $(METAL_PATCH_DIR)/synth.log 2>&1 || { tail -20 $(METAL_PATCH_DIR)/synth.log; exit 1; }
 	grep -A12 'cells$$' $(METAL_PATCH_DIR)/cells.rpt | head -12
 
-# MAP
+# MAP, EDIT AND ROUTE
 # Each patch gate takes the free spare of its kind nearest to the pins it joins, each new register the
-# spare flop nearest to its anchor, and the registers join leaves, reset trees and chains with room.
-$(METAL_EDITS) $(METAL_CHANGED) $(METAL_NAMES) &: $(METAL_PATCH_DIR)/patch.v $(METAL_REPORTS)/cut_nets.tsv $(FINAL_DEF) \
-  eco/metal/points.tsv eco/metal/registers.tsv scripts/metal_map.py
-	python3 scripts/metal_map.py --def $(FINAL_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	  --patch $(METAL_PATCH_DIR)/patch.v --points eco/metal/points.tsv --cut-nets $(METAL_REPORTS)/cut_nets.tsv \
-	  --registers eco/metal/registers.tsv --edits $(METAL_EDITS) --changed $(METAL_CHANGED) --names $(METAL_NAMES) \
-	  --report $(METAL_REPORTS)/metal_map.rpt > /dev/null
-	head -12 $(METAL_REPORTS)/metal_map.rpt
+# spare flop nearest to its anchor, and the registers join leaves, reset trees and chains with room. The edit
+# stage joins them and clears the changed nets' wires, and the route stage routes those nets alone. A spare
+# whose output the held wires shut in has no access point for the router; it is left out and the three steps
+# run again, at most five times.
+METAL_BLOCKED := $(METAL_REPORTS)/metal_blocked_spares.txt
+metal_map = python3 scripts/metal_map.py --def $(FINAL_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --patch $(METAL_PATCH_DIR)/patch.v --points eco/metal/points.tsv --cut-nets $(METAL_REPORTS)/cut_nets.tsv \
+  --registers eco/metal/registers.tsv --edits $(METAL_EDITS) --changed $(METAL_CHANGED) --names $(METAL_NAMES) \
+  --exclude $(METAL_BLOCKED) --report $(METAL_REPORTS)/metal_map.rpt > /dev/null
 
-# EDIT STAGE
-$(METAL_LAYOUT_DIR)/9_metal_edit.sha: $(METAL_EDITS) $(METAL_CHANGED) flow/metal.tcl $(ECO_COMMON) FORCE
+$(METAL_LAYOUT_DIR)/10_metal.sha: $(METAL_PATCH_DIR)/patch.v $(METAL_REPORTS)/cut_nets.tsv eco/metal/points.tsv \
+  eco/metal/registers.tsv scripts/metal_map.py flow/metal.tcl flow/metal_route.tcl scripts/check_held_wires.py \
+  $(ECO_COMMON) FORCE
 	$(call stamp,)
-$(METAL_LAYOUT_DIR)/9_metal_edit.odb: $(METAL_LAYOUT_DIR)/9_metal_edit.sha
-	$(call metal_stage,9_metal_edit,metal,METAL_EDITS=$(METAL_EDITS) METAL_CHANGED=$(METAL_CHANGED))
+
+$(METAL_LAYOUT_DIR)/10_metal.odb $(METAL_EDITS) $(METAL_CHANGED) $(METAL_NAMES) &: $(METAL_LAYOUT_DIR)/10_metal.sha
+	@mkdir -p $(METAL_REPORTS)
+	: > $(METAL_BLOCKED)
+	for attempt in 1 2 3 4 5; do \
+	  $(metal_map) || exit 1; \
+	  $(call metal_run,9_metal_edit,metal,METAL_EDITS=$(METAL_EDITS) METAL_CHANGED=$(METAL_CHANGED)) \
+	    || { tail -20 $(METAL_LAYOUT_DIR)/9_metal_edit.log; exit 1; }; \
+	  if $(call metal_run,10_metal,metal_route); then break; fi; \
+	  tail -3 $(METAL_LAYOUT_DIR)/10_metal.log; \
+	  blocked=$$(grep -o 'No access point for [^ /]*' $(METAL_LAYOUT_DIR)/10_metal.log | awk '{print $$5}' | sort -u); \
+	  if [ -z "$$blocked" ] || [ $$attempt = 5 ]; then exit 1; fi; \
+	  echo "$$blocked" >> $(METAL_BLOCKED); \
+	  echo "attempt $$attempt: left out $$(echo $$blocked)"; \
+	done
+	head -12 $(METAL_REPORTS)/metal_map.rpt
 
 # SIGN-OFF AND CONSTRAINT FILES
 # The spare registers keep their own names, so the metal revision's crossing entries, frozen exceptions and
@@ -92,7 +103,7 @@ metal-signoff-files: $(METAL_NAMES)
 	python3 scripts/metal_signoff_files.py --names $(METAL_NAMES) --toml signoff/rmt_metal_spares.toml \
 	  --sdc constraints/metal.sdc
 
-metal-edit: $(METAL_LAYOUT_DIR)/9_metal_edit.odb
+metal-edit: $(METAL_LAYOUT_DIR)/10_metal.odb
 
 # ROUTE STAGE
 # The nets that the edit stage lists are routed alone, in a scratch session in which every other net is
@@ -104,11 +115,6 @@ METAL_FINAL_DEF := $(METAL_LAYOUT_DIR)/10_metal.def
 METAL_FINAL_GDS := $(METAL_LAYOUT_DIR)/10_metal.gds
 
 METAL_FINAL_NETLIST ?= $(METAL_LAYOUT_DIR)/10_metal.v
-$(METAL_LAYOUT_DIR)/10_metal.sha: $(METAL_EDIT_DB) $(METAL_CHANGED_NETS) flow/metal_route.tcl scripts/check_held_wires.py \
-  $(LAYOUT_COMMON) FORCE
-	$(call stamp,)
-$(METAL_LAYOUT_DIR)/10_metal.odb: $(METAL_LAYOUT_DIR)/10_metal.sha
-	$(call metal_stage,10_metal,metal_route)
 $(METAL_FINAL_DEF) $(METAL_FINAL_NETLIST): $(METAL_LAYOUT_DIR)/10_metal.odb ;
 
 $(METAL_LAYOUT_DIR)/metal_gds.sha: $(METAL_FINAL_DEF) scripts/merge_gds.py $(GDS_LEF) $(GDS_CELLS) FORCE
@@ -189,3 +195,12 @@ $(METAL_EQUIV_DIR)/final/pass: $(METAL_EQUIV_DIR)/final/inputs.sha
 .PHONY: equiv-metal metal-synth
 equiv-metal: $(METAL_EQUIV_DIR)/final/pass
 metal-synth: $(METAL_SYNTH_NETLIST)
+
+# TIMING OF THE CHANGE
+# The routed revision on each corner's own extraction, with the spare registers named to the constraints;
+# it fails on a miss, which a separate repair step on spare buffers would then mend.
+.PHONY: metal-timing
+metal-timing: $(METAL_LAYOUT_DIR)/10_metal.odb constraints/metal.sdc flow/metal_timing.tcl
+	$(call metal_run,11_metal_timing,metal_timing,REVISION_SDC=constraints/metal.sdc) \
+	  || { tail -20 $(METAL_LAYOUT_DIR)/11_metal_timing.log; exit 1; }
+	cat $(METAL_REPORTS)/metal_timing.rpt

@@ -149,6 +149,7 @@ def main():
     parser.add_argument("--changed", required=True, help="changed nets to write")
     parser.add_argument("--names", required=True, help="spare instance and the RTL name it takes, to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--exclude", default="", help="file of spare instances that the map must not take")
     args = parser.parse_args()
 
     design = Design(args.def_file, args.lib)
@@ -159,9 +160,12 @@ def main():
 
     # FREE SPARES
     free = collections.defaultdict(list)
+    excluded = set(open(args.exclude).read().split()) if args.exclude else set()
     for inst, (master, x, y) in design.components.items():
-        if SPARE.match(inst) and master != "sg13g2_tielo":
+        if SPARE.match(inst) and master != "sg13g2_tielo" and inst not in excluded:
             free[master].append(inst)
+    if excluded:
+        report.append(f"spares left out, their outputs shut in by held wires: {' '.join(sorted(excluded))}")
 
     def take(master, target, why):
         if not free[master]:
@@ -350,16 +354,43 @@ def main():
             points = fixed[inst] + [position[n] for n in neighbours[inst]]
             position[inst] = centroid(points) if points else middle
 
-    order = sorted(patch, key=lambda inst: (-len(fixed[inst]), inst))
+    # Gates joined by patch nets form a cluster, which fills the modules nearest to the mean of its anchors
+    # gate by gate, each next to the gates of the cluster already placed, so that its own wires stay short.
+    cluster = {inst: inst for inst in patch}
+
+    def find(inst):
+        while cluster[inst] != inst:
+            cluster[inst] = cluster[cluster[inst]]
+            inst = cluster[inst]
+        return inst
+
+    for inst in patch:
+        for other in neighbours[inst]:
+            cluster[find(inst)] = find(other)
+    members = collections.defaultdict(list)
+    for inst in patch:
+        members[find(inst)].append(inst)
     placed = {}
-    for inst in order:
-        cell = patch[inst][0]
-        points = fixed[inst] + [placed.get(n, position[n]) for n in neighbours[inst]]
-        target = centroid(points) if points else middle
-        spare = take(cell, target, inst)
-        placed[inst] = design.place(spare)
-        spare_of[inst] = spare
-        report.append(f"gate {inst:20s} {cell:18s} {spare:30s} {manhattan(placed[inst], target):6.0f} um from its target")
+    for root_inst, group in sorted(members.items(), key=lambda item: -len(item[1])):
+        anchors = [p for inst in group for p in fixed[inst]]
+        centre = centroid(anchors) if anchors else middle
+        report.append(f"cluster of {len(group)} gates around ({centre[0]:.0f}, {centre[1]:.0f})")
+        first = max(group, key=lambda inst: (len(fixed[inst]), inst))
+        order = [first]
+        seen = {first}
+        for inst in order:
+            for other in sorted(neighbours[inst]):
+                if other not in seen:
+                    seen.add(other)
+                    order.append(other)
+        for inst in order:
+            cell = patch[inst][0]
+            near = [placed[n] for n in neighbours[inst] if n in placed]
+            target = centroid([centre] + fixed[inst] * 3 + near * 2)
+            spare = take(cell, target, inst)
+            placed[inst] = design.place(spare)
+            spare_of[inst] = spare
+            report.append(f"gate {inst:20s} {cell:18s} {spare:30s} {manhattan(placed[inst], target):6.0f} um from its target")
 
     # REWIRING
     # Loads of a replaced net move to the patch's output first; the patch then reads the base value.
@@ -443,8 +474,22 @@ def main():
     for name, record in gates.items():
         icg = spare_of[name]
         place = design.place(icg)
+        # The gate takes its clock one level above the leaves, so that its registers' clock, delayed by the
+        # gate in place of a leaf buffer, arrives with the other registers'.
         root = design.pin_net[("PIN", record["clock"])]
-        connect(icg, "CLK", leaf_with_room(root, "CLK", place, name))
+        leaves = {leaf for leaf, _ in design.leaves(root, "CLK")}
+        parents = set()
+        for leaf in leaves:
+            source = design.driver(leaf)
+            if source and source[0] != "PIN" and BUFFER.match(design.master(source[0])):
+                parents.add(design.pin_net[(source[0], "A")])
+        candidates = [net for net in parents if len(design.loads(net)) + room_taken[net] < args.fanout]
+        if not candidates:
+            raise Fault(f"no net above the leaves of {record['clock']} has room for {name}")
+        branch = min(candidates, key=lambda net: (manhattan(design.place(design.driver(net)[0]), place), net))
+        room_taken[branch] += 1
+        connect(icg, "CLK", branch)
+        report.append(f"clock gate {name:32s} takes its clock from {branch}")
         like = design.find_instance(record["scan_like"])
         root = design.root(design.pin_net[(like, "SCE")])
         connect(icg, "SCE", leaf_with_room(root, "SCE", place, name))

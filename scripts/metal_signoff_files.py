@@ -40,7 +40,7 @@ def main():
         out.write("# The core copy of BAND_MASK sits on spare registers, which the crossing constraints of the\n")
         out.write("# base name by pattern; it is bounded as the rest of the configuration set.\n")
         out.write(f"set band_mask_capture [get_cells {{{' '.join(core)}}}]\n")
-        out.write("set_max_delay [expr {1000.0 / 118.8}] -ignore_clock_latency -from [get_clocks apb_clk] "
+        out.write("set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] "
                   "-to $band_mask_capture\n")
         out.write("set_false_path -hold -from [get_clocks apb_clk] -to $band_mask_capture\n")
 
