@@ -33,7 +33,7 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/5_place.v
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
 
-.PHONY: synth equiv equiv-placed equiv-final early bench check check-function signoff signoff-base signoff-eco clean-synth FORCE
+.PHONY: synth equiv equiv-placed equiv-final early bench check check-function signoff signoff-base signoff-eco signoff-metal clean-synth FORCE
 
 # CONTENT STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
@@ -126,11 +126,11 @@ check: check-function cases-check equiv-placed early floorplan-check scan-shift 
 check-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
-# The full sign-off of both revisions, each followed by the project's own checks on its routed netlist and
-# its hand-off views. The feed points follow the grid, so they are written again from the layout's reports
+# The full sign-off of the three revisions, each followed by the project's own checks on its routed netlist
+# and its hand-off views. The feed points follow the grid, so they are written again from the layout's reports
 # first. Power and drop are signed off over the workload's busiest stretch, and the base revision's power
 # over the whole workload is held to its own bound in a second, partial run.
-signoff: signoff-base signoff-eco
+signoff: signoff-base signoff-eco signoff-metal
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	python3 scripts/feed_points.py --grid $(LAYOUT_DIR)/reports/grid.rpt \
@@ -155,6 +155,26 @@ signoff-eco: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) signoff-base
 	$(MAKE) equiv-eco equiv-eco-repair
 	$(MAKE) handoff-check-eco
 	$(MAKE) handoff-top-eco
+
+# The metal revision's timing is checked and its spare names written for the constraints and sign-off before
+# sign-off reads them.
+METAL_SIGNOFF_CONFIG := signoff/rmt_metal.toml
+
+signoff-metal: $(METAL_SYNTH_NETLIST) $(METAL_FINAL_DEF) $(METAL_FINAL_GDS) signoff-base
+	$(MAKE) metal-timing
+	$(MAKE) metal-signoff-files
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j 12 --record
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j 12 --only power,ir -D window=run --out $(BUILD)/signoff/rmt-metal-run
+	$(MAKE) metal-floorplan-check
+	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_FINAL_NETLIST) SCAN_CHAINS=$(METAL_REPORTS)/scan_chains_check.rpt
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(METAL_FINAL_NETLIST)
+	$(MAKE) equiv-metal
+	$(MAKE) metal-held-check metal-layer-check metal-grid-check
+	$(MAKE) spare-report SPARE_DEF=$(METAL_FINAL_DEF) SPARE_USED=$(METAL_REPORTS)/metal_used_spares.txt \
+	  SPARE_POWER_busy=build/signoff/rmt-metal/power/instances.tsv SPARE_POWER_run=$(BUILD)/signoff/rmt-metal-run/power/instances.tsv \
+	  > $(METAL_REPORTS)/spare_report.log
+	$(MAKE) handoff-check-metal
+	$(MAKE) handoff-top-metal
 
 # POWER BY GROUP
 # Registers behind a clock gate and ungated, the clock tree by level, logic, buffers, tie cells and SRAMs,

@@ -204,3 +204,35 @@ metal-timing: $(METAL_LAYOUT_DIR)/10_metal.odb constraints/metal.sdc flow/metal_
 	$(call metal_run,11_metal_timing,metal_timing,REVISION_SDC=constraints/metal.sdc) \
 	  || { tail -20 $(METAL_LAYOUT_DIR)/11_metal_timing.log; exit 1; }
 	cat $(METAL_REPORTS)/metal_timing.rpt
+
+# CHAINS, LEAVES AND GRID
+# The chains are the base's with the twelve new registers, and the leaves that took them stay within the
+# fanout limit; the grid's Metal1 rails and Metal5 stripes are the base's.
+metal_spare_gate = $(shell awk -F'\t' '$$2 == "u_apb.u_cg_band_mask" {print $$1}' $(METAL_NAMES))
+
+.PHONY: metal-floorplan-check metal-grid-check
+metal-floorplan-check: $(LAYOUT_DIR)/1_floorplan.def $(METAL_FINAL_DEF)
+	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(METAL_FINAL_DEF) \
+	  --chain-report $(METAL_REPORTS)/scan_chains_check.rpt \
+	  --base-chains $(LAYOUT_REPORTS)/scan_chains_check.rpt \
+	  --added-registers $$(grep -c . $(METAL_NAMES) | awk '{print $$1 - 1}') \
+	  --leaf-gate u_apb.u_cdc.u_cg_rows.u_cell --leaf-gate $(metal_spare_gate)
+
+metal-grid-check: $(FINAL_DEF) $(METAL_FINAL_DEF)
+	python3 scripts/check_eco_grid.py --start $(FINAL_DEF) --final $(METAL_FINAL_DEF) --layer Metal1 --layer Metal5
+
+# HAND-OFF VIEWS OF THE METAL REVISION
+METAL_HANDOFF_DIR := $(BUILD)/handoff-metal
+metal_handoff = $(MAKE) $(1) HANDOFF_DIR=$(METAL_HANDOFF_DIR) HANDOFF_LAYOUT_DIR=$(METAL_LAYOUT_DIR) \
+  HANDOFF_STAGE=10_metal HANDOFF_GDS=$(METAL_FINAL_GDS) HANDOFF_NETLIST=$(METAL_FINAL_NETLIST)
+
+.PHONY: handoff-metal handoff-check-metal handoff-top-metal
+handoff-metal: $(METAL_FINAL_GDS)
+	$(call metal_handoff,handoff)
+
+handoff-check-metal: $(METAL_FINAL_GDS)
+	$(call metal_handoff,handoff-check)
+
+handoff-top-metal: $(METAL_FINAL_GDS)
+	$(call metal_handoff,handoff-top)

@@ -501,6 +501,8 @@ def main():
         out.write("\n".join(edits) + "\n")
     with open(args.changed, "w") as out:
         out.write("\n".join(sorted(odb(net) for net in changed)) + "\n")
+    with open(args.names.rsplit("/", 1)[0] + "/metal_used_spares.txt", "w") as out:
+        out.write("\n".join(sorted(set(spare_of.values()))) + "\n")
     with open(args.names, "w") as out:
         for name in list(registers) + list(gates):
             out.write(f"{spare_of[name]}\t{name}\n")

@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--modules", type=int, required=True, help="modules the plan places")
     parser.add_argument("--power", action="append", default=[], help="WINDOW=instances.tsv of sign-off's power run")
     parser.add_argument("--used", default="", help="file of spare instances that a change has taken")
+    parser.add_argument("--boxes", default="", help="write each module's outline, for a picture")
     args = parser.parse_args()
 
     components, nets = read_def(args.def_file)
@@ -150,6 +151,16 @@ def main():
             taken = sum(1 for name in names if name in used)
             line.append(f"({sum(xs) / len(xs):6.0f},{sum(ys) / len(ys):5.0f}) {len(names)}/{taken}")
         print(f"  row {row}: " + "  ".join(line))
+
+    if args.boxes:
+        with open(args.boxes, "w") as out:
+            for module in sorted(modules):
+                names = [name for name in list(spares) + list(ties) if name.startswith(module + "_")]
+                xs = [components[name][1] for name in names]
+                ys = [components[name][2] for name in names]
+                taken = any(name in used for name in names)
+                colour = "00ffff" if taken else "ffff00"
+                out.write(f"{min(xs) - 12:.1f} {min(ys) - 12:.1f} {max(xs) + 30:.1f} {max(ys) + 16:.1f} {colour}\n")
 
     # DISTANCE TO THE NEAREST SPARE OF EACH KIND
     registers = [(x, y) for name, (master, x, y) in components.items()
