@@ -61,7 +61,7 @@
       "+test=apb_reset",
       "+test=limits",
       "+test=outside",
-      "+test=short",
+      "+test=short_late_transfer",
       "+test=markings",
       "+test=debug",
       "+test=debug_step_runner_up",

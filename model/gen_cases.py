@@ -984,5 +984,55 @@ CASES = {
     'debug_step_runner_up': case_debug_step_runner_up,
 }
 
+
+# TRANSFER AFTER A CUT FRAME PROGRAM
+# A start of frame that arrives while the frame program runs waits for the program's end before the core
+# requests the next transfer. The RTL's program takes about 316 cycles from cfg_done and the
+# specification allows 600, so a program that stalls on false hazards moves the request by 150 cycles or
+# more. The CTRL write below is planned between the two.
+
+LATE_SOF_BLANK = 20         # core cycles from the one-row frame's last pixel to the next start of frame
+LATE_WRITE_PCLK = 60        # pclk edges from that start of frame to the CTRL write
+
+
+def late_transfer(case):
+    """A one-row frame whose program is still running at the next start of frame, then an update request
+    planned after that frame's request as traced in the RTL and well before a request delayed by slow
+    programs. The frame takes no update, and the next one loads it."""
+    case.configure()
+    case.frame(case.stream(case.image()))
+    case.frame(case.stream(case.image()))
+
+    plan = case.stream(case.image())[:1]
+    plan[-1][5] = LATE_SOF_BLANK
+    case.frame(plan, legal=False, settle=False)
+    first = case.frame(case.stream(case.image()), settle=False)
+    case.wait_beat(first + 1)
+    case.wait_pclk(LATE_WRITE_PCLK)
+    case.write(top.CTRL, 0x3)
+    case.frame(case.stream(case.image()))
+    case.notes.append('frame %d starts %d cycles after the one-row frame %d, in its frame program, and takes no '
+                      'update; CTRL is written %d pclk cycles after its start of frame, and frame %d loads'
+                      % (case.frames - 1, LATE_SOF_BLANK, case.frames - 2, LATE_WRITE_PCLK, case.frames))
+
+    # tracking restarts, so the last record is exact
+    case.configure(enable=0)
+    case.frame(case.stream(case.image())[:2], legal=False)
+    case.configure()
+    case.frame(case.stream(case.image()))
+
+
+def case_short_late_transfer():
+    """short as it stands, then the transfer after a cut frame program, in one run of the bench's twelve."""
+    case = case_short()
+    case.name = 'short_late_transfer'
+    prefix_records = len(case.models[0].records)
+    late_transfer(case)
+    case.notes.append('short\'s commands and its %d records come first, unchanged' % prefix_records)
+    return case
+
+
+CASES['short_late_transfer'] = case_short_late_transfer
+
 if __name__ == '__main__':
     main()

@@ -64,11 +64,13 @@ mutant-probe: $(RTL_FILES)
 
 # CASE FILES
 # Every committed case file equals what the generator writes now, and the run that plays debug_step and then
-# runner_up begins with debug_step exactly, in both revisions. Two bad inputs must fail: a copy whose joined
-# run has one command of debug_step changed (the joined check alone, since the copy stands on both sides),
-# and the same copy against the generator's files.
+# runner_up begins with debug_step exactly, in both revisions. The base's run that plays short and then the
+# late transfer begins with short exactly. Two bad inputs must fail: a copy whose joined run has one command
+# of debug_step changed (the joined check alone, since the copy stands on both sides), and the same copy
+# against the generator's files.
 CASES_DIR := $(CHECKS_DIR)/cases
 CASES_JOINED := --joined debug_step_runner_up=debug_step
+CASES_JOINED_BASE := $(CASES_JOINED) --joined short_late_transfer=short
 
 .PHONY: cases-check
 
@@ -76,7 +78,7 @@ cases-check: eco-src
 	rm -rf $(CASES_DIR)
 	mkdir -p $(CASES_DIR)/generated $(CASES_DIR)/bad
 	python3 model/gen_cases.py --out $(CASES_DIR)/generated > $(CASES_DIR)/generated.log
-	python3 scripts/check_cases.py --generated $(CASES_DIR)/generated --committed tests/cases $(CASES_JOINED)
+	python3 scripts/check_cases.py --generated $(CASES_DIR)/generated --committed tests/cases $(CASES_JOINED_BASE)
 	python3 scripts/check_cases.py --generated $(ECO_SRC)/tests/cases --committed $(ECO_SRC)/tests/cases \
 	  $(CASES_JOINED) > $(CASES_DIR)/eco.log || { cat $(CASES_DIR)/eco.log; exit 1; }
 	tail -n 2 $(CASES_DIR)/eco.log
