@@ -17,6 +17,7 @@ module internal_monitor;
   int length = 0;
   bit update = 1'b0;
   int count [2] = '{0, 0};
+  longint update_over = 0;
   int shortest [2] = '{0, 0};
   int longest [2] = '{0, 0};
 
@@ -30,6 +31,7 @@ module internal_monitor;
       if (rmt_tb.dut.u_kf.program_done === 1'b1) begin
         if (count[update] == 0 || length < shortest[update]) shortest[update] = length;
         if (length > longest[update]) longest[update] = length;
+        if (update && length >= 96) update_over++;
         count[update]++;
         length = 0;
       end
@@ -56,6 +58,40 @@ module internal_monitor;
     end
   end
 
+  // RULES
+  // Breaks of the specification's internal rules: pk_ready against the queue's entries and the places that
+  // markings hold, a scalar update not idle within 96 cycles of its mq_pop, a program that ends with an
+  // operation in the multiplier or the divider, and a valid bit set while the core reset is asserted. A
+  // program's length starts in the cycle after mq_pop, and the filter is idle in the cycle after its end.
+  int held = 0;
+  longint ready_wrong = 0;
+  longint end_busy = 0;
+  longint reset_valid = 0;
+  logic [23:0] entry_valid;
+
+  for (genvar i = 0; i < 24; i++) begin : g_entry
+    assign entry_valid[i] = rmt_tb.dut.u_kf.u_proj.g_entry[i].entry_valid;
+  end
+
+  always @(posedge rmt_tb.dut.clk) begin
+    if (rmt_tb.dut.core_rst_n === 1'b1) begin
+      if (rmt_tb.dut.pk_ready !== (int'(rmt_tb.dut.u_peak.count) + held < 4)) ready_wrong++;
+      if (rmt_tb.dut.u_kf.program_done === 1'b1 && (rmt_tb.dut.u_kf.recip_busy !== 1'b0
+          || rmt_tb.dut.u_kf.tag_valid[1] !== 1'b0 || rmt_tb.dut.u_kf.tag_valid[2] !== 1'b0
+          || rmt_tb.dut.u_kf.tag_valid[3] !== 1'b0 || rmt_tb.dut.u_kf.tag_valid[4] !== 1'b0
+          || rmt_tb.dut.u_kf.tag_valid[5] !== 1'b0)) end_busy++;
+    end else if (rmt_tb.dut.core_rst_n === 1'b0) begin
+      if (entry_valid !== '0 || rmt_tb.dut.u_corr.window_valid !== 1'b0 || rmt_tb.dut.u_corr.lane_valid !== 1'b0
+          || rmt_tb.dut.sc_valid !== 1'b0) reset_valid++;
+    end
+    if (rmt_tb.dut.core_rst_n !== 1'b1 || rmt_tb.dut.sof_evt === 1'b1) begin
+      held = 0;
+    end else begin
+      held = held + int'(rmt_tb.dut.sc_valid === 1'b1 && rmt_tb.dut.sc_first === 1'b1)
+                  - int'(rmt_tb.dut.u_peak.stage5_done === 1'b1);
+    end
+  end
+
   final begin
     if (!$value$plusargs("internal_out=%s", path)) path = "internal.txt";
     figures = $fopen(path, "w");
@@ -63,6 +99,7 @@ module internal_monitor;
     $fwrite(figures, "frame_programs %0d %0d %0d\n", count[0], shortest[0], longest[0]);
     $fwrite(figures, "update_programs %0d %0d %0d\n", count[1], shortest[1], longest[1]);
     $fwrite(figures, "end_wait %0d %0d %0d %0d\n", end_wait, stage1_busy, stage1_alone, stage4_alone);
+    $fwrite(figures, "rules %0d %0d %0d %0d\n", ready_wrong, update_over, end_busy, reset_valid);
     $fclose(figures);
   end
 

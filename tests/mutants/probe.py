@@ -253,6 +253,16 @@ def main():
                           f"{program_range(figures, runs, 'update_programs'):>14} "
                           + " ".join(f"{wait:>{size},}" for wait, size in zip(waits, (10, 13, 13, 13))))
         report.append("pk_ready low counts the workload's cycles, the other figures all runs together")
+        report.append("")
+        report.append(f"{'copy':<10} {'pk_ready wrong':>15} {'update over 96':>15} {'end not drained':>16} "
+                      f"{'valid in reset':>15}")
+        for name in variants:
+            figures = internal_figures(folders[name], runs)
+            if figures is None:
+                continue
+            breaks = [sum(figures[(run, "rules")][index] for run in runs) for index in range(4)]
+            report.append(f"{name:<10} " + " ".join(f"{count:>{size},}" for count, size in zip(breaks, (15, 15, 16, 15))))
+        report.append("cycles or programs that break a rule, all runs together")
 
     sanity = [run for run in runs if results[(args.sanity, run)][0] != "pass"
               and traces[(REFERENCE, run)] != traces[(args.sanity, run)]]
