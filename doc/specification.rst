@@ -713,7 +713,8 @@ the projection table has its own clock gate, opened by its write, so no flop nee
 restart the state and covariance are loaded at the clock edge that starts the programs.
 
 The multiplier has three pipeline stages and a rounding stage. Its operands are read one cycle before it, so
-a dependent operation can issue five cycles after the one it depends on. Frame setup, time update and the
+a dependent operation can issue five cycles after the one it depends on. A program ends at its end instruction
+once no operation is left in the multiplier or the divider. Frame setup, time update and the
 band loop must finish within 600 cycles of ``cfg_done``, and a scalar update within 96 cycles of its
 ``mq_pop``. The filter's unit bench measured 318 cycles from ``cfg_done`` to ``proj_ready`` for a frame with
 a time update, and 76 cycles from ``mq_pop`` to ``kf_idle`` for every scalar update.
@@ -724,6 +725,8 @@ Clocks, resets and crossings
 There are two asynchronous domains: ``core_clk`` on ``clk`` and ``apb_clk`` on ``pclk``. Each has an
 ``rst_sync`` (asynchronous assertion, synchronous release, bypassed in ``test_mode``). A reset of either
 domain also clears both ends of every handshake, through a synchronized copy of the other domain's reset.
+A core reset clears the valid bits of the projection table and of the correlator's window, lane and score
+stages as it is asserted, without a clock edge.
 
 Clock gating
 ~~~~~~~~~~~~
