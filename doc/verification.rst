@@ -153,7 +153,9 @@ limits         ``R_0 = 2`` at the horizon minimum, bands two rows apart, band 5 
 outside        ``R_0 = 1``, bands one row apart, 316-cycle lines: records are sent at 640 with
                the state open; a frame with tracking off; a clean restart
 short          a start of frame before band 4 completes; band 5 on the last row and the row     R5, S4
-               after it; short frame flag and ``STATUS`` clear
+               after it; short frame flag and ``STATUS`` clear; played first in the run
+               ``short_late_transfer``, which goes on with a start of frame inside the frame
+               program and an update request written after that frame's transfer request
 markings       four accepted markings in band 5 on a 320-pixel raster; bands 0 to 4 on one      R3, R4
                pair of rows, so that the queue fills and holds the correlator; outer
                markings predicted across both image edges with a score bar that a false edge
@@ -199,6 +201,19 @@ for the mutant probe. The generator finds the markings of each frame on a copy o
 the four block leaders of peak select: a leader that is lost, or replaced by a later and smaller block
 maximum, shrinks the runner-up and accepts a marking that must be rejected.
 
+``short_late_transfer`` (a new case file) takes the place of ``short`` in the same way. The generator writes
+``short`` as it stands and then seven frames of its own. The third of them has one row, and the next start of
+frame follows its last pixel by 20 cycles, 276 cycles after its own start of frame, while its frame program still
+runs. The core requests the next transfer only when that program ends. ``CTRL`` is written with the update bit 60
+``pclk`` cycles after that start of frame, so the frame is expected to take no update and the frame after it to
+load. In the RTL the program ran 317 cycles from ``cfg_done``, and the request arrived 26.5 ``pclk`` cycles after
+the start of frame, 36 before the write completed. The plan therefore rests on that traced count, as the ECO
+revision's plans against delayed requests do, and not on the specification's bound of 600 cycles. A frame with
+tracking off and a restart end the run, so that its last record is exact again. ``make cases-check`` proves that
+the run begins with ``short`` exactly (183 commands and 5 records). With the write planned 10 ``pclk`` cycles
+after the start of frame instead, in a throwaway copy of the generator, the unchanged RTL failed with "record 8
+differs from the model", because the frame then took the update.
+
 Results
 -------
 
@@ -240,6 +255,9 @@ in Verilator and 0.6 s in the project's simulator. ``debug_step_runner_up`` pass
 ``debug_step`` and 8 of the ``runner_up`` frames. By the simulator's own wall times it took 2.0 s of the twelve
 runs' 19.3 s in a partial sign-off run on four threads (beside the ECO revision's on four more), and 2.0 s of
 30.3 s in ``r31-signoff``, where the bench ran on twelve threads beside the other checks.
+``short_late_transfer`` passes with 11 records, 5 of ``short`` and 6 of its own frames, in 2.2 s of the twelve
+runs' 22.4 s in a partial sign-off run on four threads, where ``short`` had taken 1.2 s of 20.6 s
+(``r34-survivors``). It passes in the project's simulator in four states too.
 
 The twelve runs take about 20 s of simulation together, against the 40 s allowed. With all twelve runs,
 coverage gives 98.7% of the RTL's lines and 97.5% of its branches (``signoff run --only coverage,mutants`` on
@@ -341,7 +359,8 @@ commit ``3c84b8b``, which passed lock, design, bench, coverage and mutants. A re
 own runs alone, so with ``runner_up`` as an extra bench the check read 25 of 30 (83.3%) there and failed by
 one mutant (``r20-signoff``, ``r23-signoff``, ``r28-signoff``). With ``runner_up`` in the run
 ``debug_step_runner_up`` the design's own runs catch 26 of 30 (86.7%) and 19 of 20 (95.0%), mutant 9 by that
-run, and ``--release`` passes (``r31-signoff``).
+run, and ``--release`` passes (``r31-signoff``). With ``short_late_transfer`` in place of ``short`` they
+catch 27 of 30 (90.0%) and 19 of 20 (95.0%) on the same draw, survivor 32 by that run (``r34-survivors``).
 Proved equivalent are the end bound's bit 4 in ``value < 0`` in ``corr.sv``, a survivor of release 1.0,
 and ``captured`` inverted in ``rec_out.sv``. Set aside are a packing enable of ``pix_ingest.sv``, the
 ``core_live`` synchronizer's reset and a read enable of ``lb_ctrl.sv`` (control).
@@ -354,8 +373,9 @@ smaller block maximum away from the best closes after it. The twelve runs had su
 runner-up is asphalt), so no decision changed. In ``runner_up`` the mutant accepted two markings of frame 2
 that the model rejects, and record 1 differed from the model.
 
-Five survivors remain, and we hold that none of them changes a record within the legal configuration. Each
-is argued below, without a proof:
+Five survivors remained, and we hold that none of them changes a record within the legal configuration.
+Each is argued below. The fourth, the hazard compare of ``kf_seq.sv``, is caught since by
+``short_late_transfer``, outside the legal configuration. The other four stand without a proof:
 
 * ``proj.sv``, the valid bit of table entry 3 not reset. The correlator reads the table only while
   ``proj_ready`` is high. A core reset clears ``proj_ready``, and it is set only after the band loop has
@@ -388,7 +408,12 @@ is argued below, without a proof:
   below). ``r22-survivor-probe`` made the draw's exact change on the release 1.1 RTL, the compare
   of ``addr_a`` with stage 4: every scalar update ran 106 cycles against 75 and the specification's 96
   (section Frame schedule), and the frame program 469 to 513 cycles against 311 to 316 and 600. No run
-  overran, and no output moved in any run.
+  overran, and no output moved in any run. The port does show the frame program's length when a start of
+  frame meets it, because the next transfer request waits for the program's end. In
+  ``short_late_transfer`` the mutant's program ran 514 cycles from ``cfg_done`` against 317, and the request
+  arrived 83 ``pclk`` cycles later, 47 cycles after the planned ``CTRL`` write had completed. The frame took the
+  update, and record 8 differed from the model. The frame is outside the legal configuration, since its
+  start of frame follows the row before by 20 cycles.
 * ``kf_seq.sv``, ``tag_valid[4]`` stuck at 0 in ``drained``, a survivor new with the clock gates, which split
   the stage valid bits from the gated tag words. The draw counts the bits of ``logic tag_valid [1:5]`` from
   the right, so its bit 4 is element [1], and the term it sticks is ``!tag_valid[1]``, as its description
@@ -422,7 +447,8 @@ change of its outputs (``make mutant-probe``, about two and a half minutes, outs
 stimulus, therefore, no check at the ports of a stated rule catches any survivor but 9, and only with
 ``runner_up``. The release bar of 26 of 30 could therefore not be reached by the twelve locked cases at this
 draw; it is reached since ``runner_up``'s frames are played in one of the twelve runs (``debug_step_runner_up``
-above), and no other survivor is caught.
+above). New stimulus catches one more, survivor 32, by the timing of the transfer request after a frame
+program that a start of frame cuts (``short_late_transfer``).
 
 The unit benches see two of the survivors, because they check the internal rules that these break. With the
 diff of ``tests/mutants/`` applied to a copy of the repository, ``tests/unit/filter/run.sh`` fails on survivor 32
@@ -431,15 +457,61 @@ diff of ``tests/mutants/`` applied to a copy of the repository, ``tests/unit/fil
 221). Survivors 7 and 24 pass the filter's unit benches, and 9 and 96 the correlator's, as the unchanged RTL
 does. Sign-off counts only benches of the top, so these catches do not enter its figures.
 
+Internal rules
+~~~~~~~~~~~~~~
+
+Survivor 30 breaks the specification's rule on ``pk_ready`` (section Peak select), and survivors 7 and 96 leave
+a valid bit set in a core reset. Assertions of these rules in a bench file bound into ``rmt_top`` would catch
+them in every run that reaches the state, but sign-off does not count such a file. Its design check fails the
+bench as soon as a file of it binds into the design ("1 places where the bench reaches inside the design",
+for ``bind rmt_top`` with hierarchical names and for a bind into ``peak`` alike). Its mutant check builds the
+bench against a flattened netlist of ``rmt_top`` that keeps no internal names, where the bound file does not
+build ("Can't find definition of scope/variable: 'u_peak'"), and it reads the RTL without assertions, so
+assertions in the RTL are dropped too. A rule inside the design can therefore enter sign-off's figures only
+through the ports. We keep the unit benches as the checks of these rules, and the three survivors stay argued.
+
+The mutant probe counts the breaks of these rules instead, in the internal monitor that it binds to the bench
+with ``--internal``: cycles in which ``pk_ready`` differs from the rule on the queue's entries and the places
+that markings hold (counted by the monitor from the first beats and the results), scalar updates not idle
+within 96 cycles of their ``mq_pop``, programs that end with an operation in the multiplier or the divider,
+and clock edges with a valid bit of the projection table or the correlator set in a core reset. Over the
+twelve runs and ``runner_up``, in the project's simulator in four states (``r34-survivors``):
+
+========= ================ ================ ================= ================
+copy      ``pk_ready``     update over 96   end not drained   valid in reset
+========= ================ ================ ================= ================
+RTL       0                0                0                 0
+7         0                0                0                 882
+24        0                0                0                 0
+30        1,127,460        0                0                 0
+32        0                1,169            0                 0
+96        0                0                0                 13
+========= ================ ================ ================= ================
+
+Survivor 7 keeps an unknown valid bit through the first reset of every run (24 edges each) and a set one
+through the core resets of ``core_reset`` (570 more). Survivor 96 counts only the first edge of every run, where
+the flag is still unknown, because no run resets the core while a window is valid. Each count is a break of a
+rule that sign-off cannot see, not a catch.
+
+Survivor 24 breaks no stated rule in any state that the programs reach, and it is equivalent at every port for
+the reason given above. The two programs are fixed in the ROM, and neither ends with an operation in stage 1
+alone. Survivors 7 and 96 are equivalent at every port, because no reader sees the bit before it is written
+again (7) or before the first clock edge in the reset clears it (96). The rst_sync holds the core reset for at
+least two edges. Survivor 30 changes only when markings start, by one cycle at most, and the debug wait states
+that follow stay inside the interface's bound. A port check of exact wait states is not possible, because the
+interface gives only the bound.
+
 Open items
 ----------
 
-* The base revision's draw passes the release bar by one mutant: 26 of 30 (86.7%) against 26 (85%). The one
-  catch above the locked cases is that of ``runner_up``'s frames in ``debug_step_runner_up``.
-  ``r22-survivor-probe`` found no check at the ports of a stated rule that catches another survivor on the
-  locked stimulus. ``debug_step`` is no longer played as a run of its own; the joined run plays it unchanged
-  first, which ``make cases-check`` proves on the case files, and the bench's state when ``runner_up``'s
-  frames begin is that left by ``debug_step``, not that of a power-up.
+* The base revision's draw passes the release bar by two mutants: 27 of 30 (90.0%) against 26 (85%)
+  (``r34-survivors``). The catches above the locked cases are those of ``runner_up``'s frames in
+  ``debug_step_runner_up`` (9) and of the late transfer in ``short_late_transfer`` (32). The second rests on one
+  count from a trace of the RTL, the frame program's 317 cycles, and a change of that timing by more than about 85
+  cycles fails the run on the unchanged RTL and needs a new plan. Survivors 7, 24, 30 and 96 remain, argued and
+  not proved (section Internal rules). ``debug_step`` is no longer played as a run of its own; the joined run
+  plays it unchanged first, which ``make cases-check`` proves on the case files, and the bench's state when
+  ``runner_up``'s frames begin is that left by ``debug_step``, not that of a power-up.
 * Gate-level runs of the bench are made by sign-off (``gatesim``) only.
 * Collisions between correlator reads and capture writes are not modelled, because they happen only outside
   the legal configuration. No case produces one.
