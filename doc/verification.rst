@@ -360,7 +360,8 @@ own runs alone, so with ``runner_up`` as an extra bench the check read 25 of 30 
 one mutant (``r20-signoff``, ``r23-signoff``, ``r28-signoff``). With ``runner_up`` in the run
 ``debug_step_runner_up`` the design's own runs catch 26 of 30 (86.7%) and 19 of 20 (95.0%), mutant 9 by that
 run, and ``--release`` passes (``r31-signoff``). With ``short_late_transfer`` in place of ``short`` they
-catch 27 of 30 (90.0%) and 19 of 20 (95.0%) on the same draw, survivor 32 by that run (``r34-survivors``).
+catch 27 of 30 (90.0%) and 19 of 20 (95.0%) on the same draw, survivor 32 by that run, and ``--release``
+passes with these figures (``r34-survivors``).
 Proved equivalent are the end bound's bit 4 in ``value < 0`` in ``corr.sv``, a survivor of release 1.0,
 and ``captured`` inverted in ``rec_out.sv``. Set aside are a packing enable of ``pix_ingest.sv``, the
 ``core_live`` synchronizer's reset and a read enable of ``lb_ctrl.sv`` (control).
@@ -447,8 +448,8 @@ change of its outputs (``make mutant-probe``, about two and a half minutes, outs
 stimulus, therefore, no check at the ports of a stated rule catches any survivor but 9, and only with
 ``runner_up``. The release bar of 26 of 30 could therefore not be reached by the twelve locked cases at this
 draw; it is reached since ``runner_up``'s frames are played in one of the twelve runs (``debug_step_runner_up``
-above). New stimulus catches one more, survivor 32, by the timing of the transfer request after a frame
-program that a start of frame cuts (``short_late_transfer``).
+above). New stimulus catches one more, survivor 32, by the timing of a transfer request that waits for a
+frame program (``short_late_transfer``).
 
 The unit benches see two of the survivors, because they check the internal rules that these break. With the
 diff of ``tests/mutants/`` applied to a copy of the repository, ``tests/unit/filter/run.sh`` fails on survivor 32

@@ -985,9 +985,9 @@ CASES = {
 }
 
 
-# TRANSFER AFTER A CUT FRAME PROGRAM
+# TRANSFER BEHIND A FRAME PROGRAM
 # A start of frame that arrives while the frame program runs waits for the program's end before the core
-# requests the next transfer. The RTL's program takes about 316 cycles from cfg_done and the
+# requests the next transfer. The RTL's program took 317 cycles from cfg_done in a trace, and the
 # specification allows 600, so a program that stalls on false hazards moves the request by 150 cycles or
 # more. The CTRL write below is planned between the two.
 
@@ -1023,7 +1023,7 @@ def late_transfer(case):
 
 
 def case_short_late_transfer():
-    """short as it stands, then the transfer after a cut frame program, in one run of the bench's twelve."""
+    """short as it stands, then a transfer that waits for a frame program, in one run of the bench's twelve."""
     case = case_short()
     case.name = 'short_late_transfer'
     prefix_records = len(case.models[0].records)
