@@ -986,8 +986,8 @@ CASES = {
 
 
 # TRANSFER BEHIND A FRAME PROGRAM
-# A start of frame that arrives while the frame program runs waits for the program's end before the core
-# requests the next transfer. The RTL's program took 317 cycles from cfg_done in a trace, and the
+# A start of frame that arrives while the frame program runs makes the core wait for the program's end
+# before it requests the next transfer. The RTL's program took 317 cycles from cfg_done in a trace, and the
 # specification allows 600, so a program that stalls on false hazards moves the request by 150 cycles or
 # more. The CTRL write below is planned between the two.
 

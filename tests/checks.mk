@@ -50,8 +50,9 @@ xcheck-netlist: $(XCHECK_NETLIST)
 
 # MUTANT PROBE
 # The bench's runs and runner_up on copies of the RTL, each with one surviving mutant of sign-off's draw made
-# by hand, compared at the ports with the unchanged RTL. Mutant 13, which sign-off catches, must fail. It is
-# a study of the survivors, so neither check nor signoff runs it.
+# by hand, compared at the ports with the unchanged RTL, with the breaks of the specification's internal rules
+# counted inside. Mutant 13, which sign-off catches, must fail. It is a study of the survivors, so neither check
+# nor signoff runs it.
 MUTANT_DIR := $(CHECKS_DIR)/mutants
 MUTANT_JOBS ?= 1
 
