@@ -441,7 +441,7 @@ Each is argued below. The fourth, the hazard compare of ``kf_seq.sv``, is caught
 
 The five survivors were made by hand from the draw's descriptions, one diff each in ``tests/mutants/``, and
 run through the twelve runs and ``runner_up`` with a monitor on the ports of ``rmt_top`` that writes every
-change of its outputs (``make mutant-probe``, about two and a half minutes, outside ``make check`` and
+change of its outputs (``make mutant-probe``, about three minutes, outside ``make check`` and
 ``make signoff``). Mutant 13, which sign-off catches, must fail there, and failed in every run. Survivors 7,
 24, 32 and 96 left every output identical in value and cycle in all 13 runs, survivor 9 changed only
 ``runner_up``, and survivor 30 only the debug wait states above (``r22-survivor-probe``). On the locked
@@ -912,7 +912,8 @@ offset's logic and the transfer's hold so rarely that the faults above were put 
 place of ``debug_step`` too, from the case that the patched generator writes with the others (byte for byte the base
 file); before commit ``def3dbe`` it played ``runner_up`` as an extra bench. With it the ECO revision's twelve runs
 catch 27 of 30 (90.0%) and 19 of 20 (``r31-signoff``), with mutant 9, the leader compare of peak select, caught by
-that run, and the same survivors 7, 24 and 31 (the open-marking count) and 96 in control logic.
+that run, and the same survivors 7, 24 and 31 (the open-marking count) and 96 in control logic. The check and
+``--release`` gave the same figures in ``r34-survivors``.
 
 The same run gave a line coverage of 98.96% (1,525 of 1,541) and a branch coverage of 97.74% (692 of 708), against
 98.77% and 97.60% (1,522 and 691) at ``6b53981``. The busy frames reach the branch of the record output that takes

@@ -115,6 +115,11 @@ is 98.76% of lines (1,517 of 1,536) and 97.59% of branches (687 of 704). Setup s
 and cell area 780,150 um2, as in ``r32-signoff``, and power 13.77 mW over the busiest window. Every run passed at
 gate level on both netlists, ``short_late_transfer`` included.
 
+``signoff run signoff/rmt_eco.toml --release -j 4`` on the same layouts passed as well (``SIGNOFF PASS rmt-eco:
+31 passed``), with 27 of 30 (90.0%) and 19 of 20 (95.0%), coverage of 98.96% of lines and 97.74% of branches,
+and its twelve runs in 33.5 s of simulation. The ECO revision's runs are unchanged, and its generator writes
+``short_late_transfer`` with the others without playing it.
+
 Not checked: the plan rests on one count from a trace of the RTL, the frame program's 317 cycles, and not on
 the specification's 600. Survivors 7, 24, 30 and 96 remain argued, not proved. The unit benches hold the
 ``pk_ready`` rule against 30, but sign-off does not count them.
