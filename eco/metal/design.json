@@ -59,15 +59,15 @@
       "+test=workload",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=limits",
+      "+test=metal_limits",
       "+test=outside",
-      "+test=short",
+      "+test=metal_edges",
       "+test=markings",
       "+test=debug",
       "+test=debug_step_runner_up",
       "+test=faults",
       "+test=backpressure",
-      "+test=update"
+      "+test=metal_update"
     ]
   },
   "spec": "doc/specification.rst",
