@@ -930,8 +930,8 @@ metal_update   after ``update``, where 0x07C takes bits 5:0, keeps them on a wri
                frame
 ============== ================================================================================
 
-Every record of the three runs is exact and timed at 640 cycles, the frames with band 5 or every band masked
-included, except the records of the frames with two outcomes, which the bench matches against either.
+The record of every frame whose mask is checked is exact and timed at 640 cycles, the frames with band 5 or
+every band masked included. The frames with two outcomes are matched against either.
 
 An access to 0x07C must end with ``apb_pslverr`` in the base and ECO revisions. The probe of ``update`` reads
 and writes 0x07C with the error expected on both accesses, and ``eco_update`` plays that probe unchanged, so
@@ -956,7 +956,7 @@ metal_update   fail   11.6 s  access to 0x07c: pslverr 1, expected 0 (the probe)
                               gave 00000000, expected 0000003f; record 11 differs from the model
 ============== ====== ======= ====================================================================
 
-The records that the three runs share with ``limits``, ``short`` and ``update`` (the first 6, 5 and 11) pass
+The records that the three runs share with ``limits``, ``short`` and ``update`` (the first 6, 5 and 10) pass
 on the base RTL. The twelve runs took 32 s together against the 40 s allowed.
 
 Open items

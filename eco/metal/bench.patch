@@ -114,7 +114,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      case.write(0x030, 0xFFFFFFFF, strb=0x5)
      case.read(0x030)
      case.write(0x074, 0x12345678, strb=0x3)
-@@ -944,6 +995,369 @@
+@@ -944,6 +995,373 @@
      return case
  
  
@@ -206,9 +206,10 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    A load of cleared or partly cleared registers matches neither. The registers read zero after the settling, and
 +    the set is written again and loaded in the next frame.
 +    """
-+    # band 5 stays on rows 55 and 56, so that both outcomes start the timer on the same beat
-+    for edge, rows, mask in ((ARRIVAL_EDGE, [38, 41, 44, 47, 50, 55], 0x0C),
-+                             (ARRIVAL_EDGE + 1, [44, 46, 48, 50, 52, 55], 0x13)):
++    # band 5 stays on rows 55 and 56, so that both outcomes start the timer on the same beat. The first access
++    # after the settling reads the ID the first time and writes BAND_MASK the second.
++    for edge, rows, mask, first_write in ((ARRIVAL_EDGE, [38, 41, 44, 47, 50, 55], 0x0C, False),
++                                          (ARRIVAL_EDGE + 1, [44, 46, 48, 50, 52, 55], 0x13, True)):
 +        for band in range(6):
 +            case.write(0x014 + 4 * band, rows[band])
 +        case.write(top.BAND_MASK, mask)
@@ -222,7 +223,10 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +        case.wait_pclk(4)
 +        for model in case.models:
 +            model.apb_reset()
-+        case.read(0x000, one_wait=False)
++        if first_write:
++            case.write(top.BAND_MASK, 0x3F)
++        else:
++            case.read(0x000, one_wait=False)
 +        case.read(top.BAND_MASK)
 +        case.read(top.CTRL)
 +        case.wait_reset()
@@ -484,7 +488,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  def main():
      parser = argparse.ArgumentParser(description=__doc__)
      parser.add_argument('--out', default=os.path.join(os.path.dirname(__file__), '..', 'tests', 'cases'))
-@@ -972,15 +1386,15 @@
+@@ -972,15 +1390,15 @@
      'workload': case_workload,
      'core_reset': case_core_reset,
      'apb_reset': case_apb_reset,
