@@ -962,9 +962,11 @@ on the base RTL. The twelve runs took 32 s together against the 40 s allowed.
 Open items
 ~~~~~~~~~~
 
-* Not played: a ``BAND_MASK`` write against a request that a scalar update delays. The plan needs the model
-  to know that a start of frame meets the last frame's filter work, which the ECO revision's model patch adds
-  and the metal revision's does not.
+* Not played: a ``BAND_MASK`` write against a request that a scalar update delays. Such a request follows a
+  frame outside the legal configuration, after which the model leaves the state and the results open until
+  tracking restarts, so the records cannot show which mask the next frames applied. The plan would also need
+  the model to know that a start of frame meets the last frame's filter work, which the ECO revision's model
+  patch adds and the metal revision's does not.
 * The model has no cycles, so no case checks that results given after the next ``pix_tuser`` beat, or in the
   cycle of ``frame_abort``, are decided under the mask of their own frame.
 * Mask bits of bands that a frame does not correlate are not played.
