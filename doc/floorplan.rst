@@ -301,6 +301,77 @@ buffers the placed netlist:
 Run ``r15-placement-buffers`` gives the figures. The placement stage ends with 4,737 buffers in place of
 5,623, and the worst setup slack after the clock tree rose from +0.74 to +1.00 ns.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells so that a late fix can be made in metal and vias alone. They stand in 25 modules
+on a regular grid over the logic area, and a stage of their own (``flow/spares.tcl``) places them after scan
+stitching and before placement's legalization and repair.
+
+Reach. A change made on spares puts a spare gate into a path, with a new wire from the logic to the spare and
+one back, each driven by a spare of unit drive. At the slow corner a ``sg13g2_nand2_1`` or ``sg13g2_inv_1``
+drives about 4.3 kOhm (its delay table at 0.097 ns input slew), and a signal wire has 0.173 fF/um, so each
+micrometre between the logic and its module costs the path about 1.5 ps over both legs. We give that detour a
+third of the core clock's worst setup slack at sign-off in release 1.1 (+0.971 ns, ``r31-signoff``), 0.33 ns,
+which allows 220 um measured along the routing directions.
+
+Grid. The logic area is found by query: from the east edge of the bank's keep-out (x = 1,320.4 um) to the
+core's east edge, over the core's full height, 1,018 x 1,134 um. The stage takes the fewest modules whose grid
+puts every point of that area within the reach of a module's centre, which is 5 x 5 at a pitch of 204 x 227 um
+(215 um at worst). Modules stay out of the bank, the channels, the halos and the gaps. A module whose grid
+point lies within 150 um east of a channel mouth moves north or south out of the mouth's span widened by 75 um,
+because the channels' read data and merge registers leave the bank there and global routing overflowed with
+modules in the mouths (``r35-spares``).
+
+Contents. A module holds what a change of two registers and their next-state logic needs, in the proportions
+that the base's own logic uses:
+
+======================= ===== ==========================================================================
+kind                    count reason
+======================= ===== ==========================================================================
+``sg13g2_sdfrbpq_1``    2     the base's scan flop with reset (7,882 registers)
+``sg13g2_slgcp_1``      1     a clock gate with test enable, for a new register group
+``sg13g2_a21oi_1``      2     AND-OR-INVERT is the base's most used logic (7,280 AOI and AO cells)
+``sg13g2_nand2_1``      2     3,556 NAND cells in the base
+``sg13g2_nor2_1``       2     2,691 NOR cells
+``sg13g2_inv_1``        2     2,501 inverters
+``sg13g2_o21ai_1``      2     1,937 OR-AND-INVERT cells
+``sg13g2_xnor2_1``      1     1,625 XOR and XNOR cells, for compares and counters
+``sg13g2_mux2_1``       1     a select that would cost three other gates
+``sg13g2_buf_8``        1     a strong buffer for timing repair of the change
+======================= ===== ==========================================================================
+
+Each module's 41 inputs are tied to its own six ``sg13g2_tielo`` cells, eight pins a cell as the base's tie rule
+allows, and the outputs are left open. The 25 modules hold 400 spare cells and 150 tie cells, 1.1% and 1.5% of
+the 36,490 standard cells with the tie cells counted, and 8,346 um2. The count is bounded by the area as well
+as by the reach, because release 1.1's goal of 790,000 um2 left 9,850 um2 above the base's 780,150 um2.
+
+Spare registers take no clock leaf and no scan chain in the base. Their clock, data, scan and reset pins sit
+on the module's tie-low net, so they cost no clock power and leave the tree as it was built, and a change
+chooses their clock domain and clock gate when it is known. A change then joins each register to a leaf with
+room, a reset leaf and a scan-enable leaf with room, and a place in a chain of its own clock, and reroutes those
+nets.
+
+Every spare and tie cell is marked do-not-touch and fixed once legalized, so placement's repair, the clock tree,
+routing's repair and the ECO stage keep them. The partial blockages of the pin channels are removed before the
+stage's legalization, as the place stage does; left in, they pushed the channels' cells out to the mouths.
+
+The distance from every register to the nearest spare of each kind (``make spare-report``, ``r35-spares``):
+
+======================= ============= ============= =============== ===============
+kind                    logic, worst  logic, 95%    channels, worst channels, 95%
+======================= ============= ============= =============== ===============
+scan flop               247 um        183 um        1,543 um        1,448 um
+clock gate              265 um        189 um        1,564 um        1,471 um
+NAND2, NOR2             275, 283 um   190, 192 um   1,571, 1,580 um 1,476, 1,487 um
+buffer                  272 um        190 um        1,572 um        1,473 um
+======================= ============= ============= =============== ===============
+
+The worst distances in the logic area exceed the 220 um of the grid because registers sit at the core's edges
+and modules are spread over three rows. The 702 registers in the pin channels (capture and read registers of
+the line buffers) are far from any module, because the channels hold no spares. A change there would need a
+long wire and a spare buffer.
+
 Routing
 ~~~~~~~
 
@@ -432,9 +503,10 @@ The stage proceeds as follows:
   limits). The detailed router bridges the rest.
 - The detailed route runs on 8 threads with a limit of 40 minutes. A route that still has violations
   then has not converged, and the stage stops.
-- Hold is repaired once more on extracted wires. Before this step was added, the global routes' estimate
-  read the worst hold slack 0.17 ns better than extraction did (0.176 against 0.005 ns at the slow
-  corner).
+- Timing is repaired once more on extracted wires, setup and the slew and capacitance limits on the slow
+  corner's rules and then hold on the fast corner's (see Extraction and margins). Before this step was
+  added, the global routes' estimate read the worst hold slack 0.17 ns better than extraction did (0.176
+  against 0.005 ns at the slow corner).
 - The router's checker, the antenna check and the wiring check must each find nothing.
 
 Finish and GDS
@@ -443,14 +515,61 @@ Finish and GDS
 The rows are filled with ``sg13g2_fill_*`` cells only, because the decap cells break the Metal1 spacing
 rule M1.b of the kit's deck. The stage checks placement, supplies, endpoints, routing and antennas again,
 and writes ``6_final.odb``, ``6_final.def`` and ``6_final.v`` (without fill cells) before any extraction,
-which would drop the router's patches. Timing is then reported on the router's extraction, with one set of
-RC values for all scenes, where sign-off takes the minimum RC at the fast corner.
+which would drop the router's patches. Timing is then reported on each corner's own extraction.
 
 ``scripts/merge_gds.py`` reads the DEF with the technology, cell and SRAM LEF files and the platform's
 layer map. It then replaces every LEF abstract with the kit's layout of that cell, stops if a placed cell
 has none, and writes only the design's own tree. The map puts each port on its metal's drawing and pin
 purposes with a label, so no pins need copying. The final DEF and GDS are ``build/layout/6_final.def`` and
 ``build/layout/6_final.gds`` (``FINAL_DEF`` and ``FINAL_GDS``).
+
+Extraction and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed layout once and times each corner on a scaled copy of that extraction:
+
+- the kit's OpenRCX rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``, the same file as the
+  platform's ``rcx_patterns.rules``), which hold one model,
+- the technology LEF's cut resistances (20 ohm for Via1 to Via4, 4 ohm for TopVia1, 2.2 ohm for TopVia2),
+  where the stages' estimates use the platform's lower values,
+- capacitance times 1.12 at the slow corner (maximum RC), 1.0 at the typical corner and 0.88 at the fast
+  corner (minimum RC), with resistance unchanged and couplings counted as ground.
+
+Every stage on routed wires (route, finish, the ECO and its repair) takes the same rules, cut resistances and
+factors (``rc_rules`` and ``corner_cap_scale`` in ``flow/settings.tcl``). It extracts each corner with a copy of
+the rules whose capacitance columns carry that corner's factor, times the corner's scenes on that
+extraction, and reads the constraints again, so that the port references count from the clock arrival on
+extracted wires. Each corner's hand-off SPEF is that corner's own extraction. The router's repair extracts
+for itself with one rules file for every scene, so it repairs setup and the limits on the slow corner's rules
+and then hold on the fast corner's.
+
+``make rc-correlation`` compares each revision's final stage with a sign-off run of the same layout, on the
+100 worst setup endpoints at the slow corner and the 100 worst hold endpoints at the fast corner. The
+difference is the stage's slack less sign-off's, in ns (run ``r33-rc-correlation``):
+
+========== ===== ========== ================ ========== ================ ================
+revision   check before     before           after      after            after
+                 mean       most optimistic  mean       most optimistic  most pessimistic
+========== ===== ========== ================ ========== ================ ================
+base       setup +0.051     +0.205           -0.054     +0.002           -0.109
+base       hold  +0.019     +0.034           +0.001     +0.003           -0.001
+ECO        setup +0.090     +0.245           -0.072     +0.002           -0.145
+ECO        hold  +0.019     +0.034           +0.001     +0.003           -0.001
+========== ===== ========== ================ ========== ================ ================
+
+Hold now agrees within 3 ps. Setup reads 0.05 to 0.07 ns below sign-off on average, because the router's
+extractor gives a net about 3.6% more capacitance than sign-off's (the median over 25,285 nets, while
+resistance agrees within 0.5%). We leave that pessimism in place rather than fit a factor to one layout.
+
+The margins that the stages repair to on extracted wires follow from the most optimistic difference:
+
+- ``eco_setup_margin`` is 0.05 ns. The stage read at most 2 ps more setup slack than sign-off on the 200
+  compared setup endpoints, and the rest of the margin covers endpoints outside the compared sets and the
+  repair's own cells. On nominal capacitance the stage read up to 0.27 ns more than sign-off on the ECO's
+  worst path, and the margin was 0.5 ns.
+- ``hold_margin`` stays 0.05 ns. On extracted wires it needs to cover 3 ps. The same margin serves the hold
+  repair after the tree and on the global routes, whose estimates read hold up to 0.17 ns better than
+  extraction, so it is not lowered.
 
 Results
 ~~~~~~~
@@ -534,6 +653,11 @@ stage        setup func  setup shift hold func  hold func  hold shift  hold capt
 The capture mode's setup at the slow corner was 22.89 ns after routing. The stages from floorplan to GDS took
 105 s on 4 threads.
 
+With each corner timed on its own rules (run ``r33-rc-correlation``), the route stage's repair on the slow
+corner's rules found 12 pins at or over their slew or capacitance limits and added 10 buffers. The routed base
+then reads +0.869 ns of setup at the slow corner and +0.059 ns of hold at the fast corner, where sign-off reads
++0.971 and +0.060 ns, with 35,894 placed cells and 780,012 um2 of cell area.
+
 ECO revision
 ------------
 
@@ -608,13 +732,17 @@ repair stage again changed nothing (``r19-eco-rebase``). With the new tied pins 
 nets, at +0.383 ns of setup and +0.077 ns of hold (``r21-eco-ties``).
 
 On the base with the capture mode (``r27-capture-mode``) the same ECO adds 156 cells, removes 28, moves none and
-reroutes 311 nets. The stage's own extraction read +0.355 ns of setup where sign-off read +0.084 ns, on the path
-from the new row shadow through the offset adder to ``u_lb.write_en[0]``; the stage reads 0.27 ns above
-sign-off on this path on both bases. The repair stage therefore now runs whenever the stage's setup is under 0.5
-ns (``eco_setup_margin``) as well as on any hold miss. It marks every cell of the base do-not-touch, so that it
-only sizes the ECO's own cells and adds buffers, and routes what it touched. In ``r28-signoff`` it added 16 cells
-(4 load buffers, 7 rebuffering cells and 5 hold buffers), moved and resized no base cell, and sign-off read
-+0.332 ns of setup and +0.089 ns of hold, with 172 cells added in all against the limit of 200.
+reroutes 311 nets. At nominal capacitance the stage's own extraction read +0.355 ns of setup where sign-off read
++0.084 ns, on the path from the new row shadow through the offset adder to ``u_lb.write_en[0]``. The repair
+stage therefore runs whenever the stage's setup is under ``eco_setup_margin`` as well as on any hold miss. It
+marks every cell of the base do-not-touch, so that it only sizes the ECO's own cells and adds buffers, and
+routes what it touched. In ``r28-signoff``, with a margin of 0.5 ns, it added 16 cells (4 load buffers, 7
+rebuffering cells and 5 hold buffers), moved and resized no base cell, and sign-off read +0.332 ns of setup and
++0.089 ns of hold, with 172 cells added in all against the limit of 200.
+
+With each corner timed on its own rules and a margin of 0.05 ns (``r33-rc-correlation``), the ECO stage reads
+-0.039 ns on that path. The repair adds 10 cells (6 load buffers and 4 rebuffering inverters) and the stage then
+reads +0.178 ns, where sign-off reads +0.294 ns of setup and +0.060 ns of hold, with 166 cells added in all.
 
 Frozen base
 ~~~~~~~~~~~
