@@ -114,7 +114,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      case.write(0x030, 0xFFFFFFFF, strb=0x5)
      case.read(0x030)
      case.write(0x074, 0x12345678, strb=0x3)
-@@ -944,6 +995,373 @@
+@@ -944,6 +995,392 @@
      return case
  
  
@@ -159,38 +159,143 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    return first
 +
 +
-+def case_metal_limits():
-+    case = case_limits()
-+    case.name = 'metal_limits'
++def case_band_mask():
++    case = case_markings()
++    case.name = 'band_mask'
++
++    # after a restart, the raster of the first frames, where band 5 accepts all four markings
++    case.configure(enable=0)
++    case.frame(case.stream(case.image())[:2], legal=False)
++    case.camera = Camera(width=320, height=64, focal=200.0, u0=160.0, v0=14.0)
++    case.road = Road(y0=0.1, psi=0.0, c0=1e-4)
++    case.configure(rows=[37, 39, 41, 43, 45, 47], width=320)
++    case.frame(case.stream(case.image(), hblank=0, vblank=700))
 +    count = len(case.models[0].records)
 +
 +    # one band, band 5 and every band, each loaded with an update
 +    for mask, others in ((0x04, [0]), (0x20, [0x04, 0]), (0x3F, [0x20])):
 +        case.write(top.BAND_MASK, mask)
 +        case.write(top.CTRL, 0x3)
-+        mask_frame(case, others)
++        mask_frame(case, others, case.stream(case.image(), hblank=0, vblank=700))
 +    for model in case.models:
-+        assert model.records[-1].beats[0] >> 16 & 0x1F == 0
++        assert model.records[-2].beats[5] & 0xF00000 == 0 and model.records[-1].beats[0] >> 16 & 0x1F == 0
 +
 +    # a restart with every band masked, then the mask back at zero
-+    case.configure(enable=0)
++    case.configure(enable=0, width=320)
 +    case.frame(case.stream(case.image())[:2], legal=False)
-+    case.configure()
-+    mask_frame(case, [0])
-+    case.configure(mask=0)
-+    mask_frame(case, [0x3F])
++    case.configure(width=320)
++    mask_frame(case, [0], case.stream(case.image(), hblank=0, vblank=700))
++    case.configure(width=320, mask=0)
++    mask_frame(case, [0x3F], case.stream(case.image(), hblank=0, vblank=700))
 +    case.notes.append('from frame %d BAND_MASK masks band 2, band 5 and every band, then every band in a restart'
 +                      % (count + 1))
 +    return case
 +
 +
-+def case_metal_edges():
-+    case = case_short()
-+    case.name = 'metal_edges'
-+    case.configure(mask=0x21)
++def case_band_mask_update():
++    case = case_update()
++    case.name = 'band_mask_update'
++    case.camera = Camera(width=256, height=64, focal=200.0, u0=128.0, v0=14.0)
++    case.configure()
++    case.frame(case.stream(case.image()))
++    count = len(case.models[0].records)
++
++    # one band, two others and none in consecutive frames
++    in_use = 0
++    for mask in (0x04, 0x11, 0):
++        case.write(top.BAND_MASK, mask)
++        case.write(top.CTRL, 0x3)
++        mask_frame(case, [in_use])
++        in_use = mask
++
++    # a BAND_MASK write alone is not applied, and reads back while the old mask is in use
++    case.write(top.BAND_MASK, 0x08)
++    case.read(top.BAND_MASK)
++    case.read(top.CTRL)
++    for _ in range(2):
++        mask_frame(case, [0x08])
++    case.write(top.CTRL, 0x3)
 +    mask_frame(case, [0])
 +
-+    # presetn 4 ns after the arrival edge of a transfer with new rows and a new mask, and one pclk cycle later
++    # a BAND_MASK write with an update pending cancels it, also without byte 0, which keeps the register
++    case.write(top.CTRL, 0x3)
++    case.write(top.BAND_MASK, 0x02)
++    case.read(top.CTRL)
++    mask_frame(case, [0x02])
++    case.write(top.CTRL, 0x3)
++    case.write(top.BAND_MASK, 0x3F, strb=0xE)
++    case.read(top.BAND_MASK)
++    case.read(top.CTRL)
++    mask_frame(case, [0x02])
++    case.write(top.CTRL, 0x3)
++    mask_frame(case, [0x08])
++
++    # a mask and its update written between bands 1 and 2 apply from the next frame on
++    first = mask_frame(case, [0x21], settle=False)
++    case.wait_beat(row_start(first, case, case.rows[1] + 2))
++    case.write(top.BAND_MASK, 0x21)
++    case.write(top.CTRL, 0x3)
++    mask_frame(case, [0x02])
++    case.notes.append('from frame %d the mask changes by updates, is written without and with an update, and '
++                      'changes between bands' % (count + 1))
++
++    # where BAND_MASK writes meet the transfer and the start of frame
++    count = len(case.models[0].records)
++    in_use = mask_writes_at_transfer(case, 0x21)
++    mask_writes_at_start(case, in_use)
++    case.notes.append('from frame %d BAND_MASK writes are taken on planned pclk edges around the transfer and the '
++                      'pix_tuser beat' % (count + 1))
++    return case
++
++
++def case_band_mask_reset():
++    case = case_core_reset()
++    case.name = 'band_mask_reset'
++    start(case, mask=0x21)
++    mask_frame(case, [0])
++    count = len(case.models[0].records)
++
++    # rst_n alone in row 20 with 0x30 pending: BAND_MASK reads in the first APB cycle after, and the next start
++    # of frame, taken in the first cycle after, reloads the set and restarts tracking
++    cut = row_start(case.beat(), case, 20)
++    case.frame(case.stream(case.image()), model_rows=20)
++    case.write(top.BAND_MASK, 0x30)
++    case.write(top.CTRL, 0x3)
++    for model in case.models:
++        model.core_reset()
++    after = mask_frame(case, [0, 0x21], settle=False)
++    case.wait_beat(cut)
++    case.core_reset(4, 400, hold_apb=True)
++    case.read(top.BAND_MASK)
++    case.wait_reset()
++    case.wait_beat(after + 300)
++
++    # presetn alone in row 30 with 0x0C pending: the first access waits for the settling and reads zero, and the
++    # next frame keeps 0x30 with no_update
++    first = mask_frame(case, [0x21])
++    case.write(top.BAND_MASK, 0x0C)
++    case.write(top.CTRL, 0x3)
++    case.wait_beat(row_start(first, case, 30))
++    case.apb_reset(2, 12)
++    case.wait_pclk(4)
++    for model in case.models:
++        model.apb_reset()
++    case.read(top.BAND_MASK, one_wait=False)
++    case.read(top.CTRL)
++    case.wait_reset()
++    mask_frame(case, [0x0C, 0])
++    start(case, mask=0x0C)
++    mask_frame(case, [0x30])
++    case.notes.append('from frame %d rst_n alone and presetn alone meet a pending mask' % (count + 1))
++
++    # BAND_MASK writes during two core resets and around the first transfer after one
++    count = len(case.models[0].records)
++    in_use = mask_writes_in_core_reset(case, 0x0C)
++    mask_writes_after_core_reset(case, in_use)
++    case.notes.append('from frame %d BAND_MASK writes are taken during two core resets and on planned pclk edges '
++                      'around the first transfer after a core reset' % (count + 1))
++
++    # presetn in transfers that carry new rows and a new mask
 +    count = len(case.models[0].records)
 +    masks_in_transfer(case)
 +    case.notes.append('from frame %d presetn falls 4 ns after the arrival edge of a transfer with new rows and mask, '
@@ -236,107 +341,13 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    case.frame(case.stream(case.image()))
 +
 +
-+def case_metal_update():
-+    case = case_update()
-+    case.name = 'metal_update'
-+    case.camera = Camera(width=256, height=64, focal=200.0, u0=128.0, v0=14.0)
-+    case.configure()
-+    case.frame(case.stream(case.image()))
-+    count = len(case.models[0].records)
-+
-+    # one band, two others and none in consecutive frames
-+    in_use = 0
-+    for mask in (0x04, 0x11, 0):
-+        case.write(top.BAND_MASK, mask)
-+        case.write(top.CTRL, 0x3)
-+        mask_frame(case, [in_use])
-+        in_use = mask
-+
-+    # a BAND_MASK write alone is not applied, and reads back while the old mask is in use
-+    case.write(top.BAND_MASK, 0x08)
-+    case.read(top.BAND_MASK)
-+    case.read(top.CTRL)
-+    for _ in range(2):
-+        mask_frame(case, [0x08])
-+    case.write(top.CTRL, 0x3)
-+    mask_frame(case, [0])
-+
-+    # a BAND_MASK write with an update pending cancels it, also without byte 0, which keeps the register
-+    case.write(top.CTRL, 0x3)
-+    case.write(top.BAND_MASK, 0x02)
-+    case.read(top.CTRL)
-+    mask_frame(case, [0x02])
-+    case.write(top.CTRL, 0x3)
-+    case.write(top.BAND_MASK, 0x3F, strb=0xE)
-+    case.read(top.BAND_MASK)
-+    case.read(top.CTRL)
-+    mask_frame(case, [0x02])
-+    case.write(top.CTRL, 0x3)
-+    mask_frame(case, [0x08])
-+
-+    # a mask and its update written between bands 1 and 2 apply from the next frame on
-+    first = mask_frame(case, [0x21], settle=False)
-+    case.wait_beat(row_start(first, case, case.rows[1] + 2))
-+    case.write(top.BAND_MASK, 0x21)
-+    case.write(top.CTRL, 0x3)
-+    mask_frame(case, [0x02])
-+
-+    # rst_n alone in row 20 with 0x30 pending: BAND_MASK reads in the first APB cycle after, and the next start
-+    # of frame, taken in the first cycle after, reloads the set and restarts tracking
-+    cut = row_start(case.beat(), case, 20)
-+    case.frame(case.stream(case.image()), model_rows=20)
-+    case.write(top.BAND_MASK, 0x30)
-+    case.write(top.CTRL, 0x3)
-+    for model in case.models:
-+        model.core_reset()
-+    after = mask_frame(case, [0, 0x21], settle=False)
-+    case.wait_beat(cut)
-+    case.core_reset(4, 400, hold_apb=True)
-+    case.read(top.BAND_MASK)
-+    case.wait_reset()
-+    case.wait_beat(after + 300)
-+
-+    # presetn alone in row 30 with 0x0C pending: the first access waits for the settling and reads zero, and the
-+    # next frame keeps 0x30 with no_update
-+    first = mask_frame(case, [0x21])
-+    case.write(top.BAND_MASK, 0x0C)
-+    case.write(top.CTRL, 0x3)
-+    case.wait_beat(row_start(first, case, 30))
-+    case.apb_reset(2, 12)
-+    case.wait_pclk(4)
-+    for model in case.models:
-+        model.apb_reset()
-+    case.read(top.BAND_MASK, one_wait=False)
-+    case.read(top.CTRL)
-+    case.wait_reset()
-+    mask_frame(case, [0x0C, 0])
-+    start(case, mask=0x0C)
-+    mask_frame(case, [0x30])
-+    case.notes.append('from frame %d the mask changes by updates, is written without and with an update, changes '
-+                      'between bands, and meets a core reset and an APB reset' % (count + 1))
-+
-+    # where BAND_MASK writes meet the transfer, the start of frame and a core reset
-+    count = len(case.models[0].records)
-+    in_use = mask_writes_at_transfer(case, 0x0C)
-+    in_use = mask_writes_at_start(case, in_use)
-+    in_use = mask_writes_in_core_reset(case, in_use)
-+    case.notes.append('from frame %d BAND_MASK writes are taken on planned pclk edges around the transfer and the '
-+                      'pix_tuser beat, and during two core resets' % (count + 1))
-+
-+    # where BAND_MASK writes meet the first transfer after a core reset
-+    count = len(case.models[0].records)
-+    mask_writes_after_core_reset(case, in_use)
-+    case.notes.append('from frame %d BAND_MASK writes are taken on planned pclk edges around the first transfer '
-+                      'after a core reset' % (count + 1))
-+    return case
-+
-+
 +def mask_writes_at_transfer(case, in_use):
 +    """BAND_MASK writes on the pclk edges before, at and after the arrival of a transfer request.
 +
 +    Each frame follows the last one, so that its request rises a known time after the previous frame's last beat.
 +    Before the arrival the write completes and cancels the pending update. From the arrival edge to the edge at
-+    which the acknowledge falls, four pclk cycles later, it waits, and the frame loads the set as it stood.
++    which the acknowledge falls, four pclk cycles later, it waits, and the frame takes the update bit as it stood
++    at the arrival: set, it loads the set as it stood before the write, and clear, it keeps its own.
 +    """
 +    # on the edge before the arrival: 0x09 is never loaded, and the frame keeps its mask with no_update
 +    case.write(top.BAND_MASK, 0x09)
@@ -348,9 +359,17 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    first = mask_frame(case, [0x09, 0x12], ahead=mark)
 +    case.wait_beat(first + 300)
 +
-+    # on the arrival edge and on the last edge of the hold: the frame loads the pending mask, the write waits,
-+    # and the next frame keeps the loaded mask with no_update until the update is requested again
-+    for edge, pending, written in ((ARRIVAL_EDGE, 0x12, 0x24), (ARRIVAL_EDGE + 4, 0x24, 0x0B)):
++    # on the arrival edge with no update pending: the write waits, and the frame keeps its mask with no_update
++    reference, cycles = case.sof_plan()
++    first = mask_frame(case, [0x06], settle=False)
++    case.at(ARRIVAL_EDGE, cycles + REQUEST_CYCLES, reference=reference)
++    case.write(top.BAND_MASK, 0x06, flags=F_PLANNED | F_STALLED)
++    case.wait_beat(first + 300)
++
++    # on the arrival edge and on the last edge of the hold with the update pending: the frame loads the pending
++    # mask, the write waits, and the next frame keeps the loaded mask with no_update until the update is
++    # requested again
++    for edge, pending, written in ((ARRIVAL_EDGE, 0x06, 0x24), (ARRIVAL_EDGE + 4, 0x24, 0x0B)):
 +        case.write(top.CTRL, 0x3)
 +        reference, cycles = case.sof_plan()
 +        first = mask_frame(case, [in_use, written], settle=False)
@@ -488,22 +507,24 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  def main():
      parser = argparse.ArgumentParser(description=__doc__)
      parser.add_argument('--out', default=os.path.join(os.path.dirname(__file__), '..', 'tests', 'cases'))
-@@ -972,15 +1390,15 @@
+@@ -970,17 +1407,17 @@
+ 
+ CASES = {
      'workload': case_workload,
-     'core_reset': case_core_reset,
+-    'core_reset': case_core_reset,
++    'band_mask_reset': case_band_mask_reset,
      'apb_reset': case_apb_reset,
--    'limits': case_limits,
-+    'metal_limits': case_metal_limits,
+     'limits': case_limits,
      'outside': case_outside,
--    'short': case_short,
-+    'metal_edges': case_metal_edges,
-     'markings': case_markings,
+     'short': case_short,
+-    'markings': case_markings,
++    'band_mask': case_band_mask,
      'debug': case_debug,
      'debug_step': case_debug_step,
      'faults': case_faults,
      'backpressure': case_backpressure,
 -    'update': case_update,
-+    'metal_update': case_metal_update,
++    'band_mask_update': case_band_mask_update,
      'debug_step_runner_up': case_debug_step_runner_up,
  }
  

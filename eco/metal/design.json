@@ -57,17 +57,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
+      "+test=band_mask_reset",
       "+test=apb_reset",
-      "+test=metal_limits",
+      "+test=limits",
       "+test=outside",
-      "+test=metal_edges",
-      "+test=markings",
+      "+test=short",
+      "+test=band_mask",
       "+test=debug",
       "+test=debug_step_runner_up",
       "+test=faults",
       "+test=backpressure",
-      "+test=metal_update"
+      "+test=band_mask_update"
     ]
   },
   "spec": "doc/specification.rst",
