@@ -868,9 +868,10 @@ Band mask (metal revision)
 --------------------------
 
 The metal revision's bench is the base bench, model and case generator with two patches, which make applies to
-the copy of the sources in ``build/metal/src``: ``eco/metal/bench.patch`` for the bench and the generator, and
-``eco/metal/model.patch`` for the model. The base revision's files stay as they are. After the patches the
-copy's own generator writes the revision's case files, in about 7 s (``make metal-src``).
+the copy of the sources in ``build/metal/src`` together with the RTL patch: ``eco/metal/bench.patch`` for the
+bench and the generator, and ``eco/metal/model.patch`` for the model. The base revision's files stay as they
+are. After the patches the copy's own generator writes the revision's case files, in about 7 s
+(``make metal-src``).
 
 The model holds ``BAND_MASK`` at 0x07C as one more configuration register, loaded with the band rows, and
 accepts no marking of a masked band, so that marking sets no bit of beat 5 and gives the filter no update. The
@@ -879,12 +880,13 @@ copy, a core reset can hold the APB master until ``rst_n`` rises, and an access 
 on a chosen ``pclk`` edge, with the three flags that check it. The metal revision keeps the base revision's
 transfer, so the plans use the same counts. The bench needs no model hook beyond the register.
 
-Sign-off allows twelve runs, so ``metal_limits``, ``metal_edges`` and ``metal_update`` take the places of
-``limits``, ``short`` and ``update`` and play those cases first. ``update`` changes at 0x07C alone. Its probe of
-unmapped addresses reads 0x07C and writes all ones there, which the metal revision answers without an error and
-takes as a mask of every band. The case then reads 0x3F back, writes zero without byte 0 and reads 0x3F again,
-and writes zero, so the rest of the run is the base case with the mask at zero. The nine other base case files
-regenerate byte for byte in the copy.
+Sign-off allows twelve runs, so ``band_mask``, ``band_mask_reset`` and ``band_mask_update`` take the places of
+``markings``, ``core_reset`` and ``update`` and play those cases first. Their first 8, 5 and 10 expected records
+are those of the base case files. ``update`` changes at 0x07C alone. Its probe of unmapped addresses reads 0x07C
+and writes all ones there, which the metal revision answers without an error and takes as a mask of every band.
+The case then reads 0x3F back, writes zero without byte 0 and reads 0x3F again, and writes zero, so the rest of
+the run is the base case with the mask at zero. The nine other base case files regenerate byte for byte in the
+copy.
 
 A mask is seen only through the markings that it rejects. For every frame whose mask a case checks, the
 generator plays the frame again on copies of the model that hold another mask, one for each mask that the RTL
@@ -896,68 +898,89 @@ one, it stops with "frame 2 accepts 666077 under mask 04 too".
 Runs
 ~~~~
 
-============== ================================================================================
-run            band mask cases
-============== ================================================================================
-workload to    the base runs ``workload``, ``core_reset``, ``apb_reset``, ``outside``,
-backpressure   ``markings``, ``debug``, ``debug_step_runner_up``, ``faults`` and
-               ``backpressure`` with the base case files, mask 0 throughout
-metal_limits   after ``limits``: band 2, band 5 and every band masked, each loaded by an
-               update in the next frame, the last with no accepted marking; a restart with
-               every band masked; the mask back at 0
-metal_edges    after ``short``: bands 0 and 5 masked. Then ``presetn`` 4 ns after the arrival
-               edge of a transfer that carries new rows and 0x0C, and 24 ns after that of one
-               with new rows and 0x13, each frame with both outcomes allowed. The first access
-               after the settling reads the ID the first time and writes ``BAND_MASK`` the
-               second, ``BAND_MASK`` reads 0 and then 0x3F, and the set is written again
-metal_update   after ``update``, where 0x07C takes bits 5:0, keeps them on a write without
-               byte 0 and is set back to 0: masks 0x04, 0x11 and 0 in consecutive frames;
-               0x08 written alone, read back and kept out for two frames with ``no_update``,
-               then applied; an update cancelled by a ``BAND_MASK`` write, and by one without
-               byte 0 that keeps the register; 0x21 and its update written between bands 1
-               and 2, applied from the next frame; ``rst_n`` alone with 0x30 pending,
-               ``BAND_MASK`` read in the first ``pclk`` cycle after and the set reloaded by the
-               first frame; ``presetn`` alone with 0x0C pending, the first access reading 0
-               and the next frame keeping 0x30 with ``no_update``. Then ``BAND_MASK`` written
-               on the ``pclk`` edge before the arrival edge, on the arrival edge and on the last
-               edge of the hold; on the edge nearest a ``pix_tuser`` beat, alone and followed
-               by a ``CTRL`` update; while ``rst_n`` is low, on the second ``pclk`` edge after it
-               falls and 30 ``pclk`` cycles into the reset, each followed by a frame that loads
-               nothing and a ``CTRL`` update. Last, against the first request after a core
-               reset: 0x14 on the edge before the arrival cancels the reload, 0x22 on the
-               arrival edge waits while the frame reloads 0x14, and 0x09 written on the
-               ``pix_tuser`` beat with a ``CTRL`` update before the arrival is loaded by that
-               frame
-============== ================================================================================
+================ ============================================================================== ========
+run              band mask cases                                                                review
+================ ============================================================================== ========
+workload to      the base runs ``workload``, ``apb_reset``, ``limits``, ``outside``, ``short``,
+backpressure     ``debug``, ``debug_step_runner_up``, ``faults`` and ``backpressure`` with the
+                 base case files, mask 0 throughout
+band_mask        after ``markings`` and a restart on its first raster, where band 5 accepts all B5
+                 four markings: band 2, band 5 and every band masked, each loaded by an update
+                 in the next frame, the last with no accepted marking; a restart with every
+                 band masked; the mask back at 0
+band_mask_reset  after ``core_reset``: ``rst_n`` alone with 0x30 pending, ``BAND_MASK`` read in B5
+                 the first ``pclk`` cycle after and the set reloaded by the first frame;
+                 ``presetn`` alone with 0x0C pending, the first access reading 0 and the next
+                 frame keeping 0x30 with ``no_update``. ``BAND_MASK`` written while ``rst_n``
+                 is low, on the second ``pclk`` edge after it falls and 30 ``pclk`` cycles into
+                 the reset, each followed by a frame that loads nothing and a ``CTRL`` update.
+                 Against the first request after a core reset: 0x14 on the edge before the
+                 arrival cancels the reload, 0x22 on the arrival edge waits while the frame
+                 reloads 0x14, and 0x09 written on the ``pix_tuser`` beat with a ``CTRL``
+                 update before the arrival is loaded by that frame. Last, ``presetn`` 4 ns
+                 after the arrival edge of a transfer that carries new rows and 0x0C, and 24 ns
+                 after that of one with new rows and 0x13, each frame with both outcomes
+                 allowed; the first access after the settling reads the ID the first time and
+                 writes ``BAND_MASK`` the second, and the set is written again
+band_mask_update after ``update``, where 0x07C takes bits 5:0, keeps them on a write without    B2, B3,
+                 byte 0 and is set back to 0: masks 0x04, 0x11 and 0 in consecutive frames;     B5
+                 0x08 written alone, read back and kept out for two frames with ``no_update``,
+                 then applied; an update cancelled by a ``BAND_MASK`` write, and by one without
+                 byte 0 that keeps the register; 0x21 and its update written between bands 1
+                 and 2, applied from the next frame. Then ``BAND_MASK`` written on the ``pclk``
+                 edge before the arrival edge; on the arrival edge with no update pending,
+                 where the frame keeps its set; on the arrival edge and on the last edge of the
+                 hold with an update pending, where the frame loads the set as it stood; on the
+                 edge nearest a ``pix_tuser`` beat, alone and followed by a ``CTRL`` update
+================ ============================================================================== ========
 
 The record of every frame whose mask is checked is exact and timed at 640 cycles, the frames with band 5 or
 every band masked included. The frames with two outcomes are matched against either.
 
 An access to 0x07C must end with ``apb_pslverr`` in the base and ECO revisions. The probe of ``update`` reads
 and writes 0x07C with the error expected on both accesses, and ``eco_update`` plays that probe unchanged, so
-``update`` covers the base revision and ``eco_update`` the ECO revision, and no run was added.
+``update`` covers the base revision and ``eco_update`` the ECO revision, and no run was added. Played on the
+metal RTL, the base ``update`` fails with "access to 0x07c: pslverr 0, expected 1" on the read and on the write.
 
 Results
 ~~~~~~~
 
-Until the metal revision's RTL exists, the bench runs only on the base RTL in the copy, built with Verilator
-(``--binary --timing``) as sign-off builds it, three runs at a time at a machine load of about 10. The nine base
-runs pass there. The three new runs fail, as they must, because the base RTL answers 0x07C with an error and
-keeps every band:
+All twelve runs pass on the metal RTL in the copy, built with Verilator (``--binary --timing``) as sign-off
+builds it and run three at a time at a machine load of about 12. The metal revision's sign-off configuration
+did not exist yet, so sign-off's own bench check has not run.
 
-============== ====== ======= ====================================================================
-run            result time    first messages
-============== ====== ======= ====================================================================
-metal_limits   fail   2.3 s   access to 0x07c: pslverr 1, expected 0; record 6 differs from the
-                              model (the first masked frame)
-metal_edges    fail   2.8 s   access to 0x07c: pslverr 1, expected 0; record 5 differs from the
-                              model
-metal_update   fail   11.6 s  access to 0x07c: pslverr 1, expected 0 (the probe); read of 0x07c
-                              gave 00000000, expected 0000003f; record 11 differs from the model
-============== ====== ======= ====================================================================
+================ ====== ======= ======= ============== =========== ============== ================
+run              result time    records latency checks debug reads debug_wait_max planned accesses
+================ ====== ======= ======= ============== =========== ============== ================
+band_mask        pass   3.4 s   14      14             0                          0
+band_mask_reset  pass   8.2 s   24      24             1           1              4
+band_mask_update pass   7.7 s   32      32             268         8              6
+================ ====== ======= ======= ============== =========== ============== ================
 
-The records that the three runs share with ``limits``, ``short`` and ``update`` (the first 6, 5 and 10) pass
-on the base RTL. The twelve runs took 32 s together against the 40 s allowed.
+The nine base runs took 18.4 s in the same batch, where the base table above gives 15.4 s, and the twelve runs
+37.7 s against the 40 s allowed. In an earlier batch at the same load the twelve took 45.7 s, so the figure
+moves with the machine. The two ``presetn`` frames of ``band_mask_reset`` matched one of their four outcomes,
+as in the ECO revision: at 4 ns after the arrival edge the core loaded nothing, and at 24 ns it loaded the new
+rows and mask.
+
+The mask runs were seen to fail on the base RTL, which answers 0x07C with an error and masks nothing, and the
+planned writes with their plans moved by one ``pclk`` edge, in throwaway copies of the generator played in
+``band_mask_update`` alone. None was kept.
+
+================================== ============================================================== ================
+bad input                          first messages                                                 run
+================================== ============================================================== ================
+base RTL                           access to 0x07c: pslverr 1, expected 0; record 9 differs from  band_mask
+                                   the model (band 2 masked)
+base RTL                           access to 0x07c: pslverr 1, expected 0; record 5 differs from  band_mask_reset
+                                   the model (0x21 loaded); 27 records against 24
+base RTL                           access to 0x07c: pslverr 1, expected 0 (the probe); read of    band_mask_update
+                                   0x07c gave 00000000, expected 0000003f
+write before the arrival, one edge access to 0x07c took 6 wait states, expected 1                 band_mask_update
+later
+write on the arrival edge with no  access to 0x07c took 1 wait states, expected more than 1       band_mask_update
+update, one edge earlier
+================================== ============================================================== ================
 
 Open items
 ~~~~~~~~~~
@@ -968,7 +991,8 @@ Open items
   the model to know that a start of frame meets the last frame's filter work, which the ECO revision's model
   patch adds and the metal revision's does not.
 * The model has no cycles, so no case checks that results given after the next ``pix_tuser`` beat, or in the
-  cycle of ``frame_abort``, are decided under the mask of their own frame.
+  cycle of ``frame_abort``, are decided under the mask of their own frame, nor band 5 masked in a frame that
+  overruns without the mask (design review, B4).
 * Mask bits of bands that a frame does not correlate are not played.
 * The bench accepts either outcome of ``presetn`` during a transfer, as the interface does. A load of cleared
   or partly cleared registers fails.
