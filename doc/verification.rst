@@ -945,23 +945,24 @@ metal RTL, the base ``update`` fails with "access to 0x07c: pslverr 0, expected 
 Results
 ~~~~~~~
 
-All twelve runs pass on the metal RTL in the copy, built with Verilator (``--binary --timing``) as sign-off
-builds it and run three at a time at a machine load of about 12. The metal revision's sign-off configuration
-did not exist yet, so sign-off's own bench check has not run.
+All twelve runs pass on the metal RTL in the copy, through sign-off's bench check (``signoff run --only
+design,bench`` on a configuration that names the metal revision's design.json and the project's limits alone,
+which was not kept, verdict SIGNOFF PARTIAL with design and bench passed). The times are Verilator's own wall
+times from that run, on three threads at a machine load of about 15.
 
 ================ ====== ======= ======= ============== =========== ============== ================
 run              result time    records latency checks debug reads debug_wait_max planned accesses
 ================ ====== ======= ======= ============== =========== ============== ================
-band_mask        pass   3.4 s   14      14             0                          0
-band_mask_reset  pass   8.2 s   24      24             1           1              4
-band_mask_update pass   7.7 s   32      32             268         8              6
+band_mask        pass   3.2 s   14      14             0                          0
+band_mask_reset  pass   6.1 s   24      24             1           1              4
+band_mask_update pass   7.4 s   32      32             268         8              6
 ================ ====== ======= ======= ============== =========== ============== ================
 
-The nine base runs took 18.4 s in the same batch, where the base table above gives 15.4 s, and the twelve runs
-37.7 s against the 40 s allowed. In an earlier batch at the same load the twelve took 45.7 s, so the figure
-moves with the machine. The two ``presetn`` frames of ``band_mask_reset`` matched one of their four outcomes,
-as in the ECO revision: at 4 ns after the arrival edge the core loaded nothing, and at 24 ns it loaded the new
-rows and mask.
+The nine base runs took 14.1 s in the same run, and the twelve 30.8 s against the 40 s allowed. Built
+with Verilator by hand and run three at a time, the twelve took between 37.7 s and 45.7 s at a load of about
+12, so the figure moves with the machine. The two ``presetn`` frames of ``band_mask_reset`` matched one of their
+four outcomes, as in the ECO revision: at 4 ns after the arrival edge the core loaded nothing, and at 24 ns it
+loaded the new rows and mask.
 
 The mask runs were seen to fail on the base RTL, which answers 0x07C with an error and masks nothing, and the
 planned writes with their plans moved by one ``pclk`` edge, in throwaway copies of the generator played in
