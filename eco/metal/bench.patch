@@ -114,7 +114,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      case.write(0x030, 0xFFFFFFFF, strb=0x5)
      case.read(0x030)
      case.write(0x074, 0x12345678, strb=0x3)
-@@ -944,6 +995,392 @@
+@@ -944,6 +995,394 @@
      return case
  
  
@@ -170,6 +170,8 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    case.road = Road(y0=0.1, psi=0.0, c0=1e-4)
 +    case.configure(rows=[37, 39, 41, 43, 45, 47], width=320)
 +    case.frame(case.stream(case.image(), hblank=0, vblank=700))
++    for model in case.models:
++        assert model.records[-1].beats[5] >> 20 & 0xF == 0xF, 'band 5 does not accept four markings'
 +    count = len(case.models[0].records)
 +
 +    # one band, band 5 and every band, each loaded with an update
@@ -507,7 +509,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  def main():
      parser = argparse.ArgumentParser(description=__doc__)
      parser.add_argument('--out', default=os.path.join(os.path.dirname(__file__), '..', 'tests', 'cases'))
-@@ -970,17 +1407,17 @@
+@@ -970,17 +1409,17 @@
  
  CASES = {
      'workload': case_workload,
