@@ -1,7 +1,7 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -29,6 +29,28 @@
+@@ -29,6 +29,37 @@
  OP_WAIT_RESET = 0x0D
  OP_LIVE_SWEEP = 0x0E
  OP_MARK = 0x0F
@@ -27,10 +27,19 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +RESET_DELAY = 20
 +RESET_LENGTH = 200
 +RESET_BLANK = 1000
++
++# A frame whose band 5 ends on the last active row and accepts markings 1 and 2 (BUSY_ACCEPT) starts their
++# scalar updates 127 and 203 cycles after band 5's last pixel, and the second ends at 279. After BUSY_BLANK cycles
++# of blanking the next start of frame comes 29 cycles before that end. The record is captured at the edge after
++# it and xfer_req rises two edges later, at A0 + 32. These counts come from one trace of the RTL, and the plans
++# on the edge before the arrival and on the arrival edge check them.
++BUSY_BLANK = 249
++BUSY_ACCEPT = 0x6
++BUSY_REQUEST_CYCLES = 32
  
  MARK_RUN_FROM = 0
  MARK_BUSY_FROM = 1
-@@ -39,6 +61,9 @@
+@@ -39,6 +70,9 @@
  F_ONE_WAIT = 1 << 2
  F_DEBUG = 1 << 3
  F_ABORT_OK = 1 << 4
@@ -40,7 +49,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  
  MAGIC = 0x524D4342
  HEADER_WORDS = 16
-@@ -77,6 +102,7 @@
+@@ -77,6 +111,7 @@
          self.yaw_rate = 0.02
          self.dt = 1.0 / 60
          self.rows = [40, 43, 46, 49, 52, 55]
@@ -48,7 +57,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
          self.notes = []
          self.filler_width = None    # the row that stands for rows no model writes; else the last camera's width
  
-@@ -110,7 +136,7 @@
+@@ -110,7 +145,7 @@
          self.commands += [OP_READ << 24 | flags << 16 | address, data & 0xFFFFFFFF, mask & 0xFFFFFFFF]
          self.apb_ns += 80 if address != top.DBG_DATA else 400
  
@@ -57,7 +66,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
          width = values.get('width', self.camera.width)
          height = values.get('height', self.camera.height)
          rows = values.get('rows', self.rows)
-@@ -128,6 +154,8 @@
+@@ -128,6 +163,8 @@
              self.write(address, fixed(name, values.get(name, numbers[name])))
          self.write(0x074, values.get('score_min', 150) & 0x1FFF)
          self.write(0x078, values.get('margin_min', 60))
@@ -66,7 +75,26 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
          self.write(top.CTRL, enable | (2 if update else 0))
  
      def motion(self, speed=None, yaw_rate=None, update=True):
-@@ -178,6 +206,7 @@
+@@ -157,10 +194,11 @@
+         plan[-1][5] = vblank
+         return plan
+ 
+-    def frame(self, plan, transfer=None, legal=True, model_rows=None, settle=True):
++    def frame(self, plan, transfer=None, legal=True, model_rows=None, settle=True, busy=False):
+         """Queues a frame; returns the global index of its first beat.
+ 
+-        model_rows cuts the frame short for the model where a core reset ends it in the bench.
++        model_rows cuts the frame short for the model where a core reset ends it in the bench. busy tells the
++        models that the last frame's filter work still runs at this frame's start.
+         """
+         first = self.models[0].beat
+         self.frames += 1
+@@ -174,10 +212,11 @@
+             for number, model in enumerate(self.models):
+                 force = transfer[number] if isinstance(transfer, (list, tuple)) else transfer
+                 if user and not model.pending_sof:
+-                    model.pending_sof = {'transfer': force, 'legal': legal}
++                    model.pending_sof = {'transfer': force, 'legal': legal, 'busy': busy}
                  model.run_frame_rows(rows)
              self.cycles += beats + blank
          self.commands.append(('frame', plan, tags))
@@ -74,7 +102,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  
          # later writes must not meet this frame's configuration transfer
          if settle:
-@@ -197,8 +226,22 @@
+@@ -197,8 +236,22 @@
          self.commands.append(OP_WAIT_PCLK << 24 | cycles)
          self.apb_ns += 20 * cycles
  
@@ -99,7 +127,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  
      def apb_reset(self, delay, length):
          self.commands += [OP_APB_RESET << 24 | length, delay]
-@@ -892,6 +935,14 @@
+@@ -892,6 +945,14 @@
      for address in (0x02C, 0x07C, 0x088, 0x100, 0xFFC):
          case.read(address)
          case.write(address, 0xFFFFFFFF)
@@ -114,7 +142,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      case.write(0x030, 0xFFFFFFFF, strb=0x5)
      case.read(0x030)
      case.write(0x074, 0x12345678, strb=0x3)
-@@ -944,6 +995,394 @@
+@@ -944,6 +1005,476 @@
      return case
  
  
@@ -247,6 +275,12 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    mask_writes_at_start(case, in_use)
 +    case.notes.append('from frame %d BAND_MASK writes are taken on planned pclk edges around the transfer and the '
 +                      'pix_tuser beat' % (count + 1))
++
++    # where BAND_MASK writes meet a transfer that waits for a scalar update
++    count = len(case.models[0].records)
++    mask_writes_at_busy_transfer(case)
++    case.notes.append('from frame %d BAND_MASK writes are taken on planned pclk edges around a transfer that waits '
++                      'for a scalar update' % (count + 1))
 +    return case
 +
 +
@@ -446,6 +480,82 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    return in_use
 +
 +
++def busy_frame(case):
++    """Queues a frame with BUSY_BLANK cycles of blanking after band 5, which lies on the last active row, so
++    that the next start of frame meets its last scalar update.
++
++    The frame is outside the legal configuration, which asks for 700 cycles from band 5 to the next start of
++    frame, so its state and the results of the frames after it are left open. Its record is captured when that
++    update ends and flagged short_frame.
++    """
++    first = case.frame(case.stream(case.image(), vblank=BUSY_BLANK), legal=False)
++    for model in case.models:
++        accepted = model.records[-1].beats[5] >> 20 & 0xF
++        assert accepted == BUSY_ACCEPT, 'band 5 accepts markings %x, not those of the traced updates' % accepted
++    return first
++
++
++def busy_next(case, ahead=None):
++    """Queues the frame after a busy one, at command index ahead if given, with the blanking of a legal frame,
++    and returns its first beat and its record."""
++    first = case.frame(case.stream(case.image(), vblank=900), settle=False, busy=True)
++    if ahead is not None:
++        case.commands.insert(ahead, case.commands.pop())
++    return first, case.models[0].records[-1]
++
++
++def mask_writes_at_busy_transfer(case):
++    """BAND_MASK writes against a transfer whose request waits for a scalar update.
++
++    The frame after each busy frame follows it at once, so that its request rises at A0 + 32 instead of A0 + 3.
++    The records of these frames leave the mask open, so only no_update shows whether a frame loaded its set.
++    """
++    # The horizon moves down with the bands, so that band 5's markings 0 and 3 stay inside the image and take
++    # their full time in the correlator, as in the traced frame.
++    rows = [47, 50, 53, 56, 59, 62]
++    assert rows[5] + 1 == case.camera.height - 1
++    case.camera.v0 = 25.0
++    case.configure(rows=rows)
++    case.frame(case.stream(case.image(), vblank=900))
++
++    # on the edge before the delayed arrival: 0x05 cancels the update of 0x08, and the frame keeps its set
++    busy_frame(case)
++    case.write(top.BAND_MASK, 0x08)
++    case.write(top.CTRL, 0x3)
++    reference, cycles = case.sof_plan()
++    mark = len(case.commands)
++    case.at(ARRIVAL_EDGE - 1, cycles + BUSY_REQUEST_CYCLES, reference=reference)
++    case.write(top.BAND_MASK, 0x05, flags=F_PLANNED | F_ONE_WAIT)
++    first, record = busy_next(case, ahead=mark)
++    case.wait_beat(first + 300)
++    assert record.beats[0] & top.NO_UPDATE
++
++    # on the delayed arrival edge: the write waits, the frame loads 0x05, and the next one keeps it
++    busy_frame(case)
++    case.write(top.CTRL, 0x3)
++    reference, cycles = case.sof_plan()
++    first, record = busy_next(case)
++    case.at(ARRIVAL_EDGE, cycles + BUSY_REQUEST_CYCLES, reference=reference)
++    case.write(top.BAND_MASK, 0x0A, flags=F_PLANNED | F_STALLED)
++    case.wait_beat(first + 300)
++    assert not record.beats[0] & top.NO_UPDATE
++    case.frame(case.stream(case.image(), vblank=900))
++
++    # 0x12 written on the edge nearest the pix_tuser beat and the update requested by the next access, both
++    # before the delayed arrival: the frame loads 0x12
++    busy_frame(case)
++    reference, cycles = case.sof_plan()
++    mark = len(case.commands)
++    case.at(1, cycles, -10000, reference=reference, meet=reference + 1)
++    case.write(top.BAND_MASK, 0x12, flags=F_PLANNED | F_ONE_WAIT)
++    case.write(top.CTRL, 0x3, flags=F_ONE_WAIT)
++    first, record = busy_next(case, ahead=mark)
++    case.wait_beat(first + 300)
++    assert not record.beats[0] & top.NO_UPDATE
++    for model in case.models:
++        assert model.shadows[top.BAND_MASK] == 0x12
++
++
 +def reset_between_frames(case):
 +    """Queues the next frame right behind the last one and starts a core reset in the blanking between them, so
 +    that the next frame's pix_tuser beat waits for the reset to end. Returns the last beat before the reset."""
@@ -509,7 +619,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  def main():
      parser = argparse.ArgumentParser(description=__doc__)
      parser.add_argument('--out', default=os.path.join(os.path.dirname(__file__), '..', 'tests', 'cases'))
-@@ -970,17 +1409,17 @@
+@@ -970,17 +1501,17 @@
  
  CASES = {
      'workload': case_workload,

@@ -26,7 +26,25 @@ diff --git a/model/rmt/top.py b/model/rmt/top.py
          }
  
      def legal_config(self):
-@@ -282,7 +284,9 @@
+@@ -172,11 +174,16 @@
+             return False
+         return c['width'] % 4 == 0 and 16 <= c['width'] <= 2048
+ 
+-    def start_of_frame(self, transfer=None, legal=True):
++    def start_of_frame(self, transfer=None, legal=True, busy=False):
++        """With busy, the last frame's work still runs at this start of frame, so the core captures its record
++        only now and flags it short_frame."""
+         if self.col != 0:
+             self.faults |= SOF_IN_LINE
+         if self.open is not None and not self.open['captured']:
+             self.capture(short=True)
++        elif busy and self.open is not None and self.records and self.records[-1].frame == self.open['sof']:
++            self.records[-1].beats[0] |= SHORT_FRAME
++            self.status |= SHORT_FRAME << 1
+         self.sof_total += 1
+         self.frame_number = (self.frame_number + 1) & 0xFFFF
+ 
+@@ -282,7 +289,9 @@
              bit = 1 << (4 * band + mark)
              if result['valid']:
                  frame['valid'] |= bit
