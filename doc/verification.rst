@@ -878,7 +878,9 @@ accepts no marking of a masked band, so that marking sets no bit of beat 5 and g
 bench takes over what the ECO revision's bench added (section ECO revision bench). It reads its cases from the
 copy, a core reset can hold the APB master until ``rst_n`` rises, and an access or an APB reset can be planned
 on a chosen ``pclk`` edge, with the three flags that check it. The metal revision keeps the base revision's
-transfer, so the plans use the same counts. The bench needs no model hook beyond the register.
+transfer, so the plans use the same counts, the one of a request that waits for a scalar update included. The
+model patch also takes the ECO revision's hook for a start of frame that meets the last frame's filter work,
+which those cases need.
 
 Sign-off allows twelve runs, so ``band_mask``, ``band_mask_reset`` and ``band_mask_update`` take the places of
 ``markings``, ``core_reset`` and ``update`` and play those cases first. Their first 8, 5 and 10 expected records
@@ -931,7 +933,13 @@ band_mask_update after ``update``, where 0x07C takes bits 5:0, keeps them on a w
                  edge before the arrival edge; on the arrival edge with no update pending,
                  where the frame keeps its set; on the arrival edge and on the last edge of the
                  hold with an update pending, where the frame loads the set as it stood; on the
-                 edge nearest a ``pix_tuser`` beat, alone and followed by a ``CTRL`` update
+                 edge nearest a ``pix_tuser`` beat, alone and followed by a ``CTRL`` update.
+                 Last, against a request that waits for a scalar update (band 5 on the last
+                 active row, 249 cycles of blanking): 0x05 on the edge before the delayed
+                 arrival cancels a pending 0x08, 0x0A on the arrival edge waits while the frame
+                 loads 0x05, and 0x12 written on the ``pix_tuser`` beat with a ``CTRL`` update
+                 before the arrival is loaded by that frame. These frames leave the state and
+                 the results open, so their records show only whether the frame loaded a set
 ================ ============================================================================== ========
 
 The record of every frame whose mask is checked is exact and timed at 640 cycles, the frames with band 5 or
@@ -946,23 +954,35 @@ Results
 ~~~~~~~
 
 All twelve runs pass on the metal RTL in the copy, through sign-off's bench check (``signoff run --only
-design,bench`` on a configuration that names the metal revision's design.json and the project's limits alone,
-which was not kept, verdict SIGNOFF PARTIAL with design and bench passed). The times are Verilator's own wall
-times from that run, on three threads at a machine load of about 15.
+design,bench,coverage,mutants -j 3`` on a configuration that names the metal revision's design.json and the
+project's limits alone, which was not kept, verdict SIGNOFF PARTIAL with all four passed). The times are
+Verilator's own wall times from that run, on three threads at a machine load of about 15.
 
 ================ ====== ======= ======= ============== =========== ============== ================
 run              result time    records latency checks debug reads debug_wait_max planned accesses
 ================ ====== ======= ======= ============== =========== ============== ================
 band_mask        pass   3.2 s   14      14             0                          0
-band_mask_reset  pass   6.1 s   24      24             1           1              4
-band_mask_update pass   7.4 s   32      32             268         8              6
+band_mask_reset  pass   6.0 s   24      24             1           1              4
+band_mask_update pass   8.2 s   40      40             268         8              9
 ================ ====== ======= ======= ============== =========== ============== ================
 
-The nine base runs took 14.1 s in the same run, and the twelve 30.8 s against the 40 s allowed. Built
-with Verilator by hand and run three at a time, the twelve took between 37.7 s and 45.7 s at a load of about
-12, so the figure moves with the machine. The two ``presetn`` frames of ``band_mask_reset`` matched one of their
-four outcomes, as in the ECO revision: at 4 ns after the arrival edge the core loaded nothing, and at 24 ns it
-loaded the new rows and mask.
+The nine base runs took 13.8 s in the same run, and the twelve 31.2 s against the 40 s allowed. Built with
+Verilator by hand and run three at a time, the twelve took between 37.7 s and 45.7 s at a load of about 12, so
+the figure moves with the machine. The two ``presetn`` frames of ``band_mask_reset`` matched one of their four
+outcomes, as in the ECO revision: at 4 ns after the arrival edge the core loaded nothing, and at 24 ns it loaded
+the new rows and mask.
+
+Sign-off's mutant check on the metal RTL catches 27 of 30 over all modules (90.0%, at least 85%), with 2 others
+proved equivalent and 1 set aside, and 19 of 20 in control logic (95.0%, at least 70%), in 508 s. Before the
+cases against a request that waits for a scalar update, the same draw gave 25 of 30 (83.3%), below the bar.
+Those cases catch mutant 32, ``dest[i] == address`` stuck at 1 in the filter's hazard check, as in the ECO
+revision, and mutant 30, ``open_markings[2]`` of peak select inverted, a survivor of the base revision. The
+survivors are 7 (``proj.sv`` entry valid bit never reset), 24 (``kf_seq.sv`` drained condition), 15
+(``u_apb.u_sync_core_live.q`` never reset) and, in control logic, 96 (``corr.sv`` window valid flag never
+reset). Mutant 15 is new to the draw of the metal revision, whose APB block changed. The synchronizer clocks
+through every APB reset, and the settling count holds every access for 8 ``pclk`` cycles after ``presetn``
+rises, so we found no case at the ports that tells it apart. Coverage is 98.96% of the lines (1,524 of 1,540)
+and 97.74% of the branches (692 of 708).
 
 The mask runs were seen to fail on the base RTL, which answers 0x07C with an error and masks nothing, and the
 planned writes with their plans moved by one ``pclk`` edge, in throwaway copies of the generator played in
@@ -981,20 +1001,22 @@ write before the arrival, one edge access to 0x07c took 6 wait states, expected 
 later
 write on the arrival edge with no  access to 0x07c took 1 wait states, expected more than 1       band_mask_update
 update, one edge earlier
+scalar update, write before the    access to 0x07c took 6 wait states, expected 1                 band_mask_update
+arrival, one edge later
+scalar update, write on the        access to 0x07c took 1 wait states, expected more than 1       band_mask_update
+arrival edge, one edge earlier
 ================================== ============================================================== ================
 
 Open items
 ~~~~~~~~~~
 
-* Not played: a ``BAND_MASK`` write against a request that a scalar update delays. Such a request follows a
-  frame outside the legal configuration, after which the model leaves the state and the results open until
-  tracking restarts, so the records cannot show which mask the next frames applied. The plan would also need
-  the model to know that a start of frame meets the last frame's filter work, which the ECO revision's model
-  patch adds and the metal revision's does not.
+* Against a request that a scalar update delays, the mask that the frames apply is not seen. Such a request
+  follows a frame outside the legal configuration, after which the model leaves the state and the results
+  open until tracking restarts, so only ``no_update`` and the writes' wait states are checked there.
 * The model has no cycles, so no case checks that results given after the next ``pix_tuser`` beat, or in the
   cycle of ``frame_abort``, are decided under the mask of their own frame, nor band 5 masked in a frame that
   overruns without the mask (design review, B4).
 * Mask bits of bands that a frame does not correlate are not played.
 * The bench accepts either outcome of ``presetn`` during a transfer, as the interface does. A load of cleared
   or partly cleared registers fails.
-* Coverage, mutants and the gate-level runs have not been run on the metal revision.
+* The gate-level runs have not been run on the metal revision, which has no netlist yet.
