@@ -18,14 +18,9 @@ metal_env = LAYOUT_DIR=$(METAL_LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) BASE_DB=$(L
   FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc CAPTURE_SDC=constraints/capture.sdc PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
   FLOW_HOOKS=$(FLOW_HOOKS)
 
-# $(1) stage, $(2) script, $(3) more variables
-define metal_stage
-	@mkdir -p $(METAL_REPORTS)
-	start=$$(date +%s); \
-	env $(metal_env) $(3) $(PNR) -exit flow/$(2).tcl > $(METAL_LAYOUT_DIR)/$(1).log 2>&1 \
-	  || { tail -20 $(METAL_LAYOUT_DIR)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(METAL_REPORTS)/$(1).time
-endef
+# $(1) stage, $(2) script, $(3) more variables; one shell line, whose status is the stage's
+metal_run = start=$$(date +%s); env $(metal_env) $(3) $(PNR) -exit flow/$(2).tcl > $(METAL_LAYOUT_DIR)/$(1).log 2>&1 \
+  && echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(METAL_REPORTS)/$(1).time
 
 # SYNTHESIS OF THE CHANGED RTL
 # Sign-off's equivalence and RTL checks read it; the layout takes only the patch.
@@ -67,22 +62,38 @@ $(METAL_PATCH_DIR)/patch.v: eco/metal/patch.sv tools/synth_patch.tcl flow/settin
 	  > $(METAL_PATCH_DIR)/synth.log 2>&1 || { tail -20 $(METAL_PATCH_DIR)/synth.log; exit 1; }
 	grep -A12 'cells$$' $(METAL_PATCH_DIR)/cells.rpt | head -12
 
-# MAP
+# MAP, EDIT AND ROUTE
 # Each patch gate takes the free spare of its kind nearest to the pins it joins, each new register the
-# spare flop nearest to its anchor, and the registers join leaves, reset trees and chains with room.
-$(METAL_EDITS) $(METAL_CHANGED) $(METAL_NAMES) &: $(METAL_PATCH_DIR)/patch.v $(METAL_REPORTS)/cut_nets.tsv $(FINAL_DEF) \
-  eco/metal/points.tsv eco/metal/registers.tsv scripts/metal_map.py
-	python3 scripts/metal_map.py --def $(FINAL_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	  --patch $(METAL_PATCH_DIR)/patch.v --points eco/metal/points.tsv --cut-nets $(METAL_REPORTS)/cut_nets.tsv \
-	  --registers eco/metal/registers.tsv --edits $(METAL_EDITS) --changed $(METAL_CHANGED) --names $(METAL_NAMES) \
-	  --report $(METAL_REPORTS)/metal_map.rpt > /dev/null
-	head -12 $(METAL_REPORTS)/metal_map.rpt
+# spare flop nearest to its anchor, and the registers join leaves, reset trees and chains with room. The edit
+# stage joins them and clears the changed nets' wires, and the route stage routes those nets alone. A spare
+# whose output the held wires shut in has no access point for the router; it is left out and the three steps
+# run again, at most five times.
+METAL_BLOCKED := $(METAL_REPORTS)/metal_blocked_spares.txt
+metal_map = python3 scripts/metal_map.py --def $(FINAL_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --patch $(METAL_PATCH_DIR)/patch.v --points eco/metal/points.tsv --cut-nets $(METAL_REPORTS)/cut_nets.tsv \
+  --registers eco/metal/registers.tsv --edits $(METAL_EDITS) --changed $(METAL_CHANGED) --names $(METAL_NAMES) \
+  --exclude $(METAL_BLOCKED) --report $(METAL_REPORTS)/metal_map.rpt > /dev/null
 
-# EDIT STAGE
-$(METAL_LAYOUT_DIR)/9_metal_edit.sha: $(METAL_EDITS) $(METAL_CHANGED) flow/metal.tcl $(ECO_COMMON) FORCE
+$(METAL_LAYOUT_DIR)/10_metal.sha: $(METAL_PATCH_DIR)/patch.v $(METAL_REPORTS)/cut_nets.tsv eco/metal/points.tsv \
+  eco/metal/registers.tsv scripts/metal_map.py flow/metal.tcl flow/metal_route.tcl scripts/check_held_wires.py \
+  $(ECO_COMMON) FORCE
 	$(call stamp,)
-$(METAL_LAYOUT_DIR)/9_metal_edit.odb: $(METAL_LAYOUT_DIR)/9_metal_edit.sha
-	$(call metal_stage,9_metal_edit,metal,METAL_EDITS=$(METAL_EDITS) METAL_CHANGED=$(METAL_CHANGED))
+
+$(METAL_LAYOUT_DIR)/10_metal.odb $(METAL_EDITS) $(METAL_CHANGED) $(METAL_NAMES) &: $(METAL_LAYOUT_DIR)/10_metal.sha
+	@mkdir -p $(METAL_REPORTS)
+	: > $(METAL_BLOCKED)
+	for attempt in 1 2 3 4 5; do \
+	  $(metal_map) || exit 1; \
+	  $(call metal_run,9_metal_edit,metal,METAL_EDITS=$(METAL_EDITS) METAL_CHANGED=$(METAL_CHANGED)) \
+	    || { tail -20 $(METAL_LAYOUT_DIR)/9_metal_edit.log; exit 1; }; \
+	  if $(call metal_run,10_metal,metal_route); then break; fi; \
+	  tail -3 $(METAL_LAYOUT_DIR)/10_metal.log; \
+	  blocked=$$(grep -o 'No access point for [^ /]*' $(METAL_LAYOUT_DIR)/10_metal.log | awk '{print $$5}' | sort -u); \
+	  if [ -z "$$blocked" ] || [ $$attempt = 5 ]; then exit 1; fi; \
+	  echo "$$blocked" >> $(METAL_BLOCKED); \
+	  echo "attempt $$attempt: left out $$(echo $$blocked)"; \
+	done
+	head -12 $(METAL_REPORTS)/metal_map.rpt
 
 # SIGN-OFF AND CONSTRAINT FILES
 # The spare registers keep their own names, so the metal revision's crossing entries, frozen exceptions and
@@ -92,4 +103,104 @@ metal-signoff-files: $(METAL_NAMES)
 	python3 scripts/metal_signoff_files.py --names $(METAL_NAMES) --toml signoff/rmt_metal_spares.toml \
 	  --sdc constraints/metal.sdc
 
-metal-edit: $(METAL_LAYOUT_DIR)/9_metal_edit.odb
+metal-edit: $(METAL_LAYOUT_DIR)/10_metal.odb
+
+# ROUTE STAGE
+# The nets that the edit stage lists are routed alone, in a scratch session in which every other net is
+# special with its shapes as special wires; every other wire, cell and layer below Metal1 stays as the base
+# revision has it.
+METAL_EDIT_DB := $(METAL_LAYOUT_DIR)/9_metal_edit.odb
+METAL_CHANGED_NETS := $(METAL_CHANGED)
+METAL_FINAL_DEF := $(METAL_LAYOUT_DIR)/10_metal.def
+METAL_FINAL_GDS := $(METAL_LAYOUT_DIR)/10_metal.gds
+
+METAL_FINAL_NETLIST ?= $(METAL_LAYOUT_DIR)/10_metal.v
+$(METAL_FINAL_DEF) $(METAL_FINAL_NETLIST): $(METAL_LAYOUT_DIR)/10_metal.odb ;
+
+$(METAL_LAYOUT_DIR)/metal_gds.sha: $(METAL_FINAL_DEF) scripts/merge_gds.py $(GDS_LEF) $(GDS_CELLS) FORCE
+	$(call stamp,)
+$(METAL_FINAL_GDS): $(METAL_LAYOUT_DIR)/metal_gds.sha
+	start=$$(date +%s); \
+	python3 scripts/merge_gds.py --def $(METAL_FINAL_DEF) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  $(foreach lef,$(GDS_LEF),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	  --top rmt_top --output $@ > $(METAL_LAYOUT_DIR)/metal_gds.log 2>&1 \
+	  || { tail -20 $(METAL_LAYOUT_DIR)/metal_gds.log; exit 1; }; \
+	echo "metal_gds $$(( $$(date +%s) - start )) s" | tee $(METAL_REPORTS)/metal_gds.time
+
+.PHONY: metal-route metal-gds metal-held-check metal-layer-check
+metal-route: $(METAL_LAYOUT_DIR)/10_metal.odb
+metal-gds: $(METAL_FINAL_GDS)
+
+# HELD WIRES
+# Against the base's final DEF, every net off the list keeps its pins and wiring, and every cell, pin and
+# supply shape stays. A copy with one held wire moved by a track must fail.
+METAL_DEF_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(KIT_DIR)/sg13g2_sram/lef/$(MACRO_MASTER).lef
+held_wires = python3 scripts/check_held_wires.py --base $(FINAL_DEF) --revised $(1) --changed $(METAL_CHANGED_NETS) \
+  $(foreach lef,$(METAL_DEF_LEF),--lef $(lef)) --report $(2)
+
+metal-held-check: $(FINAL_DEF) $(METAL_FINAL_DEF) $(METAL_CHANGED_NETS) scripts/check_held_wires.py
+	$(call held_wires,$(METAL_FINAL_DEF),$(METAL_REPORTS)/held_wires.rpt)
+	mkdir -p $(METAL_LAYOUT_DIR)/bad
+	awk 'BEGIN { while ((getline name < "$(METAL_CHANGED_NETS)") > 0) listed[name] = 1 } \
+	  /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	  nets && $$1 == "-" { net = $$2 } \
+	  nets && !moved && !(net in listed) && $$1 == "NEW" && $$3 == "(" && $$4 ~ /^[0-9]+$$/ { $$4 += 480; moved = 1 } \
+	  { print }' $(METAL_FINAL_DEF) > $(METAL_LAYOUT_DIR)/bad/wire_moved.def
+	if $(call held_wires,$(METAL_LAYOUT_DIR)/bad/wire_moved.def,$(METAL_LAYOUT_DIR)/bad/held_wires.rpt) > /dev/null; then \
+	  echo "the held-wire check passed a DEF with a held wire moved"; exit 1; \
+	else \
+	  echo "FAIL as it must: $$(grep -m1 'FAULT' $(METAL_LAYOUT_DIR)/bad/held_wires.rpt)"; \
+	fi
+
+# LAYERS BELOW METAL1
+# The two GDS files are compared layer by layer, flat. A copy of the metal revision's GDS with one
+# inverter moved by a site must fail.
+PYTHON_EXE ?= python3
+layer_compare = $(PYTHON_EXE) scripts/compare_gds_layers.py --reference $(FINAL_GDS) --revised $(1) \
+  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --top rmt_top --threads $(LAYOUT_THREADS) --report $(2)
+
+metal-layer-check: $(FINAL_GDS) $(METAL_FINAL_GDS) scripts/compare_gds_layers.py
+	$(call layer_compare,$(METAL_FINAL_GDS),$(METAL_REPORTS)/gds_layers.rpt)
+	mkdir -p $(METAL_LAYOUT_DIR)/bad
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  top = layout.cell("rmt_top"); instance = next(i for i in top.each_inst() if i.cell.name == "sg13g2_inv_1"); \
+	  instance.transform(db.DTrans(0.48, 0.0)); layout.write(sys.argv[2])' $(METAL_FINAL_GDS) $(METAL_LAYOUT_DIR)/bad/cell_moved.gds
+	if $(call layer_compare,$(METAL_LAYOUT_DIR)/bad/cell_moved.gds,$(METAL_LAYOUT_DIR)/bad/gds_layers.rpt) > /dev/null; then \
+	  echo "the layer compare passed a GDS with a cell moved"; exit 1; \
+	else \
+	  echo "FAIL as it must: $$(grep 'held layers that differ' $(METAL_LAYOUT_DIR)/bad/gds_layers.rpt)"; \
+	fi
+
+# EQUIVALENCE OF THE METAL REVISION
+# The routed netlist against the changed RTL, scan enable held at 0 and the chain outputs left out, as for
+# the other revisions.
+METAL_EQUIV_DIR := $(EQUIV_DIR)/metal
+METAL_EQUIV_REAL = $(realpath $(BUILD))/equiv/metal
+
+$(METAL_EQUIV_DIR)/final/inputs.sha: $(METAL_FINAL_NETLIST) $(METAL_SYNTH_NETLIST) $(METAL_RTL_FILES) tools/equiv_job.yaml FORCE
+	$(call stamp,)
+
+$(METAL_EQUIV_DIR)/final/pass: $(METAL_EQUIV_DIR)/final/inputs.sha
+	rm -rf $(METAL_EQUIV_DIR)/final/in && mkdir -p $(METAL_EQUIV_DIR)/final/in
+	$(call write_reference,$(METAL_EQUIV_DIR)/final/in/reference.v,$(METAL_RTL_FILES),scan_out) > $(METAL_EQUIV_DIR)/final/reference.log 2>&1
+	python3 scripts/drop_outputs.py scan_out < $(METAL_FINAL_NETLIST) > $(METAL_EQUIV_DIR)/final/in/netlist.v
+	cp -r $(METAL_SYNTH_DIR)/stages $(METAL_EQUIV_DIR)/final/in/stages
+	sed -e 's|@CONSTANTS@|{scan_en: 0}|' $(JOB_PATHS) tools/equiv_job.yaml > $(METAL_EQUIV_DIR)/final/job.yaml
+	cd $(METAL_EQUIV_REAL)/final && $(call prove_equal,job.yaml) > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+	tail -3 $(METAL_EQUIV_DIR)/final/run.log
+	touch $@
+
+.PHONY: equiv-metal metal-synth
+equiv-metal: $(METAL_EQUIV_DIR)/final/pass
+metal-synth: $(METAL_SYNTH_NETLIST)
+
+# TIMING OF THE CHANGE
+# The routed revision on each corner's own extraction, with the spare registers named to the constraints;
+# it fails on a miss, which a separate repair step on spare buffers would then mend.
+.PHONY: metal-timing
+metal-timing: $(METAL_LAYOUT_DIR)/10_metal.odb constraints/metal.sdc flow/metal_timing.tcl
+	$(call metal_run,11_metal_timing,metal_timing,REVISION_SDC=constraints/metal.sdc) \
+	  || { tail -20 $(METAL_LAYOUT_DIR)/11_metal_timing.log; exit 1; }
+	cat $(METAL_REPORTS)/metal_timing.rpt
