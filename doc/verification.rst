@@ -966,9 +966,11 @@ band_mask_reset  pass   6.0 s   24      24             1           1            
 band_mask_update pass   8.2 s   40      40             268         8              9
 ================ ====== ======= ======= ============== =========== ============== ================
 
-The nine base runs took 13.8 s in the same run, and the twelve 31.2 s against the 40 s allowed. Built with
-Verilator by hand and run three at a time, the twelve took between 37.7 s and 45.7 s at a load of about 12, so
-the figure moves with the machine. The two ``presetn`` frames of ``band_mask_reset`` matched one of their four
+The nine base runs took 13.8 s in the same run, and the twelve 31.2 s against the 40 s allowed. With the metal
+revision's own configuration, ``signoff run signoff/rmt_metal.toml --only lock,design,bench -j 3`` passed lock,
+design and bench (SIGNOFF PARTIAL), and the twelve runs took 36.5 s at a load of about 9 (the three mask runs
+4.1 s, 7.2 s and 8.7 s). Built with Verilator by hand and run three at a time, the twelve took between 37.7 s
+and 45.7 s at a load of about 12, so the figure moves with the machine. The two ``presetn`` frames of ``band_mask_reset`` matched one of their four
 outcomes, as in the ECO revision: at 4 ns after the arrival edge the core loaded nothing, and at 24 ns it loaded
 the new rows and mask.
 
