@@ -970,9 +970,9 @@ The nine base runs took 13.8 s in the same run, and the twelve 31.2 s against th
 revision's own configuration, ``signoff run signoff/rmt_metal.toml --only lock,design,bench -j 3`` passed lock,
 design and bench (SIGNOFF PARTIAL), and the twelve runs took 36.5 s at a load of about 9 (the three mask runs
 4.1 s, 7.2 s and 8.7 s). Built with Verilator by hand and run three at a time, the twelve took between 37.7 s
-and 45.7 s at a load of about 12, so the figure moves with the machine. The two ``presetn`` frames of ``band_mask_reset`` matched one of their four
-outcomes, as in the ECO revision: at 4 ns after the arrival edge the core loaded nothing, and at 24 ns it loaded
-the new rows and mask.
+and 45.7 s at a load of about 12, so the figure moves with the machine. The two ``presetn`` frames of
+``band_mask_reset`` matched one of their four outcomes, as in the ECO revision: at 4 ns after the arrival edge
+the core loaded nothing, and at 24 ns it loaded the new rows and mask.
 
 Sign-off's mutant check on the metal RTL catches 27 of 30 over all modules (90.0%, at least 85%), with 2 others
 proved equivalent and 1 set aside, and 19 of 20 in control logic (95.0%, at least 70%), in 508 s. Before the
@@ -981,9 +981,10 @@ Those cases catch mutant 32, ``dest[i] == address`` stuck at 1 in the filter's h
 revision, and mutant 30, ``open_markings[2]`` of peak select inverted, a survivor of the base revision. The
 survivors are 7 (``proj.sv`` entry valid bit never reset), 24 (``kf_seq.sv`` drained condition), 15
 (``u_apb.u_sync_core_live.q`` never reset) and, in control logic, 96 (``corr.sv`` window valid flag never
-reset). Mutant 15 is new to the draw of the metal revision, whose APB block changed. The synchronizer clocks
-through every APB reset, and the settling count holds every access for 8 ``pclk`` cycles after ``presetn``
-rises, so we found no case at the ports that tells it apart. Coverage is 98.96% of the lines (1,524 of 1,540)
+reset). The draw is that of the base revision, where sign-off sets mutant 15 aside, but on the metal RTL it
+stays a survivor. With its reset lost the synchronizer still follows ``core_live`` during an APB reset, and the
+settling count holds every access for 8 ``pclk`` cycles after ``presetn`` rises, so we found no case at the
+ports that tells it apart. Coverage is 98.96% of the lines (1,524 of 1,540)
 and 97.74% of the branches (692 of 708).
 
 The mask runs were seen to fail on the base RTL, which answers 0x07C with an error and masks nothing, and the
@@ -996,7 +997,7 @@ bad input                          first messages                               
 base RTL                           access to 0x07c: pslverr 1, expected 0; record 9 differs from  band_mask
                                    the model (band 2 masked)
 base RTL                           access to 0x07c: pslverr 1, expected 0; record 5 differs from  band_mask_reset
-                                   the model (0x21 loaded); 27 records against 24
+                                   the model (0x21 not applied); 27 records against 24
 base RTL                           access to 0x07c: pslverr 1, expected 0 (the probe); read of    band_mask_update
                                    0x07c gave 00000000, expected 0000003f
 write before the arrival, one edge access to 0x07c took 6 wait states, expected 1                 band_mask_update
