@@ -937,3 +937,163 @@ Open items
   of -1 to 1.
 * Coverage and the gate-level runs of the bench ran on the ECO revision with the cases against delayed
   requests in its full sign-off (``r23-signoff``), and passed.
+
+Band mask (metal revision)
+--------------------------
+
+The metal revision's bench is the base bench, model and case generator with two patches, which make applies to
+the copy of the sources in ``build/metal/src`` together with the RTL patch: ``eco/metal/bench.patch`` for the
+bench and the generator, and ``eco/metal/model.patch`` for the model. The base revision's files stay as they
+are. After the patches the copy's own generator writes the revision's case files, in about 7 s
+(``make metal-src``).
+
+The model holds ``BAND_MASK`` at 0x07C as one more configuration register, loaded with the band rows, and
+accepts no marking of a masked band, so that marking sets no bit of beat 5 and gives the filter no update. The
+bench takes over what the ECO revision's bench added (section ECO revision bench). It reads its cases from the
+copy, a core reset can hold the APB master until ``rst_n`` rises, and an access or an APB reset can be planned
+on a chosen ``pclk`` edge, with the three flags that check it. The metal revision keeps the base revision's
+transfer, so the plans use the same counts, the one of a request that waits for a scalar update included. The
+model patch also takes the ECO revision's hook for a start of frame that meets the last frame's filter work,
+which those cases need.
+
+Sign-off allows twelve runs, so ``band_mask``, ``band_mask_reset`` and ``band_mask_update`` take the places of
+``markings``, ``core_reset`` and ``update`` and play those cases first. Their first 8, 5 and 10 expected records
+are those of the base case files. ``update`` changes at 0x07C alone. Its probe of unmapped addresses reads 0x07C
+and writes all ones there, which the metal revision answers without an error and takes as a mask of every band.
+The case then reads 0x3F back, writes zero without byte 0 and reads 0x3F again, and writes zero, so the rest of
+the run is the base case with the mask at zero. The nine other base case files regenerate byte for byte in the
+copy.
+
+A mask is seen only through the markings that it rejects. For every frame whose mask a case checks, the
+generator plays the frame again on copies of the model that hold another mask, one for each mask that the RTL
+could apply by mistake there (the mask before, a value written too late, zero after a reset). It stops unless
+every copy accepts another set of markings, so beat 5 and the accepted count of each such record tell the
+applied mask apart from the wrong ones, and the state of later frames follows. Given the mask in use as a wrong
+one, it stops with "frame 2 accepts 666077 under mask 04 too".
+
+Runs
+~~~~
+
+================ ============================================================================== ========
+run              band mask cases                                                                review
+================ ============================================================================== ========
+workload to      the base runs ``workload``, ``apb_reset``, ``limits``, ``outside``, ``short``,
+backpressure     ``debug``, ``debug_step_runner_up``, ``faults`` and ``backpressure`` with the
+                 base case files, mask 0 throughout
+band_mask        after ``markings`` and a restart on its first raster, where band 5 accepts all B5
+                 four markings: band 2, band 5 and every band masked, each loaded by an update
+                 in the next frame, the last with no accepted marking; a restart with every
+                 band masked; the mask back at 0
+band_mask_reset  after ``core_reset``: ``rst_n`` alone with 0x30 pending, ``BAND_MASK`` read in B5
+                 the first ``pclk`` cycle after and the set reloaded by the first frame;
+                 ``presetn`` alone with 0x0C pending, the first access reading 0 and the next
+                 frame keeping 0x30 with ``no_update``. ``BAND_MASK`` written while ``rst_n``
+                 is low, on the second ``pclk`` edge after it falls and 30 ``pclk`` cycles into
+                 the reset, each followed by a frame that loads nothing and a ``CTRL`` update.
+                 Against the first request after a core reset: 0x14 on the edge before the
+                 arrival cancels the reload, 0x22 on the arrival edge waits while the frame
+                 reloads 0x14, and 0x09 written on the ``pix_tuser`` beat with a ``CTRL``
+                 update before the arrival is loaded by that frame. Last, ``presetn`` 4 ns
+                 after the arrival edge of a transfer that carries new rows and 0x0C, and 24 ns
+                 after that of one with new rows and 0x13, each frame with both outcomes
+                 allowed; the first access after the settling reads the ID the first time and
+                 writes ``BAND_MASK`` the second, and the set is written again
+band_mask_update after ``update``, where 0x07C takes bits 5:0, keeps them on a write without    B2, B3,
+                 byte 0 and is set back to 0: masks 0x04, 0x11 and 0 in consecutive frames;     B5
+                 0x08 written alone, read back and kept out for two frames with ``no_update``,
+                 then applied; an update cancelled by a ``BAND_MASK`` write, and by one without
+                 byte 0 that keeps the register; 0x21 and its update written between bands 1
+                 and 2, applied from the next frame. Then ``BAND_MASK`` written on the ``pclk``
+                 edge before the arrival edge; on the arrival edge with no update pending,
+                 where the frame keeps its set; on the arrival edge and on the last edge of the
+                 hold with an update pending, where the frame loads the set as it stood; on the
+                 edge nearest a ``pix_tuser`` beat, alone and followed by a ``CTRL`` update.
+                 Last, against a request that waits for a scalar update (band 5 on the last
+                 active row, 249 cycles of blanking): 0x05 on the edge before the delayed
+                 arrival cancels a pending 0x08, 0x0A on the arrival edge waits while the frame
+                 loads 0x05, and 0x12 written on the ``pix_tuser`` beat with a ``CTRL`` update
+                 before the arrival is loaded by that frame. These frames leave the state and
+                 the results open, so their records show only whether the frame loaded a set
+================ ============================================================================== ========
+
+The record of every frame whose mask is checked is exact and timed at 640 cycles, the frames with band 5 or
+every band masked included. The frames with two outcomes are matched against either.
+
+An access to 0x07C must end with ``apb_pslverr`` in the base and ECO revisions. The probe of ``update`` reads
+and writes 0x07C with the error expected on both accesses, and ``eco_update`` plays that probe unchanged, so
+``update`` covers the base revision and ``eco_update`` the ECO revision, and no run was added. Played on the
+metal RTL, the base ``update`` fails with "access to 0x07c: pslverr 0, expected 1" on the read and on the write.
+
+Results
+~~~~~~~
+
+All twelve runs pass on the metal RTL in the copy, through sign-off's bench check (``signoff run --only
+design,bench,coverage,mutants -j 3`` on a configuration that names the metal revision's design.json and the
+project's limits alone, which was not kept, verdict SIGNOFF PARTIAL with all four passed). The times are
+Verilator's own wall times from that run, on three threads at a machine load of about 15.
+
+================ ====== ======= ======= ============== =========== ============== ================
+run              result time    records latency checks debug reads debug_wait_max planned accesses
+================ ====== ======= ======= ============== =========== ============== ================
+band_mask        pass   3.2 s   14      14             0                          0
+band_mask_reset  pass   6.0 s   24      24             1           1              4
+band_mask_update pass   8.2 s   40      40             268         8              9
+================ ====== ======= ======= ============== =========== ============== ================
+
+The nine base runs took 13.8 s in the same run, and the twelve 31.2 s against the 40 s allowed. With the metal
+revision's own configuration, ``signoff run signoff/rmt_metal.toml --only lock,design,bench -j 3`` passed lock,
+design and bench (SIGNOFF PARTIAL), and the twelve runs took 36.5 s at a load of about 9 (the three mask runs
+4.1 s, 7.2 s and 8.7 s). Built with Verilator by hand and run three at a time, the twelve took between 37.7 s
+and 45.7 s at a load of about 12, so the figure moves with the machine. The two ``presetn`` frames of
+``band_mask_reset`` matched one of their four outcomes, as in the ECO revision: at 4 ns after the arrival edge
+the core loaded nothing, and at 24 ns it loaded the new rows and mask.
+
+Sign-off's mutant check on the metal RTL catches 27 of 30 over all modules (90.0%, at least 85%), with 2 others
+proved equivalent and 1 set aside, and 19 of 20 in control logic (95.0%, at least 70%), in 508 s. Before the
+cases against a request that waits for a scalar update, the same draw gave 25 of 30 (83.3%), below the bar.
+Those cases catch mutant 32, ``dest[i] == address`` stuck at 1 in the filter's hazard check, as in the ECO
+revision, and mutant 30, ``open_markings[2]`` of peak select inverted, a survivor of the base revision. The
+survivors are 7 (``proj.sv`` entry valid bit never reset), 24 (``kf_seq.sv`` drained condition), 15
+(``u_apb.u_sync_core_live.q`` never reset) and, in control logic, 96 (``corr.sv`` window valid flag never
+reset). The draw is that of the base revision, where sign-off sets mutant 15 aside, but on the metal RTL it
+stays a survivor. With its reset lost the synchronizer still follows ``core_live`` during an APB reset, and the
+settling count holds every access for 8 ``pclk`` cycles after ``presetn`` rises, so we found no case at the
+ports that tells it apart. Coverage is 98.96% of the lines (1,524 of 1,540)
+and 97.74% of the branches (692 of 708).
+
+The mask runs were seen to fail on the base RTL, which answers 0x07C with an error and masks nothing, and the
+planned writes with their plans moved by one ``pclk`` edge, in throwaway copies of the generator played in
+``band_mask_update`` alone. None was kept.
+
+================================== ============================================================== ================
+bad input                          first messages                                                 run
+================================== ============================================================== ================
+base RTL                           access to 0x07c: pslverr 1, expected 0; record 9 differs from  band_mask
+                                   the model (band 2 masked)
+base RTL                           access to 0x07c: pslverr 1, expected 0; record 5 differs from  band_mask_reset
+                                   the model (0x21 not applied); 27 records against 24
+base RTL                           access to 0x07c: pslverr 1, expected 0 (the probe); read of    band_mask_update
+                                   0x07c gave 00000000, expected 0000003f
+write before the arrival, one edge access to 0x07c took 6 wait states, expected 1                 band_mask_update
+later
+write on the arrival edge with no  access to 0x07c took 1 wait states, expected more than 1       band_mask_update
+update, one edge earlier
+scalar update, write before the    access to 0x07c took 6 wait states, expected 1                 band_mask_update
+arrival, one edge later
+scalar update, write on the        access to 0x07c took 1 wait states, expected more than 1       band_mask_update
+arrival edge, one edge earlier
+================================== ============================================================== ================
+
+Open items
+~~~~~~~~~~
+
+* Against a request that a scalar update delays, the mask that the frames apply is not seen. Such a request
+  follows a frame outside the legal configuration, after which the model leaves the state and the results
+  open until tracking restarts, so only ``no_update`` and the writes' wait states are checked there.
+* The model has no cycles, so no case checks that results given after the next ``pix_tuser`` beat, or in the
+  cycle of ``frame_abort``, are decided under the mask of their own frame, nor band 5 masked in a frame that
+  overruns without the mask (design review, B4).
+* Mask bits of bands that a frame does not correlate are not played.
+* The bench accepts either outcome of ``presetn`` during a transfer, as the interface does. A load of cleared
+  or partly cleared registers fails.
+* The gate-level runs have not been run on the metal revision, which has no netlist yet.

@@ -57,17 +57,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
+      "+test=band_mask_reset",
       "+test=apb_reset",
       "+test=limits",
       "+test=outside",
       "+test=short",
-      "+test=markings",
+      "+test=band_mask",
       "+test=debug",
       "+test=debug_step_runner_up",
       "+test=faults",
       "+test=backpressure",
-      "+test=update"
+      "+test=band_mask_update"
     ]
   },
   "spec": "doc/specification.rst",
