@@ -65,7 +65,7 @@ mutant-probe: $(RTL_FILES)
 
 # CASE FILES
 # Every committed case file equals what the generator writes now, and the run that plays debug_step and then
-# runner_up begins with debug_step exactly, in both revisions. The base's run that plays short and then the
+# runner_up begins with debug_step exactly, in every revision. The base's run that plays short and then the
 # late transfer begins with short exactly. Two bad inputs must fail: a copy whose joined run has one command
 # of debug_step changed (the joined check alone, since the copy stands on both sides), and the same copy
 # against the generator's files.
@@ -75,7 +75,7 @@ CASES_JOINED_BASE := $(CASES_JOINED) --joined short_late_transfer=short
 
 .PHONY: cases-check
 
-cases-check: eco-src
+cases-check: eco-src metal-src
 	rm -rf $(CASES_DIR)
 	mkdir -p $(CASES_DIR)/generated $(CASES_DIR)/bad
 	python3 model/gen_cases.py --out $(CASES_DIR)/generated > $(CASES_DIR)/generated.log
@@ -83,6 +83,9 @@ cases-check: eco-src
 	python3 scripts/check_cases.py --generated $(ECO_SRC)/tests/cases --committed $(ECO_SRC)/tests/cases \
 	  $(CASES_JOINED) > $(CASES_DIR)/eco.log || { cat $(CASES_DIR)/eco.log; exit 1; }
 	tail -n 2 $(CASES_DIR)/eco.log
+	python3 scripts/check_cases.py --generated $(METAL_SRC)/tests/cases --committed $(METAL_SRC)/tests/cases \
+	  $(CASES_JOINED) > $(CASES_DIR)/metal.log || { cat $(CASES_DIR)/metal.log; exit 1; }
+	tail -n 2 $(CASES_DIR)/metal.log
 	cp tests/cases/*.hex $(CASES_DIR)/bad/
 	awk '/^\/\/ commands/ { n = 1 } !/^\/\// && n && n++ == 5 { $$0 = "deadbeef" } { print }' \
 	  tests/cases/debug_step_runner_up.hex > $(CASES_DIR)/bad/debug_step_runner_up.hex
