@@ -168,7 +168,7 @@ signoff-metal: $(METAL_SYNTH_NETLIST) $(METAL_FINAL_DEF) $(METAL_FINAL_GDS) sign
 	$(MAKE) metal-floorplan-check
 	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_FINAL_NETLIST) SCAN_CHAINS=$(METAL_REPORTS)/scan_chains_check.rpt
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(METAL_FINAL_NETLIST)
-	$(MAKE) equiv-metal
+	$(MAKE) equiv-metal equiv-metal-repair
 	$(MAKE) metal-held-check metal-layer-check metal-grid-check
 	$(MAKE) spare-report SPARE_DEF=$(METAL_FINAL_DEF) SPARE_USED=$(METAL_REPORTS)/metal_used_spares.txt \
 	  SPARE_POWER_busy=build/signoff/rmt-metal/power/instances.tsv SPARE_POWER_run=$(BUILD)/signoff/rmt-metal-run/power/instances.tsv \

@@ -111,11 +111,54 @@ metal-edit: $(METAL_LAYOUT_DIR)/10_metal.odb
 # revision has it.
 METAL_EDIT_DB := $(METAL_LAYOUT_DIR)/9_metal_edit.odb
 METAL_CHANGED_NETS := $(METAL_CHANGED)
-METAL_FINAL_DEF := $(METAL_LAYOUT_DIR)/10_metal.def
-METAL_FINAL_GDS := $(METAL_LAYOUT_DIR)/10_metal.gds
+METAL_FINAL_DEF := $(METAL_LAYOUT_DIR)/11_metal_repair.def
+METAL_FINAL_GDS := $(METAL_LAYOUT_DIR)/11_metal_repair.gds
 
-METAL_FINAL_NETLIST ?= $(METAL_LAYOUT_DIR)/10_metal.v
-$(METAL_FINAL_DEF) $(METAL_FINAL_NETLIST): $(METAL_LAYOUT_DIR)/10_metal.odb ;
+METAL_FINAL_NETLIST ?= $(METAL_LAYOUT_DIR)/11_metal_repair.v
+$(METAL_LAYOUT_DIR)/10_metal.def $(METAL_LAYOUT_DIR)/10_metal.v: $(METAL_LAYOUT_DIR)/10_metal.odb ;
+
+# REPAIR STEP
+# A weak spare whose load lies beyond the spare reach hands its loads to the nearest free spare buffer, and
+# the nets that this changes are routed as the change's were. It adds and moves nothing, and its netlist is
+# proved against the change's. With nothing to buffer, the change's database is the revision's.
+METAL_REPAIR_EDITS := $(METAL_LAYOUT_DIR)/metal_repair_edits.tcl
+METAL_REPAIR_CHANGED := $(METAL_REPORTS)/metal_repair_changed_nets.txt
+METAL_USED := $(METAL_REPORTS)/metal_used_spares.txt
+METAL_ALL_USED := $(METAL_REPORTS)/metal_all_used_spares.txt
+SPARE_REACH = $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/settings.tcl)
+
+$(METAL_LAYOUT_DIR)/11_metal_repair.sha: $(METAL_LAYOUT_DIR)/10_metal.odb scripts/metal_repair.py flow/metal.tcl \
+  flow/metal_route.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,)
+
+$(METAL_LAYOUT_DIR)/11_metal_repair.odb $(METAL_FINAL_DEF) $(METAL_FINAL_NETLIST) $(METAL_ALL_USED) &: \
+  $(METAL_LAYOUT_DIR)/11_metal_repair.sha
+	cp $(METAL_BLOCKED) $(METAL_REPORTS)/metal_repair_blocked.txt
+	for attempt in 1 2 3 4 5; do \
+	  python3 scripts/metal_repair.py --def $(METAL_LAYOUT_DIR)/10_metal.def \
+	    --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --used $(METAL_USED) \
+	    --exclude $(METAL_REPORTS)/metal_repair_blocked.txt --reach $(SPARE_REACH) --edits $(METAL_REPAIR_EDITS) \
+	    --changed $(METAL_REPAIR_CHANGED) --used-out $(METAL_ALL_USED) --report $(METAL_REPORTS)/metal_repair.rpt \
+	    > /dev/null || exit 1; \
+	  if grep -q '^spare buffers taken 0,' $(METAL_REPORTS)/metal_repair.rpt; then \
+	    for kind in odb def v; do cp $(METAL_LAYOUT_DIR)/10_metal.$$kind $(METAL_LAYOUT_DIR)/11_metal_repair.$$kind; done; \
+	    break; \
+	  fi; \
+	  $(call metal_run,11_metal_repair_edit,metal,BASE_DB=$(METAL_LAYOUT_DIR)/10_metal.odb METAL_EDITS=$(METAL_REPAIR_EDITS) \
+	    METAL_CHANGED=$(METAL_REPAIR_CHANGED) METAL_EDIT_STAGE=11_metal_repair_edit) \
+	    || { tail -20 $(METAL_LAYOUT_DIR)/11_metal_repair_edit.log; exit 1; }; \
+	  if $(call metal_run,11_metal_repair,metal_route,METAL_FROM=11_metal_repair_edit METAL_TO=11_metal_repair \
+	    METAL_CHANGED=$(METAL_REPAIR_CHANGED)); then break; fi; \
+	  tail -3 $(METAL_LAYOUT_DIR)/11_metal_repair.log; \
+	  blocked=$$(grep -o 'No access point for [^ /]*' $(METAL_LAYOUT_DIR)/11_metal_repair.log | awk '{print $$5}' | sort -u); \
+	  if [ -z "$$blocked" ] || [ $$attempt = 5 ]; then exit 1; fi; \
+	  echo "$$blocked" >> $(METAL_REPORTS)/metal_repair_blocked.txt; \
+	  echo "attempt $$attempt: left out $$(echo $$blocked)"; \
+	done
+	head -20 $(METAL_REPORTS)/metal_repair.rpt
+
+.PHONY: metal-repair
+metal-repair: $(METAL_LAYOUT_DIR)/11_metal_repair.odb
 
 $(METAL_LAYOUT_DIR)/metal_gds.sha: $(METAL_FINAL_DEF) scripts/merge_gds.py $(GDS_LEF) $(GDS_CELLS) FORCE
 	$(call stamp,)
@@ -136,13 +179,15 @@ metal-gds: $(METAL_FINAL_GDS)
 # supply shape stays. A copy with one held wire moved by a track must fail.
 METAL_DEF_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(KIT_DIR)/sg13g2_sram/lef/$(MACRO_MASTER).lef
-held_wires = python3 scripts/check_held_wires.py --base $(FINAL_DEF) --revised $(1) --changed $(METAL_CHANGED_NETS) \
+METAL_ALL_CHANGED := $(METAL_REPORTS)/metal_all_changed_nets.txt
+held_wires = python3 scripts/check_held_wires.py --base $(FINAL_DEF) --revised $(1) --changed $(METAL_ALL_CHANGED) \
   $(foreach lef,$(METAL_DEF_LEF),--lef $(lef)) --report $(2)
 
 metal-held-check: $(FINAL_DEF) $(METAL_FINAL_DEF) $(METAL_CHANGED_NETS) scripts/check_held_wires.py
+	cat $(METAL_CHANGED_NETS) $(wildcard $(METAL_REPAIR_CHANGED)) | sort -u > $(METAL_ALL_CHANGED)
 	$(call held_wires,$(METAL_FINAL_DEF),$(METAL_REPORTS)/held_wires.rpt)
 	mkdir -p $(METAL_LAYOUT_DIR)/bad
-	awk 'BEGIN { while ((getline name < "$(METAL_CHANGED_NETS)") > 0) listed[name] = 1 } \
+	awk 'BEGIN { while ((getline name < "$(METAL_ALL_CHANGED)") > 0) listed[name] = 1 } \
 	  /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
 	  nets && $$1 == "-" { net = $$2 } \
 	  nets && !moved && !(net in listed) && $$1 == "NEW" && $$3 == "(" && $$4 ~ /^[0-9]+$$/ { $$4 += 480; moved = 1 } \
@@ -197,13 +242,15 @@ equiv-metal: $(METAL_EQUIV_DIR)/final/pass
 metal-synth: $(METAL_SYNTH_NETLIST)
 
 # TIMING OF THE CHANGE
-# The routed revision on each corner's own extraction, with the spare registers named to the constraints;
-# it fails on a miss, which a separate repair step on spare buffers would then mend.
+# Both the change and the repaired revision on each corner's own extraction, with the spare registers named to
+# the constraints. The change's figures are a report; the revision fails on a miss.
 .PHONY: metal-timing
-metal-timing: $(METAL_LAYOUT_DIR)/10_metal.odb constraints/metal.sdc flow/metal_timing.tcl
-	$(call metal_run,11_metal_timing,metal_timing,REVISION_SDC=constraints/metal.sdc) \
+metal-timing: $(METAL_LAYOUT_DIR)/11_metal_repair.odb constraints/metal.sdc flow/metal_timing.tcl
+	$(call metal_run,10_metal_timing,metal_timing,REVISION_SDC=constraints/metal.sdc METAL_TIMING_STAGE=10_metal \
+	  METAL_TIMING_REPORT=1) || { tail -20 $(METAL_LAYOUT_DIR)/10_metal_timing.log; exit 1; }
+	$(call metal_run,11_metal_timing,metal_timing,REVISION_SDC=constraints/metal.sdc METAL_TIMING_STAGE=11_metal_repair) \
 	  || { tail -20 $(METAL_LAYOUT_DIR)/11_metal_timing.log; exit 1; }
-	cat $(METAL_REPORTS)/metal_timing.rpt
+	paste $(METAL_REPORTS)/10_metal_timing.rpt $(METAL_REPORTS)/11_metal_repair_timing.rpt
 
 # CHAINS, LEAVES AND GRID
 # The chains are the base's with the twelve new registers, and the leaves that took them stay within the
@@ -225,7 +272,7 @@ metal-grid-check: $(FINAL_DEF) $(METAL_FINAL_DEF)
 # HAND-OFF VIEWS OF THE METAL REVISION
 METAL_HANDOFF_DIR := $(BUILD)/handoff-metal
 metal_handoff = $(MAKE) $(1) HANDOFF_DIR=$(METAL_HANDOFF_DIR) HANDOFF_LAYOUT_DIR=$(METAL_LAYOUT_DIR) \
-  HANDOFF_STAGE=10_metal HANDOFF_GDS=$(METAL_FINAL_GDS) HANDOFF_NETLIST=$(METAL_FINAL_NETLIST)
+  HANDOFF_STAGE=11_metal_repair HANDOFF_GDS=$(METAL_FINAL_GDS) HANDOFF_NETLIST=$(METAL_FINAL_NETLIST)
 
 .PHONY: handoff-metal handoff-check-metal handoff-top-metal
 handoff-metal: $(METAL_FINAL_GDS)
@@ -236,3 +283,21 @@ handoff-check-metal: $(METAL_FINAL_GDS)
 
 handoff-top-metal: $(METAL_FINAL_GDS)
 	$(call metal_handoff,handoff-top)
+
+# The repair step's netlist against the change's, scan enable held at 0 as above.
+$(METAL_EQUIV_DIR)/repair/inputs.sha: $(METAL_FINAL_NETLIST) $(METAL_LAYOUT_DIR)/10_metal.v tools/equiv_netlists.yaml FORCE
+	$(call stamp,)
+
+$(METAL_EQUIV_DIR)/repair/pass: $(METAL_EQUIV_DIR)/repair/inputs.sha $(METAL_EQUIV_DIR)/final/pass
+	rm -rf $(METAL_EQUIV_DIR)/repair/in && mkdir -p $(METAL_EQUIV_DIR)/repair/in
+	python3 scripts/drop_outputs.py scan_out < $(METAL_LAYOUT_DIR)/10_metal.v > $(METAL_EQUIV_DIR)/repair/in/before.v
+	python3 scripts/drop_outputs.py scan_out < $(METAL_FINAL_NETLIST) > $(METAL_EQUIV_DIR)/repair/in/after.v
+	cp $(METAL_EQUIV_DIR)/final/in/reference.v.boxes $(METAL_EQUIV_DIR)/repair/in/boxes
+	sed -e 's|@CONSTANTS@|{scan_en: 0}|' $(JOB_PATHS) tools/equiv_netlists.yaml > $(METAL_EQUIV_DIR)/repair/job.yaml
+	cd $(METAL_EQUIV_REAL)/repair && $(call prove_equal,job.yaml) > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+	tail -3 $(METAL_EQUIV_DIR)/repair/run.log
+	touch $@
+
+.PHONY: equiv-metal-repair
+equiv-metal-repair: $(METAL_EQUIV_DIR)/repair/pass

@@ -66,5 +66,6 @@ foreach name $changed {
 puts "cleared the wires of $cleared of [llength $changed] changed nets"
 global_connect
 
-write_stage 9_metal_edit
-write_verilog $layout_dir/9_metal_edit.v
+set edit_stage [expr {[info exists ::env(METAL_EDIT_STAGE)] ? $::env(METAL_EDIT_STAGE) : "9_metal_edit"}]
+write_stage $edit_stage
+write_verilog $layout_dir/$edit_stage.v

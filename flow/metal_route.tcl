@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
 
-set routed_file $report_dir/metal_routed_nets.txt
+# The stage routes the change's nets after the edit stage, and again after the repair step's edits.
+set from_stage [expr {[info exists ::env(METAL_FROM)] ? $::env(METAL_FROM) : "9_metal_edit"}]
+set to_stage [expr {[info exists ::env(METAL_TO)] ? $::env(METAL_TO) : "10_metal"}]
+set changed_file [expr {[info exists ::env(METAL_CHANGED)] ? $::env(METAL_CHANGED) : "$report_dir/metal_changed_nets.txt"}]
+
+set routed_file $report_dir/${to_stage}_routed_nets.txt
 proc read_changed_nets {file} {
   set channel [open $file]
   set names [lsearch -all -inline -not [split [read $channel] "\n"] {}]
@@ -95,12 +100,12 @@ if {[info exists ::env(SCRATCH_DEF)]} {
 
 # START
 # The edit stage's database: spares connected and loads moved, with the changed nets' wires destroyed.
-read_built_stage 9_metal_edit
+read_built_stage $from_stage
 set block [ord::get_db_block]
 
 # A listed net that the edit removed has nothing to route.
 set changed_nets {}
-foreach name [read_changed_nets $report_dir/metal_changed_nets.txt] {
+foreach name [read_changed_nets $changed_file] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     puts "changed net $name is no longer in the design"
@@ -123,14 +128,14 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
     [$inst getPlacementStatus]]
 }
-write_def $layout_dir/10_metal_start.def
+write_def $layout_dir/${to_stage}_start.def
 
 # ROUTE
 set start [clock seconds]
-set ::env(SCRATCH_DEF) $layout_dir/10_metal_start.def
-set ::env(SCRATCH_ROUTED_DEF) $layout_dir/10_metal_scratch.def
-if {[catch {exec [info nameofexecutable] -exit [info script] > $layout_dir/10_metal_scratch.log 2>@1}]} {
-  set channel [open $layout_dir/10_metal_scratch.log]
+set ::env(SCRATCH_DEF) $layout_dir/${to_stage}_start.def
+set ::env(SCRATCH_ROUTED_DEF) $layout_dir/${to_stage}_scratch.def
+if {[catch {exec [info nameofexecutable] -exit [info script] > $layout_dir/${to_stage}_scratch.log 2>@1}]} {
+  set channel [open $layout_dir/${to_stage}_scratch.log]
   set faults [lsearch -all -inline -regexp [split [read $channel] "\n"] {ERROR|DRT-0074}]
   close $channel
   puts [join $faults "\n"]
@@ -146,7 +151,7 @@ set routed [dict create]
 foreach name $changed_nets {
   dict set routed $name 1
 }
-set channel [open $layout_dir/10_metal_scratch.def]
+set channel [open $layout_dir/${to_stage}_scratch.def]
 set in_nets 0
 set name ""
 while {[gets $channel line] >= 0} {
@@ -256,16 +261,16 @@ foreach name [dict keys $start_cells] {
 }
 
 # Every net off the list must keep its wires exactly as the edit left them.
-write_def $layout_dir/10_metal.def
+write_def $layout_dir/${to_stage}.def
 set held_check [file join [file dirname [info script]] .. scripts check_held_wires.py]
-set held_failed [catch {exec python3 $held_check --base $layout_dir/10_metal_start.def \
-  --revised $layout_dir/10_metal.def --changed $routed_file --lef $tech_lef --lef $cell_lef --lef $macro_lef \
-  --report $report_dir/metal_route_held.rpt} held_log]
+set held_failed [catch {exec python3 $held_check --base $layout_dir/${to_stage}_start.def \
+  --revised $layout_dir/${to_stage}.def --changed $routed_file --lef $tech_lef --lef $cell_lef --lef $macro_lef \
+  --report $report_dir/${to_stage}_held.rpt} held_log]
 puts $held_log
 set held_changed -1
 regexp {of which (\d+) changed wiring} $held_log -> held_changed
 
-set report [open $report_dir/metal_route_summary.rpt w]
+set report [open $report_dir/${to_stage}_summary.rpt w]
 puts $report "nets_routed [llength $changed_nets]"
 puts $report "router_violations $violations"
 puts $report "antenna_violations $antennas"
@@ -276,17 +281,17 @@ foreach line $cell_changes {
   puts $report $line
 }
 close $report
-puts [exec cat $report_dir/metal_route_summary.rpt]
+puts [exec cat $report_dir/${to_stage}_summary.rpt]
 if {$violations > 0 || $antennas > 0 || $wiring > 0 || [llength $cell_changes] > 0 || $held_failed} {
   error "the metal route leaves $violations violations, $antennas antenna faults, $wiring wiring faults,\
     [llength $cell_changes] changed cells and a held-wire check that [expr {$held_failed ? "fails" : "passes"}]"
 }
 
 # VIEWS
-write_db $layout_dir/10_metal.odb
-write_verilog -remove_cells $fill_cells $layout_dir/10_metal.v
+write_db $layout_dir/${to_stage}.odb
+write_verilog -remove_cells $fill_cells $layout_dir/${to_stage}.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $rc_rules
-write_timing_table $report_dir/metal_timing.rpt
-write_paths $report_dir/metal_paths.rpt
+extract_corners
+write_timing_table $report_dir/${to_stage}_timing.rpt
+write_paths $report_dir/${to_stage}_paths.rpt

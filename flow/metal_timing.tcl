@@ -1,17 +1,21 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # TIMING OF THE CHANGE
-# The routed metal revision on each corner's own extraction, with the spare registers named to the
-# constraints. The change may not repair by sizing or placement, so a miss stops here and is mended by a
-# separate step on spare buffers.
-read_built_stage 10_metal
+# A routed stage of the metal revision on each corner's own extraction, with the spare registers named to
+# the constraints. The change may not repair by sizing or placement, so a miss of the repaired revision stops
+# here.
+set stage $::env(METAL_TIMING_STAGE)
+read_built_stage $stage
 extract_corners
-write_timing_table $report_dir/metal_timing.rpt
-write_paths $report_dir/metal_paths.rpt
-write_clock_table $report_dir/metal_clocks.rpt
-write_endpoint_table $report_dir/metal_endpoints.tsv
-tee -quiet -file $report_dir/metal_limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-puts [exec cat $report_dir/metal_timing.rpt]
+write_timing_table $report_dir/${stage}_timing.rpt
+write_paths $report_dir/${stage}_paths.rpt
+write_clock_table $report_dir/${stage}_clocks.rpt
+write_endpoint_table $report_dir/${stage}_endpoints.tsv
+tee -quiet -file $report_dir/${stage}_limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts [exec cat $report_dir/${stage}_timing.rpt]
+if {[info exists ::env(METAL_TIMING_REPORT)]} {
+  exit
+}
 
 set worst_setup [tcl::mathfunc::min {*}[lmap scene $setup_scenes {
   expr {1e9 * [sta::worst_slack_scene [sta::find_scene $scene] max]}

@@ -392,6 +392,30 @@ def main():
             spare_of[inst] = spare
             report.append(f"gate {inst:20s} {cell:18s} {spare:30s} {manhattan(placed[inst], target):6.0f} um from its target")
 
+    # FANOUT OF BASE NETS
+    # A base net that the patch reads keeps the kit's fanout limit: where its loads and the patch's together
+    # pass it, the patch's loads hang on a spare buffer beside them.
+    patch_loads = collections.defaultdict(list)
+    for inst, (cell, pins) in patch.items():
+        for pin, net in pins.items():
+            bare = re.sub(r"\s+", "", net)
+            if design.directions.get(cell, {}).get(pin) == "input" and bare in bind_in \
+                    and not bind_in[bare].startswith("metal_"):
+                patch_loads[bind_in[bare]].append(inst)
+    for net, insts in sorted(patch_loads.items()):
+        if len(design.loads(net)) + len(insts) <= args.fanout:
+            continue
+        target = centroid(placed[inst] for inst in insts)
+        buffer = take("sg13g2_buf_8", target, f"the patch's loads of {net}")
+        spare_of[f"buffer of {net}"] = buffer
+        buffered = new_net(net + "_patch")
+        connect(buffer, "A", net)
+        connect(buffer, "X", buffered)
+        for port, base in list(bind_in.items()):
+            if base == net:
+                bind_in[port] = buffered
+        report.append(f"buffer {net:30s} {buffer:30s} {len(design.loads(net))} loads and {len(insts)} of the patch")
+
     # REWIRING
     # Loads of a replaced net move to the patch's output first; the patch then reads the base value.
     for port, (kind, target) in bind_out.items():
