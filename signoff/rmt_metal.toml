@@ -8,8 +8,8 @@ window = "busy"
 
 [files]
 synth = "build/metal/synth/rmt_top.v"
-def = "build/metal/layout/10_metal.def"
-gds = "build/metal/layout/10_metal.gds"
+def = "build/metal/layout/11_metal_repair.def"
+gds = "build/metal/layout/11_metal_repair.gds"
 
 # FROZEN
 # The metal revision is a script on the base revision's routed and filled database that joins spare cells to
