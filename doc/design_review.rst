@@ -111,8 +111,9 @@ port. The timer does not read ``accept``, so the record still leaves at 640 cycl
 ``update`` runs still see ``apb_pslverr`` at 0x07C. On the database of run ``r32-signoff`` at the slow corner
 the endpoints behind ``accept`` keep +1.34 ns (``pk_ready``), +1.55 ns (queue count) and +2.14 ns
 (``res_accept``) of setup, the rows shadow leaf kept for the ECO lies about 0.5 mm from stage 5 of peak
-select, and the write data and strobe nets that gain a load drive at most five. The findings B1 to B5 are to
-be fixed in the plan. The runs in the last column are planned runs of the metal revision's bench.
+select, and the write data and strobe nets that gain a load drive at most five. Each finding was
+fixed in the plan before the RTL patch was written, and the runs in the last column are runs of the metal
+revision's bench.
 
 ============ ========= ================================================= ============================================ ==============================================
 finding      severity  failing case                                      fix                                          covered by

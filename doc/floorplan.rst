@@ -781,3 +781,46 @@ grid, VDD and VSS                 38,451 supply shapes kept, none gone or new
 Each check was seen to fail on a copy of the ECO revision's DEF: with one unchanged gate moved by one site or
 one macro moved by one row, the frozen check reported the cell under placement, and with one Metal5 stripe
 moved by 1 um or one Metal1 rail shortened by one site, the grid check reported the shape as gone and new.
+
+Metal revision
+--------------
+
+The metal revision (band mask) is built on the base revision's routed and filled database of the same commit,
+in metal and vias alone. No cell is added, removed, moved, resized or swapped. The change is joined to spare
+cells and the nets whose pins change are routed again, with every other wire held.
+
+Cut nets. The change is written once more at the base netlist's nets (``eco/metal/patch.sv``): the new value of
+each net that it changes, in terms of that net's base value, registers and ports. ``eco/metal/points.tsv`` binds
+each port of this patch to a base object. A synthesized netlist names few of the RTL's nets, so the stage finds
+them by function. The base RTL is synthesized again with those nets kept by name, and
+``scripts/net_signatures.py`` simulates both netlists over 16,384 random patterns, from the registers' outputs
+and the ports, with the APB address mostly inside the register map and most accesses live. A net of the routed
+netlist that equals a kept net on every pattern is taken, the root of its buffered copies where there are
+several. The equivalence proof against the changed RTL then shows that the right nets were cut.
+
+Map. The patch is synthesized onto the spare kinds alone (``tools/synth_patch.tcl``). ``scripts/metal_map.py``
+gives each new register the spare flop nearest to its anchor (the rows shadow registers the kept leaf of
+``u_cg_rows``, the APB registers the read response they feed), each clock gate the nearest spare clock gate, and
+each patch gate the free spare of its kind nearest to its pins and to the gates of its cluster already placed.
+A register without a reset holds its reset pin high through a spare inverter of its own module, on that
+module's tie-low net. The new registers join a leaf with room, a reset leaf and a scan-enable leaf with room
+and a chain of their own clock after the nearest register, and the spare clock gate takes its clock one level
+above the leaves, so that its registers' clock arrives with the others'. A base net that the patch reads past
+the fanout limit gives the patch's loads a spare buffer.
+
+Route. ``flow/metal_route.tcl`` routes the changed nets alone. Routed on the database, the router bridged or
+moved 31 held nets to make way for 174 changed ones, so a scratch session on the edit's DEF makes every other net
+special, with its shapes as special wires, routes the listed nets and writes their paths back into the
+database. A spare output that held wires cover has no access point. The router names it, and the map leaves
+that spare out and runs again (six spares in the release run).
+
+Repair. A weak spare whose farthest load lies beyond the spare reach hands its loads to a free spare buffer
+within half the reach, and the nets that this changes are routed alone again. The step adds and moves nothing,
+and its netlist is proved against the change's.
+
+Checks. Beside sign-off's frozen check (base layers, placement, pins, outline, clock tree and TopMetal1, with
+the spare registers and clock gate that join clock leaves excepted), ``make metal-held-check`` shows every other
+net's wiring and every cell unchanged in the DEF, ``make metal-layer-check`` compares the two GDS files layer by
+layer and shows every layer below Metal1, Cont included, unchanged, and ``make metal-grid-check`` compares the
+supply shapes. Each was seen to fail on a bad copy (a held wire moved by a track, a cell moved by a site). The
+figures are in run ``r36-metal-revision``.

@@ -1519,7 +1519,10 @@ read terms                                       6 to 12
 mask select and ``accept``                       6 to 8
 ================================================ =======
 
-That is 24 to 35 gates, 18 to 27 of them in the APB block and the rest beside peak select's stage 5.
+That is 24 to 35 gates, 18 to 27 of them in the APB block and the rest beside peak select's stage 5. The
+spare kinds hold no AND, OR or wider gate, and the netlist has no decode of bits 15:7 that the change can
+take, so the mapped change took 58 gates, 45 in the APB block and 13 beside peak select (run
+``r36-metal-revision``).
 
 Timing
 ~~~~~~
