@@ -145,6 +145,8 @@ signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) equiv-final
 	$(MAKE) handoff-check
 	$(MAKE) handoff-top
+	$(MAKE) spare-report > $(LAYOUT_DIR)/reports/spare_report.log
+	$(MAKE) spare-picture
 
 signoff-eco: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) signoff-base
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 12 --record
@@ -175,6 +177,7 @@ signoff-metal: $(METAL_SYNTH_NETLIST) $(METAL_FINAL_DEF) $(METAL_FINAL_GDS) sign
 	  > $(METAL_REPORTS)/spare_report.log
 	$(MAKE) handoff-check-metal
 	$(MAKE) handoff-top-metal
+	$(MAKE) metal-picture
 
 # POWER BY GROUP
 # Registers behind a clock gate and ungated, the clock tree by level, logic, buffers, tie cells and SRAMs,

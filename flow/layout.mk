@@ -268,3 +268,19 @@ spare-report: $(SPARE_DEF)
 	! python3 scripts/spare_report.py --def $(SPARE_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --logic-west 0 --modules 25 $(subst sg13g2_nand2_1=2,sg13g2_nand2_1=3,$(SPARE_MODULE_ARGS)) > $(LAYOUT_REPORTS)/spare_report_bad.rpt 2>&1
 	@echo "spare-report: a plan of three NAND2 a module fails as it must, $$(grep -c '^FAULT' $(LAYOUT_REPORTS)/spare_report_bad.rpt) faults"
+
+# SPARE PICTURE
+# The routed picture with each spare module outlined, yellow where no change has taken a spare and cyan where
+# one has.
+DIE_SIZE = $(shell awk '/^die_um/ {print $$2 "," $$4}' $(LAYOUT_REPORTS)/floorplan.rpt)
+SPARE_PICTURE ?= $(LAYOUT_REPORTS)/final_spares.png
+SPARE_PICTURE_SOURCE ?= $(LAYOUT_REPORTS)/final.png
+
+.PHONY: spare-picture
+spare-picture: $(SPARE_DEF) $(SPARE_PICTURE_SOURCE) scripts/mark_png.py scripts/spare_report.py
+	python3 scripts/spare_report.py --def $(SPARE_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --logic-west $$(sed -n 's/^logic_area_um .* from x //p' $(LAYOUT_REPORTS)/spares.rpt) \
+	  --modules $$(awk '/^grid/ {print $$2 * $$4}' $(LAYOUT_REPORTS)/spares.rpt) $(SPARE_MODULE_ARGS) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) --boxes $(SPARE_PICTURE).boxes > /dev/null
+	python3 scripts/mark_png.py --png $(SPARE_PICTURE_SOURCE) --die $(DIE_SIZE) --boxes $(SPARE_PICTURE).boxes \
+	  --out $(SPARE_PICTURE)

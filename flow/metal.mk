@@ -301,3 +301,13 @@ $(METAL_EQUIV_DIR)/repair/pass: $(METAL_EQUIV_DIR)/repair/inputs.sha $(METAL_EQU
 
 .PHONY: equiv-metal-repair
 equiv-metal-repair: $(METAL_EQUIV_DIR)/repair/pass
+
+$(METAL_REPORTS)/final.png: $(METAL_FINAL_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(METAL_FINAL_DEF) IMAGE_FILE=$@ ROUTED=1 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit scripts/layout_picture.tcl > $(METAL_LAYOUT_DIR)/final_picture.log 2>&1 \
+	  || { tail -20 $(METAL_LAYOUT_DIR)/final_picture.log; exit 1; }
+
+.PHONY: metal-picture
+metal-picture: $(METAL_REPORTS)/final.png
+	$(MAKE) spare-picture SPARE_DEF=$(METAL_FINAL_DEF) SPARE_USED=$(METAL_ALL_USED) \
+	  SPARE_PICTURE=$(METAL_REPORTS)/final_spares.png SPARE_PICTURE_SOURCE=$(METAL_REPORTS)/final.png
