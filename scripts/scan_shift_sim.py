@@ -101,10 +101,15 @@ def main():
         status = subprocess.run(simulator + plusargs, stdout=stream, stderr=subprocess.STDOUT).returncode
     seconds = time.monotonic() - started
 
-    # Every register of the netlist must lie on a chain, which the shift alone cannot show.
-    registers = len(re.findall(r"^\s*sg13g2_s?df\w*\s", netlist.read_text(), re.MULTILINE))
+    # Every register of the netlist must lie on a chain, which the shift alone cannot show. Spare registers
+    # that no change has taken keep their scan enable on their module's tie net and are counted apart.
+    text = netlist.read_text()
+    registers = len(re.findall(r"^\s*sg13g2_s?df\w*\s", text, re.MULTILINE))
+    idle = len(re.findall(r"^\s*sg13g2_s?df\w*\s+spare_\d+_\d+_\w+\s*\([^;]*\.SCE\(spare_\d+_\d+_tie_\d+\)",
+                          text, re.MULTILINE))
+    registers -= idle
     chained = sum(lengths.values())
-    print(f"registers {registers}, on chains {chained}")
+    print(f"registers {registers}, on chains {chained}, idle spare registers {idle}")
 
     lines = log.read_text().splitlines()
     for line in lines:
