@@ -144,6 +144,8 @@ def main():
     parser.add_argument("--cut-nets", required=True, help="cut nets of the reference, found in the design")
     parser.add_argument("--registers", required=True, help="new registers and clock gates")
     parser.add_argument("--fanout", type=int, default=8)
+    parser.add_argument("--clock-reach", type=float, default=60.0,
+                        help="um from a clock source to its farthest new register before a spare buffer drives them")
     parser.add_argument("--tie-reach", type=float, default=100.0)
     parser.add_argument("--edits", required=True, help="Tcl edit list to write")
     parser.add_argument("--changed", required=True, help="changed nets to write")
@@ -202,6 +204,7 @@ def main():
         (registers if fields[0] == "register" else gates)[fields[1]] = record
 
     spare_of = {}
+    clock_buffers = []
     high_inverter = {}
     edits = []
     changed = set()
@@ -263,6 +266,34 @@ def main():
         anchor = centroid(members)
         spare_of[name] = take("sg13g2_slgcp_1", anchor, name)
         report.append(f"clock gate {name:32s} {spare_of[name]:30s} {manhattan(design.place(spare_of[name]), anchor):6.0f} um from its registers")
+
+    # CLOCK BUFFERS
+    # A leaf or a clock gate that reaches spare registers in several modules drives long clock wires, which a
+    # leaf's buffer or a gate of unit drive cannot keep within the clock slew limit. The group then takes a
+    # spare buffer at its middle.
+    clock_source = {}
+    for name, record in registers.items():
+        if record["clock"].startswith("leaf:"):
+            clock_source[name] = (record["clock_net"], design.place(design.driver(record["clock_net"])[0]))
+        else:
+            gate = record["clock"][5:]
+            clock_source[name] = (new_net(gate + "_gclk"), design.place(spare_of[gate]))
+    clock_net_of = {}
+    for source in sorted({net for net, _ in clock_source.values()}):
+        group = [name for name, (net, _) in clock_source.items() if net == source]
+        origin = [place for net, place in clock_source.values() if net == source][0]
+        spread = max(manhattan(origin, design.place(spare_of[name])) for name in group)
+        if spread <= args.clock_reach:
+            for name in group:
+                clock_net_of[name] = source
+            continue
+        middle_of_group = centroid(design.place(spare_of[name]) for name in group)
+        buffer = take("sg13g2_buf_8", middle_of_group, f"the clock of {source}")
+        spare_of[f"clock buffer of {source}"] = buffer
+        clock_buffers.append((buffer, source))
+        for name in group:
+            clock_net_of[name] = new_net(source + "_spare_clock")
+        report.append(f"clock buffer {source:30s} {buffer:30s} registers up to {spread:.0f} um from the source")
 
     # PORT BINDINGS
     bind_in = {}
@@ -438,14 +469,14 @@ def main():
             connect(spare_of[inst], pin, bind_in.get(bare, new_net(bare)))
 
     # REGISTER PINS
+    for buffer, source in clock_buffers:
+        connect(buffer, "A", source)
+        connect(buffer, "X", new_net(source + "_spare_clock"))
     high_nets = {}
     for name, record in registers.items():
         flop = spare_of[name]
         place = design.place(flop)
-        if record["clock"].startswith("leaf:"):
-            connect(flop, "CLK", record["clock_net"])
-        else:
-            connect(flop, "CLK", new_net(record["clock"][5:] + "_gclk"))
+        connect(flop, "CLK", clock_net_of[name])
         if record["d"].startswith("new:"):
             connect(flop, "D", new_net(record["d"][4:] + "_q"))
         connect(flop, "Q", new_net(name + "_q"))
