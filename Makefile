@@ -172,7 +172,7 @@ signoff-metal: $(METAL_SYNTH_NETLIST) $(METAL_FINAL_DEF) $(METAL_FINAL_GDS) sign
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(METAL_FINAL_NETLIST)
 	$(MAKE) equiv-metal equiv-metal-repair
 	$(MAKE) metal-held-check metal-layer-check metal-grid-check
-	$(MAKE) spare-report SPARE_DEF=$(METAL_FINAL_DEF) SPARE_USED=$(METAL_REPORTS)/metal_used_spares.txt \
+	$(MAKE) spare-report SPARE_DEF=$(METAL_FINAL_DEF) SPARE_USED=$(METAL_ALL_USED) \
 	  SPARE_POWER_busy=build/signoff/rmt-metal/power/instances.tsv SPARE_POWER_run=$(BUILD)/signoff/rmt-metal-run/power/instances.tsv \
 	  > $(METAL_REPORTS)/spare_report.log
 	$(MAKE) handoff-check-metal
