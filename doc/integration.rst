@@ -42,8 +42,8 @@ Clocks and ports
 Revisions
 ---------
 
-Two revisions are delivered, the base revision and the ECO revision. They have the same outline, pins,
-supplies, feed points and clock trees, and the same views. The ECO revision differs only in the register
+Three revisions are delivered, the base revision, the ECO revision and the metal revision. They have the
+same outline, pins, supplies, feed points and clock trees, and the same views. The ECO revision differs only in the register
 map and in the capture rows:
 
 * ``ROW_OFFSET`` at 0x02C holds a signed 6-bit row offset (reset 0), loaded into the core with the band rows
@@ -54,11 +54,18 @@ map and in the capture rows:
   buffer, port or supply changed.
 
 The metal revision is the base revision with one more register, made by changing only the metal and vias of
-the base's layout on its spare cells:
+the base's layout on its spare cells. Every cell, fill cell and layer below Metal1 is the base's, so its
+masks below Metal1 are the base's:
 
 * ``BAND_MASK`` at 0x07C holds one bit a band (reset 0), loaded into the core with the band rows at a start of
   frame that carries an update. No marking of a masked band is accepted. In the base and ECO revisions the
   address answers with ``apb_pslverr``, and the metal revision has no ``ROW_OFFSET``.
+* The change takes 12 spare registers, 6 on the APB clock behind a spare clock gate (chain 7) and 6 on the
+  kept leaf of the rows shadow gate (core clock), each group through a spare buffer, and about 60 spare gates
+  and buffers. The clock trees' other cells are the base's.
+
+The base carries 25 modules of spare cells in the logic area east of the bank (layout notes, section Spare
+cells). Their outputs are open and their inputs tied low, so they draw leakage alone.
 
 Chip software can tell the revisions apart by accesses to 0x02C and 0x07C. The base revision refuses both, the
 ECO revision accepts 0x02C alone and the metal revision 0x07C alone.
@@ -66,8 +73,9 @@ ECO revision accepts 0x02C alone and the metal revision 0x07C alone.
 Hand-off views
 --------------
 
-``make handoff`` writes the base revision's views into ``build/handoff`` and ``make handoff-eco`` the ECO
-revision's into ``build/handoff-eco``. Each starts from its revision's final database.
+``make handoff`` writes the base revision's views into ``build/handoff``, ``make handoff-eco`` the ECO
+revision's into ``build/handoff-eco`` and ``make handoff-metal`` the metal revision's into
+``build/handoff-metal``. Each starts from its revision's final database.
 
 ================= ============================ ===========================================================
 view              file                         how made
@@ -79,10 +87,10 @@ netlist           ``rmt_top.v``                copy of the final netlist, withou
 timing            ``rmt_top_slow.lib``         timing model of the functional mode at each corner
                   ``rmt_top_typ.lib``          (1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C), one session
                   ``rmt_top_fast.lib``         a corner, timed on that corner's SPEF
-parasitics        ``rmt_top_slow.spef``        extraction of the final database with the kit's RC rules
-                  ``rmt_top_typ.spef``         and the technology LEF's cut resistances, capacitance
-                  ``rmt_top_fast.spef``        scaled by 1.12 (slow, maximum RC), 1.0 and 0.88 (fast,
-                                               minimum RC), as sign-off times its corners
+parasitics        ``rmt_top_slow.spef``        each corner's own extraction of the final database with
+                  ``rmt_top_typ.spef``         the kit's RC rules and the technology LEF's cut
+                  ``rmt_top_fast.spef``        resistances, capacitance 1.12 (slow, maximum RC), 1.0 and
+                                               0.88 (fast, minimum RC), as sign-off times its corners
 constraints       ``rmt_top_func.sdc``         the functional, shift and capture constraints as the final
                   ``rmt_top_shift.sdc``        stage reads them, written out with the port references
                   ``rmt_top_capture.sdc``      resolved
@@ -122,7 +130,7 @@ ports, which shows that the check can fail.
 Bare top
 ~~~~~~~~
 
-``make handoff-top`` (and ``make handoff-top-eco``) places the abstract in a die of its own, 100 um larger on
+``make handoff-top`` (and ``make handoff-top-eco`` and ``make handoff-top-metal``) places the abstract in a die of its own, 100 um larger on
 every side, puts one top port for each of its 190 signal pins on the die's edge (Metal2 and Metal3) and routes
 them on Metal2 to Metal5. Every net must be routed and the router's checker must find nothing. A copy of the
 abstract with ``rec_tvalid`` moved into the middle of the block must fail, and does, in global routing.
@@ -131,7 +139,7 @@ The router's default abstract grew the block's shapes until they merged, so each
 became part of an anonymous obstruction beside the pin. In the bare top the route to ``rec_tvalid`` turned 0.19
 um from that obstruction, under the 0.21-um spacing of Metal3, and the checker reported it although both shapes
 are one net (``r25-handoff-top``). The abstract now blocks every layer that the block uses over its whole area,
-with the pins left as pins, so a chip reaches each pin from the block's edge. With it both revisions route all
+with the pins left as pins, so a chip reaches each pin from the block's edge. With it every revision routes all
 190 pins with no fault. Routes over the block are then possible on TopMetal2 only, which the floorplan keeps
 for the chip.
 
