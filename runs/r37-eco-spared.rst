@@ -10,17 +10,17 @@ It leaves the spares as they are. The ECO is a functional change with new cells,
 the ECO's scan netlist, which now carries the base's spares and their tie cells, because the stage's netlist
 update would otherwise remove every cell that the new netlist lacks (550 cells).
 
-============================== ============================ =========================
-figure                         release 1.1 (r31)         spared base
-============================== ============================ =========================
-cells added by the ECO stage   156                       156
-cells added by the repair      16                        0
-cells removed                  28                        28
-cells moved                    0                         0
-nets rerouted                  311                       312
+============================== ============================ ===============================
+figure                         release 1.1 (r31)            spared base
+============================== ============================ ===============================
+cells added by the ECO stage   156                          156
+cells added by the repair      16                           0
+cells removed                  28                           28
+cells moved                    0                            0
+nets rerouted                  311                          312
 ECO stage setup, own timing    +0.355 ns (nominal RC, r27)  +0.174 ns (each corner's rules)
-repair margin                  0.5 ns                    0.05 ns
-============================== ============================ =========================
+repair margin                  0.5 ns                       0.05 ns
+============================== ============================ ===============================
 
 The cost fell from 172 to 156 cells because the repair step no longer runs. Release 1.1 repaired to a margin of
 0.5 ns, set from the 0.27 ns by which the stage's nominal extraction read more setup than sign-off. The stage
