@@ -50,6 +50,13 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r31-signoff`` ECO         def3dbe   sign-off    +0.332    0         +0.089           0          0       782,168
 ``r32-signoff``             296f921   sign-off    +0.971    0         +0.089           0          0       780,150
 ``r32-signoff`` ECO         296f921   sign-off    +0.332    0         +0.089           0          0       782,168
+``r33-rc-correlation``      8ea7a31   partial     +0.971    0         +0.060           0          0       780,012
+``r33-rc-correlation`` ECO  8ea7a31   partial     +0.294    0         +0.060           0          0       n/a
+``r34-survivors``           03248ac   release     +0.971    0         +0.089           0          0       780,150
+``r34-survivors`` ECO       03248ac   release     +0.332    0         +0.089           0          0       782,168
+``r35-spares``              4b0eb1a   partial     +0.872    0         +0.050           0          0       787,798
+``r36-metal-revision``      db8f6c0   partial     +0.781    0         +0.033           0          0       787,798
+``r37-eco-spared``          4b0eb1a   routed      +0.174    0         +0.051           0          0       n/a
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -84,6 +91,17 @@ and its record holds the ``--release`` runs, which pass on both revisions: relea
 ``r32-signoff`` repeats the full sign-off on main after release 1.1 from a clean checkout, with the same figures
 and record, shows that each hand-off timing view carries its own corner's delays, and finds the drop peak of the
 1.1 layout on a rail stub beside the bank fed from one end.
+``r33-rc-correlation`` times every routed stage, repair and hand-off SPEF on sign-off's RC rules for each corner,
+compares the stages' endpoint slacks with sign-off's on the 100 worst setup and hold endpoints of each revision,
+and sets the ECO repair margin from the residual; partial sign-offs of the timing checks judged both rebuilt
+revisions. ``r34-survivors`` catches the filter's hazard compare (survivor 32) at the ports with the new run
+``short_late_transfer``, counts the internal rules that the other survivors break in the mutant probe, and
+passes ``--release`` on both 1.1 revisions with base mutants 27 of 30. ``r35-spares`` adds the spare modules to
+the base, whose first route overflowed at the channel mouths, and judges the spared base by a partial sign-off
+of every check but the release's. ``r36-metal-revision`` builds the metal revision on those spares, from a first
+route that missed hold and setup to a partial sign-off of clocks, slack and electrical that passes.
+``r37-eco-spared`` reruns the ECO on the spared base; its figures are the stage's own, on each corner's
+extraction.
 
 ``signoff.csv`` holds the figures of both revisions in the last full run, as the sign-off command wrote them
 with ``--record`` (``r32-signoff``, the same file as ``r28-signoff``, ``r29-signoff`` and ``r31-signoff`` wrote).
