@@ -56,4 +56,10 @@ check counted them as scan registers on no chain and failed; it now counts idle 
 registers and clock gates) and passes. The ECO's scan netlist now carries the base's spares, which the ECO stage
 would otherwise have removed as cells that its netlist lacks.
 
+Spare outputs are open, so the router treats the tracks over them as free, and the metal revision found six of
+them shut in by the base's wires (``r36-metal-revision``). A trial that kept Metal2 and Metal3 free over every
+spare output with obstructions during the detailed route (800 obstructions) left 1,446 router violations and 87
+antenna faults, because the obstructions also closed the pins of the neighbouring spares, whose inputs are
+routed to their tie cells. It was not kept; the metal stage leaves such spares out instead.
+
 Unchecked here: the release's checks and the whole-run power, which the release run ``r38-signoff`` gives.
