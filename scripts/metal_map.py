@@ -561,6 +561,8 @@ def main():
     with open(args.names, "w") as out:
         for name in list(registers) + list(gates):
             out.write(f"{spare_of[name]}\t{name}\n")
+        for buffer, source in clock_buffers:
+            out.write(f"{buffer}\tclock buffer of {source}\n")
     used = collections.Counter(design.master(spare) for spare in spare_of.values())
     with open(args.report, "w") as out:
         out.write("spares used by kind\n")

@@ -15,14 +15,14 @@ gds = "build/metal/layout/11_metal_repair.gds"
 # The metal revision is a script on the base revision's routed and filled database that joins spare cells to
 # the logic and reroutes the changed nets. Every cell stays as it was, fill and decap too, and every layer up to
 # the contacts, so only Metal1 to Metal5 and their vias may change; TopMetal1 carries only the grid. The spare
-# registers and the spare clock gate that join clock leaves are excepted from the clock tree in
+# registers, the spare clock gate and the spare buffers that drive them join the clock trees, and are excepted in
 # signoff/rmt_metal_spares.toml, which make writes from the metal stage's map. The grid's Metal1 rails and
 # Metal5 stripes share their layers with rerouted signal wires, so make metal-grid-check compares them.
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["base_layers", "placement", "pins", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "the band mask's registers are spare flops that join a kept leaf of the rows shadow gate and the leaf of a spare clock gate on the APB clock"
+reason = "the band mask's registers are spare flops that join a kept leaf of the rows shadow gate and a spare clock gate on the APB clock, each group through a spare buffer"
 
 [[goal]]
 figure = "cells_added"
