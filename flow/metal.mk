@@ -263,7 +263,7 @@ metal-floorplan-check: $(LAYOUT_DIR)/1_floorplan.def $(METAL_FINAL_DEF)
 	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(METAL_FINAL_DEF) \
 	  --chain-report $(METAL_REPORTS)/scan_chains_check.rpt \
 	  --base-chains $(LAYOUT_REPORTS)/scan_chains_check.rpt \
-	  --added-registers $$(grep -c . $(METAL_NAMES) | awk '{print $$1 - 1}') \
+	  --added-registers $$(awk -F'\t' '$$2 ~ /^u_apb\.(reg_band_mask|u_cdc\.rows_shadow)\[/' $(METAL_NAMES) | wc -l) \
 	  --leaf-gate u_apb.u_cdc.u_cg_rows.u_cell --leaf-gate $(metal_spare_gate)
 
 metal-grid-check: $(FINAL_DEF) $(METAL_FINAL_DEF)
