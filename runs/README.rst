@@ -103,8 +103,8 @@ route that missed hold and setup to a partial sign-off of clocks, slack and elec
 ``r37-eco-spared`` reruns the ECO on the spared base; its figures are the stage's own, on each corner's
 extraction.
 
-``signoff.csv`` holds the figures of both revisions in the last full run, as the sign-off command wrote them
-with ``--record`` (``r32-signoff``, the same file as ``r28-signoff``, ``r29-signoff`` and ``r31-signoff`` wrote).
-``layout.png`` is the routed base revision of ``r28-signoff``, drawn by the layout picture script at 480 pixels
-wide (``IMAGE_WIDTH=480``).
+``signoff.csv`` holds the figures of the three revisions as the sign-off command wrote them with ``--record`` in
+``r38-signoff``. ``layout.png`` is the routed base revision of ``r38-signoff`` with the spare modules outlined,
+drawn by the layout picture script at 480 pixels wide (``IMAGE_WIDTH=480``) and ``make spare-picture``'s outlines,
+and ``r38-metal-spares.png`` the metal revision, the modules whose spares the change took in cyan.
 ``r08-congestion-before.png`` and ``r08-congestion-after.png`` are the congestion maps of ``r08-congestion``.

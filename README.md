@@ -6,133 +6,126 @@ templates around the predicted lane markings, and refines a clothoid road model 
 curvature, curvature rate) with a 24-bit fixed-point Kalman filter. Every frame ends in a record of eight
 64-bit beats to the steering controller, sent exactly 640 cycles after the bottom band's last pixel. It is one
 flat block in IHP SG13G2 at 118.8 MHz, about 32,000 standard cells, with the correlator width set to P = 10.
-Two revisions are delivered: the base revision and the ECO revision, which adds a signed 6-bit row offset
-(`ROW_OFFSET`) to every band's capture row, built by a script on the base revision's routed database.
+Three revisions are delivered. The base revision carries 25 modules of spare cells. The ECO revision adds a
+signed 6-bit row offset (`ROW_OFFSET`) to every band's capture row, built by a script on the base revision's
+routed database. The metal revision adds a band mask (`BAND_MASK`) on the base's spare cells, changing only
+Metal1 to Metal5 and their vias.
 
-![Routed base revision](runs/layout.png)
+![Routed base revision, spare modules outlined](runs/layout.png)
 
-**Status.** Release 1.1 rebuilds both revisions with clock gating on every register group that has an enable
-or a valid bit, shared tie cells, planned reset trees and a placement stage that keeps none of the placer's trial
-buffers, and times the scan enable's switching in a third, capture mode. Release 1.1 is released at commit
-def3dbe: `make signoff` on a clean checkout of that commit gave SIGNOFF PASS for the base revision (`rmt-base`)
-and the ECO revision (`rmt-eco`), the project's own checks passed on both routed netlists, and sign-off with
-`--release` passed on both, 30 checks on the base and 31 on the ECO revision (run `r31-signoff`), with the area
-and power goals of 1.1 met. The sign-offs before it (commit 8fa45e6, run `r28-signoff`, and its landing commit
-6bc29dc, run `r29-signoff`) had the same layouts and figures, but their `--release` run failed the base revision
-on the mutant check alone, 25 of 30 caught against the bar of 26, because the case that catches the 26th ran as
-an extra bench, which a release does not count. Commit def3dbe plays that case's frames in one of the bench's
-twelve runs (`debug_step_runner_up`). The first sign-offs of 1.1 (commit e789d97, run `r20-signoff`; commit
-52a5aa4, run `r23-signoff`; commit 5998504, run `r26-signoff`) had the two test modes only. The capture mode
-(`r27-capture-mode`) moved the base layout slightly and exposed two faults of the ECO script, which commit 8fa45e6
-fixed: a new register could take a far clock leaf, and the repair step ran only on a miss although the ECO
-stage reads 0.27 ns more setup than sign-off. Main after the release (commit 296f921) gave the same sign-off,
-figures and record from a clean checkout (run `r32-signoff`). Release 1.0 (commit db96217, run `r12-signoff`) stays reproducible
-from its commit. The RTL was frozen at commit 442d375; two changes followed for 1.0 (066ad12, 763956a) and the
-clock gating of 1.1 (d69040c to 2f6c398), each with its reason from a report or a failing test.
+**Status.** Release 1.2 is signed off at commit 1173e54 (run `r38-signoff`). `make signoff` on a clean
+checkout of commit f19c453 gave SIGNOFF PASS for `rmt-base` and `rmt-eco`, with the project's own checks passing
+on both, and failed the metal revision's frozen check on two spare clock buffers that its exceptions did not
+name. Commit ffa2ab5 names them, and in the same checkout the metal revision's stages reran to the same
+database and its sign-off gave SIGNOFF PASS for `rmt-metal`; commit 1173e54 fixes the register count of its chain
+check, after which its remaining checks ran by hand with the rules of that commit and passed. `--release` passed
+on each revision. Neither later commit changes what the base and ECO revisions build. A single clean `make
+signoff` of 1173e54 has not been run. Releases 1.1 (commit def3dbe, run `r31-signoff`) and 1.0 (commit db96217,
+run `r12-signoff`) stay reproducible from their commits. What is open is listed below; the history of each
+release is in [runs/README.rst](runs/README.rst).
+
+| release | commit | run | what it added |
+| --- | --- | --- | --- |
+| 1.0 | db96217 | `r12-signoff` | base and ECO revisions, signed off |
+| 1.1 | def3dbe | `r31-signoff` | clock gating, shared tie cells, reset trees, capture mode; area and power goals |
+| 1.2 | 1173e54 | `r38-signoff` | spare cells, the metal revision, stages timed on sign-off's RC rules, survivor 32 caught |
 
 ## Targets and results
 
-Figures are sign-off's, from `make signoff` on a clean checkout: release 1.0 at commit db96217 (run
-`r12-signoff`), release 1.1 at commit def3dbe (run `r31-signoff`; `r28-signoff` at 8fa45e6 gave the same figures). Each cell gives the base revision first and
-the ECO revision second where they differ. Setup is at the slow corner (1.08 V, 125 C), hold the worst of the
-slow and fast corners, with 250 ps setup and 50 ps hold uncertainty and 5% derates.
+Figures are sign-off's: release 1.0 at commit db96217 (run `r12-signoff`) and release 1.1 at commit def3dbe
+(run `r31-signoff`), each from `make signoff` on a clean checkout, and release 1.2 at commit 1173e54 (run
+`r38-signoff`, as the status says). Each cell gives the base revision first, then the ECO revision and, in release 1.2, the metal
+revision, where they differ. Setup is at the slow corner (1.08 V, 125 C), hold the worst of the slow and fast
+corners, with 250 ps setup and 50 ps hold uncertainty and 5% derates.
 
-| target | required | release 1.0 (db96217) | release 1.1 (def3dbe) |
-| --- | --- | --- | --- |
-| core clock 118.8 MHz, setup | slack >= 0 | +0.802 / +0.740 ns | +0.971 ns / +0.332 ns |
-| hold, slow and fast corners | slack >= 0 | +0.298 slow, +0.080 fast (both) | +0.314 ns slow, +0.089 ns fast (both) |
-| reset recovery and removal | slack >= 0 | recovery +1.655 ns slow; removal +0.329 ns fast | recovery +4.937 / +4.878 ns slow; removal +0.610 / +0.616 ns fast (functional mode), +0.089 / +0.124 ns from `presetn` in the test modes |
-| APB clock 50 MHz, scan shift 25 MHz | met | met; +22.65 ns setup in shift | met; +24.483 ns / +24.268 ns setup in shift |
-| modes | functional and scan shift | both timed at both corners | both timed at both corners, and a capture mode that times the scan enable's switching: +22.474 / +22.473 ns setup, +0.089 ns hold |
-| full scan | 8 chains | 7 x 1,035/1,036 and 634 / 1,035 to 1,039 and 640; shift simulation passes | 7 x 1,035/1,036 and 634 / 1,035 to 1,042 and 640; shift simulation passes |
-| clock gating | yes | 71.2% of core-clock registers behind 124 gates | 96.8% of core-clock registers behind 187 gates, 95.4% of APB-clock registers behind 29 |
-| port budgets | pixel 3.4 ns, record 4.6 ns, APB 9.0 ns | met; port skew 0.083 / 0.084 ns | met; port skew 0.078 / 0.078 ns |
-| record latency | exactly 640 cycles | 640 in every record of every run | 640 in every record of every run, moved bottom band included |
-| planned size | about 32,000 cells | 31,897 / 32,024 synthesized | 30,044 / 30,173 synthesized (the planned size stays) |
-| placed standard cells (1.1) | at most 37,500 | 44,262 / 44,412 | 35,917 / 36,061 |
-| cell area (1.1) | at most 790,000 um2 | 835,542 / 837,558 um2 | 780,150 / 782,168 um2 |
-| power, busiest 26.9 us (1.1) | at most 21.0 mW | 24.29 mW | 13.77 / 13.78 mW |
-| power, whole workload (1.1) | at most 15.0 mW | 18.52 mW | 6.89 / 6.89 mW |
-| outline | 2:1, long side east-west, fixed at freeze | 2,358.72 x 1,179.36 um (2,781,780 um2) | unchanged |
-| starting utilization | 52% | 52.1% of core less macros and halos | unchanged (51.1% of the placeable area after synthesis of 1.1) |
-| signal layers | Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 to the chip | met | met |
-| static IR drop | 3% per rail | 0.132% busiest, 0.117% whole workload | 0.071% / 0.071% busiest, 0.067% / 0.067% whole workload |
-| SRAM pin edges | zero DRC, no unconnected pin | 0 DRC, LVS clean, no open | 0 DRC, LVS clean, no open |
-| ECO: macros, pins, grid, clock tree frozen | unchanged | frozen check passes (outline, pins, clock tree, TopMetal1) | frozen check passes with placement added; grid check passes on every Metal1 and Metal5 supply shape |
-| ECO: cells added or moved | at most 200 | 179 (179 added, 0 moved) | 172 (156 by the ECO stage and 16 by its repair step, 0 moved, 28 removed) |
-| ECO: new flops on existing leaves and chains | yes | 12 flops, chains grown by 12 | 12 flops on leaves of the two kept clock gates, each on the nearest leaf with room (the six with a reset also on reset-tree leaves), chains grown by 12 |
-| ECO: equivalence | proved against the changed RTL; repair against the post-ECO netlist | both proved; no repair needed | both proved (`make equiv-eco equiv-eco-repair`); the repair step's 16 cells proved against the ECO stage's netlist |
-| equivalence, routed netlist to RTL | proved | proved by the equivalence checker (scan enable held at 0) | proved by the equivalence checker (`make equiv-final`, scan enable held at 0); sign-off's own RTL check proves all but 92 of 25,581 compare points (89 of 25,617 in the ECO revision) and runs those 20,000 random cycles |
-| sign-off | SIGNOFF PASS, both revisions | SIGNOFF PASS | SIGNOFF PASS |
-| release | --release passes on both | passes (30 / 31 checks) | passes (30 / 31 checks); mutants 86.7% / 90.0% against 85% |
+| target | required | release 1.0 (db96217) | release 1.1 (def3dbe) | release 1.2 (1173e54) |
+| --- | --- | --- | --- | --- |
+| core clock 118.8 MHz, setup | slack >= 0 | +0.802 / +0.740 ns | +0.971 ns / +0.332 ns | +0.872 / +0.267 / +0.781 ns |
+| hold, slow and fast corners | slack >= 0 | +0.298 slow, +0.080 fast (both) | +0.314 ns slow, +0.089 ns fast (both) | +0.242 ns slow, +0.050 / +0.049 / +0.033 ns fast |
+| reset recovery and removal | slack >= 0 | recovery +1.655 ns slow; removal +0.329 ns fast | recovery +4.937 / +4.878 ns slow; removal +0.610 / +0.616 ns fast (functional mode), +0.089 / +0.124 ns from `presetn` in the test modes | recovery +4.999 / +3.876 / +4.956 ns slow; removal +0.616 / +0.621 / +0.595 ns fast (functional mode) |
+| APB clock 50 MHz, scan shift 25 MHz | met | met; +22.65 ns setup in shift | met; +24.483 ns / +24.268 ns setup in shift | met; +24.925 / +24.661 / +21.171 ns setup in shift |
+| modes | functional and scan shift | both timed at both corners | both timed at both corners, and a capture mode that times the scan enable's switching: +22.474 / +22.473 ns setup, +0.089 ns hold | the three modes at both corners: capture +22.117 / +22.116 / +21.171 ns setup, hold as above |
+| full scan | 8 chains | 7 x 1,035/1,036 and 634 / 1,035 to 1,039 and 640; shift simulation passes | 7 x 1,035/1,036 and 634 / 1,035 to 1,042 and 640; shift simulation passes | base 7 x 1,035/1,036 and 634; ECO 1,042 and 640; metal 1,039, 1,038 and 640 in chains 1, 2 and 7; shift simulation passes on each |
+| clock gating | yes | 71.2% of core-clock registers behind 124 gates | 96.8% of core-clock registers behind 187 gates, 95.4% of APB-clock registers behind 29 | as 1.1, and the metal revision's 6 APB registers behind a spare clock gate |
+| port budgets | pixel 3.4 ns, record 4.6 ns, APB 9.0 ns | met; port skew 0.083 / 0.084 ns | met; port skew 0.078 / 0.078 ns | met; port skew 0.105 / 0.106 / 0.284 ns |
+| record latency | exactly 640 cycles | 640 in every record of every run | 640 in every record of every run, moved bottom band included | 640 in every record of every run, masked bands included |
+| planned size | about 32,000 cells | 31,897 / 32,024 synthesized | 30,044 / 30,173 synthesized (the planned size stays) | 30,044 / 30,173 / 30,109 synthesized; the spares are placed cells, not synthesized |
+| placed standard cells (1.1) | at most 37,500 | 44,262 / 44,412 | 35,917 / 36,061 | 36,490 / 36,618 / 36,490, of them 550 spare and spare tie cells |
+| cell area (1.1) | at most 790,000 um2 | 835,542 / 837,558 um2 | 780,150 / 782,168 um2 | 787,798 / 789,616 / 787,798 um2, spares counted (8,346 um2) |
+| power, busiest 26.9 us (1.1) | at most 21.0 mW | 24.29 mW | 13.77 / 13.78 mW | 13.93 / 13.93 / 13.95 mW |
+| power, whole workload (1.1) | at most 15.0 mW | 18.52 mW | 6.89 / 6.89 mW | 7.07 / 7.08 / 7.09 mW |
+| outline | 2:1, long side east-west, fixed at freeze | 2,358.72 x 1,179.36 um (2,781,780 um2) | unchanged | unchanged |
+| starting utilization | 52% | 52.1% of core less macros and halos | unchanged (51.1% of the placeable area after synthesis of 1.1) | unchanged |
+| signal layers | Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 to the chip | met | met | met |
+| static IR drop | 3% per rail | 0.132% busiest, 0.117% whole workload | 0.071% / 0.071% busiest, 0.067% / 0.067% whole workload | 0.053% busiest, 0.051% whole workload (each revision within 0.001%) |
+| SRAM pin edges | zero DRC, no unconnected pin | 0 DRC, LVS clean, no open | 0 DRC, LVS clean, no open | 0 DRC, LVS clean, no open |
+| ECO: macros, pins, grid, clock tree frozen | unchanged | frozen check passes (outline, pins, clock tree, TopMetal1) | frozen check passes with placement added; grid check passes on every Metal1 and Metal5 supply shape | frozen check passes (outline, pins, clock tree, placement, TopMetal1); grid check passes |
+| ECO: cells added or moved | at most 200 | 179 (179 added, 0 moved) | 172 (156 by the ECO stage and 16 by its repair step, 0 moved, 28 removed) | 156 (156 added by the ECO stage, no repair needed, 0 moved, 28 removed); no spare taken |
+| ECO: new flops on existing leaves and chains | yes | 12 flops, chains grown by 12 | 12 flops on leaves of the two kept clock gates, each on the nearest leaf with room (the six with a reset also on reset-tree leaves), chains grown by 12 | 12 flops on leaves of the two kept gates, chains 2 and 7 grown by 6 each |
+| ECO: equivalence | proved against the changed RTL; repair against the post-ECO netlist | both proved; no repair needed | both proved (`make equiv-eco equiv-eco-repair`); the repair step's 16 cells proved against the ECO stage's netlist | both proved (`make equiv-eco equiv-eco-repair`) |
+| equivalence, routed netlist to RTL | proved | proved by the equivalence checker (scan enable held at 0) | proved by the equivalence checker (`make equiv-final`, scan enable held at 0); sign-off's own RTL check proves all but 92 of 25,581 compare points (89 of 25,617 in the ECO revision) and runs those 20,000 random cycles | proved by the equivalence checker for each revision; sign-off's RTL check proves all but 92, 92 and 93 of about 25,600 compare points and runs those 20,000 random cycles |
+| spare cells (1.2) | about 1.5 to 2.5% of the cells, every register within reach | n/a | n/a | 25 modules of 16 spares (400) and 150 tie cells, 1.1% and 1.5% of the cells; registers of the logic area within 247 to 283 um of each kind (95%: 183 to 192 um); 0.1 uW |
+| metal revision: cells added, removed, resized, moved | 0 | n/a | n/a | 0, 0, 0, 0 (frozen check on base layers, placement, pins, outline, clock tree, TopMetal1) |
+| metal revision: layers changed | Metal1 to Metal5 and Via1 to Via4 only | n/a | n/a | Metal2 to Metal5 and Via1 to Via4; every layer below Metal1 equal in the GDS, every other net's wiring held |
+| metal revision: spares used | spare cells only | n/a | n/a | 89 of 400: 12 flops, 1 clock gate, 62 gates, 14 buffers (10 by the repair step) |
+| metal revision: equivalence | proved against the changed RTL; repair against the change | n/a | n/a | both proved (`make equiv-metal equiv-metal-repair`) |
+| sign-off | SIGNOFF PASS, both revisions | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, three revisions |
+| release | --release passes on both | passes (30 / 31 checks) | passes (30 / 31 checks); mutants 86.7% / 90.0% against 85% | passes (30 / 31 / 31 checks); mutants 90.0% / 90.0% / 93.3% |
 
-Coverage of release 1.1 is 98.8% of lines and 97.6% of branches by the design's own bench (99.0% and 97.7% in
-the ECO revision). Sign-off catches 86.7% of its mutants over all modules (26 of 30, one above the bar of 85%) and
-95% in control logic in the base by the design's own twelve runs, at sign-off and at the release; the 26th,
-peak select's leader compare, is caught by the frames of the case `runner_up`, played after `debug_step` in the
-run `debug_step_runner_up`. The ECO revision's twelve runs catch 90.0% and 95%. The scan shift
-simulation, the four-state reset check on the RTL and on each routed netlist, the floorplan and scan target
-check, the hand-off model check and the bare-top read of the abstract passed on both revisions in the same run. A
-stricter copy of the kit's antenna deck, which credits a diode only where a layer joins it, found nothing in
-either GDS of `r28-signoff` (its record; `r24-antenna` gives the method), built from the same layout inputs as those of `r31-signoff`. The whole-workload power
-bound is a goal of the base's second, partial run (`-D window=run -D power_bound_mw=15.0`).
+In release 1.2 the design's own bench covers 98.8% of lines and 97.6% of branches in the base (99.0% and 97.7%
+in the ECO revision, 99.0% and 97.7% in the metal revision). Sign-off catches 27 of 30 mutants over all modules and 19 of 20
+in control logic in the base and the ECO revision, at sign-off and at the release, and 28 of 30 and 19 of 20 in the metal
+revision. The scan shift simulation, the four-state reset check on the RTL and on each routed netlist, the
+floorplan and scan target check, the equivalence proofs, the hand-off model check (358 ports, 0 faults at each
+corner) and the bare-top read of the abstract (190 of 190 pins) passed on each revision in the same run, and on
+the metal revision also the held-wire check, the comparison of every layer below Metal1 and the grid check. The
+whole-workload power bound is a goal of the base's second, partial run (`-D window=run -D power_bound_mw=15.0`).
 
 ## Open items
 
-- The base revision passes the release's mutant bar by one mutant, 26 of 30 (86.7%) against 26 (85%). The
-  clock gates of 1.1 moved the draw onto peak select's leader compare (mutant 9), which no locked case reaches;
-  only the new case `runner_up` catches it. Until commit def3dbe it ran as an extra bench, which a release does
-  not count, and `--release` failed on it (`r20-signoff`, `r23-signoff`, `r28-signoff`); longer proofs
-  (`patience` 4 and 16, `r30-patience`) and a port-level probe (`r22-survivor-probe`) caught nothing more. Its
-  frames now follow `debug_step` in the run `debug_step_runner_up`, one of the twelve, so `debug_step` is no
-  longer a run of its own: the joined run plays it unchanged first (`make cases-check` proves this on the case
-  files), and the state in which `runner_up`'s frames begin is the one that `debug_step` leaves, not that of a
-  power-up.
-- The ECO revision's bench took 54 s in the full sign-off on twelve threads and 42 s in its `--release` run,
-  above the 40 s after which sign-off notes that its gate-level and mutant checks run slowly; both passed
-  (`r31-signoff`; 36.5 s on four threads in a partial run of the same commit). The same runs took 36.3 s in the
-  full sign-off of `r32-signoff`: the time follows the machine's load, and the margin under 40 s is small.
-- Survivors of the base: proj's entry valid bit (7), the filter's `drained` term of stage 1 (24), the open-marking
-  count (30), the filter's hazard compare (32) and, in control logic, the window valid flag (96). They are argued,
-  not proved, in the verification notes. Survivors 30 and 32 break internal rules of the specification (`pk_ready`
-  and the 96-cycle scalar update) and the unit benches fail on them, but the locked bench shows neither at the
-  ports beyond debug wait states within their bound. The ECO revision's bench catches 32.
+- Release 1.2 was signed off in one checkout across three commits (status above); a single clean `make signoff`
+  of 1173e54 has not been run.
+- The metal revision's port skew is 0.284 ns, against 0.105 ns in the base, because `BAND_MASK`'s registers take
+  `apb_pwdata` directly and their clock passes a spare clock gate and a spare buffer; sign-off's clocks check
+  passes it.
+
 - The locked limits plan 64,000 cells, twice the statement's "about 32,000 standard cells". The size check
-  passes on either figure (30,044 synthesized), and the limit is listed as pending.
-- The ECO revision's bench plays `ROW_OFFSET` writes against transfers at the nominal clock ratio only, because
-  sign-off fixes the core period of every run, and a `CTRL` update that lands before the arrival edge after a
-  `pix_tuser` write only where a scalar update or a core reset delays the request. The verification notes give
-  both reasons.
-- The global route's tightest area in the layout of `r29-signoff` lies in the logic east of the bank, at (1,930,
-  734) um, 115% of what detailed routing can fill, with 0.2% of the die above 100% (the flow's route report).
-  Before the capture mode it was the mouth of channel 0, 109 to 110% (`r18-integration`, `r26-signoff`). Both
-  route clean, with little room there.
-- The scan enable's buffer tree is left to repair (`r15-placement-buffers`): in `r28-signoff` it has 1,356
-  buffers (1,353 `sg13g2_buf_1`, two `sg13g2_buf_2` and one hold delay cell) for 8,098 pins, up to 14 deep. A
-  planned tree of fanout 8 would need at least 1,159 buffers, or about 1,330 with a place kept on every leaf for
-  an ECO as on the reset trees, so it was not rebuilt. Its switching is timed in the capture mode since
-  `r27-capture-mode`, which is the block's own addition to the specification's two modes: +22.47 ns of setup at
-  the slow corner, and +0.273 ns of hold at the fast corner at its worst pin. The hold figure comes from a
-  report of the capture constraints on sign-off's parasitics, read by hand; sign-off's own capture-mode hold,
-  +0.089 ns, is a scan path and bounds it. No timing model covers the capture mode.
-- The drop (0.071% over the busiest window and 0.067% over the whole workload, `r32-signoff`, both revisions)
-  peaks on a Metal1 rail stub fed from one end: the rows beside the bank begin at x = 1,320.48 um and their VDD
-  rails are first fed at x = 1,392.96 um, and the tree builder put three `sg13g2_buf_16` leaf buffers of the core
-  clock on such stubs (`clkbuf_leaf_5_clk` at the peak). `r16-drop` found the same cause in the 1.0 layout with
-  other clock buffers; `make drop-peak` ranks every stub by its moment. The drop is far inside its 3% limit, so
-  nothing was changed; the three measures named in `r16-drop` (high-drive clock buffers kept off these stubs, a
-  narrower east halo, or a strap offset that brings a VDD strap into these rows) are untried.
-- The ECO stage's own timing on extracted wires reads 0.27 ns more setup slack than sign-off's slow corner on
-  its worst path, on both bases that it was run on (`r27-capture-mode`). The repair step's margin of 0.5 ns is
-  set from that measured gap. The stage extracts at nominal capacitance; with every capacitance scaled by 1.12,
-  as sign-off takes the slow corner, the same path reads -0.04 ns, 0.12 ns below sign-off, and the technology
-  LEF's cut resistances move it by 2 ps. Sign-off's own scaling was not reproduced, so the stage's estimate
-  stays a measured, path-dependent 0.27 ns above sign-off's on this path, which has weak drivers on long wires.
+  passes on either figure (30,044 synthesized in the base, 30,109 in the metal revision's synthesis), and the
+  limit is listed as pending.
+- Mutants: the base passes the release bar by two, 27 of 30 (90.0%), since `short_late_transfer` catches the
+  filter's hazard compare (32) at the ports (`r34-survivors`). Survivors 7 (proj's entry valid bit), 24 (the
+  filter's `drained` term), 30 (the open-marking count) and 96 (the window valid flag) are argued, not proved,
+  in the verification notes. Sign-off refuses a bench file bound into the design (`bench/inside`) and builds
+  its mutants on a flat netlist, so the specification's internal rules enter its figures only through the ports;
+  the mutant probe counts the rules that 7, 30, 32 and 96 break. `short_late_transfer`'s plan rests on the frame
+  program's 317 cycles as traced in the RTL. The metal revision catches 28 of 30 and 19 of 20 in `r38-signoff`
+  (survivors 7, 24 and 96); in an earlier run of its bench, mutant 15, a never-reset synchronizer stage that
+  sign-off sets aside by rule, stood as a survivor.
+- Benches: the ECO revision's twelve runs took 46.5 s in the full sign-off of `r38-signoff` (33.2 s in its
+  release run) and the metal revision's 31.5 s, against sign-off's 40 s note; the time follows the machine's
+  load. The ECO bench plays `ROW_OFFSET` writes against transfers at the nominal clock
+  ratio only, and the metal bench leaves out results decided after the next frame start and a frame that
+  overruns only without the mask (design review B4), which the model cannot time.
+- Spare cells: 400 spares and 150 tie cells, 1.1% of the standard cells (1.5% with their ties), bounded by the
+  1.1 area goal. The 702 registers of the pin channels lie up to 1,580 um from a module, because the channels
+  hold none. Base wires cover the outputs of some spares (six in the metal change's area); the metal stage
+  leaves them out, and a trial that kept their tracks free broke the base's routing (`r35-spares`).
+- Metal revision: the change is written at the base netlist's cut nets by hand (`eco/metal/patch.sv`) and only
+  that patch is synthesized onto the spare kinds; whole cones of the changed RTL were not synthesized onto the
+  spares, so their cost is not measured. Its hold slack, +0.033 ns at the fast corner, is the thinnest of the
+  three revisions. A larger change would run out of spare buffers first (14 of 25 taken, and six long nets
+  found none within reach), then of inverters and NAND2 near the APB block (`r36-metal-revision`).
+- RC correlation: the stages read setup 0.05 to 0.07 ns below sign-off on average on the worst endpoints of
+  the base and ECO revisions (`r33-rc-correlation`). On the metal change's long wires driven by unit-drive spares
+  the stage read +0.104 ns where sign-off read -0.018 ns, before the repair step buffered them.
+- The scan enable's buffer tree is left to repair (`r15-placement-buffers`), about 1,356 buffers up to 14 deep.
+  Its switching is timed in the capture mode.
+- The global route's tightest area lies in the logic east of the bank, about 115% of what detailed routing can
+  fill in the 1.1 layout; every revision routes clean.
+- The drop peaks on Metal1 rail stubs fed from one end beside the bank (`r16-drop`, `r32-signoff`, `make
+  drop-peak`); it is far inside its 3% limit, and the measures named in `r16-drop` are untried.
 - The hand-off views were read only into a bare top that routes every block pin to a port (`make handoff-top`,
-  `r25-handoff-top`), not into a chip floorplan; the timing models cannot carry the reset inputs' bound, whose
-  setup the model check leaves out (integration notes). Each timing view is written in a
-  session that holds its corner alone, so that the fast view keeps the fast clock-to-output (`rec_tvalid` 1.12 ns
-  fast, 2.57 ns slow, `r32-signoff`).
+  `r25-handoff-top`), not into a chip floorplan; the timing models cannot carry the reset inputs' bound.
 - The filter's write-back stage has about 6 ns of logic, above the plan's 5.5 ns a stage; it meets timing after
   layout.
 - The open tool's congestion map does not show the drop in gap usage that the router's own guides show
@@ -146,13 +139,18 @@ bound is a goal of the base's second, partial run (`-D window=run -D power_bound
 | `make synth` | synthesis into `build/synth/` |
 | `make place`, `make cts`, `make route`, `make finish`, `make gds` | the base revision's layout stages, each with a checkpoint in `build/layout/` |
 | `make eco`, `make eco-gds` | the ECO revision from the base's routed database, in `build/eco/` |
-| `make signoff` | rebuilds both revisions to GDS, runs the full sign-off of each and the project's own checks on each routed netlist |
-| `make handoff`, `make handoff-eco` | the hand-off views of each revision: GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner |
-| `make handoff-check`, `make handoff-check-eco` | each corner's timing model against the block |
-| `make handoff-top`, `make handoff-top-eco` | the abstract of each revision in a bare top, every signal pin routed to a port, and a bad copy that must fail |
+| `make metal-edit`, `make metal-repair`, `make metal-gds` | the metal revision on the base's spare cells: cut nets, map, edit and route with every other wire held, then the repair step on spare buffers, in `build/metal/` |
+| `make metal-timing`, `make metal-held-check`, `make metal-layer-check`, `make metal-grid-check`, `make metal-floorplan-check` | the metal revision's timing on each corner's extraction, its held wires, its layers below Metal1 against the base's GDS, its supply shapes and its chains and leaves, each check with a bad input that must fail |
+| `make equiv-metal`, `make equiv-metal-repair` | the metal revision's routed netlist against the changed RTL, and the repair step's against the change's |
+| `make spare-report`, `make spare-picture`, `make metal-picture` | the spares by kind and module, the distance from every register to the nearest spare of each kind and their power; the routed pictures with the spare modules outlined |
+| `make rc-correlation` | the final stage's endpoint slacks of the base and ECO revisions against a sign-off run's, on the 100 worst setup and hold endpoints |
+| `make signoff` | rebuilds the three revisions to GDS, runs the full sign-off of each and the project's own checks on each routed netlist |
+| `make handoff`, `make handoff-eco`, `make handoff-metal` | the hand-off views of each revision: GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner |
+| `make handoff-check`, `make handoff-check-eco`, `make handoff-check-metal` | each corner's timing model against the block |
+| `make handoff-top`, `make handoff-top-eco`, `make handoff-top-metal` | the abstract of each revision in a bare top, every signal pin routed to a port, and a bad copy that must fail |
 | `make congestion-map`, `make gap-usage`, `make cell-growth` | the route congestion map, the routes through the macro gaps, the cells added by stage |
-| `make cases-check` | regenerates every case file from the model and compares it byte for byte, and proves that the joined run `debug_step_runner_up` begins with `debug_step` exactly (both revisions' cases) |
-| `make mutant-probe` | the surviving mutants of the base's draw, one diff each in `tests/mutants/`, through the twelve runs and `runner_up`, compared at the ports with the unchanged RTL (outside `make check` and `make signoff`) |
+| `make cases-check` | regenerates every case file from the model and compares it byte for byte, and proves that the joined run `debug_step_runner_up` begins with `debug_step` exactly (every revision's cases) |
+| `make mutant-probe` | the surviving mutants of the base's draw, one diff each in `tests/mutants/`, through the twelve runs and `runner_up`, compared at the ports with the unchanged RTL, with the count of each internal rule that it breaks (outside `make check` and `make signoff`) |
 | `make power-groups` | power by group (registers gated and ungated, clock tree by level, logic, SRAMs) and clock-gating coverage from the base's sign-off power tables |
 | `make drop-peak` | where the base's supply drop peaks, and the power and moment of each Metal1 rail stub fed from one end, from the sign-off's drop solution and routed DEF, busiest window and whole workload |
 | `make eco-frozen-except`, `make eco-grid-check` | the ECO revision's frozen exceptions, written from the ECO stage's reports, and the comparison of its supply shapes with the base's |
@@ -168,13 +166,13 @@ runs each step, are listed in [tools/README.rst](tools/README.rst). The kit is I
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the plan and the specification, with the ECO revision's
-  row offset in its last section.
+  row offset and the metal revision's band mask in its last sections.
 - [doc/interface.rst](doc/interface.rst): ports, registers, the record, resets and where requests meet.
-- [doc/floorplan.rst](doc/floorplan.rst): floorplan, power grid, clock tree, routing and the ECO stage.
-- [doc/verification.rst](doc/verification.rst): the test plan, the cases, the ECO revision's bench and what
-  was seen to fail.
-- [doc/design_review.rst](doc/design_review.rst): the review findings, the ECO section's review, and what
-  covers each.
-- [doc/integration.rst](doc/integration.rst): outline, pins, feed points, clocks, both revisions and the
-  hand-off views.
+- [doc/floorplan.rst](doc/floorplan.rst): floorplan, spare cells, power grid, clock tree, routing, the ECO stage and the metal revision.
+- [doc/verification.rst](doc/verification.rst): the test plan, the cases, the ECO and metal revisions' benches
+  and what was seen to fail.
+- [doc/design_review.rst](doc/design_review.rst): the review findings, the reviews of the row offset and the
+  band mask, and what covers each.
+- [doc/integration.rst](doc/integration.rst): outline, pins, feed points, clocks, the three revisions and
+  the hand-off views.
 - [runs/README.rst](runs/README.rst): the run table and a record of each run that decided something.
