@@ -57,6 +57,9 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r35-spares``              4b0eb1a   partial     +0.872    0         +0.050           0          0       787,798
 ``r36-metal-revision``      db8f6c0   partial     +0.781    0         +0.033           0          0       787,798
 ``r37-eco-spared``          4b0eb1a   routed      +0.174    0         +0.051           0          0       n/a
+``r38-signoff``             1173e54   sign-off    +0.872    0         +0.050           0          0       787,798
+``r38-signoff`` ECO         1173e54   sign-off    +0.267    0         +0.049           0          0       789,616
+``r38-signoff`` metal       1173e54   sign-off    +0.781    0         +0.033           0          0       787,798
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -101,7 +104,8 @@ the base, whose first route overflowed at the channel mouths, and judges the spa
 of every check but the release's. ``r36-metal-revision`` builds the metal revision on those spares, from a first
 route that missed hold and setup to a partial sign-off of clocks, slack and electrical that passes.
 ``r37-eco-spared`` reruns the ECO on the spared base; its figures are the stage's own, on each corner's
-extraction.
+extraction. ``r38-signoff`` is the sign-off of release 1.2, three revisions and their ``--release`` runs, made in
+one checkout across three commits as its record says.
 
 ``signoff.csv`` holds the figures of the three revisions as the sign-off command wrote them with ``--record`` in
 ``r38-signoff``. ``layout.png`` is the routed base revision of ``r38-signoff`` with the spare modules outlined,
