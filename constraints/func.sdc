@@ -1,5 +1,9 @@
 # CLOCKS
-set core_period 8.417
+# The speed grade runs the core at 148.5 MHz. The 118.8 MHz grade's sign-off sets CORE_PERIOD_NS to 8.417.
+set core_period 6.734
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
 set apb_period 20.0
 
 create_clock -name core_clk -period $core_period [get_ports clk]

@@ -1,4 +1,4 @@
-include = ["signoff/rmt.limits.toml", "signoff/feed_points.toml"]
+include = ["signoff/rmt_fast.limits.toml", "signoff/feed_points.toml"]
 name = "rmt-$rev"
 design = "design.json"
 
