@@ -1,4 +1,4 @@
-include = ["signoff/rmt.limits.toml", "signoff/feed_points.toml", "signoff/rmt_eco_frozen.toml"]
+include = ["signoff/rmt_fast.limits.toml", "signoff/feed_points.toml", "signoff/rmt_eco_frozen.toml"]
 name = "rmt-$rev"
 design = "eco/design.json"
 

@@ -1,4 +1,4 @@
-include = ["signoff/rmt.limits.toml", "signoff/feed_points.toml", "signoff/rmt_metal_spares.toml"]
+include = ["signoff/rmt_fast.limits.toml", "signoff/feed_points.toml", "signoff/rmt_metal_spares.toml"]
 name = "rmt-$rev"
 design = "eco/metal/design.json"
 

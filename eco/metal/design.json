@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.417,
-      "target_ns": 8.417
+      "period_ns": 6.734,
+      "target_ns": 6.734
     },
     {
       "port": "pclk",

@@ -1,0 +1,142 @@
+# The capture mode runs both clocks at the shift period, with the specification's uncertainties.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# PORTS
+# The functional budgets are the specification's. Scan ports, and in the test modes the resets and the scan
+# enable, take a quarter of their clock's period, and in the test modes the functional ports keep their
+# functional budgets.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.1]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.1]
+load_ff = 10
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+
+# RESETS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses both reset synchronizers, and the tester drives the resets on the shift clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its domain's rst_sync"
+
+# HANDSHAKES
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_apb.xfer_ack*",
+  "u_apb.apb_live*",
+  "u_apb.window_req*",
+  "u_apb.u_cdc.xfer_req*",
+  "u_apb.u_cdc.core_live*",
+  "u_apb.u_cdc.stat_toggle*",
+  "u_apb.u_cdc.window_ack*",
+]
+reason = "level handshakes of the configuration transfer, the status snapshot and the debug window, and each domain's liveness after its reset, each through a sync_2ff"
+
+# HELD DATA
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_apb.reg_enable*",
+  "u_apb.reg_width*",
+  "u_apb.reg_height*",
+  "u_apb.g_band*",
+  "u_apb.g_param*",
+  "u_apb.reg_score_min*",
+  "u_apb.reg_margin_min*",
+  "u_apb.xfer_update*",
+  "u_apb.reg_dbg_macro*",
+  "u_apb.reg_dbg_word*",
+]
+reason = "configuration and debug address, held by the APB side while the synchronized xfer_ack or window_req stands"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_cdc.stat_held*", "u_apb.u_cdc.window_data*"]
+reason = "status snapshot and debug read word, held by the core until the synchronized stat_toggle or window_ack has been seen"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the byte address bits 1:0 are ignored, and no register has a field above bit 27"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
