@@ -71,6 +71,12 @@ floorplan-check: $(LAYOUT_DIR)/1_floorplan.def $(PLACED_DEF)
 	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
 	  --chain-report $(LAYOUT_REPORTS)/scan_chains_check.rpt
+	sed 's/^set target_utilization .*/set target_utilization 0.50/' flow/settings.tcl > $(LAYOUT_REPORTS)/settings_tight.tcl
+	! PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py --settings $(LAYOUT_REPORTS)/settings_tight.tcl \
+	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
+	  --chain-report $(LAYOUT_REPORTS)/scan_chains_check.rpt > $(LAYOUT_REPORTS)/floorplan_check_tight.log 2>&1
+	grep -q 'utilization [0-9.]* % is above' $(LAYOUT_REPORTS)/floorplan_check_tight.log
+	@echo "floorplan-check: a starting utilization of 50% fails as it must, $$(grep -m1 -o 'utilization [0-9.]* % is above.*' $(LAYOUT_REPORTS)/floorplan_check_tight.log)"
 
 # PICTURE
 layout-picture: $(PLACED_DEF)
@@ -284,3 +290,16 @@ spare-picture: $(SPARE_DEF) $(SPARE_PICTURE_SOURCE) scripts/mark_png.py scripts/
 	  $(if $(SPARE_USED),--used $(SPARE_USED)) --boxes $(SPARE_PICTURE).boxes > /dev/null
 	python3 scripts/mark_png.py --png $(SPARE_PICTURE_SOURCE) --die $(DIE_SIZE) --boxes $(SPARE_PICTURE).boxes \
 	  --out $(SPARE_PICTURE)
+
+# FAILING PATHS
+# The slow corner's setup endpoints at a stage that miss by more than PATH_SLACK_MAX, one path each, grouped
+# by start and end unit with logic depth, logic delay and wire delay.
+PATH_STAGE ?= 6_1_cts
+PATH_SLACK_MAX ?= 0
+
+.PHONY: failing-paths
+failing-paths: $(LAYOUT_DIR)/$(PATH_STAGE).odb scripts/failing_paths.tcl scripts/path_groups.py
+	env $(layout_env) STAGE=$(PATH_STAGE) SLACK_MAX=$(PATH_SLACK_MAX) OUT=$(LAYOUT_REPORTS)/$(PATH_STAGE)_failing.json \
+	  $(PNR) -exit scripts/failing_paths.tcl > $(LAYOUT_DIR)/failing_paths.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/failing_paths.log; exit 1; }
+	python3 scripts/path_groups.py $(LAYOUT_REPORTS)/$(PATH_STAGE)_failing.json | tee $(LAYOUT_REPORTS)/$(PATH_STAGE)_failing.rpt

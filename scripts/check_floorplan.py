@@ -281,8 +281,11 @@ def check_utilization(floorplan, settings, failures, notes):
     if len(partial) < 2:
         failures.append(f"{len(partial)} partial blockages at the floorplan, expected one in each pin channel")
     notes.append(f"utilization {utilization:.2f} % of {core_area - kept_out:.0f} um2 placeable (target {target:.0f} %)")
-    if abs(utilization - target) > 1.0:
-        failures.append(f"utilization {utilization:.2f} % is more than 1 point off {target:.0f} %")
+    # The outline is fixed, so the synthesized netlist may not grow past the starting utilization.
+    if utilization > target:
+        failures.append(f"utilization {utilization:.2f} % is above the starting {target:.0f} %")
+    elif target - utilization > 1.0:
+        failures.append(f"utilization {utilization:.2f} % is more than 1 point below {target:.0f} %")
 
 
 def check_macros(design, settings, failures, notes):
