@@ -114,7 +114,7 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set cts_cluster_size 8
 set cts_max_skew 0.3
 set macro_clock_pins {*/A_CLK}
-set macro_clock_lead 0.5
+set macro_clock_lead 1.0
 set macro_clock_buffer sg13g2_buf_8
 set macro_root_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set eco_leaf_gates {u_apb.u_cdc.u_cg_rows.u_cell u_apb.u_cg_img_size.u_cell}
