@@ -42,13 +42,18 @@ def base_chains(instances):
             if pin in pins:
                 driver[pins[pin]] = (name, cell, pins)
 
+    # Repair may put an inverter pair on a scan path, which the chain passes as it does buffers.
     def source(net):
         seen = 0
+        inverted = False
         while net in driver:
             name, cell, pins = driver[net]
             if cell.startswith("sg13g2_sdf"):
+                if inverted:
+                    raise SystemExit(f"scan path into {name} through an odd number of inverters")
                 return name
-            if re.match(r"sg13g2_(buf|dlygate)", cell):
+            if re.match(r"sg13g2_(buf|dlygate|inv)", cell):
+                inverted ^= cell.startswith("sg13g2_inv")
                 net = pins["A"]
                 seen += 1
                 if seen > 100:
