@@ -290,7 +290,8 @@ So the flow no longer keeps the placer's buffers. Global placement stays timing-
 buffers are removed before it and the placer keeps none of its own trial buffers. The place stage then
 buffers the placed netlist:
 
-- Design rules are repaired as before, the scan enable's tree included.
+- Design rules are repaired as before, the scan enable's tree included. That tree is left to this repair, about
+  1,356 buffers up to 14 deep in release 1.2, and its switching is timed in the capture mode.
 - Every SRAM input whose estimated slew is above 0.36 ns, 60% of the SRAM's limit of 0.595 ns, gets a
   ``sg13g2_buf_2`` in front of its pin, just outside the pin halo. Repair leaves some address pins at the end
   of 400-um wires from single gates. Without these buffers one address pin reached 0.600 ns at sign-off.
@@ -817,6 +818,8 @@ that spare out and runs again (six spares in the release run).
 Repair. A weak spare whose farthest load lies beyond the spare reach hands its loads to a free spare buffer
 within half the reach, and the nets that this changes are routed alone again. The step adds and moves nothing,
 and its netlist is proved against the change's.
+Before this step the stage read +0.104 ns of setup on the long wires of unit-drive spares, where a partial
+sign-off read -0.018 ns (``r36-metal-revision``).
 
 Checks. Beside sign-off's frozen check (base layers, placement, pins, outline, clock tree and TopMetal1, with
 the spare registers and clock gate that join clock leaves excepted), ``make metal-held-check`` shows every other
@@ -824,3 +827,11 @@ net's wiring and every cell unchanged in the DEF, ``make metal-layer-check`` com
 layer and shows every layer below Metal1, Cont included, unchanged, and ``make metal-grid-check`` compares the
 supply shapes. Each was seen to fail on a bad copy (a held wire moved by a track, a cell moved by a site). The
 figures are in run ``r36-metal-revision``.
+
+The metal revision's port skew is 0.284 ns, against 0.105 ns in the base (``r38-signoff``), because
+``BAND_MASK``'s registers take ``apb_pwdata`` directly and their clock passes a spare clock gate and a spare
+buffer. Sign-off's clocks check passes it. Its hold slack at the fast corner, +0.033 ns, is the thinnest of the
+three revisions.
+
+Only the patch written at the cut nets is synthesized onto the spare kinds. Whole cones of the changed RTL were
+not synthesized onto the spares, so their cost is not measured.

@@ -151,3 +151,69 @@ What was not checked
 * The LEF abstract was not compared with the GDS beyond what sign-off's routing and LVS checks of the block
   cover.
 * The shift and capture constraints have no timing model; only the functional mode was modelled.
+
+Make targets
+------------
+
+The Makefile builds every revision from a clean checkout. Stages are redone when the content of their inputs
+changes, and ``build/`` may be a link to a folder elsewhere. ``make check`` is the landing test that CI runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - target
+     - what it does
+   * - ``make check``
+     - the landing test: sign-off's lock, design, bench and mutant checks, the case files' check, the flow
+       through placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan target
+       check, the scan shift simulation and the four-state reset check
+   * - ``make synth``
+     - synthesis into ``build/synth/``
+   * - ``make place``, ``make cts``, ``make route``, ``make finish``, ``make gds``
+     - the base revision's layout stages, each with a checkpoint in ``build/layout/``
+   * - ``make eco``, ``make eco-gds``
+     - the ECO revision from the base's routed database, in ``build/eco/``
+   * - ``make metal-edit``, ``make metal-repair``, ``make metal-gds``
+     - the metal revision on the base's spare cells: cut nets, map, edit and route with every other wire held,
+       then the repair step on spare buffers, in ``build/metal/``
+   * - ``make metal-timing``, ``make metal-held-check``, ``make metal-layer-check``, ``make metal-grid-check``,
+       ``make metal-floorplan-check``
+     - the metal revision's timing on each corner's extraction, its held wires, its layers below Metal1 against
+       the base's GDS, its supply shapes and its chains and leaves, each check with a bad input that must fail
+   * - ``make equiv-metal``, ``make equiv-metal-repair``
+     - the metal revision's routed netlist against the changed RTL, and the repair step's against the change's
+   * - ``make spare-report``, ``make spare-picture``, ``make metal-picture``
+     - the spares by kind and module, the distance from every register to the nearest spare of each kind and
+       their power; the routed pictures with the spare modules outlined
+   * - ``make rc-correlation``
+     - the final stage's endpoint slacks of the base and ECO revisions against a sign-off run's, on the 100
+       worst setup and hold endpoints
+   * - ``make signoff``
+     - rebuilds the three revisions to GDS, runs the full sign-off of each and the project's own checks on each
+       routed netlist
+   * - ``make handoff``, ``make handoff-eco``, ``make handoff-metal``
+     - the hand-off views of each revision: GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner
+   * - ``make handoff-check``, ``make handoff-check-eco``, ``make handoff-check-metal``
+     - each corner's timing model against the block
+   * - ``make handoff-top``, ``make handoff-top-eco``, ``make handoff-top-metal``
+     - the abstract of each revision in a bare top, every signal pin routed to a port, and a bad copy that must
+       fail
+   * - ``make congestion-map``, ``make gap-usage``, ``make cell-growth``
+     - the route congestion map, the routes through the macro gaps, the cells added by stage
+   * - ``make cases-check``
+     - regenerates every case file from the model and compares it byte for byte, and proves that the joined run
+       ``debug_step_runner_up`` begins with ``debug_step`` exactly (every revision's cases)
+   * - ``make mutant-probe``
+     - the surviving mutants of the base's draw, one diff each in ``tests/mutants/``, through the twelve runs
+       and ``runner_up``, compared at the ports with the unchanged RTL, with the count of each internal rule
+       that it breaks (outside ``make check`` and ``make signoff``)
+   * - ``make power-groups``
+     - power by group (registers gated and ungated, clock tree by level, logic, SRAMs) and clock-gating coverage
+       from the base's sign-off power tables
+   * - ``make drop-peak``
+     - where the base's supply drop peaks, and the power and moment of each Metal1 rail stub fed from one end,
+       from the sign-off's drop solution and routed DEF, busiest window and whole workload
+   * - ``make eco-frozen-except``, ``make eco-grid-check``
+     - the ECO revision's frozen exceptions, written from the ECO stage's reports, and the comparison of its
+       supply shapes with the base's

@@ -1060,6 +1060,8 @@ stays a survivor. With its reset lost the synchronizer still follows ``core_live
 settling count holds every access for 8 ``pclk`` cycles after ``presetn`` rises, so we found no case at the
 ports that tells it apart. Coverage is 98.96% of the lines (1,524 of 1,540)
 and 97.74% of the branches (692 of 708).
+In the release run ``r38-signoff`` the check caught 28 of 30 and 19 of 20 on the metal RTL. Mutant 15 was not
+among the survivors there, which were 7, 24 and, in control logic, 96.
 
 The mask runs were seen to fail on the base RTL, which answers 0x07C with an error and masks nothing, and the
 planned writes with their plans moved by one ``pclk`` edge, in throwaway copies of the generator played in

@@ -112,3 +112,223 @@ one checkout across three commits as its record says.
 drawn by the layout picture script at 480 pixels wide (``IMAGE_WIDTH=480``) and ``make spare-picture``'s outlines,
 and ``r38-metal-spares.png`` the metal revision, the modules whose spares the change took in cyan.
 ``r08-congestion-before.png`` and ``r08-congestion-after.png`` are the congestion maps of ``r08-congestion``.
+
+Releases
+--------
+
+Each release below was signed off by its run and can be rebuilt from its commit. Release 1.2 was signed off in
+one checkout across three commits, as the record of ``r38-signoff`` explains. Release 2.0, the 148.5 MHz speed
+grade, is not yet signed off, and its figures will be added here when it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 66
+
+   * - release
+     - commit
+     - run
+     - what it added
+   * - 1.0
+     - db96217
+     - ``r12-signoff``
+     - base and ECO revisions, signed off
+   * - 1.1
+     - def3dbe
+     - ``r31-signoff``
+     - clock gating, shared tie cells, reset trees, capture mode; area and power goals
+   * - 1.2
+     - 1173e54
+     - ``r38-signoff``
+     - spare cells, the metal revision, stages timed on sign-off's RC rules, survivor 32 caught
+
+The figures are sign-off's: release 1.0 at commit ``db96217`` (run ``r12-signoff``) and release 1.1 at commit
+``def3dbe`` (run ``r31-signoff``), each from ``make signoff`` on a clean checkout, and release 1.2 at commit
+``1173e54`` (run ``r38-signoff``). Every release ran the core clock at 118.8 MHz. Each cell gives the base
+revision first, then the ECO revision and, in release 1.2, the metal revision, where they differ. Setup is at the
+slow corner (1.08 V, 125 C), hold the worst of the slow and fast corners, with 250 ps setup and 50 ps hold
+uncertainty and 5% derates. The rows marked 1.1 and 1.2 are goals added in that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 20 28
+
+   * - target
+     - required
+     - release 1.0 (db96217)
+     - release 1.1 (def3dbe)
+     - release 1.2 (1173e54)
+   * - core clock 118.8 MHz, setup
+     - slack >= 0
+     - +0.802 / +0.740 ns
+     - +0.971 ns / +0.332 ns
+     - +0.872 / +0.267 / +0.781 ns
+   * - hold, slow and fast corners
+     - slack >= 0
+     - +0.298 slow, +0.080 fast (both)
+     - +0.314 ns slow, +0.089 ns fast (both)
+     - +0.242 ns slow, +0.050 / +0.049 / +0.033 ns fast
+   * - reset recovery and removal
+     - slack >= 0
+     - recovery +1.655 ns slow; removal +0.329 ns fast
+     - recovery +4.937 / +4.878 ns slow; removal +0.610 / +0.616 ns fast (functional mode), +0.089 / +0.124 ns
+       from ``presetn`` in the test modes
+     - recovery +4.999 / +3.876 / +4.956 ns slow; removal +0.616 / +0.621 / +0.595 ns fast (functional mode)
+   * - APB clock 50 MHz, scan shift 25 MHz
+     - met
+     - met; +22.65 ns setup in shift
+     - met; +24.483 ns / +24.268 ns setup in shift
+     - met; +24.925 / +24.661 / +21.171 ns setup in shift
+   * - modes
+     - functional and scan shift
+     - both timed at both corners
+     - both timed at both corners, and a capture mode that times the scan enable's switching: +22.474 / +22.473
+       ns setup, +0.089 ns hold
+     - the three modes at both corners: capture +22.117 / +22.116 / +21.171 ns setup, hold as above
+   * - full scan
+     - 8 chains
+     - 7 x 1,035/1,036 and 634 / 1,035 to 1,039 and 640; shift simulation passes
+     - 7 x 1,035/1,036 and 634 / 1,035 to 1,042 and 640; shift simulation passes
+     - base 7 x 1,035/1,036 and 634; ECO 1,042 and 640; metal 1,039, 1,038 and 640 in chains 1, 2 and 7; shift
+       simulation passes on each
+   * - clock gating
+     - yes
+     - 71.2% of core-clock registers behind 124 gates
+     - 96.8% of core-clock registers behind 187 gates, 95.4% of APB-clock registers behind 29
+     - as 1.1, and the metal revision's 6 APB registers behind a spare clock gate
+   * - port budgets
+     - pixel 3.4 ns, record 4.6 ns, APB 9.0 ns
+     - met; port skew 0.083 / 0.084 ns
+     - met; port skew 0.078 / 0.078 ns
+     - met; port skew 0.105 / 0.106 / 0.284 ns
+   * - record latency
+     - exactly 640 cycles
+     - 640 in every record of every run
+     - 640 in every record of every run, moved bottom band included
+     - 640 in every record of every run, masked bands included
+   * - planned size
+     - about 32,000 cells
+     - 31,897 / 32,024 synthesized
+     - 30,044 / 30,173 synthesized (the planned size stays)
+     - 30,044 / 30,173 / 30,109 synthesized; the spares are placed cells, not synthesized
+   * - placed standard cells (1.1)
+     - at most 37,500
+     - 44,262 / 44,412
+     - 35,917 / 36,061
+     - 36,490 / 36,618 / 36,490, of them 550 spare and spare tie cells
+   * - cell area (1.1)
+     - at most 790,000 um2
+     - 835,542 / 837,558 um2
+     - 780,150 / 782,168 um2
+     - 787,798 / 789,616 / 787,798 um2, spares counted (8,346 um2)
+   * - power, busiest 26.9 us (1.1)
+     - at most 21.0 mW
+     - 24.29 mW
+     - 13.77 / 13.78 mW
+     - 13.93 / 13.93 / 13.95 mW
+   * - power, whole workload (1.1)
+     - at most 15.0 mW
+     - 18.52 mW
+     - 6.89 / 6.89 mW
+     - 7.07 / 7.08 / 7.09 mW
+   * - outline
+     - 2:1, long side east-west, fixed at freeze
+     - 2,358.72 x 1,179.36 um (2,781,780 um2)
+     - unchanged
+     - unchanged
+   * - starting utilization
+     - 52%
+     - 52.1% of core less macros and halos
+     - unchanged (51.1% of the placeable area after synthesis of 1.1)
+     - unchanged
+   * - signal layers
+     - Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 to the chip
+     - met
+     - met
+     - met
+   * - static IR drop
+     - 3% per rail
+     - 0.132% busiest, 0.117% whole workload
+     - 0.071% / 0.071% busiest, 0.067% / 0.067% whole workload
+     - 0.053% busiest, 0.051% whole workload (each revision within 0.001%)
+   * - SRAM pin edges
+     - zero DRC, no unconnected pin
+     - 0 DRC, LVS clean, no open
+     - 0 DRC, LVS clean, no open
+     - 0 DRC, LVS clean, no open
+   * - ECO: macros, pins, grid, clock tree frozen
+     - unchanged
+     - frozen check passes (outline, pins, clock tree, TopMetal1)
+     - frozen check passes with placement added; grid check passes on every Metal1 and Metal5 supply shape
+     - frozen check passes (outline, pins, clock tree, placement, TopMetal1); grid check passes
+   * - ECO: cells added or moved
+     - at most 200
+     - 179 (179 added, 0 moved)
+     - 172 (156 by the ECO stage and 16 by its repair step, 0 moved, 28 removed)
+     - 156 (156 added by the ECO stage, no repair needed, 0 moved, 28 removed); no spare taken
+   * - ECO: new flops on existing leaves and chains
+     - yes
+     - 12 flops, chains grown by 12
+     - 12 flops on leaves of the two kept clock gates, each on the nearest leaf with room (the six with a reset
+       also on reset-tree leaves), chains grown by 12
+     - 12 flops on leaves of the two kept gates, chains 2 and 7 grown by 6 each
+   * - ECO: equivalence
+     - proved against the changed RTL; repair against the post-ECO netlist
+     - both proved; no repair needed
+     - both proved (``make equiv-eco equiv-eco-repair``); the repair step's 16 cells proved against the ECO
+       stage's netlist
+     - both proved (``make equiv-eco equiv-eco-repair``)
+   * - equivalence, routed netlist to RTL
+     - proved
+     - proved by the equivalence checker (scan enable held at 0)
+     - proved by the equivalence checker (``make equiv-final``, scan enable held at 0); sign-off's own RTL check
+       proves all but 92 of 25,581 compare points (89 of 25,617 in the ECO revision) and runs those 20,000
+       random cycles
+     - proved by the equivalence checker for each revision; sign-off's RTL check proves all but 92, 92 and 93 of
+       about 25,600 compare points and runs those 20,000 random cycles
+   * - spare cells (1.2)
+     - about 1.5 to 2.5% of the cells, every register within reach
+     - n/a
+     - n/a
+     - 25 modules of 16 spares (400) and 150 tie cells, 1.1% and 1.5% of the cells; registers of the logic area
+       within 247 to 283 um of each kind (95%: 183 to 192 um); 0.1 uW
+   * - metal revision: cells added, removed, resized, moved
+     - 0
+     - n/a
+     - n/a
+     - 0, 0, 0, 0 (frozen check on base layers, placement, pins, outline, clock tree, TopMetal1)
+   * - metal revision: layers changed
+     - Metal1 to Metal5 and Via1 to Via4 only
+     - n/a
+     - n/a
+     - Metal2 to Metal5 and Via1 to Via4; every layer below Metal1 equal in the GDS, every other net's wiring
+       held
+   * - metal revision: spares used
+     - spare cells only
+     - n/a
+     - n/a
+     - 89 of 400: 12 flops, 1 clock gate, 62 gates, 14 buffers (10 by the repair step)
+   * - metal revision: equivalence
+     - proved against the changed RTL; repair against the change
+     - n/a
+     - n/a
+     - both proved (``make equiv-metal equiv-metal-repair``)
+   * - sign-off
+     - SIGNOFF PASS, both revisions
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS, three revisions
+   * - release
+     - --release passes on both
+     - passes (30 / 31 checks)
+     - passes (30 / 31 checks); mutants 86.7% / 90.0% against 85%
+     - passes (30 / 31 / 31 checks); mutants 90.0% / 90.0% / 93.3%
+
+In release 1.2 the design's own bench covers 98.8% of lines and 97.6% of branches in the base (99.0% and 97.7% in
+the ECO revision, 99.0% and 97.7% in the metal revision). Sign-off catches 27 of 30 mutants over all modules and
+19 of 20 in control logic in the base and the ECO revision, at sign-off and at the release, and 28 of 30 and 19
+of 20 in the metal revision. The scan shift simulation, the four-state reset check on the RTL and on each routed
+netlist, the floorplan and scan target check, the equivalence proofs, the hand-off model check (358 ports, 0
+faults at each corner) and the bare-top read of the abstract (190 of 190 pins) passed on each revision in the
+same run, and on the metal revision also the held-wire check, the comparison of every layer below Metal1 and the
+grid check. The whole-workload power bound is a goal of the base's second, partial run (``-D window=run -D
+power_bound_mw=15.0``).
