@@ -8,8 +8,9 @@ clothoid road model with a Kalman filter. Each frame ends in a record of eight 6
 controller, sent exactly 640 core cycles after the last pixel of the bottom band.
 
 The block is flat, in IHP SG13G2, with the top module ``rmt_top``. The core clock is the pixel clock,
-118.8 MHz (8.417 ns). What is seen at the ports and registers is given in the Bleak-RMT interface; this document
-gives the plan, the algorithms, the schedule and the unit contract.
+148.5 MHz (6.734 ns) in the speed grade of release 2.0 and 118.8 MHz (8.417 ns) in the grade of release 1.2.
+One netlist serves both grades (section Speed grade). What is seen at the ports and registers is given in
+the Bleak-RMT interface, and this document gives the plan, the algorithms, the schedule and the unit contract.
 
 Sizing
 ------
@@ -39,6 +40,98 @@ Outline
 The outline was frozen with the RTL. At 52% utilization over the core less the macros and their halos, the
 synthesized netlist at ``P = 10`` gives a die of 2,358.72 x 1,179.36 um (2,781,780 um2) and a core of
 2,318.40 x 1,134.00 um (2,629,066 um2). The derivation is in the layout notes.
+
+Speed grade
+-----------
+
+The speed grade runs the core at 148.5 MHz (6.734 ns), the pixel clock of the image signal processor's faster
+grade, which sends the same 1,650 x 1,200 raster at 75 frames/s. Everything else stays as in release 1.2: the
+function at every port, the latency of exactly 640 core cycles, the APB clock at 50 MHz, scan shift at 25 MHz,
+the uncertainties and derates, the port budgets in nanoseconds, the outline, the starting utilization, the
+bank, the pins, the grid, the spare modules and the three revisions. Hold does not depend on the period and
+the port budgets are absolute, so a netlist that signs off at 6.734 ns also serves the 118.8 MHz grade. The
+base is signed off at both periods.
+
+Budgets
+~~~~~~~
+
+At 6.734 ns a stage has about 5.2 ns for logic and wire at the slow corner, after 0.25 ns of uncertainty,
+about 0.32 ns of scan-flop setup, 0.17 ns of register clock spread, 0.45 ns of clock-to-output and the 5%
+derate. Stages above about 4.3 ns of logic before layout are candidates for a new register, and the placed
+paths of the trial decide.
+
+The SRAM read is the longest path. Read data leaves a macro 6.38 to 6.69 ns after its clock at the slow corner,
+so with the derate, the capture flop's setup and the uncertainty the macros' clock must arrive about 0.75 ns
+ahead of the registers. We keep the single-cycle read and give the macros' clock branch a lead of 1.0 ns
+(section Clock trees of the layout notes). The lead is taken from the macros' inputs, whose worst path is the
+read address through the per-macro address select across the bank, and the capture flops keep their hold,
+because the macros' clock-to-output at the fast corner exceeds the lead.
+
+The east record output has ``6.734 - 4.6 - 0.25 = 1.88`` ns from the clock edge to the pin, so the output slice
+stays registered beside the ``rec_`` pins with nothing after it. ``rec_tready`` keeps about 1.47 ns after the
+capture flop's setup, and the west pixel input about 3.1 ns.
+
+Trial
+~~~~~
+
+Release 1.2's RTL was taken at 6.734 ns through synthesis, placement and the clock tree (run
+``r40-speed-trial``). Synthesis counted 30,249 cells (28,993 less buffers and ties), 7,882 registers and
+601,480 um2. After the tree and repair, with release 1.2's macro lead of 0.5 ns (0.568 ns measured), 387 slow-corner endpoints
+missed setup by up to 0.177 ns:
+
+=========================================== ========= ======= ========================================
+path                                        endpoints worst   logic
+=========================================== ========= ======= ========================================
+macro ``A_DOUT`` to ``u_lb.g_band[].word``  384       -0.177  none, the macro's own clock-to-output
+``rec_tready`` to ``u_rec.beat``            3         -0.052  11 levels, 1.28 ns
+=========================================== ========= ======= ========================================
+
+The nearest stages that met were the multiplier's partial sums (+0.358 ns, 27 levels, 5.19 ns of logic), the
+filter's register-file read into the divider and the multiplier (+0.375 ns, 4.89 ns), the correlator's table
+to its slot ends (+0.416 ns, 5.07 ns) and peak select's first stage (+0.436 ns, 5.03 ns). None is above the
+stage budget, so no filter or correlator stage is split. With the macro lead at 1.0 ns (1.003 ns measured),
+the same netlist met setup after the tree (+0.123 ns) and after routing, where sign-off's timing read
++0.153 ns of setup and +0.067 ns of hold. There the SRAM read kept +0.357 ns and the SRAM inputs +0.358 ns
+at the slow corner, and the read's hold kept +1.685 ns at the fast corner.
+
+The row-offset ECO was run by its script on that routed trial base. Its stage missed by 1.375 ns on the twelve
+write enables and six ``band_done``, through the offset adder and the row compares, and the repair step needed
+134 cells on top of the stage's 154, against the change order's 200.
+
+Changes
+~~~~~~~
+
+The speed grade changes the RTL in four places and the layout in one:
+
+* The macros' clock branch gets a lead of 1.0 ns, for the SRAM read.
+* Each band's row match is registered (section Line buffers). The row changes only at the end of a line, and
+  the next row's first word is written at least three cycles later, so the match can be taken one stage
+  earlier. The write enable is then that registered match and the word strobe, and the ECO's offset and
+  compare have a stage of their own. The write enables reach the macros at the same edge as before.
+* ``rec_tready`` is the last select in front of each register of the output slice, so that the port's budget
+  holds the mux alone.
+* The APB side's settling count after an APB reset is shortened (section Resets). At 6.734 ns the first access
+  after power-up comes 20 core cycles (135 ns) after ``presetn`` rises in the project's testbench, before the
+  settling of release 1.2 had ended.
+* ``P`` stays 10, and the filter keeps its stage counts.
+
+Schedule
+~~~~~~~~
+
+No unit gains a cycle of latency, so the worst-case schedule of release 1.2 stands in core cycles: setup
+programs within 600 cycles of ``cfg_done``, a scalar update within 96 cycles (76 measured), and the bottom band's
+correlation and four updates ending 445 to 500 cycles after its last pixel, which leaves at least 140 cycles
+before the record at cycle 640. A frame of the speed grade lasts 1,980,000 core cycles, as in release 1.2.
+
+Area and power
+~~~~~~~~~~~~~~
+
+The outline is fixed, so the starting utilization caps the synthesized netlist. With every register at its
+scan flop's area it must stay at or below 52% of the placeable area of 1,400,173 um2, about 728,000 um2. The
+speed grade's synthesis therefore stays lean and timing is repaired in placement, where the placed cells may
+reach 840,000 um2 (release 1.0 routed clean at 839,046 um2 in this outline) and 40,000 cells with the spares.
+Switching rises with the clock by about 25%, to about 17.4 mW over the busiest window and 8.8 mW over the whole
+workload, against bounds of 21.0 and 15.0 mW.
 
 Road model and camera
 ---------------------

@@ -303,3 +303,26 @@ failing-paths: $(LAYOUT_DIR)/$(PATH_STAGE).odb scripts/failing_paths.tcl scripts
 	  $(PNR) -exit scripts/failing_paths.tcl > $(LAYOUT_DIR)/failing_paths.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/failing_paths.log; exit 1; }
 	python3 scripts/path_groups.py $(LAYOUT_REPORTS)/$(PATH_STAGE)_failing.json | tee $(LAYOUT_REPORTS)/$(PATH_STAGE)_failing.rpt
+
+# MACRO PATHS
+# The SRAM read and the SRAM inputs at both corners on a sign-off run's extraction, against the macros'
+# early clock.
+MACRO_TIMING_SIGNOFF ?= build/signoff/rmt-base
+MACRO_TIMING_DEF ?= $(FINAL_DEF)
+MACRO_TIMING_OUT ?= $(LAYOUT_REPORTS)
+SPEF_CORNER_slow := slow_1p08V_125C
+SPEF_CORNER_fast := fast_1p32V_m40C
+
+# $(1) corner
+define macro_timing
+	CORNER=$(1) LIBS="$(HANDOFF_LIBS_$(1))" LEFS="$(GDS_LEF)" DEF=$(MACRO_TIMING_DEF) \
+	  SPEF=$(MACRO_TIMING_SIGNOFF)/parasitics/$(SPEF_CORNER_$(1)).spef SDC=constraints/func.sdc \
+	  OUT=$(MACRO_TIMING_OUT)/macro_timing_$(1).rpt openroad -no_splash -exit scripts/macro_timing.tcl \
+	  > $(MACRO_TIMING_OUT)/macro_timing_$(1).log 2>&1 || { tail -20 $(MACRO_TIMING_OUT)/macro_timing_$(1).log; exit 1; }
+endef
+
+.PHONY: macro-timing
+macro-timing: $(MACRO_TIMING_DEF) scripts/macro_timing.tcl
+	$(call macro_timing,slow)
+	$(call macro_timing,fast)
+	cat $(MACRO_TIMING_OUT)/macro_timing_slow.rpt $(MACRO_TIMING_OUT)/macro_timing_fast.rpt
