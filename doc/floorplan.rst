@@ -444,10 +444,14 @@ otherwise balance them with the registers. Once the tree stands they are hung on
 - a root buffer on a net of the core tree.
 
 The root's net and cell are chosen by measurement. The three tree nets whose arrival best fits a lead of
-0.5 ns are each tried with a root of ``sg13g2_buf_8`` down to ``sg13g2_buf_1``, placed at the net's
-driver, and the pair that puts the macros nearest 0.5 ns ahead of the register mean at the slow corner is
-kept. The weaker root cells give steps finer than a tree level. In the run below this was the net of the
-tree's first buffer, beside the clock port, with a ``sg13g2_buf_2`` root.
+1.0 ns are each tried with a root of ``sg13g2_buf_8`` down to ``sg13g2_buf_1``, placed at the net's
+driver, and the pair that puts the macros nearest 1.0 ns ahead of the register mean at the slow corner is
+kept. The weaker root cells give steps finer than a tree level. At 6.734 ns the SRAM read needs about 0.75 ns
+of lead (specification, section Speed grade), and release 1.2's lead of 0.5 ns left 384 read endpoints
+failing by up to 0.177 ns after the tree (``r40-speed-trial``). With 1.0 ns the search took the net of the
+tree's first buffer, beside the clock port, with a ``sg13g2_buf_8`` root, and measured 1.003 ns at the slow
+corner and 0.445 ns at the fast one. The lead is taken from the SRAM inputs, so ``make macro-timing`` reports
+the read and the inputs at both corners on a sign-off run's extraction.
 
 After the tree the constraints are read again, so that the port budgets count from the mean arrival.
 Setup is repaired only where it fails, because the repair otherwise rebuilds met logic for area, which the
