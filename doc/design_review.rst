@@ -153,3 +153,145 @@ B5           minor     the metal bench already plays the base's twelve   three r
                        masked, an update in mid-run, the meetings on     ``band_mask_update`` after ``update`` and
                        0x07C, the resets) has a run                      ``band_mask_reset`` after ``core_reset``
 ============ ========= ================================================= ============================================ ==============================================
+
+Speed grade (release 2.0)
+-------------------------
+
+The speed grade's plan, section Speed grade of the specification with the sections that it changes and the
+speed grade's locked limits, was reviewed in the same way by a reader who had only the statement of work and
+the plan. We recomputed its budgets from the kit's Liberty models of the standard cells and of
+RM_IHPSG13_1P_512x32_c2_bm_bist at the slow, typical and fast corners, from Bleak-RMT layout and from the
+figures of run ``r40-speed-trial``. Each finding below was worked through the plan, and the runs in the last
+column must contain its case.
+
+============ ========= ================================================= ============================================ ==============================================
+finding      severity  failing case                                      fix                                          covered by
+============ ========= ================================================= ============================================ ==============================================
+T1           serious   Registered match. The ECO's stage missed by 1.375 The paths from the ingest's row register and trial run of the ECO script on the speed
+                       ns in ``r40-speed-trial``, close to its +0.267 ns from the rows shadow (band rows and offset)  grade's base (stage slack without repair,
+                       at 8.417 ns (``r38-signoff``) less the 1.683 ns   to the match registers are a multicycle path cells added under 200); sign-off of
+                       of period (-1.416 ns). Registering each band's    of 3 for setup and 2 for hold, with this     ``rmt-eco``; every bench run at 6.734 ns with
+                       match takes out of that stage only the word       written reason. The row register changes at  the assertion, since every frame has a start
+                       strobe's term and that of ``band_done``, one gate edge ``A + 1`` of a ``pix_tlast`` or         of frame and ``pix_tlast`` beats that end a
+                       of about 0.28 ns at the slow corner               ``pix_tuser`` beat, and the first word of    word
+                       (``sg13g2_and2_1`` into 23 fF). The offset's      the new row loads its match no sooner than
+                       wire, the adder and the twelve compares stay      ``A + 4`` (pixel 3 after a start of frame)
+                       together between the row register and the match   or ``A + 5`` (the next line). The shadows
+                       register, and no constraint times that path over  change only at the load, within rows 0 and 1
+                       the three cycles that the plan invokes. Unless    of a frame that loads. Each match is loaded
+                       the wire that now runs on to the write enables    at the bus edge ``A + 1`` from the row of
+                       proves to be most of the miss, which no figure of the word's own pixels, so the word of a
+                       the plan shows, the stage still misses by about   ``pix_tlast`` beat keeps its row through the
+                       1.1 ns and its repair again needs more than the   ordinary hold check at the same edge. An
+                       200 cells of the change order                     assertion in ``lb_ctrl`` checks that no
+                                                                         word's match is loaded one or two cycles
+                                                                         after the row register changed
+T2           serious   Spare reach. The rule of Bleak-RMT layout,        The base keeps a setup margin of 0.8 ns on   trial run of the metal revision on the speed
+                       section Spare cells, gives a spare a third of the the endpoints that the metal change reaches  grade's base; sign-off of ``rmt-metal``
+                       worst setup slack. At the trial's +0.153 ns that  through ``accept`` (queue count and entries,
+                       is 0.051 ns, a reach of 34 um at 1.5 ps/um,       ``pk_ready``, ``res_accept``), repaired to
+                       against 215 um on the 5 x 5 grid (0.32 ns) and    in the place and route stages. That covers
+                       275 to 283 um measured for NAND2 and NOR2. A grid an inverter, a NOR2 and the grid's detour of
+                       with a reach of 34 um needs about 1,000 modules   0.32 ns. Bleak-RMT layout, section Spare
+                       and 340,000 um2, and the whole headroom under the cells, states the reach at the speed grade
+                       goals (2,948 cells and 44,422 um2 over the trial) as 220 um on paths that keep that margin,
+                       buys about 130 more modules, a reach near 86 um   and the metal revision's repair step keeps
+                       (0.13 ns). The metal revision meets the gap on    220 um
+                       ``u_peak.accept``. ``pk_ready`` read +1.34 ns at
+                       8.417 ns (``r32-signoff``), which is -0.34 ns for
+                       the same logic at 6.734 ns, so the speed grade's
+                       base meets there only by repair and keeps no
+                       stated margin. The change then puts one or two
+                       unit-drive spares in series with ``accept`` (the
+                       spare kinds hold no AND), and a ``sg13g2_nor2_1``
+                       alone rises in 0.64 ns into 65 fF at the slow
+                       corner
+T3           serious   Settling count. The plan gives no count, and      A count of 5, which keeps one ``pclk`` cycle bench ``update`` at 6.734 ns and in
+                       section Resets still gives 8 ``pclk`` cycles, 180 on each bound at both core periods. Section  ``rmt-base118``; bench ``apb_reset``; unit
+                       ns and 9 to 10 access cycles. Bench ``update``    Resets states it with both bounds and the    testbench of the APB block at both core
+                       met 3 wait states at 6.734 ns where it expects 1, figures that follow: registers cleared at    periods, with a ``presetn`` pulse shorter than
+                       so the settling must end at least two ``pclk``    least 120 ns after ``apb_live`` falls, the   one ``pclk`` period while ``stat_toggle`` is
+                       cycles sooner, with a count of 6 or less. The     last core sample 27 or 34 ns after it, and   high
+                       rule that the core stops sampling before the      an access in the first cycle after the reset
+                       registers clear bounds the count only at 1. The   waiting 6 to 7 access cycles
+                       last sample comes 4 core cycles after
+                       ``apb_live`` falls (33.7 ns at 8.417 ns, 26.9 ns
+                       at 6.734 ns), and a count of 1 clears 40 ns after
+                       it. The lower bound comes from ``stat_toggle``,
+                       which the core clears within the same 4 cycles
+                       and which the APB side must follow through
+                       ``u_sync_stat_toggle`` (up to 3 ``pclk`` edges)
+                       and one more edge before ``apb_live`` rises,
+                       ``(N + 2) x 20`` ns after ``presetn`` falls at
+                       the earliest. With a count of 3 that is 100 ns,
+                       against ``33.7 + 60 + 20 = 113.7`` ns at 8.417 ns
+                       (106.9 ns at 6.734 ns). After a short APB reset
+                       ``STATUS`` and ``LAST`` then take an event with
+                       the last record's bits
+T4           minor     Source of the match. A word's match must be       ``pix_ingest`` gets an output of its         ``make equiv-eco`` on the trial ECO; every
+                       loaded by edge ``A + 1`` of its last pixel, the   position row, and the twelve match registers bench run at 6.734 ns; ECO bench
+                       edge that sets ``wr_row``, so it cannot come from sit in ``lb_ctrl`` on the free-running       ``eco_update``
+                       the write bus. It needs the ingest's position     clock, with no enable and so no gate. The
+                       row, which sections Ingest (the write bus is the  Ingest table gives the match as set by
+                       only path from the pixel port to the line         ``A + 1``, and the ECO patch keeps the
+                       buffers), Line buffers and Unit contract do not   position row as its capture net
+                       provide, and which the ECO's kept nets (the bus
+                       row and its valid bit, Bleak-RMT layout, section
+                       ECO revision) do not name. Loaded on
+                       ``word_done`` behind ``u_ingest.u_bus_gate``,
+                       where a 20% enable would put it, the match would
+                       sit in ``u_ingest``, which the ECO's composed
+                       netlist takes whole from the base
+T5           minor     ``rec_tready``. The port's three failing          The change and section Output slice name     sign-off of ``rmt-base`` (budget of
+                       endpoints in ``r40-speed-trial`` were             every register that ``rec_tready`` reaches,  ``rec_tready``); bench ``backpressure`` at
+                       ``u_rec.beat``, the beat count (11 levels, -0.052 the beat count included, and each takes it   6.734 ns
+                       ns), which the plan does not name among the       as its last select
+                       registers of the output slice. Made the last
+                       select in front of ``rec_tdata``, ``rec_tvalid``
+                       and ``rec_tlast`` alone, ``rec_tready`` keeps its
+                       depth into the count
+T6           minor     Transfer bound. Section Configuration transfer    The bound reads 18 core cycles at 148.5 MHz  unit testbench of the APB block at 6.734 ns
+                       bounds a transfer at 16 core cycles at the        and 16 at 118.8 MHz, and section When the    (transfer time)
+                       nominal clocks. Counted along the handshake (the  offset takes effect puts the load up to
+                       request register, three ``pclk`` edges through    about 122 cycles after ``A0``, still far
+                       the request's synchronizer, one to raise          ahead of row 2 at 640
+                       ``xfer_ack``, three core edges through its
+                       synchronizer, the load and ``cfg_done``), a
+                       transfer takes 6 core cycles and 80 ns. That is
+                       15.5 cycles at 8.417 ns, but 17.9 at 6.734 ns
+T7           minor     Figures of the 118.8 MHz grade. The unit          The unit testbench runs at both core         unit testbench of the APB block at 6.734 and
+                       testbench of the APB block runs ``clk`` at 8.417  periods. Figures in ns are given for both    8.417 ns
+                       ns alone, so no reset at a point of a transfer is grades or in cycles, and both port budgets
+                       tested at the speed grade. Section Resets gives   on one basis
+                       84 ns for 10 core cycles (67 ns at 6.734 ns),
+                       section Status and debug window times a debug
+                       read in 8.417-ns cycles, and section When the
+                       offset takes effect compares word w of row 0 at
+                       ``A0 + 4w + 5``, which the registered match moves
+                       to ``A0 + 4w + 4``. The west input's 3.1 ns is
+                       counted before the capture flop's setup and the
+                       1.47 ns of ``rec_tready`` after it. On the same
+                       basis the west input has
+                       ``6.734 - 3.4 - 0.25 - 0.41 = 2.67`` ns
+============ ========= ================================================= ============================================ ==============================================
+
+Checked and sound. The SRAM read needs a lead of about 0.75 ns, from the slow model's clock-to-output of 6.27
+to 6.69 ns with the derate, the capture flop's setup and the uncertainty, so 1.0 ns leaves the +0.357 ns that
+the trial measured. The macros' setup (``A_MEN`` and ``A_WEN`` at most 0.97 ns, ``A_ADDR`` negative) leaves the
+inputs +0.358 ns after the lead, their hold of up to 1.38 ns at the slow corner gains the lead, and the read's
+hold at the fast corner rests on 2.30 ns of clock-to-output against a lead of 0.445 ns. The east output has
+1.88 ns for about 0.5 ns of clock-to-output beside the pins, and APB keeps 11 ns of its 20 ns. The crossings
+count core cycles against a bound of one core period, so they scale with it. Status events 16 core cycles
+apart (107.7 ns) still outlast the APB side's 80 ns, and 10 core cycles of ``core_live`` (67 ns) exceed two
+``pclk`` periods. Recovery loses the 1.683 ns of period, to about +3.3 ns on the base and +2.2 ns on the ECO
+revision from ``r38-signoff``, and removal does not change. With the multicycle path of T1 every row case of
+the ingest holds: a ``pix_tlast`` beat that ends a word, a line with no blanking (4 cycles), a start of frame
+in or after a line (3 cycles), a missing or extra ``pix_tlast``, a short line and the row count held at 4,095.
+The offset loaded at a start of frame takes effect some 500 cycles before row 2. The schedule keeps its cycle
+counts, with 445 to 500 cycles of work before the record at 640 and 1,980,000 cycles a frame. The trial's
+51.14% plus twelve scan flops (762 um2, 0.05 point) stays under 52% of 1,400,173 um2 (728,090 um2), its
+37,052 cells and 795,578 um2 lie under 40,000 and 840,000, and release 1.2's 13.93 and 7.07 mW times 1.25
+give 17.4 and 8.8 mW against 21.0 and 15.0 mW, with a static drop near 0.07%. Twelve match registers that
+load every cycle have no enable, so the gating rule of release 1.1 asks no gate for them. The metal
+revision's crossing into the core copy, from spare flops 75 to 389 um from their anchors, takes well under
+one core period.
