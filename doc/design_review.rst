@@ -167,25 +167,23 @@ column must contain its case.
 ============ ========= ================================================= ============================================ ==============================================
 finding      severity  failing case                                      fix                                          covered by
 ============ ========= ================================================= ============================================ ==============================================
-T1           serious   Registered match. The ECO's stage missed by 1.375 The paths from the ingest's row register and trial run of the ECO script on the speed
-                       ns in ``r40-speed-trial``, close to its +0.267 ns from the rows shadow (band rows and offset)  grade's base (stage slack without repair,
-                       at 8.417 ns (``r38-signoff``) less the 1.683 ns   to the match registers are a multicycle path cells added under 200); sign-off of
-                       of period (-1.416 ns). Registering each band's    of 3 for setup and 2 for hold, with this     ``rmt-eco``; every bench run at 6.734 ns with
-                       match takes out of that stage only the word       written reason. The row register changes at  the assertion, since every frame has a start
-                       strobe's term and that of ``band_done``, one gate edge ``A + 1`` of a ``pix_tlast`` or         of frame and ``pix_tlast`` beats that end a
-                       of about 0.28 ns at the slow corner               ``pix_tuser`` beat, and the first word of    word
-                       (``sg13g2_and2_1`` into 23 fF). The offset's      the new row loads its match no sooner than
-                       wire, the adder and the twelve compares stay      ``A + 4`` (pixel 3 after a start of frame)
-                       together between the row register and the match   or ``A + 5`` (the next line). The shadows
-                       register, and no constraint times that path over  change only at the load, within rows 0 and 1
-                       the three cycles that the plan invokes. Unless    of a frame that loads. Each match is loaded
-                       the wire that now runs on to the write enables    at the bus edge ``A + 1`` from the row of
-                       proves to be most of the miss, which no figure of the word's own pixels, so the word of a
-                       the plan shows, the stage still misses by about   ``pix_tlast`` beat keeps its row through the
-                       1.1 ns and its repair again needs more than the   ordinary hold check at the same edge. An
-                       200 cells of the change order                     assertion in ``lb_ctrl`` checks that no
-                                                                         word's match is loaded one or two cycles
-                                                                         after the row register changed
+T1           serious   Registered match. The ECO's stage missed by 1.375 The offset and the compares get a stage      trial run of the ECO script on the speed
+                       ns in ``r40-speed-trial``, close to its +0.267 ns each, so no multicycle path is needed.       grade's base (stage slack without repair,
+                       at 8.417 ns (``r38-signoff``) less the 1.683 ns   ``pix_ingest`` gives its position row (T4).  cells added under 200); sign-off of
+                       of period (-1.416 ns). Registering each band's    ``lb_ctrl`` registers it as the capture row, ``rmt-eco``; every bench run at 6.734 ns,
+                       match takes out of that stage only the word       compares that register with the shadows into since every frame has a start
+                       strobe's term and that of ``band_done``, one gate the registered match, and the write enable   of frame and ``pix_tlast`` beats that end a
+                       of about 0.28 ns at the slow corner               is the match and the word strobe. The ECO's  word
+                       (``sg13g2_and2_1`` into 23 fF). The offset's      subtraction goes in front of the capture
+                       wire, the adder and the twelve compares stay      row, with one more register for a moved row
+                       together between the row register and the match   outside 0 to 4,095. The row changes at edge
+                       register, and no constraint times that path over  ``A + 1``, and its first word's match loads
+                       the three cycles that the plan invokes. Unless    at ``A + 4`` at the soonest, so both fit
+                       the wire that now runs on to the write enables
+                       proves to be most of the miss, which no figure of
+                       the plan shows, the stage still misses by about
+                       1.1 ns and its repair again needs more than the
+                       200 cells of the change order
 T2           serious   Spare reach. The rule of Bleak-RMT layout,        The base keeps a setup margin of 0.8 ns on   trial run of the metal revision on the speed
                        section Spare cells, gives a spare a third of the the endpoints that the metal change reaches  grade's base; sign-off of ``rmt-metal``
                        worst setup slack. At the trial's +0.153 ns that  through ``accept`` (queue count and entries,

@@ -104,16 +104,26 @@ Changes
 The speed grade changes the RTL in four places and the layout in one:
 
 * The macros' clock branch gets a lead of 1.0 ns, for the SRAM read.
-* Each band's row match is registered (section Line buffers). The row changes only at the end of a line, and
-  the next row's first word is written at least three cycles later, so the match can be taken one stage
-  earlier. The write enable is then that registered match and the word strobe, and the ECO's offset and
-  compare have a stage of their own. The write enables reach the macros at the same edge as before.
-* ``rec_tready`` is the last select in front of each register of the output slice, so that the port's budget
-  holds the mux alone.
-* The APB side's settling count after an APB reset is shortened (section Resets). At 6.734 ns the first access
-  after power-up comes 20 core cycles (135 ns) after ``presetn`` rises in the project's testbench, before the
-  settling of release 1.2 had ended.
+* The capture compare takes two stages. ``pix_ingest`` gives its position row, which changes at edge ``A + 1``
+  of a ``pix_tlast`` or ``pix_tuser`` beat. ``lb_ctrl`` registers it as the capture row, compares that register
+  with the shadows into a registered match for each macro, and the write enable is that match and the word
+  strobe. The first word of a new row loads its write enable no sooner than ``A + 4`` after a start of frame,
+  so both stages fit, and the write enables reach the macros at the same edge as before. The ECO's
+  subtraction of the offset then goes in front of the capture row and its compares behind it, each in a
+  stage of its own. In the trial the subtraction took 3.8 ns and the compares 2.7 ns in one stage (run
+  ``r40-speed-trial``).
+* ``rec_tready`` is the last select in front of every register that it reaches: the output slice
+  (``rec_tdata``, ``rec_tvalid``, ``rec_tlast``) and the beat count ``beat``. The port's budget then holds the
+  select alone.
+* The APB side's settling count after an APB reset falls from 8 to 5 ``pclk`` cycles (section Resets). At
+  6.734 ns the first access after power-up comes 20 core cycles (135 ns) after ``presetn`` rises in the
+  project's testbench, before the settling of release 1.2 had ended. The count must stay above the time in
+  which ``stat_toggle`` settles after the core clears it (a count of 3 is too short at 8.417 ns).
 * ``P`` stays 10, and the filter keeps its stage counts.
+
+A configuration transfer takes 6 core cycles and 80 ns along its handshake, which bounds it at 18 core cycles
+at 148.5 MHz and 16 at 118.8 MHz. Figures in nanoseconds elsewhere in this document are given for the
+118.8 MHz grade where they say so.
 
 Schedule
 ~~~~~~~~
