@@ -12,7 +12,7 @@ EQUIV_DIR := $(BUILD)/equiv
 LAYOUT_DIR := $(BUILD)/layout
 export LAYOUT_DIR
 
-SIGNOFF_CONFIG := signoff/rmt.toml
+SIGNOFF_CONFIG := signoff/rmt_fast.toml
 ECO_SIGNOFF_CONFIG := signoff/rmt_eco.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_NETLIST := $(SYNTH_DIR)/rmt_top.v

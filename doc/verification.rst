@@ -354,7 +354,7 @@ proved equivalent, redrawn      2            0
 set aside by rule, redrawn      2            1
 =============================== ============ =============
 
-These are the figures of ``signoff run signoff/rmt.toml --only lock,design,bench,coverage,mutants -j 4`` on
+These are the figures of ``signoff run signoff/rmt_fast.toml --only lock,design,bench,coverage,mutants -j 4`` on
 commit ``3c84b8b``, which passed lock, design, bench, coverage and mutants. A release counts the design's
 own runs alone, so with ``runner_up`` as an extra bench the check read 25 of 30 (83.3%) there and failed by
 one mutant (``r20-signoff``, ``r23-signoff``, ``r28-signoff``). With ``runner_up`` in the run

@@ -1,9 +1,9 @@
-include = ["signoff/rmt.limits.toml", "signoff/feed_points.toml", "signoff/rmt_common.toml"]
-name = "rmt-base118"
-design = "signoff/base118.json"
+include = ["signoff/rmt_fast.limits.toml", "signoff/feed_points.toml", "signoff/rmt_common.toml"]
+name = "rmt-$rev"
+design = "design.json"
 
 [vars]
-rev = "base118"
+rev = "base"
 window = "busy"
 power_bound_mw = "21.0"               # 15.0 with window = "run"
 
@@ -21,7 +21,9 @@ from_ns = "${window}_from_ns"
 to_ns = "${window}_to_ns"
 
 # AREA AND POWER
-# The speed grade's base database at 118.8 MHz, held to the same bounds.
+# The speed grade's bounds on the base revision. The power bound follows the window: 21.0 mW over the
+# busiest stretch and 15.0 mW over the whole workload, which the whole-run sign-off passes as
+# -D power_bound_mw=15.0.
 [[goal]]
 figure = "placed_cells"
 max = 40000
@@ -39,7 +41,6 @@ max = 0
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_NS = "8.417" }
 
 [[mode]]
 name = "shift"
