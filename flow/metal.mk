@@ -56,9 +56,14 @@ $(METAL_REPORTS)/cut_nets.tsv: $(METAL_REFERENCE_DIR)/rmt_top.v $(FINAL_NETLIST)
 	mv $@.new $@
 
 # PATCH
-$(METAL_PATCH_DIR)/patch.v: eco/metal/patch.sv tools/synth_patch.tcl flow/settings.tcl
+# Where synthesis of the base kept only the complement of a cut net, a wrapper inverts that port, so that the
+# patch's synthesis folds the inversion into its gates instead of a spare inverter in the path.
+$(METAL_PATCH_DIR)/patch.v: eco/metal/patch.sv eco/metal/points.tsv $(METAL_REPORTS)/cut_nets.tsv \
+  scripts/metal_patch_wrapper.py tools/synth_patch.tcl flow/settings.tcl
 	@mkdir -p $(dir $@)
-	$(call synthesize_patch,$(METAL_PATCH_DIR),band_mask_patch,$(SPARE_KINDS),eco/metal/patch.sv) \
+	python3 scripts/metal_patch_wrapper.py --patch eco/metal/patch.sv --module band_mask_patch --points eco/metal/points.tsv \
+	  --cut-nets $(METAL_REPORTS)/cut_nets.tsv --out $(METAL_PATCH_DIR)/patch_bound.sv --report $(METAL_REPORTS)/patch_polarity.rpt
+	$(call synthesize_patch,$(METAL_PATCH_DIR),band_mask_patch_bound,$(SPARE_KINDS),eco/metal/patch.sv $(METAL_PATCH_DIR)/patch_bound.sv) \
 	  > $(METAL_PATCH_DIR)/synth.log 2>&1 || { tail -20 $(METAL_PATCH_DIR)/synth.log; exit 1; }
 	grep -A12 'cells$$' $(METAL_PATCH_DIR)/cells.rpt | head -12
 
@@ -72,7 +77,7 @@ METAL_BLOCKED := $(METAL_REPORTS)/metal_blocked_spares.txt
 metal_map = python3 scripts/metal_map.py --def $(FINAL_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --patch $(METAL_PATCH_DIR)/patch.v --points eco/metal/points.tsv --cut-nets $(METAL_REPORTS)/cut_nets.tsv \
   --registers eco/metal/registers.tsv --edits $(METAL_EDITS) --changed $(METAL_CHANGED) --names $(METAL_NAMES) \
-  --exclude $(METAL_BLOCKED) --report $(METAL_REPORTS)/metal_map.rpt > /dev/null
+  --exclude $(METAL_BLOCKED) --polar-patch --report $(METAL_REPORTS)/metal_map.rpt > /dev/null
 
 $(METAL_LAYOUT_DIR)/10_metal.sha: $(METAL_PATCH_DIR)/patch.v $(METAL_REPORTS)/cut_nets.tsv eco/metal/points.tsv \
   eco/metal/registers.tsv scripts/metal_map.py flow/metal.tcl flow/metal_route.tcl scripts/check_held_wires.py \
@@ -126,8 +131,16 @@ METAL_REPAIR_CHANGED := $(METAL_REPORTS)/metal_repair_changed_nets.txt
 METAL_USED := $(METAL_REPORTS)/metal_used_spares.txt
 METAL_ALL_USED := $(METAL_REPORTS)/metal_all_used_spares.txt
 SPARE_REACH = $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/settings.tcl)
+HOLD_MARGIN = $(shell sed -n 's/^set hold_margin \([0-9.]*\).*/\1/p' flow/settings.tcl)
 
-$(METAL_LAYOUT_DIR)/11_metal_repair.sha: $(METAL_LAYOUT_DIR)/10_metal.odb scripts/metal_repair.py flow/metal.tcl \
+# The change's own timing, with the spare registers named to the constraints, gives the repair its hold misses.
+$(METAL_REPORTS)/10_metal_endpoints.tsv: $(METAL_LAYOUT_DIR)/10_metal.odb flow/metal_timing.tcl
+	$(MAKE) metal-signoff-files
+	$(call metal_run,10_metal_timing,metal_timing,REVISION_SDC=constraints/metal.sdc METAL_TIMING_STAGE=10_metal \
+	  METAL_TIMING_REPORT=1) || { tail -20 $(METAL_LAYOUT_DIR)/10_metal_timing.log; exit 1; }
+
+$(METAL_LAYOUT_DIR)/11_metal_repair.sha: $(METAL_LAYOUT_DIR)/10_metal.odb $(METAL_REPORTS)/10_metal_endpoints.tsv \
+  scripts/metal_repair.py flow/metal.tcl \
   flow/metal_route.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,)
 
@@ -139,6 +152,7 @@ $(METAL_LAYOUT_DIR)/11_metal_repair.odb $(METAL_FINAL_DEF) $(METAL_FINAL_NETLIST
 	    --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --used $(METAL_USED) \
 	    --exclude $(METAL_REPORTS)/metal_repair_blocked.txt --reach $(SPARE_REACH) --edits $(METAL_REPAIR_EDITS) \
 	    --changed $(METAL_REPAIR_CHANGED) --used-out $(METAL_ALL_USED) --report $(METAL_REPORTS)/metal_repair.rpt \
+	    --endpoints $(METAL_REPORTS)/10_metal_endpoints.tsv --hold-margin $(HOLD_MARGIN) \
 	    > /dev/null || exit 1; \
 	  if grep -q '^spare buffers taken 0,' $(METAL_REPORTS)/metal_repair.rpt; then \
 	    for kind in odb def v; do cp $(METAL_LAYOUT_DIR)/10_metal.$$kind $(METAL_LAYOUT_DIR)/11_metal_repair.$$kind; done; \
@@ -243,11 +257,11 @@ metal-synth: $(METAL_SYNTH_NETLIST)
 
 # TIMING OF THE CHANGE
 # Both the change and the repaired revision on each corner's own extraction, with the spare registers named to
-# the constraints. The change's figures are a report; the revision fails on a miss.
+# the constraints, which are written from the map first. The change's figures are a report; the revision fails
+# on a miss.
 .PHONY: metal-timing
-metal-timing: $(METAL_LAYOUT_DIR)/11_metal_repair.odb constraints/metal.sdc flow/metal_timing.tcl
-	$(call metal_run,10_metal_timing,metal_timing,REVISION_SDC=constraints/metal.sdc METAL_TIMING_STAGE=10_metal \
-	  METAL_TIMING_REPORT=1) || { tail -20 $(METAL_LAYOUT_DIR)/10_metal_timing.log; exit 1; }
+metal-timing: $(METAL_LAYOUT_DIR)/11_metal_repair.odb flow/metal_timing.tcl
+	$(MAKE) metal-signoff-files
 	$(call metal_run,11_metal_timing,metal_timing,REVISION_SDC=constraints/metal.sdc METAL_TIMING_STAGE=11_metal_repair) \
 	  || { tail -20 $(METAL_LAYOUT_DIR)/11_metal_timing.log; exit 1; }
 	paste $(METAL_REPORTS)/10_metal_timing.rpt $(METAL_REPORTS)/11_metal_repair_timing.rpt

@@ -15,6 +15,7 @@ class Fault(Exception):
 
 SPARE = re.compile(r"spare_\d+_\d+_")
 BUFFER = re.compile(r"sg13g2_(buf|clkbuf|dlygate)")
+INVERTER = re.compile(r"sg13g2_(inv|clkinv)_")
 
 
 def odb(name):
@@ -116,21 +117,24 @@ class Design:
 
     def leaves(self, net, pin_name):
         """Nets of a buffered tree below net that reach pins called pin_name."""
+        # Repair builds some trees of inverter pairs, so a net of odd depth in inverters carries the complement.
         result = []
-        pending = [net]
+        pending = [(net, False)]
         seen = set()
         while pending:
-            current = pending.pop()
+            current, complement = pending.pop()
             if current in seen:
                 continue
             seen.add(current)
             sinks = 0
             for inst, pin in self.loads(current):
                 if BUFFER.match(self.master(inst)) and pin == "A":
-                    pending.append(self.pin_net[(inst, "X")])
+                    pending.append((self.pin_net[(inst, "X")], complement))
+                elif INVERTER.match(self.master(inst)) and pin == "A":
+                    pending.append((self.pin_net[(inst, "Y")], not complement))
                 elif pin == pin_name:
                     sinks += 1
-            if sinks:
+            if sinks and not complement:
                 result.append((current, sinks))
         return result
 
@@ -152,6 +156,8 @@ def main():
     parser.add_argument("--names", required=True, help="spare instance and the RTL name it takes, to write")
     parser.add_argument("--report", required=True)
     parser.add_argument("--exclude", default="", help="file of spare instances that the map must not take")
+    parser.add_argument("--polar-patch", action="store_true",
+                        help="the patch's ports already carry the complement of a complemented cut net")
     args = parser.parse_args()
 
     design = Design(args.def_file, args.lib)
@@ -180,18 +186,38 @@ def main():
     # Of the nets equal to a reference net, the root of the most buffered copies; a net whose loads move
     # takes its copies along, because their buffers are among its loads.
     equal = collections.defaultdict(list)
+    complement = collections.defaultdict(list)
     for line in open(args.cut_nets):
         name, net, polarity = line.rstrip("\n").split("\t")
         if polarity == "true":
             equal[name].append(net)
+        else:
+            complement[name].append(net)
+    # Synthesis may duplicate a gate. A net that the patch only reads may then be taken from either copy,
+    # but one that the patch replaces must be unique.
+    replaced = set()
+    for line in open(args.points):
+        fields = line.split()
+        if len(fields) == 3 and not line.startswith("#") and fields[1] == "replaces":
+            replaced.add(fields[2])
+    # Where synthesis kept only the complement of a reference net, a patch synthesized for that polarity
+    # binds it as it is, and any other patch reads and drives it through a spare inverter.
     cut = {}
+    inverted = set()
+    for name, nets in complement.items():
+        if name not in equal:
+            equal[name] = nets
+            inverted.add(name)
     for name, nets in equal.items():
         roots = collections.Counter(design.root(net) for net in nets if net in design.nets)
         ranked = sorted(roots.items(), key=lambda item: (-item[1], item[0]))
-        if len(ranked) > 1 and ranked[0][1] == ranked[1][1]:
+        tie = len(ranked) > 1 and ranked[0][1] == ranked[1][1]
+        if tie and name in replaced:
             raise Fault(f"{name}: nets {ranked[0][0]} and {ranked[1][0]} are equally likely")
         cut[name] = ranked[0][0]
-        report.append(f"cut {name:30s} {cut[name]} ({ranked[0][1]} of {len(nets)} equal nets below it)")
+        copies = f", read only, {len(ranked)} copies" if tie else ""
+        polarity = "complement" if name in inverted else "equal"
+        report.append(f"cut {name:30s} {cut[name]} ({ranked[0][1]} of {len(nets)} {polarity} nets below it{copies})")
 
     # NEW REGISTERS AND GATES
     registers = {}
@@ -297,6 +323,7 @@ def main():
 
     # PORT BINDINGS
     bind_in = {}
+    read_inverters = set()
     bind_out = {}
 
     def bind(port, kind, target):
@@ -309,7 +336,19 @@ def main():
         elif kind == "cut":
             if target not in cut:
                 raise Fault(f"cut net {target} was not found in the design")
-            bind_in[port] = cut[target]
+            if target in inverted and not args.polar_patch:
+                source = design.driver(cut[target])
+                place = design.place(source[0]) if source and source[0] != "PIN" else centroid(
+                    design.place(inst) for inst, _ in design.loads(cut[target]))
+                inverter = take("sg13g2_inv_1", place, f"the true value of {target}")
+                spare_of[f"inverter reading {target}"] = inverter
+                read_inverters.add(inverter)
+                connect(inverter, "A", cut[target])
+                connect(inverter, "Y", new_net(target + "_true"))
+                bind_in[port] = new_net(target + "_true")
+                report.append(f"inverter {target:30s} {inverter:30s} reads the complement {cut[target]}")
+            else:
+                bind_in[port] = cut[target]
         elif kind == "pin":
             inst, pin = target.rsplit("/", 1)
             bind_in[port] = design.pin_net[(design.find_instance(inst), pin)]
@@ -453,7 +492,16 @@ def main():
         net = new_net(port)
         if kind == "replaces":
             old = cut[target]
-            for inst, pin in design.loads(old):
+            loads = [(inst, pin) for inst, pin in design.loads(old) if inst not in read_inverters]
+            if target in inverted and not args.polar_patch:
+                inverter = take("sg13g2_inv_1", centroid(design.place(inst) for inst, _ in loads),
+                                f"the complement of {target}")
+                spare_of[f"inverter driving {target}"] = inverter
+                connect(inverter, "A", net)
+                net = new_net(port + "_complement")
+                connect(inverter, "Y", net)
+                report.append(f"inverter {target:30s} {inverter:30s} drives the complement's {len(loads)} loads")
+            for inst, pin in loads:
                 connect(inst, pin, net)
             # buffered copies of the old net follow it, so their loads move with the buffer inputs
         elif kind == "replaces_pin":
