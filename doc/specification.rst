@@ -967,8 +967,9 @@ Each side tells the other whether it is live through a register that falls with 
 only after a settling count.
 
 * ``core_live`` rises 8 core cycles after ``core_rst_n`` is released, so it is low for at least 10 core cycles
-  (84 ns). This is more than two ``pclk`` periods, so the APB side sees even the shortest core reset.
-* ``apb_live`` rises 8 ``pclk`` cycles after ``apb_rst_n`` is released, so it is low for at least 10 ``pclk``
+  (84 ns at 8.417 ns, 67 ns at 6.734 ns). This is more than two ``pclk`` periods, so the APB side sees even the
+  shortest core reset.
+* ``apb_live`` rises 4 ``pclk`` cycles after ``apb_rst_n`` is released, so it is low for at least 6 ``pclk``
   cycles after ``presetn`` falls.
 
 While the core is not live as seen by the APB side, the APB side does the following:
@@ -985,13 +986,28 @@ core as in reset for about 10 core cycles and 3 ``pclk`` cycles after ``rst_n`` 
 
 The configuration registers, ``DBG_ADDR`` and ``xfer_update`` have no reset. The last step of the settling count
 clears them, because the core may still sample them after ``presetn`` falls. The core blocks its load once the
-synchronized ``apb_live`` is low, and a transfer that it blocks counts as no update. It samples APB data for
-the last time at most 4 core cycles (34 ns) after ``apb_live`` falls, and the registers clear at least 9
-``pclk`` periods (180 ns) after it. A request that is pending during an APB reset stays raised, and it is
-answered with no update once ``apb_live`` rises. Status events that arrive while the APB side is not live are
-dropped, and the core clears ``stat_toggle`` meanwhile. The APB side follows the toggle without taking events
-until it is live. An access that starts in the first cycle after an APB reset waits until the settling ends
-(9 to 10 access cycles in the unit testbench) and then reads the reset values.
+synchronized ``apb_live`` is low, and a transfer that it blocks counts as no update. The path from ``apb_live``
+to its synchronizer is bounded at one core period, and the synchronizer's output falls by the third core edge
+after that, so the core samples APB data for the last time at most 4 core cycles after ``apb_live`` falls.
+``apb_rst_n`` is released at the second ``pclk`` edge after ``presetn`` rises, so the registers clear at least
+5 ``pclk`` periods (100 ns) after ``apb_live`` falls:
+
+============ ================================ ================== ========
+core clock   last core sample after the fall  registers cleared  margin
+============ ================================ ================== ========
+8.417 ns     33.7 ns                          100 ns             66.3 ns
+6.734 ns     26.9 ns                          100 ns             73.1 ns
+============ ================================ ================== ========
+
+The count of 4 keeps more than three ``pclk`` periods of margin at both core clocks. A longer count would only
+delay the first access after the reset. The settling ends at the sixth ``pclk`` edge after ``presetn`` rises,
+which the Bleak-RMT interface states in section Resets.
+
+A request that is pending during an APB reset stays raised, and it is answered with no update once
+``apb_live`` rises. Status events that arrive while the APB side is not live are dropped, and the core clears
+``stat_toggle`` meanwhile. The APB side follows the toggle without taking events until it is live. An access
+that starts in the first cycle after an APB reset waits until the settling ends (5 to 6 access cycles in the
+unit testbench) and then reads the reset values.
 
 Crossing registers
 ~~~~~~~~~~~~~~~~~~
@@ -1075,8 +1091,8 @@ destinations from that list.
 Every path between the domains starts at one of these sources and is bounded at one destination period, as
 the section on clocks states. The held sources do not change while they are sampled, for these reasons:
 
-* The configuration registers and ``xfer_update`` change only outside a transfer, or at least 180 ns after the
-  core stopped sampling them.
+* The configuration registers and ``xfer_update`` change only outside a transfer, or at least 66 ns after the
+  core stopped sampling them (section Resets).
 * ``DBG_ADDR`` cannot be written while the read that uses it waits.
 * ``window_data`` changes only on ``dbg_ack``, which needs a new request.
 * ``stat_held`` changes at least 16 core cycles apart.

@@ -1057,7 +1057,7 @@ survivors are 7 (``proj.sv`` entry valid bit never reset), 24 (``kf_seq.sv`` dra
 (``u_apb.u_sync_core_live.q`` never reset) and, in control logic, 96 (``corr.sv`` window valid flag never
 reset). The draw is that of the base revision, where sign-off sets mutant 15 aside, but on the metal RTL it
 stays a survivor. With its reset lost the synchronizer still follows ``core_live`` during an APB reset, and the
-settling count holds every access for 8 ``pclk`` cycles after ``presetn`` rises, so we found no case at the
+settling count holds every access for 6 ``pclk`` cycles after ``presetn`` rises, so we found no case at the
 ports that tells it apart. Coverage is 98.96% of the lines (1,524 of 1,540)
 and 97.74% of the branches (692 of 708).
 
