@@ -135,8 +135,8 @@ Stream faults are flagged with a pulse each and collected in the record (section
 
 The row ends at ``pix_tlast`` alone, and the counters resynchronise at the next ``pix_tlast`` or ``pix_tuser``.
 
-Every event leaves the ingest at a fixed number of edges after ``A``. The write bus is the only path from the
-pixel port to the line buffers.
+Every event leaves the ingest at a fixed number of edges after ``A``. The write bus and the row counter
+``line_row`` are the only paths from the pixel port to the line buffers.
 
 ======================================= ====================================
 signal                                  register set by edge
@@ -144,6 +144,8 @@ signal                                  register set by edge
 ``sof_evt``                             ``A``
 ``wr_*``, ``flt_sof_in_line``,          ``A + 1``
 ``flt_line_len``
+``line_row``, at a row change           ``A + 1``
+``row_match``                           ``A + 1`` (line buffers)
 ``band_done``, ``frame_end``            ``A + 2`` (line buffers)
 macro write                             ``A + 3`` (line buffers)
 ``rec_tvalid`` of the record            ``A + 639`` (record output)
@@ -157,11 +159,22 @@ Each ``lb_sram`` wraps one RM_IHPSG13_1P_512x32_c2_bm_bist. BIST inputs are tied
 written or read.
 
 A word of row ``r`` is written into macro ``2b`` when ``r == R_b`` and into macro ``2b + 1`` when
-``r == R_b + 1``, both compared in 12-bit arithmetic. The compares take the row from the write bus and drive
-registered write enables, which reach the macros at edge ``A + 3``. ``band_done[b]`` is set by edge ``A + 2``
-for the beat that writes word ``W/4 - 1`` into macro ``2b + 1``, in the same cycle as that write enable.
-``frame_end`` follows ``wr_fend`` through the same register, so the two are high in the same cycle when the
-bottom band ends on row ``H - 1``.
+``r == R_b + 1``, both compared in 12-bit arithmetic. The compares take the row from ``line_row`` and are
+registered in every cycle into ``row_match``, one bit a macro. A macro's write enable is its ``row_match`` bit
+and ``wr_valid``, registered again, so the compare has a cycle of its own and the enables reach the macros at
+edge ``A + 3``.
+
+This relies on ``line_row`` running ahead of the write bus. It changes only at the edge after a ``pix_tlast``
+beat (to the next row) or a ``pix_tuser`` beat (to row 0), and a word is complete only with its fourth pixel.
+So in the cycle after edge ``A``, which accepts a word's last pixel, ``line_row`` holds the word's row, and
+``row_match`` holds its compare from edge ``A + 1``, the edge at which the word enters the write bus.
+The last pixel of a row's first word is accepted at least three edges after ``line_row`` changed at a line
+end, and two after a start of frame. ``row_match`` has no clock gate, because a new row or a new set of
+shadows must reach it before the next word whatever the beats in between.
+
+``band_done[b]`` is set by edge ``A + 2`` for the beat that writes word ``W/4 - 1`` into macro ``2b + 1``, in
+the same cycle as that write enable and from the same ``row_match`` bit. ``frame_end`` follows ``wr_fend``
+through the same register, so the two are high in the same cycle when the bottom band ends on row ``H - 1``.
 
 Each macro does one access a cycle. Capture writes always win, correlator reads take the other cycles, and a
 debug read takes a cycle that neither uses. A correlator read passes five registers:
@@ -757,7 +770,7 @@ unit       gate                            enable                               
 ========== =============================== ============================================= ====================================== =======
 u_ingest   ``u_position_gate``             ``in_valid``, or reset                        ``column``, ``row``                    24
 u_ingest   ``g_pack[k].u_pack_gate``       ``in_valid``, column bits 1:0 equal to k      byte k of ``pack`` (k = 0 to 2)        8 each
-u_ingest   ``u_bus_gate``                  ``word_done``                                 ``wr_row``, ``wr_addr``, ``wr_data``   53
+u_ingest   ``u_bus_gate``                  ``word_done``                                 ``wr_addr``, ``wr_data``               41
 u_lb       ``u_write_gate``                ``wr_valid``                                  ``write_addr``, ``write_data``         41
 u_lb       ``u_request_gate``              ``rd_req``                                    ``req_band``, ``req_addr0/1``          21
 u_lb       ``g_issue[c].u_issue_gate``     a request of a band of channel c              ``issue_addr0/1[c]``                   18 each
@@ -806,7 +819,7 @@ u_apb      ``u_cdc.u_cg_address``          ``window_start``                     
 u_apb      ``u_cdc.u_cg_data``             ``window_load``                               ``window_data``                        32
 ========== =============================== ============================================= ====================================== =======
 
-These 65 gates take 1,919 registers. Most lose their hold multiplexer. 120 keep a select behind the gate:
+These 65 gates take 1,907 registers. Most lose their hold multiplexer. 120 keep a select behind the gate:
 ``res_valid`` and ``res_accept`` (one bit written per result), ``rec_tdata`` (``rec_tready`` stays the last
 select in front of the output slice) and ``dropped`` (it holds at 255). The gates of release 1.0 keep their
 names and their registers, ``u_apb.u_cg_img_size`` and ``u_apb.u_cdc.u_cg_rows`` among them. Four cases
@@ -828,8 +841,8 @@ need a note:
   high, so the data follow ``rec_tready`` exactly as before.
 
 The following registers stay on the free-running clock: the valid bits and the control registers, the
-synchronizers and reset synchronizers, groups of fewer than eight registers, and the pixel register
-``in_data`` of the ingest.
+synchronizers and reset synchronizers, groups of fewer than eight registers, the pixel register
+``in_data`` of the ingest and the row match ``row_match`` of the line buffers (section Line buffers).
 
 We measured how often each enable is high on the bench's workload run, by counting the core cycles in
 which it was high, over the whole run (``run_from_ns`` to ``run_to_ns``, 161,539 cycles) and over the
@@ -1160,7 +1173,9 @@ Widths follow the tables; rows and columns are 12-bit, signed columns 13-bit.
 signal              dir   meaning
 =================== ===== ======================================================================
 ``cfg_width``       in    active width W (12 bits), ``cfg_height`` active height H
-``wr_valid``        out   write-bus beat: ``wr_row``, ``wr_addr[8:0]``, ``wr_data[31:0]``, ``wr_last``
+``line_row``        out   row of the beats being accepted, 4,095 before the first start of frame; changes
+                          only at the edge after a ``pix_tlast`` or ``pix_tuser`` beat
+``wr_valid``        out   write-bus beat: ``wr_addr[8:0]``, ``wr_data[31:0]``, ``wr_last``
 ``wr_last``         out   the beat carries word ``W/4 - 1`` of its row
 ``wr_fend``         out   frame end; high with the write-bus beat of the ``pix_tlast`` that ends row
                           ``H - 1``
@@ -1172,6 +1187,7 @@ signal              dir   meaning
 
 ================== ===== ======================================================================
 ``cfg_band_rows``  in    72 bits, ``R_b`` at ``[12b+11:12b]``; ``cfg_width``
+``line_row``       in    from ``pix_ingest``, compared one edge ahead of the word's ``wr_valid``
 ``band_done[5:0]`` out   pulse, the write of word ``W/4 - 1`` into macro ``2b + 1`` was issued
 ``frame_end``      out   pulse, ``wr_fend`` after the same pipeline as ``band_done``
 ``rd_req``         in    correlator read: ``rd_band[2:0]``, ``rd_addr0[8:0]`` (macro ``2b``),
@@ -1242,14 +1258,15 @@ A word of row ``r`` is written into macro ``2b`` when ``r == R_b + o`` and into 
 ``r == S_b + o``, where ``S_b = (R_b + 1) mod 4,096`` as in the base revision. ``R_b`` is 12-bit unsigned,
 ``o`` runs from -32 to +31 and ``r`` from 0 to 4,095, so the compare is exact in 14-bit two's complement. A
 moved row outside 0 to 4,095 matches no row, and no band wraps to the other end of the image. ``S_b`` wraps
-only for ``R_b = 4,095``, which no legal configuration uses. Subtracting ``o`` once from the write-bus row
+only for ``R_b = 4,095``, which no legal configuration uses. Subtracting ``o`` once from ``line_row``
 (``r - o == R_b``) gives the same compare as adding it to each of the twelve shadow rows, and the netlist may
 use either form.
 
-We write ``M_b = R_b + o`` for band ``b``'s moved row. The compares keep their registers, so the write enables
-still reach the macros at edge ``A + 3`` and ``band_done`` is set by edge ``A + 2``. Band completion is the
-write of word ``W/4 - 1`` of row ``M_b + 1`` into macro ``2b + 1``, and the timer of section Record output
-starts from band 5's completion as before. The 640 cycles therefore count from the last pixel of row
+We write ``M_b = R_b + o`` for band ``b``'s moved row. The offset and the compares stand in front of
+``row_match`` (section Line buffers), in the cycle that the base revision gives the compare alone, so the
+write enables still reach the macros at edge ``A + 3`` and ``band_done`` is set by edge ``A + 2``. Band
+completion is the write of word ``W/4 - 1`` of row ``M_b + 1`` into macro ``2b + 1``, and the timer of section
+Record output starts from band 5's completion as before. The 640 cycles therefore count from the last pixel of row
 ``M_5 + 1``. A bottom band with ``M_5 + 1 = H - 1`` is an ordinary frame (design review, case S2).
 
 When the offset takes effect
@@ -1260,9 +1277,9 @@ before ``cfg_done`` (section Configuration transfer). Until the load the compare
 and offset, and from the cycle in which ``cfg_done`` is high they use the new ones. The load waits for a running
 scalar update to finish (96 cycles or fewer, section Frame schedule) and then for the transfer (16 cycles or
 fewer from ``cfg_req`` to ``cfg_done`` at the nominal clocks), so it comes up to about 120 cycles after the
-acceptance edge ``A0`` of the ``pix_tuser`` beat. Word ``w`` of row 0 is compared at edge ``A0 + 4w + 5``, so
-capture of rows 0 and 1 in a frame that loads new rows or a new offset is not specified. Row 2 starts at least
-640 cycles after ``A0`` in a legal configuration and always sees the new values.
+acceptance edge ``A0`` of the ``pix_tuser`` beat. Word ``w`` of row 0 is compared into ``row_match`` at edge
+``A0 + 4w + 4``, so capture of rows 0 and 1 in a frame that loads new rows or a new offset is not specified.
+Row 2 starts at least 640 cycles after ``A0`` in a legal configuration and always sees the new values.
 
 Legal configuration with the offset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

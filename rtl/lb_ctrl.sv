@@ -6,8 +6,8 @@ module lb_ctrl (
   input  logic        test_mode,
   input  logic [71:0] cfg_band_rows,
   input  logic [11:0] cfg_width,
+  input  logic [11:0] line_row,
   input  logic        wr_valid,
-  input  logic [11:0] wr_row,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
   input  logic        wr_last,
@@ -36,14 +36,24 @@ module lb_ctrl (
   logic [11:0] second_row [6];
   logic [11:0] row_hit;
 
-  assign capture_row = wr_row;
+  assign capture_row = line_row;
 
   always_comb begin
     for (int b = 0; b < 6; b++) begin
       second_row[b]  = cfg_band_rows[12*b +: 12] + 12'd1;
-      row_hit[2*b]   = wr_valid & (capture_row == cfg_band_rows[12*b +: 12]);
-      row_hit[2*b+1] = wr_valid & (capture_row == second_row[b]);
+      row_hit[2*b]   = capture_row == cfg_band_rows[12*b +: 12];
+      row_hit[2*b+1] = capture_row == second_row[b];
     end
+  end
+
+  // ROW MATCH
+  // line_row holds a word's row from the cycle of its last pixel, one edge before the write bus, so the
+  // match registered here meets the word's wr_valid. It loads every cycle because the row and the shadows
+  // can change between any two beats.
+  logic [11:0] row_match;
+
+  always_ff @(posedge clk) begin
+    row_match <= row_hit;
   end
 
   // WRITE ENABLES AND BAND EVENTS
@@ -58,10 +68,10 @@ module lb_ctrl (
       band_done <= 6'd0;
       frame_end <= 1'b0;
     end else begin
-      write_en  <= row_hit;
+      write_en  <= row_match & {12{wr_valid}};
       frame_end <= wr_fend;
       for (int b = 0; b < 6; b++) begin
-        band_done[b] <= row_hit[2*b+1] & wr_last;
+        band_done[b] <= row_match[2*b+1] & wr_last;
       end
     end
   end

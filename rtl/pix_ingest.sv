@@ -10,8 +10,8 @@ module pix_ingest (
   output logic        pix_tready,
   input  logic [11:0] cfg_width,
   input  logic [11:0] cfg_height,
+  output logic [11:0] line_row,
   output logic        wr_valid,
-  output logic [11:0] wr_row,
   output logic [8:0]  wr_addr,
   output logic [31:0] wr_data,
   output logic        wr_last,
@@ -93,6 +93,8 @@ module pix_ingest (
     end
   end
 
+  assign line_row = row;
+
   // PACKING
   // Each byte lane of the packing register has its own gate.
   logic [23:0] pack;
@@ -144,7 +146,6 @@ module pix_ingest (
   );
 
   always_ff @(posedge bus_clk) begin
-    wr_row  <= row_cur;
     wr_addr <= col_cur[10:2];
     wr_data <= {in_data, pack};
   end

@@ -86,8 +86,8 @@ module rmt_top #(
   logic        cfg_updated;
 
   // WRITE BUS AND FRAME EVENTS
+  logic [11:0] line_row;
   logic        wr_valid;
-  logic [11:0] wr_row;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
   logic        wr_last;
@@ -181,8 +181,8 @@ module rmt_top #(
     .pix_tready      (pix_tready),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
+    .line_row        (line_row),
     .wr_valid        (wr_valid),
-    .wr_row          (wr_row),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
     .wr_last         (wr_last),
@@ -200,8 +200,8 @@ module rmt_top #(
     .test_mode     (test_mode),
     .cfg_band_rows (cfg_band_rows),
     .cfg_width     (cfg_width),
+    .line_row      (line_row),
     .wr_valid      (wr_valid),
-    .wr_row        (wr_row),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
     .wr_last       (wr_last),

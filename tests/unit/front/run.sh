@@ -46,6 +46,7 @@ tb_ingest pass
 tb_ingest fail +bad=pack
 tb_ingest fail +bad=fend
 tb_ingest fail +bad=length
+tb_ingest fail +bad=row
 tb_lb pass
 tb_lb fail +bad=latency
 tb_lb fail +bad=rows

@@ -1,4 +1,4 @@
-// Ingest bench: packing, write bus, frame end, start of frame and stream faults.
+// Ingest bench: packing, write bus, line row, frame end, start of frame and stream faults.
 `timescale 1ns/1ps
 module tb_ingest;
 
@@ -15,8 +15,8 @@ module tb_ingest;
   logic        pix_tready;
   logic [11:0] cfg_width  = 12'd16;
   logic [11:0] cfg_height = 12'd6;
+  logic [11:0] line_row;
   logic        wr_valid;
-  logic [11:0] wr_row;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
   logic        wr_last;
@@ -35,8 +35,8 @@ module tb_ingest;
     .pix_tready      (pix_tready),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
+    .line_row        (line_row),
     .wr_valid        (wr_valid),
-    .wr_row          (wr_row),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
     .wr_last         (wr_last),
@@ -85,6 +85,7 @@ module tb_ingest;
   logic [7:0] line [4096];
 
   int cyc      = 0;
+  logic [11:0] row_seen = 12'hFFF;  // line_row at the previous edge
   int col      = 0;
   int row      = 4095;
   bit framed   = 0;
@@ -117,7 +118,7 @@ module tb_ingest;
         check(wr_last == e.last, "wr_last");
         check(wr_fend == e.fend, "wr_fend");
         if (e.valid) begin
-          check(wr_row == e.row && wr_addr == e.addr, $sformatf("row %0d word %0d expected row %0d word %0d", wr_row, wr_addr, e.row, e.addr));
+          check(row_seen == e.row && wr_addr == e.addr, $sformatf("row %0d word %0d expected row %0d word %0d", row_seen, wr_addr, e.row, e.addr));
           check(wr_data == e.data, $sformatf("word %h expected %h", wr_data, e.data));
           words++;
         end
@@ -150,7 +151,7 @@ module tb_ingest;
         line[col] = pix_tdata;
         if (framed && col % 4 == 3 && col < width && row < height) begin
           e.valid = 1;
-          e.row   = 12'(row);
+          e.row   = 12'(bad == "row" ? row + 1 : row);
           e.addr  = 9'(col / 4);
           e.data  = {line[col], line[col-1], line[col-2], line[col-3]};
           if (bad == "pack") begin
@@ -173,6 +174,7 @@ module tb_ingest;
         end
       end
     end
+    row_seen = line_row;
   end
 
   // PIXEL SOURCE

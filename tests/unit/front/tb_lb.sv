@@ -20,8 +20,8 @@ module tb_lb;
 
   // FRONT PIPELINE
   logic [71:0] cfg_band_rows;
+  logic [11:0] line_row;
   logic        wr_valid;
-  logic [11:0] wr_row;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
   logic        wr_last;
@@ -55,8 +55,8 @@ module tb_lb;
     .pix_tready      (pix_tready),
     .cfg_width       (12'(W)),
     .cfg_height      (12'(H)),
+    .line_row        (line_row),
     .wr_valid        (wr_valid),
-    .wr_row          (wr_row),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
     .wr_last         (wr_last),
@@ -73,8 +73,8 @@ module tb_lb;
     .test_mode     (test_mode),
     .cfg_band_rows (cfg_band_rows),
     .cfg_width     (12'(W)),
+    .line_row      (line_row),
     .wr_valid      (wr_valid),
-    .wr_row        (wr_row),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
     .wr_last       (wr_last),

@@ -23,8 +23,8 @@ module tb_rec;
   logic [11:0] cfg_width;
   logic [11:0] cfg_height;
   logic [71:0] cfg_band_rows;
+  logic [11:0] line_row;
   logic        wr_valid;
-  logic [11:0] wr_row;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
   logic        wr_last;
@@ -78,8 +78,8 @@ module tb_rec;
     .pix_tready      (pix_tready),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
+    .line_row        (line_row),
     .wr_valid        (wr_valid),
-    .wr_row          (wr_row),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
     .wr_last         (wr_last),
@@ -96,8 +96,8 @@ module tb_rec;
     .test_mode     (1'b0),
     .cfg_band_rows (cfg_band_rows),
     .cfg_width     (cfg_width),
+    .line_row      (line_row),
     .wr_valid      (wr_valid),
-    .wr_row        (wr_row),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
     .wr_last       (wr_last),
