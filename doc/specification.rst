@@ -407,7 +407,11 @@ and ``res_accept``, and beats 6 and 7 are ``res_bottom_col`` and ``res_bottom_sc
 Output slice
 ~~~~~~~~~~~~
 
-The slice holds one beat. ``rec_tready`` reaches the slice registers alone. Beat ``i + 1`` follows at the edge
+The slice holds one beat. ``rec_tready`` reaches the slice registers alone, and it is the last select in front
+of each of them (``rec_tvalid``, ``rec_tlast``, ``rec_tdata`` and the beat count). The slice forms both next
+states first, one for ``rec_tready`` low and one for high, and keeps them as nets, so that synthesis cannot fold
+the input into the beat increment or the launch. The input arrives 4.6 ns after the clock, so at 6.734 ns only
+the input's fanout and that select stand between the pin and the registers. Beat ``i + 1`` follows at the edge
 that accepts beat ``i``, ``rec_tlast`` is high with beat 7, and ``rec_tdata`` keeps beat 7 after the record.
 ``rec_tready`` is never used to gate a clock.
 

@@ -352,21 +352,23 @@ module rec_out (
   end
 
   // OUTPUT SLICE
-  // rec_tready reaches the slice flops alone, as the last select in front of
-  // them, so that the east port path stays short. It never reaches a clock gate
-  // enable, where a bench that drives it on the clock edge would race the latch,
-  // so the data flops are gated by the launch and rec_tvalid and keep their select.
-  logic        take;
-  logic [63:0] data_stay;
+  // rec_tready arrives late from the east pin, so it is the last select in front of every slice flop. Both
+  // next states are formed first and kept as nets, because synthesis otherwise folds rec_tready into the
+  // beat increment and the launch. It never reaches a clock gate enable, where a bench that drives it on the
+  // clock edge would race the latch, so the data flops are gated by the launch and rec_tvalid and keep
+  // their select.
+  (* keep *) logic [63:0] data_stay;     // with rec_tready low
+  (* keep *) logic        valid_stay;
+  (* keep *) logic        last_stay;
+  (* keep *) logic [2:0]  beat_stay;
+  (* keep *) logic [63:0] data_ready;    // with rec_tready high
+  (* keep *) logic        valid_ready;
+  (* keep *) logic        last_ready;
+  (* keep *) logic [2:0]  beat_ready;
   logic [63:0] data_take;
-  logic        valid_stay;
   logic        valid_take;
-  logic        last_stay;
   logic        last_take;
-  logic [2:0]  beat_stay;
   logic [2:0]  beat_take;
-
-  assign take = rec_tvalid & rec_tready;
 
   always_comb begin
     if (launch) begin
@@ -390,6 +392,11 @@ module rec_out (
     beat_take  = rec_tlast ? beat : beat + 3'd1;
   end
 
+  assign data_ready  = rec_tvalid ? data_take : data_stay;
+  assign valid_ready = rec_tvalid ? valid_take : valid_stay;
+  assign last_ready  = rec_tvalid ? last_take : last_stay;
+  assign beat_ready  = rec_tvalid ? beat_take : beat_stay;
+
   logic slice_clk;
 
   cg_icg u_slice_gate (
@@ -405,9 +412,9 @@ module rec_out (
       rec_tlast  <= 1'b0;
       beat       <= 3'd0;
     end else begin
-      rec_tvalid <= take ? valid_take : valid_stay;
-      rec_tlast  <= take ? last_take : last_stay;
-      beat       <= take ? beat_take : beat_stay;
+      rec_tvalid <= rec_tready ? valid_ready : valid_stay;
+      rec_tlast  <= rec_tready ? last_ready : last_stay;
+      beat       <= rec_tready ? beat_ready : beat_stay;
     end
   end
 
@@ -415,7 +422,7 @@ module rec_out (
     if (!rst_n) begin
       rec_tdata <= 64'd0;
     end else begin
-      rec_tdata <= take ? data_take : data_stay;
+      rec_tdata <= rec_tready ? data_ready : data_stay;
     end
   end
 
