@@ -1,7 +1,7 @@
 diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -21,6 +21,7 @@
+@@ -21,6 +21,7 @@ module apb_regs (
    output logic [11:0] cfg_width,
    output logic [11:0] cfg_height,
    output logic [71:0] cfg_band_rows,
@@ -9,7 +9,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    output logic [23:0] cfg_focal,
    output logic [23:0] cfg_u0,
    output logic [23:0] cfg_v0,
-@@ -62,6 +63,7 @@
+@@ -62,6 +63,7 @@ module apb_regs (
    localparam int W_LAST       = 3;
    localparam int W_IMG_SIZE   = 4;
    localparam int W_BAND_ROW0  = 5;
@@ -17,7 +17,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    localparam int W_PARAM0     = 12;
    localparam int W_SCORE_MIN  = 29;
    localparam int W_MARGIN_MIN = 30;
-@@ -145,7 +147,7 @@
+@@ -145,7 +147,7 @@ module apb_regs (
    end
  
    assign param_hit  = |hit[W_PARAM0 + PARAMS - 1:W_PARAM0];
@@ -26,7 +26,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
                        || hit[W_SCORE_MIN] || hit[W_MARGIN_MIN];
    assign mapped     = config_hit || hit[W_ID] || hit[W_STATUS] || hit[W_LAST] || hit[W_DBG_ADDR]
                        || hit[W_DBG_DATA];
-@@ -198,6 +200,7 @@
+@@ -198,6 +200,7 @@ module apb_regs (
    logic [23:0] reg_param [PARAMS];
    logic [12:0] reg_score_min;
    logic [12:0] reg_margin_min;
@@ -34,7 +34,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    always_ff @(posedge pclk) begin
      if (clear_step) begin
-@@ -207,25 +210,33 @@
+@@ -207,25 +210,33 @@ module apb_regs (
      end
    end
  
@@ -73,7 +73,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      end
    end
  
-@@ -449,6 +460,9 @@
+@@ -465,6 +476,9 @@ module apb_regs (
          read_word = {20'd0, reg_band_row[b]};
        end
      end
@@ -83,7 +83,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      for (int i = 0; i < PARAMS; i++) begin
        if (hit[W_PARAM0 + i]) begin
          read_word = {8'd0, reg_param[i]};
-@@ -491,15 +505,15 @@
+@@ -521,15 +535,15 @@ module apb_regs (
    end
  
    // CORE END OF THE CROSSINGS
@@ -103,7 +103,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    always_comb begin
      filter_config[0] = reg_enable;
-@@ -551,6 +565,7 @@
+@@ -581,6 +595,7 @@ module apb_regs (
    assign cfg_width      = rows_shadow[11:0];
    assign cfg_height     = rows_shadow[23:12];
    assign cfg_band_rows  = rows_shadow[95:24];
@@ -114,7 +114,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 diff --git a/rtl/cfg_cdc.sv b/rtl/cfg_cdc.sv
 --- a/rtl/cfg_cdc.sv
 +++ b/rtl/cfg_cdc.sv
-@@ -8,10 +8,10 @@
+@@ -8,10 +8,10 @@ module cfg_cdc (
    input  logic         xfer_update,     // pclk, held while xfer_ack is high
    input  logic         apb_live,        // pclk
    output logic         core_live,
@@ -130,15 +130,15 @@ diff --git a/rtl/cfg_cdc.sv b/rtl/cfg_cdc.sv
 diff --git a/rtl/lb_ctrl.sv b/rtl/lb_ctrl.sv
 --- a/rtl/lb_ctrl.sv
 +++ b/rtl/lb_ctrl.sv
-@@ -6,6 +6,7 @@
+@@ -6,6 +6,7 @@ module lb_ctrl (
    input  logic        test_mode,
    input  logic [71:0] cfg_band_rows,
    input  logic [11:0] cfg_width,
 +  input  logic [5:0]  cfg_row_offset,
+   input  logic [11:0] line_row,
    input  logic        wr_valid,
-   input  logic [11:0] wr_row,
    input  logic [8:0]  wr_addr,
-@@ -29,20 +30,24 @@
+@@ -29,20 +30,24 @@ module lb_ctrl (
  );
  
    // CAPTURE COMPARE
@@ -146,7 +146,7 @@ diff --git a/rtl/lb_ctrl.sv b/rtl/lb_ctrl.sv
 -  // takes the row from this net and the row side carries no arithmetic. The second
 -  // row's increment stays on the static shadow side, off the row path.
 -  logic [11:0] capture_row;
-+  // The offset is subtracted once from the bus row, so every compare takes the row
++  // The offset is subtracted once from the line row, so every compare takes the row
 +  // from capture_row and the shadow side carries no arithmetic. The second row's
 +  // increment stays on the static shadow side, off the row path. Bit 12 of
 +  // capture_row marks a moved row outside 0 to 4,095, which must match no band.
@@ -156,15 +156,15 @@ diff --git a/rtl/lb_ctrl.sv b/rtl/lb_ctrl.sv
    logic [11:0] second_row [6];
    logic [11:0] row_hit;
  
--  assign capture_row = wr_row;
-+  assign capture_row   = {1'b0, wr_row} - {{7{cfg_row_offset[5]}}, cfg_row_offset};
-+  assign capture_valid = wr_valid & ~capture_row[12];
+-  assign capture_row = line_row;
++  assign capture_row   = {1'b0, line_row} - {{7{cfg_row_offset[5]}}, cfg_row_offset};
++  assign capture_valid = ~capture_row[12];
  
    always_comb begin
      for (int b = 0; b < 6; b++) begin
        second_row[b]  = cfg_band_rows[12*b +: 12] + 12'd1;
--      row_hit[2*b]   = wr_valid & (capture_row == cfg_band_rows[12*b +: 12]);
--      row_hit[2*b+1] = wr_valid & (capture_row == second_row[b]);
+-      row_hit[2*b]   = capture_row == cfg_band_rows[12*b +: 12];
+-      row_hit[2*b+1] = capture_row == second_row[b];
 +      row_hit[2*b]   = capture_valid & (capture_row[11:0] == cfg_band_rows[12*b +: 12]);
 +      row_hit[2*b+1] = capture_valid & (capture_row[11:0] == second_row[b]);
      end
@@ -173,7 +173,7 @@ diff --git a/rtl/lb_ctrl.sv b/rtl/lb_ctrl.sv
 diff --git a/rtl/rmt_top.sv b/rtl/rmt_top.sv
 --- a/rtl/rmt_top.sv
 +++ b/rtl/rmt_top.sv
-@@ -62,6 +62,7 @@
+@@ -62,6 +62,7 @@ module rmt_top #(
    logic [11:0] cfg_width;
    logic [11:0] cfg_height;
    logic [71:0] cfg_band_rows;
@@ -181,15 +181,15 @@ diff --git a/rtl/rmt_top.sv b/rtl/rmt_top.sv
    logic [23:0] cfg_focal;
    logic [23:0] cfg_u0;
    logic [23:0] cfg_v0;
-@@ -199,6 +200,7 @@
+@@ -200,6 +201,7 @@ module rmt_top #(
      .test_mode     (test_mode),
      .cfg_band_rows (cfg_band_rows),
      .cfg_width     (cfg_width),
 +    .cfg_row_offset (cfg_row_offset),
+     .line_row      (line_row),
      .wr_valid      (wr_valid),
-     .wr_row        (wr_row),
      .wr_addr       (wr_addr),
-@@ -407,6 +409,7 @@
+@@ -409,6 +411,7 @@ module rmt_top #(
      .cfg_width      (cfg_width),
      .cfg_height     (cfg_height),
      .cfg_band_rows  (cfg_band_rows),
