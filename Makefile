@@ -33,7 +33,7 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/5_place.v
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
 
-.PHONY: synth equiv equiv-placed equiv-final early bench check check-function signoff signoff-base signoff-eco signoff-metal clean-synth FORCE
+.PHONY: synth equiv equiv-placed equiv-final early bench check check-function signoff signoff-base signoff-base118 signoff-eco signoff-metal clean-synth FORCE
 
 # CONTENT STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
@@ -126,11 +126,11 @@ check: check-function cases-check equiv-placed early floorplan-check scan-shift 
 check-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
-# The full sign-off of the three revisions, each followed by the project's own checks on its routed netlist
-# and its hand-off views. The feed points follow the grid, so they are written again from the layout's reports
-# first. Power and drop are signed off over the workload's busiest stretch, and the base revision's power
-# over the whole workload is held to its own bound in a second, partial run.
-signoff: signoff-base signoff-eco signoff-metal
+# The full sign-off of the three revisions at 148.5 MHz and of the base at 118.8 MHz, each revision followed by
+# the project's own checks on its routed netlist and its hand-off views. The feed points follow the grid, so they
+# are written again from the layout's reports first. Power and drop are signed off over the workload's busiest
+# stretch, and each base power over the whole workload is held to its own bound in a second, partial run.
+signoff: signoff-base signoff-base118 signoff-eco signoff-metal
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	python3 scripts/feed_points.py --grid $(LAYOUT_DIR)/reports/grid.rpt \
@@ -147,6 +147,15 @@ signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) handoff-top
 	$(MAKE) spare-report > $(LAYOUT_DIR)/reports/spare_report.log
 	$(MAKE) spare-picture
+
+# The speed grade's base database signed off at 118.8 MHz, with its power at that clock. Its netlist is the
+# base's, so the project's own checks of the base cover it.
+BASE118_SIGNOFF_CONFIG := signoff/rmt.toml
+
+signoff-base118: signoff-base
+	$(SIGNOFF) run $(BASE118_SIGNOFF_CONFIG) -j 12 --record
+	$(SIGNOFF) run $(BASE118_SIGNOFF_CONFIG) -j 12 --only bench,placement,power,ir,goals -D window=run -D power_bound_mw=15.0 \
+	  --out $(BUILD)/signoff/rmt-base118-run
 
 signoff-eco: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) signoff-base
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 12 --record
