@@ -28,15 +28,20 @@ module lb_ctrl (
   output logic [31:0] dbg_rdata
 );
 
-  // CAPTURE COMPARE
-  // The row-offset change adds its offset to capture_row alone, so every compare
-  // takes the row from this net and the row side carries no arithmetic. The second
-  // row's increment stays on the static shadow side, off the row path.
+  // CAPTURE ROW
+  // line_row holds a word's row from the cycle before its last pixel is accepted, so the row is registered
+  // here and compared in the next stage, and the match still meets the word's wr_valid. The row-offset
+  // change moves capture_row alone and leaves the compares behind it as they are.
   logic [11:0] capture_row;
+
+  always_ff @(posedge clk) begin
+    capture_row <= line_row;
+  end
+
+  // CAPTURE COMPARE
+  // The second row's increment stays on the static shadow side, off the row path.
   logic [11:0] second_row [6];
   logic [11:0] row_hit;
-
-  assign capture_row = line_row;
 
   always_comb begin
     for (int b = 0; b < 6; b++) begin
@@ -47,9 +52,8 @@ module lb_ctrl (
   end
 
   // ROW MATCH
-  // line_row holds a word's row from the cycle of its last pixel, one edge before the write bus, so the
-  // match registered here meets the word's wr_valid. It loads every cycle because the row and the shadows
-  // can change between any two beats.
+  // Both registers load every cycle, with no clock gate, because the row and the shadows can change
+  // between any two beats.
   logic [11:0] row_match;
 
   always_ff @(posedge clk) begin
