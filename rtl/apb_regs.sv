@@ -115,22 +115,23 @@ module apb_regs (
   );
 
   // RESET SETTLING
-  // The registers that the core samples are cleared four cycles after the reset is released, not when it
-  // is asserted, because the core may still be loading them until it has seen apb_live fall.
-  logic [1:0] settle_count;
+  // The registers that the core samples are cleared five cycles after the reset is released, not when it
+  // is asserted, because the core may still be loading them until it has seen apb_live fall. The count
+  // must also outlast the core's clear of stat_toggle, which the status synchronizer follows meanwhile.
+  logic [2:0] settle_count;
   logic       clear_step;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      settle_count <= 2'd0;
+      settle_count <= 3'd0;
       apb_live     <= 1'b0;
     end else if (!apb_live) begin
-      settle_count <= settle_count + 2'd1;
-      apb_live     <= settle_count == 2'd3;
+      settle_count <= settle_count + 3'd1;
+      apb_live     <= settle_count == 3'd4;
     end
   end
 
-  assign clear_step = !apb_live && settle_count == 2'd3;
+  assign clear_step = !apb_live && settle_count == 3'd4;
 
   // ADDRESS DECODE
   logic [33:0] hit;

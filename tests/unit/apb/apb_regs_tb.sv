@@ -641,7 +641,7 @@ module apb_regs_tb;
           apb_read(A_IMG_SIZE);
           check(last_rdata == 32'h0 && !last_error, "apb_reset_first_access",
                 $sformatf("read 0x%08h err %0d", last_rdata, last_error));
-          check(last_cycles > 4, "apb_reset_stretch", $sformatf("ready after %0d cycles", last_cycles));
+          check(last_cycles > 5, "apb_reset_stretch", $sformatf("ready after %0d cycles", last_cycles));
           first_shortest = last_cycles < first_shortest ? last_cycles : first_shortest;
           first_longest  = last_cycles > first_longest ? last_cycles : first_longest;
         end
