@@ -1,7 +1,6 @@
-diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -21,6 +21,7 @@ module apb_regs (
+@@ -21,6 +21,7 @@
    output logic [11:0] cfg_width,
    output logic [11:0] cfg_height,
    output logic [71:0] cfg_band_rows,
@@ -9,7 +8,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    output logic [23:0] cfg_focal,
    output logic [23:0] cfg_u0,
    output logic [23:0] cfg_v0,
-@@ -62,6 +63,7 @@ module apb_regs (
+@@ -62,6 +63,7 @@
    localparam int W_LAST       = 3;
    localparam int W_IMG_SIZE   = 4;
    localparam int W_BAND_ROW0  = 5;
@@ -17,7 +16,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    localparam int W_PARAM0     = 12;
    localparam int W_SCORE_MIN  = 29;
    localparam int W_MARGIN_MIN = 30;
-@@ -145,7 +147,7 @@ module apb_regs (
+@@ -146,7 +148,7 @@
    end
  
    assign param_hit  = |hit[W_PARAM0 + PARAMS - 1:W_PARAM0];
@@ -26,7 +25,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
                        || hit[W_SCORE_MIN] || hit[W_MARGIN_MIN];
    assign mapped     = config_hit || hit[W_ID] || hit[W_STATUS] || hit[W_LAST] || hit[W_DBG_ADDR]
                        || hit[W_DBG_DATA];
-@@ -198,6 +200,7 @@ module apb_regs (
+@@ -199,6 +201,7 @@
    logic [23:0] reg_param [PARAMS];
    logic [12:0] reg_score_min;
    logic [12:0] reg_margin_min;
@@ -34,7 +33,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    always_ff @(posedge pclk) begin
      if (clear_step) begin
-@@ -207,25 +210,33 @@ module apb_regs (
+@@ -208,25 +211,33 @@
      end
    end
  
@@ -73,7 +72,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      end
    end
  
-@@ -465,6 +476,9 @@ module apb_regs (
+@@ -466,6 +477,9 @@
          read_word = {20'd0, reg_band_row[b]};
        end
      end
@@ -83,7 +82,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      for (int i = 0; i < PARAMS; i++) begin
        if (hit[W_PARAM0 + i]) begin
          read_word = {8'd0, reg_param[i]};
-@@ -521,15 +535,15 @@ module apb_regs (
+@@ -522,15 +536,15 @@
    end
  
    // CORE END OF THE CROSSINGS
@@ -103,7 +102,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    always_comb begin
      filter_config[0] = reg_enable;
-@@ -581,6 +595,7 @@ module apb_regs (
+@@ -582,6 +596,7 @@
    assign cfg_width      = rows_shadow[11:0];
    assign cfg_height     = rows_shadow[23:12];
    assign cfg_band_rows  = rows_shadow[95:24];
@@ -111,10 +110,9 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    assign cfg_enable     = filter_shadow[0];
    assign cfg_focal      = filter_shadow[1 +: 24];
    assign cfg_u0         = filter_shadow[25 +: 24];
-diff --git a/rtl/cfg_cdc.sv b/rtl/cfg_cdc.sv
 --- a/rtl/cfg_cdc.sv
 +++ b/rtl/cfg_cdc.sv
-@@ -8,10 +8,10 @@ module cfg_cdc (
+@@ -8,10 +8,10 @@
    input  logic         xfer_update,     // pclk, held while xfer_ack is high
    input  logic         apb_live,        // pclk
    output logic         core_live,
@@ -127,10 +125,9 @@ diff --git a/rtl/cfg_cdc.sv b/rtl/cfg_cdc.sv
    output logic [408:0] filter_shadow,
    output logic [25:0]  peak_shadow,
    input  logic         cfg_req,
-diff --git a/rtl/lb_ctrl.sv b/rtl/lb_ctrl.sv
 --- a/rtl/lb_ctrl.sv
 +++ b/rtl/lb_ctrl.sv
-@@ -6,6 +6,7 @@ module lb_ctrl (
+@@ -6,6 +6,7 @@
    input  logic        test_mode,
    input  logic [71:0] cfg_band_rows,
    input  logic [11:0] cfg_width,
@@ -138,42 +135,57 @@ diff --git a/rtl/lb_ctrl.sv b/rtl/lb_ctrl.sv
    input  logic [11:0] line_row,
    input  logic        wr_valid,
    input  logic [8:0]  wr_addr,
-@@ -29,20 +30,24 @@ module lb_ctrl (
- );
+@@ -30,12 +31,18 @@
  
-   // CAPTURE COMPARE
--  // The row-offset change adds its offset to capture_row alone, so every compare
--  // takes the row from this net and the row side carries no arithmetic. The second
--  // row's increment stays on the static shadow side, off the row path.
--  logic [11:0] capture_row;
-+  // The offset is subtracted once from the line row, so every compare takes the row
-+  // from capture_row and the shadow side carries no arithmetic. The second row's
-+  // increment stays on the static shadow side, off the row path. Bit 12 of
-+  // capture_row marks a moved row outside 0 to 4,095, which must match no band.
-+  // Both nets are kept, so that the routed base's compare gates can take them.
-+  (* keep *) logic [12:0] capture_row;
-+  (* keep *) logic        capture_valid;
-   logic [11:0] second_row [6];
-   logic [11:0] row_hit;
+   // CAPTURE ROW
+   // line_row holds a word's row from the cycle before its last pixel is accepted, so the row is registered
+-  // here and compared in the next stage, and the match still meets the word's wr_valid. The row-offset
+-  // change moves capture_row alone and leaves the compares behind it as they are.
++  // here and compared in the next stage, and the match still meets the word's wr_valid. The offset is
++  // subtracted in 13 bits, so bit 12 is set for a moved row outside 0 to 4,095 on either side. Such a row
++  // matches no band through capture_off, which gates the write enables and band_done and leaves the compares
++  // as in the base. moved_row is kept, because the routed base's capture row takes it.
++  (* keep *) logic [12:0] moved_row;
+   logic [11:0] capture_row;
++  logic        capture_off;
++
++  assign moved_row = {1'b0, line_row} - {{7{cfg_row_offset[5]}}, cfg_row_offset};
  
--  assign capture_row = line_row;
-+  assign capture_row   = {1'b0, line_row} - {{7{cfg_row_offset[5]}}, cfg_row_offset};
-+  assign capture_valid = ~capture_row[12];
- 
-   always_comb begin
-     for (int b = 0; b < 6; b++) begin
-       second_row[b]  = cfg_band_rows[12*b +: 12] + 12'd1;
--      row_hit[2*b]   = capture_row == cfg_band_rows[12*b +: 12];
--      row_hit[2*b+1] = capture_row == second_row[b];
-+      row_hit[2*b]   = capture_valid & (capture_row[11:0] == cfg_band_rows[12*b +: 12]);
-+      row_hit[2*b+1] = capture_valid & (capture_row[11:0] == second_row[b]);
-     end
+   always_ff @(posedge clk) begin
+-    capture_row <= line_row;
++    capture_row <= moved_row[11:0];
    end
  
-diff --git a/rtl/rmt_top.sv b/rtl/rmt_top.sv
+   // CAPTURE COMPARE
+@@ -60,6 +67,12 @@
+     row_match <= row_hit;
+   end
+ 
++  // capture_off is loaded one edge after capture_row, from the next cycle's line_row. The two hold the same
++  // row for every word that completes, because no row changes at the edge that accepts a word's last pixel.
++  always_ff @(posedge clk) begin
++    capture_off <= moved_row[12];
++  end
++
+   // WRITE ENABLES AND BAND EVENTS
+   logic [11:0] write_en;
+   logic [8:0]  write_addr;
+@@ -72,10 +85,10 @@
+       band_done <= 6'd0;
+       frame_end <= 1'b0;
+     end else begin
+-      write_en  <= row_match & {12{wr_valid}};
++      write_en  <= row_match & {12{wr_valid}} & {12{!capture_off}};
+       frame_end <= wr_fend;
+       for (int b = 0; b < 6; b++) begin
+-        band_done[b] <= row_match[2*b+1] & wr_last;
++        band_done[b] <= row_match[2*b+1] & wr_last & !capture_off;
+       end
+     end
+   end
 --- a/rtl/rmt_top.sv
 +++ b/rtl/rmt_top.sv
-@@ -62,6 +62,7 @@ module rmt_top #(
+@@ -62,6 +62,7 @@
    logic [11:0] cfg_width;
    logic [11:0] cfg_height;
    logic [71:0] cfg_band_rows;
@@ -181,7 +193,7 @@ diff --git a/rtl/rmt_top.sv b/rtl/rmt_top.sv
    logic [23:0] cfg_focal;
    logic [23:0] cfg_u0;
    logic [23:0] cfg_v0;
-@@ -200,6 +201,7 @@ module rmt_top #(
+@@ -200,6 +201,7 @@
      .test_mode     (test_mode),
      .cfg_band_rows (cfg_band_rows),
      .cfg_width     (cfg_width),
@@ -189,7 +201,7 @@ diff --git a/rtl/rmt_top.sv b/rtl/rmt_top.sv
      .line_row      (line_row),
      .wr_valid      (wr_valid),
      .wr_addr       (wr_addr),
-@@ -409,6 +411,7 @@ module rmt_top #(
+@@ -409,6 +411,7 @@
      .cfg_width      (cfg_width),
      .cfg_height     (cfg_height),
      .cfg_band_rows  (cfg_band_rows),
