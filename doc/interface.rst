@@ -176,7 +176,7 @@ event                        result
                              configuration it last loaded until a transfer completes. The configuration
                              registers are cleared only after the core has been told to take no load, so
                              a transfer in flight never loads a mixture. ``apb_pready`` is low meanwhile.
-                             The registers clear at the sixth ``pclk`` edge after ``presetn`` rises, and
+                             The registers clear at the seventh ``pclk`` edge after ``presetn`` rises, and
                              an access whose first access-phase edge comes after it takes one wait state.
 ============================ =================================================================
 

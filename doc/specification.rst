@@ -68,8 +68,8 @@ read address through the per-macro address select across the bank, and the captu
 because the macros' clock-to-output at the fast corner exceeds the lead.
 
 The east record output has ``6.734 - 4.6 - 0.25 = 1.88`` ns from the clock edge to the pin, so the output slice
-stays registered beside the ``rec_`` pins with nothing after it. ``rec_tready`` keeps about 1.47 ns after the
-capture flop's setup, and the west pixel input about 3.1 ns.
+stays registered beside the ``rec_`` pins with nothing after it. After the capture flop's setup of about 0.41 ns,
+``rec_tready`` keeps about 1.47 ns and the west pixel input about 2.67 ns (3.16 and 4.36 ns at 8.417 ns).
 
 Trial
 ~~~~~
@@ -104,26 +104,28 @@ Changes
 The speed grade changes the RTL in four places and the layout in one:
 
 * The macros' clock branch gets a lead of 1.0 ns, for the SRAM read.
-* The capture compare takes two stages. ``pix_ingest`` gives its position row, which changes at edge ``A + 1``
-  of a ``pix_tlast`` or ``pix_tuser`` beat. ``lb_ctrl`` registers it as the capture row, compares that register
-  with the shadows into a registered match for each macro, and the write enable is that match and the word
-  strobe. The first word of a new row loads its write enable no sooner than ``A + 4`` after a start of frame,
-  so both stages fit, and the write enables reach the macros at the same edge as before. The ECO's
-  subtraction of the offset then goes in front of the capture row and its compares behind it, each in a
-  stage of its own. In the trial the subtraction took 3.8 ns and the compares 2.7 ns in one stage (run
-  ``r40-speed-trial``).
+* The capture compare takes two stages. ``pix_ingest`` gives its position row ``line_row``, which changes at
+  edge ``A + 1`` of a ``pix_tlast`` or ``pix_tuser`` beat. ``lb_ctrl`` loads it every cycle into
+  ``capture_row``, compares that register with the shadows into ``row_match``, one bit a macro, and the write
+  enable is that match and ``wr_valid``. For a word whose last pixel is accepted at edge ``A``,
+  ``capture_row`` holds the word's row from edge ``A`` and ``row_match`` its compare from ``A + 1``, so the
+  write enables still reach the macros at ``A + 3`` and ``band_done`` is still set by ``A + 2``. Section Line
+  buffers works the row cases through. The ECO's subtraction of the offset goes in front of ``capture_row``
+  and its compares stay behind it, each in a stage of its own. In the trial the subtraction took 3.8 ns and
+  the compares 2.7 ns in one stage (run ``r40-speed-trial``).
 * ``rec_tready`` is the last select in front of every register that it reaches: the output slice
   (``rec_tdata``, ``rec_tvalid``, ``rec_tlast``) and the beat count ``beat``. The port's budget then holds the
   select alone.
 * The APB side's settling count after an APB reset falls from 8 to 5 ``pclk`` cycles (section Resets). At
   6.734 ns the first access after power-up comes 20 core cycles (135 ns) after ``presetn`` rises in the
   project's testbench, before the settling of release 1.2 had ended. The count must stay above the time in
-  which ``stat_toggle`` settles after the core clears it (a count of 3 is too short at 8.417 ns).
+  which ``stat_toggle`` settles after the core clears it. A count of 3 is too short at 8.417 ns and 4 leaves
+  about 6 ns there, so we take 5.
 * ``P`` stays 10, and the filter keeps its stage counts.
 
 A configuration transfer takes 6 core cycles and 80 ns along its handshake, which bounds it at 18 core cycles
-at 148.5 MHz and 16 at 118.8 MHz. Figures in nanoseconds elsewhere in this document are given for the
-118.8 MHz grade where they say so.
+at 148.5 MHz and 16 at 118.8 MHz. Figures in nanoseconds elsewhere in this document are given for both grades
+or in cycles.
 
 Schedule
 ~~~~~~~~
@@ -248,6 +250,7 @@ signal                                  register set by edge
 ``wr_*``, ``flt_sof_in_line``,          ``A + 1``
 ``flt_line_len``
 ``line_row``, at a row change           ``A + 1``
+``capture_row``                         ``A`` (line buffers)
 ``row_match``                           ``A + 1`` (line buffers)
 ``band_done``, ``frame_end``            ``A + 2`` (line buffers)
 macro write                             ``A + 3`` (line buffers)
@@ -262,18 +265,44 @@ Each ``lb_sram`` wraps one RM_IHPSG13_1P_512x32_c2_bm_bist. BIST inputs are tied
 written or read.
 
 A word of row ``r`` is written into macro ``2b`` when ``r == R_b`` and into macro ``2b + 1`` when
-``r == R_b + 1``, both compared in 12-bit arithmetic. The compares take the row from ``line_row`` and are
-registered in every cycle into ``row_match``, one bit a macro. A macro's write enable is its ``row_match`` bit
-and ``wr_valid``, registered again, so the compare has a cycle of its own and the enables reach the macros at
-edge ``A + 3``.
+``r == R_b + 1``, both compared in 12-bit arithmetic. The row passes two registers. ``capture_row`` loads
+``line_row`` in every cycle, and the compares of ``capture_row`` with the shadows are registered in every
+cycle into ``row_match``, one bit a macro. A macro's write enable is its ``row_match`` bit and ``wr_valid``,
+registered again, so the row and the compares each have a cycle of their own and the enables reach the
+macros at edge ``A + 3``:
 
-This relies on ``line_row`` running ahead of the write bus. It changes only at the edge after a ``pix_tlast``
-beat (to the next row) or a ``pix_tuser`` beat (to row 0), and a word is complete only with its fourth pixel.
-So in the cycle after edge ``A``, which accepts a word's last pixel, ``line_row`` holds the word's row, and
-``row_match`` holds its compare from edge ``A + 1``, the edge at which the word enters the write bus.
-The last pixel of a row's first word is accepted at least three edges after ``line_row`` changed at a line
-end, and two after a start of frame. ``row_match`` has no clock gate, because a new row or a new set of
-shadows must reach it before the next word whatever the beats in between.
+======= ====================================================================
+edge    register
+======= ====================================================================
+``A``   ``capture_row``, from ``line_row`` in the cycle before ``A``
+``A+1`` ``row_match``, and the write bus (``wr_valid``, ``wr_last``)
+``A+2`` write enables and ``band_done``
+``A+3`` macro write
+======= ====================================================================
+
+This relies on ``line_row`` running ahead of the write bus. It changes only at edge ``E + 1`` of a beat
+accepted at ``E`` with ``pix_tlast`` (to the next row) or ``pix_tuser`` (to row 0), and a word is complete
+only with its fourth pixel. So ``line_row`` must hold the word's row in the cycle before ``A``, which holds
+in every case:
+
+* The first word after a start of frame. The ``pix_tuser`` beat at ``A0`` is pixel 0, so the word's last
+  pixel comes at ``A >= A0 + 3``, and ``line_row`` holds row 0 from ``A0 + 1 <= A - 2``, one cycle to spare.
+* The first word after a line end. The ``pix_tlast`` beat comes at ``E <= A - 4``, and ``line_row`` holds the
+  new row from ``E + 1 <= A - 3``.
+* The last word of a row. Its last pixel is the ``pix_tlast`` beat at ``A``, so ``line_row`` changes at
+  ``A + 1`` and still holds the old row before ``A``.
+* A missing ``pix_tlast``. The row does not change, and the words beyond ``W`` are not written.
+* An extra ``pix_tlast`` inside a word. The column restarts at 0, the partial word is never complete, and the
+  next word is a first word after a line end. A ``pix_tlast`` on the fourth pixel of a word is the last word
+  of a row.
+* A start of frame in the middle of a row. The ``pix_tuser`` beat is pixel 0 of row 0 whatever the column,
+  so it is the first case. A word completed by the beat just before it changes its row no sooner than
+  ``A + 2``.
+
+In none of these cases does ``line_row`` change at the edge ``A`` itself, because the beat before a word's last
+pixel is a pixel of the same word and carries neither ``pix_tlast`` nor ``pix_tuser``. ``line_row`` therefore
+holds the word's row in both cycles around ``A``. ``capture_row`` and ``row_match`` have no clock gate, because a
+new row or a new set of shadows must reach them before the next word whatever the beats in between.
 
 ``band_done[b]`` is set by edge ``A + 2`` for the beat that writes word ``W/4 - 1`` into macro ``2b + 1``, in
 the same cycle as that write enable and from the same ``row_match`` bit. ``frame_end`` follows ``wr_fend``
@@ -513,8 +542,9 @@ Output slice
 The slice holds one beat. ``rec_tready`` reaches the slice registers alone, and it is the last select in front
 of each of them (``rec_tvalid``, ``rec_tlast``, ``rec_tdata`` and the beat count). The slice forms both next
 states first, one for ``rec_tready`` low and one for high, and keeps them as nets, so that synthesis cannot fold
-the input into the beat increment or the launch. The input arrives 4.6 ns after the clock, so at 6.734 ns only
-the input's fanout and that select stand between the pin and the registers. Beat ``i + 1`` follows at the edge
+the input into the beat increment or the launch. The input arrives 4.6 ns after the clock, which leaves 1.88 ns
+at 6.734 ns and 3.57 ns at 8.417 ns before uncertainty and setup, so only the input's fanout and that select
+stand between the pin and the registers. Beat ``i + 1`` follows at the edge
 that accepts beat ``i``, ``rec_tlast`` is high with beat 7, and ``rec_tdata`` keeps beat 7 after the record.
 ``rec_tready`` is never used to gate a clock.
 
@@ -949,7 +979,8 @@ need a note:
 
 The following registers stay on the free-running clock: the valid bits and the control registers, the
 synchronizers and reset synchronizers, groups of fewer than eight registers, the pixel register
-``in_data`` of the ingest and the row match ``row_match`` of the line buffers (section Line buffers).
+``in_data`` of the ingest and the capture row ``capture_row`` and row match ``row_match`` of the line
+buffers (section Line buffers).
 
 We measured how often each enable is high on the bench's workload run, by counting the core cycles in
 which it was high, over the whole run (``run_from_ns`` to ``run_to_ns``, 161,539 cycles) and over the
@@ -1041,8 +1072,10 @@ The transfer is a four-phase handshake between ``xfer_req`` (core) and ``xfer_ac
 4. The APB side drops ``xfer_ack`` on the synchronized fall of ``xfer_req``, and the core waits for that fall
    before it raises the next request.
 
-A transfer takes at most 16 core cycles from ``cfg_req`` to ``cfg_done`` at the nominal clocks, and 11 to 12 in the
-unit testbench. The update bit
+A transfer takes 6 core cycles and 80 ns along the handshake: the request register, three ``pclk`` edges
+through the request's synchronizer and one to raise ``xfer_ack``, three core edges through its synchronizer,
+the load and ``cfg_done``. From ``cfg_req`` to ``cfg_done`` that is at most 18 core cycles at 148.5 MHz and 16 at
+118.8 MHz. The unit testbench measures 12 to 13 cycles at 6.734 ns and 11 to 12 at 8.417 ns. The update bit
 follows these rules, in priority order:
 
 .. list-table::
@@ -1075,10 +1108,10 @@ A ``DBG_DATA`` read raises ``window_req`` once the previous acknowledge has fall
 into ``dbg_macro`` and ``dbg_addr`` and pulses ``dbg_req`` in the same cycle. It stores ``dbg_rdata`` in
 ``window_data`` on ``dbg_ack`` and raises ``window_ack``. The APB side then registers ``window_data`` into
 ``apb_prdata``, completes the read, and drops ``window_req``. ``window_data`` has no reset, so that a core reset
-cannot change it while the APB side samples it. A read completes in ``(5 + D) x 8.417 ns`` plus 5 ``pclk``
+cannot change it while the APB side samples it. A read completes in ``5 + D`` core cycles plus 5 ``pclk``
 cycles, where D is the number of core cycles that ``lb_ctrl`` takes from ``dbg_req`` to ``dbg_ack``. The interface
-bound of 16 ``pclk`` cycles therefore holds for D up to 20. The unit testbench answers in 1 to 12 cycles and
-measures at most 12 ``pclk`` cycles.
+bound of 16 ``pclk`` cycles therefore holds for D up to 20 at 118.8 MHz and up to 26 at 148.5 MHz. The unit
+testbench answers in 1 to 12 cycles and measures at most 12 ``pclk`` cycles at 8.417 ns and 10 at 6.734 ns.
 
 Resets
 ~~~~~~
@@ -1089,7 +1122,7 @@ only after a settling count.
 * ``core_live`` rises 8 core cycles after ``core_rst_n`` is released, so it is low for at least 10 core cycles
   (84 ns at 8.417 ns, 67 ns at 6.734 ns). This is more than two ``pclk`` periods, so the APB side sees even the
   shortest core reset.
-* ``apb_live`` rises 4 ``pclk`` cycles after ``apb_rst_n`` is released, so it is low for at least 6 ``pclk``
+* ``apb_live`` rises 5 ``pclk`` cycles after ``apb_rst_n`` is released, so it is low for at least 7 ``pclk``
   cycles after ``presetn`` falls.
 
 While the core is not live as seen by the APB side, the APB side does the following:
@@ -1110,24 +1143,34 @@ synchronized ``apb_live`` is low, and a transfer that it blocks counts as no upd
 to its synchronizer is bounded at one core period, and the synchronizer's output falls by the third core edge
 after that, so the core samples APB data for the last time at most 4 core cycles after ``apb_live`` falls.
 ``apb_rst_n`` is released at the second ``pclk`` edge after ``presetn`` rises, so the registers clear at least
-5 ``pclk`` periods (100 ns) after ``apb_live`` falls:
+6 ``pclk`` periods (120 ns) after ``apb_live`` falls.
 
-============ ================================ ================== ========
-core clock   last core sample after the fall  registers cleared  margin
-============ ================================ ================== ========
-8.417 ns     33.7 ns                          100 ns             66.3 ns
-6.734 ns     26.9 ns                          100 ns             73.1 ns
-============ ================================ ================== ========
+The count N is bounded from below by ``stat_toggle`` as well. The core clears it within the same 4 core cycles,
+and the APB side follows it through ``u_sync_stat_toggle`` (up to 3 ``pclk`` edges) and takes one more edge
+before ``apb_live`` rises. ``apb_live`` rises ``(N + 2) x 20`` ns after ``presetn`` falls at the earliest, 140 ns
+with N = 5, so the synchronized toggle has settled before the APB side takes events again. From above, the
+first access that the project's testbench makes after an APB reset, 20 core cycles after ``presetn`` rises,
+must take one wait state. The settling ends at the seventh ``pclk`` edge after ``presetn`` rises, at most
+140 ns after it, and that access's first access-phase edge comes at least one ``pclk`` period after its start:
 
-The count of 4 keeps more than three ``pclk`` periods of margin at both core clocks. A longer count would only
-delay the first access after the reset. The settling ends at the sixth ``pclk`` edge after ``presetn`` rises,
-which the Bleak-RMT interface states in section Resets.
+============ ================ ============ ============== ============ ============== ============
+core clock   last core sample registers    toggle settled ``apb_live`` first access   settling
+             after the fall   cleared                     rises        phase edge     ends
+============ ================ ============ ============== ============ ============== ============
+8.417 ns     33.7 ns          120 ns       113.7 ns       140 ns       188.3 ns       140 ns
+6.734 ns     26.9 ns          120 ns       106.9 ns       140 ns       154.7 ns       140 ns
+============ ================ ============ ============== ============ ============== ============
+
+The first four columns count from the fall of ``presetn``, with which ``apb_live`` falls, and the last two from
+its rise. The margins are 86.3 and 93.1 ns on the clear, 26.3 and 33.1 ns on the
+toggle, and 48.3 and 14.7 ns on the first access. A count of 4 leaves 6.3 ns on the toggle at 8.417 ns. The
+Bleak-RMT interface states the end of the settling in section Resets.
 
 A request that is pending during an APB reset stays raised, and it is answered with no update once
 ``apb_live`` rises. Status events that arrive while the APB side is not live are dropped, and the core clears
 ``stat_toggle`` meanwhile. The APB side follows the toggle without taking events until it is live. An access
-that starts in the first cycle after an APB reset waits until the settling ends (5 to 6 access cycles in the
-unit testbench) and then reads the reset values.
+that starts in the first cycle after an APB reset waits until the settling ends (6 to 7 access cycles in the
+unit testbench at both core periods) and then reads the reset values.
 
 Crossing registers
 ~~~~~~~~~~~~~~~~~~
@@ -1221,7 +1264,8 @@ Unit testbench
 ~~~~~~~~~~~~~~
 
 The unit testbench is ``tests/unit/apb``. It uses ``make run``, which builds the simulator model and runs nine
-tests with three seeds each. ``pclk`` is 20 ns, ``clk`` is 8.417 ns, and the phase between them is random. A
+tests with three seeds each at both core periods. ``pclk`` is 20 ns, ``clk`` is 8.417 ns and then 6.734 ns, and
+the phase between them is random. A
 stand-in filter sequencer, line buffer and record output drive the core side. The tests are:
 
 * register access, byte strobes and unmapped addresses;
@@ -1365,13 +1409,27 @@ A word of row ``r`` is written into macro ``2b`` when ``r == R_b + o`` and into 
 ``r == S_b + o``, where ``S_b = (R_b + 1) mod 4,096`` as in the base revision. ``R_b`` is 12-bit unsigned,
 ``o`` runs from -32 to +31 and ``r`` from 0 to 4,095, so the compare is exact in 14-bit two's complement. A
 moved row outside 0 to 4,095 matches no row, and no band wraps to the other end of the image. ``S_b`` wraps
-only for ``R_b = 4,095``, which no legal configuration uses. Subtracting ``o`` once from ``line_row``
-(``r - o == R_b``) gives the same compare as adding it to each of the twelve shadow rows, and the netlist may
-use either form.
+only for ``R_b = 4,095``, which no legal configuration uses. We subtract ``o`` once from ``line_row``
+(``r - o == R_b``), which gives the same compare as adding it to each of the twelve shadow rows.
 
-We write ``M_b = R_b + o`` for band ``b``'s moved row. The offset and the compares stand in front of
-``row_match`` (section Line buffers), in the cycle that the base revision gives the compare alone, so the
-write enables still reach the macros at edge ``A + 3`` and ``band_done`` is set by edge ``A + 2``. Band
+The two capture stages of section Line buffers take the change apart. The subtraction, in 13 bits
+(``u_lb.moved_row``, kept), stands in front of ``capture_row``, which loads its low 12 bits. ``r - o`` runs
+from -31 to 4,127, so bit 12 is set exactly for a moved row outside 0 to 4,095. One new register,
+``capture_off``, loads that bit in every cycle with no clock gate. The compares and ``row_match`` are those of
+the base. ``capture_off`` gates the write enables and ``band_done`` instead:
+
+* ``write_en <= row_match & {12{wr_valid}} & {12{!capture_off}}``
+* ``band_done[b] <= row_match[2b+1] & wr_last & !capture_off``
+
+``capture_off`` loads one edge after ``capture_row``, at ``A + 1``, from ``line_row`` in the cycle after ``A``.
+``row_match`` at ``A + 1`` comes from ``capture_row`` and so from ``line_row`` in the cycle before ``A``. No row
+changes at edge ``A`` (section Line buffers), so both come from the word's own row, and the write enables
+still reach the macros at edge ``A + 3`` and ``band_done`` is set by edge ``A + 2``. The one exception is a
+word whose edge ``A`` is the load of the shadows. Its row is moved by the old offset, its range is checked
+with the new one and it is compared with the new rows. That word lies in row 0 (section When the offset takes
+effect), whose capture is not specified in a frame that loads.
+
+We write ``M_b = R_b + o`` for band ``b``'s moved row. Band
 completion is the write of word ``W/4 - 1`` of row ``M_b + 1`` into macro ``2b + 1``, and the timer of section
 Record output starts from band 5's completion as before. The 640 cycles therefore count from the last pixel of row
 ``M_5 + 1``. A bottom band with ``M_5 + 1 = H - 1`` is an ordinary frame (design review, case S2).
@@ -1382,10 +1440,11 @@ When the offset takes effect
 The compares read the band rows and the offset from the shadows, and both change only at the load, in the cycle
 before ``cfg_done`` (section Configuration transfer). Until the load the compares use the previous frame's rows
 and offset, and from the cycle in which ``cfg_done`` is high they use the new ones. The load waits for a running
-scalar update to finish (96 cycles or fewer, section Frame schedule) and then for the transfer (16 cycles or
-fewer from ``cfg_req`` to ``cfg_done`` at the nominal clocks), so it comes up to about 120 cycles after the
-acceptance edge ``A0`` of the ``pix_tuser`` beat. Word ``w`` of row 0 is compared into ``row_match`` at edge
-``A0 + 4w + 4``, so capture of rows 0 and 1 in a frame that loads new rows or a new offset is not specified.
+scalar update to finish (96 cycles or fewer, section Frame schedule) and then for the transfer (18 core
+cycles or fewer from ``cfg_req`` to ``cfg_done`` at 148.5 MHz, 16 at 118.8 MHz), so it comes up to about 122
+cycles after the acceptance edge ``A0`` of the ``pix_tuser`` beat. Word ``w`` of row 0 is compared into
+``row_match`` at edge ``A0 + 4w + 4``, so capture of rows 0 and 1 in a frame that loads new rows or a new
+offset is not specified.
 Row 2 starts at least 640 cycles after ``A0`` in a legal configuration and always sees the new values.
 
 Legal configuration with the offset
