@@ -121,7 +121,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # The sequence that runs on every landing. With make -k every step runs even after one has failed.
-check: check-function cases-check equiv-placed early floorplan-check scan-shift xcheck
+check: check-function cases-check speed-cases equiv-placed early floorplan-check scan-shift xcheck
 
 check-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants

@@ -517,6 +517,79 @@ Open items
 * Collisions between correlator reads and capture writes are not modelled, because they happen only outside
   the legal configuration. No case produces one.
 
+Speed grade cases
+-----------------
+
+Three cases aim at the hazards that the speed grade's plan and its review name. Sign-off's twelve runs are
+taken, so ``make speed-cases`` plays them through the bench in Verilator, built as sign-off builds it, at
+6.734 and 8.417 ns. The same make target then plays each case on a copy of the RTL with the one fault that it
+aims at, where it must fail. The target takes about 55 s, most of it in four builds, and ``make check`` runs
+it.
+
+The review's T1 case of 320-cycle lines without blanking, bands two rows apart and ``R_0 = 2`` is already
+played by ``debug_step_runner_up`` at 6.734 ns, through ``debug_step``'s frames. It checks the capture only
+through the records and a few debug reads, so ``capture_rows`` reads the first and last word of every macro
+after each frame, and adds a load of new band rows and the first frame after a cut one.
+
+============== ================================================================================ ======
+run            what it covers                                                                   review
+============== ================================================================================ ======
+capture_rows   a 320 x 15 raster without blanking, bands two rows apart, so the last word of    T1, T4
+               each band's row is followed at once by the first word of the next band's row;
+               ``R_0 = 2``, 640 cycles after the start of frame; a start of frame that loads
+               ``R_0 = 3`` and one that loads ``R_0 = 2`` again, with 700 cycles after band 5;
+               words 0 and 79 of all twelve macros read after every frame; a frame cut after
+               row 2, so the ingest's row equals band 0's second row at the next start of
+               frame, and macro 1 read after row 0 of that frame
+apb_settle     APB resets with a ``presetn`` pulse of 6 ns, shorter than one ``pclk`` period,   T3
+               while the core's ``stat_toggle`` is high: one as soon as ``LAST`` shows the
+               record, one 60 ``pclk`` cycles later; each record carries ``line_length``;
+               ``STATUS`` read in the first cycle after the reset, then ``LAST``, ``CTRL`` and
+               a configuration register, all zero without error; the core keeps its shadows
+transfer_hold  a ``BAND_ROW0`` write with an update pending, and a ``CTRL`` write with the      T6
+               update bit, each taken on the request's arrival edge or the edge after it; the
+               frame loads the set as it stood before the write, the band rows are checked
+               through the debug window, and the ``CTRL`` write applies to the next frame
+============== ================================================================================ ======
+
+Results on commit ``e0846ba``'s RTL, one wall time for each run after one build:
+
+============== ========== ========== ======= ============================================================
+run            6.734 ns   8.417 ns   records figures
+============== ========== ========== ======= ============================================================
+capture_rows   pass 0.6 s pass 0.5 s 5       ``record_latency`` 640, ``debug_wait_max`` 7, 37,555 cycles
+apb_settle     pass 1.6 s pass 1.8 s 5       ``record_latency`` 640, ``band_cycles`` 250 and 247
+transfer_hold  pass 1.2 s pass 1.8 s 5       ``record_latency`` 640, ``debug_wait_max`` 7 and 8
+============== ========== ========== ======= ============================================================
+
+Each case failed on its bad input at both periods:
+
+=============================================== =============== ============================================
+fault                                           run             message
+=============================================== =============== ============================================
+capture row three edges behind ``line_row``     capture_rows    read of 0x084 gave 45523d55, expected
+                                                                4d4b4a49 (macro 1 after row 0)
+settling count of 1                             apb_settle      access to 0x008: pslverr 1, expected 0
+configuration writes never wait for the hold    transfer_hold   read of 0x084 gave 46424451, expected
+                                                                50414140 (macro 0 loaded from the write)
+=============================================== =============== ============================================
+
+The following copies were run once and are not part of the target:
+
+* The capture row one register behind ``line_row``, the specification's two stages, passes ``capture_rows``
+  at 6.734 ns, as it must. Two registers behind it also passes, because a row's first word leaves its
+  match a spare cycle after a start of frame and two after a line end. Without the match register the run
+  fails at the first frame's word reads.
+* A settling count of 2 or 3 passes ``apb_settle``, and so does the core's clear of ``stat_toggle`` taken
+  out. ``u_sync_stat_toggle`` and ``stat_seen`` are reset with the APB side and follow the toggle from the
+  release of ``apb_rst_n`` on. Their first sample comes at least 40 ns after ``presetn`` falls, later than
+  the core's clear at 34 ns, and they have settled before ``apb_live`` rises. The lower bound of T3 therefore does not arise in this design, and only a count of 1,
+  which completes the first access while the APB side still sees the core as in reset, fails at the ports.
+
+The bench can check a wait count only as exactly one, so the wait states of a held write (up to 7 access
+cycles) and of the first access after an APB reset are not measured. ``transfer_hold`` shows that its writes
+waited by the frame's load alone.
+
 Scan shift and four-state checks
 --------------------------------
 

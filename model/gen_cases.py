@@ -951,7 +951,7 @@ def main():
     parser.add_argument('-v', '--verbose', action='store_true')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for name, build in sorted({**CASES, **EXTRA_CASES}.items()):
+    for name, build in sorted({**CASES, **EXTRA_CASES, **SPEED_CASES}.items()):
         if args.only and name not in args.only:
             continue
         case = build()
@@ -1033,6 +1033,157 @@ def case_short_late_transfer():
 
 
 CASES['short_late_transfer'] = case_short_late_transfer
+
+
+# SPEED GRADE CASES
+# Not played by sign-off, whose twelve runs are taken; make speed-cases plays them at both core periods.
+
+def frame_with_reads(case, plan, before_row, reads):
+    """Queues a frame in two parts and reads the debug window between them, after row before_row - 1.
+
+    The model takes the first part alone before the reads, so they expect the macros as they stand in
+    mid-frame. The second part is queued while the first still streams, so the frame has no gap.
+    """
+    first = case.frame(plan[:before_row], legal=False, settle=False)
+    case.wait_beat(row_start(first, case, before_row - 1))
+    for macro, word in reads:
+        case.write(top.DBG_ADDR, macro << 16 | word)
+        case.read(top.DBG_DATA)
+    case.frame(plan[before_row:], legal=False)
+    return first
+
+
+def edge_words(case):
+    """Debug reads of the first and last word of every macro once band 5 is complete."""
+    last = case.camera.width // 4 - 1
+    for macro in range(12):
+        for word in (0, last):
+            case.write(top.DBG_ADDR, macro << 16 | word)
+            case.read(top.DBG_DATA)
+
+
+def case_capture_rows():
+    """Bands two rows apart on 320-cycle lines without blanking, R_0 = 2, new rows loaded at a start of frame,
+    and a frame that follows one cut after band 0's first row."""
+    case = Case('capture_rows', 15)
+    case.camera = Camera(width=320, height=15, focal=200.0, u0=160.0, v0=-6.0)
+    low = [2, 4, 6, 8, 10, 12]
+    high = [3, 5, 7, 9, 11, 13]
+
+    # the last word of every band row is followed at once by the first word of the next band's row
+    case.rows = low
+    start(case, rows=low)
+    for rows, vblank in ((low, 379), (low, 379), (high, 699), (low, 379)):
+        if rows is not case.rows:
+            case.configure(rows=rows)
+            case.rows = rows
+        first = case.frame(case.stream(case.image(), hblank=0, vblank=vblank))
+        case.wait_beat(band_end(first, case, 5) + 1)
+        edge_words(case)
+
+    # a frame cut after row 2 leaves the ingest's row at band 0's second row when the next frame starts; the
+    # first word of that frame's row 0 must not reach macro 1, which still holds row 3 of the frame before
+    case.configure(enable=0)
+    plan = case.stream(case.image(), hblank=0, vblank=0)[:3]
+    plan[-1][5] = 700
+    case.frame(plan, legal=False)
+    frame_with_reads(case, case.stream(case.image(), hblank=0, vblank=379), 2, [(1, 0), (1, 1), (0, 0)])
+
+    # tracking restarts, so the last record is exact
+    case.configure()
+    first = case.frame(case.stream(case.image(), hblank=0, vblank=379))
+    case.wait_beat(band_end(first, case, 5) + 1)
+    edge_words(case)
+    case.notes.append('frames 1 to 4 capture bands two rows apart without blanking, frame 3 loads R_0 = 3 and '
+                      'frame 4 R_0 = 2; frame 5 is cut after row 2 and frame 6 reads macro 1 after its row 0')
+    return case
+
+
+def case_apb_settle():
+    """APB resets with a presetn pulse of 6 ns while the core's status toggle is high, each followed by reads of
+    STATUS and LAST in the first cycle after it."""
+    case = Case('apb_settle', 16)
+    start(case, score_min=0x0FFF)
+
+    # every frame's record carries line_length, and the toggle is high once it is sent
+    for index in range(3):
+        image = case.image()
+        plan = case.stream(image)
+        plan[0:1] = [[image[0], 0, 100, True, True, 220], [image[0], 100, 156, False, True, 164]]
+        first = case.frame(plan)
+        if index == 0:
+            case.motion()
+            case.wait_beat(band_end(first, case, 5) + 1)
+            case.wait_clk(800)
+            case.read(top.STATUS)
+            case.read(top.LAST)
+            continue
+
+        # the reset falls as soon as LAST shows the record, or 60 pclk cycles later
+        case.poll(top.LAST, case.models[0].frame_number, 0xFFFF, band_end(first, case, 5) - 256)
+        case.wait_pclk(1 if index == 1 else 60)
+        case.apb_reset(0, 0)
+        for model in case.models:
+            model.apb_reset()
+        case.read(top.STATUS, one_wait=False)
+        case.read(top.LAST)
+        case.read(top.STATUS)
+        case.read(top.CTRL)
+        case.read(0x030)
+
+    # the core keeps its shadows, and the next frames take no update until the set is written again
+    case.frame(case.stream(case.image()))
+    start(case, score_min=0x0FFF)
+    case.frame(case.stream(case.image()))
+    case.notes.append('the APB resets follow the records of frames 2 and 3; band work of frames 2 and 3 is '
+                      'timed by polling LAST')
+    return case
+
+
+def case_transfer_hold():
+    """Configuration writes taken while the start-of-frame transfer holds the registers."""
+    case = Case('transfer_hold', 17)
+    start(case)
+    case.frame(case.stream(case.image()))
+
+    # a new set with the update pending, then a band row written during the hold: the frame loads the set as it
+    # stood before the write, and the write leaves the update clear
+    moved = [38, 41, 44, 47, 50, 53]
+    case.configure(rows=moved)
+    first = case.frame(case.stream(case.image()), settle=False)
+    case.wait_beat(first + 1)
+    case.wait_pclk(TRANSFER_WRITE_PCLK)
+    case.write(0x014, 36)
+    case.read(top.CTRL)
+    case.wait_beat(band_end(first, case, 5, moved) + 1)
+    for macro in (0, 1, 10, 11):
+        case.write(top.DBG_ADDR, macro << 16 | 20)
+        case.read(top.DBG_DATA)
+
+    # no update pending, and the request written during the hold: this frame loads nothing, the next one loads
+    first = case.frame(case.stream(case.image()), settle=False)
+    case.wait_beat(first + 1)
+    case.wait_pclk(TRANSFER_WRITE_PCLK)
+    case.write(top.CTRL, 0x3)
+    case.read(top.CTRL)
+    case.frame(case.stream(case.image()))
+    case.frame(case.stream(case.image()))
+    case.notes.append('BAND_ROW0 is written in the hold of frame 2 and CTRL with update in the hold of frame 3; '
+                      'frame 3 flags no_update and frame 4 loads R_0 = 36')
+    return case
+
+
+# pclk edges from the start of frame to the write's setup phase. The core raises its request three core edges
+# after the start of frame, so the write's access phase is taken on the request's arrival edge or on the edge
+# after it, at either core period. The core loads the registers 2 to 4 core cycles after the arrival, so a
+# write that did not wait would be loaded.
+TRANSFER_WRITE_PCLK = 2
+
+SPEED_CASES = {
+    'capture_rows': case_capture_rows,
+    'apb_settle': case_apb_settle,
+    'transfer_hold': case_transfer_hold,
+}
 
 if __name__ == '__main__':
     main()

@@ -96,3 +96,59 @@ cases-check: eco-src metal-src
 	  > $(CASES_DIR)/bad-generated.log
 	grep -q "FAIL debug_step_runner_up.hex: differs from the generator" $(CASES_DIR)/bad-generated.log
 	@echo "cases-check: both bad inputs failed as they must"
+
+# SPEED GRADE CASES
+# The cases of the speed grade's review, played through the bench in Verilator at both core periods as sign-off
+# plays its runs, then each on a copy of the RTL with the fault that it targets, where it must fail.
+SPEED_DIR := $(CHECKS_DIR)/speed
+SPEED_CASES := capture_rows apb_settle transfer_hold
+SPEED_PERIODS := 6.734 8.417
+SRAM_MODELS := $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v tb/cells/sg13g2_slgcp_1.sv
+
+# $(1) folder, $(2) RTL folder
+speed_build = mkdir -p $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+  --x-initial unique --x-assign unique --top-module rmt_tb --Mdir $(1)/obj -o bench -j 4 \
+  $(SRAM_MODELS) $(addprefix $(2)/,$(notdir $(RTL_FILES))) tb/rmt_tb.sv > $(1)/build.log 2>&1 \
+  || { tail -20 $(1)/build.log; exit 1; }
+
+# $(1) folder, $(2) case, $(3) period
+speed_run = $(1)/obj/bench +verilator+seed+1 +test=$(2) +period_ns=$(3) > $(1)/$(2)-$(3).log 2>&1; \
+  grep -q '^BENCH PASS' $(1)/$(2)-$(3).log
+
+# $(1) fault name, $(2) file, $(3) sed program
+speed_fault = rm -rf $(SPEED_DIR)/$(1) && mkdir -p $(SPEED_DIR)/$(1)/rtl && cp $(RTL_FILES) $(SPEED_DIR)/$(1)/rtl/ && \
+  sed -i $(3) $(SPEED_DIR)/$(1)/rtl/$(2) && ! cmp -s rtl/$(2) $(SPEED_DIR)/$(1)/rtl/$(2) && \
+  $(call speed_build,$(SPEED_DIR)/$(1),$(SPEED_DIR)/$(1)/rtl)
+
+# A settling count of 3 or 2 passes apb_settle, because the toggle's synchronizer is reset with the APB side and
+# follows the toggle before apb_live rises, so a count of 1 is the bad input.
+
+# The capture row three edges behind the ingest's row, two more than the specification's capture row. One more
+# edge alone cannot be seen at the ports, because a row's first word leaves its match a spare cycle.
+CAPTURE_LATE := logic [11:0] late [3]; always_ff @(posedge clk) begin late[0] <= line_row; late[1] <= late[0]; \
+  late[2] <= late[1]; end assign capture_row = late[2];
+
+# $(1) fault name, $(2) case
+speed_must_fail = for period in $(SPEED_PERIODS); do \
+    if $(call speed_run,$(SPEED_DIR)/$(1),$(2),$$period); then echo "FAIL $(2) passed with fault $(1) at $$period ns"; exit 1; fi; \
+    echo "$(2) with fault $(1) at $$period ns: FAIL as it must: $$(grep -m1 -v '^case\|^FIGURE' $(SPEED_DIR)/$(1)/$(2)-$$period.log)"; \
+  done
+
+.PHONY: speed-cases
+
+speed-cases: $(RTL_FILES) tb/rmt_tb.sv $(addprefix tests/cases/,$(addsuffix .hex,$(SPEED_CASES)))
+	rm -rf $(SPEED_DIR)/rtl
+	$(call speed_build,$(SPEED_DIR)/rtl,rtl)
+	for name in $(SPEED_CASES); do for period in $(SPEED_PERIODS); do \
+	  if $(call speed_run,$(SPEED_DIR)/rtl,$$name,$$period); then echo "$$name at $$period ns: PASS"; \
+	  else echo "FAIL $$name at $$period ns: $$(grep -m1 -v '^case\|^FIGURE' $(SPEED_DIR)/rtl/$$name-$$period.log)"; failed=1; fi; \
+	done; done; test -z "$${failed:-}"
+	$(call speed_fault,capture_late,lb_ctrl.sv,'s/assign capture_row = line_row;/$(CAPTURE_LATE)/')
+	$(call speed_must_fail,capture_late,capture_rows)
+	$(call speed_fault,settle_1,apb_regs.sv,'s/settle_count == 2.d3/settle_count == 2'"'"'d0/')
+	$(call speed_must_fail,settle_1,apb_settle)
+	$(call speed_fault,no_hold,apb_regs.sv,'s/(config_write && (xfer_ack || arrival))/1'"'"'b0/')
+	$(call speed_must_fail,no_hold,transfer_hold)
+	@echo "speed-cases: every case passed at both periods, and every fault failed as it must"
