@@ -127,8 +127,8 @@ speed_fault = rm -rf $(SPEED_DIR)/$(1) && mkdir -p $(SPEED_DIR)/$(1)/rtl && cp $
 
 # The capture row three edges behind the ingest's row, two more than the specification's capture row. One more
 # edge alone cannot be seen at the ports, because a row's first word leaves its match a spare cycle.
-CAPTURE_LATE := logic [11:0] late [3]; always_ff @(posedge clk) begin late[0] <= line_row; late[1] <= late[0]; \
-  late[2] <= late[1]; end assign capture_row = late[2];
+CAPTURE_LATE := -e 's/^  logic \[11:0\] capture_row;/  logic [11:0] capture_row; logic [11:0] late_0; logic [11:0] late_1;/' \
+  -e 's/^    capture_row <= line_row;/    late_0 <= line_row; late_1 <= late_0; capture_row <= late_1;/'
 
 # $(1) fault name, $(2) case
 speed_must_fail = for period in $(SPEED_PERIODS); do \
@@ -145,9 +145,9 @@ speed-cases: $(RTL_FILES) tb/rmt_tb.sv $(addprefix tests/cases/,$(addsuffix .hex
 	  if $(call speed_run,$(SPEED_DIR)/rtl,$$name,$$period); then echo "$$name at $$period ns: PASS"; \
 	  else echo "FAIL $$name at $$period ns: $$(grep -m1 -v '^case\|^FIGURE' $(SPEED_DIR)/rtl/$$name-$$period.log)"; failed=1; fi; \
 	done; done; test -z "$${failed:-}"
-	$(call speed_fault,capture_late,lb_ctrl.sv,'s/assign capture_row = line_row;/$(CAPTURE_LATE)/')
+	$(call speed_fault,capture_late,lb_ctrl.sv,$(CAPTURE_LATE))
 	$(call speed_must_fail,capture_late,capture_rows)
-	$(call speed_fault,settle_1,apb_regs.sv,'s/settle_count == 2.d3/settle_count == 2'"'"'d0/')
+	$(call speed_fault,settle_1,apb_regs.sv,'s/settle_count == 3.d4/settle_count == 3'"'"'d0/g')
 	$(call speed_must_fail,settle_1,apb_settle)
 	$(call speed_fault,no_hold,apb_regs.sv,'s/(config_write && (xfer_ack || arrival))/1'"'"'b0/')
 	$(call speed_must_fail,no_hold,transfer_hold)
