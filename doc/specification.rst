@@ -118,9 +118,8 @@ The speed grade changes the RTL in four places and the layout in one:
   select alone.
 * The APB side's settling count after an APB reset falls from 8 to 5 ``pclk`` cycles (section Resets). At
   6.734 ns the first access after power-up comes 20 core cycles (135 ns) after ``presetn`` rises in the
-  project's testbench, before the settling of release 1.2 had ended. The count must stay above the time in
-  which ``stat_toggle`` settles after the core clears it. A count of 3 is too short at 8.417 ns and 4 leaves
-  about 6 ns there, so we take 5.
+  project's testbench, before the settling of release 1.2 had ended. We take 5, which keeps about 86 ns over
+  the core's last sample of APB data at either period (section Resets).
 * ``P`` stays 10, and the filter keeps its stage counts.
 
 A configuration transfer takes 6 core cycles and 80 ns along its handshake, which bounds it at 18 core cycles
@@ -1145,10 +1144,11 @@ after that, so the core samples APB data for the last time at most 4 core cycles
 ``apb_rst_n`` is released at the second ``pclk`` edge after ``presetn`` rises, so the registers clear at least
 6 ``pclk`` periods (120 ns) after ``apb_live`` falls.
 
-The count N is bounded from below by ``stat_toggle`` as well. The core clears it within the same 4 core cycles,
-and the APB side follows it through ``u_sync_stat_toggle`` (up to 3 ``pclk`` edges) and takes one more edge
-before ``apb_live`` rises. ``apb_live`` rises ``(N + 2) x 20`` ns after ``presetn`` falls at the earliest, 140 ns
-with N = 5, so the synchronized toggle has settled before the APB side takes events again. From above, the
+The design review put a second lower bound on N from ``stat_toggle``, which the core clears within the same 4 core
+cycles and which the APB side follows through ``u_sync_stat_toggle`` (up to 3 ``pclk`` edges). That bound does
+not arise, because ``u_sync_stat_toggle`` and ``stat_seen`` are reset with the APB side, so they take their first
+sample after the core's clear. The case ``apb_settle`` passes with counts of 2 and 3 and fails only with 1.
+``apb_live`` rises ``(N + 2) x 20`` ns after ``presetn`` falls at the earliest, 140 ns with N = 5. From above, the
 first access that the project's testbench makes after an APB reset, 20 core cycles after ``presetn`` rises,
 must take one wait state. The settling ends at the seventh ``pclk`` edge after ``presetn`` rises, at most
 140 ns after it, and that access's first access-phase edge comes at least one ``pclk`` period after its start:
