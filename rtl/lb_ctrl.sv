@@ -7,6 +7,7 @@ module lb_ctrl (
   input  logic [71:0] cfg_band_rows,
   input  logic [11:0] cfg_width,
   input  logic [11:0] line_row,
+  input  logic        line_step,
   input  logic        wr_valid,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -31,10 +32,21 @@ module lb_ctrl (
   // CAPTURE ROW
   // line_row holds a word's row from the cycle before its last pixel is accepted, so the row is registered
   // here and compared in the next stage, and the match still meets the word's wr_valid. The row-offset
-  // change moves capture_row alone and leaves the compares behind it as they are.
+  // change moves capture_row alone and leaves the compares behind it as they are. Both stages load with
+  // every pixel of the ingest stage, which is enough because the row only changes with a pixel and every
+  // word's last pixel loads the match.
+  logic row_clk;
+
+  cg_icg u_row_gate (
+    .clk     (clk),
+    .en      (line_step),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
+
   logic [11:0] capture_row;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     capture_row <= line_row;
   end
 
@@ -52,11 +64,9 @@ module lb_ctrl (
   end
 
   // ROW MATCH
-  // Both registers load every cycle, with no clock gate, because the row and the shadows can change
-  // between any two beats.
   logic [11:0] row_match;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     row_match <= row_hit;
   end
 

@@ -11,6 +11,7 @@ module pix_ingest (
   input  logic [11:0] cfg_width,
   input  logic [11:0] cfg_height,
   output logic [11:0] line_row,
+  output logic        line_step,
   output logic        wr_valid,
   output logic [8:0]  wr_addr,
   output logic [31:0] wr_data,
@@ -93,7 +94,8 @@ module pix_ingest (
     end
   end
 
-  assign line_row = row;
+  assign line_row  = row;
+  assign line_step = in_valid;
 
   // PACKING
   // Each byte lane of the packing register has its own gate.

@@ -87,6 +87,7 @@ module rmt_top #(
 
   // WRITE BUS AND FRAME EVENTS
   logic [11:0] line_row;
+  logic        line_step;
   logic        wr_valid;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
@@ -182,6 +183,7 @@ module rmt_top #(
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .line_row        (line_row),
+    .line_step       (line_step),
     .wr_valid        (wr_valid),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
@@ -201,6 +203,7 @@ module rmt_top #(
     .cfg_band_rows (cfg_band_rows),
     .cfg_width     (cfg_width),
     .line_row      (line_row),
+    .line_step     (line_step),
     .wr_valid      (wr_valid),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),

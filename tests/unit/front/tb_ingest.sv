@@ -16,6 +16,7 @@ module tb_ingest;
   logic [11:0] cfg_width  = 12'd16;
   logic [11:0] cfg_height = 12'd6;
   logic [11:0] line_row;
+  logic        line_step;
   logic        wr_valid;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
@@ -36,6 +37,7 @@ module tb_ingest;
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .line_row        (line_row),
+    .line_step       (line_step),
     .wr_valid        (wr_valid),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),

@@ -21,6 +21,7 @@ module tb_lb;
   // FRONT PIPELINE
   logic [71:0] cfg_band_rows;
   logic [11:0] line_row;
+  logic        line_step;
   logic        wr_valid;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
@@ -56,6 +57,7 @@ module tb_lb;
     .cfg_width       (12'(W)),
     .cfg_height      (12'(H)),
     .line_row        (line_row),
+    .line_step       (line_step),
     .wr_valid        (wr_valid),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
@@ -74,6 +76,7 @@ module tb_lb;
     .cfg_band_rows (cfg_band_rows),
     .cfg_width     (12'(W)),
     .line_row      (line_row),
+    .line_step     (line_step),
     .wr_valid      (wr_valid),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),

@@ -24,6 +24,7 @@ module tb_rec;
   logic [11:0] cfg_height;
   logic [71:0] cfg_band_rows;
   logic [11:0] line_row;
+  logic        line_step;
   logic        wr_valid;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
@@ -79,6 +80,7 @@ module tb_rec;
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .line_row        (line_row),
+    .line_step       (line_step),
     .wr_valid        (wr_valid),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
@@ -97,6 +99,7 @@ module tb_rec;
     .cfg_band_rows (cfg_band_rows),
     .cfg_width     (cfg_width),
     .line_row      (line_row),
+    .line_step     (line_step),
     .wr_valid      (wr_valid),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
