@@ -133,44 +133,42 @@
    input  logic [11:0] cfg_width,
 +  input  logic [5:0]  cfg_row_offset,
    input  logic [11:0] line_row,
+   input  logic        line_step,
    input  logic        wr_valid,
-   input  logic [8:0]  wr_addr,
-@@ -30,12 +31,18 @@
+@@ -31,10 +32,11 @@
  
    // CAPTURE ROW
    // line_row holds a word's row from the cycle before its last pixel is accepted, so the row is registered
 -  // here and compared in the next stage, and the match still meets the word's wr_valid. The row-offset
--  // change moves capture_row alone and leaves the compares behind it as they are.
+-  // change moves capture_row alone and leaves the compares behind it as they are. Both stages load with
+-  // every pixel of the ingest stage, which is enough because the row only changes with a pixel and every
+-  // word's last pixel loads the match.
 +  // here and compared in the next stage, and the match still meets the word's wr_valid. The offset is
 +  // subtracted in 13 bits, so bit 12 is set for a moved row outside 0 to 4,095 on either side. Such a row
 +  // matches no band through capture_off, which gates the write enables and band_done and leaves the compares
-+  // as in the base. moved_row is kept, because the routed base's capture row takes it.
-+  (* keep *) logic [12:0] moved_row;
++  // as in the base. Both stages load with every pixel of the ingest stage, which is enough because the row
++  // only changes with a pixel and every word's last pixel loads the match.
+   logic row_clk;
+ 
+   cg_icg u_row_gate (
+@@ -44,10 +46,15 @@
+     .gclk    (row_clk)
+   );
+ 
++  logic [12:0] moved_row;
    logic [11:0] capture_row;
 +  logic        capture_off;
 +
 +  assign moved_row = {1'b0, line_row} - {{7{cfg_row_offset[5]}}, cfg_row_offset};
  
-   always_ff @(posedge clk) begin
+   always_ff @(posedge row_clk) begin
 -    capture_row <= line_row;
 +    capture_row <= moved_row[11:0];
++    capture_off <= moved_row[12];
    end
  
    // CAPTURE COMPARE
-@@ -60,6 +67,12 @@
-     row_match <= row_hit;
-   end
- 
-+  // capture_off is loaded one edge after capture_row, from the next cycle's line_row. The two hold the same
-+  // row for every word that completes, because no row changes at the edge that accepts a word's last pixel.
-+  always_ff @(posedge clk) begin
-+    capture_off <= moved_row[12];
-+  end
-+
-   // WRITE ENABLES AND BAND EVENTS
-   logic [11:0] write_en;
-   logic [8:0]  write_addr;
-@@ -72,10 +85,10 @@
+@@ -82,10 +89,10 @@
        band_done <= 6'd0;
        frame_end <= 1'b0;
      end else begin
@@ -193,15 +191,15 @@
    logic [23:0] cfg_focal;
    logic [23:0] cfg_u0;
    logic [23:0] cfg_v0;
-@@ -200,6 +201,7 @@
+@@ -202,6 +203,7 @@
      .test_mode     (test_mode),
      .cfg_band_rows (cfg_band_rows),
      .cfg_width     (cfg_width),
 +    .cfg_row_offset (cfg_row_offset),
      .line_row      (line_row),
+     .line_step     (line_step),
      .wr_valid      (wr_valid),
-     .wr_addr       (wr_addr),
-@@ -409,6 +411,7 @@
+@@ -412,6 +414,7 @@
      .cfg_width      (cfg_width),
      .cfg_height     (cfg_height),
      .cfg_band_rows  (cfg_band_rows),

@@ -39,14 +39,13 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 	cat $(ECO_SYNTH_DIR)/count.txt
 
 # COMPOSED NETLISTS
-# The write enables' compare is unchanged logic on a moved row, so the netlist that the layout takes keeps
-# the base's compare gates, fed from the kept capture nets of the new synthesis. The units that the change
-# does not touch keep the base's gates too, because synthesis of the changed RTL builds some of their logic
-# afresh (the filter's multiplier, 300 cells). The first netlist reads the
-# bus row as the base does, the second the capture nets; the layout takes the first, builds the subtractor
-# from the patch list and must then find nothing left to change against the second.
-ECO_ROOTS := u_lb\.(write_en|band_done)\[|^\\?u_(kf|corr|peak|ingest|rec)\.
-ECO_REWIRES := --rewire 'u_ingest\.wr_row\[(\d+)\]=u_lb.capture_row[\1]' --rewire 'u_ingest\.wr_valid=u_lb.capture_valid'
+# The row compares behind the registered match are unchanged logic on the capture row, which the change
+# loads with the moved row, so the netlist that the layout takes keeps the base's compare gates between the
+# capture row and the match registers. The units that the change does not touch keep the base's gates too,
+# because synthesis of the changed RTL builds some of their logic afresh (the filter's multiplier, 300
+# cells). The subtraction, the range register and the write-enable gates come from the new synthesis.
+ECO_ROOTS := u_lb\.row_match\[|^\\?u_(kf|corr|peak|ingest|rec)\.
+ECO_REWIRES :=
 ECO_COMPOSED := $(ECO_LAYOUT_DIR)/eco_composed.v
 ECO_COMPOSED_BASE := $(ECO_LAYOUT_DIR)/eco_composed_base.v
 ECO_PATCH := $(ECO_LAYOUT_DIR)/eco_patch.tsv

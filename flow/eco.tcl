@@ -70,6 +70,9 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set targets [lmap move $moves {odb_name [lindex $move 2]}]
+if {[llength $moves] == 0} {
+  puts "no load moves to a patch: the composed netlist carries the whole change"
+}
 
 # The subtractor goes where the loads that it takes over are.
 set xs {}
@@ -83,8 +86,10 @@ foreach move $moves {
     }
   }
 }
-set patch_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-set patch_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+if {[llength $xs] > 0} {
+  set patch_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set patch_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
 
 set patch_cells {}
 dict for {name pins} $patch_pins {
