@@ -145,9 +145,9 @@
 -  // word's last pixel loads the match.
 +  // here and compared in the next stage, and the match still meets the word's wr_valid. The offset is
 +  // subtracted in 13 bits, so bit 12 is set for a moved row outside 0 to 4,095 on either side. Such a row
-+  // matches no band through capture_off, which gates the write enables and band_done and leaves the compares
-+  // as in the base. Both stages load with every pixel of the ingest stage, which is enough because the row
-+  // only changes with a pixel and every word's last pixel loads the match.
++  // writes nothing, because capture_off takes the word strobe and the row's last-word flag away, which leaves
++  // the compares and the write-enable gates as in the base. Both stages load with every pixel of the ingest
++  // stage, which is enough because the row only changes with a pixel and every word's last pixel loads them.
    logic row_clk;
  
    cg_icg u_row_gate (
@@ -168,19 +168,42 @@
    end
  
    // CAPTURE COMPARE
-@@ -82,10 +89,10 @@
+@@ -70,6 +77,13 @@
+     row_match <= row_hit;
+   end
+ 
++  // The routed base's write enables, band events and write gate take these kept nets in place of the bus's.
++  (* keep *) logic capture_valid;
++  (* keep *) logic capture_last;
++
++  assign capture_valid = wr_valid & !capture_off;
++  assign capture_last  = wr_last & !capture_off;
++
+   // WRITE ENABLES AND BAND EVENTS
+   logic [11:0] write_en;
+   logic [8:0]  write_addr;
+@@ -82,10 +96,10 @@
        band_done <= 6'd0;
        frame_end <= 1'b0;
      end else begin
 -      write_en  <= row_match & {12{wr_valid}};
-+      write_en  <= row_match & {12{wr_valid}} & {12{!capture_off}};
++      write_en  <= row_match & {12{capture_valid}};
        frame_end <= wr_fend;
        for (int b = 0; b < 6; b++) begin
 -        band_done[b] <= row_match[2*b+1] & wr_last;
-+        band_done[b] <= row_match[2*b+1] & wr_last & !capture_off;
++        band_done[b] <= row_match[2*b+1] & capture_last;
        end
      end
    end
+@@ -95,7 +109,7 @@
+ 
+   cg_icg u_write_gate (
+     .clk     (clk),
+-    .en      (wr_valid),
++    .en      (capture_valid),
+     .test_en (scan_en),
+     .gclk    (write_clk)
+   );
 --- a/rtl/rmt_top.sv
 +++ b/rtl/rmt_top.sv
 @@ -62,6 +62,7 @@

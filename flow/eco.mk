@@ -39,13 +39,17 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 	cat $(ECO_SYNTH_DIR)/count.txt
 
 # COMPOSED NETLISTS
-# The row compares behind the registered match are unchanged logic on the capture row, which the change
-# loads with the moved row, so the netlist that the layout takes keeps the base's compare gates between the
-# capture row and the match registers. The units that the change does not touch keep the base's gates too,
-# because synthesis of the changed RTL builds some of their logic afresh (the filter's multiplier, 300
-# cells). The subtraction, the range register and the write-enable gates come from the new synthesis.
-ECO_ROOTS := u_lb\.row_match\[|^\\?u_(kf|corr|peak|ingest|rec)\.
-ECO_REWIRES :=
+# The row compares, the write-enable gates and the band events are unchanged logic on a moved capture row and
+# on a word strobe and last-word flag that the range register can take away, so the netlist that the layout
+# takes keeps the base's gates behind the row match, the write enables and band_done, fed from the kept nets
+# capture_valid and capture_last of the new synthesis. The units that the change does not touch keep the
+# base's gates too, because synthesis of the changed RTL builds some of their logic afresh (the filter's
+# multiplier, 300 cells). The first netlist reads the bus's strobe and flag as the base does, the second the
+# kept nets; the layout takes the first, builds the two gates behind the kept nets from the patch list and
+# must then find nothing left to change against the second. The subtraction and the range register come
+# from the new synthesis.
+ECO_ROOTS := u_lb\.(row_match|write_en|band_done)\[|^\\?u_(kf|corr|peak|ingest|rec)\.
+ECO_REWIRES := --rewire 'u_ingest\.wr_valid=u_lb.capture_valid' --rewire 'u_ingest\.wr_last=u_lb.capture_last'
 ECO_COMPOSED := $(ECO_LAYOUT_DIR)/eco_composed.v
 ECO_COMPOSED_BASE := $(ECO_LAYOUT_DIR)/eco_composed_base.v
 ECO_PATCH := $(ECO_LAYOUT_DIR)/eco_patch.tsv
