@@ -682,26 +682,29 @@ step                         script                                       work
 ``8_eco_repair.gds``         ``scripts/merge_gds.py``                     GDS
 ============================ ============================================ ===========================================
 
-The changed RTL moves the capture rows, so the write enables' compare reads the bus row less the offset. A
-synthesis of the whole changed RTL builds that compare anew, and taking its cones into the database copied
-some 180 gates of the compare, whose logic did not change. The patch keeps the capture row and its valid bit as
-nets of their own (``keep``), and the composed netlist takes the compare's 271 gates from the base netlist,
-fed from those nets. The units that the change does not touch (``u_kf``, ``u_corr``, ``u_peak``, ``u_ingest``
-and ``u_rec``) take their gates from the base netlist too, for every register and every clock gate's enable,
-with the base's own tie cells for their constants. On the clock-gated base of release 1.1, synthesis of the
-changed RTL built some 300 gates of the filter's multiplier afresh, and the ECO then added 476 cells. A gate of
-a replaced cone that also feeds logic outside it stays in the netlist. The rest is the new synthesis. The layout
-then changes in this order:
+The changed RTL loads the capture row with the row less the offset and adds one register, ``capture_off``, for a
+moved row outside 0 to 4,095, which takes the word strobe and the row's last-word flag away. Their logic did not
+change, so the patch keeps the two gated signals as nets of their own (``capture_valid`` and ``capture_last``,
+``keep``), and the composed netlist takes the gates behind the row match, the write enables and ``band_done``
+from the base netlist, fed from those nets. On the speed grade's base, taking those gates from the new synthesis
+instead added 201 cells, one over the change order's limit. The units that the change does not touch
+(``u_kf``, ``u_corr``, ``u_peak``, ``u_ingest`` and ``u_rec``) take their gates from the base netlist too, for
+every register and every clock gate's enable, with the base's own tie cells for their constants. On the
+clock-gated base of release 1.1, synthesis of the changed RTL built some 300 gates of the filter's multiplier
+afresh, and the ECO then added 476 cells. A gate of a replaced cone that also feeds logic outside it stays in the
+netlist. The rest is the new synthesis, the subtraction in front of the capture row among it. The layout then
+changes in this order:
 
-- The routed database takes on the composed netlist in which the compare still reads the bus row. The netlist
-  update keeps every cell that still serves and removes the rest; the new cells get a place near their pins.
-  The reset trees' dont-touch mark is lifted for the update and put back afterwards.
-- The subtractor (the gates behind the capture nets, from the same netlist) is built beside the compare and
-  takes over every load of the bus row and its valid bit, scan inputs excepted.
+- The routed database takes on the composed netlist in which the gates still read the bus's strobe and flag.
+  The netlist update keeps every cell that still serves and removes the rest; the new cells get a place near
+  their pins. The reset trees' dont-touch mark is lifted for the update and put back afterwards.
+- The two gates behind the kept nets (from the same netlist) are built beside the write-enable gates and take
+  over every load of the bus's strobe and flag, scan inputs excepted.
 - The composed netlist with the capture nets is taken in whole, which must change nothing; the stage reports
   the count.
-- The new registers move onto the leaves of their kept clock gates (``u_apb.u_cg_img_size`` and
-  ``u_apb.u_cdc.u_cg_rows``), each to the leaf nearest to it that has room under the fanout limit, so no clock
+- The new registers move onto the leaves of their kept clock gates (``u_apb.u_cg_img_size``,
+  ``u_apb.u_cdc.u_cg_rows`` and, for ``capture_off``, the capture stages' ``u_lb.u_row_gate``), each to the leaf
+  nearest to it that has room under the fanout limit, so no clock
   buffer is added and no leaf wire grows long. Until ``r27-capture-mode`` the choice was the leaf with the most
   room; on the base with the capture mode that was a leaf 350 um away, whose five registers then had 185 ps of
   clock slew at the typical corner, over the limit of 150 ps.
@@ -748,6 +751,11 @@ rebuffering cells and 5 hold buffers), moved and resized no base cell, and sign-
 With each corner timed on its own rules and a margin of 0.05 ns (``r33-rc-correlation``), the ECO stage reads
 -0.039 ns on that path. The repair adds 10 cells (6 load buffers and 4 rebuffering inverters) and the stage then
 reads +0.178 ns, where sign-off reads +0.294 ns of setup and +0.060 ns of hold, with 166 cells added in all.
+
+At 6.734 ns on release 1.2's base the stage missed by 1.375 ns on the subtraction and compares, and the repair
+needed 134 cells on top of the stage's 154 (``r40-speed-trial``). On the speed grade's base, with the capture
+row in a stage of its own, the ECO adds 173 cells (13 registers), removes 29, moves none, and its stage reads
++0.223 ns of setup and +0.094 ns of hold, so the repair step changes nothing (``r41-speed-base``).
 
 Frozen base
 ~~~~~~~~~~~
