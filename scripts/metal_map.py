@@ -108,12 +108,23 @@ class Design:
         return None
 
     def root(self, net):
-        """Walk a buffered tree up to its root net."""
+        """Walk a buffered tree up to its root net, through inverter pairs as well."""
+        complement = False
+        top = net
         while True:
             source = self.driver(net)
-            if source is None or source[0] == "PIN" or not BUFFER.match(self.master(source[0])):
-                return net
-            net = self.pin_net[(source[0], "A")]
+            if source is None or source[0] == "PIN":
+                return top
+            master = self.master(source[0])
+            if BUFFER.match(master):
+                net = self.pin_net[(source[0], "A")]
+            elif INVERTER.match(master):
+                net = self.pin_net[(source[0], "A")]
+                complement = not complement
+            else:
+                return top
+            if not complement:
+                top = net
 
     def leaves(self, net, pin_name):
         """Nets of a buffered tree below net that reach pins called pin_name."""
@@ -586,7 +597,8 @@ def main():
             source = design.driver(leaf)
             if source and source[0] != "PIN" and BUFFER.match(design.master(source[0])):
                 parents.add(design.pin_net[(source[0], "A")])
-        candidates = [net for net in parents if len(design.loads(net)) + room_taken[net] < args.fanout]
+        candidates = [net for net in parents if len(design.loads(net)) + room_taken[net] < args.fanout
+                      and design.driver(net)[0] != "PIN"]
         if not candidates:
             raise Fault(f"no net above the leaves of {record['clock']} has room for {name}")
         branch = min(candidates, key=lambda net: (manhattan(design.place(design.driver(net)[0]), place), net))
