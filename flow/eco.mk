@@ -113,7 +113,7 @@ eco-floorplan-check: $(LAYOUT_DIR)/1_floorplan.def $(ECO_FINAL_DEF)
 	  --chain-report $(ECO_REPORTS)/scan_chains_check.rpt \
 	  --base-chains $(LAYOUT_REPORTS)/scan_chains_check.rpt \
 	  --added-registers $$(sed -n 's/.*of which new \([0-9]*\)$$/\1/p' $(ECO_REPORTS)/eco_scan.rpt) \
-	  --leaf-gate u_apb.u_cdc.u_cg_rows.u_cell --leaf-gate u_apb.u_cg_img_size.u_cell
+	  --leaf-gate u_apb.u_cdc.u_cg_rows.u_cell --leaf-gate u_apb.u_cg_img_size.u_cell --leaf-gate u_lb.u_row_gate.u_cell
 
 # FROZEN BASE
 # Sign-off's frozen check takes its exceptions from signoff/rmt_eco_frozen.toml, written here from the ECO
@@ -123,8 +123,14 @@ eco-floorplan-check: $(LAYOUT_DIR)/1_floorplan.def $(ECO_FINAL_DEF)
 eco-frozen-except: $(ECO_FINAL_DEF)
 	python3 scripts/eco_frozen_except.py --summary $(ECO_REPORTS)/eco_summary.rpt \
 	  --registers $(ECO_REPORTS)/eco_registers.rpt \
-	  --leaf-gate u_apb.u_cdc.u_cg_rows.u_cell --leaf-gate u_apb.u_cg_img_size.u_cell \
+	  --leaf-gate u_apb.u_cdc.u_cg_rows.u_cell --leaf-gate u_apb.u_cg_img_size.u_cell --leaf-gate u_lb.u_row_gate.u_cell \
 	  --out signoff/rmt_eco_frozen.toml
+	( cat $(ECO_REPORTS)/eco_summary.rpt; echo "removed clkbuf_leaf_0_clk sg13g2_buf_8" ) > $(ECO_REPORTS)/eco_summary_bad.rpt
+	! python3 scripts/eco_frozen_except.py --summary $(ECO_REPORTS)/eco_summary_bad.rpt \
+	  --registers $(ECO_REPORTS)/eco_registers.rpt --leaf-gate u_apb.u_cdc.u_cg_rows.u_cell \
+	  --leaf-gate u_apb.u_cg_img_size.u_cell --leaf-gate u_lb.u_row_gate.u_cell --out $(ECO_REPORTS)/eco_frozen_bad.toml \
+	  > $(ECO_REPORTS)/eco_frozen_bad.log 2>&1
+	@echo "eco-frozen-except: a removed clock buffer fails as it must, $$(cat $(ECO_REPORTS)/eco_frozen_bad.log)"
 
 # Signal wires share Metal1 to Metal5 with the grid and the ECO reroutes some 350 of them, so the supply
 # nets' shapes are compared here rather than by sign-off's frozen layers.

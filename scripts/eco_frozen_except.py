@@ -1,9 +1,11 @@
 import argparse
 import re
 
-# A removed cell is excepted only if it is a logic gate. Registers, macros, clock gates and the layout's
-# own buffers, delay cells, ties and diodes must stay, so a removal of one of them fails here.
+# A removed cell is excepted only if it is a logic gate, or a buffer that timing repair put on a data net of the
+# changed logic. Registers, macros, clock gates, the clock and reset trees' buffers, delay cells, ties and diodes
+# must stay, so a removal of one of them fails here.
 KEPT_KINDS = re.compile(r'sg13g2_(sdf|dff|dl|slgcp|lgcp|buf|clkbuf|dlygate|tie|antenna|fill|decap)|RM_')
+REPAIR_BUFFER = re.compile(r'(rebuffer|hold|split|load_slew|wire)\d+$')
 
 
 def plain(name):
@@ -44,7 +46,7 @@ def main():
             if len(fields) != 3:
                 raise SystemExit(f'summary report: cannot read "{line.strip()}"')
             name, master = plain(fields[1]), fields[2]
-            if KEPT_KINDS.match(master):
+            if KEPT_KINDS.match(master) and not (master.startswith('sg13g2_buf_') and REPAIR_BUFFER.match(name)):
                 raise SystemExit(f'the ECO removed {name} ({master}), which is not a logic gate')
             removed.append(name)
     if count is None or count != len(removed):
