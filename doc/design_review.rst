@@ -273,11 +273,14 @@ T7           minor     Figures of the 118.8 MHz grade. The unit          The uni
                        ``6.734 - 3.4 - 0.25 - 0.41 = 2.67`` ns
 ============ ========= ================================================= ============================================ ==============================================
 
-Two findings were settled otherwise than first proposed. T1 was proposed as a multicycle path, and the table
+Three findings were settled otherwise than first proposed. T1 was proposed as a multicycle path, and the table
 gives the fix taken, two register stages, because a multicycle path would have needed an assertion that also
 holds on the illegal configurations that the bench plays. T3's lower bound from ``stat_toggle`` does not arise in
 the RTL, because the toggle's synchronizer and ``stat_seen`` are reset with the APB side. The case
 ``apb_settle`` passes with counts of 2 and 3. The count of 5 stands for its margin over the core's last sample.
+T2's margin of 0.8 ns on the endpoints behind ``accept`` was not built, because the metal revision met timing on
+the speed grade's base without it (+0.219 ns setup after its repair step, ``r41-speed-base``). The reach stays
+at 220 um, and the layout notes, section Spare cells, say what a change on a tighter path needs.
 
 Checked and sound. The SRAM read needs a lead of about 0.75 ns, from the slow model's clock-to-output of 6.27
 to 6.69 ns with the derate, the capture flop's setup and the uncertainty, so 1.0 ns leaves the +0.357 ns that

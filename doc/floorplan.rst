@@ -316,6 +316,16 @@ micrometre between the logic and its module costs the path about 1.5 ps over bot
 third of the core clock's worst setup slack at sign-off in release 1.1 (+0.971 ns, ``r31-signoff``), 0.33 ns,
 which allows 220 um measured along the routing directions.
 
+At 6.734 ns the same rule gives a third of the trial's +0.153 ns, 0.05 ns or 34 um, which no grid of modules
+can serve: it would take about 1,000 modules and 340,000 um2 (design review, finding T2). The speed grade keeps
+the grid, the pitch and the module of release 1.2 and the reach of 220 um, because the base's own slack is not
+what a change spends. The band mask's paths start and end at registers with their own slack, and the repair
+step buffers a unit-drive spare's long wire with a spare ``sg13g2_buf_8``, so the revision met +0.219 ns on the
+speed grade's base (``r41-speed-base``). A change on a path with less than about 0.33 ns of slack needs those
+buffers, and they run out first (15 of 25 taken). The pin channels still get no spares, because modules at
+their mouths made global routing overflow (``r35-spares``), so a change to a channel register takes its
+spares up to 1,580 um away.
+
 Grid. The logic area is found by query: from the east edge of the bank's keep-out (x = 1,320.4 um) to the
 core's east edge, over the core's full height, 1,018 x 1,134 um. The stage takes the fewest modules whose grid
 puts every point of that area within the reach of a module's centre, which is 5 x 5 at a pitch of 204 x 227 um
@@ -847,3 +857,21 @@ three revisions.
 
 Only the patch written at the cut nets is synthesized onto the spare kinds. Whole cones of the changed RTL were
 not synthesized onto the spares, so their cost is not measured.
+
+At 6.734 ns the metal revision needed three changes, found on the trial base and on the speed grade's base
+(``r41-speed-base``):
+
+- Synthesis of the speed grade kept some cut nets only as their complement (``u_apb.mapped``,
+  ``u_apb.config_hit`` and ``u_peak.accept`` on the trial base, ``config_hit`` on the speed grade's). Bound
+  through a spare inverter each way, the APB read path through the change crossed six modules and missed by
+  1.616 ns at the APB clock. ``scripts/metal_patch_wrapper.py`` now inverts those ports of the patch before its
+  synthesis, which folds the inversions into the patch's gates, and the same path met with +0.135 ns.
+- A net that the patch only reads may come from either copy of a gate that synthesis duplicated, while a net
+  that it replaces must still be unique. Trees of inverter pairs, which repair builds for the scan enable, are
+  followed to their root and leaves.
+- New registers whose scan input lies next to their chain neighbour missed hold by up to 0.017 ns at the fast
+  corner. The repair step reads the change's own timing, now written before it, and puts a free spare buffer in
+  front of each scan input under the hold margin of 0.05 ns (six on the speed grade's base).
+
+On the speed grade's base the change takes 92 spares, 15 of them buffers of the repair step, and meets
++0.219 ns of setup and +0.058 ns of hold at the fast corner after the repair.
