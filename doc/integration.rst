@@ -25,14 +25,15 @@ own drop down to those points adds to the block's, so the chip's share of the bu
 Clocks and ports
 ----------------
 
-* ``clk`` (118.8 MHz) and ``pclk`` (50 MHz) are asynchronous. In scan shift both run at 25 MHz.
+* ``clk`` (148.5 MHz in the speed grade, and the same netlist at 118.8 MHz) and ``pclk`` (50 MHz) are
+  asynchronous. In scan shift both run at 25 MHz.
 * Port budgets count from the mean clock arrival at the block's port registers: 3.4 ns for the pixel stream,
   4.6 ns for the record stream and 9.0 ns for APB, in and out, with a drive-4 buffer and 10 fF assumed.
-* Core clock insertion delay at the registers is 1.68 to 1.82 ns (mean 1.75 ns) at the slow corner and 0.76
-  to 0.82 ns at the fast corner; the SRAM clock pins are clocked 0.36 ns ahead of the register mean at the
-  slow corner. The APB clock's insertion is 0.94 ns (slow) and 0.40 ns (fast). These are the flow's own
-  figures for the base revision's final layout (``reports/final_clocks.rpt``, run ``r28-signoff``); the ECO
-  revision keeps the tree unchanged.
+* Core clock insertion delay at the registers is 1.95 to 2.16 ns (mean 2.08 ns) at the slow corner and 0.87
+  to 0.96 ns at the fast corner. The SRAM clock pins are clocked about 1.0 ns ahead of the register mean at the
+  slow corner (0.50 ns at the fast corner), so that the SRAM read fits 6.734 ns. The APB clock's insertion is
+  0.92 ns (slow) and 0.38 ns (fast). These are the flow's own figures for the speed grade's base
+  (``reports/final_clocks.rpt``, run ``r41-speed-base``); the ECO and metal revisions keep the tree unchanged.
 * In test both clocks run in phase at 25 MHz. ``scan_en`` is timed in the capture mode against both clocks,
   with 10 ns from the clock edge, for its fall before a capture edge and its rise before the next shift edge;
   ``test_mode`` and the resets, as in shift, are static or have the same 10 ns.

@@ -10,7 +10,7 @@ Ports
 =================== ===== ====== ========== =====================================================
 port                dir   width  edge       meaning
 =================== ===== ====== ========== =====================================================
-``clk``             in    1      west       core clock, 118.8 MHz (``core_clk``)
+``clk``             in    1      west       core clock, 148.5 MHz (``core_clk``)
 ``rst_n``           in    1      west       core reset, active low, asserted asynchronously
 ``pix_tdata``       in    8      west       luma
 ``pix_tvalid``      in    1      west       AXI4-Stream valid

@@ -12,7 +12,8 @@ Testbench
 
 The bench instantiates ``rmt_top`` as ``dut`` with its default parameters. ``clk`` runs at the period given by
 ``+period_ns`` (8.417 ns when absent) and ``pclk`` at 20 ns, with a phase offset so that the two never share
-an edge. Inputs are driven just after clock edges and outputs are sampled on them.
+an edge. Sign-off passes 6.734 ns for the speed grade and 8.417 ns for ``rmt-base118``. Inputs are driven just
+after clock edges and outputs are sampled on them.
 
 =================== ================================================================================
 part                what it does
