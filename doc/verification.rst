@@ -459,6 +459,18 @@ diff of ``tests/mutants/`` applied to a copy of the repository, ``tests/unit/fil
 221). Survivors 7 and 24 pass the filter's unit benches, and 9 and 96 the correlator's, as the unchanged RTL
 does. Sign-off counts only benches of the top, so these catches do not enter its figures.
 
+Speed grade draw
+~~~~~~~~~~~~~~~~
+
+The speed grade's RTL changes ``apb_regs`` (the settling count), ``pix_ingest`` and ``lb_ctrl`` (the two capture
+stages and their clock gate) and ``rec_out`` (the record slice). On commit 8701098 the draw catches 27 of 30
+over all modules and 19 of 20 in control logic (``signoff run signoff/rmt_fast.toml --only
+lock,design,bench,coverage,mutants -j 4``), with coverage passing. The survivors are those of release 1.2: 7
+(the projection table's entry valid bit never reset), 24 (the filter's ``drained`` term), 30
+(``u_peak.open_markings[2]`` inverted) and, in control logic, 97 (``u_corr.window_valid`` never reset), which was
+96 in release 1.2's draw. None of the new code left a survivor. The twelve runs pass at 6.734 ns in
+``rmt-base`` and at 8.417 ns in ``rmt-base118``, every record at 640 cycles, with band work of 250 and 248 cycles.
+
 Internal rules
 ~~~~~~~~~~~~~~
 
