@@ -60,9 +60,15 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r38-signoff``             1173e54   sign-off    +0.872    0         +0.050           0          0       787,798
 ``r38-signoff`` ECO         1173e54   sign-off    +0.267    0         +0.049           0          0       789,616
 ``r38-signoff`` metal       1173e54   sign-off    +0.781    0         +0.033           0          0       787,798
+``r39-signoff``             2d74654   sign-off    +0.872    0         +0.050           0          0       787,798
+``r39-signoff`` ECO         2d74654   sign-off    +0.267    0         +0.049           0          0       789,616
+``r39-signoff`` metal       2d74654   sign-off    +0.781    0         +0.033           0          0       787,798
 ``r40-speed-trial``         dab0d1f   clock tree  -0.176    -55.270   +0.052           n/a        n/a     793,657
 ``r40-speed-trial`` lead    322adb0   routed      +0.139    0         +0.066           0          0       795,578
 ``r40-speed-trial`` ECO     3943d42   ECO stage   -1.375    -16.121   +0.066           0          0       n/a
+``r41-speed-base``          81c5952   routed      +0.224    0         +0.094           0          0       795,700
+``r41-speed-base`` ECO      81c5952   ECO stage   +0.223    0         +0.094           0          0       n/a
+``r41-speed-base`` metal    81c5952   routed      +0.219    0         +0.058           0          0       n/a
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
