@@ -1301,7 +1301,7 @@ directly, and holds every SRAM disabled.
 
 In ``shift`` both clocks run at 40 ns. Each scan port, and in that mode each reset, has a quarter of its
 clock's period in and out: 10 ns of 40 ns. In ``func`` the scan ports carry no data and have a quarter of the
-core period (2.1 ns), and ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` the functional ports keep
+core period (1.68 ns at 6.734 ns, 2.1 ns at 8.417 ns), and ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` the functional ports keep
 their functional budgets.
 
 Both modes hold ``scan_en`` constant, so neither times its switching. A third mode, ``capture``, is the

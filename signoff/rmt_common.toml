@@ -12,13 +12,13 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 2.1]
+input_ns = [0.0, 1.68]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 2.1]
+output_ns = [0.0, 1.68]
 load_ff = 10
 
 [[timing.port]]
