@@ -4,7 +4,7 @@ r39-signoff: release 1.2 in one clean run
 Release 1.2 had been signed off in one checkout across three commits (``r38-signoff``). This run repeats it
 from a clean clone of commit 2d74654, which adds only the speed grade's locked limits file to release 1.2's
 commit 1173e54 and changes nothing that a build reads. ``make signoff`` ran once, from 21:40 to 23:24 UTC,
-with an empty build folder, and then ``signoff run CONFIG --release`` ran on each revision in the same clone.
+with an empty build folder.
 
 Results
 -------
@@ -35,6 +35,15 @@ power, whole workload       7.07 mW      7.08 mW      7.09 mW
 Every figure equals ``r38-signoff``'s, and the run's ``--record`` left ``runs/signoff.csv`` and
 ``signoff/feed_points.toml`` byte for byte as committed, so the three commits of ``r38-signoff`` and this
 single run build the same three databases.
+
+``--release`` then passed on each revision in the same clone (base from 23:27 to 23:40 UTC, ECO to 23:57, metal
+to 00:18):
+
+::
+
+    SIGNOFF PASS rmt-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rmt-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS rmt-metal: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 The lock check reads as not applicable in a clone outside the project's home, where the locked files are not
 beside it. It passed in the project's own checkout on the same commit.

@@ -54,17 +54,15 @@ and 5% derates. Releases 1.0 and 1.1 are in [runs/README.rst](runs/README.rst), 
 
 ## Status
 
-Release 1.2 is signed off at commit 1173e54 (run `r38-signoff`), made in one checkout across three commits.
-`make signoff` on a clean checkout of f19c453 passed the base and ECO revisions, and the metal revision passed in
-that checkout after ffa2ab5 named two spare clock buffers in its frozen exceptions and 1173e54 fixed the register
-count of its chain check. A single clean `make signoff` run of release 1.2 is in progress as run `r39-signoff`.
-Release 2.0 is in work on main. Main's configurations now sign off at 148.5 MHz, and `rmt-base118` signs the
-same base off at 118.8 MHz.
+Release 1.2 is signed off at commit 1173e54 (run `r38-signoff`). One clean `make signoff` of commit 2d74654,
+which adds only the speed grade's locked limits to 1173e54, gave SIGNOFF PASS for the three revisions with every
+own check passing, and `--release` passed on each (run [r39-signoff](runs/r39-signoff.rst)). Its figures and
+recorded table equal `r38-signoff`'s. Release 2.0 is in work on main, whose configurations sign off at 148.5 MHz,
+and `rmt-base118` signs the same base off at 118.8 MHz.
 
 ## Open items
 
 - Release 2.0 (148.5 MHz) is not yet signed off; see [runs/README.rst](runs/README.rst).
-- A single clean `make signoff` of release 1.2 has not yet completed ([r38-signoff](runs/r38-signoff.rst)).
 - The metal revision's port skew is 0.284 ns against 0.105 ns in the base ([layout notes](doc/floorplan.rst), Metal revision).
 - The locked limits plan 64,000 cells, twice the planned size, and that limit is listed in [signoff/pending](signoff/pending).
 - The base passes the mutant bar by two (27 of 30), and survivors 7, 24, 30 and 96 stand argued ([verification notes](doc/verification.rst), Mutants).
