@@ -69,6 +69,9 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r41-speed-base``          81c5952   routed      +0.224    0         +0.094           0          0       795,700
 ``r41-speed-base`` ECO      81c5952   ECO stage   +0.223    0         +0.094           0          0       n/a
 ``r41-speed-base`` metal    81c5952   routed      +0.219    0         +0.058           0          0       n/a
+``r42-signoff``             759c37c   sign-off    +0.245    0         +0.096           0          0       795,700
+``r42-signoff`` 118.8 MHz   759c37c   sign-off    +1.928    0         +0.096           0          0       795,700
+``r42-signoff`` ECO         759c37c   sign-off    +0.244    0         +0.095           0          0       797,694
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
