@@ -874,4 +874,8 @@ At 6.734 ns the metal revision needed three changes, found on the trial base and
   front of each scan input under the hold margin of 0.05 ns (six on the speed grade's base).
 
 On the speed grade's base the change takes 92 spares, 15 of them buffers of the repair step, and meets
-+0.219 ns of setup and +0.058 ns of hold at the fast corner after the repair.
++0.219 ns of setup and +0.058 ns of hold at the fast corner after the repair. It is still wrong in function:
+synthesis at 6.734 ns folded ``u_peak.accept`` into 14 of its 18 loads, and the change replaces the net at the
+4 loads that remain, so the routed revision fails the band-mask runs at gate level and sign-off's equivalence
+(``r42-signoff``). The cut-net method needs a base that keeps each cut net whole, or a cut point before the
+folded term.
