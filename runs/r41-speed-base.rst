@@ -82,4 +82,5 @@ after repair, setup / hold      +0.219 / +0.058 ns
 =============================== ===================
 
 Its floorplan and scan check, scan shift simulation and four-state check passed. Its equivalence proof was
-still searching after seven minutes in the project's build and was left to the clean run.
+still searching after 2,280 s and was stopped, and sign-off's gate-level runs then showed the routed netlist
+wrong on the band-mask cases (``r42-signoff``).
