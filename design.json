@@ -2,6 +2,7 @@
   "top": "rmt_top",
   "files": [
     "rtl/cg_icg.sv",
+    "rtl/eco_hook.sv",
     "rtl/sync_2ff.sv",
     "rtl/rst_sync.sv",
     "rtl/lb_sram.sv",

@@ -1699,8 +1699,18 @@ Through ``config_hit``, the ``BAND_MASK`` write waits during a transfer (``confi
 clears a pending update and the reload after a core reset (``update`` and ``dirty``). Through ``mapped``, the
 access completes without ``apb_pslverr`` (``reg_write`` and ``read_error``). Through ``accept``, the queue's
 ``push``, and with it the count, ``pk_ready`` and ``mq_valid``, and the result's ``res_accept`` bit follow the
-mask. A synthesized netlist may have merged these nets into others. The metal change then cuts the nets that
-carry the same function, and the equivalence proof against the changed RTL shows that it found them.
+mask.
+
+Metal hooks. ``config_hit`` and ``accept`` each leave a kit cell that the base instantiates for the metal change
+(``hook_or u_config_hook`` and ``hook_and u_accept_hook``, one cell each, kept whole by synthesis). The base
+ties the hook's second input to the value that passes the first unchanged, 0 for the OR and 1 for the AND, and
+every reader of the net, ``mapped`` and ``reg_write`` included, takes it from the hook's output. The metal
+change drives the second input from spare cells instead: ``hit[31]`` into the OR, and not the band's mask bit
+into the AND. The speed grade's synthesis folded ``accept`` into 14 of its 18 readers, so that a change at the
+net reached only 4 of them (``r42-signoff``); a hook's output cannot be folded, because synthesis does not look
+through a kept cell. ``read_word`` is cut at the read response's register inputs, and ``clear_step`` and
+``reg_write`` are only read, so they are found by function, and the equivalence proof against the changed RTL
+shows that the right nets were found.
 
 The new nets are the decode ``hit[31]``, the gate's enable, the register's data and the six mask bits from the
 core copy to peak select. The base has no decode of 0x07C, because nothing reads it, so ``hit[31]`` is built
@@ -1727,9 +1737,9 @@ Timing
 ~~~~~~
 
 No cycle is added, so no latency changes. The mask select reads only registers (``stage5_band`` and the core
-copy) and works beside the score compare, so ``accept`` gains one gate in series. ``accept`` reaches the queue
-count and ``pk_ready`` in the same cycle, and the base's slack on those paths must cover that gate and the wires
-to the spare cells. The gate enable has the path of the band row gates' enables, from APB inputs that leave
+copy) and works beside the score compare. Its AND is the base's hook, which the base's timing already includes,
+so the score compare's path gains no gate; the mask select has the rest of the cycle before the hook's second
+input, and ``accept`` reaches the queue count and ``pk_ready`` in the same cycle. The gate enable has the path of the band row gates' enables, from APB inputs that leave
 11 ns of the 20 ns period, and the read term adds one gate before ``apb_prdata``. The mask bits are static
 between loads, and their path from the core copy to ``accept`` is timed as an ordinary core path.
 

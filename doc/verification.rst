@@ -471,6 +471,14 @@ lock,design,bench,coverage,mutants -j 4``), with coverage passing. The survivors
 96 in release 1.2's draw. None of the new code left a survivor. The twelve runs pass at 6.734 ns in
 ``rmt-base`` and at 8.417 ns in ``rmt-base118``, every record at 640 cycles, with band work of 250 and 248 cycles.
 
+The metal hooks (``hook_or`` on ``config_hit`` in ``apb_regs``, ``hook_and`` on ``accept`` in ``peak``, see the
+specification, section Changed nets) moved lines in both files and redrew the sample. On the RTL with the hooks
+the draw catches 27 of 30 and 19 of 20 again (``signoff run signoff/rmt_fast.toml --only
+lock,design,bench,mutants -j 6``), with the same four faults surviving under new numbers: 7 (entry valid bit),
+26 (was 24, ``drained``), 32 (was 30, ``open_markings[2]``) and, in control logic, 97. The files in
+``tests/mutants/`` keep the numbers of the draw that first showed each fault, so ``24.diff`` and ``30.diff`` are
+survivors 26 and 32 of this draw, and ``32.diff`` is an older draw's filter survivor. No hook left a survivor.
+
 Internal rules
 ~~~~~~~~~~~~~~
 

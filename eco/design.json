@@ -2,6 +2,7 @@
   "top": "rmt_top",
   "files": [
     "build/eco/src/rtl/cg_icg.sv",
+    "build/eco/src/rtl/eco_hook.sv",
     "build/eco/src/rtl/sync_2ff.sv",
     "build/eco/src/rtl/rst_sync.sv",
     "build/eco/src/rtl/lb_sram.sv",

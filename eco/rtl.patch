@@ -16,16 +16,16 @@
    localparam int W_PARAM0     = 12;
    localparam int W_SCORE_MIN  = 29;
    localparam int W_MARGIN_MIN = 30;
-@@ -146,7 +148,7 @@
+@@ -147,7 +149,7 @@
    end
  
    assign param_hit  = |hit[W_PARAM0 + PARAMS - 1:W_PARAM0];
--  assign config_hit = hit[W_CTRL] || |hit[W_BAND_ROW0 + 5:W_IMG_SIZE] || param_hit
-+  assign config_hit = hit[W_CTRL] || |hit[W_BAND_ROW0 + 5:W_IMG_SIZE] || hit[W_ROW_OFFSET] || param_hit
-                       || hit[W_SCORE_MIN] || hit[W_MARGIN_MIN];
-   assign mapped     = config_hit || hit[W_ID] || hit[W_STATUS] || hit[W_LAST] || hit[W_DBG_ADDR]
-                       || hit[W_DBG_DATA];
-@@ -199,6 +201,7 @@
+-  assign config_term = hit[W_CTRL] || |hit[W_BAND_ROW0 + 5:W_IMG_SIZE] || param_hit
++  assign config_term = hit[W_CTRL] || |hit[W_BAND_ROW0 + 5:W_IMG_SIZE] || hit[W_ROW_OFFSET] || param_hit
+                        || hit[W_SCORE_MIN] || hit[W_MARGIN_MIN];
+ 
+   // Every reader of the configuration decode, the map decode too, takes it from this hook, where the metal
+@@ -209,6 +211,7 @@
    logic [23:0] reg_param [PARAMS];
    logic [12:0] reg_score_min;
    logic [12:0] reg_margin_min;
@@ -33,7 +33,7 @@
  
    always_ff @(posedge pclk) begin
      if (clear_step) begin
-@@ -208,25 +211,33 @@
+@@ -218,25 +221,33 @@
      end
    end
  
@@ -72,7 +72,7 @@
      end
    end
  
-@@ -466,6 +477,9 @@
+@@ -476,6 +487,9 @@
          read_word = {20'd0, reg_band_row[b]};
        end
      end
@@ -82,7 +82,7 @@
      for (int i = 0; i < PARAMS; i++) begin
        if (hit[W_PARAM0 + i]) begin
          read_word = {8'd0, reg_param[i]};
-@@ -522,15 +536,15 @@
+@@ -532,15 +546,15 @@
    end
  
    // CORE END OF THE CROSSINGS
@@ -102,7 +102,7 @@
  
    always_comb begin
      filter_config[0] = reg_enable;
-@@ -582,6 +596,7 @@
+@@ -592,6 +606,7 @@
    assign cfg_width      = rows_shadow[11:0];
    assign cfg_height     = rows_shadow[23:12];
    assign cfg_band_rows  = rows_shadow[95:24];

@@ -136,6 +136,7 @@ module apb_regs (
   // ADDRESS DECODE
   logic [33:0] hit;
   logic        mapped;
+  logic        config_term;
   logic        config_hit;
   logic        param_hit;
 
@@ -146,8 +147,17 @@ module apb_regs (
   end
 
   assign param_hit  = |hit[W_PARAM0 + PARAMS - 1:W_PARAM0];
-  assign config_hit = hit[W_CTRL] || |hit[W_BAND_ROW0 + 5:W_IMG_SIZE] || param_hit
-                      || hit[W_SCORE_MIN] || hit[W_MARGIN_MIN];
+  assign config_term = hit[W_CTRL] || |hit[W_BAND_ROW0 + 5:W_IMG_SIZE] || param_hit
+                       || hit[W_SCORE_MIN] || hit[W_MARGIN_MIN];
+
+  // Every reader of the configuration decode, the map decode too, takes it from this hook, where the metal
+  // revision's new register enters.
+  hook_or u_config_hook (
+    .a (config_term),
+    .b (1'b0),
+    .y (config_hit)
+  );
+
   assign mapped     = config_hit || hit[W_ID] || hit[W_STATUS] || hit[W_LAST] || hit[W_DBG_ADDR]
                       || hit[W_DBG_DATA];
 

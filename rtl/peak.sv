@@ -395,13 +395,21 @@ module peak #(
 
   // ACCEPTANCE
   logic [13:0] margin;
+  logic        accept_term;
   logic        accept;
   logic [4:0]  result_index;
 
   assign margin       = {stage5_best[12], stage5_best[12:0]} - {stage5_runner_up[12], stage5_runner_up[12:0]};
-  assign accept       = stage5_best[13] && signed'(stage5_best[12:0]) >= signed'(cfg_score_min)
+  assign accept_term  = stage5_best[13] && signed'(stage5_best[12:0]) >= signed'(cfg_score_min)
                         && (!stage5_runner_up[13] || margin >= {1'b0, cfg_margin_min});
   assign result_index = {stage5_band, stage5_mark};
+
+  // Every reader of the acceptance takes it from this hook, where the metal revision's band mask enters.
+  hook_and u_accept_hook (
+    .a (accept_term),
+    .b (1'b1),
+    .y (accept)
+  );
 
   // PIPELINE VALIDS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -104,7 +104,8 @@ SPEED_DIR := $(CHECKS_DIR)/speed
 SPEED_CASES := capture_rows apb_settle transfer_hold
 SPEED_PERIODS := 6.734 8.417
 SRAM_MODELS := $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v tb/cells/sg13g2_slgcp_1.sv
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v tb/cells/sg13g2_slgcp_1.sv \
+  tb/cells/sg13g2_and2_1.sv tb/cells/sg13g2_or2_1.sv
 
 # $(1) folder, $(2) RTL folder
 speed_build = mkdir -p $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

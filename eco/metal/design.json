@@ -2,6 +2,7 @@
   "top": "rmt_top",
   "files": [
     "build/metal/src/rtl/cg_icg.sv",
+    "build/metal/src/rtl/eco_hook.sv",
     "build/metal/src/rtl/sync_2ff.sv",
     "build/metal/src/rtl/rst_sync.sv",
     "build/metal/src/rtl/lb_sram.sv",

@@ -1,7 +1,7 @@
 diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -21,6 +21,7 @@ module apb_regs (
+@@ -21,6 +21,7 @@
    output logic [11:0] cfg_width,
    output logic [11:0] cfg_height,
    output logic [71:0] cfg_band_rows,
@@ -9,7 +9,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    output logic [23:0] cfg_focal,
    output logic [23:0] cfg_u0,
    output logic [23:0] cfg_v0,
-@@ -65,6 +66,7 @@ module apb_regs (
+@@ -65,6 +66,7 @@
    localparam int W_PARAM0     = 12;
    localparam int W_SCORE_MIN  = 29;
    localparam int W_MARGIN_MIN = 30;
@@ -17,16 +17,16 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    localparam int W_DBG_ADDR   = 32;
    localparam int W_DBG_DATA   = 33;
  
-@@ -146,7 +148,7 @@ module apb_regs (
+@@ -154,7 +156,7 @@
+   // revision's new register enters.
+   hook_or u_config_hook (
+     .a (config_term),
+-    .b (1'b0),
++    .b (hit[W_BAND_MASK]),
+     .y (config_hit)
+   );
  
-   assign param_hit  = |hit[W_PARAM0 + PARAMS - 1:W_PARAM0];
-   assign config_hit = hit[W_CTRL] || |hit[W_BAND_ROW0 + 5:W_IMG_SIZE] || param_hit
--                      || hit[W_SCORE_MIN] || hit[W_MARGIN_MIN];
-+                      || hit[W_SCORE_MIN] || hit[W_MARGIN_MIN] || hit[W_BAND_MASK];
-   assign mapped     = config_hit || hit[W_ID] || hit[W_STATUS] || hit[W_LAST] || hit[W_DBG_ADDR]
-                       || hit[W_DBG_DATA];
- 
-@@ -198,6 +200,7 @@ module apb_regs (
+@@ -209,6 +211,7 @@
    logic [23:0] reg_param [PARAMS];
    logic [12:0] reg_score_min;
    logic [12:0] reg_margin_min;
@@ -34,7 +34,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    always_ff @(posedge pclk) begin
      if (clear_step) begin
-@@ -306,6 +309,20 @@ module apb_regs (
+@@ -317,6 +320,20 @@
      end
    end
  
@@ -55,7 +55,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    // DEBUG ADDRESS
    // Sampled by the core like the configuration, so it is cleared by the settling step as well.
    logic dbg_addr_gclk;
-@@ -476,6 +493,9 @@ module apb_regs (
+@@ -487,6 +504,9 @@
      if (hit[W_MARGIN_MIN]) begin
        read_word = {19'd0, reg_margin_min};
      end
@@ -65,7 +65,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      if (hit[W_DBG_ADDR]) begin
        read_word = dbg_addr_word;
      end
-@@ -521,15 +541,15 @@ module apb_regs (
+@@ -532,15 +552,15 @@
    end
  
    // CORE END OF THE CROSSINGS
@@ -85,7 +85,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    always_comb begin
      filter_config[0] = reg_enable;
-@@ -581,6 +601,7 @@ module apb_regs (
+@@ -592,6 +612,7 @@
    assign cfg_width      = rows_shadow[11:0];
    assign cfg_height     = rows_shadow[23:12];
    assign cfg_band_rows  = rows_shadow[95:24];
@@ -96,7 +96,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 diff --git a/rtl/cfg_cdc.sv b/rtl/cfg_cdc.sv
 --- a/rtl/cfg_cdc.sv
 +++ b/rtl/cfg_cdc.sv
-@@ -8,10 +8,10 @@ module cfg_cdc (
+@@ -8,10 +8,10 @@
    input  logic         xfer_update,     // pclk, held while xfer_ack is high
    input  logic         apb_live,        // pclk
    output logic         core_live,
@@ -112,7 +112,7 @@ diff --git a/rtl/cfg_cdc.sv b/rtl/cfg_cdc.sv
 diff --git a/rtl/peak.sv b/rtl/peak.sv
 --- a/rtl/peak.sv
 +++ b/rtl/peak.sv
-@@ -8,6 +8,7 @@ module peak #(
+@@ -8,6 +8,7 @@
    input  logic            frame_abort,
    input  logic [12:0]     cfg_score_min,
    input  logic [12:0]     cfg_margin_min,
@@ -120,27 +120,33 @@ diff --git a/rtl/peak.sv b/rtl/peak.sv
    input  logic            sc_valid,
    input  logic            sc_first,
    input  logic            sc_last,
-@@ -395,12 +396,15 @@ module peak #(
+@@ -395,6 +396,7 @@
  
    // ACCEPTANCE
    logic [13:0] margin;
 +  logic        masked;
+   logic        accept_term;
    logic        accept;
    logic [4:0]  result_index;
+@@ -404,10 +406,13 @@
+                         && (!stage5_runner_up[13] || margin >= {1'b0, cfg_margin_min});
+   assign result_index = {stage5_band, stage5_mark};
  
 +  // Band indices 6 and 7 have no mask bit and are never masked.
 +  assign masked       = stage5_band < 3'd6 && cfg_band_mask[stage5_band < 3'd6 ? stage5_band : 3'd0];
-   assign margin       = {stage5_best[12], stage5_best[12:0]} - {stage5_runner_up[12], stage5_runner_up[12:0]};
-   assign accept       = stage5_best[13] && signed'(stage5_best[12:0]) >= signed'(cfg_score_min)
--                        && (!stage5_runner_up[13] || margin >= {1'b0, cfg_margin_min});
-+                        && (!stage5_runner_up[13] || margin >= {1'b0, cfg_margin_min}) && !masked;
-   assign result_index = {stage5_band, stage5_mark};
++
+   // Every reader of the acceptance takes it from this hook, where the metal revision's band mask enters.
+   hook_and u_accept_hook (
+     .a (accept_term),
+-    .b (1'b1),
++    .b (!masked),
+     .y (accept)
+   );
  
-   // PIPELINE VALIDS
 diff --git a/rtl/rmt_top.sv b/rtl/rmt_top.sv
 --- a/rtl/rmt_top.sv
 +++ b/rtl/rmt_top.sv
-@@ -62,6 +62,7 @@ module rmt_top #(
+@@ -62,6 +62,7 @@
    logic [11:0] cfg_width;
    logic [11:0] cfg_height;
    logic [71:0] cfg_band_rows;
@@ -148,7 +154,7 @@ diff --git a/rtl/rmt_top.sv b/rtl/rmt_top.sv
    logic [23:0] cfg_focal;
    logic [23:0] cfg_u0;
    logic [23:0] cfg_v0;
-@@ -264,6 +265,7 @@ module rmt_top #(
+@@ -267,6 +268,7 @@
      .frame_abort      (sof_evt),
      .cfg_score_min    (cfg_score_min),
      .cfg_margin_min   (cfg_margin_min),
@@ -156,7 +162,7 @@ diff --git a/rtl/rmt_top.sv b/rtl/rmt_top.sv
      .sc_valid         (sc_valid),
      .sc_first         (sc_first),
      .sc_last          (sc_last),
-@@ -409,6 +411,7 @@ module rmt_top #(
+@@ -412,6 +414,7 @@
      .cfg_width      (cfg_width),
      .cfg_height     (cfg_height),
      .cfg_band_rows  (cfg_band_rows),

@@ -45,6 +45,8 @@ def prepare(out, name, design, kit, internal):
         kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
         kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
         ROOT / "tb" / "cells" / "sg13g2_slgcp_1.sv",
+        ROOT / "tb" / "cells" / "sg13g2_and2_1.sv",
+        ROOT / "tb" / "cells" / "sg13g2_or2_1.sv",
     ]
     sources += [folder / source for source in design["files"]]
     sources += [ROOT / source for source in design["bench"]["files"]]

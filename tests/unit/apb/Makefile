@@ -3,7 +3,8 @@ BUILD ?= $(ROOT)/build/apb
 RTL   ?= $(ROOT)/rtl
 
 SOURCES = $(RTL)/apb_regs.sv $(RTL)/cfg_cdc.sv $(RTL)/sync_2ff.sv $(RTL)/rst_sync.sv $(RTL)/cg_icg.sv \
-          $(ROOT)/tb/cells/sg13g2_slgcp_1.sv $(ROOT)/tests/unit/apb/apb_regs_tb.sv
+          $(RTL)/eco_hook.sv $(ROOT)/tb/cells/sg13g2_slgcp_1.sv $(ROOT)/tb/cells/sg13g2_or2_1.sv \
+          $(ROOT)/tests/unit/apb/apb_regs_tb.sv
 TESTS   = regs strobes pslverr transfer hold core_reset apb_reset debug status
 SEEDS   = 1 2 3
 PERIODS = 8.417 6.734

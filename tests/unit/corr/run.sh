@@ -11,7 +11,8 @@ build() {
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
     -GP="$1" --top-module corr_tb -Mdir "$out/obj_p$1" -o corr_tb \
     "$root/tests/unit/corr/corr_tb.sv" "$root/rtl/corr.sv" "$root/rtl/corr_lane.sv" "$root/rtl/peak.sv" \
-    "$root/rtl/cg_icg.sv" "$root/tb/cells/sg13g2_slgcp_1.sv" > "$out/build_p$1.log" 2>&1
+    "$root/rtl/cg_icg.sv" "$root/tb/cells/sg13g2_slgcp_1.sv" "$root/rtl/eco_hook.sv" \
+    "$root/tb/cells/sg13g2_and2_1.sv" > "$out/build_p$1.log" 2>&1
 }
 
 status=0
