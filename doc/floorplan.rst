@@ -812,10 +812,13 @@ The metal revision (band mask) is built on the base revision's routed and filled
 in metal and vias alone. No cell is added, removed, moved, resized or swapped. The change is joined to spare
 cells and the nets whose pins change are routed again, with every other wire held.
 
-Cut nets. The change is written once more at the base netlist's nets (``eco/metal/patch.sv``): the new value of
-each net that it changes, in terms of that net's base value, registers and ports. ``eco/metal/points.tsv`` binds
-each port of this patch to a base object. A synthesized netlist names few of the RTL's nets, so the stage finds
-them by function. The base RTL is synthesized again with those nets kept by name, and
+Cut nets and hooks. The change is written once more at the base netlist's nets (``eco/metal/patch.sv``): the new
+value of each net or pin that it drives, in terms of base nets, registers and ports. ``eco/metal/points.tsv``
+binds each port of this patch to a base object. The two decisions that the change alters, ``config_hit`` and
+``accept``, leave the base's metal hooks (``u_apb.u_config_hook`` and ``u_peak.u_accept_hook``, an OR and an AND
+cell that the RTL instantiates with the second input tied), and the patch drives those second inputs. The read
+response is bound at its registers' D pins. A synthesized netlist names few of the RTL's other nets, so the stage
+finds the two that the patch only reads, ``clear_step`` and ``reg_write``, by function. The base RTL is synthesized again with those nets kept by name, and
 ``scripts/net_signatures.py`` simulates both netlists over 16,384 random patterns, from the registers' outputs
 and the ports, with the APB address mostly inside the register map and most accesses live. A net of the routed
 netlist that equals a kept net on every pattern is taken, the root of its buffered copies where there are

@@ -127,7 +127,7 @@ class Design:
                 top = net
 
     def leaves(self, net, pin_name):
-        """Nets of a buffered tree below net that reach pins called pin_name."""
+        """Nets of a buffered tree below net that reach pins called pin_name, with their load counts."""
         # Repair builds some trees of inverter pairs, so a net of odd depth in inverters carries the complement.
         result = []
         pending = [(net, False)]
@@ -145,8 +145,9 @@ class Design:
                     pending.append((self.pin_net[(inst, "Y")], not complement))
                 elif pin == pin_name:
                     sinks += 1
+            # A leaf's room is counted against all its loads, buffers of the next level too.
             if sinks and not complement:
-                result.append((current, sinks))
+                result.append((current, len(self.loads(current))))
         return result
 
 
@@ -161,6 +162,8 @@ def main():
     parser.add_argument("--fanout", type=int, default=8)
     parser.add_argument("--clock-reach", type=float, default=60.0,
                         help="um from a clock source to its farthest new register before a spare buffer drives them")
+    parser.add_argument("--clock-cluster", type=float, default=200.0,
+                        help="um across a cluster of new registers that one spare clock buffer drives")
     parser.add_argument("--tie-reach", type=float, default=100.0)
     parser.add_argument("--edits", required=True, help="Tcl edit list to write")
     parser.add_argument("--changed", required=True, help="changed nets to write")
@@ -306,8 +309,10 @@ def main():
 
     # CLOCK BUFFERS
     # A leaf or a clock gate that reaches spare registers in several modules drives long clock wires, which a
-    # leaf's buffer or a gate of unit drive cannot keep within the clock slew limit. The group then takes a
-    # spare buffer at its middle.
+    # leaf's buffer or a gate of unit drive cannot keep within the clock slew limit. A group within the clock
+    # reach of its source stays on it. Otherwise its registers form clusters within the cluster reach of the
+    # farthest register left, and each cluster takes a spare buffer at its middle, driven by the source. One
+    # buffer in the middle of registers 870 um apart gave 205 ps of clock slew at the typical corner.
     clock_source = {}
     for name, record in registers.items():
         if record["clock"].startswith("leaf:"):
@@ -324,13 +329,26 @@ def main():
             for name in group:
                 clock_net_of[name] = source
             continue
-        middle_of_group = centroid(design.place(spare_of[name]) for name in group)
-        buffer = take("sg13g2_buf_8", middle_of_group, f"the clock of {source}")
-        spare_of[f"clock buffer of {source}"] = buffer
-        clock_buffers.append((buffer, source))
-        for name in group:
-            clock_net_of[name] = new_net(source + "_spare_clock")
-        report.append(f"clock buffer {source:30s} {buffer:30s} registers up to {spread:.0f} um from the source")
+        # Once the source drives long wires to buffers, a register left on it would see their slew (460 ps
+        # at a register beside a spare clock gate), so every register of the group is clustered.
+        left = list(group)
+        left.sort(key=lambda name: (-manhattan(origin, design.place(spare_of[name])), name))
+        index = 0
+        while left:
+            seed = design.place(spare_of[left[0]])
+            cluster = [name for name in left if manhattan(seed, design.place(spare_of[name])) <= args.clock_cluster]
+            left = [name for name in left if name not in cluster]
+            middle_of_cluster = centroid(design.place(spare_of[name]) for name in cluster)
+            buffer = take("sg13g2_buf_8", middle_of_cluster, f"the clock of {source}")
+            suffix = "" if index == 0 else f"_{index}"
+            spare_of[f"clock buffer{suffix} of {source}"] = buffer
+            clock_buffers.append((buffer, source, new_net(source + "_spare_clock" + suffix)))
+            for name in cluster:
+                clock_net_of[name] = new_net(source + "_spare_clock" + suffix)
+            reach = max(manhattan(middle_of_cluster, design.place(spare_of[name])) for name in cluster)
+            report.append(f"clock buffer {source:30s} {buffer:30s} {len(cluster)} registers up to {reach:.0f} um "
+                          f"from it, {spread:.0f} um from the source")
+            index += 1
 
     # PORT BINDINGS
     bind_in = {}
@@ -528,9 +546,9 @@ def main():
             connect(spare_of[inst], pin, bind_in.get(bare, new_net(bare)))
 
     # REGISTER PINS
-    for buffer, source in clock_buffers:
+    for buffer, source, net in clock_buffers:
         connect(buffer, "A", source)
-        connect(buffer, "X", new_net(source + "_spare_clock"))
+        connect(buffer, "X", net)
     high_nets = {}
     for name, record in registers.items():
         flop = spare_of[name]
@@ -621,7 +639,7 @@ def main():
     with open(args.names, "w") as out:
         for name in list(registers) + list(gates):
             out.write(f"{spare_of[name]}\t{name}\n")
-        for buffer, source in clock_buffers:
+        for buffer, source, _ in clock_buffers:
             out.write(f"{buffer}\tclock buffer of {source}\n")
     used = collections.Counter(design.master(spare) for spare in spare_of.values())
     with open(args.report, "w") as out:

@@ -1,4 +1,4 @@
-// Band mask at the base netlist's cut points, for the spare cells of the metal revision.
+// Band mask at the base netlist's cut points and metal hooks, for the spare cells of the metal revision.
 module band_mask_patch (
   // ADDRESS AND WRITE
   input  logic [15:2] apb_paddr,
@@ -9,21 +9,17 @@ module band_mask_patch (
   input  logic        reg_write,
 
   // CUT NETS, BASE VALUES
-  input  logic        mapped_base,
-  input  logic        config_hit_base,
   input  logic [5:0]  prdata_next_base,
-  input  logic        accept_base,
   input  logic [2:0]  stage5_band,
 
   // NEW REGISTERS
   input  logic [5:0]  reg_band_mask,
   input  logic [5:0]  band_mask_shadow,
 
-  // CUT NETS, NEW VALUES
-  output logic        mapped,
-  output logic        config_hit,
+  // CUT NETS AND HOOK INPUTS, NEW VALUES
+  output logic        config_hit_extra,   // the configuration hook's second input, 0 in the base
   output logic [5:0]  prdata_next,
-  output logic        accept,
+  output logic        accept_open,        // the acceptance hook's second input, 1 in the base
   output logic        band_mask_gate_en,
   output logic [5:0]  reg_band_mask_next
 );
@@ -34,8 +30,9 @@ module band_mask_patch (
 
   assign hit_band_mask = apb_paddr == 14'h1F;
 
-  assign mapped     = mapped_base || hit_band_mask;
-  assign config_hit = config_hit_base || hit_band_mask;
+  // The configuration hook ORs the new address into the configuration decode, and so into the map decode
+  // and the register write that the base builds from it.
+  assign config_hit_extra = hit_band_mask;
 
   // REGISTER
   assign band_mask_gate_en  = clear_step || (reg_write && hit_band_mask && apb_pstrb0);
@@ -50,6 +47,6 @@ module band_mask_patch (
   // ACCEPTANCE
   // Band indices 6 and 7 have no mask bit and are never masked.
   assign masked = stage5_band < 3'd6 && band_mask_shadow[stage5_band < 3'd6 ? stage5_band : 3'd0];
-  assign accept = accept_base && !masked;
+  assign accept_open = !masked;
 
 endmodule

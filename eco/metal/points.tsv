@@ -5,16 +5,12 @@ apb_pstrb0                port          apb_pstrb[0]
 apb_pwdata[5:0]           port          apb_pwdata[5:0]
 clear_step                cut           u_apb.clear_step
 reg_write                 cut           u_apb.reg_write
-mapped_base               cut           u_apb.mapped
-config_hit_base           cut           u_apb.config_hit
 prdata_next_base[5:0]     pin           u_apb.apb_prdata[5:0]/D
-accept_base               cut           u_peak.accept
 stage5_band[2:0]          register      u_peak.stage5_band[2:0]
 reg_band_mask[5:0]        new_q         u_apb.reg_band_mask[5:0]
 band_mask_shadow[5:0]     new_q         u_apb.u_cdc.rows_shadow[101:96]
-mapped                    replaces      u_apb.mapped
-config_hit                replaces      u_apb.config_hit
+config_hit_extra          replaces_pin  u_apb.u_config_hook.u_cell/B
 prdata_next[5:0]          replaces_pin  u_apb.apb_prdata[5:0]/D
-accept                    replaces      u_peak.accept
+accept_open               replaces_pin  u_peak.u_accept_hook.u_cell/B
 band_mask_gate_en         gate_en       u_apb.u_cg_band_mask
 reg_band_mask_next[5:0]   new_d         u_apb.reg_band_mask[5:0]
