@@ -280,8 +280,9 @@ the RTL, because the toggle's synchronizer and ``stat_seen`` are reset with the 
 ``apb_settle`` passes with counts of 2 and 3. The count of 5 stands for its margin over the core's last sample.
 T2's margin of 0.8 ns on the endpoints behind ``accept`` was not built, because the metal revision met timing on
 the speed grade's base without it (+0.219 ns setup after its repair step, ``r41-speed-base``). The revision
-fails in function instead, on the folded ``accept`` term (``r42-signoff``). The reach stays
-at 220 um, and the layout notes, section Spare cells, say what a change on a tighter path needs.
+failed in function instead, on the folded ``accept`` term (``r42-signoff``), until the base gave ``accept`` and
+``config_hit`` metal hooks (``r43-signoff``). The reach stays at 220 um, and the layout notes, section Spare
+cells, say what a change on a tighter path needs.
 
 Checked and sound. The SRAM read needs a lead of about 0.75 ns, from the slow model's clock-to-output of 6.27
 to 6.69 ns with the derate, the capture flop's setup and the uncertainty, so 1.0 ns leaves the +0.357 ns that

@@ -876,9 +876,24 @@ At 6.734 ns the metal revision needed three changes, found on the trial base and
   corner. The repair step reads the change's own timing, now written before it, and puts a free spare buffer in
   front of each scan input under the hold margin of 0.05 ns (six on the speed grade's base).
 
-On the speed grade's base the change takes 92 spares, 15 of them buffers of the repair step, and meets
-+0.219 ns of setup and +0.058 ns of hold at the fast corner after the repair. It is still wrong in function:
-synthesis at 6.734 ns folded ``u_peak.accept`` into 14 of its 18 loads, and the change replaces the net at the
-4 loads that remain, so the routed revision fails the band-mask runs at gate level and sign-off's equivalence
-(``r42-signoff``). The cut-net method needs a base that keeps each cut net whole, or a cut point before the
-folded term.
+On the base of ``r41-speed-base`` the change took 92 spares and met +0.219 ns of setup and +0.058 ns of hold
+after the repair, but it was wrong in function: synthesis at 6.734 ns folded ``u_peak.accept`` into 14 of its 18
+loads, the change replaced the net at the 4 loads that remained, and the routed revision failed the band-mask
+runs at gate level and sign-off's equivalence (``r42-signoff``). Three more changes followed (``r43-signoff``):
+
+- The base keeps a metal hook on each net whose value the change alters (``u_apb.u_config_hook``, an OR with its
+  second input tied low, and ``u_peak.u_accept_hook``, an AND with it tied high; specification, section Changed
+  nets). Synthesis keeps the kit cell whole, so every reader takes the net from its output, and the patch drives
+  the second input (``replaces_pin``). The AND already stands in the base's timing, so the score compare gains
+  no gate in the metal revision. A base synthesized with the cut nets kept by name instead gave ``accept`` four
+  equal and three complemented copies, and the change then missed setup by 1.070 ns (``r42-signoff``).
+- Spare registers beyond the clock reach of their source take one spare buffer per cluster of 200 um. One
+  buffer in the middle of the six core copies, 870 um apart, gave 205 ps of clock slew at the typical corner
+  against 150, and a register left on the spare clock gate beside three buffers gave 460 ps, so once a group
+  needs a buffer every register of it is clustered.
+- A leaf's room counts every load, the next level's buffers too. Counting only the scan-enable pins, the map had
+  put spare scan enables on two leaves that already drove eight loads (fanout 10 and 9 in the capture mode).
+
+With these the change takes 93 spares (12 flops, 1 clock gate, 59 gates, 8 buffers of the map and 13 of the
+repair step) and signs off at +0.030 ns of setup and +0.061 ns of hold, with every check of the metal revision
+passing (``r43-signoff``). Its port skew is 0.473 ns, from the mask registers' spare clock buffers.

@@ -72,6 +72,10 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r42-signoff``             759c37c   sign-off    +0.245    0         +0.096           0          0       795,700
 ``r42-signoff`` 118.8 MHz   759c37c   sign-off    +1.928    0         +0.096           0          0       795,700
 ``r42-signoff`` ECO         759c37c   sign-off    +0.244    0         +0.095           0          0       797,694
+``r43-signoff``             00f8b87   sign-off    +0.034    0         +0.060           0          0       794,473
+``r43-signoff`` 118.8 MHz   00f8b87   sign-off    +1.717    0         +0.060           0          0       794,473
+``r43-signoff`` ECO         00f8b87   sign-off    +0.052    0         +0.061           0          0       796,678
+``r43-signoff`` metal       00f8b87   sign-off    +0.030    0         +0.061           0          0       794,473
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -117,20 +121,26 @@ of every check but the release's. ``r36-metal-revision`` builds the metal revisi
 route that missed hold and setup to a partial sign-off of clocks, slack and electrical that passes.
 ``r37-eco-spared`` reruns the ECO on the spared base; its figures are the stage's own, on each corner's
 extraction. ``r38-signoff`` is the sign-off of release 1.2, three revisions and their ``--release`` runs, made in
-one checkout across three commits as its record says.
+one checkout across three commits as its record says. ``r39-signoff`` repeats release 1.2 in one clean run.
+``r40-speed-trial`` and ``r41-speed-base`` are the 148.5 MHz trial and the speed grade's base in the project's
+build, ``r42-signoff`` the first clean sign-off of the speed grade, whose metal revision failed in function, and
+``r43-signoff`` the sign-off of release 2.0, the three revisions with the metal hooks and their ``--release``
+runs.
 
-``signoff.csv`` holds the figures of the three revisions as the sign-off command wrote them with ``--record`` in
-``r38-signoff``. ``layout.png`` is the routed base revision of ``r38-signoff`` with the spare modules outlined,
+``signoff.csv`` holds the figures of the four configurations as the sign-off command wrote them with ``--record``
+in ``r43-signoff``. ``layout.png`` is the routed base revision of ``r43-signoff`` with the spare modules outlined,
 drawn by the layout picture script at 480 pixels wide (``IMAGE_WIDTH=480``) and ``make spare-picture``'s outlines,
-and ``r38-metal-spares.png`` the metal revision, the modules whose spares the change took in cyan.
+``r38-metal-spares.png`` and ``r43-metal-spares.png`` the metal revisions of releases 1.2 and 2.0, the modules
+whose spares the change took in cyan, and ``r42-base-spares.png`` the base of ``r42-signoff``.
 ``r08-congestion-before.png`` and ``r08-congestion-after.png`` are the congestion maps of ``r08-congestion``.
 
 Releases
 --------
 
 Each release below was signed off by its run and can be rebuilt from its commit. Release 1.2 was signed off in
-one checkout across three commits, as the record of ``r38-signoff`` explains. Release 2.0, the 148.5 MHz speed
-grade, is not yet signed off, and its figures will be added here when it is.
+one checkout across three commits, as the record of ``r38-signoff`` explains, and ``r39-signoff`` repeated it in
+one clean run. Release 2.0, the 148.5 MHz speed grade, is signed off at commit 00f8b87 by ``r43-signoff``; its
+figures are in the README and in that record.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +162,10 @@ grade, is not yet signed off, and its figures will be added here when it is.
      - 1173e54
      - ``r38-signoff``
      - spare cells, the metal revision, stages timed on sign-off's RC rules, survivor 32 caught
+   * - 2.0
+     - 00f8b87
+     - ``r43-signoff``
+     - the 148.5 MHz speed grade of the three revisions, the base also at 118.8 MHz, metal hooks
 
 The figures are sign-off's: release 1.0 at commit ``db96217`` (run ``r12-signoff``) and release 1.1 at commit
 ``def3dbe`` (run ``r31-signoff``), each from ``make signoff`` on a clean checkout, and release 1.2 at commit
