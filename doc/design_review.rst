@@ -304,3 +304,31 @@ give 17.4 and 8.8 mW against 21.0 and 15.0 mW, with a static drop near 0.07%. Tw
 load every cycle have no enable, so the gating rule of release 1.1 asks no gate for them. The metal
 revision's crossing into the core copy, from spare flops 75 to 389 um from their anchors, takes well under
 one core period.
+
+Review of the speed grade's targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets of the speed grade were recomputed by one reviewer before the job was set. Its five findings keep
+the names S1 to S5 that the job gave them; they are not the plan review's S1 to S6 above. Each names the run
+that covers it.
+
+============ ========= ================================================= ============================================ ==============================================
+finding      severity  failing case                                      fix                                          covered by
+============ ========= ================================================= ============================================ ==============================================
+S1           serious   the stage budget left out the scan flop's setup   budget of about 5.2 ns of logic and wire at  ``r40-speed-trial``: failing endpoints of the
+                       and the register clock spread                     the slow corner; stages above about 4.3 ns   trial grouped by start and end unit and stage,
+                                                                         of logic before layout are candidates, and   with logic depth, logic delay and wire delay
+                                                                         the placed paths decide                      (``make failing-paths``)
+S2           serious   the ECO's path (-1.42 ns) and the metal           each band's row match registered at the row  ``r40-speed-trial``, trial ECO (-1.375 ns
+                       revision's (-0.90 ns) lay outside the budget      change, the trial ECO, the spare reach       before the RTL change); ``r43-signoff``:
+                                                                         derived again (kept at 220 um)               ``rmt-eco`` +0.052 ns, ``rmt-metal`` +0.030 ns
+S3           minor     the locked cell count is twice the statement's    kept as a ceiling at twice the estimate; the ``r43-signoff``: size check (30,618
+                       estimate                                          utilization cap bounds the growth            synthesized cells) and utilization script; the
+                                                                                                                      row ``limits-cells`` in ``signoff/pending``
+S4           serious   synthesis could grow past the starting            the synthesized netlist, every register at   ``r43-signoff``: floorplan check, 51.39% of
+                       utilization on the fixed outline                  its scan flop's area, is held to 52% of the  1,400,173 um2; a cap of 50% fails it as it
+                                                                         placeable area by the floorplan check        must
+S5           minor     a designed scan-enable tree gives back little     not redesigned for area; repair builds the   ``r43-signoff``: the capture mode's timing
+                       area                                              tree                                         (setup +23.70 ns, hold +0.060 ns, fanout
+                                                                                                                      within the limit)
+============ ========= ================================================= ============================================ ==============================================
