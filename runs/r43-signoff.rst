@@ -22,7 +22,7 @@ hook's output, and the metal patch drives the second inputs (specification, sect
 00f8b87 binds the patch to those pins and changes the map twice, for faults that the first build of the hooked
 base showed in the project's build:
 
-- Clock slew. The six core copies of the mask took spare flops 870 um apart, and one spare buffer in their
+- Clock slew. The six core copies of the mask took spare flops 780 um apart, and one spare buffer in their
   middle gave 205 ps of clock slew at the typical corner (limit 150). With one buffer per cluster of 200 um
   and a register left on the spare clock gate, that register saw 460 ps. Every register of a buffered group
   now sits behind a cluster buffer: seven spare clock buffers, and sign-off's clocks check passes.

@@ -312,7 +312,7 @@ def main():
     # leaf's buffer or a gate of unit drive cannot keep within the clock slew limit. A group within the clock
     # reach of its source stays on it. Otherwise its registers form clusters within the cluster reach of the
     # farthest register left, and each cluster takes a spare buffer at its middle, driven by the source. One
-    # buffer in the middle of registers 870 um apart gave 205 ps of clock slew at the typical corner.
+    # buffer in the middle of registers 780 um apart gave 205 ps of clock slew at the typical corner.
     clock_source = {}
     for name, record in registers.items():
         if record["clock"].startswith("leaf:"):
