@@ -889,7 +889,7 @@ runs at gate level and sign-off's equivalence (``r42-signoff``). Three more chan
   equal and three complemented copies, and the change then missed setup by 1.070 ns (``r42-signoff``).
 - Spare registers beyond the clock reach of their source take one spare buffer per cluster of 200 um. One
   buffer in the middle of the six core copies, up to 780 um apart, gave 205 ps of clock slew at the typical
-  corner against 150, and a register left on the spare clock gate beside three buffers gave 460 ps, so once a
+  corner against 150, and two registers left on the spare clock gate beside three buffers saw 460 ps, so once a
   group needs a buffer every register of it is clustered.
 - A leaf's room counts every load, the next level's buffers too. Counting only the scan-enable pins, the map had
   put spare scan enables on two leaves that already drove eight loads (fanout 10 and 9 in the capture mode).

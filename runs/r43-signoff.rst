@@ -24,8 +24,8 @@ base showed in the project's build:
 
 - Clock slew. The six core copies of the mask took spare flops 780 um apart, and one spare buffer in their
   middle gave 205 ps of clock slew at the typical corner (limit 150). With one buffer per cluster of 200 um
-  and a register left on the spare clock gate, that register saw 460 ps. Every register of a buffered group
-  now sits behind a cluster buffer: seven spare clock buffers, and sign-off's clocks check passes.
+  and two registers left on the spare clock gate, those saw 460 ps. Every register of a buffered group now
+  sits behind a cluster buffer: eight spare clock buffers, and sign-off's clocks check passes.
 - Fanout. Two scan-enable leaves reached fanout 10 and 9 in the capture mode, because a leaf's room counted
   only its scan-enable pins and not the next level's buffers. It counts every load now.
 
