@@ -65,13 +65,12 @@ Release 2.0 signs off the three revisions at 148.5 MHz and the base at 118.8 MHz
 commit 00f8b87 gave SIGNOFF PASS for `rmt-base`, `rmt-base118`, `rmt-eco` and `rmt-metal`, with the project's
 own checks passing on each routed netlist, and `--release` passed on each (run
 [r43-signoff](runs/r43-signoff.rst)). The metal change enters at two metal hooks of the base
-([r42-signoff](runs/r42-signoff.rst) failed without them).
-Release 1.2 stays signed off at commit 1173e54, and one clean `make signoff` of it reproduced every figure (run
+([r42-signoff](runs/r42-signoff.rst) failed without them). Release 1.2 stays signed off at commit 1173e54, and one clean `make signoff` of it reproduced every figure (run
 [r39-signoff](runs/r39-signoff.rst)).
 
 ## Open items
 
-- Setup margins at 148.5 MHz are thin: +0.034 ns in the base (the `rec_tready` port path), +0.030 ns in the metal revision ([r43-signoff](runs/r43-signoff.rst)).
+- Setup margins at 148.5 MHz are thin: +0.034 ns in the base (the `rec_tready` port path), +0.030 ns in the metal revision, whose spare clock buffers give 0.473 ns of port skew ([r43-signoff](runs/r43-signoff.rst)).
 - The locked limits plan 64,000 cells, twice the planned size, and that limit is listed in [signoff/pending](signoff/pending).
 - Mutants: 27 of 30; survivors 7, 26, 32 and 97 stand argued, and the ECO and metal revisions add control survivor 109 ([verification notes](doc/verification.rst), Mutants).
 - The ECO bench took 46.5 s in `r38-signoff` against the 40 s note, and some request timings go unplayed ([verification notes](doc/verification.rst), Open items).
