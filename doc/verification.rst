@@ -479,6 +479,12 @@ lock,design,bench,mutants -j 6``), with the same four faults surviving under new
 ``tests/mutants/`` keep the numbers of the draw that first showed each fault, so ``24.diff`` and ``30.diff`` are
 survivors 26 and 32 of this draw, and ``32.diff`` is an older draw's filter survivor. No hook left a survivor.
 
+The four were tried again on this draw (``r44-survivor-probe``): the mutant probe played each through the
+bench's runs and ``runner_up`` on the speed grade's RTL. Survivors 7, 26 and 97 left every output identical in
+every run, and survivor 32 moved only the completion of an APB read by one ``pclk`` edge in two runs, inside the
+interface's bound on wait states. The internal rules they break are those of release 1.2 (section Internal
+rules), so no new port check catches them, and they stay argued.
+
 Internal rules
 ~~~~~~~~~~~~~~
 

@@ -125,7 +125,8 @@ one checkout across three commits as its record says. ``r39-signoff`` repeats re
 ``r40-speed-trial`` and ``r41-speed-base`` are the 148.5 MHz trial and the speed grade's base in the project's
 build, ``r42-signoff`` the first clean sign-off of the speed grade, whose metal revision failed in function, and
 ``r43-signoff`` the sign-off of release 2.0, the three revisions with the metal hooks and their ``--release``
-runs.
+runs. ``r44-survivor-probe`` plays the four survivors of release 2.0's draw through the bench on its RTL and
+compares each with the unchanged RTL at the ports.
 
 ``signoff.csv`` holds the figures of the four configurations as the sign-off command wrote them with ``--record``
 in ``r43-signoff``. ``layout.png`` is the routed base revision of ``r43-signoff`` with the spare modules outlined,

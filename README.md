@@ -26,8 +26,8 @@ and 1.1 are in [runs/README.rst](runs/README.rst), section Releases.
 | reset recovery and removal | slack >= 0 | recovery +4.999 / +3.876 / +4.956 ns slow, removal +0.616 / +0.621 / +0.595 ns fast | recovery +3.344 / +3.317 ns slow, removal +0.513 / +0.516 ns fast |
 | APB 50 MHz, scan shift 25 MHz | met | met, +24.925 / +24.661 / +21.171 ns setup in shift | met, +25.473 / +24.610 / +20.456 ns setup in shift |
 | modes | functional and scan shift | functional, shift and capture at both corners, capture setup +22.117 / +22.116 / +21.171 ns | the three modes at both corners, capture setup +23.702 / +23.683 / +20.456 ns |
-| full scan | 8 chains | base 7 x 1,035/1,036 and 634, ECO 1,042 and 640, metal 1,039, 1,038 and 640 in chains 1, 2 and 7, shift passing on each | base 7 x 1,037/1,038 and 634, chains grown by 13 (ECO) and 12 (metal), shift passing on each |
-| clock gating | yes | 96.8% of core registers behind 187 gates, 95.4% of APB registers behind 29, the metal revision's 6 APB registers behind a spare gate | 96.8% of core registers (7,030 of 7,260), 95.4% of APB registers, metal as in 1.2 |
+| full scan | 8 chains | base 7 x 1,035/1,036 and 634, grown by 12 (ECO) and 12 (metal), shift passing | base 7 x 1,037/1,038 and 634, grown by 13 (ECO) and 12 (metal), shift passing |
+| clock gating | yes | 96.8% of core registers (187 gates), 95.4% of APB registers (29), metal's 6 on a spare gate | 96.8% of core registers (7,030 of 7,260), 95.4% of APB, metal as in 1.2 |
 | port budgets | pixel 3.4 ns, record 4.6 ns, APB 9.0 ns | met, port skew 0.105 / 0.106 / 0.284 ns | met, port skew 0.091 / 0.087 / 0.473 ns |
 | record latency | exactly 640 cycles | 640 in every record of every run, masked bands included | 640 in every record at both periods, masked bands included |
 | planned size | about 32,000 cells | 30,044 / 30,173 / 30,109 synthesized | 30,618 / 30,591 / 30,560 synthesized |
@@ -46,7 +46,7 @@ and 1.1 are in [runs/README.rst](runs/README.rst), section Releases.
 | ECO: cells added or moved | at most 200 | 156 added, 0 moved, 28 removed, no spare taken | 192 added, 0 moved, 30 removed, no repair |
 | ECO: new flops | on existing leaves and chains | 12 on leaves of two kept gates, chains 2 and 7 grown by 6 each | 13, on leaves of three kept gates (the capture stages' gate added) |
 | ECO: equivalence | to the changed RTL, repair to the ECO netlist | both proved | both proved |
-| spare cells | about 1.5 to 2.5% of the cells, every register within reach | 25 modules, 400 spares and 150 tie cells (1.1%, 1.5%), logic registers within 247 to 283 um, 0.1 uW | unchanged, reach kept at 220 um |
+| spare cells | about 1.5 to 2.5% of the cells, every register within reach | 25 modules, 400 spares and 150 ties (1.1%, 1.5%), logic registers within 247 to 283 um | unchanged, reach kept at 220 um |
 | metal: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
 | metal: layers changed | Metal1 to Metal5, Via1 to Via4 | Metal2 to Metal5, Via1 to Via4, every layer below Metal1 equal | Metal2 to Metal5, Via1 to Via4, every layer below Metal1 equal |
 | metal: spares used | spare cells only | 89 of 400 (12 flops, 1 clock gate, 62 gates, 14 buffers) | 93 of 400 (12 flops, 1 clock gate, 59 gates, 21 buffers) |
@@ -72,8 +72,8 @@ own checks passing on each routed netlist, and `--release` passed on each (run
 
 - Setup margins at 148.5 MHz are thin: +0.034 ns in the base (the `rec_tready` port path), +0.030 ns in the metal revision, whose spare clock buffers give 0.473 ns of port skew ([r43-signoff](runs/r43-signoff.rst)).
 - The locked limits plan 64,000 cells, twice the planned size, and that limit is listed in [signoff/pending](signoff/pending).
-- Mutants: 27 of 30; survivors 7, 26, 32 and 97 stand argued, and the ECO and metal revisions add control survivor 109 ([verification notes](doc/verification.rst), Mutants).
-- The ECO bench took 46.5 s in `r38-signoff` against the 40 s note, and some request timings go unplayed ([verification notes](doc/verification.rst), Open items).
+- Mutants: 27 of 30; survivors 7, 26, 32 and 97 stand argued after a new probe ([r44-survivor-probe](runs/r44-survivor-probe.rst)), and the ECO and metal revisions add control survivor 109.
+- The ECO bench took 41.7 s in `r43-signoff`, over sign-off's 40 s for all runs together, and some request timings go unplayed ([verification notes](doc/verification.rst), Open items).
 - The SRAM inputs keep only about 0.36 ns of setup after the macros' 1.0 ns clock lead ([r40-speed-trial](runs/r40-speed-trial.rst)).
 - Spares are 1.1% of the cells, the reach is 220 um only on paths with 0.33 ns of slack, and the pin channels have none ([layout notes](doc/floorplan.rst), Spare cells).
 - The stages read setup 0.05 to 0.07 ns below sign-off on average ([r33-rc-correlation](runs/r33-rc-correlation.rst)).
