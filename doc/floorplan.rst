@@ -321,8 +321,9 @@ can serve: it would take about 1,000 modules and 340,000 um2 (design review, fin
 the grid, the pitch and the module of release 1.2 and the reach of 220 um, because the base's own slack is not
 what a change spends. The band mask's paths start and end at registers with their own slack, and the repair
 step buffers a unit-drive spare's long wire with a spare ``sg13g2_buf_8``, so the revision met +0.219 ns on the
-speed grade's base (``r41-speed-base``). A change on a path with less than about 0.33 ns of slack needs those
-buffers, and they run out first (15 of 25 taken). The pin channels still get no spares, because modules at
+speed grade's base (``r41-speed-base``) and +0.030 ns in release 2.0 (``r43-signoff``). A change on a path with
+less than about 0.33 ns of slack needs those buffers, and they run out first (15 of 25 taken in
+``r41-speed-base``, 21 of 25 in ``r43-signoff``, eight of them as clock buffers of the mask's registers). The pin channels still get no spares, because modules at
 their mouths made global routing overflow (``r35-spares``), so a change to a channel register takes its
 spares up to 1,580 um away.
 
