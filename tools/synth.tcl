@@ -36,6 +36,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# A derivative's defines, such as its correlator width, come from the make include.
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    read_rtl -define $define
+  }
+}
 read_rtl -top rmt_top {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 

@@ -16,11 +16,11 @@ FLOW_HOOKS := tools/flow_hooks.tcl
 
 # SYNTHESIS
 # $(1) output folder, $(2) sources
-synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2)
+synthesize = SYNTH_DEFINES="$(RTL_DEFINES)" $(SYNTH_TOOL) tools/synth.tcl $(1) $(2)
 
 # EQUIVALENCE
 # $(1) reference to write, $(2) sources, $(3) output ports that the netlist lacks
-write_reference = $(SYNTH_TOOL) ref --top rmt_top --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+write_reference = $(SYNTH_TOOL) ref --top rmt_top $(foreach define,$(RTL_DEFINES),-D $(define)) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
   $(foreach port,$(3),--remove-port $(port)) --findings $(basename $(1)).findings -o $(1) $(2)
 
 # $(1) job file; run from the folder that holds the job's inputs one level down
@@ -31,7 +31,7 @@ prove_equal = $(EQUIV_TOOL) --config $(1)
 simulate = $(SIM) sim -f $(1) --top $(2) -nospecify
 
 # $(1) output folder, $(2) sources, $(3) file of nets to keep by name
-synthesize_reference = SYNTH_KEEP_NETS=$(3) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2)
+synthesize_reference = SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_KEEP_NETS=$(3) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2)
 
 # $(1) output folder, $(2) top, $(3) cell kinds it may use, $(4) sources
 synthesize_patch = $(SYNTH_TOOL) tools/synth_patch.tcl $(1) $(2) "$(3)" $(4)
