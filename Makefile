@@ -6,13 +6,38 @@ SHELL := /bin/bash
 THREADS := 8
 export THREADS
 
+# PRODUCTS
+# The 2.0 products build in build/ at the RTL's default P. The compact derivative (PRODUCT=compact) takes
+# its defines and core period from its design file and builds in build/compact with its own layout settings.
+PRODUCT ?= base
+ifeq ($(PRODUCT),compact)
+BUILD := build/compact
+DESIGN_FILE := signoff/compact.json
+PRODUCT_SETTINGS := flow/compact.tcl
+SIGNOFF_CONFIG := signoff/rmt_compact.toml
+SIGNOFF_NAME := rmt-compact
+FEED_POINTS := signoff/feed_points_compact.toml
+else
 BUILD := build
+DESIGN_FILE := design.json
+PRODUCT_SETTINGS :=
+SIGNOFF_CONFIG := signoff/rmt_fast.toml
+SIGNOFF_NAME := rmt-base
+FEED_POINTS := signoff/feed_points.toml
+endif
+export PRODUCT_SETTINGS
+RTL_DEFINES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print(" ".join(f"{k}={v}" for k, v in d.get("defines", {}).items()))')
+ifeq ($(PRODUCT),compact)
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+export CORE_PERIOD_NS
+endif
+PRODUCT_KEY := $(RTL_DEFINES) $(CORE_PERIOD_NS)
+
 SYNTH_DIR := $(BUILD)/synth
 EQUIV_DIR := $(BUILD)/equiv
 LAYOUT_DIR := $(BUILD)/layout
 export LAYOUT_DIR
 
-SIGNOFF_CONFIG := signoff/rmt_fast.toml
 ECO_SIGNOFF_CONFIG := signoff/rmt_eco.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_NETLIST := $(SYNTH_DIR)/rmt_top.v
@@ -33,14 +58,14 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/5_place.v
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
 
-.PHONY: synth equiv equiv-placed equiv-final early bench check check-function signoff signoff-base signoff-base118 signoff-eco signoff-metal clean-synth FORCE
+.PHONY: synth equiv equiv-placed equiv-final early bench check check-function signoff signoff-base signoff-base118 signoff-eco signoff-metal signoff-compact check-compact clean-synth FORCE
 
 # CONTENT STAMPS
-# A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
-# reruns on a change of content and never on a touched date alone.
+# A stamp holds the hash of its stage's inputs and of the product's defines and period, and is rewritten
+# only when that hash changes, so a stage reruns on a change of content and never on a touched date alone.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) $(1) | sed 's| .*||' | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) $(1) | sed 's| .*||'; echo '$(PRODUCT_KEY)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -121,7 +146,12 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # The sequence that runs on every landing. With make -k every step runs even after one has failed.
-check: check-function cases-check speed-cases equiv-placed early floorplan-check scan-shift xcheck
+check: check-function cases-check speed-cases equiv-placed early floorplan-check scan-shift xcheck check-compact
+
+# The compact derivative through placement, its early sign-off, the equivalence of its placed netlist and
+# its floorplan check.
+check-compact:
+	$(MAKE) PRODUCT=compact equiv-placed early floorplan-check
 
 check-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
@@ -130,14 +160,14 @@ check-function:
 # the project's own checks on its routed netlist and its hand-off views. The feed points follow the grid, so they
 # are written again from the layout's reports first. Power and drop are signed off over the workload's busiest
 # stretch, and each base power over the whole workload is held to its own bound in a second, partial run.
-signoff: signoff-base signoff-base118 signoff-eco signoff-metal
+signoff: signoff-base signoff-base118 signoff-eco signoff-metal signoff-compact
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	python3 scripts/feed_points.py --grid $(LAYOUT_DIR)/reports/grid.rpt \
-	  --floorplan $(LAYOUT_DIR)/reports/floorplan.rpt --out signoff/feed_points.toml
+	  --floorplan $(LAYOUT_DIR)/reports/floorplan.rpt --out $(FEED_POINTS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 --record
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12 --only bench,placement,power,ir,goals -D window=run -D power_bound_mw=15.0 \
-	  --out $(BUILD)/signoff/rmt-base-run
+	  --out $(BUILD)/signoff/$(SIGNOFF_NAME)-run
 	$(MAKE) floorplan-check
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck
@@ -147,6 +177,10 @@ signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) handoff-top
 	$(MAKE) spare-report > $(LAYOUT_DIR)/reports/spare_report.log
 	$(MAKE) spare-picture
+
+# The compact derivative is one revision, the base of its own product, with the same checks.
+signoff-compact:
+	$(MAKE) PRODUCT=compact signoff-base
 
 # The speed grade's base database signed off at 118.8 MHz, with its power at that clock. Its netlist is the
 # base's, so the project's own checks of the base cover it.
@@ -192,8 +226,8 @@ signoff-metal: $(METAL_SYNTH_NETLIST) $(METAL_FINAL_DEF) $(METAL_FINAL_GDS) sign
 # Registers behind a clock gate and ungated, the clock tree by level, logic, buffers, tie cells and SRAMs,
 # from the power tables of the base's sign-off (busy window) and of its whole-run power run. Sign-off
 # writes its full run under build/ whatever BUILD is.
-POWER_BUSY_DIR ?= build/signoff/rmt-base
-POWER_RUN_DIR ?= $(BUILD)/signoff/rmt-base-run
+POWER_BUSY_DIR ?= build/signoff/$(SIGNOFF_NAME)
+POWER_RUN_DIR ?= $(BUILD)/signoff/$(SIGNOFF_NAME)-run
 
 .PHONY: power-groups
 power-groups:

@@ -3,7 +3,7 @@
 # when the content of its inputs changes, by the same hash stamps as synthesis.
 LAYOUT_THREADS := 4
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_global_place 4_scan_stitch 4_spares 5_place
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_HOOKS) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl
+LAYOUT_COMMON := flow/settings.tcl $(PRODUCT_SETTINGS) flow/load.tcl $(FLOW_HOOKS) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
 PLACED_DEF := $(LAYOUT_DIR)/5_place.def
@@ -13,7 +13,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) NETLIST=$(SYNTH_NETLIST) \
   FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc CAPTURE_SDC=constraints/capture.sdc PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
-  FLOW_HOOKS=$(FLOW_HOOKS)
+  FLOW_HOOKS=$(FLOW_HOOKS) PRODUCT_SETTINGS=$(PRODUCT_SETTINGS)
 
 # $(1) stage, $(2) script
 define layout_stage
@@ -67,16 +67,25 @@ spares: $(LAYOUT_DIR)/4_spares.odb
 place: $(LAYOUT_DIR)/5_place.odb
 
 # FLOORPLAN TARGETS
+# Each product is held to its own settings. A bad input must fail: the 2.0 products' floorplan against a
+# starting utilization of 50%, and the derivative's against the 2.0 products' settings.
+FLOORPLAN_SETTINGS := --settings flow/settings.tcl $(if $(PRODUCT_SETTINGS),--settings $(PRODUCT_SETTINGS))
+floorplan_check = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $(1) \
+  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(PLACED_DEF) --chain-report $(LAYOUT_REPORTS)/scan_chains_check.rpt
+
 floorplan-check: $(LAYOUT_DIR)/1_floorplan.def $(PLACED_DEF)
-	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
-	  --chain-report $(LAYOUT_REPORTS)/scan_chains_check.rpt
+	$(call floorplan_check,$(FLOORPLAN_SETTINGS))
+ifeq ($(PRODUCT_SETTINGS),)
 	sed 's/^set target_utilization .*/set target_utilization 0.50/' flow/settings.tcl > $(LAYOUT_REPORTS)/settings_tight.tcl
-	! PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py --settings $(LAYOUT_REPORTS)/settings_tight.tcl \
-	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
-	  --chain-report $(LAYOUT_REPORTS)/scan_chains_check.rpt > $(LAYOUT_REPORTS)/floorplan_check_tight.log 2>&1
+	! $(call floorplan_check,--settings $(LAYOUT_REPORTS)/settings_tight.tcl) > $(LAYOUT_REPORTS)/floorplan_check_tight.log 2>&1
 	grep -q 'utilization [0-9.]* % is above' $(LAYOUT_REPORTS)/floorplan_check_tight.log
 	@echo "floorplan-check: a starting utilization of 50% fails as it must, $$(grep -m1 -o 'utilization [0-9.]* % is above.*' $(LAYOUT_REPORTS)/floorplan_check_tight.log)"
+else
+	! $(call floorplan_check,--settings flow/settings.tcl) > $(LAYOUT_REPORTS)/floorplan_check_other.log 2>&1
+	grep -q 'utilization [0-9.]* % is above' $(LAYOUT_REPORTS)/floorplan_check_other.log
+	grep -q 'is not the frozen outline' $(LAYOUT_REPORTS)/floorplan_check_other.log
+	@echo "floorplan-check: the 2.0 products' settings fail as they must, $$(grep -m1 -o 'utilization [0-9.]* % is above.*' $(LAYOUT_REPORTS)/floorplan_check_other.log)"
+endif
 
 # PICTURE
 layout-picture: $(PLACED_DEF)
@@ -260,8 +269,8 @@ handoff-top: $(HANDOFF_DIR)/rmt_top.lef scripts/handoff_top_netlist.py scripts/l
 # their power where a sign-off run has power tables. It fails on a module or pin that departs from the plan.
 SPARE_MODULE_ARGS = $(shell sed -n '/^set spare_module {/,/^}/p' flow/settings.tcl | awk 'NF == 2 && $$1 ~ /^sg13g2_/ {printf "--module %s=%s ", $$1, $$2}')
 SPARE_POWER = $(foreach window,busy run,$(if $(wildcard $(SPARE_POWER_$(window))),--power $(window)=$(SPARE_POWER_$(window))))
-SPARE_POWER_busy ?= $(BUILD)/signoff/rmt-base/power/instances.tsv
-SPARE_POWER_run ?= $(BUILD)/signoff/rmt-base-run/power/instances.tsv
+SPARE_POWER_busy ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
+SPARE_POWER_run ?= $(BUILD)/signoff/$(SIGNOFF_NAME)-run/power/instances.tsv
 SPARE_DEF ?= $(FINAL_DEF)
 SPARE_USED ?=
 
@@ -269,7 +278,7 @@ SPARE_USED ?=
 spare-report: $(SPARE_DEF)
 	python3 scripts/spare_report.py --def $(SPARE_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --logic-west $$(sed -n 's/^logic_area_um .* from x //p' $(LAYOUT_REPORTS)/spares.rpt) \
-	  --modules $$(awk '/^grid/ {print $$2 * $$4}' $(LAYOUT_REPORTS)/spares.rpt) $(SPARE_MODULE_ARGS) $(SPARE_POWER) \
+	  --modules $$(awk '/^grid/ {n = $$2 * $$4} /^channel_modules/ {n += $$2} END {print n}' $(LAYOUT_REPORTS)/spares.rpt) $(SPARE_MODULE_ARGS) $(SPARE_POWER) \
 	  $(if $(SPARE_USED),--used $(SPARE_USED)) | tee $(LAYOUT_REPORTS)/spare_report.rpt
 	! python3 scripts/spare_report.py --def $(SPARE_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --logic-west 0 --modules 25 $(subst sg13g2_nand2_1=2,sg13g2_nand2_1=3,$(SPARE_MODULE_ARGS)) > $(LAYOUT_REPORTS)/spare_report_bad.rpt 2>&1
@@ -286,7 +295,7 @@ SPARE_PICTURE_SOURCE ?= $(LAYOUT_REPORTS)/final.png
 spare-picture: $(SPARE_DEF) $(SPARE_PICTURE_SOURCE) scripts/mark_png.py scripts/spare_report.py
 	python3 scripts/spare_report.py --def $(SPARE_DEF) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --logic-west $$(sed -n 's/^logic_area_um .* from x //p' $(LAYOUT_REPORTS)/spares.rpt) \
-	  --modules $$(awk '/^grid/ {print $$2 * $$4}' $(LAYOUT_REPORTS)/spares.rpt) $(SPARE_MODULE_ARGS) \
+	  --modules $$(awk '/^grid/ {n = $$2 * $$4} /^channel_modules/ {n += $$2} END {print n}' $(LAYOUT_REPORTS)/spares.rpt) $(SPARE_MODULE_ARGS) \
 	  $(if $(SPARE_USED),--used $(SPARE_USED)) --boxes $(SPARE_PICTURE).boxes > /dev/null
 	python3 scripts/mark_png.py --png $(SPARE_PICTURE_SOURCE) --die $(DIE_SIZE) --boxes $(SPARE_PICTURE).boxes \
 	  --out $(SPARE_PICTURE)
@@ -307,7 +316,7 @@ failing-paths: $(LAYOUT_DIR)/$(PATH_STAGE).odb scripts/failing_paths.tcl scripts
 # MACRO PATHS
 # The SRAM read and the SRAM inputs at both corners on a sign-off run's extraction, against the macros'
 # early clock.
-MACRO_TIMING_SIGNOFF ?= build/signoff/rmt-base
+MACRO_TIMING_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 MACRO_TIMING_DEF ?= $(FINAL_DEF)
 MACRO_TIMING_OUT ?= $(LAYOUT_REPORTS)
 SPEF_CORNER_slow := slow_1p08V_125C

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# A derivative's own settings replace some of the 2.0 products'.
+if {[info exists ::env(PRODUCT_SETTINGS)] && $::env(PRODUCT_SETTINGS) ne ""} {
+  source $::env(PRODUCT_SETTINGS)
+}
+
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $layout_dir/reports
 file mkdir $report_dir

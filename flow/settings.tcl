@@ -83,6 +83,7 @@ set tie_legalization 10.0              ;# um of the reach left for legalization
 # the module's contents are derived in the floorplan notes.
 set spare_reach 220.0                  ;# um, Manhattan, from any point of the logic area to a module
 set spare_mouth_clearance 150.0        ;# um east of a channel mouth kept free of modules
+set channel_spares 0                   ;# 1 for a row of modules inside each pin channel
 set spare_module {
   sg13g2_sdfrbpq_1 2
   sg13g2_slgcp_1   1

@@ -92,66 +92,100 @@ proc input_pins {inst} {
   return $pins
 }
 
+set sites {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set centre_x [expr {$logic_west + round(($column + 0.5) * $pitch_x * $dbu)}]
+    set centre_y [clear_of_mouths $centre_x [expr {$logic_south + round(($row + 0.5) * $pitch_y * $dbu)}]]
+    lappend sites [list spare_${column}_${row} $centre_x $centre_y]
+  }
+}
+
+# CHANNEL MODULES
+# Where the settings ask for them, each channel interior gets a row of modules on its centre line, the
+# fewest that keep every point of the interior within the reach. The row ends short of the mouth by half
+# a pitch, so the mouth stays clear.
+set channel_modules 0
+if {$channel_spares} {
+  dict for {channel insts} $channels {
+    set bottom [$core yMax]
+    set top [$core yMin]
+    set bank_east [$core xMin]
+    foreach inst $insts {
+      set bottom [expr {min($bottom, [[$inst getBBox] yMax])}]
+      set top [expr {max($top, [[$inst getBBox] yMin])}]
+      set bank_east [expr {max($bank_east, [[$inst getBBox] xMax])}]
+    }
+    set interior_height [expr {($top - $bottom) / double($dbu) - 2 * $halo_pin_edge}]
+    set length [expr {($bank_east - [$core xMin]) / double($dbu)}]
+    set count [expr {int(ceil($length / (2.0 * ($spare_reach - $interior_height / 2))))}]
+    set channel_pitch [expr {$length / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+      set centre_x [expr {[$core xMin] + round(($index + 0.5) * $channel_pitch * $dbu)}]
+      lappend sites [list spare_ch${channel}_$index $centre_x [expr {($bottom + $top) / 2}]]
+    }
+    incr channel_modules $count
+    set channel_reach($channel) [expr {$channel_pitch / 2 + $interior_height / 2}]
+    puts [format "channel %d: %d modules, pitch %.1f um, worst reach %.1f um" $channel $count $channel_pitch \
+      $channel_reach($channel)]
+  }
+}
+
 set spare_cells {}
 set tie_cells {}
 set tie_nets {}
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set name spare_${column}_${row}
-    set centre_x [expr {$logic_west + round(($column + 0.5) * $pitch_x * $dbu)}]
-    set centre_y [clear_of_mouths $centre_x [expr {$logic_south + round(($row + 0.5) * $pitch_y * $dbu)}]]
-
-    set cells {}
-    foreach {master count} $spare_module {
-      for {set index 0} {$index < $count} {incr index} {
-        set kind [string map {sg13g2_ {}} $master]
-        lappend cells [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_${kind}_$index]
-      }
+foreach site $sites {
+  lassign $site name centre_x centre_y
+  set cells {}
+  foreach {master count} $spare_module {
+    for {set index 0} {$index < $count} {incr index} {
+      set kind [string map {sg13g2_ {}} $master]
+      lappend cells [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_${kind}_$index]
     }
-    set pins {}
-    foreach inst $cells {
-      lappend pins {*}[input_pins $inst]
-    }
-    set ties {}
-    for {set index 0} {$index * $tie_max_fanout < [llength $pins]} {incr index} {
-      set tie [odb::dbInst_create $block $tie_master ${name}_tielo_$index]
-      set net [odb::dbNet_create $block ${name}_tie_$index]
-      [$tie findITerm L_LO] connect $net
-      foreach pin [lrange $pins [expr {$index * $tie_max_fanout}] [expr {($index + 1) * $tie_max_fanout - 1}]] {
-        $pin connect $net
-      }
-      lappend ties $tie
-      lappend tie_nets $net
-    }
-
-    # Cells go row by row, filling each to about a third of the module's width.
-    set total 0
-    foreach inst [concat $cells $ties] {
-      incr total [[$inst getMaster] getWidth]
-    }
-    set row_width [expr {($total / $module_rows / $site_width + 8) * $site_width}]
-    set first_row [expr {($centre_y - $logic_south) / $row_height - $module_rows / 2}]
-    set left [expr {$centre_x - $row_width / 2}]
-    set left [expr {$left - ($left - [$core xMin]) % $site_width}]
-    set x $left
-    set line 0
-    foreach inst [concat $cells $ties] {
-      set width [[$inst getMaster] getWidth]
-      if {$x + $width > $left + $row_width} {
-        incr line
-        set x $left
-      }
-      set row_index [expr {$first_row + $line}]
-      $inst setOrient [expr {$row_index % 2 == 0 ? "R0" : "MX"}]
-      $inst setLocation $x [expr {$logic_south + $row_index * $row_height}]
-      $inst setPlacementStatus PLACED
-      incr x $width
-    }
-    lappend spare_cells {*}$cells
-    lappend tie_cells {*}$ties
   }
+  set pins {}
+  foreach inst $cells {
+    lappend pins {*}[input_pins $inst]
+  }
+  set ties {}
+  for {set index 0} {$index * $tie_max_fanout < [llength $pins]} {incr index} {
+    set tie [odb::dbInst_create $block $tie_master ${name}_tielo_$index]
+    set net [odb::dbNet_create $block ${name}_tie_$index]
+    [$tie findITerm L_LO] connect $net
+    foreach pin [lrange $pins [expr {$index * $tie_max_fanout}] [expr {($index + 1) * $tie_max_fanout - 1}]] {
+      $pin connect $net
+    }
+    lappend ties $tie
+    lappend tie_nets $net
+  }
+
+  # Cells go row by row, filling each to about a third of the module's width.
+  set total 0
+  foreach inst [concat $cells $ties] {
+    incr total [[$inst getMaster] getWidth]
+  }
+  set row_width [expr {($total / $module_rows / $site_width + 8) * $site_width}]
+  set first_row [expr {($centre_y - $logic_south) / $row_height - $module_rows / 2}]
+  set left [expr {$centre_x - $row_width / 2}]
+  set left [expr {$left - ($left - [$core xMin]) % $site_width}]
+  set x $left
+  set line 0
+  foreach inst [concat $cells $ties] {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $left + $row_width} {
+      incr line
+      set x $left
+    }
+    set row_index [expr {$first_row + $line}]
+    $inst setOrient [expr {$row_index % 2 == 0 ? "R0" : "MX"}]
+    $inst setLocation $x [expr {$logic_south + $row_index * $row_height}]
+    $inst setPlacementStatus PLACED
+    incr x $width
+  }
+  lappend spare_cells {*}$cells
+  lappend tie_cells {*}$ties
 }
-puts "placed [llength $spare_cells] spare cells and [llength $tie_cells] tie cells in $module_count modules"
+puts "placed [llength $spare_cells] spare cells and [llength $tie_cells] tie cells in [llength $sites] modules"
 
 # KEEPING THEM
 # Repair, buffering and removal pass over cells and nets marked do-not-touch. The spares are legalized
@@ -180,6 +214,10 @@ set report [open $report_dir/spares.rpt w]
 puts $report [format "grid            %d x %d" $columns $rows]
 puts $report [format "pitch_um        %.1f x %.1f" $pitch_x $pitch_y]
 puts $report [format "worst_reach_um  %.1f" $worst_reach]
+puts $report [format "channel_modules %d" $channel_modules]
+foreach channel [lsort [array names channel_reach]] {
+  puts $report [format "channel_reach   %d %.1f" $channel $channel_reach($channel)]
+}
 puts $report [format "logic_area_um   %.1f x %.1f from x %.1f" $logic_width $logic_height [expr {$logic_west / double($dbu)}]]
 puts $report [format "spare_cells     %d" [llength $spare_cells]]
 puts $report [format "tie_cells       %d" [llength $tie_cells]]

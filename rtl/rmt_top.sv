@@ -1,6 +1,12 @@
 // Road-model tracker top level.
+
+// The compact derivative's design file defines RMT_P as 8.
+`ifndef RMT_P
+`define RMT_P 10
+`endif
+
 module rmt_top #(
-  parameter int P = 10
+  parameter int P = `RMT_P
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -18,9 +18,9 @@ PORT_EDGES = [
 
 
 # SETTINGS
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    text = open(path).read()
+    text = "\n".join(open(path).read() for path in paths)
     for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
         value = match.group(2)
         if value.startswith("{"):
@@ -280,12 +280,12 @@ def check_utilization(floorplan, settings, failures, notes):
     partial = [b for p, b in design.layout["blockages"] if p]
     if len(partial) < 2:
         failures.append(f"{len(partial)} partial blockages at the floorplan, expected one in each pin channel")
-    notes.append(f"utilization {utilization:.2f} % of {core_area - kept_out:.0f} um2 placeable (target {target:.0f} %)")
+    notes.append(f"utilization {utilization:.2f} % of {core_area - kept_out:.0f} um2 placeable (target {target:.1f} %)")
     # The outline is fixed, so the synthesized netlist may not grow past the starting utilization.
     if utilization > target:
-        failures.append(f"utilization {utilization:.2f} % is above the starting {target:.0f} %")
+        failures.append(f"utilization {utilization:.2f} % is above the starting {target:.1f} %")
     elif target - utilization > 1.0:
-        failures.append(f"utilization {utilization:.2f} % is more than 1 point below {target:.0f} %")
+        failures.append(f"utilization {utilization:.2f} % is more than 1 point below {target:.1f} %")
 
 
 def check_macros(design, settings, failures, notes):
@@ -356,9 +356,18 @@ def check_halos(design, failures, notes):
     notes.append(f"{len(hard)} hard blockages")
 
 
-def check_pins(design, failures, notes):
+def check_outline(design, settings, failures, notes):
+    width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+    frozen = [float(value) for value in settings.get("die_frozen", "").split()]
+    notes.append(f"die {width:.2f} x {height:.2f} um")
+    if len(frozen) != 2 or abs(width - frozen[0]) > 0.005 or abs(height - frozen[1]) > 0.005:
+        failures.append(f"die {width:.2f} x {height:.2f} um is not the frozen outline {settings.get('die_frozen')}")
+
+
+def check_pins(design, settings, failures, notes):
     x0, y0, x1, y1 = design.die
     dbu = design.dbu
+    along = defaultdict(list)
     for name, pin in design.layout["pins"].items():
         if pin["special"]:
             continue
@@ -378,7 +387,18 @@ def check_pins(design, failures, notes):
         distance = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
         if min(distance, key=distance.get) != edge or distance[edge] > 1.0:
             failures.append(f"port {name} at ({x:.2f}, {y:.2f}) is not on the {edge} edge")
+        along[edge].append(x if edge in ("north", "south") else y)
     notes.append(f"{sum(1 for p in design.layout['pins'].values() if not p['special'])} signal ports checked")
+
+    # Ports on one edge keep the pin pitch.
+    pitch = float(settings["pin_pitch"])
+    for edge, places in sorted(along.items()):
+        places.sort()
+        gaps = [b - a for a, b in zip(places, places[1:])]
+        closest = min(gaps) if gaps else float("inf")
+        notes.append(f"{edge} edge: {len(places)} ports, {places[0]:.2f} to {places[-1]:.2f} um, closest {closest:.2f} um")
+        if closest < pitch - 0.005:
+            failures.append(f"ports on the {edge} edge stand {closest:.2f} um apart, below the pitch of {pitch} um")
 
 
 def check_layers(settings, failures, notes):
@@ -499,7 +519,7 @@ def check_leaves(design, gates, limit, failures, notes):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings file; a later one replaces the values of an earlier one")
     parser.add_argument("--floorplan", help="DEF after the floorplan stage, for utilization")
     parser.add_argument("--placed", required=True, help="DEF after placement and scan stitching")
     parser.add_argument("--chain-report", help="file for the table of chains")
@@ -509,7 +529,7 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8)
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings or ["flow/settings.tcl"])
     masters = {}
     read_lef(settings["cell_lef"], masters)
     read_lef(settings["macro_lef"], masters)
@@ -520,7 +540,8 @@ def main():
     placed = Design(read_def(args.placed), masters, settings)
     check_macros(placed, settings, failures, notes)
     check_halos(placed, failures, notes)
-    check_pins(placed, failures, notes)
+    check_outline(placed, settings, failures, notes)
+    check_pins(placed, settings, failures, notes)
     check_layers(settings, failures, notes)
     lengths = check_chains(placed, settings, failures, notes, report)
     if args.base_chains:

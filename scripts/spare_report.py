@@ -86,12 +86,12 @@ def main():
         plan[master] = int(count)
     used = set(open(args.used).read().split()) if args.used else set()
 
-    spares = {name: record for name, record in components.items() if re.match(r"spare_\d+_\d+_", name)
+    spares = {name: record for name, record in components.items() if re.match(r"spare_(?:ch)?\d+_\d+_", name)
               and record[0] != "sg13g2_tielo"}
-    ties = {name: record for name, record in components.items() if re.match(r"spare_\d+_\d+_tielo", name)}
+    ties = {name: record for name, record in components.items() if re.match(r"spare_(?:ch)?\d+_\d+_tielo", name)}
     modules = collections.defaultdict(collections.Counter)
     for name, (master, _, _) in spares.items():
-        modules[re.match(r"(spare_\d+_\d+)_", name).group(1)][master] += 1
+        modules[re.match(r"(spare_(?:ch)?\d+_\d+)_", name).group(1)][master] += 1
 
     # PLAN
     faults = []
@@ -139,8 +139,9 @@ def main():
     # REGIONS
     print()
     print("modules by column (west to east) and row (south to north)")
-    columns = sorted({int(m.split("_")[1]) for m in modules})
-    rows = sorted({int(m.split("_")[2]) for m in modules})
+    grid = [m for m in modules if not m.startswith("spare_ch")]
+    columns = sorted({int(m.split("_")[1]) for m in grid})
+    rows = sorted({int(m.split("_")[2]) for m in grid})
     for row in reversed(rows):
         line = []
         for column in columns:
@@ -151,6 +152,15 @@ def main():
             taken = sum(1 for name in names if name in used)
             line.append(f"({sum(xs) / len(xs):6.0f},{sum(ys) / len(ys):5.0f}) {len(names)}/{taken}")
         print(f"  row {row}: " + "  ".join(line))
+    channel_modules = sorted(m for m in modules if m.startswith("spare_ch"))
+    if channel_modules:
+        print("modules in the pin channels (west to east)")
+    for module in channel_modules:
+        names = [name for name in spares if name.startswith(module + "_")]
+        xs = [spares[name][1] for name in names]
+        ys = [spares[name][2] for name in names]
+        taken = sum(1 for name in names if name in used)
+        print(f"  {module[6:]}: ({sum(xs) / len(xs):6.0f},{sum(ys) / len(ys):5.0f}) {len(names)}/{taken}")
 
     if args.boxes:
         with open(args.boxes, "w") as out:

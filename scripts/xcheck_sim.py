@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--x-reset", choices=["rst_n", "presetn"], help="leave this reset input at X")
     parser.add_argument("--remove", metavar="FILE:TEXT", help="simulate a copy of the RTL without the line of FILE that holds TEXT")
     parser.add_argument("--netlist", help="simulate this gate-level netlist in place of the RTL")
+    parser.add_argument("--design", default="design.json", help="design file, for the RTL's files and defines")
     parser.add_argument("--expect", choices=["pass", "fail"], default="pass")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- and the simulator's command")
     args = parser.parse_args()
@@ -48,7 +49,7 @@ def main():
     # FILE LIST
     # The kit's clock gate model is used in place of the unit benches' own, because it carries X through
     # its latch.
-    design = json.loads((root / "design.json").read_text())
+    design = json.loads((root / args.design).read_text())
     kit = pathlib.Path(args.kit)
     cells = kit / "sg13g2_stdcell" / "verilog"
     srams = kit / "sg13g2_sram" / "verilog"
@@ -67,7 +68,8 @@ def main():
     if args.remove:
         sources = [remove_line(root, out, source, *args.remove.split(":", 1)) for source in sources]
     sources.append(root / BENCH)
-    (out / "files.f").write_text("+define+FUNCTIONAL\n" + "".join(f"{path}\n" for path in sources))
+    defines = "".join(f"+define+{name}={value}\n" for name, value in design.get("defines", {}).items())
+    (out / "files.f").write_text("+define+FUNCTIONAL\n" + defines + "".join(f"{path}\n" for path in sources))
 
     # RUN
     plusargs = [f"+x_reset={args.x_reset}"] if args.x_reset else []

@@ -27,7 +27,7 @@ scan-shift: $(SCAN_NETLIST)
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
 
 # $(1) run name, $(2) harness options
-xcheck_run = python3 scripts/xcheck_sim.py --kit $(KIT_VIEWS) --out $(XCHECK_DIR)/$(1) $(2) \
+xcheck_run = python3 scripts/xcheck_sim.py --kit $(KIT_VIEWS) --design $(DESIGN_FILE) --out $(XCHECK_DIR)/$(1) $(2) \
   -- $(call simulate,$(XCHECK_DIR)/$(1)/files.f,xcheck_tb)
 
 xcheck: $(RTL_FILES)
