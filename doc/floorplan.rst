@@ -898,3 +898,107 @@ runs at gate level and sign-off's equivalence (``r42-signoff``). Three more chan
 With these the change takes 93 spares (12 flops, 1 clock gate, 59 gates, 8 buffers of the map and 13 of the
 repair step) and signs off at +0.030 ns of setup and +0.061 ns of hold, with every check of the metal revision
 passing (``r43-signoff``). Its port skew is 0.473 ns, from the mask registers' spare clock buffers.
+
+Compact derivative
+------------------
+
+The compact derivative (specification, section Compact derivative) uses the same scripts as the 2.0
+products. Its own values stand in ``flow/compact.tcl``, which the stages read after ``flow/settings.tcl`` when
+make is called with ``PRODUCT=compact``, and it builds in ``build/compact``.
+
+Slot
+~~~~
+
+The slot is 2,268.00 x 1,134.00 um. The core keeps the margins of 20.16 um (42 sites) and 22.68 um (6 rows), so
+it is 2,227.68 x 1,088.64 um, 288 rows of 3.78 um. The bank stays 1,289.92 um wide and flush with the core's
+west, north and south edges, and keeps out the same area as before, because the lost height comes out of the
+channels:
+
+============================== ========================= =========================
+quantity                       2.0 products              compact derivative
+============================== ========================= =========================
+die                            2,358.72 x 1,179.36 um    2,268.00 x 1,134.00 um
+core                           2,318.40 x 1,134.00 um    2,227.68 x 1,088.64 um
+bank keep-out ``K``            1,228,892 um2             1,228,892 um2
+channel height                 174.32 um                 151.64 um
+between the pin halos          94.32 um                  71.64 um
+placeable area                 1,400,173 um2             1,196,249 um2
+logic area east of the bank    1,018.2 x 1,134.0 um      927.4 x 1,088.6 um
+channel interiors, both        245,278 um2               186,298 um2
+cell area, scan flops counted  719,551 um2 (P = 10)      688,875 um2 (P = 8)
+starting utilization           51.39%                    57.59%
+============================== ========================= =========================
+
+The channel is ``(1,088.64 - 4 x 191.34 - 20) / 2 = 151.64`` um, above the 100 um that the floorplan stage
+requires. The placeable area is the core's 2,425,142 um2 less ``K``. The starting utilization is the
+derivative's own figure, because the slot is the chip's. The settings give 57.8%, and the floorplan check
+fails a netlist above it or more than one point below it.
+
+Channels
+~~~~~~~~
+
+The interiors keep their partial blockage of 45% during global placement, so together they admit about
+83,800 um2 of cells, against 54,800 um2 that global placement put there in the trial and 69,000 um2 after the
+clock tree (run ``r45-compact-trial``). The capture flops stay in the two rows outside each pin halo, and the
+merge registers at the mouths. Each mouth carries the same read data and merge outputs as in the 2.0 outline
+through 151.64 um of height instead of 174.32 um, about 15% more a gcell.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The placer's target stays 0.62. East of the bank it is reached at global placement (0.620), and repair and the
+tree raise it to 0.658 and 0.689, against 0.567, 0.626 in the 2.0 base at 6.734 ns. The mouths, which hold the
+merge registers, read 0.68 to 0.77 (run ``r45-compact-trial``).
+
+Pins
+~~~~
+
+The pin regions follow the bank and the core by query, as in the 2.0 products. The north edge holds the 91 APB
+pins (``pclk``, ``presetn`` and 89 ``apb_`` bits) between 100 um east of the logic area's west edge and 50 um
+short of the core's east edge, 777.7 um, or 194 places at the 4-um pitch. The east edge's 67 record pins lie in
+its middle half (567 um), the west edge's 14 pins beside the channels and the 18 scan pins on the south edge
+east of the bank. The floorplan check holds every port to its edge and to the pitch.
+
+Power grid
+~~~~~~~~~~
+
+The grid script is unchanged. The TopMetal1 straps keep their 75.6-um pitch from the same offset, so the slot
+has 30 VDD and 29 VSS straps (31 of each in the 2.0 outline), and the macro grid's Metal5 stripes keep their pitch
+and offset over each macro. The feed points are written again from the derivative's own grid report
+(``signoff/feed_points_compact.toml``).
+
+Macro clock
+~~~~~~~~~~~
+
+The 1.0-ns lead of the macros' branch serves the SRAM read at 6.734 ns (section Clock trees). At 8.417 ns the
+trial routed the derivative with leads of 1.0, 0.5 and 0.0 ns, with the route stage's own extraction (run
+``r45-compact-trial``):
+
+=============================== =========== =========== ===========
+macro lead wanted               1.0 ns      0.5 ns      0.0 ns
+=============================== =========== =========== ===========
+lead measured, slow corner      0.974 ns    0.550 ns    0.073 ns
+SRAM read setup, slow           +1.979 ns   +1.576 ns   +1.038 ns
+SRAM input setup, slow          +1.852 ns   +1.461 ns   +2.602 ns
+SRAM input hold, fast           +0.206 ns   +0.166 ns   +0.145 ns
+SRAM read hold, fast            +1.710 ns   +1.907 ns   +2.134 ns
+worst setup, slow               +0.916 ns   +0.922 ns   +0.918 ns
+worst hold, fast                +0.076 ns   +0.102 ns   +0.082 ns
+cells after routing             35,031      35,282      35,168
+=============================== =========== =========== ===========
+
+Without a lead the read keeps more than 1 ns, above the block's worst path, so the read does not call for one,
+and the derivative sets the lead to 0. The branch itself stays, because it is how the flow clocks the macros at
+all: the tree builder is given only the registers, and the branch lands the macros on the registers' mean.
+
+Spare cells
+~~~~~~~~~~~
+
+The grid over the logic area east of the bank follows the area by query. In the slot it is 4 x 6 modules at a
+pitch of 231.9 x 181.4 um, with a worst reach of 206.7 um, and modules still move out of the mouths' span within
+150 um. The line buffers' logic in the channels would lie up to about 1,250 um from that grid, so each channel
+interior gets a row of modules of its own on its centre line (``channel_spares``). The row holds the fewest
+modules that keep every point of the interior within the 220-um reach, four at a pitch of 322.6 um, for a worst
+reach of ``322.6 / 2 + 71.64 / 2 = 197.1`` um. The easternmost stands half a pitch, 161 um, west of the bank's
+east edge, clear of the mouth. The eight channel modules take 2,700 um2 of the channels' 83,800 um2. In all the
+derivative has 32 modules, 512 spares and 192 tie cells (10,683 um2).

@@ -144,6 +144,65 @@ reach 840,000 um2 (release 1.0 routed clean at 839,046 um2 in this outline) and 
 Switching rises with the clock by about 25%, to about 17.4 mW over the busiest window and 8.8 mW over the whole
 workload, against bounds of 21.0 and 15.0 mW.
 
+Compact derivative
+------------------
+
+The compact derivative serves the product line's cost-down camera, which sends the 1,280 x 960 sensor at
+60 frames/s on the same 1,650 x 1,200 raster, so the core clock is 118.8 MHz (8.417 ns). Its chip gives the
+tracker a 2:1 slot of 2,268.00 x 1,134.00 um (2,571,912 um2), 7.5% less than the 2.0 products' outline.
+Everything else stays as in release 2.0: the RTL, the function at every port, the twelve macros, the pin edges,
+the APB clock at 50 MHz, scan shift at 25 MHz, the uncertainties and derates, the port budgets, the latency of
+exactly 640 core cycles, the layers, the drop limit, full scan and clock gating. It is one revision, the base,
+with spare cells.
+
+Correlator width
+~~~~~~~~~~~~~~~~
+
+The derivative takes ``P = 8``, inside the range of 6 to 12, because the cost-down part needs area more than
+a cell count near 32,000. ``rmt_top`` takes its default ``P`` from the define ``RMT_P``, which only the
+derivative's design file sets, so the 2.0 products keep ``P = 10`` from the same checkout. Synthesis at 8.417 ns
+gives (slow corner, every register kept, before scan, repair and the clock tree):
+
+================== ============ ============ ===========================
+figure             P = 10       P = 8        change
+================== ============ ============ ===========================
+standard cells     30,618       28,341       -2,277 (-7.4%)
+less buffers, ties 29,280       26,841       -2,439
+registers          7,894        7,705        -189
+cell area um2      604,810      576,892      -27,918
+with scan flops    719,551      688,875      -30,676
+================== ============ ============ ===========================
+
+The ``P = 10`` column is the 2.0 synthesis at 6.734 ns. The derivative stays 5,200 cells below the planned
+32,000, which its purpose allows.
+
+Timing that follows P
+~~~~~~~~~~~~~~~~~~~~~
+
+A band costs ``4 ceil(512/8) + 13 = 269`` cycles in the correlator, 48 more than at ``P = 10`` (section Score
+stream). Only the bottom band's correlation falls after the last captured pixel, so the bottom band's
+correlation and four updates end about 493 to 548 cycles after its last pixel, which still leaves about 90 cycles
+before the record at cycle 640. The records do not depend on ``P``. Two timings seen at the ports do:
+
+* A band's completion, as the status register shows it, comes 48 cycles later.
+* A debug window read waits for a free macro cycle, so its wait changes with the correlator's reads but stays
+  inside its bound of 16 ``pclk`` cycles.
+
+The locked testbench checks the workload's band work against ``4 ceil(512/P) to 4 ceil(512/P) + 80`` cycles with
+``P`` fixed at 10, which is 208 to 288 cycles. At ``P = 8`` the same band takes 296 cycles in the workload,
+inside the 256 to 336 that the same rule gives at ``P = 8``, so that run fails at ``P = 8`` and is a listed miss
+(Bleak-RMT verification, section Compact derivative).
+
+Budgets and area
+~~~~~~~~~~~~~~~~
+
+The clock and the port budgets are those of the 118.8 MHz grade, which the 2.0 base meets with 1.7 ns to spare
+(run ``r43-signoff``). The slot is the chip's, so the starting utilization is the derivative's own figure: the
+netlist's 688,875 um2 over the slot's placeable area of 1,196,249 um2 is 57.6%, against 52% in the 2.0
+outline. At ``P = 10`` the same netlist would start at 60.2%. The placed cells may reach 37,500 with the spares
+and 790,000 um2, and power is bounded by 21.0 mW over the busiest window and 15.0 mW over the whole workload.
+The layout notes derive the floorplan (section Compact derivative).
+
 Road model and camera
 ---------------------
 
