@@ -194,8 +194,9 @@ def main():
         print(f"{region:<22}{len(values):8d}{sum(values) / len(values):8.1f}{max(values):8.1f}"
               f"{sum(1 for v in values if v >= 90):8d}{sum(1 for v in values if v >= 100):9d}")
     print()
-    print("busiest gcells")
-    for x0, y0, x1, y1, value in sorted(gcells, key=lambda g: -g[4])[:args.top]:
+    print("busiest gcells of these regions (the macros' own gcells left out)")
+    inner = [g for g in gcells if any(g[0] >= b[0] and g[2] <= b[2] and g[1] >= b[1] and g[3] <= b[3] for _, b in ordered)]
+    for x0, y0, x1, y1, value in sorted(inner, key=lambda g: -g[4])[:args.top]:
         inside = [region for region, box in ordered if x0 >= box[0] and x1 <= box[2] and y0 >= box[1] and y1 <= box[3]]
         print(f"  ({x0:7.1f}, {y0:7.1f}) to ({x1:7.1f}, {y1:7.1f})  {value:6.1f} %  {', '.join(inside) or '-'}")
     return 0
