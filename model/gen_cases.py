@@ -328,8 +328,8 @@ def start(case, **values):
     case.configure(**values)
 
 
-def case_workload():
-    case = Case('workload', 1)
+def case_workload(name='workload', timed=True):
+    case = Case(name, 1)
 
     # bands two rows apart, the closest legal spacing: each band is correlated while the next one is captured
     # and the filter takes the accepted markings
@@ -365,8 +365,15 @@ def case_workload():
     case.write(0x074, 0x0FFF)
     case.write(top.CTRL, 0x3)
     first = case.frame(case.stream(case.image()))
-    case.poll(top.LAST, case.models[0].frame_number, 0xFFFF, band_end(first, case, 5))
-    case.notes.append('band work is timed by polling LAST in the last frame, which accepts nothing')
+    if timed:
+        case.poll(top.LAST, case.models[0].frame_number, 0xFFFF, band_end(first, case, 5))
+        case.notes.append('band work is timed by polling LAST in the last frame, which accepts nothing')
+    else:
+        case.wait_beat(band_end(first, case, 5) + 1)
+        case.wait_clk(760)
+        case.read(top.LAST)
+        case.notes.append('the workload with LAST read 760 cycles after band 5 of the last frame, not polled, so '
+                          'band work is not timed')
     return case
 
 
@@ -951,7 +958,7 @@ def main():
     parser.add_argument('-v', '--verbose', action='store_true')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for name, build in sorted({**CASES, **EXTRA_CASES, **SPEED_CASES}.items()):
+    for name, build in sorted({**CASES, **EXTRA_CASES, **SPEED_CASES, **COMPACT_CASES}.items()):
         if args.only and name not in args.only:
             continue
         case = build()
@@ -1183,6 +1190,18 @@ SPEED_CASES = {
     'capture_rows': case_capture_rows,
     'apb_settle': case_apb_settle,
     'transfer_hold': case_transfer_hold,
+}
+
+# COMPACT DERIVATIVE
+# The bench bounds band work at the default width of 10, so the workload fails that bound alone at P = 8. This
+# copy of it gives the derivative's power figures from the same traffic and marks without the timed poll.
+
+def case_workload_p8():
+    return case_workload('workload_p8', timed=False)
+
+
+COMPACT_CASES = {
+    'workload_p8': case_workload_p8,
 }
 
 if __name__ == '__main__':

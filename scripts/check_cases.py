@@ -7,6 +7,10 @@ begin with FIRST exactly: the same commands in the same order, each frame with t
 expected records as its own first records. The case files' layout is that of the bench (section CASE DATA
 of the testbench): a header of 16 words, the commands, the pixel rows behind a table of row addresses, then
 34 words for each expected record.
+
+A case that stands for another without its polls (NAME=OTHER) must hold OTHER's commands, pixels and expected
+records exactly, except that each poll is a wait for the pixel after the poll's start beat, a wait of some
+cycles and one read of the polled register that expects the poll's value under its mask.
 """
 
 import argparse
@@ -23,6 +27,10 @@ LENGTH = {0x00: 1, 0x01: 2, 0x02: 3, 0x03: 1, 0x04: 1, 0x05: 2, 0x06: 1, 0x07: 1
 OP_FRAME = 0x03
 OP_WAIT_IDLE = 0x04
 OP_END = 0x00
+OP_READ = 0x02
+OP_WAIT_BEAT = 0x05
+OP_WAIT_CLK = 0x06
+OP_POLL = 0x0C
 
 
 class CaseError(Exception):
@@ -105,12 +113,43 @@ def check_prefix(combined, first):
     return len(body), len(head_records), len(commands) - len(body) - 2, len(records) - len(head_records)
 
 
+def check_unpolled(case, other):
+    commands, records, chains = decode(case)
+    other_commands, other_records, other_chains = decode(other)
+    if (records, chains) != (other_records, other_chains):
+        raise CaseError('%s: its expected records are not those of %s' % (case, other))
+    index = 0
+    polls = 0
+    for number, command in enumerate(other_commands):
+        if command[0] >> 24 != OP_POLL:
+            if commands[index:index + 1] != [command]:
+                raise CaseError('%s: command %d differs from %s' % (case, index, other))
+            index += 1
+            continue
+        address, value, mask, start = command[0] & 0xFFF, command[1], command[2], command[3]
+        replaced = commands[index:index + 3]
+        ops = [item[0] >> 24 for item in replaced]
+        if ops != [OP_WAIT_BEAT, OP_WAIT_CLK, OP_READ] or replaced[0][1] != start + 1 \
+                or replaced[2][0] & 0xFFF != address or (replaced[2][1] ^ value) & mask \
+                or replaced[2][2] & mask != mask:
+            raise CaseError('%s: command %d does not stand for the poll %d of %s' % (case, index, number, other))
+        index += 3
+        polls += 1
+    if index != len(commands):
+        raise CaseError('%s: %d commands more than %s' % (case, len(commands) - index, other))
+    if not polls:
+        raise CaseError('%s: has no poll' % other)
+    return len(other_commands) - polls, polls, len(records)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--generated', required=True, help='folder the generator wrote')
     parser.add_argument('--committed', required=True, help='the case files of the repository')
     parser.add_argument('--joined', action='append', default=[], metavar='NAME=FIRST',
                         help='a run that plays case FIRST and then more')
+    parser.add_argument('--unpolled', action='append', default=[], metavar='NAME=OTHER',
+                        help='a case that is case OTHER with each poll replaced by a wait and a read')
     args = parser.parse_args()
     failures = 0
     try:
@@ -140,6 +179,18 @@ def main():
                     os.path.join(args.committed, name + '.hex'), os.path.join(args.committed, first + '.hex'))
                 print('joined %s: %d commands and %d records of %s, then %d commands and %d records'
                       % (name, body, records, first, more, more_records))
+            except CaseError as error:
+                print('FAIL %s' % error)
+                failures += 1
+        for item in args.unpolled:
+            name, _, other = item.partition('=')
+            if not other:
+                raise CaseError('--unpolled %s: expected NAME=OTHER' % item)
+            try:
+                same, polls, records = check_unpolled(
+                    os.path.join(args.committed, name + '.hex'), os.path.join(args.committed, other + '.hex'))
+                print('unpolled %s: %d commands and %d records of %s, %d polls read once'
+                      % (name, same, records, other, polls))
             except CaseError as error:
                 print('FAIL %s' % error)
                 failures += 1

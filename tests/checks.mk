@@ -66,12 +66,14 @@ mutant-probe: $(RTL_FILES)
 # CASE FILES
 # Every committed case file equals what the generator writes now, and the run that plays debug_step and then
 # runner_up begins with debug_step exactly, in every revision. The base's run that plays short and then the
-# late transfer begins with short exactly. Two bad inputs must fail: a copy whose joined run has one command
-# of debug_step changed (the joined check alone, since the copy stands on both sides), and the same copy
-# against the generator's files.
+# late transfer begins with short exactly, and the compact derivative's power case is the workload with its
+# poll replaced by a wait and a read. Three bad inputs must fail: a copy whose joined run has one command
+# of debug_step changed (the joined check alone, since the copy stands on both sides), the same copy
+# against the generator's files, and a copy of the power case with the busy window's first mark moved.
 CASES_DIR := $(CHECKS_DIR)/cases
 CASES_JOINED := --joined debug_step_runner_up=debug_step
-CASES_JOINED_BASE := $(CASES_JOINED) --joined short_late_transfer=short
+CASES_UNPOLLED := --unpolled workload_p8=workload
+CASES_JOINED_BASE := $(CASES_JOINED) --joined short_late_transfer=short $(CASES_UNPOLLED)
 
 .PHONY: cases-check
 
@@ -95,7 +97,11 @@ cases-check: eco-src metal-src
 	! python3 scripts/check_cases.py --generated $(CASES_DIR)/generated --committed $(CASES_DIR)/bad \
 	  > $(CASES_DIR)/bad-generated.log
 	grep -q "FAIL debug_step_runner_up.hex: differs from the generator" $(CASES_DIR)/bad-generated.log
-	@echo "cases-check: both bad inputs failed as they must"
+	sed '/^0f000001$$/{n;s/.*/00000000/}' tests/cases/workload_p8.hex > $(CASES_DIR)/bad/workload_p8.hex
+	! python3 scripts/check_cases.py --generated $(CASES_DIR)/bad --committed $(CASES_DIR)/bad $(CASES_UNPOLLED) \
+	  > $(CASES_DIR)/bad-unpolled.log
+	grep -q "FAIL .*workload_p8.hex: command .* differs from" $(CASES_DIR)/bad-unpolled.log
+	@echo "cases-check: every bad input failed as it must"
 
 # SPEED GRADE CASES
 # The cases of the speed grade's review, played through the bench in Verilator at both core periods as sign-off
