@@ -113,9 +113,9 @@ SRAM_MODELS := $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v tb/cells/sg13g2_slgcp_1.sv \
   tb/cells/sg13g2_and2_1.sv tb/cells/sg13g2_or2_1.sv
 
-# $(1) folder, $(2) RTL folder
+# $(1) folder, $(2) RTL folder, $(3) more options, such as defines
 speed_build = mkdir -p $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= $(3) \
   --x-initial unique --x-assign unique --top-module rmt_tb --Mdir $(1)/obj -o bench -j 4 \
   $(SRAM_MODELS) $(addprefix $(2)/,$(notdir $(RTL_FILES))) tb/rmt_tb.sv > $(1)/build.log 2>&1 \
   || { tail -20 $(1)/build.log; exit 1; }
@@ -159,3 +159,46 @@ speed-cases: $(RTL_FILES) tb/rmt_tb.sv $(addprefix tests/cases/,$(addsuffix .hex
 	$(call speed_fault,no_hold,apb_regs.sv,'s/(config_write && (xfer_ack || arrival))/1'"'"'b0/')
 	$(call speed_must_fail,no_hold,transfer_hold)
 	@echo "speed-cases: every case passed at both periods, and every fault failed as it must"
+
+# COMPACT DERIVATIVE CASES
+# Every case file played through the bench with the RTL at the compact derivative's defines and core period,
+# one run each, four at a time. The bench bounds band work at the RTL's default width of 10, so the two runs
+# that time a band by polling LAST fail that bound alone at P = 8. They are listed misses, accepted only when
+# the bound is their one error and the figure lies within the bench's rule at P = 8. Two bad inputs must fail:
+# a copy of the RTL whose one-way window select, which P = 8 uses and P = 10 does not, drops the template shift
+# of row 1, and a copy of the workload with one expected word of record 0 changed, which fails on a second line.
+COMPACT_DIR := $(CHECKS_DIR)/compact
+COMPACT_DESIGN := signoff/compact.json
+COMPACT_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"-D{k}={v}" for k, v in json.load(open("$(COMPACT_DESIGN)"))["defines"].items()))')
+COMPACT_WIDTH := $(shell python3 -c 'import json; print(json.load(open("$(COMPACT_DESIGN)"))["defines"]["RMT_P"])')
+COMPACT_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(COMPACT_DESIGN)"))["clocks"][0]["period_ns"])')
+COMPACT_KNOWN := workload apb_settle
+ONE_WAY_NO_SHIFT := 's/^    assign row1 = window1\[8\*SHIFT0 +: 64\];/    assign row1 = window1[8*SPAN0 +: 64];/'
+
+# $(1) folder, $(2) bench, $(3) more options
+compact_play = python3 scripts/play_cases.py --bench $(2) --period $(COMPACT_PERIOD) --width $(COMPACT_WIDTH) \
+  --known $(COMPACT_KNOWN) --jobs 4 --out $(1) $(3)
+
+.PHONY: compact-cases
+
+compact-cases: $(RTL_FILES) tb/rmt_tb.sv $(wildcard tests/cases/*.hex) $(COMPACT_DESIGN) scripts/play_cases.py
+	rm -rf $(COMPACT_DIR)
+	$(call speed_build,$(COMPACT_DIR)/rtl,rtl,$(COMPACT_DEFINES))
+	$(call compact_play,$(COMPACT_DIR)/rtl,$(COMPACT_DIR)/rtl/obj/bench,)
+	mkdir -p $(COMPACT_DIR)/one_way_no_shift/rtl
+	cp $(RTL_FILES) $(COMPACT_DIR)/one_way_no_shift/rtl/
+	sed -i $(ONE_WAY_NO_SHIFT) $(COMPACT_DIR)/one_way_no_shift/rtl/corr_lane.sv
+	! cmp -s rtl/corr_lane.sv $(COMPACT_DIR)/one_way_no_shift/rtl/corr_lane.sv
+	$(call speed_build,$(COMPACT_DIR)/one_way_no_shift,$(COMPACT_DIR)/one_way_no_shift/rtl,$(COMPACT_DEFINES))
+	! $(call compact_play,$(COMPACT_DIR)/one_way_no_shift,$(COMPACT_DIR)/one_way_no_shift/obj/bench,--cases workload debug) \
+	  > $(COMPACT_DIR)/one_way_no_shift.log
+	grep '^FAIL workload' $(COMPACT_DIR)/one_way_no_shift.log
+	grep '^FAIL debug' $(COMPACT_DIR)/one_way_no_shift.log
+	mkdir -p $(COMPACT_DIR)/record_word/tests/cases
+	awk '/^\/\/ expected records/ { n = 1 } !/^\/\// && n && n++ == 3 { $$0 = "deadbeef" } { print }' \
+	  tests/cases/workload.hex > $(COMPACT_DIR)/record_word/tests/cases/workload.hex
+	! cmp -s tests/cases/workload.hex $(COMPACT_DIR)/record_word/tests/cases/workload.hex
+	! $(call compact_play,$(COMPACT_DIR)/record_word,$(COMPACT_DIR)/rtl/obj/bench,--root $(COMPACT_DIR)/record_word --cases workload) \
+	  > $(COMPACT_DIR)/record_word.log
+	grep '^FAIL workload' $(COMPACT_DIR)/record_word.log
+	@echo "compact-cases: every case passed at P = $(COMPACT_WIDTH) and $(COMPACT_PERIOD) ns but the listed band-work misses, and both bad inputs failed as they must"
