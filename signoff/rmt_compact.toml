@@ -5,6 +5,7 @@ design = "signoff/compact.json"
 [vars]
 window = "busy"
 power_bound_mw = "21.0"               # 15.0 with window = "run"
+power_workload = "test=workload"      # +test=workload_p8 for the stand-in figure
 
 [files]
 synth = "build/compact/synth/rmt_top.v"
@@ -15,7 +16,11 @@ gds = "build/compact/layout/6_final.gds"
 # Power and drop are taken over the busiest stretch of the workload, a band's correlation while ingest
 # writes capture rows and a filter update runs, which the workload run prints as figures. The whole run
 # is "run" (-D window=run).
+# The locked workload fails the bench's band-work bound at P = 8, so the derivative's power cannot be signed
+# off on it. -D power_workload=+test=workload_p8 plays the same traffic and marks without the timed poll, for a
+# stand-in figure only. The value is a run of the bench or plusargs, and workload_p8 is not a run.
 [power]
+workload = "${power_workload}"
 from_ns = "${window}_from_ns"
 to_ns = "${window}_to_ns"
 
