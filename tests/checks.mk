@@ -164,33 +164,48 @@ speed-cases: $(RTL_FILES) tb/rmt_tb.sv $(addprefix tests/cases/,$(addsuffix .hex
 # Every case file played through the bench with the RTL at the compact derivative's defines and core period,
 # one run each, four at a time. The bench bounds band work at the RTL's default width of 10, so the two runs
 # that time a band by polling LAST fail that bound alone at P = 8. They are listed misses, accepted only when
-# the bound is their one error and the figure lies within the bench's rule at P = 8. Two bad inputs must fail:
-# a copy of the RTL whose one-way window select, which P = 8 uses and P = 10 does not, drops the template shift
-# of row 1, and a copy of the workload with one expected word of record 0 changed, which fails on a second line.
+# the bound is their one error and the figure lies within the bench's rule at P = 8. The power case workload_p8
+# must also pass at both core periods and at both widths, and print the same window figures at P = 8 as the
+# locked workload at the default width. Two bad inputs must fail: a copy of the RTL whose one-way window
+# select, which P = 8 uses and P = 10 does not, drops the template shift of row 1, and a copy of the workload
+# with one expected word of record 0 changed, which fails on a second line.
 COMPACT_DIR := $(CHECKS_DIR)/compact
 COMPACT_DESIGN := signoff/compact.json
 COMPACT_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"-D{k}={v}" for k, v in json.load(open("$(COMPACT_DESIGN)"))["defines"].items()))')
 COMPACT_WIDTH := $(shell python3 -c 'import json; print(json.load(open("$(COMPACT_DESIGN)"))["defines"]["RMT_P"])')
 COMPACT_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(COMPACT_DESIGN)"))["clocks"][0]["period_ns"])')
 COMPACT_KNOWN := workload apb_settle
+COMPACT_WINDOW := '^FIGURE (run_from_ns|run_to_ns|busy_from_ns|busy_to_ns|cycles) '
 ONE_WAY_NO_SHIFT := 's/^    assign row1 = window1\[8\*SHIFT0 +: 64\];/    assign row1 = window1[8*SPAN0 +: 64];/'
 
-# $(1) folder, $(2) bench, $(3) more options
-compact_play = python3 scripts/play_cases.py --bench $(2) --period $(COMPACT_PERIOD) --width $(COMPACT_WIDTH) \
-  --known $(COMPACT_KNOWN) --jobs 4 --out $(1) $(3)
+# $(1) folder, $(2) bench, $(3) core period, $(4) more options
+compact_play = python3 scripts/play_cases.py --bench $(2) --period $(3) --width $(COMPACT_WIDTH) \
+  --known $(COMPACT_KNOWN) --jobs 4 --out $(1) $(4)
+
+# $(1) run log, $(2) run log that must print the same window figures
+same_window = test "$$(grep -cE $(COMPACT_WINDOW) $(1))" = 5; diff <(grep -E $(COMPACT_WINDOW) $(1)) \
+  <(grep -E $(COMPACT_WINDOW) $(2)); echo "same window figures in $(1) and $(2)"
 
 .PHONY: compact-cases
 
 compact-cases: $(RTL_FILES) tb/rmt_tb.sv $(wildcard tests/cases/*.hex) $(COMPACT_DESIGN) scripts/play_cases.py
 	rm -rf $(COMPACT_DIR)
 	$(call speed_build,$(COMPACT_DIR)/rtl,rtl,$(COMPACT_DEFINES))
-	$(call compact_play,$(COMPACT_DIR)/rtl,$(COMPACT_DIR)/rtl/obj/bench,)
+	$(call compact_play,$(COMPACT_DIR)/rtl,$(COMPACT_DIR)/rtl/obj/bench,$(COMPACT_PERIOD),)
+	$(call compact_play,$(COMPACT_DIR)/rtl,$(COMPACT_DIR)/rtl/obj/bench,6.734,--cases workload_p8)
+	$(call speed_build,$(COMPACT_DIR)/default,rtl,)
+	for period in $(SPEED_PERIODS); do \
+	  python3 scripts/play_cases.py --bench $(COMPACT_DIR)/default/obj/bench --period $$period --width 10 \
+	    --cases workload workload_p8 --out $(COMPACT_DIR)/default || exit 1; \
+	  $(call same_window,$(COMPACT_DIR)/rtl/workload_p8-$$period.log,$(COMPACT_DIR)/default/workload-$$period.log); \
+	  $(call same_window,$(COMPACT_DIR)/default/workload_p8-$$period.log,$(COMPACT_DIR)/default/workload-$$period.log); \
+	done
 	mkdir -p $(COMPACT_DIR)/one_way_no_shift/rtl
 	cp $(RTL_FILES) $(COMPACT_DIR)/one_way_no_shift/rtl/
 	sed -i $(ONE_WAY_NO_SHIFT) $(COMPACT_DIR)/one_way_no_shift/rtl/corr_lane.sv
 	! cmp -s rtl/corr_lane.sv $(COMPACT_DIR)/one_way_no_shift/rtl/corr_lane.sv
 	$(call speed_build,$(COMPACT_DIR)/one_way_no_shift,$(COMPACT_DIR)/one_way_no_shift/rtl,$(COMPACT_DEFINES))
-	! $(call compact_play,$(COMPACT_DIR)/one_way_no_shift,$(COMPACT_DIR)/one_way_no_shift/obj/bench,--cases workload debug) \
+	! $(call compact_play,$(COMPACT_DIR)/one_way_no_shift,$(COMPACT_DIR)/one_way_no_shift/obj/bench,$(COMPACT_PERIOD),--cases workload debug) \
 	  > $(COMPACT_DIR)/one_way_no_shift.log
 	grep '^FAIL workload' $(COMPACT_DIR)/one_way_no_shift.log
 	grep '^FAIL debug' $(COMPACT_DIR)/one_way_no_shift.log
@@ -198,7 +213,7 @@ compact-cases: $(RTL_FILES) tb/rmt_tb.sv $(wildcard tests/cases/*.hex) $(COMPACT
 	awk '/^\/\/ expected records/ { n = 1 } !/^\/\// && n && n++ == 3 { $$0 = "deadbeef" } { print }' \
 	  tests/cases/workload.hex > $(COMPACT_DIR)/record_word/tests/cases/workload.hex
 	! cmp -s tests/cases/workload.hex $(COMPACT_DIR)/record_word/tests/cases/workload.hex
-	! $(call compact_play,$(COMPACT_DIR)/record_word,$(COMPACT_DIR)/rtl/obj/bench,--root $(COMPACT_DIR)/record_word --cases workload) \
+	! $(call compact_play,$(COMPACT_DIR)/record_word,$(COMPACT_DIR)/rtl/obj/bench,$(COMPACT_PERIOD),--root $(COMPACT_DIR)/record_word --cases workload) \
 	  > $(COMPACT_DIR)/record_word.log
 	grep '^FAIL workload' $(COMPACT_DIR)/record_word.log
-	@echo "compact-cases: every case passed at P = $(COMPACT_WIDTH) and $(COMPACT_PERIOD) ns but the listed band-work misses, and both bad inputs failed as they must"
+	@echo "compact-cases: every case passed at P = $(COMPACT_WIDTH) and $(COMPACT_PERIOD) ns but the listed band-work misses, workload_p8 passed at both widths and periods with the window figures of the workload, and both bad inputs failed as they must"
