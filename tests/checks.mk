@@ -164,9 +164,10 @@ speed-cases: $(RTL_FILES) tb/rmt_tb.sv $(addprefix tests/cases/,$(addsuffix .hex
 # Every case file played through the bench with the RTL at the compact derivative's defines and core period,
 # one run each, four at a time. The bench bounds band work at the RTL's default width of 10, so the two runs
 # that time a band by polling LAST fail that bound alone at P = 8. They are listed misses, accepted only when
-# the bound is their one error and the figure lies within the bench's rule at P = 8. The power case workload_p8
-# must also pass at both core periods and at both widths, and print the same window figures at P = 8 as the
-# locked workload at the default width. Two bad inputs must fail: a copy of the RTL whose one-way window
+# the bound is their one error and the figure lies within the bench's rule at P = 8. Every case must pass at the
+# default width too, so that each record is shown at both widths. The power case workload_p8 must also pass at
+# 6.734 ns at both widths, and print the same window figures as the locked workload at the default width at
+# either period. Two bad inputs must fail: a copy of the RTL whose one-way window
 # select, which P = 8 uses and P = 10 does not, drops the template shift of row 1, and a copy of the workload
 # with one expected word of record 0 changed, which fails on a second line.
 COMPACT_DIR := $(CHECKS_DIR)/compact
@@ -194,9 +195,11 @@ compact-cases: $(RTL_FILES) tb/rmt_tb.sv $(wildcard tests/cases/*.hex) $(COMPACT
 	$(call compact_play,$(COMPACT_DIR)/rtl,$(COMPACT_DIR)/rtl/obj/bench,$(COMPACT_PERIOD),)
 	$(call compact_play,$(COMPACT_DIR)/rtl,$(COMPACT_DIR)/rtl/obj/bench,6.734,--cases workload_p8)
 	$(call speed_build,$(COMPACT_DIR)/default,rtl,)
+	python3 scripts/play_cases.py --bench $(COMPACT_DIR)/default/obj/bench --period $(COMPACT_PERIOD) --width 10 \
+	  --jobs 4 --out $(COMPACT_DIR)/default
+	python3 scripts/play_cases.py --bench $(COMPACT_DIR)/default/obj/bench --period 6.734 --width 10 \
+	  --cases workload workload_p8 --jobs 4 --out $(COMPACT_DIR)/default
 	for period in $(SPEED_PERIODS); do \
-	  python3 scripts/play_cases.py --bench $(COMPACT_DIR)/default/obj/bench --period $$period --width 10 \
-	    --cases workload workload_p8 --out $(COMPACT_DIR)/default || exit 1; \
 	  $(call same_window,$(COMPACT_DIR)/rtl/workload_p8-$$period.log,$(COMPACT_DIR)/default/workload-$$period.log); \
 	  $(call same_window,$(COMPACT_DIR)/default/workload_p8-$$period.log,$(COMPACT_DIR)/default/workload-$$period.log); \
 	done
@@ -216,4 +219,4 @@ compact-cases: $(RTL_FILES) tb/rmt_tb.sv $(wildcard tests/cases/*.hex) $(COMPACT
 	! $(call compact_play,$(COMPACT_DIR)/record_word,$(COMPACT_DIR)/rtl/obj/bench,$(COMPACT_PERIOD),--root $(COMPACT_DIR)/record_word --cases workload) \
 	  > $(COMPACT_DIR)/record_word.log
 	grep '^FAIL workload' $(COMPACT_DIR)/record_word.log
-	@echo "compact-cases: every case passed at P = $(COMPACT_WIDTH) and $(COMPACT_PERIOD) ns but the listed band-work misses, workload_p8 passed at both widths and periods with the window figures of the workload, and both bad inputs failed as they must"
+	@echo "compact-cases: every case passed at P = $(COMPACT_WIDTH) and $(COMPACT_PERIOD) ns but the listed band-work misses, every case passed at the default width, workload_p8 passed at both widths and periods with the window figures of the workload, and both bad inputs failed as they must"
