@@ -158,6 +158,29 @@ A read of ``DBG_DATA`` fetches the word addressed by ``DBG_ADDR`` from its SRAM.
 until the core has read the word, at most 16 ``pclk`` cycles while the core clock runs. The read waits for a
 cycle in which the macro is not written and its channel is not read by the correlator.
 
+Correlator width
+----------------
+
+The block is built with a correlator width ``P`` of 10 in release 2.0 and of 8 in the compact derivative
+(Bleak-RMT specification, section Sizing). In the legal configuration the records do not depend on ``P``.
+Two timings at the ports do, each inside a bound that holds at every width:
+
+========================== ==================================================== ==========================
+timing                     how it follows ``P``                                 bound at every width
+========================== ==================================================== ==========================
+``LAST`` and ``STATUS``    a band costs ``4 ceil(512/P) + 13`` core cycles, so  the record leaves exactly
+show a frame's record      the record is captured later at a smaller width      640 cycles after the
+                                                                                bottom band's last pixel
+``DBG_DATA`` read wait     the read takes a cycle that the correlator leaves    16 ``pclk`` cycles
+                           free, and those cycles follow the width
+========================== ==================================================== ==========================
+
+In the workload at 8.417 ns (``make compact-cases`` on commit ``b1eae8b``), ``LAST`` showed the last frame's
+record 248 cycles after band 5's last pixel at ``P = 10`` and 296 at ``P = 8``, in a frame that accepts no
+marking. The longest debug read waited 13 ``pclk`` cycles at ``P = 10`` and 12 at ``P = 8``, and 11 at
+``P = 10`` at 6.734 ns. An overrun record holds only the results that had arrived at its capture, so in a frame
+whose band rows lie closer than two rows apart, what an overrun record holds depends on ``P`` as well.
+
 Resets
 ------
 

@@ -34,6 +34,33 @@ P     standard cells   less buffers  registers  cell area um2
 27,000 cells at ``P = 8`` is corrected to the count above. The filter and projection took about 10,900 cells
 against 8,000 planned, the correlator and peak select about 9,300 at ``P = 8`` against 12,400.
 
+The compact derivative of release 2.1 builds the same RTL at ``P = 8``, where a band costs 256 cycles of lane
+work and 269 in all (section Score stream).
+
+Width at the ports
+~~~~~~~~~~~~~~~~~~
+
+In the legal configuration the records do not depend on ``P``. Two timings that can be seen at the ports do,
+and each stays inside a bound that holds at every width:
+
+* When a frame's work ends. A band costs ``4 ceil(512/P) + 13`` cycles, so a frame's record is captured later
+  at a smaller width, and ``LAST`` and ``STATUS`` show it later (section Capture). The record still leaves
+  exactly 640 cycles after the bottom band's last pixel, and the work ends well before that at every width
+  (section Schedule).
+* How long a ``DBG_DATA`` read waits. The read is issued in a cycle that the correlator leaves free, and those
+  cycles follow the width. The read waits at most 15 core cycles for its issue at every width, so the
+  interface's bound of 16 ``pclk`` cycles holds (section Status and debug window).
+
+An overrun record holds only the results that had arrived at its capture. Where band rows closer than two rows
+apart make a frame overrun, what its record holds therefore depends on ``P`` too.
+
+The bench measured both timings in the workload at 8.417 ns (``make compact-cases`` on commit ``b1eae8b``). In
+its last frame, which accepts no marking, ``LAST`` showed the record 248 cycles after band 5's last pixel at
+``P = 10`` and 296 at ``P = 8``. The 48 cycles between them are the 12 beats that each of the band's four
+markings gains. The longest debug read waited 13 ``pclk`` cycles at ``P = 10`` and 12 at ``P = 8``, and 11 at
+``P = 10`` at 6.734 ns. Every case gave the same records at both widths in every bit that it compares
+(Bleak-RMT verification, section Compact derivative bench).
+
 Outline
 -------
 

@@ -617,6 +617,131 @@ The bench can check a wait count only as exactly one, so the wait states of a he
 cycles) and of the first access after an APB reset are not measured. ``transfer_hold`` shows that its writes
 waited by the frame's load alone.
 
+Compact derivative bench
+------------------------
+
+The compact derivative builds the same RTL at ``P = 8`` and runs it at 8.417 ns. The bench instantiates
+``rmt_top`` with its default parameters, so the width comes from the define ``RMT_P`` in the derivative's design
+file, as in sign-off's build. ``make compact-cases`` builds the bench in Verilator as ``make speed-cases`` does,
+with that define, and plays every case file in ``tests/cases/`` at 8.417 ns, one run each and four at a time. It
+then builds the bench at the default width, plays every case file again, and plays the power case below at
+6.734 ns at both widths. The target takes about 55 s, most of it in three builds, and ``make check`` runs it.
+
+Results of ``make compact-cases`` on commit ``b1eae8b``, at 8.417 ns:
+
+===================== ============ ====== ======= ====================================================
+run                   P = 8        P = 10 records figures at P = 8, with P = 10 after the slash
+===================== ============ ====== ======= ====================================================
+workload              listed miss  pass   8       ``band_cycles`` 296 / 248, ``debug_wait_max`` 12 / 13
+apb_settle            listed miss  pass   5       ``band_cycles`` 294 / 247
+workload_p8           pass         pass   8       ``debug_wait_max`` 12 / 13
+debug                 pass         pass   3       ``debug_wait_max`` 11 / 8
+transfer_hold         pass         pass   5       ``debug_wait_max`` 10 / 8
+debug_step            pass         pass   4       ``debug_wait_max`` 13 / 13
+debug_step_runner_up  pass         pass   12      ``debug_wait_max`` 13 / 13
+update                pass         pass   10      ``debug_wait_max`` 8 / 8
+capture_rows          pass         pass   5       ``debug_wait_max`` 7 / 7
+core_reset            pass         pass   5       ``debug_wait_max`` 1 / 1
+apb_reset             pass         pass   6       outcome 1 of 4 matched at both widths
+backpressure          pass         pass   8
+faults                pass         pass   6
+limits                pass         pass   6
+markings              pass         pass   8
+outside               pass         pass   7
+runner_up             pass         pass   8
+short                 pass         pass   5
+short_late_transfer   pass         pass   11
+===================== ============ ====== ======= ====================================================
+
+Every run gave ``record_latency`` 640 and ``pixel_stalls`` 0 where it prints them. The bench compares each
+record with the case file's expected record under the case's mask, and any difference fails the run with
+"record N differs from the model". Every case passed at both widths, and the two listed misses printed no error
+but the band-work line, so each of the 130 records gave the same bits at ``P = 8`` as at ``P = 10`` wherever
+its case compares them. That is not shown for the bits that the cases leave open: the ``overrun`` flag of every
+record, because the model has no cycles, and the state or results of 13 records in ``backpressure``,
+``outside``, ``short`` and ``short_late_transfer``, which follow frames outside the legal configuration.
+
+Band-work bound at P = 8
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench bounds the band cycles of the workload between ``4 ceil(512/P)`` and 80 cycles more with ``P`` as a
+constant at the default of 10 (section Testbench), because it sees only the ports and cannot read the width.
+At ``P = 8`` the workload's band took 296 cycles, and the run fails with its one error::
+
+    1407872.6 ns: ERROR band work took 296 cycles, outside 208 to 288
+
+The figure agrees with the specification. It is the 269 cycles of a band at ``P = 8`` (Bleak-RMT
+specification, section Score stream) plus the same 27 cycles of completion pipeline, status crossing and poll
+that it holds at ``P = 10`` (248 against 221), and it lies inside 256 to 336, the bench's rule at ``P = 8``. ``apb_settle`` times band work by the same poll and
+fails the same bound with 294 cycles (247 at ``P = 10``). It is one of the speed grade's cases and not one of
+sign-off's runs. The bench and its cases are locked, so both runs stay listed misses. ``make compact-cases``
+takes either run only when the band-work line is its one error, it ends in ``BENCH FAIL`` and its figure lies
+inside 256 to 336, and prints it as a listed miss with the figure.
+
+This miss keeps sign-off of ``rmt-compact`` from passing in these checks:
+
+* ``bench`` fails on ``run/test=workload`` alone, with 15 of its 16 items passed
+  (``signoff run signoff/rmt_compact.toml --only bench`` on commit ``174e057``). With the workload failed,
+  sign-off takes the ``bench_*`` figures from ``core_reset``, the first run that prints them, so
+  ``bench_cycles`` reads 137,974 and ``bench_debug_wait_max`` 1.
+* ``coverage`` stops with "run test=workload of rmt_tb does not pass" (``--only coverage``, same commit).
+* ``mutants`` needs every run to pass with no mutant on, ``gatesim`` needs every run to pass on the synthesized
+  and routed netlists, and ``power`` and ``ir`` take their activity from the workload's run on the routed
+  netlist. None of these was run here, because this work has no netlist or layout of the derivative.
+
+Power case
+~~~~~~~~~~
+
+``workload_p8`` stands in for the workload in a power figure of the derivative. The generator writes it by the
+same function as ``workload``, with the last frame's poll replaced by a wait for the pixel after band 5's last,
+a wait of 760 cycles and one read of ``LAST`` that expects the frame number 8. No band-work bound applies. The
+commands, pixels, marks and expected records are otherwise those of the workload, which ``make cases-check``
+proves. A copy with the busy window's first mark moved fails it. The traffic before the last frame's poll is
+the same, so the busy window of the fifth frame holds the workload's own activity. The whole run differs by the
+poll's back-to-back ``LAST`` reads, which it leaves out.
+
+``make compact-cases`` requires the run to pass at both widths and both periods and to print the same window
+figures as the locked workload at ``P = 10``:
+
+================ ========== ==========
+figure           6.734 ns   8.417 ns
+================ ========== ==========
+``run_from_ns``  2,589      2,672
+``run_to_ns``    1,090,366  1,362,474
+``busy_from_ns`` 647,969    809,349
+``busy_to_ns``   669,518    836,284
+``cycles``       167,290    167,223
+================ ========== ==========
+
+The derivative's sign-off configuration takes its power workload from the variable ``power_workload``, which
+names the locked workload's run by default. Sign-off accepts a run of the bench or plusargs there, and
+``workload_p8`` is not a run, so the stand-in is given as plusargs::
+
+    signoff run signoff/rmt_compact.toml --only power,ir -D power_workload=+test=workload_p8
+
+Bench-only runs with either value ended as the default does, on the workload's band-work line (commit
+``174e057``), because the bench check plays the design's own runs. Power was not run, because this work has no
+layout of the derivative, so whether sign-off takes the stand-in is still untested. Its figure would stand in
+for the derivative's power and would not sign it off.
+
+Bad inputs
+~~~~~~~~~~
+
+Each bad input is part of the target and must fail, and the target stops if one passes:
+
+================================================== ========== ===================================================
+bad input                                          runs       result
+================================================== ========== ===================================================
+RTL copy whose one-way window select, used at      workload,  ``FAIL workload``: 10 error lines, the first
+``P = 8`` and not at ``P = 10``, drops row 1's     debug      "record 0 differs from the model"; ``FAIL debug``:
+template shift                                                "record 0 differs from the model"
+copy of the workload with beat 1 of its first      workload   ``FAIL workload``: 2 error lines, the first
+expected record changed                                       "record 0 differs from the model"
+================================================== ========== ===================================================
+
+The same RTL copy built at ``P = 10`` passed ``workload``, ``debug`` and ``markings`` in a run outside the
+target, so the first bad input also shows that the target builds at ``P = 8``.
+
 Scan shift and four-state checks
 --------------------------------
 
