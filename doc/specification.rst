@@ -209,16 +209,13 @@ Timing that follows P
 A band costs ``4 ceil(512/8) + 13 = 269`` cycles in the correlator, 48 more than at ``P = 10`` (section Score
 stream). Only the bottom band's correlation falls after the last captured pixel, so the bottom band's
 correlation and four updates end about 493 to 548 cycles after its last pixel, which still leaves about 90 cycles
-before the record at cycle 640. The records do not depend on ``P``. Two timings seen at the ports do:
-
-* A band's completion, as the status register shows it, comes 48 cycles later.
-* A debug window read waits for a free macro cycle, so its wait changes with the correlator's reads but stays
-  inside its bound of 16 ``pclk`` cycles.
+before the record at cycle 640. The records do not depend on ``P``, and the two timings at the ports that do are
+given in section Width at the ports.
 
 The locked testbench checks the workload's band work against ``4 ceil(512/P) to 4 ceil(512/P) + 80`` cycles with
 ``P`` fixed at 10, which is 208 to 288 cycles. At ``P = 8`` the same band takes 296 cycles in the workload,
 inside the 256 to 336 that the same rule gives at ``P = 8``, so that run fails at ``P = 8`` and is a listed miss
-(Bleak-RMT verification, section Compact derivative).
+(Bleak-RMT verification, section Compact derivative bench).
 
 Budgets and area
 ~~~~~~~~~~~~~~~~
