@@ -332,3 +332,79 @@ S5           minor     a designed scan-enable tree gives back little     not red
                        area                                              tree                                         (setup +23.70 ns, hold +0.060 ns, fanout
                                                                                                                       within the limit)
 ============ ========= ================================================= ============================================ ==============================================
+
+Compact derivative (release 2.1)
+--------------------------------
+
+The derivative's plan, section Compact derivative of the specification and of Bleak-RMT layout with the
+sections they build on and the derivative's locked limits, was reviewed by a reader who had only the
+statement of work, the derivative's targets and the plan, after the trial of run ``r45-compact-trial`` had
+been written into it. The reader recomputed the slot, the pins, the port budgets, the read without a macro
+lead, the spare grid and the schedule, and found these faults.
+
+============ ========= ================================================= ============================================ ==============================================
+finding      severity  failing case                                      fix                                          covered by
+============ ========= ================================================= ============================================ ==============================================
+D1           serious   The locked bench fixes ``P`` at 10 in its band-   none in the project: the bench, the RTL and  ``make compact-cases`` (the two runs fail on
+                       work window (208 to 288 cycles). At ``P = 8``     ``P`` are fixed. The miss is listed with its the window alone, 296 and 294 cycles); the
+                       the workload's band takes 296 cycles, so that run figure in ``signoff/pending``, the README    rows ``rmt-compact:*`` in ``signoff/pending``;
+                       fails at every layout, and with it coverage,      says that the derivative is not signed off,  the stand-in power run on ``workload_p8``
+                       mutants, the workload's gate-level runs, power    and a bench that takes ``P`` from the design
+                       and drop                                          would accept 256 to 336
+D2           minor     The schedule added the band's 48 cycles to the    restated: the four scalar updates set the    every bench run at ``P = 8`` (latency 640,
+                       445 to 500 cycles of section Schedule, which      pace, the last ends about 475 cycles after   no overrun flagged), ``make compact-cases``
+                       already hold at every width, and gave about 90    band 5's last pixel (395 with the measured
+                       cycles of margin where about 165 remain           updates), and the 48 cycles show in full
+                                                                         only in a frame that accepts no marking
+D3           serious   The grid's modules move out of the mouths' span,  each channel row grows until the mouth east  ``make spare-report`` on ``rmt-compact``
+                       so the merge registers at the mouths lay up to    of the bank is within the reach as well,
+                       231.5 um from a module, against 220 um            measured on a 5-um raster with the modules
+                                                                         where they sit: five a channel (pitch 258
+                                                                         um), 213.2 and 214.8 um at the mouths and
+                                                                         215.2 um over the logic area
+D4           minor     The cell table compared ``P = 10`` at 6.734 ns    both columns synthesized at 8.417 ns         synthesis of both widths at 8.417 ns
+                       with ``P = 8`` at 8.417 ns, and the gap to        (30,380 and 28,341 cells), about 3,700
+                       32,000 counted cells without buffers              below the plan
+D5           minor     A citation named a section of Bleak-RMT           the section is Compact derivative bench      none needed
+                       verification that did not exist
+D6           minor     The lead's table left out the SRAM inputs' hold   the table gives slow-corner input hold and   ``r45-compact-trial``, macro lead table
+                       at the slow corner, where the removed lead costs  the hold cells of each lead
+                       0.9 ns against hold times of 0.82 to 1.38 ns
+D7           minor     The settings put the channel logic about 1,250    corrected to about 1,575 um after the moves  none needed
+                       um from the grid; it is about 1,420 um from the
+                       unmoved grid and 1,575 um after the moves
+============ ========= ================================================= ============================================ ==============================================
+
+The reader found sound the slot's geometry (288 rows, channels of 151.64 um with 71.64 um and 18 rows between the
+pin halos, 1,196,249 um2 placeable, 57.59% at ``P = 8``), the pins (91 APB pins in 777 um, 67 record pins in
+567 um), the port budgets at 8.417 ns, the read without a lead (about +0.9 to +1.1 ns by hand against +1.038 ns
+routed), the fewest grid and channel modules before the mouths' moves, the channels' capacity, the cell count
+against 37,500 and the grid's current.
+
+Review of the derivative's targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's targets were recomputed by one reviewer before the job was set. Its findings keep the names C1
+to C5 that the job gave them.
+
+============ ========= ================================================= ============================================ ==============================================
+finding      severity  failing case                                      fix                                          covered by
+============ ========= ================================================= ============================================ ==============================================
+C1           serious   the starting utilization was undefined against    the derivative's own figure, because the     utilization script of the floorplan stage
+                       the 52% of the 2.0 products                       slot is the chip's: 57.59% at ``P = 8``,     (57.59%); ``make PRODUCT=compact
+                                                                         set to 57.8% in the derivative's settings    floorplan-check``, which fails the derivative
+                                                                                                                      against the 2.0 settings as it must
+C2           serious   a placement density of 0.62 could not be set in   not borne out: at 0.62 global placement      ``r45-compact-trial``: density by region, the
+                       the slot, and the mouths would stand at 125 to    reached 0.620 east of the bank (0.658 after  route stage's global route (no overflow,
+                       132%                                              repair), and the mouths' guides peaked at    tightest area 102% under the APB pins), the
+                                                                         88% and 76% with no overflow, so no relief   mouths' guides against the 2.0 base and the
+                                                                         beyond the 2.0 layout was built              congestion map
+C3           minor     the channels' capacity was quoted as their area   186,298 um2 of interior admits about 83,800  ``r45-compact-trial``: 54,822 um2 in the
+                                                                         um2 under the 45% blockage                   interiors at global placement, 74,619 um2
+                                                                                                                      after the tree
+C4           serious   the channel logic lay up to about 1,250 um from   a row of modules in each channel interior,   ``make spare-report`` on ``rmt-compact``
+                       the spare grid                                    clear of the mouth (D3)
+C5           minor     the north edge has 91 APB pins, not 88            they fit at 4 um: 194 places in 777.7 um     pin-side and pitch check of ``make
+                                                                                                                      PRODUCT=compact floorplan-check`` (91 ports,
+                                                                                                                      closest 4.32 um)
+============ ========= ================================================= ============================================ ==============================================

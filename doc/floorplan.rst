@@ -971,34 +971,55 @@ Macro clock
 ~~~~~~~~~~~
 
 The 1.0-ns lead of the macros' branch serves the SRAM read at 6.734 ns (section Clock trees). At 8.417 ns the
-trial routed the derivative with leads of 1.0, 0.5 and 0.0 ns, with the route stage's own extraction (run
-``r45-compact-trial``):
+trial routed the derivative with leads of 1.0, 0.5 and 0.0 ns, each timed on the route stage's own extraction
+(run ``r45-compact-trial``, second round, with the channel spares of this section):
 
 =============================== =========== =========== ===========
 macro lead wanted               1.0 ns      0.5 ns      0.0 ns
 =============================== =========== =========== ===========
-lead measured, slow corner      0.974 ns    0.550 ns    0.073 ns
-SRAM read setup, slow           +1.979 ns   +1.576 ns   +1.038 ns
-SRAM input setup, slow          +1.852 ns   +1.461 ns   +2.602 ns
-SRAM input hold, fast           +0.206 ns   +0.166 ns   +0.145 ns
-SRAM read hold, fast            +1.710 ns   +1.907 ns   +2.134 ns
-worst setup, slow               +0.916 ns   +0.922 ns   +0.918 ns
-worst hold, fast                +0.076 ns   +0.102 ns   +0.082 ns
-cells after routing             35,031      35,282      35,168
+lead measured, slow corner      1.014 ns    0.468 ns    0.114 ns
+SRAM read setup, slow           +1.981 ns   +1.433 ns   +1.105 ns
+SRAM input setup, slow          +1.870 ns   +2.145 ns   +1.719 ns
+SRAM input hold, slow           +0.498 ns   +0.176 ns   +0.615 ns
+SRAM input hold, fast           +0.258 ns   +0.174 ns   +0.198 ns
+SRAM read hold, fast            +1.625 ns   +1.780 ns   +2.083 ns
+worst setup, slow               +1.038 ns   +0.945 ns   +0.913 ns
+worst hold, fast                +0.072 ns   +0.103 ns   +0.070 ns
+hold cells, on SRAM inputs      142, 1      330, 16     326, 34
+cells after routing             34,875      35,066      35,027
 =============================== =========== =========== ===========
 
-Without a lead the read keeps more than 1 ns, above the block's worst path, so the read does not call for one,
-and the derivative sets the lead to 0. The branch itself stays, because it is how the flow clocks the macros at
-all: the tree builder is given only the registers, and the branch lands the macros on the registers' mean.
+Without a lead the read keeps more than 1 ns, and the block's worst path lies elsewhere, so the read does not
+call for a lead, and the derivative sets it to 0. The lead's cost is 33 hold cells on the SRAM inputs, where the
+macros' clock then comes 0.9 ns later against their hold times of 0.82 to 1.38 ns at the slow corner. The other
+differences between the columns, about 0.1 ns of setup and 180 hold cells, follow the tree's new tap and change
+from one round to the next (the first round gave 512 hold cells at a lead of 0 and 624 at 0.5). The branch itself
+stays, because it is how the flow clocks the macros at all: the tree builder is given only the registers, and
+the branch lands the macros on the registers' mean.
 
 Spare cells
 ~~~~~~~~~~~
 
 The grid over the logic area east of the bank follows the area by query. In the slot it is 4 x 6 modules at a
-pitch of 231.9 x 181.4 um, with a worst reach of 206.7 um, and modules still move out of the mouths' span within
-150 um. The line buffers' logic in the channels would lie up to about 1,250 um from that grid, so each channel
-interior gets a row of modules of its own on its centre line (``channel_spares``). The row holds the fewest
-modules that keep every point of the interior within the 220-um reach, four at a pitch of 322.6 um, for a worst
-reach of ``322.6 / 2 + 71.64 / 2 = 197.1`` um. The easternmost stands half a pitch, 161 um, west of the bank's
-east edge, clear of the mouth. The eight channel modules take 2,700 um2 of the channels' 83,800 um2. In all the
-derivative has 32 modules, 512 spares and 192 tie cells (10,683 um2).
+pitch of 231.9 x 181.4 um, with a worst reach of 206.7 um on the unmoved grid. Two modules whose grid points
+fall within 150 um east of a mouth move to the nearer side of the mouth's span, so the merge registers at the
+mouths would lie up to 231.5 um from a module. The line buffers' logic in the channels would lie up to about
+1,575 um from the grid. Each channel interior therefore gets a row of modules of its own on its centre line
+(``channel_spares``). The row starts with the fewest modules that keep the interior within the 220-um reach
+(four) and grows until the mouth east of the bank, over the channel's full height and the 150 um of clearance,
+is within the reach as well, measured on a 5-um raster to the modules where they finally sit. That takes five
+a channel, at a pitch of 258.0 um:
+
+================================== =============
+area                               worst reach
+================================== =============
+logic area east of the bank        215.2 um
+channel interiors                  174.6 um
+channel 0 mouth                    213.2 um
+channel 1 mouth                    214.8 um
+================================== =============
+
+The easternmost module of each row stands half a pitch, 129 um, west of the bank's east edge, clear of the
+mouth. The ten channel modules take 3,340 um2 of the channels' 83,800 um2. In all the derivative has 34
+modules, 544 spares and 204 tie cells (11,351 um2). The same measure gives 271.0 um over the 2.0 base's logic
+area, whose modules also move out of the mouths and whose channels have none.

@@ -190,26 +190,29 @@ a cell count near 32,000. ``rmt_top`` takes its default ``P`` from the define ``
 derivative's design file sets, so the 2.0 products keep ``P = 10`` from the same checkout. Synthesis at 8.417 ns
 gives (slow corner, every register kept, before scan, repair and the clock tree):
 
-================== ============ ============ ===========================
+================== ============ ============ ============
 figure             P = 10       P = 8        change
-================== ============ ============ ===========================
-standard cells     30,618       28,341       -2,277 (-7.4%)
-less buffers, ties 29,280       26,841       -2,439
+================== ============ ============ ============
+standard cells     30,380       28,341       -2,039
+less buffers, ties 28,951       26,841       -2,110
 registers          7,894        7,705        -189
-cell area um2      604,810      576,892      -27,918
-with scan flops    719,551      688,875      -30,676
-================== ============ ============ ===========================
+cell area um2      603,397      576,892      -26,505
+with scan flops    718,138      688,875      -29,263
+================== ============ ============ ============
 
-The ``P = 10`` column is the 2.0 synthesis at 6.734 ns. The derivative stays 5,200 cells below the planned
-32,000, which its purpose allows.
+Both columns are synthesized at 8.417 ns. The derivative stays about 3,700 cells below the planned 32,000,
+which its purpose allows.
 
 Timing that follows P
 ~~~~~~~~~~~~~~~~~~~~~
 
 A band costs ``4 ceil(512/8) + 13 = 269`` cycles in the correlator, 48 more than at ``P = 10`` (section Score
-stream). Only the bottom band's correlation falls after the last captured pixel, so the bottom band's
-correlation and four updates end about 493 to 548 cycles after its last pixel, which still leaves about 90 cycles
-before the record at cycle 640. The records do not depend on ``P``, and the two timings at the ports that do are
+stream). After the bottom band's last pixel the four scalar updates set the pace, not the band: the first
+result of band 5 reaches the filter about 88 cycles after that pixel at ``P = 8``, and the last of four updates
+ends about 475 cycles after it with updates of 96 cycles (about 395 with the 76 measured). That lies inside the
+445 to 500 cycles of section Schedule, which hold at every legal width, and leaves about 165 cycles before the
+record at cycle 640. The 48 cycles show in full only in a frame that accepts no marking, and about 12 cycles
+in a frame with four updates. The records do not depend on ``P``, and the two timings at the ports that do are
 given in section Width at the ports.
 
 The locked testbench checks the workload's band work against ``4 ceil(512/P) to 4 ceil(512/P) + 80`` cycles with
@@ -223,7 +226,7 @@ Budgets and area
 The clock and the port budgets are those of the 118.8 MHz grade, which the 2.0 base meets with 1.7 ns to spare
 (run ``r43-signoff``). The slot is the chip's, so the starting utilization is the derivative's own figure: the
 netlist's 688,875 um2 over the slot's placeable area of 1,196,249 um2 is 57.6%, against 52% in the 2.0
-outline. At ``P = 10`` the same netlist would start at 60.2%. The placed cells may reach 37,500 with the spares
+outline. At ``P = 10`` the netlist would start at 60.0%. The placed cells may reach 37,500 with the spares
 and 790,000 um2, and power is bounded by 21.0 mW over the busiest window and 15.0 mW over the whole workload.
 The layout notes derive the floorplan (section Compact derivative).
 

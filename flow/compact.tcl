@@ -5,7 +5,7 @@ set target_utilization 0.578
 set die_frozen {2268.00 1134.00}     ;# {width height}
 
 # SPARE CELLS
-# The line buffers' logic in the channels lies up to about 1,250 um from the grid east of the bank, so
+# The line buffers' logic in the channels lies up to about 1,575 um from the grid east of the bank, so
 # each channel interior gets modules of its own.
 set channel_spares 1
 

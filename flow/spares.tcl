@@ -101,12 +101,39 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
+# MEASURED REACH
+# The worst Manhattan distance from a 5-um raster over a box (um) to the nearest module centre, with the
+# modules where they finally sit, the moves out of the mouths included.
+proc worst_reach {sites box} {
+  lassign $box x0 y0 x1 y1
+  set centres [lmap site $sites {list [expr {[lindex $site 1] / double($::dbu)}] [expr {[lindex $site 2] / double($::dbu)}]}]
+  set worst 0.0
+  for {set x $x0} {$x <= $x1} {set x [expr {$x + 5.0}]} {
+    for {set y $y0} {$y <= $y1} {set y [expr {$y + 5.0}]} {
+      set nearest {}
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      set worst [expr {max($worst, $nearest)}]
+    }
+  }
+  return $worst
+}
+
+set logic_box [list [expr {$logic_west / double($dbu)}] [expr {$logic_south / double($dbu)}] \
+  [expr {$logic_east / double($dbu)}] [expr {$logic_north / double($dbu)}]]
+
 # CHANNEL MODULES
-# Where the settings ask for them, each channel interior gets a row of modules on its centre line, the
-# fewest that keep every point of the interior within the reach. The row ends short of the mouth by half
-# a pitch, so the mouth stays clear.
+# Where the settings ask for them, each channel interior gets a row of modules on its centre line. The row
+# starts with the fewest modules that keep the interior within the reach, and grows until the mouth east of
+# the bank is within the reach too, because the grid's modules have moved out of the mouth's span. The row
+# ends half a pitch short of the bank's east edge, so the mouth stays clear.
 set channel_modules 0
 if {$channel_spares} {
+  set channel_boxes {}
   dict for {channel insts} $channels {
     set bottom [$core yMax]
     set top [$core yMin]
@@ -118,18 +145,34 @@ if {$channel_spares} {
     }
     set interior_height [expr {($top - $bottom) / double($dbu) - 2 * $halo_pin_edge}]
     set length [expr {($bank_east - [$core xMin]) / double($dbu)}]
+    set interior [list [expr {[$core xMin] / double($dbu)}] [expr {$bottom / double($dbu) + $halo_pin_edge}] \
+      [expr {$logic_west / double($dbu)}] [expr {$top / double($dbu) - $halo_pin_edge}]]
+    set mouth [list [expr {$logic_west / double($dbu)}] [expr {$bottom / double($dbu)}] \
+      [expr {$logic_west / double($dbu) + $spare_mouth_clearance}] [expr {$top / double($dbu)}]]
     set count [expr {int(ceil($length / (2.0 * ($spare_reach - $interior_height / 2))))}]
-    set channel_pitch [expr {$length / $count}]
-    for {set index 0} {$index < $count} {incr index} {
-      set centre_x [expr {[$core xMin] + round(($index + 0.5) * $channel_pitch * $dbu)}]
-      lappend sites [list spare_ch${channel}_$index $centre_x [expr {($bottom + $top) / 2}]]
+    while 1 {
+      set channel_pitch [expr {$length / $count}]
+      set row {}
+      for {set index 0} {$index < $count} {incr index} {
+        set centre_x [expr {[$core xMin] + round(($index + 0.5) * $channel_pitch * $dbu)}]
+        lappend row [list spare_ch${channel}_$index $centre_x [expr {($bottom + $top) / 2}]]
+      }
+      set interior_reach [worst_reach [concat $sites $row] $interior]
+      set mouth_reach [worst_reach [concat $sites $row] $mouth]
+      if {($interior_reach <= $spare_reach && $mouth_reach <= $spare_reach) || $count >= 12} {
+        break
+      }
+      incr count
     }
+    lappend sites {*}$row
     incr channel_modules $count
-    set channel_reach($channel) [expr {$channel_pitch / 2 + $interior_height / 2}]
-    puts [format "channel %d: %d modules, pitch %.1f um, worst reach %.1f um" $channel $count $channel_pitch \
-      $channel_reach($channel)]
+    set channel_reach($channel) [list $interior_reach $mouth_reach]
+    puts [format "channel %d: %d modules, pitch %.1f um, worst reach %.1f um in the interior, %.1f um at the mouth" \
+      $channel $count $channel_pitch $interior_reach $mouth_reach]
   }
 }
+set logic_reach [worst_reach $sites $logic_box]
+puts [format "worst reach over the logic area, modules where they sit: %.1f um" $logic_reach]
 
 set spare_cells {}
 set tie_cells {}
@@ -214,9 +257,10 @@ set report [open $report_dir/spares.rpt w]
 puts $report [format "grid            %d x %d" $columns $rows]
 puts $report [format "pitch_um        %.1f x %.1f" $pitch_x $pitch_y]
 puts $report [format "worst_reach_um  %.1f" $worst_reach]
+puts $report [format "logic_reach_um  %.1f" $logic_reach]
 puts $report [format "channel_modules %d" $channel_modules]
 foreach channel [lsort [array names channel_reach]] {
-  puts $report [format "channel_reach   %d %.1f" $channel $channel_reach($channel)]
+  puts $report [format "channel_reach   %d %.1f %.1f" $channel {*}$channel_reach($channel)]
 }
 puts $report [format "logic_area_um   %.1f x %.1f from x %.1f" $logic_width $logic_height [expr {$logic_west / double($dbu)}]]
 puts $report [format "spare_cells     %d" [llength $spare_cells]]

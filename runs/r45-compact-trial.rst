@@ -107,7 +107,27 @@ worst hold, fast                +0.076 ns   +0.102 ns   +0.082 ns
 cells after routing             35,031      35,282      35,168
 =============================== =========== =========== ===========
 
-The read keeps more than 1 ns without a lead, so the derivative sets it to 0 (commit b67795e). The first two
-columns' databases predate the channel spares, which add 704 cells.
+The read keeps more than 1 ns without a lead, so the derivative sets it to 0 (commit b67795e). These three
+databases had four spare modules in each channel.
+
+After the review (Bleak-RMT design review, finding D3) each channel took five modules, and the three leads
+were routed again on that database (second round):
+
+=============================== =========== =========== ===========
+macro lead wanted               1.0 ns      0.5 ns      0.0 ns
+=============================== =========== =========== ===========
+lead measured, slow corner      1.014 ns    0.468 ns    0.114 ns
+SRAM read setup, slow           +1.981 ns   +1.433 ns   +1.105 ns
+SRAM input setup, slow          +1.870 ns   +2.145 ns   +1.719 ns
+SRAM input hold, slow           +0.498 ns   +0.176 ns   +0.615 ns
+SRAM input hold, fast           +0.258 ns   +0.174 ns   +0.198 ns
+worst setup, slow               +1.038 ns   +0.945 ns   +0.913 ns
+worst hold, fast                +0.072 ns   +0.103 ns   +0.070 ns
+hold cells, on SRAM inputs      142, 1      330, 16     326, 34
+cells after routing             34,875      35,066      35,027
+=============================== =========== =========== ===========
+
+The hold cells changed from round to round by more than between leads (512 and 624 at leads of 0 and 0.5 in the
+first round), except those on the SRAM inputs, which the lead alone sets. The derivative keeps the lead at 0.
 
 Not run here: sign-off, DRC and LVS of the trial databases, and the hand-off views.
