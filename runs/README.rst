@@ -76,6 +76,8 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r43-signoff`` 118.8 MHz   00f8b87   sign-off    +1.717    0         +0.060           0          0       794,473
 ``r43-signoff`` ECO         00f8b87   sign-off    +0.052    0         +0.061           0          0       796,678
 ``r43-signoff`` metal       00f8b87   sign-off    +0.030    0         +0.061           0          0       794,473
+``r45-compact-trial``       889d7a4   clock tree  +0.687    0         +0.050           0          n/a     764,254
+``r45-compact-trial`` route b67795e   routed      +0.918    0         +0.082           0          0       n/a
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -126,7 +128,9 @@ one checkout across three commits as its record says. ``r39-signoff`` repeats re
 build, ``r42-signoff`` the first clean sign-off of the speed grade, whose metal revision failed in function, and
 ``r43-signoff`` the sign-off of release 2.0, the three revisions with the metal hooks and their ``--release``
 runs. ``r44-survivor-probe`` plays the four survivors of release 2.0's draw through the bench on its RTL and
-compares each with the unchanged RTL at the ports.
+compares each with the unchanged RTL at the ports. ``r45-compact-trial`` takes the compact derivative through
+synthesis at ``P = 8``, placement, the tree and routing in its slot, with the density by region, the mouths'
+global routes against the 2.0 base, the congestion map (``r45-compact-congestion.png``) and three macro leads.
 
 ``signoff.csv`` holds the figures of the four configurations as the sign-off command wrote them with ``--record``
 in ``r43-signoff``. ``layout.png`` is the routed base revision of ``r43-signoff`` with the spare modules outlined,
