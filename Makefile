@@ -58,7 +58,7 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/5_place.v
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
 
-.PHONY: synth equiv equiv-placed equiv-final early bench check check-function signoff signoff-base signoff-base118 signoff-eco signoff-metal signoff-compact check-compact clean-synth FORCE
+.PHONY: synth equiv equiv-placed equiv-final early bench check check-function signoff signoff-base signoff-base118 signoff-eco signoff-metal signoff-compact check-compact gds-compact handoff-compact clean-synth FORCE
 
 # CONTENT STAMPS
 # A stamp holds the hash of its stage's inputs and of the product's defines and period, and is rewritten
@@ -181,6 +181,9 @@ signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # The compact derivative is one revision, the base of its own product, with the same checks.
 signoff-compact:
 	$(MAKE) PRODUCT=compact signoff-base
+
+gds-compact handoff-compact: %-compact:
+	$(MAKE) PRODUCT=compact $*
 
 # The speed grade's base database signed off at 118.8 MHz, with its power at that clock. Its netlist is the
 # base's, so the project's own checks of the base cover it.
