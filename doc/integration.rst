@@ -153,6 +153,25 @@ What was not checked
   cover.
 * The shift and capture constraints have no timing model; only the functional mode was modelled.
 
+Compact derivative
+------------------
+
+The compact derivative of release 2.1 is the same RTL at ``P = 8`` (the define ``RMT_P`` in its design file)
+for the cost-down camera, at 118.8 MHz, in the chip's slot. It is one revision, the base, with spare cells, and
+its views are those of the 2.0 products, made by the same targets with ``PRODUCT=compact`` in
+``build/compact``. What differs for the chip:
+
+* The die is 2,268.00 x 1,134.00 um, long side east-west. The pins keep their edges and their place relative to
+  the bank and the core, so they lie at other coordinates than in the 2.0 outline.
+* The TopMetal1 straps keep their pitch and offset, 30 VDD and 29 VSS straps. The feed points assumed for the
+  drop follow the same rule and stand in ``signoff/feed_points_compact.toml``.
+* ``clk`` is 118.8 MHz. The core clock's insertion delay at the registers is 1.92 to 2.16 ns (mean 2.00 ns) at
+  the slow corner and 0.83 to 0.96 ns at the fast corner, and the SRAM clock pins are clocked with the
+  registers' mean (0.11 ns ahead at the slow corner), because the SRAM read meets 8.417 ns without a lead. The
+  APB clock's insertion is 1.00 ns (slow) and 0.43 ns (fast). These are the flow's own figures
+  (``reports/final_clocks.rpt`` in ``build/compact/layout``).
+* The port budgets in nanoseconds are those of the 2.0 products.
+
 Make targets
 ------------
 
@@ -191,10 +210,20 @@ changes, and ``build/`` may be a link to a folder elsewhere. ``make check`` is t
      - the final stage's endpoint slacks of the base and ECO revisions against a sign-off run's, on the 100
        worst setup and hold endpoints
    * - ``make signoff``
-     - rebuilds the three revisions to GDS, runs the full sign-off of each and the project's own checks on each
-       routed netlist
-   * - ``make handoff``, ``make handoff-eco``, ``make handoff-metal``
-     - the hand-off views of each revision: GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner
+     - rebuilds the three revisions and the compact derivative to GDS, runs the full sign-off of each and the
+       project's own checks on each routed netlist
+   * - ``make handoff``, ``make handoff-eco``, ``make handoff-metal``, ``make handoff-compact``
+     - the hand-off views of each revision and of the compact derivative: GDS, LEF, netlist, SDC by mode,
+       Liberty and SPEF by corner
+   * - ``make PRODUCT=compact TARGET``, ``make gds-compact``
+     - any layout, check or hand-off target of the base revision for the compact derivative, in
+       ``build/compact``
+   * - ``make signoff-compact``, ``make check-compact``
+     - the derivative's full sign-off with the project's own checks (part of ``make signoff``), and its flow
+       through placement with equivalence, early sign-off and floorplan check (part of ``make check``)
+   * - ``make compact-cases``
+     - every case file through the bench at the derivative's ``P`` and period and at the default ``P``, with the
+       band-work misses listed (part of ``make check``)
    * - ``make handoff-check``, ``make handoff-check-eco``, ``make handoff-check-metal``
      - each corner's timing model against the block
    * - ``make handoff-top``, ``make handoff-top-eco``, ``make handoff-top-metal``
