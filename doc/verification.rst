@@ -920,6 +920,14 @@ base runs. After each such frame the bench reads one word of every macro through
 generator picks a word that differs in the rows one above and one below the expected row, in the rows of the
 other offsets that the case uses and in the filler row, so that every read tells the captured row apart.
 
+The bench's time follows the rows it streams, and a line already takes the legal minimum of 320 cycles, so the
+ECO's frames are cut to the rows that their offsets reach. The offset frames of ``eco_update`` and the transfer
+frames of ``eco_edges`` run on 37 rows, which offsets from -11 to +11 need. Their horizon and band rows lie 27
+rows higher than in the base runs (``v0 = -13``, ``R_b`` from 13 to 28), so every band keeps its distance below
+the horizon, and their mid-frame resets fall in row 3, before band 0 under every offset in use. The sets of
+``eco_limits`` with band 0 near the top run on 28 rows, with bands 1 to 5 on rows 14 to 22. Its first offset
+frames play -32 and +31 and keep 64 rows.
+
 The writes against the transfer are planned from the interface's rule for the arrival edge: with the filter idle,
 the request rises at core edge ``A0 + 3`` and arrives on the third ``pclk`` edge after it. Each such frame is
 queued right behind the previous one, so ``A0`` follows from the previous frame's last beat and blanking. The plans
@@ -1002,30 +1010,25 @@ Results
 
 All twelve runs pass on the patched RTL in Verilator, through sign-off's bench check from a copy of the
 sources made by the apply step (``signoff run signoff/rmt_eco.toml --only lock,design,bench``, verdict SIGNOFF
-PARTIAL with lock, design and bench passed). The figures below are of commit ``6399b8f``, whose bench check
-(``signoff run signoff/rmt_eco.toml --only lock,design,bench,coverage,mutants -j 4``) passed, and the times
-were taken after it with sign-off's build, one run at a time, at a machine load of about 10. Every record whose
-latency the model fixes gave a ``record_latency`` of 640, timed from the last pixel of row ``M_5 + 1`` or from
-the frame's end. The one record left open is that of the frame that loads band 5 at -1, whose row 0 may be
-captured under either set.
+PARTIAL with lock, design and bench passed). The figures below are of commit ``ab6ab3f`` (``r46-eco-bench``),
+whose coverage and mutant checks passed too. The times are sign-off's, on two threads at a machine load of about
+14. Every record whose latency the model fixes gave a ``record_latency`` of 640, timed from the last pixel of row
+``M_5 + 1`` or from the frame's end. The one record left open is that of the frame that loads band 5 at -1, whose
+row 0 may be captured under either set.
 
-============== ====== ======= ======= ============== =========== ============== ================
-run            result time    records latency checks debug reads debug_wait_max planned accesses
-============== ====== ======= ======= ============== =========== ============== ================
-eco_limits     pass   4.3 s   22      21             108         8              0
-eco_edges      pass   4.0 s   20      20             50          7              0
-eco_update     pass   11.0 s  49      49             652         8              12
-============== ====== ======= ======= ============== =========== ============== ================
+============== ====== ======= ========= ======= ============== =========== ============== ================
+run            result time    cycles    records latency checks debug reads debug_wait_max planned accesses
+============== ====== ======= ========= ======= ============== =========== ============== ================
+eco_limits     pass   3.0 s   342,598   22      21             108         7              0
+eco_edges      pass   3.3 s   366,942   20      20             50          7              0
+eco_update     pass   6.8 s   769,054   49      49             652         7              12
+============== ====== ======= ========= ======= ============== =========== ============== ================
 
-The nine base runs took 13.8 s together, and the twelve runs 33.2 s against the 40 s allowed. When these notes
-first gave the table, before the cases against delayed requests, the same nine runs took 9.8 s, the twelve 21.8 s
-and ``eco_update`` 5.7 s, so the machine ran about 40% slower here. The new cases add 15 records, and
-``eco_update`` took 8.6 s before them and 10.4 s after them in the bench logs of the two sign-off runs
-(``6b53981`` and ``6399b8f``, four runs at a time). The two planned ``presetn`` assertions are not counted as
-accesses. In ``r31-signoff``, on twelve threads beside the other checks, the twelve runs of the ECO revision took
-54 s (``eco_update`` 18.2 s, ``debug_step_runner_up`` 3.1 s), and sign-off noted that over 40 s its gate-level and
-mutant checks run slowly; both passed. The same runs took 36.5 s in a partial run of the lock, design, bench, coverage
-and mutant checks on four threads on the same commit, beside the base revision's on four more.
+The nine base runs took 13.1 s together, and the twelve runs 26.1 s against the 40 s allowed. Run at the same
+time, the same check on commit ``889d7a4``, before the frames were cut, took 30.8 s, with ``eco_update`` at
+1,148,253 cycles and 9.9 s. Those cases took 41.7 s in ``r43-signoff``, where the bench ran on twelve threads
+beside the other checks. The twelve runs now take 15.5% fewer cycles. The two planned ``presetn`` assertions are
+not counted as accesses.
 
 The new checks were seen to fail on RTL copies with one fault each, and on one bad case file. None was kept.
 
@@ -1162,6 +1165,9 @@ Open items
   of -1 to 1.
 * Coverage and the gate-level runs of the bench ran on the ECO revision with the cases against delayed
   requests in its full sign-off (``r23-signoff``), and passed.
+* The cut frames of ``r46-eco-bench`` have passed the bench, coverage and mutant checks in partial runs only.
+  No full sign-off, with its gate-level runs and the bench on twelve threads beside the other checks, has timed
+  them yet.
 
 Band mask (metal revision)
 --------------------------

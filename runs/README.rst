@@ -131,6 +131,8 @@ runs. ``r44-survivor-probe`` plays the four survivors of release 2.0's draw thro
 compares each with the unchanged RTL at the ports. ``r45-compact-trial`` takes the compact derivative through
 synthesis at ``P = 8``, placement, the tree and routing in its slot, with the density by region, the mouths'
 global routes against the 2.0 base, the congestion map (``r45-compact-congestion.png``) and three macro leads.
+``r46-eco-bench`` finds where the ECO revision's bench spends its time and cuts its frames to the rows that their
+offsets reach, judged by partial sign-offs of the bench, coverage and mutant checks.
 
 ``signoff.csv`` holds the figures of the four configurations as the sign-off command wrote them with ``--record``
 in ``r43-signoff``. ``layout.png`` is the routed base revision of ``r43-signoff`` with the spare modules outlined,
