@@ -415,7 +415,7 @@ def check_chains(design, settings, failures, notes, report):
     scan_flops = {n for n, c in design.layout["components"].items() if re.match(r"sg13g2_sdf", c["master"])}
     # Spare cells that no change has taken keep their scan enable on their module's tie net, off every chain.
     idle_spares = {n for n, c in design.layout["components"].items()
-                   if re.match(r"spare_\d+_\d+_", n) and re.match(r"spare_\d+_\d+_tie_", design.pin_of[n].get("SCE") or "")}
+                   if re.match(r"spare_(?:ch)?\d+_\d+_", n) and re.match(r"spare_(?:ch)?\d+_\d+_tie_", design.pin_of[n].get("SCE") or "")}
     scan_flops -= idle_spares
     sync_first = re.compile(settings["sync_first_stage"])
     core_chains = int(settings["core_chains"])

@@ -105,7 +105,7 @@ def main():
     # that no change has taken keep their scan enable on their module's tie net and are counted apart.
     text = netlist.read_text()
     registers = len(re.findall(r"^\s*sg13g2_s?df\w*\s", text, re.MULTILINE))
-    idle = len(re.findall(r"^\s*sg13g2_s?df\w*\s+spare_\d+_\d+_\w+\s*\([^;]*\.SCE\(spare_\d+_\d+_tie_\d+\)",
+    idle = len(re.findall(r"^\s*sg13g2_s?df\w*\s+spare_(?:ch)?\d+_\d+_\w+\s*\([^;]*\.SCE\(spare_(?:ch)?\d+_\d+_tie_\d+\)",
                           text, re.MULTILINE))
     registers -= idle
     chained = sum(lengths.values())
