@@ -1158,10 +1158,11 @@ Open items
   access, cannot take it before the arrival edge.
 * The bench accepts either outcome of ``presetn`` during a transfer, as the interface does, so a design that
   never loads in that case would pass. A load of cleared or partly cleared registers fails.
-* ``eco_update`` streams 635,136 beats, more than the 524,288 entries of the bench's beat table
-  (``beat_cycle``). Later beats are recorded past the table's end, which Verilator tolerates, so a latency or
-  planned access timed from such a beat rests on the simulator's handling of the index. It was so before the
-  shorter rasters of run ``r46-eco-bench`` and is not mended, because the table belongs to the locked bench.
+* ``eco_update`` streams 635,136 beats, after the shorter rasters of run ``r46-eco-bench`` as before them, more
+  than the 524,288 entries of the bench's beat table (``beat_cycle``). Up to release 2.0, latencies and planned
+  accesses timed from its later beats therefore rested on the simulator's handling of an index past the table's
+  end. The ECO bench's patch now sizes its tables at 1,048,576 words (``MEM_WORDS``). The base revision's bench,
+  which is locked, keeps 524,288, and no base run streams more than about 170,000 beats.
 * The planned accesses rest on the request timing of an idle filter, on the reset counts of the specification
   and, for the request that waits for a scalar update, on one count taken from a trace of the RTL. A change of
   that timing fails the plans' own checks and needs new plans, but passes nothing unchecked.
