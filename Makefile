@@ -181,6 +181,25 @@ signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # The compact derivative is one revision, the base of its own product, with the same checks.
 signoff-compact:
 	$(MAKE) PRODUCT=compact signoff-base
+	$(MAKE) PRODUCT=compact power-standin
+
+# POWER STAND-IN
+# The locked workload fails at P = 8 on the bench's band-work window, so sign-off cannot take the derivative's
+# power and drop from it (signoff/pending). The same checks on workload_p8, which plays the workload's traffic
+# without the timed poll, give stand-in figures. Those runs fail only on the pending rows, which then have nothing
+# under them; any other failure stops the target.
+.PHONY: power-standin
+power-standin: $(FINAL_DEF) $(FINAL_GDS) scripts/standin_figures.py
+	for window in busy run; do \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --only power,ir -D power_workload=+test=workload_p8 -D window=$$window \
+	    --out $(BUILD)/signoff/standin-$$window > $(BUILD)/signoff/standin-$$window.log 2>&1 || echo "exit $$?"; \
+	  tail -1 $(BUILD)/signoff/standin-$$window.log; \
+	  python3 scripts/standin_figures.py --report $(BUILD)/signoff/standin-$$window/report.json --window $$window || exit 1; \
+	done
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["checks"]["ir"]["items"][0]["status"] = "fail"; \
+	  json.dump(r, open(sys.argv[2], "w"))' $(BUILD)/signoff/standin-busy/report.json $(BUILD)/signoff/standin-bad.json
+	! python3 scripts/standin_figures.py --report $(BUILD)/signoff/standin-bad.json --window busy
+	@echo "power-standin: a failed drop item fails the stand-in as it must"
 
 gds-compact handoff-compact: %-compact:
 	$(MAKE) PRODUCT=compact $*
