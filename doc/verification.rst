@@ -685,9 +685,14 @@ This miss keeps sign-off of ``rmt-compact`` from passing in these checks:
   sign-off takes the ``bench_*`` figures from ``core_reset``, the first run that prints them, so
   ``bench_cycles`` reads 137,974 and ``bench_debug_wait_max`` 1.
 * ``coverage`` stops with "run test=workload of rmt_tb does not pass" (``--only coverage``, same commit).
-* ``mutants`` needs every run to pass with no mutant on, ``gatesim`` needs every run to pass on the synthesized
-  and routed netlists, and ``power`` and ``ir`` take their activity from the workload's run on the routed
-  netlist. None of these was run here, because this work has no netlist or layout of the derivative.
+* ``mutants`` stops with "with no mutant on, run test=workload of rmt_tb does not pass".
+* ``gatesim`` passes 22 of its 24 items: the workload fails on the synthesized and the routed netlist from every
+  start on the same line, and the other eleven runs pass on both.
+* ``power`` and ``ir`` stop with "the workload test=workload fails on the final netlist", and the power goal of
+  ``goals`` then has no figure.
+
+The last three are from the derivative's full sign-off in run ``r47-signoff``, where every other check of
+``rmt-compact`` passed.
 
 Power case
 ~~~~~~~~~~
@@ -720,9 +725,11 @@ names the locked workload's run by default. Sign-off accepts a run of the bench 
     signoff run signoff/rmt_compact.toml --only power,ir -D power_workload=+test=workload_p8
 
 Bench-only runs with either value ended as the default does, on the workload's band-work line (commit
-``174e057``), because the bench check plays the design's own runs. Power was not run, because this work has no
-layout of the derivative, so whether sign-off takes the stand-in is still untested. Its figure would stand in
-for the derivative's power and would not sign it off.
+``174e057``), because the bench check plays the design's own runs. ``make power-standin``, which ``make
+signoff-compact`` runs, takes sign-off's power and drop checks on the stand-in for both windows. Each of those
+runs fails only on the pending rows of power and drop, which then have nothing under them, and the target stops
+on any other failure (a copy of the report with one failed drop item is its bad input). The figures stand in
+for the derivative's power and do not sign it off (run ``r47-signoff``).
 
 Bad inputs
 ~~~~~~~~~~

@@ -78,6 +78,7 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r43-signoff`` metal       00f8b87   sign-off    +0.030    0         +0.061           0          0       794,473
 ``r45-compact-trial``       889d7a4   clock tree  +0.687    0         +0.050           0          n/a     764,254
 ``r45-compact-trial`` route b67795e   routed      +0.918    0         +0.082           0          0       n/a
+``r46-eco-bench``           ab6ab3f   bench       n/a       n/a       n/a              n/a        n/a     n/a
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -146,8 +147,8 @@ Releases
 
 Each release below was signed off by its run and can be rebuilt from its commit. Release 1.2 was signed off in
 one checkout across three commits, as the record of ``r38-signoff`` explains, and ``r39-signoff`` repeated it in
-one clean run. Release 2.0, the 148.5 MHz speed grade, is signed off at commit 00f8b87 by ``r43-signoff``; its
-figures are in the README and in that record.
+one clean run. Release 2.0, the 148.5 MHz speed grade, is signed off at commit 00f8b87 by ``r43-signoff``, and
+release 2.1 at commit @RELEASE@ by ``r47-signoff``; their figures are in the README and in those records.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +174,11 @@ figures are in the README and in that record.
      - 00f8b87
      - ``r43-signoff``
      - the 148.5 MHz speed grade of the three revisions, the base also at 118.8 MHz, metal hooks
+   * - 2.1
+     - @RELEASE@
+     - ``r47-signoff``
+     - the 2.0 products signed off again; the compact derivative at ``P = 8`` in its slot, not signed off (the
+       locked bench's band-work window)
 
 The figures are sign-off's: release 1.0 at commit ``db96217`` (run ``r12-signoff``) and release 1.1 at commit
 ``def3dbe`` (run ``r31-signoff``), each from ``make signoff`` on a clean checkout, and release 1.2 at commit
