@@ -148,7 +148,7 @@ Releases
 Each release below was signed off by its run and can be rebuilt from its commit. Release 1.2 was signed off in
 one checkout across three commits, as the record of ``r38-signoff`` explains, and ``r39-signoff`` repeated it in
 one clean run. Release 2.0, the 148.5 MHz speed grade, is signed off at commit 00f8b87 by ``r43-signoff``, and
-release 2.1 at commit @RELEASE@ by ``r47-signoff``; their figures are in the README and in those records.
+release 2.1 at commit a66488b by ``r47-signoff``; their figures are in the README and in those records.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,7 @@ release 2.1 at commit @RELEASE@ by ``r47-signoff``; their figures are in the REA
      - ``r43-signoff``
      - the 148.5 MHz speed grade of the three revisions, the base also at 118.8 MHz, metal hooks
    * - 2.1
-     - @RELEASE@
+     - a66488b
      - ``r47-signoff``
      - the 2.0 products signed off again; the compact derivative at ``P = 8`` in its slot, not signed off (the
        locked bench's band-work window)
