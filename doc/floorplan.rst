@@ -938,8 +938,8 @@ Channels
 ~~~~~~~~
 
 The interiors keep their partial blockage of 45% during global placement, so together they admit about
-83,800 um2 of cells, against 54,800 um2 that global placement put there in the trial and 69,000 um2 after the
-clock tree (run ``r45-compact-trial``). The capture flops stay in the two rows outside each pin halo, and the
+83,800 um2 of cells, against 54,800 um2 that global placement put there in the trial and 74,600 um2 after the
+clock tree, spares counted (run ``r45-compact-trial``). The capture flops stay in the two rows outside each pin halo, and the
 merge registers at the mouths. Each mouth carries the same read data and merge outputs as in the 2.0 outline
 through 151.64 um of height instead of 174.32 um, about 15% more a gcell.
 
