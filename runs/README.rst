@@ -79,6 +79,11 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r45-compact-trial``       889d7a4   clock tree  +0.687    0         +0.050           0          n/a     764,254
 ``r45-compact-trial`` route b67795e   routed      +0.918    0         +0.082           0          0       n/a
 ``r46-eco-bench``           ab6ab3f   bench       n/a       n/a       n/a              n/a        n/a     n/a
+``r47-signoff``             a66488b   sign-off    +0.034    0         +0.060           0          0       794,473
+``r47-signoff`` 118.8 MHz   a66488b   sign-off    +1.717    0         +0.060           0          0       794,473
+``r47-signoff`` ECO         a66488b   sign-off    +0.052    0         +0.061           0          0       796,678
+``r47-signoff`` metal       a66488b   sign-off    +0.030    0         +0.061           0          0       794,473
+``r47-signoff`` compact     a66488b   sign-off    +1.018    0         +0.082           0          0       764,020
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -133,10 +138,12 @@ compares each with the unchanged RTL at the ports. ``r45-compact-trial`` takes t
 synthesis at ``P = 8``, placement, the tree and routing in its slot, with the density by region, the mouths'
 global routes against the 2.0 base, the congestion map (``r45-compact-congestion.png``) and three macro leads.
 ``r46-eco-bench`` finds where the ECO revision's bench spends its time and cuts its frames to the rows that their
-offsets reach, judged by partial sign-offs of the bench, coverage and mutant checks.
+offsets reach, judged by partial sign-offs of the bench, coverage and mutant checks. ``r47-signoff`` is the
+sign-off of release 2.1, the four 2.0 configurations and the compact derivative with their ``--release`` runs, and
+``r47-compact-spares.png`` the routed derivative with its spare modules outlined.
 
-``signoff.csv`` holds the figures of the four configurations as the sign-off command wrote them with ``--record``
-in ``r43-signoff``. ``layout.png`` is the routed base revision of ``r43-signoff`` with the spare modules outlined,
+``signoff.csv`` holds the figures of the five configurations as the sign-off command wrote them with ``--record``
+in ``r47-signoff``. ``layout.png`` is the routed base revision of ``r43-signoff`` with the spare modules outlined,
 drawn by the layout picture script at 480 pixels wide (``IMAGE_WIDTH=480``) and ``make spare-picture``'s outlines,
 ``r38-metal-spares.png`` and ``r43-metal-spares.png`` the metal revisions of releases 1.2 and 2.0, the modules
 whose spares the change took in cyan, and ``r42-base-spares.png`` the base of ``r42-signoff``.

@@ -45,6 +45,22 @@ rmt-base118,setup_slack_ns,1.71655
 rmt-base118,synth_cells,30618
 rmt-base118,timed_endpoints,64762
 rmt-base118,wire_length_um,2.7162e+06
+rmt-compact,bench_cycles,137974
+rmt-compact,bench_debug_wait_max,1
+rmt-compact,bench_pixel_stalls,0
+rmt-compact,bench_record_latency,640
+rmt-compact,cell_area_um2,764020
+rmt-compact,core_area_um2,2.42514e+06
+rmt-compact,die_area_um2,2.57191e+06
+rmt-compact,excepted_endpoints,4964
+rmt-compact,exceptions,13
+rmt-compact,hold_slack_ns,0.081679
+rmt-compact,max_delays_ns,68.417
+rmt-compact,period_ns,8.417
+rmt-compact,setup_slack_ns,1.01774
+rmt-compact,synth_cells,28341
+rmt-compact,timed_endpoints,63433
+rmt-compact,wire_length_um,2.65376e+06
 rmt-eco,bench_band_cycles,250
 rmt-eco,bench_busy_from_ns,647969
 rmt-eco,bench_busy_to_ns,669518
