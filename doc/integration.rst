@@ -224,6 +224,9 @@ changes, and ``build/`` may be a link to a folder elsewhere. ``make check`` is t
    * - ``make compact-cases``
      - every case file through the bench at the derivative's ``P`` and period and at the default ``P``, with the
        band-work misses listed (part of ``make check``)
+   * - ``make band-trace``
+     - the workload's band work split into its steps at the derivative's ``P`` and at the default, from a
+       trace bound into the top (a measurement, not part of ``make check``)
    * - ``make handoff-check``, ``make handoff-check-eco``, ``make handoff-check-metal``
      - each corner's timing model against the block
    * - ``make handoff-top``, ``make handoff-top-eco``, ``make handoff-top-metal``

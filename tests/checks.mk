@@ -220,3 +220,26 @@ compact-cases: $(RTL_FILES) tb/rmt_tb.sv $(wildcard tests/cases/*.hex) $(COMPACT
 	  > $(COMPACT_DIR)/record_word.log
 	grep '^FAIL workload' $(COMPACT_DIR)/record_word.log
 	@echo "compact-cases: every case passed at P = $(COMPACT_WIDTH) and $(COMPACT_PERIOD) ns but the listed band-work misses, every case passed at the default width, workload_p8 passed at both widths and periods with the window figures of the workload, and both bad inputs failed as they must"
+
+# BAND-WORK SPLIT
+# A measurement, not a check: the workload played at the compact derivative's width and at the default width,
+# at the derivative's core period, with the band-completion trace bound into the top, and the band work of the
+# polled frame split into its steps. The split stops on a missing step, which a copy of the log without its
+# captures must show.
+TRACE_DIR := $(CHECKS_DIR)/band-trace
+
+.PHONY: band-trace
+
+band-trace: $(RTL_FILES) tb/rmt_tb.sv tests/band_trace.sv tests/cases/workload.hex scripts/band_split.py
+	rm -rf $(TRACE_DIR)
+	$(call speed_build,$(TRACE_DIR)/p$(COMPACT_WIDTH),rtl,$(COMPACT_DEFINES) tests/band_trace.sv)
+	$(call speed_build,$(TRACE_DIR)/p10,rtl,tests/band_trace.sv)
+	for width in $(COMPACT_WIDTH) 10; do \
+	  $(TRACE_DIR)/p$$width/obj/bench +verilator+seed+1 +test=workload +period_ns=$(COMPACT_PERIOD) \
+	    > $(TRACE_DIR)/p$$width/workload.log 2>&1; \
+	  echo "P = $$width:"; python3 scripts/band_split.py $(TRACE_DIR)/p$$width/workload.log || exit 1; \
+	done
+	grep -v ' capture$$' $(TRACE_DIR)/p10/workload.log > $(TRACE_DIR)/no_capture.log
+	! python3 scripts/band_split.py $(TRACE_DIR)/no_capture.log > $(TRACE_DIR)/no_capture.out
+	grep -q 'ERROR no capture' $(TRACE_DIR)/no_capture.out
+	@echo "band-trace: the workload's band work split at both widths, and the split failed on a log without captures"
