@@ -674,7 +674,9 @@ The figure agrees with the specification. It is the 269 cycles of a band at ``P 
 specification, section Score stream) plus the same 27 cycles of completion pipeline, status crossing and poll
 that it holds at ``P = 10`` (248 against 221), and it lies inside 256 to 336, the bench's rule at ``P = 8``. ``apb_settle`` times band work by the same poll and
 fails the same bound with 294 cycles (247 at ``P = 10``). It is one of the speed grade's cases and not one of
-sign-off's runs. The bench and its cases are locked, so both runs stay listed misses. ``make compact-cases``
+sign-off's runs. The bench and its cases are locked, so both runs stay listed misses. ``make band-trace`` splits
+the band into its steps (run ``r48-band-split``): 41 of the 296 cycles do not depend on ``P``, 32 of them in the
+design, and a passing band needs 8 to 10 of those 32 fewer, all in the RTL of release 2.0. ``make compact-cases``
 takes either run only when the band-work line is its one error, it ends in ``BENCH FAIL`` and its figure lies
 inside 256 to 336, and prints it as a listed miss with the figure.
 

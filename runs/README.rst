@@ -84,6 +84,7 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r47-signoff`` ECO         a66488b   sign-off    +0.052    0         +0.061           0          0       796,678
 ``r47-signoff`` metal       a66488b   sign-off    +0.030    0         +0.061           0          0       794,473
 ``r47-signoff`` compact     a66488b   sign-off    +1.018    0         +0.082           0          0       764,020
+``r48-band-split``          80fc8aa   bench       n/a       n/a       n/a              n/a        n/a     n/a
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -140,7 +141,9 @@ global routes against the 2.0 base, the congestion map (``r45-compact-congestion
 ``r46-eco-bench`` finds where the ECO revision's bench spends its time and cuts its frames to the rows that their
 offsets reach, judged by partial sign-offs of the bench, coverage and mutant checks. ``r47-signoff`` is the
 sign-off of release 2.1, the four 2.0 configurations and the compact derivative with their ``--release`` runs, and
-``r47-compact-spares.png`` the routed derivative with its spare modules outlined.
+``r47-compact-spares.png`` the routed derivative with its spare modules outlined. ``r48-band-split`` splits the
+workload's band work at ``P = 8`` and ``P = 10`` into its steps, to show how far the derivative's band lies from
+the locked bench's window.
 
 ``signoff.csv`` holds the figures of the five configurations as the sign-off command wrote them with ``--record``
 in ``r47-signoff``. ``layout.png`` is the routed base revision of ``r43-signoff`` with the spare modules outlined,
