@@ -113,8 +113,9 @@ SRAM_MODELS := $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v tb/cells/sg13g2_slgcp_1.sv \
   tb/cells/sg13g2_and2_1.sv tb/cells/sg13g2_or2_1.sv
 
-# $(1) folder, $(2) RTL folder, $(3) more options, such as defines
-speed_build = mkdir -p $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# $(1) folder, $(2) RTL folder, $(3) more options, such as defines. An $$error at elaboration stops the build, so
+# the top's width check stops a width outside 6, 8, 10 and 12 here as in synthesis.
+speed_build = mkdir -p $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= $(3) \
   --x-initial unique --x-assign unique --top-module rmt_tb --Mdir $(1)/obj -o bench -j 4 \
   $(SRAM_MODELS) $(addprefix $(2)/,$(notdir $(RTL_FILES))) tb/rmt_tb.sv > $(1)/build.log 2>&1 \
@@ -169,7 +170,8 @@ speed-cases: $(RTL_FILES) tb/rmt_tb.sv $(addprefix tests/cases/,$(addsuffix .hex
 # 6.734 ns at both widths, and print the same window figures as the locked workload at the default width at
 # either period. Two bad inputs must fail: a copy of the RTL whose one-way window
 # select, which P = 8 uses and P = 10 does not, drops the template shift of row 1, and a copy of the workload
-# with one expected word of record 0 changed, which fails on a second line.
+# with one expected word of record 0 changed, which fails on a second line. A build at the odd width 9 must stop
+# on the top's width check.
 COMPACT_DIR := $(CHECKS_DIR)/compact
 COMPACT_DESIGN := signoff/compact.json
 COMPACT_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"-D{k}={v}" for k, v in json.load(open("$(COMPACT_DESIGN)"))["defines"].items()))')
@@ -219,7 +221,34 @@ compact-cases: $(RTL_FILES) tb/rmt_tb.sv $(wildcard tests/cases/*.hex) $(COMPACT
 	! $(call compact_play,$(COMPACT_DIR)/record_word,$(COMPACT_DIR)/rtl/obj/bench,$(COMPACT_PERIOD),--root $(COMPACT_DIR)/record_word --cases workload) \
 	  > $(COMPACT_DIR)/record_word.log
 	grep '^FAIL workload' $(COMPACT_DIR)/record_word.log
-	@echo "compact-cases: every case passed at P = $(COMPACT_WIDTH) and $(COMPACT_PERIOD) ns but the listed band-work misses, every case passed at the default width, workload_p8 passed at both widths and periods with the window figures of the workload, and both bad inputs failed as they must"
+	! ( $(call speed_build,$(COMPACT_DIR)/odd_width,rtl,-DRMT_P=9) ) > /dev/null
+	grep -q 'P must be 6, 8, 10 or 12' $(COMPACT_DIR)/odd_width/build.log
+	@echo "compact-cases: every case passed at P = $(COMPACT_WIDTH) and $(COMPACT_PERIOD) ns but the listed band-work misses, every case passed at the default width, workload_p8 passed at both widths and periods with the window figures of the workload, both bad inputs failed as they must, and the width check stopped a build at P = 9"
+
+# WIDTH PROBE
+# A measurement, not a check: every case file played through the bench at each even width the specification
+# allows, at the compact derivative's core period, with the polled band's figure of the workload at each, and a
+# build at each odd width from 7 to 11, which the top's width check must stop. It shows which widths the locked
+# bench's band-work window (set by the default width of 10) admits with the RTL as it stands.
+WIDTH_DIR := $(CHECKS_DIR)/width-probe
+
+.PHONY: width-probe
+
+width-probe: $(RTL_FILES) tb/rmt_tb.sv $(wildcard tests/cases/*.hex) scripts/play_cases.py
+	rm -rf $(WIDTH_DIR)
+	for width in 6 8 10 12; do \
+	  $(call speed_build,$(WIDTH_DIR)/p$$width,rtl,-DRMT_P=$$width) || exit 1; \
+	  python3 scripts/play_cases.py --bench $(WIDTH_DIR)/p$$width/obj/bench --period $(COMPACT_PERIOD) --width $$width \
+	    --known $(COMPACT_KNOWN) --jobs 8 --out $(WIDTH_DIR)/p$$width > $(WIDTH_DIR)/p$$width/play.log 2>&1 \
+	    || { cat $(WIDTH_DIR)/p$$width/play.log; exit 1; }; \
+	  echo "P = $$width: $$(tail -1 $(WIDTH_DIR)/p$$width/play.log); workload band $$(awk '/^FIGURE band_cycles/ { print $$3 }' \
+	    $(WIDTH_DIR)/p$$width/workload-$(COMPACT_PERIOD).log) cycles"; \
+	done
+	for width in 7 9 11; do \
+	  ! ( $(call speed_build,$(WIDTH_DIR)/p$$width,rtl,-DRMT_P=$$width) ) > /dev/null || exit 1; \
+	  grep -q 'P must be 6, 8, 10 or 12' $(WIDTH_DIR)/p$$width/build.log || exit 1; \
+	  echo "P = $$width: stopped by the width check"; \
+	done
 
 # BAND-WORK SPLIT
 # A measurement, not a check: the workload played at the compact derivative's width and at the default width,
