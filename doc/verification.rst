@@ -680,6 +680,13 @@ design, and a passing band needs 8 to 10 of those 32 fewer, all in the RTL of re
 takes either run only when the band-work line is its one error, it ends in ``BENCH FAIL`` and its figure lies
 inside 256 to 336, and prints it as a listed miss with the figure.
 
+The width is no way round it with the RTL unchanged. ``make width-probe`` plays every case at each width the
+specification allows (run ``r49-width-probe``): ``P = 6`` misses the same bound with 381 cycles, ``P = 10`` and
+``P = 12`` pass with 248 and 210, and neither of those serves the derivative's area. A build at an odd width
+stops on the top's width check; before commit ``9e31d71`` the bench builds turned that check into a warning,
+and every case at ``P = 7``, 9 or 11 then failed on its records instead. ``make compact-cases`` now shows a
+build at ``P = 9`` stop on the check.
+
 This miss keeps sign-off of ``rmt-compact`` from passing in these checks:
 
 * ``bench`` fails on ``run/test=workload`` alone, with 15 of its 16 items passed

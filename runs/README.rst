@@ -85,6 +85,7 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r47-signoff`` metal       a66488b   sign-off    +0.030    0         +0.061           0          0       794,473
 ``r47-signoff`` compact     a66488b   sign-off    +1.018    0         +0.082           0          0       764,020
 ``r48-band-split``          80fc8aa   bench       n/a       n/a       n/a              n/a        n/a     n/a
+``r49-width-probe``         9e31d71   bench       n/a       n/a       n/a              n/a        n/a     n/a
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -143,7 +144,8 @@ offsets reach, judged by partial sign-offs of the bench, coverage and mutant che
 sign-off of release 2.1, the four 2.0 configurations and the compact derivative with their ``--release`` runs, and
 ``r47-compact-spares.png`` the routed derivative with its spare modules outlined. ``r48-band-split`` splits the
 workload's band work at ``P = 8`` and ``P = 10`` into its steps, to show how far the derivative's band lies from
-the locked bench's window.
+the locked bench's window. ``r49-width-probe`` plays every case at each width the specification allows and finds
+that only ``P = 10`` and ``P = 12`` pass the locked bench with the RTL of release 2.0.
 
 ``signoff.csv`` holds the figures of the five configurations as the sign-off command wrote them with ``--record``
 in ``r47-signoff``. ``layout.png`` is the routed base revision of ``r43-signoff`` with the spare modules outlined,

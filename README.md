@@ -66,7 +66,7 @@ and so do the project's own checks on its routed netlist.
 
 ## Open items
 
-- Compact derivative: the locked bench's band-work window at `P = 10` ([verification notes](doc/verification.rst), section Compact derivative bench; split in [r48-band-split](runs/r48-band-split.rst)), so its power and drop stand only on the stand-in case `workload_p8`, which plays the workload's traffic without the timed poll.
+- Compact derivative: the locked bench's band-work window at `P = 10` ([verification notes](doc/verification.rst), section Compact derivative bench; split in [r48-band-split](runs/r48-band-split.rst), widths in [r49-width-probe](runs/r49-width-probe.rst)), so its power and drop stand only on the stand-in case `workload_p8`, which plays the workload's traffic without the timed poll.
 - Setup margins at 148.5 MHz are thin: +0.034 ns in the base (the `rec_tready` port path), +0.030 ns in the metal revision, whose spare clock buffers give 0.473 ns of port skew ([r43-signoff](runs/r43-signoff.rst)).
 - The locked limits plan 64,000 cells, twice the planned size, and that limit is listed in [signoff/pending](signoff/pending).
 - Mutants: 27 of 30; survivors 7, 26, 32 and 97 stand argued after a new probe ([r44-survivor-probe](runs/r44-survivor-probe.rst)), and the ECO and metal revisions add control survivor 109.
