@@ -211,12 +211,9 @@ module cfg_cdc (
     end
   end
 
-  always_ff @(posedge held_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      stat_held <= 35'd0;
-    end else begin
-      stat_held <= {stat_bits, stat_accepted, stat_dropped, stat_frame};
-    end
+  // the snapshot has no reset, so that a core reset cannot change it while the APB side samples it
+  always_ff @(posedge held_gclk) begin
+    stat_held <= {stat_bits, stat_accepted, stat_dropped, stat_frame};
   end
 
   // DEBUG WINDOW, CORE END

@@ -5,6 +5,8 @@ module kf_seq (
   input  logic        scan_en,
   input  logic        sof_evt,
   input  logic        snap_pending,
+  output logic [1:0]  sof_waiting,
+  output logic        sof_lost,
   output logic        cfg_req,
   input  logic        cfg_done,
   input  logic        cfg_updated,
@@ -345,6 +347,7 @@ module kf_seq (
 
   state_t state;
   logic   sof_pending;
+  logic   transfer_done;
   logic   tracking;
   logic   restart_frame;
   logic   frame_program;
@@ -354,6 +357,23 @@ module kf_seq (
   logic   start_update;
   logic   init;
 
+  // STARTS OF FRAME WAITING
+  // Every start of frame waits here for a transfer of its own, in order. A fourth one while three wait
+  // gives up the oldest, which the record output counts as dropped.
+  assign transfer_done = state == REQUEST && cfg_done;
+  assign sof_pending   = sof_waiting != 2'd0;
+  assign sof_lost      = sof_evt && !transfer_done && sof_waiting == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sof_waiting <= 2'd0;
+    end else if (sof_evt && !transfer_done && !sof_lost) begin
+      sof_waiting <= sof_waiting + 2'd1;
+    end else if (transfer_done && !sof_evt) begin
+      sof_waiting <= sof_waiting - 2'd1;
+    end
+  end
+
   assign take_entry   = state == IDLE && mq_valid && !sof_pending;
   assign start_update = take_entry && tracking;
   assign start_frame  = state == START && cfg_enable;
@@ -362,7 +382,6 @@ module kf_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
-      sof_pending   <= 1'b0;
       tracking      <= 1'b0;
       restart_frame <= 1'b0;
       frame_program <= 1'b0;
@@ -371,8 +390,7 @@ module kf_seq (
       st_restart    <= 1'b0;
     end else begin
       if (sof_evt) begin
-        sof_pending <= 1'b1;
-        proj_ready  <= 1'b0;
+        proj_ready <= 1'b0;
       end
 
       case (state)
@@ -387,7 +405,6 @@ module kf_seq (
 
         REQUEST: begin
           if (cfg_done) begin
-            sof_pending  <= sof_evt;
             st_no_update <= !cfg_updated;
             state        <= START;
           end

@@ -5,6 +5,8 @@ module rec_out (
   input  logic        scan_en,
   input  logic        sof_evt,
   input  logic        frame_track,
+  input  logic [1:0]  sof_waiting,
+  input  logic        sof_lost,
   input  logic        band_done_last,
   input  logic        frame_end,
   input  logic        corr_idle,
@@ -85,6 +87,8 @@ module rec_out (
   logic       sof_seen;
   logic [9:0] timer;
   logic       track_go;
+  logic       track_late;
+  logic       end_sof;
   logic       end_event;
   logic       event_short;
   logic       timer_start;
@@ -101,8 +105,9 @@ module rec_out (
 
   assign snap_pending = frame_open | waiting;
   assign track_go     = frame_track & ~snap_pending;
-  assign end_event    = frame_open & (band_done_last | frame_end | sof_evt);
-  assign event_short  = ~band_done_last | sof_evt;
+  assign end_sof      = sof_evt | track_late;
+  assign end_event    = frame_open & (band_done_last | frame_end | end_sof);
+  assign event_short  = ~band_done_last | end_sof;
   assign timer_start  = end_event & ~timing;
   assign waiting      = timing & ~captured;
   assign work_done    = corr_idle & ~mq_valid & kf_idle;
@@ -125,11 +130,21 @@ module rec_out (
     .gclk    (number_clk)
   );
 
+  // A frame whose frame_track comes after later starts of frame takes the number of its own start and
+  // ends in the next cycle, as at a start of frame.
   always_ff @(posedge number_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= 16'd0;
     end else begin
-      frame_number <= frame_count;
+      frame_number <= frame_count - 16'(sof_waiting);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_late <= 1'b0;
+    end else begin
+      track_late <= track_go && (sof_waiting != 2'd0 || sof_evt);
     end
   end
 
@@ -154,7 +169,7 @@ module rec_out (
     if (!rst_n) begin
       timer <= 10'd0;
     end else if (timer_start) begin
-      timer <= (band_done_last | frame_end) ? PRESET_DONE : PRESET_SOF;
+      timer <= (band_done_last | frame_end) && !track_late ? PRESET_DONE : PRESET_SOF;
     end else begin
       timer <= timer - 10'd1;
     end
@@ -170,7 +185,7 @@ module rec_out (
       timing      <= 1'b1;
       captured    <= 1'b0;
       short_frame <= event_short;
-      sof_seen    <= sof_evt;
+      sof_seen    <= end_sof;
     end else if (timing) begin
       if (launch || drop_late) begin
         timing <= 1'b0;
@@ -223,13 +238,18 @@ module rec_out (
   end
 
   // DROPPED RECORDS
+  // A start of frame given up before its transfer counts here without a status event of its own.
+  logic [7:0] dropped_kept;
+  logic [8:0] dropped_sum;
+
+  assign dropped_kept = launch ? 8'd0 : dropped;
+  assign dropped_sum  = {1'b0, dropped_kept} + 9'(drop) + 9'(sof_lost);
+
   always_comb begin
-    if (launch) begin
-      dropped_next = {7'd0, drop};
-    end else if (drop && dropped != 8'hFF) begin
-      dropped_next = dropped + 8'd1;
+    if (dropped_sum[8]) begin
+      dropped_next = 8'hFF;
     end else begin
-      dropped_next = dropped;
+      dropped_next = dropped_sum[7:0];
     end
   end
 
@@ -237,7 +257,7 @@ module rec_out (
 
   cg_icg u_dropped_gate (
     .clk     (clk),
-    .en      (launch || drop),
+    .en      (launch || drop || sof_lost),
     .test_en (scan_en),
     .gclk    (dropped_clk)
   );

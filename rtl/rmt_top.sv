@@ -155,6 +155,8 @@ module rmt_top #(
 
   // FILTER STATE
   logic        frame_track;
+  logic [1:0]  sof_waiting;
+  logic        sof_lost;
   logic        kf_idle;
   logic        st_no_update;
   logic        st_restart;
@@ -304,6 +306,8 @@ module rmt_top #(
     .scan_en        (scan_en),
     .sof_evt        (sof_evt),
     .snap_pending   (snap_pending),
+    .sof_waiting    (sof_waiting),
+    .sof_lost       (sof_lost),
     .cfg_req        (cfg_req),
     .cfg_done       (cfg_done),
     .cfg_updated    (cfg_updated),
@@ -359,6 +363,8 @@ module rmt_top #(
     .scan_en          (scan_en),
     .sof_evt          (sof_evt),
     .frame_track      (frame_track),
+    .sof_waiting      (sof_waiting),
+    .sof_lost         (sof_lost),
     .band_done_last   (band_done[5]),
     .frame_end        (frame_end),
     .corr_idle        (corr_idle),
