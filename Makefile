@@ -154,7 +154,7 @@ check-compact:
 	$(MAKE) PRODUCT=compact equiv-placed early floorplan-check
 
 check-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # The full sign-off of the three revisions at 148.5 MHz and of the base at 118.8 MHz, each revision followed by
 # the project's own checks on its routed netlist and its hand-off views. The feed points follow the grid, so they

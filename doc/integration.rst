@@ -185,7 +185,7 @@ changes, and ``build/`` may be a link to a folder elsewhere. ``make check`` is t
    * - target
      - what it does
    * - ``make check``
-     - the landing test: sign-off's lock, design, bench and mutant checks, the case files' check, the flow
+     - the landing test: sign-off's lock, design, bench, coverage and mutant checks, the case files' check, the flow
        through placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan target
        check, the scan shift simulation and the four-state reset check
    * - ``make synth``
