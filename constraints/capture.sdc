@@ -1,7 +1,8 @@
 # CAPTURE MODE
 # The tester's stuck-at capture: both clocks at the shift period, test_mode high as in shift, and scan_en
 # timed as an input of its own as it falls after the last shift edge and rises before the next shift. Every
-# functional path is timed at the shift period, and every scan enable pin against both clocks.
+# functional path is timed at the shift period, the paths between the clocks with their hold, and every scan
+# enable pin against both clocks.
 
 # CLOCKS
 set core_period 40.0
@@ -30,7 +31,7 @@ set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# PORTS AND CROSSINGS
+# PORTS
 source [file join [file dirname [info script]] common.tcl]
 
 # RESETS

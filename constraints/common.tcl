@@ -41,30 +41,3 @@ set_input_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[7]}]
-
-# APB TO CORE
-# Synchronizer first stages, and the data that their handshakes hold still while the core samples it:
-# the configuration set, the update bit and the debug window address. Each is bounded to one core period
-# so that the held data settles well inside the handshake's two-cycle margin.
-set core_capture [get_cells {
-  u_apb.u_cdc.u_sync_*.meta*
-  u_apb.u_cdc.rows_shadow*
-  u_apb.u_cdc.filter_shadow*
-  u_apb.u_cdc.peak_shadow*
-  u_apb.u_cdc.updated*
-  u_apb.u_cdc.dbg_macro*
-  u_apb.u_cdc.dbg_addr*
-}]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to $core_capture
-set_false_path -hold -from [get_clocks apb_clk] -to $core_capture
-
-# CORE TO APB
-# Synchronizer first stages, the status snapshot and the debug read word, each held by its handshake.
-set apb_capture [get_cells {
-  u_apb.u_sync_*.meta*
-  u_apb.reg_status*
-  u_apb.reg_last*
-  u_apb.apb_prdata*
-}]
-set_max_delay $apb_period -ignore_clock_latency -from [get_clocks core_clk] -to $apb_capture
-set_false_path -hold -from [get_clocks core_clk] -to $apb_capture

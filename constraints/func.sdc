@@ -30,8 +30,39 @@ set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# PORTS AND CROSSINGS
+# PORTS
 source [file join [file dirname [info script]] common.tcl]
+
+# CROSSINGS
+# The two clocks are asynchronous in functional operation alone. In the test modes they run in phase, and
+# the same paths are timed as ordinary paths, hold included.
+
+# APB TO CORE
+# Synchronizer first stages, and the data that their handshakes hold still while the core samples it:
+# the configuration set, the update bit and the debug window address. Each is bounded to one core period
+# so that the held data settles well inside the handshake's two-cycle margin.
+set core_capture [get_cells {
+  u_apb.u_cdc.u_sync_*.meta*
+  u_apb.u_cdc.rows_shadow*
+  u_apb.u_cdc.filter_shadow*
+  u_apb.u_cdc.peak_shadow*
+  u_apb.u_cdc.updated*
+  u_apb.u_cdc.dbg_macro*
+  u_apb.u_cdc.dbg_addr*
+}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to $core_capture
+set_false_path -hold -from [get_clocks apb_clk] -to $core_capture
+
+# CORE TO APB
+# Synchronizer first stages, the status snapshot and the debug read word, each held by its handshake.
+set apb_capture [get_cells {
+  u_apb.u_sync_*.meta*
+  u_apb.reg_status*
+  u_apb.reg_last*
+  u_apb.apb_prdata*
+}]
+set_max_delay $apb_period -ignore_clock_latency -from [get_clocks core_clk] -to $apb_capture
+set_false_path -hold -from [get_clocks core_clk] -to $apb_capture
 
 # RESETS
 # Both resets are asserted asynchronously and released through a synchronizer, so each is bounded to one

@@ -27,7 +27,7 @@ set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# PORTS AND CROSSINGS
+# PORTS
 source [file join [file dirname [info script]] common.tcl]
 
 # RESETS

@@ -254,6 +254,49 @@ $root setLocation [expr {[lindex $best_location 0] - [$best_master getWidth] / 2
 puts "macro branch taps [$best_tap getName] through [$best_master getName]"
 detailed_placement
 
+# APB ROOT DELAY
+# In capture both clocks are pulsed together, so the paths between them are timed for hold there. The APB
+# tree is about 1.1 ns shallower than the core's, so buffers are put ahead of its root, one at a time, while
+# each brings the APB registers' mean arrival closer to the core registers' mean at the slow corner.
+proc apb_mean {} {
+  estimate_parasitics -placement
+  return [mean [register_arrivals apb_clk func_slow]]
+}
+
+read_modes_again
+estimate_parasitics -placement
+set core_mean [mean [register_arrivals core_clk func_slow]]
+set apb_port_net [[$block findBTerm $apb_clock_port] getNet]
+set apb_root_location [centre [[lindex [net_loads $apb_port_net] 0] getInst]]
+set delay_master [$db findMaster $apb_delay_cell]
+set apb_before [apb_mean]
+set apb_now $apb_before
+set delays 0
+while {$delays < $apb_delay_limit} {
+  set loads [net_loads $apb_port_net]
+  set delay [new_buffer $delay_master apb_clock_delay_$delays $apb_root_location $apb_port_net]
+  set delay_net [[$delay findITerm X] getNet]
+  foreach load $loads {
+    $load disconnect
+    $load connect $delay_net
+  }
+  set apb_next [apb_mean]
+  if {abs($core_mean - $apb_next) >= abs($core_mean - $apb_now)} {
+    foreach load $loads {
+      $load disconnect
+      $load connect $apb_port_net
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    break
+  }
+  set apb_now $apb_next
+  incr delays
+}
+puts [format "APB root delay: %d x %s, APB register mean %.3f -> %.3f ns, core %.3f ns (slow)" $delays \
+  $apb_delay_cell $apb_before $apb_now $core_mean]
+detailed_placement
+
 # TIMING REPAIR
 # Port budgets follow the tree, so the constraints are read again before repair. Setup is repaired only
 # where it misses, because the repair otherwise rebuilds met logic for area, which the ECO and the

@@ -35,10 +35,10 @@ proc add_macro_hold_uncertainty {} {
   }
 }
 
-# A revision's own constraints, read after every mode's, such as the metal revision's names of spare
-# registers.
+# A revision's own functional constraints, read after the mode's, such as the metal revision's crossing
+# bound on its spare registers.
 proc read_revision_sdc {mode} {
-  if {[info exists ::env(REVISION_SDC)]} {
+  if {$mode eq "func" && [info exists ::env(REVISION_SDC)]} {
     tee -variable log [list read_sdc -mode $mode $::env(REVISION_SDC)]
     if {[regexp {STA-0349|STA-0473} $log]} {
       error "the revision's constraints name objects that the design lacks"

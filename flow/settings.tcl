@@ -118,6 +118,8 @@ set macro_clock_pins {*/A_CLK}
 set macro_clock_lead 1.0
 set macro_clock_buffer sg13g2_buf_8
 set macro_root_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set apb_delay_cell sg13g2_buf_2        ;# ahead of the APB tree's root
+set apb_delay_limit 24
 set eco_leaf_gates {u_apb.u_cdc.u_cg_rows.u_cell u_apb.u_cg_img_size.u_cell u_lb.u_row_gate.u_cell}
 set eco_leaf_sinks 6                   ;# room kept on one leaf of each gate
 set hold_margin 0.05                   ;# ns, at every endpoint

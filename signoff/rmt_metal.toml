@@ -55,13 +55,13 @@ sdc = ["constraints/func.sdc", "constraints/metal.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/metal.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 # The stuck-at capture between shifts, which times the scan enable's switching; the specification's modes
 # are func and shift.
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc", "constraints/metal.sdc"]
+sdc = ["constraints/capture.sdc"]
 
 # The capture mode runs both clocks at the shift period, with the specification's uncertainties.
 [[timing.clock]]
@@ -191,7 +191,7 @@ reason = "configuration and debug address, held by the APB side while the synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_cdc.stat_held*", "u_apb.u_cdc.window_data*"]
-reason = "status snapshot and debug read word, held by the core until the synchronized stat_toggle or window_ack has been seen"
+reason = "status snapshot and debug read word, neither with a reset; the snapshot changes only at stat_valid, at least 16 core cycles apart, longer than the APB side takes to see the synchronized stat_toggle, and the word only on dbg_ack, held until the synchronized window_ack has been seen"
 
 # STRUCTURE
 [[allow]]
