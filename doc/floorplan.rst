@@ -472,6 +472,14 @@ get 0.1 ns, because the flow's stages add a hold uncertainty of 0.1 ns (0.05 ns 
 macros' clock pins. A single margin of 0.1 ns for every endpoint put 551 of 915 hold cells on scan paths,
 which need none of it; with the split margin the layout has 141 (run ``r09-cell-growth``).
 
+In capture both clocks are pulsed together, and the paths between them are timed for hold there. The APB
+tree has 634 sinks and about half the core tree's depth, so after the macro branch the stage puts
+``sg13g2_buf_2`` buffers ahead of the APB tree's root, one at a time while each brings the APB registers' mean
+arrival closer to the core registers' mean at the slow corner. Without them the crossings failed hold by up
+to 0.582 ns before repair, and the repair added 1,061 cells. The base takes 10 buffers and the compact
+derivative 12 (run ``r50-capture-hold``). The APB port budgets count from the APB registers' mean arrival, so
+they do not change.
+
 ECO leaves
 ~~~~~~~~~~
 

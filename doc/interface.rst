@@ -91,6 +91,10 @@ bit  name               set when
 ==== ================== =================================================================
 
 If ``rec_tready`` holds a record back until the next record is due, the new record is dropped and counted.
+Starts of frame are served in order, each with a transfer of its own. A frame that the next start of frame ends
+before its own transfer is made is dropped and counted while the last record's timer runs, and otherwise sent
+flagged ``short_frame``. A start of frame that finds three earlier ones still waiting for their transfers gives
+up the oldest, which is counted as dropped.
 In a core reset ``rec_tvalid`` is low and the record in flight is lost.
 
 Registers
@@ -216,6 +220,9 @@ configuration write during a transfer            the write waits until the trans
 configuration write with ``update`` pending      the pending update is cleared
 ``update`` set while no transfer is due          it waits for the next start of frame
 record due while the last is still held back     the new record is dropped and counted
+start of frame before the last one's transfer    each gets a transfer, in order; the earlier
+                                                 frame is dropped and counted, or sent flagged
+                                                 ``short_frame``
 APB access while the core is in reset            registers answer; ``DBG_DATA``, ``STATUS`` and
                                                  ``LAST`` reads end with ``apb_pslverr``
 transfer request while the APB side is in reset  answered as no update once the reset ends

@@ -263,7 +263,8 @@ Bands are programmed top to bottom. Band ``b`` captures rows ``R_b`` and ``R_b +
    measurement queue. A running scalar update finishes. If the last frame's record has not been captured,
    it is captured now, flagged as a short frame.
 2. The core then requests the configuration transfer from the APB domain. Every request is answered, with
-   the update bit as sampled once on arrival. With the bit set the core loads its shadows, otherwise it keeps
+   the update bit as sampled once on arrival. A start of frame that comes before the last one's transfer
+   waits for a transfer of its own, and starts are served in order. With the bit set the core loads its shadows, otherwise it keeps
    them and the record says so.
 3. If tracking is enabled, the filter runs the time update, the band geometry and the projection of the 24
    markings, and marks the projection table ready. This takes 600 cycles or fewer.
@@ -560,6 +561,14 @@ end through a registered output slice.
 The frame number counts ``sof_evt`` since the core reset, this frame's included, so the first frame after a
 reset is frame 1. It is taken at ``frame_track``. A ``frame_track`` that arrives while ``snap_pending`` is high
 is ignored. ``snap_pending`` is high from ``frame_track`` until the record has been captured or dropped.
+
+The filter counts the starts of frame that still wait for their transfer in ``sof_waiting`` (0 to 3). A
+``frame_track`` while ``sof_waiting`` is not zero, or in the cycle of a ``sof_evt``, belongs to a frame that a
+later start of frame has already ended. Its frame number is the count less ``sof_waiting``, and the frame
+ends in the next cycle as at a ``sof_evt`` (preset 637, ``short_frame``), so it is dropped while the timer runs
+for the previous record and captured otherwise. A start of frame that finds three waiting gives up the oldest
+of them (``sof_lost``). That frame gets no transfer and counts as one dropped record at once, without a
+``stat_valid`` of its own, so ``STATUS`` shows it at the next capture or drop.
 
 Timer
 ~~~~~
@@ -1187,7 +1196,9 @@ Status and debug window
 Each ``stat_valid`` loads ``stat_held`` (35 bits: the six ``STATUS`` bits, then accepted, dropped and frame
 number) and flips ``stat_toggle``. The APB side ORs the bits into ``STATUS`` and loads ``LAST`` on each change of
 the synchronized toggle. The capture happens at most 4 ``pclk`` cycles after the toggle, so ``stat_valid``
-pulses must come at least 16 core cycles apart. ``rec_out`` sends one per record.
+pulses must come at least 16 core cycles apart. ``rec_out`` sends one per record. ``stat_held`` has no reset,
+like ``window_data``, so that a core reset cannot change it while the APB side samples it. The toggle is
+reset, and ``STATUS`` and ``LAST`` clear once ``core_live`` falls.
 
 A ``DBG_DATA`` read raises ``window_req`` once the previous acknowledge has fallen. The core copies ``DBG_ADDR``
 into ``dbg_macro`` and ``dbg_addr`` and pulses ``dbg_req`` in the same cycle. It stores ``dbg_rdata`` in
@@ -1337,14 +1348,15 @@ table are those of the RTL. The metal change writes a list of the 12 spare flops
 each one holds, and the metal revision's constraints and sign-off configuration name the crossing's sources and
 destinations from that list.
 
-Every path between the domains starts at one of these sources and is bounded at one destination period, as
-the section on clocks states. The held sources do not change while they are sampled, for these reasons:
+Every path between the domains starts at one of these sources and is bounded at one destination period in
+``func``, as the section on clocks states, and is timed as an ordinary path in the test modes. The held sources do not change while they are sampled, for these reasons:
 
 * The configuration registers and ``xfer_update`` change only outside a transfer, or at least 66 ns after the
   core stopped sampling them (section Resets).
 * ``DBG_ADDR`` cannot be written while the read that uses it waits.
 * ``window_data`` changes only on ``dbg_ack``, which needs a new request.
-* ``stat_held`` changes at least 16 core cycles apart.
+* ``stat_held`` changes only at ``stat_valid``, at least 16 core cycles apart, and has no reset, so a core
+  reset leaves it as it is.
 
 Unit testbench
 ~~~~~~~~~~~~~~
@@ -1394,8 +1406,10 @@ Both modes hold ``scan_en`` constant, so neither times its switching. A third mo
 tester's stuck-at capture between shifts: both clocks at 40 ns in phase, ``test_mode`` held at 1 as in
 ``shift``, and ``scan_en`` free, with a quarter of the period (10 ns) in from each clock, so that its fall
 before the capture edge and its rise before the next shift edge are timed at every scan flop and clock gate,
-at both corners. Every functional path is timed at 40 ns in that mode, and the ports keep the budgets of
-``shift``. The statement of work names the functional and shift modes; ``capture`` is the block's own
+at both corners. Every functional path is timed at 40 ns in that mode, the paths between the two clocks
+with their hold, and the ports keep the budgets of ``shift``. The crossing bounds and their hold exceptions
+apply in ``func`` alone, where the clocks are asynchronous. So that those paths keep their hold without
+padding, the APB tree is delayed at its root to the core tree's mean insertion (floorplan notes, Clock trees). The statement of work names the functional and shift modes; ``capture`` is the block's own
 addition, and its constraints are handed off with the other two.
 
 Unit contract
@@ -1455,6 +1469,8 @@ signal              dir   meaning
 ================== ===== ======================================================================
 ``sof_evt``        in    start of frame
 ``snap_pending``   in    from ``rec_out``: the last frame's record still waits for capture
+``sof_waiting``    out   starts of frame waiting for their transfer, 0 to 3
+``sof_lost``       out   pulse: a start of frame found three waiting, and the oldest was given up
 ``cfg_req``        out   level, raised after ``sof_evt`` once the filter is idle and no snapshot waits
 ``cfg_done``       in    pulse from ``cfg_cdc``; ``cfg_updated`` valid with it
 ``cfg_*``          in    the numeric shadows and ``cfg_enable``
@@ -1468,6 +1484,8 @@ signal              dir   meaning
 
 ================== ===== ======================================================================
 ``frame_track``    in    opens a frame; ``band_done[5]``, ``frame_end``, ``sof_evt`` end it
+``sof_waiting``    in    at ``frame_track``: later starts of frame already seen, which end the frame
+``sof_lost``       in    counts one dropped record
 ``corr_idle``      in    with ``mq_valid`` low and ``kf_idle``: the work is done
 ``rec_capture``    out   pulse: the record buffer takes state, results and flags; ``res_clear`` follows
 ``snap_pending``   out   level: a frame is open or ended and its record is not yet captured

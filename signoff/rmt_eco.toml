@@ -180,7 +180,7 @@ reason = "configuration and debug address, held by the APB side while the synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_cdc.stat_held*", "u_apb.u_cdc.window_data*"]
-reason = "status snapshot and debug read word, held by the core until the synchronized stat_toggle or window_ack has been seen"
+reason = "status snapshot and debug read word, neither with a reset; the snapshot changes only at stat_valid, at least 16 core cycles apart, longer than the APB side takes to see the synchronized stat_toggle, and the word only on dbg_ack, held until the synchronized window_ack has been seen"
 
 # STRUCTURE
 [[allow]]
