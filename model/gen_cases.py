@@ -958,7 +958,7 @@ def main():
     parser.add_argument('-v', '--verbose', action='store_true')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for name, build in sorted({**CASES, **EXTRA_CASES, **SPEED_CASES, **COMPACT_CASES}.items()):
+    for name, build in sorted({**CASES, **EXTRA_CASES, **SPEED_CASES, **COMPACT_CASES, **EARLY_CASES}.items()):
         if args.only and name not in args.only:
             continue
         case = build()
@@ -1203,6 +1203,115 @@ def case_workload_p8():
 COMPACT_CASES = {
     'workload_p8': case_workload_p8,
 }
+
+# STARTS OF FRAME BEFORE A FRAME_TRACK
+# Not played by sign-off; make early-cases plays them at both core periods and both widths. The frames are
+# 320 x 15 without blanking, with bands two rows apart from row 2, as in capture_rows.
+
+EARLY_CAMERA = {'width': 320, 'height': 15, 'focal': 200.0, 'u0': 160.0, 'v0': -6.0}
+EARLY_ROWS = [2, 4, 6, 8, 10, 12]
+EARLY_VBLANK = 379          # 700 cycles from band 5's last pixel to the next start of frame
+EARLY_GAPS = range(3, 27)   # core cycles from a one-beat frame's start of frame to the next
+CUT_IDLE = 600              # idle cycles after the cut frame's band 4
+BURST = 8                   # starts of frame 120 cycles apart
+BURST_SPACING = 120
+BURST_DRAIN = 3000          # cycles from the last start of the burst to the next frame
+BURST_RELEASE = 2000        # cycles from that frame's start to the end of the sink hold
+
+
+def early_case(name, seed):
+    case = Case(name, seed)
+    case.camera = Camera(**EARLY_CAMERA)
+    case.rows = EARLY_ROWS
+    start(case, rows=EARLY_ROWS)
+    case.frame(full_frame(case))
+    return case
+
+
+def full_frame(case):
+    return case.stream(case.image(), hblank=0, vblank=EARLY_VBLANK)
+
+
+def one_beat(case, gap):
+    """A frame of one beat with pix_tuser and pix_tlast, and the next start of frame gap cycles after it."""
+    image = case.image()
+    return [[image[0], 0, 1, True, True, gap - 1]]
+
+
+def case_early_start():
+    """A frame cut after band 4, then a frame of one beat, then a full frame whose start of frame follows by 3 to
+    26 cycles: before the one-beat frame's transfer ends, at its frame_track or after it."""
+    case = early_case('early_start', 18)
+    for gap in EARLY_GAPS:
+        # band 4's work ends well inside the idle cycles, so the cut frame's record is exact
+        plan = case.stream(case.image(), hblank=0)[:EARLY_ROWS[4] + 2]
+        plan[-1][5] = CUT_IDLE
+        case.frame(plan, settle=False)
+
+        # the one-beat frame ends while the timer runs for the cut frame's record
+        for model in case.models:
+            model.timed.add(model.sof_total + 1)
+        case.frame(one_beat(case, gap), settle=False)
+        first = case.frame(full_frame(case), settle=False)
+        case.wait_beat(band_end(first, case, 5) + 1)
+        case.wait_clk(700)
+        case.read(top.STATUS)
+        case.write(top.STATUS, 0x3F)
+    case.notes.append('gaps of %d to %d cycles: each one-beat frame is dropped and counted in the cut frame\'s '
+                      'record, and the full frame after it sends one record of its own'
+                      % (EARLY_GAPS[0], EARLY_GAPS[-1]))
+    return case
+
+
+def case_start_burst():
+    """One-beat frames followed by a full frame after 3 to 26 cycles with no timer running, then eight starts of
+    frame 120 cycles apart while the sink holds the last record."""
+    case = early_case('start_burst', 19)
+
+    # the one-beat frame ends at its frame_track or at the next start of frame, and its record is sent
+    for gap in EARLY_GAPS:
+        for model in case.models:
+            model.late.add(model.sof_total + 1)
+        case.frame(one_beat(case, gap), settle=False)
+        first = case.frame(full_frame(case), settle=False)
+    case.wait_beat(band_end(first, case, 5) + 1)
+    case.wait_clk(700)
+    case.read(top.STATUS)
+    case.write(top.STATUS, 0x3F)
+
+    # The sink holds this frame's record through the burst, so no record is captured and every start of frame
+    # ends in a drop, given up in the queue or dropped at its timer. The count is then exact whatever the
+    # frame programs take. A start given up runs no frame program, so the state is not known after the burst.
+    case.frame(full_frame(case))
+    rest = EARLY_CAMERA['height'] * EARLY_CAMERA['width'] + EARLY_VBLANK - 300
+    case.sink_hold(rest + (BURST - 1) * BURST_SPACING + BURST_DRAIN + BURST_RELEASE)
+    for model in case.models:
+        model.blocked_after = model.sof_total
+    for index in range(BURST):
+        case.frame(one_beat(case, BURST_SPACING if index < BURST - 1 else BURST_DRAIN), settle=False)
+    for model in case.models:
+        model.state_known = False
+    plan = full_frame(case)
+    case.frame(plan[:EARLY_ROWS[5] + 1], settle=False)
+    for model in case.models:
+        model.blocked_after = None
+    case.frame(plan[EARLY_ROWS[5] + 1:], settle=False)
+    first = case.frame(full_frame(case), settle=False)
+    case.wait_beat(band_end(first, case, 5) + 1)
+    case.wait_clk(700)
+    case.read(top.STATUS)
+    assert case.models[0].records[-2].beats[0] >> 8 & 0xFF == BURST, 'burst not counted'
+    case.notes.append('one-beat frames before full frames at gaps of %d to %d cycles each send a short record; '
+                      'then %d starts of frame %d cycles apart are all dropped and counted in the next record'
+                      % (EARLY_GAPS[0], EARLY_GAPS[-1], BURST, BURST_SPACING))
+    return case
+
+
+EARLY_CASES = {
+    'early_start': case_early_start,
+    'start_burst': case_start_burst,
+}
+
 
 if __name__ == '__main__':
     main()

@@ -77,6 +77,8 @@ class Tracker:
         self.sof_total = 0
         self.held = set()
         self.blocked_after = None
+        self.timed = set()
+        self.late = set()
         self.records = []
         self.used = set()
         self.pending_sof = None
@@ -208,6 +210,10 @@ class Tracker:
 
     def pixel(self, value, user=False, last=False, tag=None):
         """One accepted beat; tag names the stream row for the capture report."""
+        # A row of one beat is flagged at A + 1, before the record that its start of frame ends is captured.
+        one_beat = user and last
+        if one_beat and self.shadows[IMG_SIZE] & 0xFFF != 1:
+            self.faults |= LINE_LENGTH
         if user:
             self.start_of_frame(**(self.pending_sof or {}))
             self.pending_sof = None
@@ -231,7 +237,7 @@ class Tracker:
 
         # counters and stream faults
         if last:
-            if self.col != width - 1:
+            if self.col != width - 1 and not one_beat:
                 self.faults |= LINE_LENGTH
             self.col = 0
             if self.row < 0xFFF:
@@ -315,6 +321,18 @@ class Tracker:
             self.status |= 1 << 4
             return
 
+        # A frame that ends while the timer still runs for the previous record is dropped at that event. The
+        # previous record is launched later, so it carries the count.
+        if frame['sof'] in self.timed:
+            self.status |= 1 << 4
+            previous = self.records[-1] if self.records and self.records[-1].frame == frame['sof'] - 1 else None
+            if previous is None:
+                self.dropped = min(255, self.dropped + 1)
+            else:
+                count = min(255, (previous.beats[0] >> 8 & 0xFF) + 1)
+                previous.beats[0] = previous.beats[0] & ~(0xFF << 8) | count << 8
+            return
+
         record = Record()
         record.frame = frame['sof']
         record.start_beat = frame['start']
@@ -345,6 +363,10 @@ class Tracker:
             self.state_known = False
         record.note = 'frame %d%s%s' % (frame['number'], ' short' if short else '',
                                         '' if frame['legal'] else ' outside the legal configuration')
+
+        # a frame that ends at its own frame_track, after later starts of frame, leaves at no fixed latency
+        if frame['sof'] in self.late:
+            record.check_latency = False
         self.records.append(record)
 
     # STREAM
