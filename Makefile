@@ -146,7 +146,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # The sequence that runs on every landing. With make -k every step runs even after one has failed.
-check: check-function cases-check speed-cases compact-cases equiv-placed early floorplan-check scan-shift xcheck check-compact
+check: check-function cases-check speed-cases early-cases compact-cases equiv-placed early floorplan-check scan-shift xcheck check-compact
 
 # The compact derivative through placement, its early sign-off, the equivalence of its placed netlist and
 # its floorplan check.

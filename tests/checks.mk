@@ -113,12 +113,12 @@ SRAM_MODELS := $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v tb/cells/sg13g2_slgcp_1.sv \
   tb/cells/sg13g2_and2_1.sv tb/cells/sg13g2_or2_1.sv
 
-# $(1) folder, $(2) RTL folder, $(3) more options, such as defines. An $$error at elaboration stops the build, so
-# the top's width check stops a width outside 6, 8, 10 and 12 here as in synthesis.
+# $(1) folder, $(2) RTL folder, $(3) more options, such as defines, $(4) the bench if not tb/rmt_tb.sv. An $$error at
+# elaboration stops the build, so the top's width check stops a width outside 6, 8, 10 and 12 here as in synthesis.
 speed_build = mkdir -p $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= $(3) \
   --x-initial unique --x-assign unique --top-module rmt_tb --Mdir $(1)/obj -o bench -j 4 \
-  $(SRAM_MODELS) $(addprefix $(2)/,$(notdir $(RTL_FILES))) tb/rmt_tb.sv > $(1)/build.log 2>&1 \
+  $(SRAM_MODELS) $(addprefix $(2)/,$(notdir $(RTL_FILES))) $(or $(4),tb/rmt_tb.sv) > $(1)/build.log 2>&1 \
   || { tail -20 $(1)/build.log; exit 1; }
 
 # $(1) folder, $(2) case, $(3) period
@@ -160,6 +160,56 @@ speed-cases: $(RTL_FILES) tb/rmt_tb.sv $(addprefix tests/cases/,$(addsuffix .hex
 	$(call speed_fault,no_hold,apb_regs.sv,'s/(config_write && (xfer_ack || arrival))/1'"'"'b0/')
 	$(call speed_must_fail,no_hold,transfer_hold)
 	@echo "speed-cases: every case passed at both periods, and every fault failed as it must"
+
+# EARLY STARTS OF FRAME
+# The cases of starts of frame that come before the last frame's frame_track, played through the bench in
+# Verilator at both core periods, at the default width and at the compact derivative's defines, and in the ECO
+# and metal revisions with their own bench and case files. Each bad input is a copy of the RTL with one part of
+# that handling taken out, and must fail at both periods: a transfer that forgets the starts still waiting, a
+# late frame_track that ends nothing, and a start given up without a count.
+EARLY_DIR := $(CHECKS_DIR)/early
+EARLY_CASES := early_start start_burst
+FORGET_WAITING := "s/sof_waiting <= sof_waiting - 2'd1;/sof_waiting <= 2'd0;/"
+NO_LATE_END := 's/assign end_sof      = sof_evt | track_late;/assign end_sof      = sof_evt;/'
+LOST_UNCOUNTED := "s/ + 9'(sof_lost);/;/"
+
+# $(1) folder, $(2) width. The ECO and metal benches read their own case files from the checkout's root too.
+early_play = for period in $(SPEED_PERIODS); do \
+    python3 scripts/play_cases.py --bench $(1)/obj/bench --period $$period --width $(2) \
+      --cases $(EARLY_CASES) --jobs 2 --out $(1) || exit 1; \
+  done
+
+# $(1) fault name, $(2) file, $(3) sed program
+early_fault = rm -rf $(EARLY_DIR)/$(1) && mkdir -p $(EARLY_DIR)/$(1)/rtl && cp $(RTL_FILES) $(EARLY_DIR)/$(1)/rtl/ && \
+  sed -i $(3) $(EARLY_DIR)/$(1)/rtl/$(2) && ! cmp -s rtl/$(2) $(EARLY_DIR)/$(1)/rtl/$(2) && \
+  $(call speed_build,$(EARLY_DIR)/$(1),$(EARLY_DIR)/$(1)/rtl)
+
+# $(1) fault name, $(2) case
+early_must_fail = for period in $(SPEED_PERIODS); do \
+    if $(call speed_run,$(EARLY_DIR)/$(1),$(2),$$period); then echo "FAIL $(2) passed with fault $(1) at $$period ns"; exit 1; fi; \
+    echo "$(2) with fault $(1) at $$period ns: FAIL as it must: $$(grep -m1 -v '^case\|^FIGURE' $(EARLY_DIR)/$(1)/$(2)-$$period.log)"; \
+  done
+
+.PHONY: early-cases
+
+early-cases: $(RTL_FILES) tb/rmt_tb.sv $(addprefix tests/cases/,$(addsuffix .hex,$(EARLY_CASES))) scripts/play_cases.py \
+  eco-src metal-src
+	rm -rf $(EARLY_DIR)
+	$(call speed_build,$(EARLY_DIR)/rtl,rtl)
+	$(call early_play,$(EARLY_DIR)/rtl,10)
+	$(call speed_build,$(EARLY_DIR)/compact,rtl,$(COMPACT_DEFINES))
+	$(call early_play,$(EARLY_DIR)/compact,$(COMPACT_WIDTH))
+	$(call speed_build,$(EARLY_DIR)/eco,$(ECO_SRC)/rtl,,$(ECO_SRC)/tb/rmt_tb.sv)
+	$(call early_play,$(EARLY_DIR)/eco,10)
+	$(call speed_build,$(EARLY_DIR)/metal,$(METAL_SRC)/rtl,,$(METAL_SRC)/tb/rmt_tb.sv)
+	$(call early_play,$(EARLY_DIR)/metal,10)
+	$(call early_fault,forget_waiting,kf_seq.sv,$(FORGET_WAITING))
+	$(call early_must_fail,forget_waiting,early_start)
+	$(call early_fault,no_late_end,rec_out.sv,$(NO_LATE_END))
+	$(call early_must_fail,no_late_end,early_start)
+	$(call early_fault,lost_uncounted,rec_out.sv,$(LOST_UNCOUNTED))
+	$(call early_must_fail,lost_uncounted,start_burst)
+	@echo "early-cases: both cases passed at both periods at P = 10 and P = $(COMPACT_WIDTH) and in the ECO and metal revisions, and every fault failed as it must"
 
 # COMPACT DERIVATIVE CASES
 # Every case file played through the bench with the RTL at the compact derivative's defines and core period,
