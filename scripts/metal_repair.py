@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import re
 import sys
 
@@ -19,7 +20,7 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--changed", required=True)
     parser.add_argument("--used-out", required=True, help="the spares taken by the change and the repair")
-    parser.add_argument("--endpoints", default="", help="the change's endpoint table, for hold at new scan inputs")
+    parser.add_argument("--endpoints", default="", help="the change's endpoint table, for hold at register inputs")
     parser.add_argument("--hold-margin", type=float, default=0.05, help="ns of hold kept at a new register's scan input")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -29,6 +30,11 @@ def main():
     excluded = set(open(args.exclude).read().split()) if args.exclude else set()
     free = [inst for inst, (master, _, _) in design.components.items()
             if master == "sg13g2_buf_8" and inst.startswith("spare_") and inst not in used and inst not in excluded]
+    inverters = collections.defaultdict(list)
+    for inst, (master, _, _) in sorted(design.components.items()):
+        if master == "sg13g2_inv_1" and inst.startswith("spare_") and inst not in used and inst not in excluded:
+            inverters[inst.rsplit("_", 3)[0]].append(inst)
+    inverter_pairs = [pair[:2] for pair in inverters.values() if len(pair) >= 2]
     edits = []
     changed = set()
     report = []
@@ -78,32 +84,54 @@ def main():
         report.append(f"{net:40s} driven by {inst:28s} {far:5.0f} um: {buffer} "
                       f"{manhattan(design.place(buffer), design.place(inst)):4.0f} um from it, {len(loads)} loads")
 
-    # A new register whose scan input sits next to its chain neighbour can miss hold at the fast corner. A free
-    # spare buffer in front of that input adds its delay and its wire, and the scan path has the whole shift
-    # period to spare.
+    # A new register whose scan input sits next to its chain neighbour can miss hold at the fast corner, and
+    # one clocked late through a spare gate can miss it at its scan enable. A base register on a clock net
+    # that the change loads can miss it at any input, so it keeps the margin too. A free spare buffer in front of the input adds its delay and its
+    # wire; the scan paths have the whole shift period to spare, and the other inputs a core period.
+    loaded = set()
+    for net, pins in design.nets.items():
+        if any(inst in used for inst, _ in pins):
+            loaded.update(inst for inst, pin in pins if pin == "CLK" and inst not in used)
     short = {}
     if args.endpoints:
         for line in open(args.endpoints):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 5 or fields[1] != "min" or not fields[3].endswith("/SCD"):
+            if len(fields) != 5 or fields[1] != "min" or "/" not in fields[3]:
                 continue
-            inst = fields[3].rsplit("/", 1)[0]
-            if inst in used and float(fields[4]) < args.hold_margin:
-                short[inst] = min(short.get(inst, 1e9), float(fields[4]))
-    for inst, slack in sorted(short.items(), key=lambda item: item[1]):
-        if not free:
-            report.append(f"no free spare buffer for the scan input of {inst} (hold {slack:+.3f} ns)")
-            continue
-        buffer = min(free, key=lambda b: (manhattan(design.place(b), design.place(inst)), b))
-        free.remove(buffer)
-        taken.append(buffer)
-        net = design.pin_net[(inst, "SCD")]
-        branch = new_net(inst + "_scan_hold")
-        connect(buffer, "A", net)
-        connect(buffer, "X", branch)
-        connect(inst, "SCD", branch)
-        report.append(f"scan input of {inst:28s} hold {slack:+.3f} ns: {buffer} "
-                      f"{manhattan(design.place(buffer), design.place(inst)):4.0f} um from it")
+            inst, pin = fields[3].rsplit("/", 1)
+            inst = inst.replace("\\", "")
+            slack = float(fields[4])
+            new_scan = inst in used and pin in ("SCD", "SCE") and slack < args.hold_margin
+            on_loaded_leaf = inst in loaded and pin in ("D", "SCD", "SCE") and slack < args.hold_margin
+            if new_scan or on_loaded_leaf or (pin in ("D", "SCD", "SCE") and slack < 0.0):
+                short[(inst, pin)] = min(short.get((inst, pin), 1e9), slack)
+    # Once the spare buffers are gone, two free spare inverters of one module in series stand in for one.
+    for (inst, pin), slack in sorted(short.items(), key=lambda item: (item[1], item[0])):
+        net = design.pin_net[(inst, pin)]
+        branch = new_net(f"{inst}_{pin}_hold")
+        if free:
+            buffer = min(free, key=lambda b: (manhattan(design.place(b), design.place(inst)), b))
+            free.remove(buffer)
+            taken.append(buffer)
+            connect(buffer, "A", net)
+            connect(buffer, "X", branch)
+            connect(inst, pin, branch)
+            report.append(f"{pin} of {inst:32s} hold {slack:+.3f} ns: {buffer} "
+                          f"{manhattan(design.place(buffer), design.place(inst)):4.0f} um from it")
+        elif inverter_pairs:
+            pair = min(inverter_pairs, key=lambda p: (manhattan(design.place(p[0]), design.place(inst)), p[0]))
+            inverter_pairs.remove(pair)
+            taken.extend(pair)
+            middle = new_net(f"{inst}_{pin}_hold_inverted")
+            connect(pair[0], "A", net)
+            connect(pair[0], "Y", middle)
+            connect(pair[1], "A", middle)
+            connect(pair[1], "Y", branch)
+            connect(inst, pin, branch)
+            report.append(f"{pin} of {inst:32s} hold {slack:+.3f} ns: {pair[0]} and {pair[1]} "
+                          f"{manhattan(design.place(pair[0]), design.place(inst)):4.0f} um from it")
+        else:
+            report.append(f"no free spare buffer or inverter pair for {pin} of {inst} (hold {slack:+.3f} ns)")
 
     with open(args.edits, "w") as out:
         out.write("# Generated by scripts/metal_repair.py; do not edit.\n")
