@@ -29,9 +29,9 @@ port                dir   width  edge       meaning
 ``apb_paddr``       in    16     north      byte address; bits 1:0 are ignored
 ``apb_pwdata``      in    32     north      APB4
 ``apb_pstrb``       in    4      north      byte strobes
-``apb_prdata``      out   32     north      APB4, registered
+``apb_prdata``      out   32     north      APB4, registered, valid while ``apb_pready`` is high
 ``apb_pready``      out   1      north      APB4
-``apb_pslverr``     out   1      north      APB4
+``apb_pslverr``     out   1      north      APB4, valid while ``apb_pready`` is high
 ``scan_en``         in    1      south      scan shift enable; test enable of every clock gate
 ``test_mode``       in    1      south      bypasses the reset synchronizers and disables the SRAMs
 ``scan_in``         in    8      south      chain inputs (unused in the RTL)
@@ -201,6 +201,9 @@ event                        result
                              a transfer in flight never loads a mixture. ``apb_pready`` is low meanwhile.
                              The registers clear at the seventh ``pclk`` edge after ``presetn`` rises, and
                              an access whose first access-phase edge comes after it takes one wait state.
+                             One whose first access-phase edge comes on or before it completes on the
+                             ninth edge, as one on the eighth does, and a register read returns the
+                             reset value.
 ============================ =================================================================
 
 Where requests meet
@@ -263,8 +266,8 @@ live. After a core reset the ``pix_tuser`` beat that waits at the port is accept
 ``rst_n`` rises, and the core raises the request at ``A0 + 7``, one edge after it becomes live. However late the
 request is raised, the APB side takes it on the third ``pclk`` edge after that. We call the ``pclk`` edge at which
 the request is taken the arrival edge. At the nominal clocks the APB side holds the configuration registers on five
-edges, the arrival edge and the four after it, and a configuration write taken on any of them completes on the
-sixth.
+edges, the arrival edge and the four after it, and a configuration write taken on any of them is made on the
+sixth edge and completes on the seventh.
 
 The offset that a frame applied cannot be observed. The record does not carry it, and its unused bits (beat 0
 bits 31:21, beat 5 bits 63:48 and flag bit 7) stay zero. ``ROW_OFFSET`` returns the register, and ``no_update``

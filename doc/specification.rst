@@ -1122,9 +1122,10 @@ APB slave
 ~~~~~~~~~
 
 An access is taken in its first access-phase cycle, and ``apb_pready`` is driven from a register, so it rises in the
-second. The slave registers ``apb_prdata`` and ``apb_pslverr`` in the same cycle and drives them only when ``apb_pready``
-is high. No path runs from an APB input to an APB output within one cycle. A write changes the bytes whose strobe is
-set. The following accesses wait with ``apb_pready`` low:
+second. ``apb_prdata`` and ``apb_pslverr`` are registers too. They load when an access completes and hold until the
+next access completes, and an APB reset clears them. They are valid only while ``apb_pready`` is high. No path runs
+from an APB input to an APB output within one cycle. A write changes the bytes whose strobe is set. The following
+accesses wait with ``apb_pready`` low:
 
 * a write to a configuration register while a transfer holds the registers (up to 7 access cycles in the
   unit testbench);
