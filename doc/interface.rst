@@ -81,11 +81,14 @@ Flags:
 bit  name               set when
 ==== ================== =================================================================
 0    ``short_frame``    the frame ended before band 5 completed
-1    ``overrun``        the work had not finished when the record was captured at the timer's end
+1    ``overrun``        the work had not finished when the record was captured or dropped at the
+                        timer's end
 2    ``no_update``      the configuration transfer at this frame's start carried no update
-3    ``sof_in_line``    a start of frame arrived inside a row since the last record's capture
-4    ``line_length``    a row had the wrong length since the last record's capture
-5    ``read_collision`` a correlator read met a capture write since the last record's capture
+3    ``sof_in_line``    a start of frame arrived inside a row since the last record was captured
+                        or dropped
+4    ``line_length``    a row had the wrong length since the last record was captured or dropped
+5    ``read_collision`` a correlator read met a capture write since the last record was captured
+                        or dropped
 6    ``restart``        tracking (re)started at this frame: state and covariance were initialised
 7    zero
 ==== ================== =================================================================
@@ -107,7 +110,10 @@ address name           type  fields
 0x000   ``ID``         RO    ``32'h524D_5401``
 0x004   ``CTRL``       RW    0: ``enable``; 1: ``update`` (write 1 to request, reads 1 while pending)
 0x008   ``STATUS``     W1C   sticky: 0 overrun, 1 short frame, 2 sof in line, 3 line length,
-                             4 record dropped, 5 read collision
+                             4 record dropped, 5 read collision. Bit 4 is set by each capture
+                             or drop after which the dropped count (beat 0 bits 15:8) is not
+                             zero, so a capture after a drop sets it again until a record is
+                             launched.
 0x00C   ``LAST``       RO    15:0 last record's frame number, 23:16 records dropped, 28:24 accepted
 0x010   ``IMG_SIZE``   RW    11:0 active width W, 27:16 active height H
 0x014   ``BAND_ROW0``  RW    11:0 ``R_0``; ``BAND_ROW1`` to ``BAND_ROW5`` at 0x018 to 0x028

@@ -608,7 +608,7 @@ bit  flag               value at the capture or drop
 ==== ================== ===============================================================
 0    ``short_frame``    the frame ended at ``frame_end`` or ``sof_evt``, or a start of
                         frame came before the capture
-1    ``overrun``        captured when the timer read 2 with the work not done
+1    ``overrun``        the timer read 2 with the work not done, at a capture or a drop
 2    ``no_update``      ``st_no_update``
 3    ``sof_in_line``    a ``flt_sof_in_line`` pulse since the last capture or drop,
                         that cycle included
