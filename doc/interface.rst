@@ -157,6 +157,10 @@ Without the update bit the core keeps its shadows, speed and yaw rate included, 
 loads ``enable`` set after it was clear, or after a core reset. With ``enable`` clear, lines are still
 captured (so the debug window works), and nothing is correlated, filtered or sent.
 
+The shadows load some cycles after the ``pix_tuser`` beat, and until then capture and the ``line_length``
+check use the previous set. In a frame that loads a new width, height or band rows, rows 0 and 1 may therefore be
+captured and checked under either set.
+
 Debug window
 ------------
 
@@ -261,8 +265,8 @@ offset therefore change together, and only at a start of frame or a core reset.
   keeps the offset it last loaded and flags ``no_update`` until software requests an update.
 * A ``ROW_OFFSET`` write cancels a pending update, as any configuration write does (table below), so software
   writes the offset first and then requests the update, together with any change of the band rows.
-* The new rows and offset take effect some cycles after the ``pix_tuser`` beat, so capture of rows 0 and 1 in
-  a frame that loads new values is not specified.
+* Rows 0 and 1 of a frame that loads a new offset may be captured under either offset, as for any new set
+  (section Configuration update).
 
 The request reaches the APB side a few ``pclk`` cycles after the ``pix_tuser`` beat. With the filter idle, the core
 raises it at core edge ``A0 + 3``, where ``A0`` is the edge that accepts the beat, and the APB side takes it on the
@@ -369,7 +373,7 @@ row ``M_5 + 1`` (row 0 at -1), possibly before the other bands are captured. In 
 frame number, the drop count and the flags ``no_update``, ``restart``, ``sof_in_line`` and ``line_length``
 follow the usual rules. The state, the results, the accepted count and the flags ``short_frame``, ``overrun``
 and ``read_collision`` are not specified, and the state stays unspecified until tracking restarts. In the frame
-that loads such a set, rows 0 and 1 may still be captured under the previous set, as the rules above say.
+that loads such a set, rows 0 and 1 may still be captured under the previous set (section Configuration update).
 
 Band mask (metal revision)
 --------------------------

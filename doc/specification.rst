@@ -292,8 +292,12 @@ Legal configuration
 On the rows actually captured: ``R_0 >= 2``, ``R_(b+1) >= R_b + 2``, ``R_5 + 1 < H`` (active height), at least 320
 cycles from one line's first pixel to the next line's, at least 700 cycles from the bottom band's last pixel to the
 next start of frame, the active width a multiple of 4 from 16 to 2,048, and every ``R_b`` below the horizon row by at
-least the minimum given in Filter arithmetic. Outside these limits the block still behaves in a defined way: the
-record is flagged and sent, nothing hangs, and the next frame starts clean. Its state fields are then not specified.
+least the minimum given in Filter arithmetic. Outside these limits every frame that the core opens at
+``frame_track`` still sends its record or counts it as dropped, and nothing hangs. No flag marks a configuration
+as illegal. Each flag is set only where its own rule applies, so a frame with band 0 on row 0 or 1, with bands
+less than 8 rows below the horizon or with a width of 12 can send a record with no flag set. The state fields of
+such records are not specified. The first frame back within the limits starts clean, except that the state, and
+the results that depend on it, stay unspecified until tracking restarts.
 
 Band rows closer than two rows apart, equal or out of order are the one exception. They only crowd the schedule:
 every band is still captured, and correlated once complete, strictly in band order, and the correlator waits
@@ -312,7 +316,8 @@ fourth pixel arrives, if it lies inside the active width (``c < W``) and its row
 and row counters stop at 4,095.
 
 Before the first start of frame after a core reset, beats are counted but nothing is written and no fault is
-flagged, so a stream joined in mid-frame starts clean.
+flagged. That start of frame is not checked for ``sof_in_line`` either, so a stream joined in mid-frame starts
+clean.
 
 The frame ends at the ``pix_tlast`` that ends row ``H - 1`` (``wr_fend``), whether or not that beat also writes
 a word.
@@ -1551,9 +1556,8 @@ unless it is flagged as an overrun or a short frame.
 Bands outside the legal rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A moved row outside these rules does not always give a flagged record. For the ECO revision this replaces the
-statement of section Legal configuration that such a record is flagged. In a frame that loads nothing, a band
-falls into one of these cases:
+A moved row outside these rules does not always give a flagged record (section Legal configuration). In a frame
+that loads nothing, a band falls into one of these cases:
 
 * ``M_b`` of -1, 0 or 1: the band captures row 0 or 1, or with ``M_b = -1`` pairs row 0 in macro
   ``2b + 1`` with an older row in macro ``2b``. It can complete and be correlated like any other band. The
