@@ -29,9 +29,9 @@ port                dir   width  edge       meaning
 ``apb_paddr``       in    16     north      byte address; bits 1:0 are ignored
 ``apb_pwdata``      in    32     north      APB4
 ``apb_pstrb``       in    4      north      byte strobes
-``apb_prdata``      out   32     north      APB4, registered
+``apb_prdata``      out   32     north      APB4, registered, valid while ``apb_pready`` is high
 ``apb_pready``      out   1      north      APB4
-``apb_pslverr``     out   1      north      APB4
+``apb_pslverr``     out   1      north      APB4, valid while ``apb_pready`` is high
 ``scan_en``         in    1      south      scan shift enable; test enable of every clock gate
 ``test_mode``       in    1      south      bypasses the reset synchronizers and disables the SRAMs
 ``scan_in``         in    8      south      chain inputs (unused in the RTL)
@@ -81,11 +81,14 @@ Flags:
 bit  name               set when
 ==== ================== =================================================================
 0    ``short_frame``    the frame ended before band 5 completed
-1    ``overrun``        the work had not finished when the record was captured at the timer's end
+1    ``overrun``        the work had not finished when the record was captured or dropped at the
+                        timer's end
 2    ``no_update``      the configuration transfer at this frame's start carried no update
-3    ``sof_in_line``    a start of frame arrived inside a row since the last record's capture
-4    ``line_length``    a row had the wrong length since the last record's capture
-5    ``read_collision`` a correlator read met a capture write since the last record's capture
+3    ``sof_in_line``    a start of frame arrived inside a row since the last record was captured
+                        or dropped
+4    ``line_length``    a row had the wrong length since the last record was captured or dropped
+5    ``read_collision`` a correlator read met a capture write since the last record was captured
+                        or dropped
 6    ``restart``        tracking (re)started at this frame: state and covariance were initialised
 7    zero
 ==== ================== =================================================================
@@ -111,7 +114,10 @@ address name           type  fields
 0x000   ``ID``         RO    ``32'h524D_5401``
 0x004   ``CTRL``       RW    0: ``enable``; 1: ``update`` (write 1 to request, reads 1 while pending)
 0x008   ``STATUS``     W1C   sticky: 0 overrun, 1 short frame, 2 sof in line, 3 line length,
-                             4 record dropped, 5 read collision
+                             4 record dropped, 5 read collision. Bit 4 is set by each capture
+                             or drop after which the dropped count (beat 0 bits 15:8) is not
+                             zero, so a capture after a drop sets it again until a record is
+                             launched.
 0x00C   ``LAST``       RO    15:0 last record's frame number, 23:16 records dropped, 28:24 accepted
 0x010   ``IMG_SIZE``   RW    11:0 active width W, 27:16 active height H
 0x014   ``BAND_ROW0``  RW    11:0 ``R_0``; ``BAND_ROW1`` to ``BAND_ROW5`` at 0x018 to 0x028
@@ -154,6 +160,10 @@ Without the update bit the core keeps its shadows, speed and yaw rate included, 
 ``no_update``. Tracking starts, with the state at zero and the covariance at ``P0``, in the first frame that
 loads ``enable`` set after it was clear, or after a core reset. With ``enable`` clear, lines are still
 captured (so the debug window works), and nothing is correlated, filtered or sent.
+
+The shadows load some cycles after the ``pix_tuser`` beat, and until then capture and the ``line_length``
+check use the previous set. In a frame that loads a new width, height or band rows, rows 0 and 1 may therefore be
+captured and checked under either set.
 
 Debug window
 ------------
@@ -205,6 +215,9 @@ event                        result
                              a transfer in flight never loads a mixture. ``apb_pready`` is low meanwhile.
                              The registers clear at the seventh ``pclk`` edge after ``presetn`` rises, and
                              an access whose first access-phase edge comes after it takes one wait state.
+                             One whose first access-phase edge comes on or before it completes on the
+                             ninth edge, as one on the eighth does, and a register read returns the
+                             reset value.
 ============================ =================================================================
 
 Where requests meet
@@ -259,8 +272,8 @@ offset therefore change together, and only at a start of frame or a core reset.
   keeps the offset it last loaded and flags ``no_update`` until software requests an update.
 * A ``ROW_OFFSET`` write cancels a pending update, as any configuration write does (table below), so software
   writes the offset first and then requests the update, together with any change of the band rows.
-* The new rows and offset take effect some cycles after the ``pix_tuser`` beat, so capture of rows 0 and 1 in
-  a frame that loads new values is not specified.
+* Rows 0 and 1 of a frame that loads a new offset may be captured under either offset, as for any new set
+  (section Configuration update).
 
 The request reaches the APB side a few ``pclk`` cycles after the ``pix_tuser`` beat. With the filter idle, the core
 raises it at core edge ``A0 + 3``, where ``A0`` is the edge that accepts the beat, and the APB side takes it on the
@@ -270,8 +283,8 @@ live. After a core reset the ``pix_tuser`` beat that waits at the port is accept
 ``rst_n`` rises, and the core raises the request at ``A0 + 7``, one edge after it becomes live. However late the
 request is raised, the APB side takes it on the third ``pclk`` edge after that. We call the ``pclk`` edge at which
 the request is taken the arrival edge. At the nominal clocks the APB side holds the configuration registers on five
-edges, the arrival edge and the four after it, and a configuration write taken on any of them completes on the
-sixth.
+edges, the arrival edge and the four after it, and a configuration write taken on any of them is made on the
+sixth edge and completes on the seventh.
 
 The offset that a frame applied cannot be observed. The record does not carry it, and its unused bits (beat 0
 bits 31:21, beat 5 bits 63:48 and flag bit 7) stay zero. ``ROW_OFFSET`` returns the register, and ``no_update``
@@ -367,7 +380,7 @@ row ``M_5 + 1`` (row 0 at -1), possibly before the other bands are captured. In 
 frame number, the drop count and the flags ``no_update``, ``restart``, ``sof_in_line`` and ``line_length``
 follow the usual rules. The state, the results, the accepted count and the flags ``short_frame``, ``overrun``
 and ``read_collision`` are not specified, and the state stays unspecified until tracking restarts. In the frame
-that loads such a set, rows 0 and 1 may still be captured under the previous set, as the rules above say.
+that loads such a set, rows 0 and 1 may still be captured under the previous set (section Configuration update).
 
 Band mask (metal revision)
 --------------------------
