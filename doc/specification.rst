@@ -293,9 +293,8 @@ Legal configuration
 On the rows actually captured: ``R_0 >= 2``, ``R_(b+1) >= R_b + 2``, ``R_5 + 1 < H`` (active height), at least 320
 cycles from one line's first pixel to the next line's, at least 700 cycles from the bottom band's last pixel to the
 next start of frame, the active width a multiple of 4 from 16 to 2,048, and every ``R_b`` below the horizon row by at
-least the minimum given in Filter arithmetic. Outside these limits every frame that the core opens at
-``frame_track`` still sends its record or counts it as dropped, and nothing hangs. No flag marks a configuration
-as illegal. Each flag is set only where its own rule applies, so a frame with band 0 on row 0 or 1, with bands
+least the minimum given in Filter arithmetic. Outside these limits every tracked frame still sends its record
+or counts it as dropped, and nothing hangs. No flag marks a configuration as illegal. Each flag is set only where its own rule applies, so a frame with band 0 on row 0 or 1, with bands
 less than 8 rows below the horizon or with a width of 12 can send a record with no flag set. The state fields of
 such records are not specified. The first frame back within the limits starts clean, except that the state, and
 the results that depend on it, stay unspecified until tracking restarts.
