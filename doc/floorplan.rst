@@ -907,6 +907,17 @@ With these the change takes 93 spares (12 flops, 1 clock gate, 59 gates, 8 buffe
 repair step) and signs off at +0.030 ns of setup and +0.061 ns of hold, with every check of the metal revision
 passing (``r43-signoff``). Its port skew is 0.473 ns, from the mask registers' spare clock buffers.
 
+Once the crossings are timed for hold in the test modes, the spare clocking shows there too. The mask
+registers' spare clock gate and buffer put them about 1.0 ns after the APB registers' mean, so ``scan_en`` reached
+one scan enable 0.355 ns too early in capture, and the five spare clock buffers on the rows shadow leaf slowed
+its two base registers until their crossing inputs missed by up to 0.012 ns. The repair step therefore puts a
+spare delay in front of every register input below zero hold, of each new register's scan inputs under the
+margin, and of every input under the margin of a base register whose clock net the change loads. After the 25
+spare buffers, two free spare inverters of one module stand in for one. A trial that moved the spare gate and
+buffers up their trees instead, to the net that lands their registers on the mean, loaded those nets with long
+wires and left the whole rows shadow subtree 1.3 ns late, so it was dropped (``r51-signoff``, section Metal
+revision).
+
 Compact derivative
 ------------------
 

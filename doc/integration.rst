@@ -185,9 +185,10 @@ changes, and ``build/`` may be a link to a folder elsewhere. ``make check`` is t
    * - target
      - what it does
    * - ``make check``
-     - the landing test: sign-off's lock, design, bench, coverage and mutant checks, the case files' check, the flow
-       through placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan target
-       check, the scan shift simulation and the four-state reset check
+     - the landing test: sign-off's lock, design, bench, coverage and mutant checks, the case files' check, the
+       speed grade's, early start-of-frame and compact derivative's cases, the flow through placement,
+       equivalence of the placed netlist, the early sign-off, the floorplan and scan target check, the scan shift
+       simulation and the four-state reset check
    * - ``make synth``
      - synthesis into ``build/synth/``
    * - ``make place``, ``make cts``, ``make route``, ``make finish``, ``make gds``
@@ -224,6 +225,9 @@ changes, and ``build/`` may be a link to a folder elsewhere. ``make check`` is t
    * - ``make compact-cases``
      - every case file through the bench at the derivative's ``P`` and period and at the default ``P``, with the
        band-work misses listed (part of ``make check``)
+   * - ``make speed-cases``, ``make early-cases``
+     - the speed grade's cases and the early start-of-frame cases through the bench at both core periods, each
+       with the faults that must fail (part of ``make check``)
    * - ``make band-trace``
      - the workload's band work split into its steps at the derivative's ``P`` and at the default, from a
        trace bound into the top (a measurement, not part of ``make check``)

@@ -617,6 +617,51 @@ The bench can check a wait count only as exactly one, so the wait states of a he
 cycles) and of the first access after an APB reset are not measured. ``transfer_hold`` shows that its writes
 waited by the frame's load alone.
 
+Early start-of-frame cases
+--------------------------
+
+Two cases play starts of frame that come before the last frame's ``frame_track``, where each start must still
+get a transfer of its own and every tracked frame must end in a record or a drop count (specification, Record
+output). Their frames are 320 x 15 rasters without blanking, with bands on rows 2 to 12, as in
+``capture_rows``, and each one-beat frame is a single ``pix_tuser`` beat with ``pix_tlast``.
+
+=========== ============================================================================================
+run         what it covers
+=========== ============================================================================================
+early_start for every gap ``d`` of 3 to 26 cycles: a frame streamed up to band 4's rows and then 600
+            idle cycles, a one-beat frame, and a full frame whose start comes ``d`` cycles after the
+            one-beat frame's. The first frame's record carries a drop count of 1, ``STATUS`` reads
+            0x1A and is cleared, and the full frame sends exactly one record, 640 cycles after its
+            band 5, flagged ``no_update`` alone, with its own number, state and results
+start_burst the same pairs for ``d`` of 3 to 26 with no timer running, where the one-beat frame's record
+            is sent flagged ``short_frame`` and the full frame's follows; then eight starts of frame
+            120 cycles apart while the sink holds the last record, each counted as dropped (a count
+            of 8 in the next record), with ``STATUS`` checked after them
+=========== ============================================================================================
+
+The gap decides where the second start meets the first one's handshake. At 8.417 ns it comes before the last
+record's capture for ``d`` of 3 to 8, during the one-beat frame's request for 9 to 19, in the cycle of its
+``cfg_done`` for 20 and 21, at its ``frame_track`` for 22 and after it for 23 to 26; at 6.734 ns the bounds move by
+about one cycle. The burst gives up the oldest waiting start three times. The model does not derive which
+frames are dropped or sent late from cycles: the case marks them, as it does for held records. The one-beat
+frame's record is not timed, since its end follows the transfer, and the state after the burst is masked.
+
+``make early-cases`` plays both cases at both periods at ``P = 10`` and ``P = 8`` and in the ECO and metal
+revisions, each with its own patched bench and case files, then each case on a copy of the RTL with one fault,
+where it must fail at both periods:
+
+=========================================================== ============ ==================================
+fault                                                       run          message
+=========================================================== ============ ==================================
+a transfer clears every waiting start (``forget_waiting``)  early_start  record 1 differs (drop count 0)
+a late ``frame_track`` ends nothing (``no_late_end``)       early_start  record 1 differs (drop count 0)
+a start given up is not counted (``lost_uncounted``)        start_burst  record differs (count 5, not 8)
+=========================================================== ============ ==================================
+
+``make check`` runs the target. Both cases also fail on the RTL of release 2.1, whose kf_seq kept one pending
+start of frame, at both periods: ``early_start`` and ``start_burst`` each end with "record 1 differs from the
+model" (run ``r51-signoff``, section Early start cases). ``make compact-cases`` plays them too, as every case file.
+
 Compact derivative bench
 ------------------------
 
