@@ -167,7 +167,8 @@ debug_step     debug reads of a macro whose row is written while the correlator 
                first words of the band before it on the same channel; played first in the
                run ``debug_step_runner_up``, which goes on with the frames of ``runner_up``
 faults         an extra and a missing ``pix_tlast`` (rows counted one off), a start of frame    R14
-               inside a row; flags, ``STATUS`` and its clear
+               inside a row; flags, ``STATUS`` and its clear; played first in the run
+               ``faults_early_start``, which goes on with the frames of ``early_start``
 backpressure   a record held until the next is due: dropped, counted in the next record and in
                ``LAST`` and ``STATUS``; one record held while 256 more fall due on a 16 x 4
                raster, so that the count stops at 255
@@ -201,6 +202,13 @@ for the mutant probe. The generator finds the markings of each frame on a copy o
 ``MARGIN_MIN``, and the bars and markings it chose are listed at the head of the case file. The test aims at
 the four block leaders of peak select: a leader that is lost, or replaced by a later and smaller block
 maximum, shrinks the runner-up and accepts a marking that must be rejected.
+
+``faults_early_start`` takes the place of ``faults`` in the same way, so that sign-off's mutants and coverage see
+the starts of frame that come before the last frame's ``frame_track`` (section Early start-of-frame cases). The
+generator writes ``faults`` as it stands, then ``early_start``'s raster, configuration and frames, with the filter
+restarting on the new set. ``make cases-check`` proves that the run begins with ``faults`` exactly (46 commands
+and 6 records), then 199 commands and 49 records of its own. With it, sign-off catches mutant 2 of the draw
+(``track_late`` held low), which the other eleven runs leave alive.
 
 ``short_late_transfer`` (a new case file) takes the place of ``short`` in the same way. The generator writes
 ``short`` as it stands and then seven frames of its own. The third of them has one row, and the next start of

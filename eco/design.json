@@ -66,7 +66,7 @@
       "+test=markings",
       "+test=debug",
       "+test=debug_step_runner_up",
-      "+test=faults",
+      "+test=faults_early_start",
       "+test=backpressure",
       "+test=eco_update"
     ]

@@ -1242,6 +1242,11 @@ def case_early_start():
     """A frame cut after band 4, then a frame of one beat, then a full frame whose start of frame follows by 3 to
     26 cycles: before the one-beat frame's transfer ends, at its frame_track or after it."""
     case = early_case('early_start', 18)
+    play_early_start(case)
+    return case
+
+
+def play_early_start(case):
     for gap in EARLY_GAPS:
         # band 4's work ends well inside the idle cycles, so the cut frame's record is exact
         plan = case.stream(case.image(), hblank=0)[:EARLY_ROWS[4] + 2]
@@ -1260,6 +1265,20 @@ def case_early_start():
     case.notes.append('gaps of %d to %d cycles: each one-beat frame is dropped and counted in the cut frame\'s '
                       'record, and the full frame after it sends one record of its own'
                       % (EARLY_GAPS[0], EARLY_GAPS[-1]))
+
+
+def case_faults_early_start():
+    """faults as it stands, then early_start's frames on their own raster, in one run of the bench's twelve."""
+    case = case_faults()
+    case.name = 'faults_early_start'
+    case.filler_width = case.camera.width
+    prefix_records = len(case.models[0].records)
+    case.camera = Camera(**EARLY_CAMERA)
+    case.rows = EARLY_ROWS
+    start(case, rows=EARLY_ROWS)
+    case.frame(full_frame(case))
+    play_early_start(case)
+    case.notes.append('faults\' commands and its %d records come first, unchanged' % prefix_records)
     return case
 
 
@@ -1311,6 +1330,8 @@ EARLY_CASES = {
     'early_start': case_early_start,
     'start_burst': case_start_burst,
 }
+
+CASES['faults_early_start'] = case_faults_early_start
 
 
 if __name__ == '__main__':

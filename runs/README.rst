@@ -383,3 +383,117 @@ faults at each corner) and the bare-top read of the abstract (190 of 190 pins) p
 same run, and on the metal revision also the held-wire check, the comparison of every layer below Metal1 and the
 grid check. The whole-workload power bound is a goal of the base's second, partial run (``-D window=run -D
 power_bound_mw=15.0``).
+
+Releases 2.0 and 2.1 were signed off by ``r43-signoff`` at commit 00f8b87 and ``r47-signoff`` at commit a66488b,
+which gave the 2.0 products the same figures; the compact derivative was first built in release 2.1. Each cell
+gives the base, ECO and metal revisions in that order where they differ, with setup at the slow corner and hold
+the worst of the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 38 30
+
+   * - target
+     - required
+     - 2.0 products at 148.5 MHz, releases 2.0 and 2.1
+     - compact derivative at 118.8 MHz, release 2.1
+   * - core clock, setup
+     - slack >= 0 (148.5 MHz in 2.0, 118.8 MHz compact)
+     - +0.034 / +0.052 / +0.030 ns; base at 118.8 MHz +1.717 ns
+     - +1.018 ns
+   * - hold
+     - slack >= 0
+     - +0.245 / +0.244 / +0.131 ns slow, +0.060 / +0.061 / +0.061 ns fast
+     - +0.275 ns slow, +0.082 ns fast
+   * - reset recovery and removal
+     - slack >= 0
+     - recovery +3.344 / +3.317 ns slow, removal +0.513 / +0.516 ns fast
+     - +4.696 ns slow, +0.544 ns fast
+   * - APB 50 MHz, scan shift 25 MHz
+     - met
+     - met, +25.473 / +24.610 / +20.456 ns setup in shift
+     - met, +24.542 ns in shift
+   * - modes
+     - functional and scan shift
+     - the three modes at both corners, capture setup +23.702 / +23.683 / +20.456 ns
+     - the three modes, capture +22.728 ns
+   * - full scan
+     - 8 chains
+     - base 7 x 1,037/1,038 and 634, grown by 13 (ECO) and 12 (metal), shift passing
+     - 7 x 1,010/1,011 and 634, shift passing
+   * - clock gating
+     - yes
+     - 96.8% of core registers, 95.4% of APB, metal's 6 on a spare gate
+     - 96.7% core (6,841 of 7,071), 95.4% APB
+   * - port budgets
+     - pixel 3.4 ns, record 4.6 ns, APB 9.0 ns
+     - met, port skew 0.091 / 0.087 / 0.473 ns
+     - met, port skew 0.148 ns
+   * - record latency
+     - exactly 640 cycles
+     - 640 in every record at both periods
+     - 640 in every record at ``P = 8``
+   * - planned size
+     - about 32,000 cells
+     - 30,618 / 30,591 / 30,560 synthesized
+     - 28,341 synthesized (``P = 8``)
+   * - placed standard cells
+     - at most 40,000 (compact 37,500), spares counted
+     - 37,151 / 37,317 / 37,151, of them 550 spare and tie cells
+     - 35,015, of them 748 spare and tie cells
+   * - placed cell area
+     - at most 840,000 um2 (compact 790,000 um2)
+     - 794,473 / 796,678 / 794,473 um2
+     - 764,020 um2
+   * - starting utilization
+     - 52% (compact: its slot's own figure)
+     - 51.39% of 1,400,173 um2
+     - 57.59% of 1,196,249 um2
+   * - power, busiest window
+     - at most 21.0 mW
+     - 17.67 / 17.69 / 17.70 mW; base 14.18 mW at 118.8 MHz
+     - not signed off; 13.97 mW on the stand-in case
+   * - power, whole workload
+     - at most 15.0 mW
+     - 8.99 / 9.00 / 9.00 mW; base 7.24 mW at 118.8 MHz
+     - not signed off; 7.21 mW on the stand-in case
+   * - outline
+     - 2:1, long side east-west
+     - 2,358.72 x 1,179.36 um
+     - 2,268.00 x 1,134.00 um
+   * - layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1
+     - met
+     - met
+   * - static IR drop
+     - 3% per rail
+     - 0.090%
+     - not signed off; 0.038% on the stand-in case
+   * - SRAM pin edges
+     - zero DRC, no unconnected pin
+     - 0 DRC, LVS clean, no open
+     - 0 DRC, LVS clean, no open
+   * - ECO
+     - at most 200 cells added or moved, frozen macros, pins, grid, tree
+     - 192 added, 0 moved, 30 removed, frozen and grid checks pass, both proofs
+     - none
+   * - metal revision
+     - spares only, no cell added, removed, resized or moved
+     - 93 of 400 spares, Metal2 to Metal5 and Via1 to Via4 changed, both proofs
+     - none
+   * - spare cells
+     - every register within reach
+     - 25 modules, 400 spares, reach kept at 220 um
+     - 34 modules (10 in the channels), 544 spares (1.55%), every register within 218 um
+   * - equivalence, routed netlist to RTL
+     - proved
+     - proved for each revision
+     - proved at ``P = 8``
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS for rmt-base, rmt-base118, rmt-eco, rmt-metal
+     - SIGNOFF OPEN (the locked bench's band-work window)
+   * - release
+     - ``--release`` passes
+     - passes on all four (2.0: 29 / 29 / 30 / 30 checks, 2.1: 30 / 30 / 31 / 31)
+     - fails on the seven open checks

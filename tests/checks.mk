@@ -71,7 +71,7 @@ mutant-probe: $(RTL_FILES)
 # of debug_step changed (the joined check alone, since the copy stands on both sides), the same copy
 # against the generator's files, and a copy of the power case with the busy window's first mark moved.
 CASES_DIR := $(CHECKS_DIR)/cases
-CASES_JOINED := --joined debug_step_runner_up=debug_step
+CASES_JOINED := --joined debug_step_runner_up=debug_step --joined faults_early_start=faults
 CASES_UNPOLLED := --unpolled workload_p8=workload
 CASES_JOINED_BASE := $(CASES_JOINED) --joined short_late_transfer=short $(CASES_UNPOLLED)
 

@@ -66,7 +66,7 @@
       "+test=band_mask",
       "+test=debug",
       "+test=debug_step_runner_up",
-      "+test=faults",
+      "+test=faults_early_start",
       "+test=backpressure",
       "+test=band_mask_update"
     ]
