@@ -330,7 +330,22 @@ def main():
                 clock_net_of[name] = source
             continue
         # Once the source drives long wires to buffers, a register left on it would see their slew (460 ps
-        # at a register beside a spare clock gate), so every register of the group is clustered.
+        # at a register beside a spare clock gate), so every register of the group is clustered. A leaf's
+        # buffer of drive 4 cannot drive those wires either (300 ps at its own registers), so a spare root
+        # buffer beside the leaf's buffer drives the clusters, fed from the level above the leaf where that
+        # net has room, so that it stands in for the leaf's level.
+        feed = source
+        driver = design.driver(source) if source in design.nets else None
+        if driver and driver[0] != "PIN" and BUFFER.match(design.master(driver[0])):
+            parent = design.pin_net[(driver[0], "A")]
+            if len(design.loads(parent)) + room_taken[parent] < args.fanout:
+                feed = parent
+                room_taken[parent] += 1
+            root = take("sg13g2_buf_8", design.place(driver[0]), f"the clock root of {source}")
+            spare_of[f"clock root of {source}"] = root
+            clock_buffers.append((root, feed, new_net(source + "_spare_root")))
+            report.append(f"clock root   {source:30s} {root:30s} fed from {feed}")
+            feed = new_net(source + "_spare_root")
         left = list(group)
         left.sort(key=lambda name: (-manhattan(origin, design.place(spare_of[name])), name))
         index = 0
@@ -342,7 +357,7 @@ def main():
             buffer = take("sg13g2_buf_8", middle_of_cluster, f"the clock of {source}")
             suffix = "" if index == 0 else f"_{index}"
             spare_of[f"clock buffer{suffix} of {source}"] = buffer
-            clock_buffers.append((buffer, source, new_net(source + "_spare_clock" + suffix)))
+            clock_buffers.append((buffer, feed, new_net(source + "_spare_clock" + suffix)))
             for name in cluster:
                 clock_net_of[name] = new_net(source + "_spare_clock" + suffix)
             reach = max(manhattan(middle_of_cluster, design.place(spare_of[name])) for name in cluster)
@@ -606,20 +621,20 @@ def main():
     for name, record in gates.items():
         icg = spare_of[name]
         place = design.place(icg)
-        # The gate takes its clock one level above the leaves, so that its registers' clock, delayed by the
-        # gate in place of a leaf buffer, arrives with the other registers'.
-        root = design.pin_net[("PIN", record["clock"])]
-        leaves = {leaf for leaf, _ in design.leaves(root, "CLK")}
-        parents = set()
-        for leaf in leaves:
-            source = design.driver(leaf)
-            if source and source[0] != "PIN" and BUFFER.match(design.master(source[0])):
-                parents.add(design.pin_net[(source[0], "A")])
-        candidates = [net for net in parents if len(design.loads(net)) + room_taken[net] < args.fanout
-                      and design.driver(net)[0] != "PIN"]
-        if not candidates:
-            raise Fault(f"no net above the leaves of {record['clock']} has room for {name}")
-        branch = min(candidates, key=lambda net: (manhattan(design.place(design.driver(net)[0]), place), net))
+        # The gate, its long wires and its spare buffers delay its registers by about a nanosecond at the slow
+        # corner, several levels of the tree. The gate therefore takes its clock at the top of the tree, from
+        # the first buffer of drive 8 or more after the port, past any delay buffers of lower drive at the root.
+        branch = design.pin_net[("PIN", record["clock"])]
+        while True:
+            loads = design.loads(branch)
+            buffers = [inst for inst, pin in loads if pin == "A" and BUFFER.match(design.master(inst))]
+            if len(loads) != 1 or len(buffers) != 1:
+                raise Fault(f"the tree of {record['clock']} has no single root buffer for {name}")
+            branch = design.pin_net[(buffers[0], "X")]
+            if re.search(r"_(8|16)$", design.master(buffers[0])):
+                break
+        if len(design.loads(branch)) + room_taken[branch] >= args.fanout:
+            raise Fault(f"the root net {branch} of {record['clock']} has no room for {name}")
         room_taken[branch] += 1
         connect(icg, "CLK", branch)
         report.append(f"clock gate {name:32s} takes its clock from {branch}")
