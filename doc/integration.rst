@@ -29,12 +29,14 @@ Clocks and ports
   asynchronous. In scan shift both run at 25 MHz.
 * Port budgets count from the mean clock arrival at the block's port registers: 3.4 ns for the pixel stream,
   4.6 ns for the record stream and 9.0 ns for APB, in and out, with a drive-4 buffer and 10 fF assumed.
-* Core clock insertion delay at the registers is 1.95 to 2.16 ns (mean 2.08 ns) at the slow corner and 0.87
-  to 0.96 ns at the fast corner. The SRAM clock pins are clocked about 1.0 ns ahead of the register mean at the
-  slow corner (0.50 ns at the fast corner), so that the SRAM read fits 6.734 ns. The APB clock's insertion is
-  0.92 ns (slow) and 0.38 ns (fast). These are the flow's own figures for the speed grade's base
-  (``reports/final_clocks.rpt``, run ``r41-speed-base``); the ECO and metal revisions keep the tree unchanged.
-* In test both clocks run in phase at 25 MHz. ``scan_en`` is timed in the capture mode against both clocks,
+* Core clock insertion delay at the registers is 1.78 to 1.94 ns (mean 1.86 ns) at the slow corner and 0.76
+  to 0.85 ns at the fast corner. The SRAM clock pins are clocked about 1.0 ns ahead of the register mean at the
+  slow corner (0.47 ns at the fast corner), so that the SRAM read fits 6.734 ns. The APB tree is delayed at its
+  root to the core's insertion: 1.94 to 1.98 ns (mean 1.96 ns) at the slow corner and 0.85 ns at the fast
+  corner. These are the flow's own figures for the speed grade's base (``reports/final_clocks.rpt``, run
+  ``r51-signoff``); the ECO and metal revisions keep the tree unchanged.
+* In test both clocks run in phase at 25 MHz, and the paths between them are timed with their hold in the
+  capture mode. ``scan_en`` is timed in the capture mode against both clocks,
   with 10 ns from the clock edge, for its fall before a capture edge and its rise before the next shift edge;
   ``test_mode`` and the resets, as in shift, are static or have the same 10 ns.
 * ``rst_n`` and ``presetn`` are asserted asynchronously and released through synchronizers inside the block.
