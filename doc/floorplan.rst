@@ -907,16 +907,27 @@ With these the change takes 93 spares (12 flops, 1 clock gate, 59 gates, 8 buffe
 repair step) and signs off at +0.030 ns of setup and +0.061 ns of hold, with every check of the metal revision
 passing (``r43-signoff``). Its port skew is 0.473 ns, from the mask registers' spare clock buffers.
 
-Once the crossings are timed for hold in the test modes, the spare clocking shows there too. The mask
-registers' spare clock gate and buffer put them about 1.0 ns after the APB registers' mean, so ``scan_en`` reached
-one scan enable 0.355 ns too early in capture, and the five spare clock buffers on the rows shadow leaf slowed
-its two base registers until their crossing inputs missed by up to 0.012 ns. The repair step therefore puts a
-spare delay in front of every register input below zero hold, of each new register's scan inputs under the
-margin, and of every input under the margin of a base register whose clock net the change loads. After the 25
-spare buffers, two free spare inverters of one module stand in for one. A trial that moved the spare gate and
-buffers up their trees instead, to the net that lands their registers on the mean, loaded those nets with long
-wires and left the whole rows shadow subtree 1.3 ns late, so it was dropped (``r51-signoff``, section Metal
-revision).
+Once the crossings are timed for hold in the test modes, and the APB tree is delayed at its root, the spare
+clocking needed three more changes on the release 2.2 base (``r51-signoff``, section Metal revision):
+
+- The mask registers' spare gate, tapped one level above the APB leaves, put them 0.92 ns after the APB
+  registers' mean, past sign-off's port skew limit of 0.6 ns, and ``scan_en`` reached one of their scan enables
+  0.355 ns too early in capture. The gate, its long wires and its spare buffers add about a nanosecond at the
+  slow corner, so the gate now takes its clock at the top of the APB tree, from the first buffer of drive 8 or
+  more after the port, past the root's delay buffers. The port skew is then 0.16 ns.
+- The six copies in ``rows_shadow`` lie 323 to 553 um from the ECO leaf, in five clusters, and the leaf's
+  ``sg13g2_buf_4`` drove the five cluster buffers' wires itself, which gave its own two registers 299 ps of
+  clock slew at the typical corner against 150 and made their crossing inputs miss hold. A leaf group that needs
+  cluster buffers now gets a spare root buffer beside the leaf's buffer, fed from the level above where that
+  net has room and from the leaf otherwise, and the root drives the clusters.
+- The repair step puts a spare delay in front of every register input below zero hold, of each new register's
+  scan inputs under the margin, and of every input under the margin of a base register whose clock net the
+  change loads. After the 25 spare buffers, two free spare inverters of one module stand in for one.
+
+A first trial instead moved each spare gate and clock buffer to the tree net that put its registers' mean
+arrival nearest their clock's mean, judged on placement parasitics. It took the APB root's ``sg13g2_buf_2``
+delay nets and the rows shadow gate's own output, loaded them with long wires, and left the whole rows shadow
+subtree 1.3 ns late, so it was dropped.
 
 Compact derivative
 ------------------

@@ -86,6 +86,12 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r47-signoff`` compact     a66488b   sign-off    +1.018    0         +0.082           0          0       764,020
 ``r48-band-split``          80fc8aa   bench       n/a       n/a       n/a              n/a        n/a     n/a
 ``r49-width-probe``         9e31d71   bench       n/a       n/a       n/a              n/a        n/a     n/a
+``r50-capture-hold``        e87c54a   routed      +0.267    0         +0.051           0          0       795,957
+``r51-signoff``             8c88044   sign-off    +0.263    0         +0.052           0          0       795,957
+``r51-signoff`` 118.8 MHz   8c88044   sign-off    +1.946    0         +0.052           0          0       795,957
+``r51-signoff`` ECO         8c88044   sign-off    +0.269    0         +0.052           0          0       798,078
+``r51-signoff`` metal       eee5335   sign-off    +0.266    0         +0.039           0          0       795,957
+``r51-signoff`` compact     eee5335   sign-off    +1.001    0         +0.069           0          0       772,448
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -145,11 +151,13 @@ sign-off of release 2.1, the four 2.0 configurations and the compact derivative 
 ``r47-compact-spares.png`` the routed derivative with its spare modules outlined. ``r48-band-split`` splits the
 workload's band work at ``P = 8`` and ``P = 10`` into its steps, to show how far the derivative's band lies from
 the locked bench's window. ``r49-width-probe`` plays every case at each width the specification allows and finds
-that only ``P = 10`` and ``P = 12`` pass the locked bench with the RTL of release 2.0.
+that only ``P = 10`` and ``P = 12`` pass the locked bench with the RTL of release 2.0. ``r50-capture-hold`` lays
+out the base with the crossings timed for hold in capture, with and without the APB tree's root delay, and
+``r51-signoff`` is the sign-off of releases 2.2 and 2.3, every product with its ``--release`` run.
 
 ``signoff.csv`` holds the figures of the five configurations as the sign-off command wrote them with ``--record``
-in ``r47-signoff``. ``layout.png`` is the routed base revision of ``r43-signoff`` with the spare modules outlined,
-drawn by the layout picture script at 480 pixels wide (``IMAGE_WIDTH=480``) and ``make spare-picture``'s outlines,
+in ``r51-signoff``. ``layout.png`` is the routed base revision of ``r51-signoff`` with the spare modules outlined,
+as ``make spare-picture`` draws it, ``r51-metal-spares.png`` the metal revision of the same run,
 ``r38-metal-spares.png`` and ``r43-metal-spares.png`` the metal revisions of releases 1.2 and 2.0, the modules
 whose spares the change took in cyan, and ``r42-base-spares.png`` the base of ``r42-signoff``.
 ``r08-congestion-before.png`` and ``r08-congestion-after.png`` are the congestion maps of ``r08-congestion``.
@@ -160,7 +168,8 @@ Releases
 Each release below was signed off by its run and can be rebuilt from its commit. Release 1.2 was signed off in
 one checkout across three commits, as the record of ``r38-signoff`` explains, and ``r39-signoff`` repeated it in
 one clean run. Release 2.0, the 148.5 MHz speed grade, is signed off at commit 00f8b87 by ``r43-signoff``, and
-release 2.1 at commit a66488b by ``r47-signoff``; their figures are in the README and in those records.
+release 2.1 at commit a66488b by ``r47-signoff``; their figures are in the table at the end of this section and
+in those records. Releases 2.2 and 2.3 are signed off by ``r51-signoff``, and their figures are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +200,16 @@ release 2.1 at commit a66488b by ``r47-signoff``; their figures are in the READM
      - ``r47-signoff``
      - the 2.0 products signed off again; the compact derivative at ``P = 8`` in its slot, not signed off (the
        locked bench's band-work window)
+   * - 2.2
+     - 8c88044, eee5335
+     - ``r51-signoff``
+     - every start of frame served in order, the status snapshot without reset, the crossings timed with their
+       hold in capture and the APB tree delayed to the core's, coverage in the landing check, the metal map's
+       spare clocking; every product signed off again, the compact derivative open as in 2.1
+   * - 2.3
+     - eee5335
+     - ``r51-signoff``
+     - the interface and the specification corrected; no product changed
 
 The figures are sign-off's: release 1.0 at commit ``db96217`` (run ``r12-signoff``) and release 1.1 at commit
 ``def3dbe`` (run ``r31-signoff``), each from ``make signoff`` on a clean checkout, and release 1.2 at commit
