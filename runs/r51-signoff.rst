@@ -178,8 +178,9 @@ its row in ``signoff/pending``. Every other check passes. It grew by 949 placed 
 Landing check
 -------------
 
-``.ci/run`` with an empty ``HOME`` on a clean clone of commit 8c88044 passed in 822 s beside the sign-off, with
-coverage now in its sign-off step (lock N/A there, design, bench, coverage and mutants passing).
+``.ci/run`` with an empty ``HOME`` on a clean clone of commit 8c88044 passed in 822 s beside the sign-off, and on
+one of commit 1e83902, alone on the machine, in 589 s, with coverage now in its sign-off step (design, bench,
+coverage and mutants passing; the lock check has no locked files beside a CI clone).
 
 Open
 ----
