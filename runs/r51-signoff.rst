@@ -122,7 +122,9 @@ Early start cases
 ``start_burst`` (52 records) at 6.734 and 8.417 ns at ``P = 10``, at ``P = 8`` and in the ECO and metal
 revisions, and each of its three faults failed at both periods ("record 1 differs from the model" for
 ``forget_waiting`` and ``no_late_end``, "record 50 differs" for ``lost_uncounted``). On the RTL of commit cf33a0c,
-built in the same way, both cases failed at both periods with "record 1 differs from the model", and
+built in the same way, both cases failed at both periods with "record 1 differs from the model"; builds of that
+RTL at ``P = 8`` and with the ECO and metal patches applied to it failed both cases too (checked once, outside the
+target), and
 ``faults_early_start`` failed from record 7 on, where its own frames begin. Sign-off's bench plays
 ``faults_early_start`` in every product. Its mutants caught mutant 2 (``track_late`` held low), which the bench
 of 8c88044's parent left alive; the survivors are 7, 27 (26 before this release's RTL), 32 and control 97, with
