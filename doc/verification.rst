@@ -549,8 +549,8 @@ Open items
   plays it unchanged first, which ``make cases-check`` proves on the case files, and the bench's state when
   ``runner_up``'s frames begin is that left by ``debug_step``, not that of a power-up.
 * The RTL of release 2.2 changed the draw. Its survivors are 7, 27 (the filter's ``drained`` term, 26 before),
-  32 and control 97, with control 108 in the ECO and metal revisions, and sign-off catches 27 of 30 at
-  ``--release`` (``r51-signoff``). Mutant 2, the late ``frame_track`` held low, survives the other eleven runs and
+  32 and control 97, with control 108 in the ECO and metal revisions, and sign-off catches 27 of 30
+  (``r52-signoff``). Mutant 2, the late ``frame_track`` held low, survives the other eleven runs and
   is caught by ``faults_early_start``. Mutant 0 is proved equivalent on an idle machine and left undecided on a
   loaded one, which then reads 26 of 30.
 * Gate-level runs of the bench are made by sign-off (``gatesim``) only.

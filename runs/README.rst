@@ -92,6 +92,11 @@ run                         commit    stage       WNS (ns)  TNS (ns)  hold (ns) 
 ``r51-signoff`` ECO         8c88044   sign-off    +0.269    0         +0.052           0          0       798,078
 ``r51-signoff`` metal       eee5335   sign-off    +0.266    0         +0.039           0          0       795,957
 ``r51-signoff`` compact     eee5335   sign-off    +1.001    0         +0.069           0          0       772,448
+``r52-signoff``             9520f5b   sign-off    +0.263    0         +0.052           0          0       795,957
+``r52-signoff`` 118.8 MHz   9520f5b   sign-off    +1.946    0         +0.052           0          0       795,957
+``r52-signoff`` ECO         9520f5b   sign-off    +0.269    0         +0.052           0          0       798,078
+``r52-signoff`` metal       9520f5b   sign-off    +0.266    0         +0.039           0          0       795,957
+``r52-signoff`` compact     9520f5b   sign-off    +1.001    0         +0.069           0          0       772,448
 =========================== ========= =========== ========= ========= ================ ========== ======= ==========
 
 Area at placement includes the scan twins and the repair buffers, and after routing the clock tree and the
@@ -153,11 +158,13 @@ workload's band work at ``P = 8`` and ``P = 10`` into its steps, to show how far
 the locked bench's window. ``r49-width-probe`` plays every case at each width the specification allows and finds
 that only ``P = 10`` and ``P = 12`` pass the locked bench with the RTL of release 2.0. ``r50-capture-hold`` lays
 out the base with the crossings timed for hold in capture, with and without the APB tree's root delay, and
-``r51-signoff`` is the sign-off of releases 2.2 and 2.3, every product with its ``--release`` run.
+``r51-signoff`` is the sign-off of releases 2.2 and 2.3, every product with its ``--release`` run, made in one
+clone at two commits, and ``r52-signoff`` repeats it as one clean ``make signoff`` of commit 9520f5b, with the
+same databases and the same timing, area and power figures.
 
 ``signoff.csv`` holds the figures of the five configurations as the sign-off command wrote them with ``--record``
-in ``r51-signoff``. ``layout.png`` is the routed base revision of ``r51-signoff`` with the spare modules outlined,
-as ``make spare-picture`` draws it, ``r51-metal-spares.png`` the metal revision of the same run,
+in ``r51-signoff`` and wrote them again, unchanged, in ``r52-signoff``. ``layout.png`` is the routed base
+revision of ``r51-signoff`` and ``r52-signoff`` with the spare modules outlined, as ``make spare-picture`` draws it, ``r51-metal-spares.png`` the metal revision of the same run,
 ``r38-metal-spares.png`` and ``r43-metal-spares.png`` the metal revisions of releases 1.2 and 2.0, the modules
 whose spares the change took in cyan, and ``r42-base-spares.png`` the base of ``r42-signoff``.
 ``r08-congestion-before.png`` and ``r08-congestion-after.png`` are the congestion maps of ``r08-congestion``.
@@ -169,7 +176,8 @@ Each release below was signed off by its run and can be rebuilt from its commit.
 one checkout across three commits, as the record of ``r38-signoff`` explains, and ``r39-signoff`` repeated it in
 one clean run. Release 2.0, the 148.5 MHz speed grade, is signed off at commit 00f8b87 by ``r43-signoff``, and
 release 2.1 at commit a66488b by ``r47-signoff``; their figures are in the table at the end of this section and
-in those records. Releases 2.2 and 2.3 are signed off by ``r51-signoff``, and their figures are in the README.
+in those records. Releases 2.2 and 2.3 were signed off by ``r51-signoff`` in one clone at two commits, and by
+``r52-signoff`` in one clean run of commit 9520f5b, the release commit of both; their figures are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -201,14 +209,14 @@ in those records. Releases 2.2 and 2.3 are signed off by ``r51-signoff``, and th
      - the 2.0 products signed off again; the compact derivative at ``P = 8`` in its slot, not signed off (the
        locked bench's band-work window)
    * - 2.2
-     - 8c88044, eee5335
-     - ``r51-signoff``
+     - 9520f5b
+     - ``r52-signoff``
      - every start of frame served in order, the status snapshot without reset, the crossings timed with their
        hold in capture and the APB tree delayed to the core's, coverage in the landing check, the metal map's
        spare clocking; every product signed off again, the compact derivative open as in 2.1
    * - 2.3
-     - eee5335
-     - ``r51-signoff``
+     - 9520f5b
+     - ``r52-signoff``
      - the interface and the specification corrected; no product changed
 
 The figures are sign-off's: release 1.0 at commit ``db96217`` (run ``r12-signoff``) and release 1.1 at commit

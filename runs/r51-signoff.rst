@@ -187,7 +187,8 @@ coverage and mutants passing; the lock check has no locked files beside a CI clo
 Open
 ----
 
-* The release is two ``make`` targets at two commits in one clone, not one clean ``make signoff``.
+* The release is two ``make`` targets at two commits in one clone, not one clean ``make signoff``; ``r52-signoff``
+  then made that run on commit 9520f5b.
 * The bench's twelve runs took 34.7, 41.0, 44.1 and 46.8 s of simulation (base, 118.8 MHz, ECO, metal) in the
   targets, beside other runs, and 31.6, 35.4, 41.2 and 41.3 s in the ``--release`` runs, against the 40 s that
   sign-off asks the runs to stay under; ``faults_early_start`` added about 4 s.

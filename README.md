@@ -19,9 +19,10 @@ coverage to the landing check. Release 2.3 corrects the interface and the specif
 
 Figures are sign-off's, for the base, ECO and metal revisions where they differ. Setup is at the slow corner
 (1.08 V, 125 C), hold the worst of the slow and fast corners, with 250 ps setup and 50 ps hold uncertainty and
-5% derates. Releases 2.2 and 2.3 are signed off by run [r51-signoff](runs/r51-signoff.rst): `make signoff` on a
-clean clone of commit 8c88044 for the base, the base at 118.8 MHz and the ECO revision, and in the same clone at
-commit eee5335, after a fix of the metal map, the metal revision and the compact derivative. Earlier releases,
+5% derates. Releases 2.2 and 2.3 are signed off by run [r52-signoff](runs/r52-signoff.rst): one `make signoff`
+on a clean clone of commit 9520f5b, with `--release` on each configuration; its databases are byte for byte those
+of the earlier run [r51-signoff](runs/r51-signoff.rst), whose record holds the tables of capture mode and the
+crossings. Earlier releases,
 2.0 (00f8b87, r43-signoff) and 2.1 (a66488b, r47-signoff) among them, are in [runs/README.rst](runs/README.rst),
 section Releases.
 
@@ -60,11 +61,9 @@ with hold at +0.069 against +0.052 ns. Its power on the stand-in case is 14.13 a
 
 ## Status
 
-Releases 2.2 and 2.3 sign off every 2.0 product again (run [r51-signoff](runs/r51-signoff.rst)): SIGNOFF PASS for
-`rmt-base`, `rmt-base118`, `rmt-eco` and `rmt-metal`, with the project's own checks passing on each routed netlist,
-and `--release` passing on each. The metal revision passed only after a fix of its clock mapping, so it was
-signed off at commit eee5335 in the clone where the other products were signed off at commit 8c88044, without
-rebuilding them; a single clean `make signoff` of the release commit has not been run. The compact derivative is
+Releases 2.2 and 2.3 sign off every 2.0 product again in one clean `make signoff` of commit 9520f5b (run
+[r52-signoff](runs/r52-signoff.rst)): SIGNOFF PASS for `rmt-base`, `rmt-base118`, `rmt-eco` and `rmt-metal`, with
+the project's own checks passing on each routed netlist, and `--release` passing on each. The compact derivative is
 **not signed off**: the locked testbench bounds the workload's band work with `P` fixed at 10 (208 to 288
 cycles), and at `P = 8` the band takes 296 cycles, so the workload run fails, and with it coverage, mutants, the
 workload's gate-level runs, power and drop ([signoff/pending](signoff/pending)). Every other check of
@@ -73,10 +72,9 @@ workload's gate-level runs, power and drop ([signoff/pending](signoff/pending)).
 ## Open items
 
 - Compact derivative: the locked bench's band-work window at `P = 10` ([verification notes](doc/verification.rst), section Compact derivative bench; split in [r48-band-split](runs/r48-band-split.rst), widths in [r49-width-probe](runs/r49-width-probe.rst)), so its power and drop stand only on the stand-in case `workload_p8`, which plays the workload's traffic without the timed poll.
-- The release is signed off in one clone at two commits that differ in the metal map and documents, not by one clean `make signoff` ([r51-signoff](runs/r51-signoff.rst), section How it ran).
-- The bench's twelve runs took 41.0 to 46.8 s of simulation at 8.417 ns and in the ECO and metal revisions in r51-signoff's targets, beside other runs, and 35.4 to 41.3 s in its `--release` runs, against the 40 s that sign-off asks for; `faults_early_start` added about 4 s.
+- The bench's twelve runs took 21.7 to 34.7 s of simulation in r52-signoff, under the 40 s that sign-off asks for, but up to 46.8 s in r51-signoff's runs beside other sign-offs; `faults_early_start` added about 4 s.
 - The locked limits plan 64,000 cells, twice the planned size, and that limit is listed in [signoff/pending](signoff/pending).
-- Mutants: 27 of 30 at `--release`; survivors 7, 27, 32 and 97 stand argued after a probe ([r44-survivor-probe](runs/r44-survivor-probe.rst), where 27 was numbered 26), and the ECO and metal revisions add control survivor 108. Mutant 0's equivalence proof stays undecided on a loaded machine, which reads 26 of 30 (86.7%, bar 85%).
+- Mutants: 27 of 30 in each sign-off of r52-signoff; survivors 7, 27, 32 and 97 stand argued after a probe ([r44-survivor-probe](runs/r44-survivor-probe.rst), where 27 was numbered 26), and the ECO and metal revisions add control survivor 108. Mutant 0's equivalence proof stays undecided on a loaded machine, which reads 26 of 30 (86.7%, bar 85%), as in the metal revision's `--release` run of r52-signoff.
 - The metal revision's spare clocking: the mask registers' gate taps the top of the APB tree and the rows shadow copies hang on a spare root buffer, because the copies lie up to 553 um from their leaf ([layout notes](doc/floorplan.rst), section Metal revision).
 - Some request timings of the ECO bench go unplayed ([verification notes](doc/verification.rst), Open items).
 - The SRAM inputs keep only about 0.36 ns of setup after the macros' 1.0 ns clock lead at 148.5 MHz ([r40-speed-trial](runs/r40-speed-trial.rst)).
